@@ -1,0 +1,93 @@
+Tisdale-TRK testbench
+=====================
+
+The top-level testbench ``tb/tisdale_trk_tb.sv`` drives ``tisdale_trk`` from
+case files that the reference model writes, and compares every measurement
+record with the model's, beat by beat. It plays the front-end decimators, the
+code generator, the register ring master and the navigation processor.
+
+Time base
+---------
+
+Both resets are held for 16 core cycles and released together, at a falling
+edge of ``core_clk``. Cycle 0 is the first rising edge after the release, and
+cycle n the n-th after it. ``ring_clk`` runs at 40 ns, started at time 0 and
+never aligned to ``core_clk``.
+
+Stream word n of a band is presented (``smp_<band>_valid`` high for one cycle)
+at cycle start + (n x 13392) div 1000, where start is the band's start cycle,
+so the streams run at 137 / 13.392 = 10.23 M words/s at the nominal period.
+A gap in the case (see below) suppresses the words whose cycle falls inside
+it; those samples are lost, and the next word keeps its own number and cycle.
+
+Case files
+----------
+
+Each run reads the folder ``tests/cases/<run>/``, written by
+``model/gen_cases.py``. All files are text for ``$readmemh``, one value per
+line.
+
+=====================  ========================================================
+file                   content
+=====================  ========================================================
+``params.hex``         32-bit values in this order: cycles to run, start cycle
+                       of e1, e6, l5, gap start and gap length for e1, e6, l5
+                       (six values, length 0 for none), core reset cycle and
+                       length (0 for none), ring reset cycle and length,
+                       ``m_axis_tready`` ready percentage, ``code_req_ready``
+                       ready percentage, code response latency in cycles
+                       (maximum, random from 1), random seed, number of
+                       records expected, number of ring transactions, and the
+                       cycle and length of a stall in which the code
+                       generator sends no response (0 for none)
+``stream_e1.hex``      stream words (2 hex digits per line), likewise
+``stream_e6.hex``,     ``stream_e6.hex`` and ``stream_l5.hex``; word n on line n
+``stream_l5.hex``
+``chips.hex``          32-bit chip words; the words of channel {band, ch}
+                       start at line ``chip_base`` for that channel and follow
+                       one another
+``chip_base.hex``      64 lines, line {band, ch}: first line of that channel's
+                       chip words in ``chips.hex``
+``ring.hex``           ring transactions, four lines each: core cycle at or
+                       after which to send, command (01 write, 02 read),
+                       address, data (write data, or the expected read value,
+                       ``FFFFFFFF`` for any)
+``records.hex``        expected records, six 64-bit beats each
+=====================  ========================================================
+
+A channel restart (a write to CHANNEL[c]) rewinds the code generator for that
+channel: its next response starts again at ``chip_base``. The model writes
+each restart's chips from that point.
+
+Runs
+----
+
+============  ==================================================================
+run           what it covers
+============  ==================================================================
+workload      every channel on every band, N = 16 blocks, 20,000 cycles; prints
+              ``FIGURE lane_capacity_msps`` from the lane counters read over the
+              ring
+idle          no channel enabled, streams running, 20,000 cycles
+e1_four       E1 channels 0 to 3 alone, 20,000 cycles
+lane_load     one, two and three channels on lanes (R1)
+retune        N changed and channels toggled while tracking (R2)
+stream_gap    a stopped stream and a late stream (R3, R7); E6 stops just before
+              channel 3's dump, so the combiner's timeout overlaps channel 4's
+              dump; E6 pauses 10 us and must rejoin every channel
+code_stall    the code generator withholds responses for 35 blocks; every
+              channel's lanes are lapped, skip, and the channels dump and
+              update again after the skip
+core_reset    core reset in mid-traffic with requests outstanding and a record
+              half sent, then a ring access and a code request in the first
+              cycle after it (R4, R5)
+ring_reset    ring reset in mid-traffic, then a ring access in the first cycle
+              after it (R5)
+ready_random  random ``m_axis_tready`` and ``code_req_ready`` with protocol
+              assertions (R6)
+e1_offset     E1 started half a chip off (R9)
+============  ==================================================================
+
+Every run ends with ``BENCH PASS`` when all expected records matched, every
+expected ring read matched, and no assertion failed. A watchdog ends a run
+that does not finish.
