@@ -37,9 +37,7 @@ file                   content
                        ``m_axis_tready`` ready percentage, ``code_req_ready``
                        ready percentage, code response latency in cycles
                        (maximum, random from 1), random seed, number of
-                       records expected, number of ring transactions, and the
-                       cycle and length of a stall in which the code
-                       generator sends no response (0 for none)
+                       records expected, number of ring transactions
 ``stream_e1.hex``      stream words (2 hex digits per line), likewise
 ``stream_e6.hex``,     ``stream_e6.hex`` and ``stream_l5.hex``; word n on line n
 ``stream_l5.hex``
@@ -53,6 +51,9 @@ file                   content
                        address, data (write data, or the expected read value,
                        ``FFFFFFFF`` for any)
 ``records.hex``        expected records, six 64-bit beats each
+``code_stall.hex``     (``code_stall`` only) first cycle and length of a
+                       window in which the code generator shows no response;
+                       the held responses follow in request order
 =====================  ========================================================
 
 A channel restart (a write to CHANNEL[c]) rewinds the code generator for that

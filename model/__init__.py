@@ -1,0 +1,1 @@
+"""Tisdale-TRK reference model"""

@@ -1,0 +1,373 @@
+#!/usr/bin/env python3
+"""Testbench case writer"""
+
+import argparse
+import math
+import os
+import sys
+import time
+
+import numpy as np
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import registers as reg
+from model.block import BURST_CYCLES, CodeStall, record_lines
+from model.lane import BANDS, BAND_NAMES, E1, E6
+from model.scenario import READ_PITCH, WRITE_PITCH, Scenario, Track
+from model.signal import Satellite, chip_words
+from model.stream import word_cycle
+
+HEADER = "// Written by model/gen_cases.py, do not edit"
+STREAM_START = 100
+CHIP_MARGIN = 256
+
+# Loop gains written to GAIN_CODE, GAIN_IONO, GAIN_PHASE and GAIN_FREQ. The
+# reset values of the combiner description are written because the register
+# file resets them to zero. The E1 offset run uses a fast delay loop so that
+# the pull-in shows within a bench run.
+GAINS = (64, 200, 55, 56)
+E1_OFFSET_GAINS = (65535, 0, 360, 2500)
+
+# Words per band that arrive in exactly the same cycles as word 0 onwards
+LOCKSTEP_WORDS = 125
+LOCKSTEP_CYCLES = 1674
+
+
+def satellites(count, seed=7):
+    """A fixed constellation with spread code delays, Doppler and ionosphere."""
+    generator = np.random.default_rng(seed)
+    result = []
+    for n in range(count):
+        result.append(Satellite(
+            number=n + 1,
+            position=float(generator.uniform(200.0, 900.0)),
+            doppler=float(generator.uniform(-3500.0, 3500.0)),
+            phase=float(generator.uniform(0.0, 1.0)),
+            iono=float(generator.uniform(0.01, 0.08)),
+            iono_rate=float(generator.uniform(-2e-4, 2e-4)),
+            cn0=float(generator.uniform(52.0, 58.0)),
+        ))
+    return result
+
+
+def handover_error(channel):
+    """A small loop-state error at hand-over, different per channel."""
+    generator = np.random.default_rng(100 + channel)
+    return (float(generator.uniform(-0.05, 0.05)), float(generator.uniform(-0.005, 0.005)),
+            float(generator.uniform(-0.05, 0.05)), float(generator.uniform(-20.0, 20.0)))
+
+
+def tracks(channels, constellation, mask=0b111):
+    return [Track(c, constellation[c], mask, handover_error(c)) for c in channels]
+
+
+def start_all(scenario, transactions, cycle, pending, after=0):
+    """Start tracks in the order that reaches the earliest start blocks."""
+    pending = list(pending)
+    while pending:
+        best = None
+        for track in pending:
+            landing = cycle + 4 * WRITE_PITCH + 200
+            common = scenario.trace.blk_common(landing)
+            start = max(track.start, common + 2)
+            start += ((track.channel + 1) % 16 - start) % 16
+            if best is None or start < best[0]:
+                best = (start, track)
+        pending.remove(best[1])
+        cycle = scenario.start_track(transactions, cycle, best[1], after)
+    return cycle
+
+
+def configure(scenario, cycle):
+    transactions = [reg.Transaction(cycle, reg.WRITE, reg.CONFIG,
+                                    reg.config_word(scenario.lanes, scenario.dump_log2, scenario.dump_shift))]
+    cycle += WRITE_PITCH
+    for n, gain in enumerate(scenario.gains):
+        transactions.append(reg.Transaction(cycle, reg.WRITE, reg.GAIN_CODE + n, gain))
+        cycle += WRITE_PITCH
+    transactions.append(reg.Transaction(cycle, reg.READ, reg.ID, reg.ID_VALUE))
+    return transactions, cycle + READ_PITCH
+
+
+def quiet_end(cycles, channels, start=STREAM_START):
+    """A run length near cycles whose last two blocks hold no dump, so every dump is served before the streams end."""
+    residues = {c % 16 for c in channels}
+    index = (cycles - start) * 1000 // (32 * 13392)
+    while index % 16 in residues or (index - 1) % 16 in residues:
+        index += 1
+    return word_cycle(start, 32 * index + 31) + 40
+
+
+def block_complete(scenario, index, band=E1, after=0):
+    return scenario.trace.block(band, index, after).complete
+
+
+# Runs
+
+def run_workload(lanes, constellation):
+    # lengthen the run past 20,000 cycles only if the last dumps would meet the end of the streams
+    for cycles in range(20000, 22000, 25):
+        scenario = Scenario("workload", tracks(range(4 * lanes), constellation), lanes=lanes,
+                            cycles=cycles, start=(STREAM_START,) * 3, gains=GAINS)
+        transactions, cycle = configure(scenario, 40)
+        start_all(scenario, transactions, cycle, scenario.tracks)
+
+        # read every lane's counters at the end
+        cycle = 20000 - 2 * 3 * lanes * READ_PITCH - 400
+        for band in BANDS:
+            for lane in range(lanes):
+                index = reg.lane_index(band, lane)
+                for address in (reg.LANE_SAMPLES + 2 * index, reg.LANE_BUSY + 2 * index):
+                    transactions.append(reg.Transaction(cycle, reg.READ, address, reg.ANY))
+                    cycle += READ_PITCH
+        if not scenario.run(transactions).doubts:
+            break
+    return scenario, transactions
+
+
+def run_idle(lanes, constellation):
+    scenario = Scenario("idle", [], lanes=lanes, cycles=20000, start=(STREAM_START,) * 3, gains=GAINS)
+    transactions, cycle = configure(scenario, 40)
+    transactions.append(reg.Transaction(scenario.cycles // 2, reg.READ, reg.BLOCK, reg.ANY))
+    return scenario, transactions
+
+
+def run_e1_four(lanes, constellation):
+    scenario = Scenario("e1_four", tracks(range(4), constellation, mask=0b001), lanes=lanes,
+                        cycles=20000, start=(STREAM_START,) * 3, gains=GAINS)
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+    return scenario, transactions
+
+
+def run_lane_load(lanes, constellation):
+    channels = [0, 4, 5] + ([8, 9, 10] if lanes > 2 else [1, 2])
+    scenario = Scenario("lane_load", tracks(channels, constellation), lanes=lanes,
+                        cycles=quiet_end(30000, channels), start=(STREAM_START,) * 3, gains=GAINS)
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+    return scenario, transactions
+
+
+def run_retune(lanes, constellation):
+    channels = [1, 2, 5, 6]
+    scenario = Scenario("retune", tracks(channels, constellation), lanes=lanes,
+                        cycles=quiet_end(37000, channels + [3]), start=(STREAM_START,) * 3, gains=GAINS)
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+
+    # lengthen N to 32 blocks before the first dumps, in a block without dumps
+    config = reg.config_word(lanes, 1, scenario.dump_shift + 1)
+    transactions.append(reg.Transaction(block_complete(scenario, 28) + 100, reg.WRITE, reg.CONFIG, config))
+
+    # disable channel 2 between its bursts, then start channel 3
+    transactions.append(reg.Transaction(block_complete(scenario, 44) + 330, reg.WRITE, reg.CHANNEL + 2,
+                                        reg.channel_word(0, 0)))
+    late = Track(3, constellation[3], 0b111, handover_error(3), start=0)
+    scenario.tracks.append(late)
+    start_all(scenario, transactions, block_complete(scenario, 45) + 100, [late])
+    return scenario, transactions
+
+
+def run_stream_gap(lanes, constellation):
+    start = (STREAM_START, STREAM_START, STREAM_START + 3 * LOCKSTEP_CYCLES)
+    channels = [3, 4, 8, 9] if lanes > 2 else [3, 4, 5, 6]
+    probe = Scenario("stream_gap", tracks(channels, constellation), lanes=lanes, cycles=quiet_end(27000, channels),
+                     start=start, gains=GAINS)
+    transactions, cycle = configure(probe, 40)
+    start_all(probe, transactions, cycle, probe.tracks)
+
+    # stop E6 inside the block of channel 3's first dump, for 10 us
+    dump_block = [s for track, s, _, _ in probe.plans if track.channel == 3][0] + 15
+    gap_start = block_complete(probe, dump_block, E6) - 150
+    gap = ((0, 0), (gap_start, 1370), (0, 0))
+    scenario = Scenario("stream_gap", tracks(channels, constellation), lanes=lanes, cycles=quiet_end(27000, channels),
+                        start=start, gap=gap, gains=GAINS)
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+    return scenario, transactions
+
+
+def run_code_stall(lanes, constellation):
+    channels = [0, 1, 2]
+    length = 35 * 428
+
+    # try stall starts between lane bursts until every lane is lapped and one update times out
+    for index in range(26, 40):
+        scenario = Scenario("code_stall", tracks(channels, constellation), lanes=lanes, cycles=quiet_end(42000, channels),
+                            start=(STREAM_START,) * 3, gains=GAINS)
+        stall_start = block_complete(scenario, index) + 6 + 3 * BURST_CYCLES + 60
+        scenario.code_stall = CodeStall(stall_start, length)
+        transactions, cycle = configure(scenario, 40)
+        start_all(scenario, transactions, cycle, scenario.tracks)
+        model = scenario.run(transactions)
+        lapped = {band for _, band, _, _, overrun in model.skips if overrun}
+        timed_out = any(record.beats[0] >> 13 & 7 for record in model.records)
+        if not model.doubts and lapped == set(BANDS) and timed_out:
+            return scenario, transactions
+    raise RuntimeError("code_stall: no stall start laps every lane")
+
+
+def run_core_reset(lanes, constellation):
+    before = [0, 1, 4]
+    after = [5, 6] + ([9] if lanes > 2 else [7])
+    probe = Scenario("core_reset", tracks(before, constellation), lanes=lanes, cycles=28000,
+                     start=(STREAM_START,) * 3, gains=GAINS, axis_ready=25)
+    transactions, cycle = configure(probe, 40)
+    start_all(probe, transactions, cycle, probe.tracks)
+    model = probe.run(transactions)
+
+    # reset just after the second record is offered, released between stream words
+    reset_at = model.records[1].cycle + 12
+    reset_length = 60
+    first_word = (reset_at - STREAM_START) * 1000 // 13392
+    while any(abs(word_cycle(STREAM_START, n) - reset_at - reset_length) < 7 for n in range(first_word, first_word + 20)):
+        reset_length += 1
+    scenario = Scenario("core_reset", tracks(before, constellation), lanes=lanes, cycles=28000,
+                        start=(STREAM_START,) * 3, gains=GAINS, axis_ready=25,
+                        core_reset=(reset_at, reset_length))
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+
+    # configure again and start other channels after the reset
+    restart = reset_at + reset_length + 400
+    more, cycle = configure(scenario, restart)
+    transactions.extend(more)
+    late = tracks(after, constellation)
+    scenario.tracks.extend(late)
+    start_all(scenario, transactions, cycle, late, after=reset_at)
+    return scenario, transactions
+
+
+def run_ring_reset(lanes, constellation):
+    channels = [0, 5] + ([9] if lanes > 2 else [6])
+    scenario = Scenario("ring_reset", tracks(channels, constellation), lanes=lanes, cycles=quiet_end(22000, channels),
+                        start=(STREAM_START,) * 3, gains=GAINS, ring_reset=(12000, 60))
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+    transactions.append(reg.Transaction(12600, reg.READ, reg.BLOCK, reg.ANY))
+    transactions.append(reg.Transaction(12600 + READ_PITCH, reg.WRITE, reg.GAIN_CODE, GAINS[0]))
+    return scenario, transactions
+
+
+def run_ready_random(lanes, constellation):
+    channels = [0, 1, 4, 6] + ([8, 11] if lanes > 2 else [2, 7])
+    scenario = Scenario("ready_random", tracks(channels, constellation), lanes=lanes, cycles=quiet_end(26000, channels),
+                        start=(STREAM_START,) * 3, gains=GAINS, axis_ready=40, code_ready=50,
+                        code_latency=20, seed=5)
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+    return scenario, transactions
+
+
+def run_e1_offset(lanes, constellation):
+    track = Track(1, constellation[1], 0b001, (0.5, 0.0, 0.0, 0.0))
+    scenario = Scenario("e1_offset", [track], lanes=lanes, cycles=quiet_end(118000, [1]),
+                        start=(STREAM_START,) * 3, gains=E1_OFFSET_GAINS)
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+    return scenario, transactions
+
+
+RUNS = {
+    "workload": run_workload,
+    "idle": run_idle,
+    "e1_four": run_e1_four,
+    "lane_load": run_lane_load,
+    "retune": run_retune,
+    "stream_gap": run_stream_gap,
+    "code_stall": run_code_stall,
+    "core_reset": run_core_reset,
+    "ring_reset": run_ring_reset,
+    "ready_random": run_ready_random,
+    "e1_offset": run_e1_offset,
+}
+
+
+# Files
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def chip_files(scenario):
+    """chips.hex lines and chip_base.hex lines for every channel that starts."""
+    lines = []
+    base = [0] * 64
+    blocks = scenario.cycles / 428.0 + 2
+    for band in BANDS:
+        per_block = 64 * (0.05, 0.25, 0.5)[band] * 1.001
+        needed = int(math.ceil((blocks * per_block + CHIP_MARGIN) / 32))
+        for channel in range(4 * scenario.lanes):
+            sequence = scenario.chips[band][channel]
+            base[16 * band + channel] = len(lines)
+            if len(sequence) == 0:
+                continue
+            words = chip_words(sequence, min(needed, len(sequence) // 32))
+            lines.extend(f"{word:08x}" for word in words)
+    return lines, [f"{value:08x}" for value in base]
+
+
+def params_lines(scenario, records, transactions):
+    values = [scenario.cycles, *scenario.start]
+    for gap_start, gap_length in scenario.gap:
+        values += [gap_start, gap_length]
+    values += [*scenario.core_reset, *scenario.ring_reset, scenario.axis_ready, scenario.code_ready,
+               scenario.code_latency, scenario.seed, len(records), len(transactions)]
+    return [f"{value & 0xFFFFFFFF:08x}" for value in values]
+
+
+def write_case(folder, scenario, transactions, model):
+    os.makedirs(folder, exist_ok=True)
+    records = model.records
+    write_lines(os.path.join(folder, "params.hex"), params_lines(scenario, records, transactions))
+    for band in BANDS:
+        write_lines(os.path.join(folder, f"stream_{BAND_NAMES[band]}.hex"),
+                    [f"{word:02x}" for word in scenario.streams[band]])
+    chips, base = chip_files(scenario)
+    write_lines(os.path.join(folder, "chips.hex"), chips)
+    write_lines(os.path.join(folder, "chip_base.hex"), base)
+    ring = []
+    for transaction in scenario.transactions:
+        ring.extend(f"{value:08x}" for value in transaction.lines())
+    write_lines(os.path.join(folder, "ring.hex"), ring)
+    write_lines(os.path.join(folder, "records.hex"), record_lines(records))
+    stall = scenario.code_stall
+    if stall.length:
+        write_lines(os.path.join(folder, "code_stall.hex"), [f"{stall.start:08x}", f"{stall.length:08x}"])
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--lanes", type=int, default=3, help="LANES_PER_BAND")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    args = parser.parse_args(argv)
+
+    names = args.runs or list(RUNS)
+    constellation = satellites(16)
+    failed = 0
+    for name in names:
+        began = time.time()
+        scenario, transactions = RUNS[name](args.lanes, constellation)
+        model = scenario.run(transactions)
+        if model.doubts:
+            failed += 1
+            print(f"{name}: FAILED, the outcome depends on timing:")
+            for doubt in model.doubts:
+                print(f"  {doubt}")
+            continue
+        write_case(os.path.join(args.out, name), scenario, scenario.transactions, model)
+        print(f"{name}: {len(model.records)} records, {len(scenario.transactions)} ring transactions, "
+              f"{len(model.bursts)} bursts, {time.time() - began:.1f} s")
+    print(f"{len(names) - failed} written, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module trk_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic meta;
+  logic sync;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta <= 1'b0;
+      sync <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      sync <= meta;
+    end
+  end
+
+  // Pass the pin straight through in test mode so that scan controls the reset
+  assign rst_out_n = test_mode ? rst_in_n : sync;
+
+endmodule

@@ -1,0 +1,69 @@
+"""Block-level rules seen in the generated runs"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+
+from model import gen_cases
+
+CONSTELLATION = gen_cases.satellites(16)
+
+
+def build(name, lanes=3):
+    scenario, transactions = gen_cases.RUNS[name](lanes, CONSTELLATION)
+    model = scenario.run(transactions)
+    assert not model.doubts, model.doubts
+    return scenario, model
+
+
+def headers(model):
+    return [record.beats[0] for record in model.records]
+
+
+def test_workload_dumps():
+    scenario, model = build("workload")
+    assert {record.channel for record in model.records} == set(range(12))
+    for n, header in enumerate(headers(model)):
+        channel, block = header >> 32 & 0xFF, header >> 16 & 0xFFFF
+        assert header >> 48 == 0xA55A and header >> 40 & 0xFF == 6
+        assert block % 16 == channel % 16, f"channel {channel} dumped block {block}"
+        assert header & 0xFF == n and header >> 9 & 0x7F == 0
+    busy = sum(64 for burst in model.bursts)
+    print(f"    {len(model.records)} records, {len(model.bursts)} bursts, {busy} lane cycles")
+
+
+def test_workload_at_four_lanes():
+    scenario, model = build("workload", lanes=4)
+    assert {record.channel for record in model.records} >= set(range(12))
+
+
+def test_retune_interval():
+    scenario, model = build("retune")
+    blocks = {}
+    for record in model.records:
+        blocks.setdefault(record.channel, []).append(record.block)
+    assert blocks[1][1] - blocks[1][0] == 32, blocks
+    assert 2 in blocks and max(blocks[2]) < 60 and 3 in blocks, blocks
+
+
+def test_stream_gap_flags():
+    scenario, model = build("stream_gap")
+    missing = [header >> 13 & 7 for header in headers(model)]
+    lost = [header >> 10 & 7 for header in headers(model)]
+    assert 0b010 in missing and missing[-1] == 0
+    assert any(value & 0b010 for value in lost)
+
+
+def test_code_stall_skips():
+    scenario, model = build("code_stall")
+    assert {band for _, band, _, _, overrun in model.skips if overrun} == {0, 1, 2}
+    after = [h for h in headers(model) if h >> 9 & 1]
+    assert after and all(h >> 10 & 7 for h in after[:3])
+    assert any(h >> 13 & 7 for h in headers(model)), "no update timed out"
+
+
+def test_core_reset_sequence():
+    scenario, model = build("core_reset")
+    sequence = [h & 0xFF for h in headers(model)]
+    assert sequence.count(0) == 2, sequence
