@@ -345,7 +345,7 @@ def write_case(folder, scenario, transactions, model):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--lanes", type=int, default=3, help="LANES_PER_BAND")
+    parser.add_argument("--lanes", type=int, default=2, help="LANES_PER_BAND")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     args = parser.parse_args(argv)
 

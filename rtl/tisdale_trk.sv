@@ -1,7 +1,7 @@
 // Tisdale-TRK top level
 
 module tisdale_trk #(
-  parameter int LANES_PER_BAND = 3
+  parameter int LANES_PER_BAND = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

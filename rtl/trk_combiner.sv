@@ -731,8 +731,10 @@ module trk_combiner #(
             state_word1 <= sp_rdata[64*k +: 64];
           end else if (return_index[k] == 4'd3) begin
             taps[k][159:128] <= sp_rdata[64*k +: 32];
+          end else if (return_index[k][1]) begin
+            taps[k][127:64] <= sp_rdata[64*k +: 64];
           end else begin
-            taps[k][{1'b0, return_index[k][1], 6'd0} +: 64] <= sp_rdata[64*k +: 64];
+            taps[k][63:0] <= sp_rdata[64*k +: 64];
           end
         end
       end

@@ -1,0 +1,98 @@
+# Tisdale-TRK build
+
+DESIGN := tisdale_trk
+LANES_PER_BAND ?= 2
+THREADS ?= 4
+OUT ?= build/$(DESIGN)
+MUTANTS ?= 0
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth scan floorplan place flow tools early check-floorplan bench ci FORCE
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RTL_LIST ?= rtl/files.f
+RTL := $(shell sed -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+SDC := constraints/func.sdc
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+all: place
+
+# Stage targets
+synth: $(OUT)/1_synth.v
+scan: $(OUT)/2_scan.odb
+floorplan: $(OUT)/3_floorplan.odb
+place: $(OUT)/4_place.odb
+flow: place
+
+# Record a stage's inputs by content, and touch the record only when they change
+# A stage is therefore redone after a real edit, never after a checkout or a copy that only moves dates.
+define digest
+	@mkdir -p $(@D) $(OUT)/logs $(OUT)/reports
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Synthesis
+$(OUT)/1_synth.digest: $(RTL_LIST) $(RTL) flow/synth.tcl flow/lib/abc_area.script FORCE
+	$(call digest,LANES_PER_BAND=$(LANES_PER_BAND))
+
+$(OUT)/1_synth.v: $(OUT)/1_synth.digest
+	DESIGN=$(DESIGN) OUT=$(OUT) LANES_PER_BAND=$(LANES_PER_BAND) PERIOD_NS=7.30 RTL_LIST=$(RTL_LIST) \
+	CELL_LIB=$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	MACRO_LIBS="$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" ABC_SCRIPT=flow/lib/abc_area.script \
+	yosys -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
+
+# Scan replacement
+$(OUT)/2_scan.digest: $(OUT)/1_synth.v flow/$(DESIGN)/scan.tcl $(FLOW_LIB) FORCE
+	$(call digest,)
+
+$(OUT)/2_scan.odb: $(OUT)/2_scan.digest
+	OUT=$(OUT) THREADS=$(THREADS) LANES_PER_BAND=$(LANES_PER_BAND) $(OPENROAD) flow/$(DESIGN)/scan.tcl \
+	  | tee $(OUT)/logs/2_scan.log
+
+# Floorplan, pins and power grid
+$(OUT)/3_floorplan.digest: $(OUT)/2_scan.odb flow/$(DESIGN)/floorplan.tcl $(FLOW_LIB) $(SDC) FORCE
+	$(call digest,)
+
+$(OUT)/3_floorplan.odb: $(OUT)/3_floorplan.digest
+	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/floorplan.tcl | tee $(OUT)/logs/3_floorplan.log
+
+# Global placement, scan stitching and legalization
+$(OUT)/4_place.digest: $(OUT)/3_floorplan.odb flow/$(DESIGN)/place.tcl $(FLOW_LIB) $(SDC) FORCE
+	$(call digest,)
+
+$(OUT)/4_place.odb: $(OUT)/4_place.digest
+	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/place.tcl | tee $(OUT)/logs/4_place.log
+
+# Checks
+tools:
+	@for tool in yosys openroad sta verilator iverilog klayout signoff; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@yosys -p 'help read_slang' > /dev/null || { echo "yosys lacks read_slang"; exit 1; }
+	@test -d $(PLATFORM) || { echo "missing platform $(PLATFORM)"; exit 1; }
+	@test -d $(SRAM_VIEWS) || { echo "missing SRAM views $(SRAM_VIEWS)"; exit 1; }
+	@echo "tools present"
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+early: $(OUT)/4_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb
+
+check-floorplan: $(OUT)/4_place.odb
+	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) scripts/check_floorplan.tcl | tee $(OUT)/logs/check_floorplan.log
+
+# Continuous integration, in order
+ci: tools
+	$(MAKE) bench
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+comma := ,
