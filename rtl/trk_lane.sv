@@ -1191,7 +1191,11 @@ module trk_lane #(
       if (!rst_n) begin
         out <= '0;
       end else if (pack_go && hold_dump) begin
-        out[16*pack_value[1:0] +: 16] <= rounded;
+        for (int j = 0; j < 4; j++) begin
+          if (pack_value[1:0] == 2'(j)) begin
+            out[16*j +: 16] <= rounded;
+          end
+        end
       end else if (pack_go) begin
         case (pack_unit)
           3'd0: out[23:0] <= pack_sum;

@@ -153,7 +153,11 @@ module trk_sample_in #(
     if (!rst_n) begin
       wr_data <= '0;
     end else if (take_word) begin
-      wr_data[8*position[1:0] +: 8] <= word;
+      for (int j = 0; j < 4; j++) begin
+        if (position[1:0] == 2'(j)) begin
+          wr_data[8*j +: 8] <= word;
+        end
+      end
     end
   end
 
