@@ -51,7 +51,7 @@ file                   content
                        address, data (write data, or the expected read value,
                        ``FFFFFFFF`` for any)
 ``records.hex``        expected records, six 64-bit beats each
-``code_stall.hex``     (``code_stall`` only) first cycle and length of a
+``code_stall.hex``     (``code_stall`` and ``core_reset``) first cycle and length of a
                        window in which the code generator shows no response;
                        the held responses follow in request order
 =====================  ========================================================
@@ -73,21 +73,29 @@ idle          no channel enabled, streams running, 20,000 cycles
 e1_four       E1 channels 0 to 3 alone, 20,000 cycles
 lane_load     one, two and three channels on lanes (R1)
 retune        N changed and channels toggled while tracking (R2)
-stream_gap    a stopped stream and a late stream (R3, R7); E6 stops just before
-              channel 3's dump, so the combiner's timeout overlaps channel 4's
-              dump; E6 pauses 10 us and must rejoin every channel
+stream_gap    a stopped stream and a late stream (R3, R7); E6 stops inside
+              channel 3's first dump block, so channels 3 and 4 update with
+              E6 missing; E6 pauses 10 us and must rejoin every channel
 code_stall    the code generator withholds responses for 35 blocks; every
               channel's lanes are lapped, skip, and the channels dump and
               update again after the skip
 core_reset    core reset in mid-traffic with requests outstanding and a record
               half sent, then a ring access and a code request in the first
               cycle after it (R4, R5)
-ring_reset    ring reset in mid-traffic, then a ring access in the first cycle
-              after it (R5)
+ring_reset    ring reset while a write's handshake is under way, then a ring
+              access in the first cycle after it; the written register must
+              read back as before or as written (R5)
 ready_random  random ``m_axis_tready`` and ``code_req_ready`` with protocol
               assertions (R6)
 e1_offset     E1 started half a chip off (R9)
 ============  ==================================================================
+
+Before a core reset the testbench holds ``m_axis_tready`` low for one cycle
+and fails the run unless chip requests are outstanding and a record is half
+sent. After a core reset it offers one code response with nothing
+outstanding and expects CODE_ERROR in STATUS at the end. After a ring reset
+it reads back the last write that may have been in its handshake. Lines of a
+case file that begin with ``//`` are comments.
 
 Every run ends with ``BENCH PASS`` when all expected records matched, every
 expected ring read matched, and no assertion failed. A watchdog ends a run

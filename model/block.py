@@ -19,10 +19,12 @@ MARKER = 0xA55A
 RECORD_BEATS = 6
 
 # Nominal delays in core cycles. Results never depend on them, but they
-# decide the order of events that the cases keep far apart.
+# decide the order of events that the cases keep far apart. A dump notice
+# follows its burst by about 50 cycles in the RTL, because the holding bank
+# and the four dump writes pass the state port first.
 BLOCK_DELAY = 6
 BURST_CYCLES = 68
-NOTICE_DELAY = 24
+NOTICE_DELAY = 50
 UPDATE_CYCLES = 40
 INIT_CYCLES = 16
 RESPONSE_DELAY = 8
@@ -170,6 +172,8 @@ class BlockModel:
         self.results = []
         self.channel_writes = []
         self.skips = []
+        self.lost_marks = []
+        self.notices = []
         self.queue = []
         self.order = 0
         self.epoch = 0
@@ -298,6 +302,7 @@ class BlockModel:
             elif later(channel.start, common + 2):
                 self.doubt(cycle, f"band {band} skips before channel {c} reaches its start block {channel.start}")
             channel.lost[band] = True
+            self.lost_marks.append((cycle, band, c, channel.next_dump))
             if channel.pending is None and not channel.updating:
                 channel.next_dump = next_congruent(common + 2, c % 16) & BLOCK_MASK
             elif channel.pending is not None and cycle - channel.pending.first < GUARD:
@@ -437,6 +442,7 @@ class BlockModel:
 
     def _notice(self, cycle, band, c, block, slot, generation):
         channel = self.channels[c]
+        self.notices.append((cycle, band, c))
         if cycle > self.timing.cycles - 100:
             self.doubt(cycle, f"band {band} notice of channel {c} as the streams end")
         if channel.updating and block == channel.next_dump and cycle - channel.update_start < GUARD:
@@ -696,6 +702,20 @@ class BlockModel:
             for burst_cycle, band, c, block, dump in self.bursts:
                 if dump and window[0] - GUARD <= burst_cycle + BURST_CYCLES and burst_cycle <= window[1] + GUARD:
                     self.doubt(window[0], f"configuration write lands near a dump of channel {c}")
+        # A skip marks the channel lost for the record being offered or the next
+        # one, and moves a dump that has not been noticed yet, so it must stay
+        # clear of the channel's dump bursts, notices and record offers.
+        for cycle, band, c, dump_block in self.lost_marks:
+            for burst_cycle, other, channel, block, dump in self.bursts:
+                if (channel == c and other != band and (dump or block == dump_block)
+                        and abs(burst_cycle - cycle) < GUARD):
+                    self.doubt(cycle, f"band {band} skip meets the band {other} dump burst of channel {c}")
+            for notice_cycle, other, channel in self.notices:
+                if channel == c and abs(notice_cycle - cycle) < GUARD:
+                    self.doubt(cycle, f"band {band} skip meets the band {other} dump notice of channel {c}")
+            for update_cycle, channel, block, _, _ in self.updates:
+                if channel == c and abs(update_cycle - cycle) < GUARD:
+                    self.doubt(cycle, f"band {band} skip meets the record of channel {c} block {block}")
         for window, c in self.state_writes:
             for update_cycle, channel, block, _, _ in self.updates:
                 if channel == c and window[0] - GUARD <= update_cycle and update_cycle - UPDATE_CYCLES <= window[1] + GUARD:

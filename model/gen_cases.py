@@ -30,6 +30,22 @@ CHIP_MARGIN = 256
 GAINS = (64, 200, 55, 56)
 E1_OFFSET_GAINS = (65535, 0, 360, 2500)
 
+# Core reset run: the reset lands this many cycles after the model offers the
+# second record, so that the record is half sent at a low ready rate.
+RESET_AXIS_READY = 10
+RESET_AFTER_RECORD = 28
+
+# Ring reset run: the ring reset falls this many ring cycles after the status
+# byte of the cut write, and the spare loop state word takes these values
+# before, during and after it.
+CUT_EDGES_AFTER_STATUS = 3
+SPARE_WORDS = (0x0F0F1234, 0xA5A55678, 0x5A5A9ABC)
+
+# Testbench time base in picoseconds
+RESET_CYCLES = 16
+CORE_PERIOD_PS = 7300
+RING_PERIOD_PS = 40000
+
 # Words per band that arrive in exactly the same cycles as word 0 onwards
 LOCKSTEP_WORDS = 125
 LOCKSTEP_CYCLES = 1674
@@ -144,7 +160,10 @@ def run_e1_four(lanes, constellation):
 
 def run_lane_load(lanes, constellation):
     channels = [0, 4, 5] + ([8, 9, 10] if lanes > 2 else [1, 2])
-    scenario = Scenario("lane_load", tracks(channels, constellation), lanes=lanes,
+
+    # Leave channel 5 off E1, so E1 lane 1 carries channel 4 alone
+    track_list = [Track(c, constellation[c], 0b110 if c == 5 else 0b111, handover_error(c)) for c in channels]
+    scenario = Scenario("lane_load", track_list, lanes=lanes,
                         cycles=quiet_end(30000, channels), start=(STREAM_START,) * 3, gains=GAINS)
     transactions, cycle = configure(scenario, 40)
     start_all(scenario, transactions, cycle, scenario.tracks)
@@ -171,9 +190,14 @@ def run_retune(lanes, constellation):
     return scenario, transactions
 
 
-def run_stream_gap(lanes, constellation):
+def run_stream_gap(lanes, constellation, channels=None):
     start = (STREAM_START, STREAM_START, STREAM_START + 3 * LOCKSTEP_CYCLES)
-    channels = [3, 4, 8, 9] if lanes > 2 else [3, 4, 5, 6]
+
+    # Keep channel 5 out at two lanes, because its block 21 record would be
+    # offered within a few cycles of the E6 rejoin and its lost flags would
+    # depend on which comes first.
+    if channels is None:
+        channels = [3, 4, 8, 9] if lanes > 2 else [3, 4, 6, 7]
     probe = Scenario("stream_gap", tracks(channels, constellation), lanes=lanes, cycles=quiet_end(27000, channels),
                      start=start, gains=GAINS)
     transactions, cycle = configure(probe, 40)
@@ -214,41 +238,92 @@ def run_core_reset(lanes, constellation):
     before = [0, 1, 4]
     after = [5, 6] + ([9] if lanes > 2 else [7])
     probe = Scenario("core_reset", tracks(before, constellation), lanes=lanes, cycles=28000,
-                     start=(STREAM_START,) * 3, gains=GAINS, axis_ready=25)
+                     start=(STREAM_START,) * 3, gains=GAINS, axis_ready=RESET_AXIS_READY)
     transactions, cycle = configure(probe, 40)
     start_all(probe, transactions, cycle, probe.tracks)
     model = probe.run(transactions)
 
-    # reset just after the second record is offered, released between stream words
-    reset_at = model.records[1].cycle + 12
+    # reset while the second record leaves, released between stream words
+    reset_at = model.records[1].cycle + RESET_AFTER_RECORD
     reset_length = 60
     first_word = (reset_at - STREAM_START) * 1000 // 13392
     while any(abs(word_cycle(STREAM_START, n) - reset_at - reset_length) < 7 for n in range(first_word, first_word + 20)):
         reset_length += 1
-    scenario = Scenario("core_reset", tracks(before, constellation), lanes=lanes, cycles=28000,
-                        start=(STREAM_START,) * 3, gains=GAINS, axis_ready=25,
-                        core_reset=(reset_at, reset_length))
-    transactions, cycle = configure(scenario, 40)
-    start_all(scenario, transactions, cycle, scenario.tracks)
 
-    # configure again and start other channels after the reset
-    restart = reset_at + reset_length + 400
-    more, cycle = configure(scenario, restart)
-    transactions.extend(more)
-    late = tracks(after, constellation)
-    scenario.tracks.extend(late)
-    start_all(scenario, transactions, cycle, late, after=reset_at)
-    return scenario, transactions
+    # withhold chips before the reset so that requests are outstanding when it lands
+    for stall_length in range(200, 420, 20):
+        stall = CodeStall(reset_at - stall_length, stall_length)
+        scenario = Scenario("core_reset", tracks(before, constellation), lanes=lanes, cycles=28000,
+                            start=(STREAM_START,) * 3, gains=GAINS, axis_ready=RESET_AXIS_READY,
+                            core_reset=(reset_at, reset_length), code_stall=stall)
+        transactions, cycle = configure(scenario, 40)
+        start_all(scenario, transactions, cycle, scenario.tracks)
+
+        # configure again and start other channels after the reset
+        restart = reset_at + reset_length + 400
+        more, cycle = configure(scenario, restart)
+        transactions.extend(more)
+        late = tracks(after, constellation)
+        scenario.tracks.extend(late)
+        start_all(scenario, transactions, cycle, late, after=reset_at)
+
+        model = scenario.run(transactions)
+        held = [request for request in model.requests if stall.start <= request[0] < reset_at]
+        if held and not model.doubts:
+            return scenario, transactions
+    raise RuntimeError("core_reset: no code stall holds requests at the reset")
+
+
+def ring_edge_cycle(edge):
+    """Core cycle that the testbench counts at falling ring clock edge number edge.
+
+    Cycle 0 is the rising core edge after the 16 reset cycles, and the ring
+    clock falls every 40 ns from time 0.
+    """
+    cycle_zero_ps = (RESET_CYCLES + 0.5) * CORE_PERIOD_PS
+    return math.floor((edge * RING_PERIOD_PS - cycle_zero_ps) / CORE_PERIOD_PS)
+
+
+def first_ring_edge(cycle):
+    edge = 1
+    while ring_edge_cycle(edge) < cycle:
+        edge += 1
+    return edge
 
 
 def run_ring_reset(lanes, constellation):
     channels = [0, 5] + ([9] if lanes > 2 else [6])
+    write_at = 12000
+
+    # Send the write alone and assert the ring reset a few ring cycles after its
+    # status byte, while the core side handles the transfer.
+    edge = first_ring_edge(write_at) + 9 + CUT_EDGES_AFTER_STATUS
+    reset_at = ring_edge_cycle(edge - 1) + 1
+    reset_length = 60
     scenario = Scenario("ring_reset", tracks(channels, constellation), lanes=lanes, cycles=quiet_end(22000, channels),
-                        start=(STREAM_START,) * 3, gains=GAINS, ring_reset=(12000, 60))
+                        start=(STREAM_START,) * 3, gains=GAINS, ring_reset=(reset_at, reset_length))
     transactions, cycle = configure(scenario, 40)
-    start_all(scenario, transactions, cycle, scenario.tracks)
-    transactions.append(reg.Transaction(12600, reg.READ, reg.BLOCK, reg.ANY))
-    transactions.append(reg.Transaction(12600 + READ_PITCH, reg.WRITE, reg.GAIN_CODE, GAINS[0]))
+
+    # use a loop state word of a channel that never starts
+    spare = reg.state_address(reg.SRAM_E1_B, 4 * lanes - 1, 0, False)
+    transactions.append(reg.Transaction(cycle, reg.WRITE, spare, SPARE_WORDS[0]))
+    start_all(scenario, transactions, cycle + WRITE_PITCH, scenario.tracks)
+    transactions.append(reg.Transaction(write_at, reg.WRITE, spare, SPARE_WORDS[1]))
+
+    # after the reset and the bench's own accesses, write the word again and read
+    # everything that the ring has written
+    cycle = reset_at + reset_length + 4 * READ_PITCH
+    transactions.append(reg.Transaction(cycle, reg.READ, reg.BLOCK, reg.ANY))
+    cycle += READ_PITCH
+    transactions.append(reg.Transaction(cycle, reg.WRITE, spare, SPARE_WORDS[2]))
+    cycle += WRITE_PITCH
+    transactions.append(reg.Transaction(cycle, reg.READ, spare, SPARE_WORDS[2]))
+    cycle += READ_PITCH
+    transactions.append(reg.Transaction(cycle, reg.READ, reg.CONFIG,
+                                        reg.config_word(lanes, scenario.dump_log2, scenario.dump_shift)))
+    for n, gain in enumerate(scenario.gains):
+        cycle += READ_PITCH
+        transactions.append(reg.Transaction(cycle, reg.READ, reg.GAIN_CODE + n, gain))
     return scenario, transactions
 
 

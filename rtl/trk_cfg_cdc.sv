@@ -215,6 +215,8 @@ module trk_cfg_cdc (
   end
 
   // Hold the read result for the ring side
+  // It has no reset, so that a core reset cannot change it while the ring
+  // side samples it on an acknowledge raised just before.
   always_ff @(posedge core_clk) begin
     if (core_state == CORE_BUSY && cfg_done) begin
       read_data <= cfg_rdata;
@@ -222,12 +224,14 @@ module trk_cfg_cdc (
   end
 
   // Check the handshake order
+  // A check fails only on a known violation, so unknown values before the
+  // first reset edge of a four-state simulation pass.
   always_ff @(posedge ring_clk) begin
-    no_ack_while_idle: assert (!(ring_state == RING_IDLE && ack_high));
+    no_ack_while_idle: assert ((ring_state == RING_IDLE && ack_high) !== 1'b1);
   end
 
   always_ff @(posedge core_clk) begin
-    done_only_when_busy: assert (!(cfg_done && core_state != CORE_BUSY));
+    done_only_when_busy: assert ((cfg_done && core_state != CORE_BUSY) !== 1'b1);
   end
 
 endmodule

@@ -52,9 +52,10 @@ module trk_combiner #(
   localparam logic [1:0] OPEN = 2'd1;
   localparam logic [1:0] READY = 2'd2;
 
-  localparam logic [5:0] LAST_UPDATE = 6'd31;
+  localparam logic [5:0] LAST_UPDATE = 6'd33;
   localparam logic [5:0] LAST_INIT = 6'd12;
-  localparam logic [5:0] FIRST_INIT_WRITE = 6'd10;
+  localparam logic [5:0] UPDATE_WRITE = 6'd32;
+  localparam logic [5:0] INIT_WRITE = 6'd10;
   localparam logic [8:0] TIMEOUT = 9'd255;
 
   // Block arithmetic helpers
@@ -71,89 +72,74 @@ module trk_combiner #(
   endfunction
 
   // Datapath helpers
-  function automatic logic signed [15:0] window_tap(input logic [159:0] window, input logic high, input int position, input int part);
-    if (high) begin
-      return window[32*(position+1) + 16*part +: 16];
-    end
-    return window[32*position + 16*part +: 16];
-  endfunction
-
-  function automatic logic signed [15:0] sat16(input logic signed [47:0] x);
-    if (x > 48'sd32767) begin
-      return 16'sd32767;
-    end
-    if (x < -48'sd32768) begin
+  // Saturation looks at the upper bits only, because a comparison would build a
+  // full-width subtractor.
+  function automatic logic signed [15:0] clamp16(input logic signed [63:0] x);
+    if (x[63] && !(&x[62:15])) begin
       return -16'sd32768;
     end
-    return 16'(x);
+    if (!x[63] && |x[62:15]) begin
+      return 16'sd32767;
+    end
+    return x[15:0];
   endfunction
 
-  function automatic logic signed [17:0] sat18(input logic signed [47:0] x);
-    if (x > 48'sd131071) begin
-      return 18'sd131071;
-    end
-    if (x < -48'sd131072) begin
+  function automatic logic signed [17:0] clamp18(input logic signed [63:0] x);
+    if (x[63] && !(&x[62:17])) begin
       return -18'sd131072;
     end
-    return 18'(x);
+    if (!x[63] && |x[62:17]) begin
+      return 18'sd131071;
+    end
+    return x[17:0];
   endfunction
 
-  function automatic logic [5:0] leading_one(input logic [35:0] x);
-    logic [5:0] position;
-    position = 6'd0;
-    for (int n = 0; n < 36; n++) begin
-      if (x[n]) begin
-        position = 6'(n);
+  // Find the leading one by halving the window, so that the depth grows with the log of the width
+  function automatic logic [5:0] leading_one(input logic [63:0] x);
+    logic [5:0]  position;
+    logic [63:0] window;
+    window = x;
+    for (int k = 5; k >= 0; k--) begin
+      position[k] = |(window >> (1 << k));
+      if (position[k]) begin
+        window = window >> (1 << k);
       end
     end
     return position;
   endfunction
 
-  function automatic logic signed [15:0] normalize(input logic signed [35:0] num, input logic [5:0] lead, input logic zero);
-    logic signed [47:0] shifted;
-    if (zero) begin
-      return 16'sd0;
-    end
-    if (lead <= 6'd12) begin
-      shifted = 48'(num) <<< (6'd12 - lead);
-    end else begin
-      shifted = 48'(num) >>> (lead - 6'd12);
-    end
-    return sat16(shifted);
+  function automatic logic signed [15:0] tap16(input logic [159:0] taps, input int tap, input int part);
+    return taps[32*(tap-2) + 16*part +: 16];
   endfunction
 
-  function automatic logic signed [17:0] lerp_out(input logic signed [35:0] product);
-    return 18'(product >>> 14);
+  function automatic logic signed [17:0] window_tap(input logic [159:0] taps, input logic high, input int position, input int part);
+    if (high) begin
+      return 18'(tap16(taps, position + 3, part));
+    end
+    return 18'(tap16(taps, position + 2, part));
   endfunction
 
+  function automatic logic signed [17:0] lerp_value(input logic signed [34:0] product);
+    return product[31:14];
+  endfunction
+
+  function automatic logic [15:0] lerp16(input logic signed [34:0] product);
+    return product[29:14];
+  endfunction
+
+  // Place the model delay in the tap window: j is 4 when the point lies at or past tap 4
   function automatic logic [14:0] tap_point(input logic signed [31:0] offset, input logic half_chip);
-    logic signed [17:0] x;
-    if (half_chip) begin
-      x = 18'sd65536 - 18'(offset >>> 17);
-    end else begin
-      x = 18'sd65536 - 18'(offset >>> 16);
+    logic signed [15:0] y;
+    logic [13:0]        fraction;
+    y = half_chip ? 16'(offset >>> 17) : offset[31:16];
+    fraction = 14'(~y) + 14'd1;
+    if (y[15] && (!y[14] || y[13:0] == 14'd0)) begin
+      return {1'b1, 14'h3FFF};
     end
-    if (x < 18'sd49152) begin
-      x = 18'sd49152;
+    if (!y[15] && y[14] && |y[13:0]) begin
+      return {1'b0, 14'h0000};
     end
-    if (x > 18'sd81919) begin
-      x = 18'sd81919;
-    end
-    return {x[16], x[13:0]};
-  endfunction
-
-  function automatic logic signed [20:0] nco_step(input logic signed [31:0] dopp);
-    logic signed [32:0] rounded;
-    rounded = 33'(dopp) + 33'sd2048;
-    return 21'(rounded >>> 12);
-  endfunction
-
-  function automatic logic [31:0] carrier_rate(input logic signed [20:0] step, input logic [1:0] band);
-    case (band)
-      2'd0: carrier_rate = 32'(32'(step) * 32'sd154);
-      2'd1: carrier_rate = 32'(32'(step) * 32'sd125);
-      default: carrier_rate = 32'(32'(step) * 32'sd115);
-    endcase
+    return {y[15] || y == 16'sd0, fraction};
   endfunction
 
   // Values are floor(2047 sin(2 pi k / 256) + 0.5); the model computes the same table.
@@ -241,13 +227,15 @@ module trk_combiner #(
   endfunction
 
   // Channel table
+  // Block numbers of a channel keep fixed low bits (c for the dump blocks, c + 1
+  // for the start block), so only bits 15:4 are stored.
   logic [1:0]  entry_state [NCH];
   logic [2:0]  entry_present [NCH];
   logic [2:0]  entry_slot [NCH];
   logic [8:0]  entry_age [NCH];
-  logic [15:0] start_block [NCH];
-  logic [15:0] next_dump [NCH];
-  logic [15:0] pred_blk [NCH];
+  logic [11:0] start_block [NCH];
+  logic [11:0] next_dump [NCH];
+  logic [11:0] pred_blk [NCH];
   logic [2:0]  lost [NCH];
   logic [NCH-1:0] ready;
   logic [NCH-1:0] restart_pending;
@@ -261,10 +249,11 @@ module trk_combiner #(
   logic [2:0]  op_present;
   logic [2:0]  op_slot;
   logic [2:0]  op_log2;
-  logic [15:0] op_gap;
+  logic [11:0] op_gap;
   logic [6:0]  op_latency;
   logic        rates_checked;
   logic [5:0]  step;
+  logic        advance;
   logic [7:0]  sequence_number;
 
   // Port access state per bank
@@ -289,8 +278,6 @@ module trk_combiner #(
   logic        start_update;
   logic        start_init;
   logic        abort;
-  logic        stall;
-  logic        advance;
   logic        accesses_done;
   logic        rates_written;
   logic        done;
@@ -328,7 +315,7 @@ module trk_combiner #(
       for (int b = 0; b < 3; b++) begin
         automatic int lane = 4 * b + c / 4;
         automatic logic hit;
-        hit = dump_valid[lane] && dump_ch[4*lane +: 4] == 4'(c) && dump_blk[16*lane +: 16] == next_dump[c];
+        hit = dump_valid[lane] && dump_ch[4*lane +: 4] == 4'(c) && dump_blk[16*lane +: 16] == {next_dump[c], 4'(c)};
         notice[c][b] = hit && ready[c] && ch_mask[3*c+b] && !(op_busy && !op_init && op_channel == 4'(c));
         notice_slot[c][b] = dump_slot[lane];
         skip_hit[c][b] = skip_valid[lane] && skip_mask[4*lane + c%4];
@@ -364,7 +351,7 @@ module trk_combiner #(
   assign interval = 16'd16 << op_log2;
 
   // Give way to an update while an init pass has written nothing
-  assign abort = op_busy && op_init && pick_found && step < FIRST_INIT_WRITE && return_index[1] == 4'd2;
+  assign abort = op_busy && op_init && pick_found && step < INIT_WRITE && return_index[1] == 4'd2;
 
   // Normalise the start block of the channel being initialised, in step 0 of its pass
   always_comb begin
@@ -398,6 +385,9 @@ module trk_combiner #(
         automatic logic complete = (ch_mask[3*c +: 3] & band_running & ~present_next) == 3'b000;
         automatic logic served = start_update && pick == 4'(c);
         automatic logic updating = op_busy && !op_init && op_channel == 4'(c);
+        automatic logic [15:0] skip_next = next_congruent(skip_base, 4'(c));
+        automatic logic [15:0] init_next = op_block + interval - 16'd1;
+        automatic logic [15:0] update_next = op_block + interval;
 
         // Collect the notices of one dump
         if (ch_restart[c] || served) begin
@@ -441,7 +431,7 @@ module trk_combiner #(
           lost[c] <= lost[c] | skip_hit[c];
         end
         if (|skip_hit[c] && entry_state[c] == IDLE && !updating && !served) begin
-          next_dump[c] <= next_congruent(skip_base, 4'(c));
+          next_dump[c] <= skip_next[15:4];
         end
 
         // Restart and initialise
@@ -453,13 +443,13 @@ module trk_combiner #(
         end
         if (done && op_channel == 4'(c)) begin
           if (op_init) begin
-            start_block[c] <= op_block;
-            next_dump[c] <= op_block + interval - 16'd1;
-            pred_blk[c] <= op_block + interval - 16'd1;
+            start_block[c] <= op_block[15:4];
+            next_dump[c] <= init_next[15:4];
+            pred_blk[c] <= init_next[15:4];
             ready[c] <= !restart_pending[c];
           end else begin
-            next_dump[c] <= op_block + interval;
-            pred_blk[c] <= op_block + interval;
+            next_dump[c] <= update_next[15:4];
+            pred_blk[c] <= update_next[15:4];
           end
         end
         if (ch_restart[c]) begin
@@ -473,8 +463,8 @@ module trk_combiner #(
 
   for (genvar c = 0; c < NCH; c++) begin : table_out
     assign ch_ready[c] = ready[c];
-    assign ch_start[16*c +: 16] = start_block[c];
-    assign ch_next_dump[16*c +: 16] = next_dump[c];
+    assign ch_start[16*c +: 16] = {start_block[c], 4'(c + 1)};
+    assign ch_next_dump[16*c +: 16] = {next_dump[c], 4'(c)};
   end
 
   // Size the access lists of the operation
@@ -501,32 +491,33 @@ module trk_combiner #(
   end
 
   // Wait for read data where a step needs it
-  always_comb begin
-    stall = 1'b0;
-    if (op_init) begin
-      if (step == 6'd4 && return_index[1] < 4'd1) begin
-        stall = 1'b1;
-      end
-      if (step == 6'd5 && return_index[1] < 4'd2) begin
-        stall = 1'b1;
-      end
-    end else begin
-      if (step == 6'd4 && (return_index[1] < 4'd1 || (op_present[0] && return_index[0] < 4'd1)
-                           || (op_present[1] && return_index[2] < 4'd1) || (op_present[2] && return_index[3] < 4'd1))) begin
-        stall = 1'b1;
-      end
-      if (step == 6'd8 && (return_index[0] != read_count[0] || return_index[2] != read_count[2]
-                           || return_index[3] != read_count[3] || return_index[1] < read_count[1] - 4'd1)) begin
-        stall = 1'b1;
-      end
-      if (step == 6'd9 && return_index[1] != read_count[1]) begin
-        stall = 1'b1;
+  // Word 0 of every bank is needed in step 4, state word 1 in step 5, the dump
+  // words in step 7 and the last E1 quadrature word in step 8. The same rules
+  // hold for an init pass, which reads state words 0 and 1 only.
+  function automatic logic waiting(input logic [5:0] at, input logic [3:0] returned [4]);
+    logic wait_now;
+    wait_now = 1'b0;
+    if (at == 6'd4) begin
+      for (int k = 0; k < 4; k++) begin
+        if (read_count[k] != 4'd0 && returned[k] == 4'd0) begin
+          wait_now = 1'b1;
+        end
       end
     end
-  end
+    if (at == 6'd5 && returned[1] < 4'd2) begin
+      wait_now = 1'b1;
+    end
+    if (at == 6'd7 && (returned[0] != read_count[0] || returned[2] != read_count[2]
+                       || returned[3] != read_count[3] || returned[1] < read_count[1] - 4'd1)) begin
+      wait_now = 1'b1;
+    end
+    if (at == 6'd8 && returned[1] != read_count[1]) begin
+      wait_now = 1'b1;
+    end
+    return wait_now;
+  endfunction
 
   assign last_step = op_init ? LAST_INIT : LAST_UPDATE;
-  assign advance = op_busy && !stall && step != last_step;
 
   always_comb begin
     accesses_done = 1'b1;
@@ -541,6 +532,21 @@ module trk_combiner #(
   assign rates_written = access_index[0] == read_count[0] + write_count[0]
                          && access_index[2] == read_count[2] + write_count[2]
                          && access_index[3] == read_count[3] + write_count[3];
+
+  // Decide a cycle ahead whether the next step advances
+  // Every datapath register is enabled by this flag, so it must come straight
+  // from a flip-flop rather than from the return counters.
+  logic [5:0] step_next;
+  logic [3:0] return_next [4];
+  logic       advance_next;
+
+  always_comb begin
+    step_next = step + {5'd0, advance};
+    for (int k = 0; k < 4; k++) begin
+      return_next[k] = return_index[k] + {3'd0, sp_rvalid[k]};
+    end
+    advance_next = op_busy && !done && !abort && step_next != last_step && !waiting(step_next, return_next);
+  end
 
   // Start, step and finish operations
   always_ff @(posedge clk or negedge rst_n) begin
@@ -557,6 +563,7 @@ module trk_combiner #(
       op_latency <= '0;
       rates_checked <= 1'b0;
       step <= '0;
+      advance <= 1'b0;
       rec_valid <= 1'b0;
       sequence_number <= '0;
     end else begin
@@ -570,9 +577,8 @@ module trk_combiner #(
       if (rates_written) begin
         rates_checked <= 1'b1;
       end
-      if (advance) begin
-        step <= step + 6'd1;
-      end
+      step <= step_next;
+      advance <= advance_next;
       if (op_busy && op_init && step == 6'd0) begin
         op_block <= start_next;
       end
@@ -583,7 +589,7 @@ module trk_combiner #(
         op_busy <= 1'b1;
         op_init <= 1'b0;
         op_channel <= pick;
-        op_block <= next_dump[pick];
+        op_block <= {next_dump[pick], pick};
         op_mask <= ch_mask[3*pick +: 3];
         op_present <= entry_present[pick] & ch_mask[3*pick +: 3];
         op_slot <= entry_slot[pick];
@@ -592,6 +598,7 @@ module trk_combiner #(
         op_latency <= 7'(entry_age[pick]) + 7'd1;
         rates_checked <= 1'b0;
         step <= '0;
+        advance <= 1'b1;
       end else if (start_init) begin
         op_busy <= 1'b1;
         op_init <= 1'b1;
@@ -604,6 +611,7 @@ module trk_combiner #(
         op_latency <= '0;
         rates_checked <= 1'b1;
         step <= '0;
+        advance <= 1'b1;
       end
     end
   end
@@ -616,47 +624,46 @@ module trk_combiner #(
     end
   end
 
+  // Loop state, code phases and carrier rates, updated in place
+  // Each code phase register holds the NCO code phase, then the offset of the
+  // model, then the residual u and finally the code rate that is written back.
+  logic [31:0]        state_tau;
+  logic signed [31:0] state_iono;
+  logic [31:0]        state_theta;
+  logic signed [31:0] state_dopp;
+  logic [31:0]        code [3];
+  logic signed [31:0] carrier_e1;
+  logic signed [47:0] big_p [2];
+
   // Issue and count the port accesses
   logic        access_read [4];
   logic [3:0]  access_word [4];
   logic [5:0]  access_step [4];
   logic [63:0] access_data [4];
 
-  logic [31:0] code_rate [3];
-  logic signed [31:0] offset [3];
-  logic signed [20:0] dq;
-  logic [31:0] tau_new;
-  logic [31:0] iono_new;
-  logic [31:0] theta_new;
-  logic [31:0] dopp_new;
-
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       automatic logic [3:0] index = access_index[k];
       automatic logic [3:0] write_number = index - read_count[k];
       automatic logic [1:0] slot_bit = k == 0 || k == 1 ? 2'd0 : 2'(k - 1);
-      automatic logic [1:0] band = k == 0 || k == 1 ? 2'd0 : 2'(k - 1);
       access_read[k] = index < read_count[k];
       access_step[k] = '0;
       if (access_read[k]) begin
         if (index == 4'd0) begin
           access_word[k] = 4'd0;
-        end else if (k == 1 && index == read_count[1] - 4'd1) begin
+        end else if (k == 1 && index == 4'd1) begin
           access_word[k] = 4'd1;
+        end else if (k == 1) begin
+          access_word[k] = 4'd7 + {1'b0, op_slot[slot_bit], 2'b00} + index;
         end else begin
           access_word[k] = 4'd8 + {1'b0, op_slot[slot_bit], 2'b00} + index;
         end
       end else if (op_init) begin
         access_word[k] = write_number;
-        access_step[k] = (k == 1 ? 6'd11 : 6'd10) + 6'(write_number);
+        access_step[k] = (k == 1 ? INIT_WRITE + 6'd1 : INIT_WRITE) + 6'(write_number);
       end else begin
         access_word[k] = k == 1 ? write_number : 4'd1;
-        access_step[k] = 6'd30 + (k == 1 ? 6'(write_number) : 6'd0);
-      end
-      if (k == 1) begin
-        access_data[k] = access_word[k] == 4'd0 ? {iono_new, tau_new} : {dopp_new, theta_new};
-      end else begin
-        access_data[k] = access_word[k] == 4'd0 ? {offset[band], 32'd0} : {code_rate[band], carrier_rate(dq, band)};
+        access_step[k] = UPDATE_WRITE + (k == 1 ? 6'(write_number) : 6'd0);
       end
       sp_req[k] = op_busy && index < read_count[k] + write_count[k] && (access_read[k] || step >= access_step[k]);
       sp_we[k] = !access_read[k];
@@ -664,6 +671,14 @@ module trk_combiner #(
       sp_wdata[64*k +: 64] = access_data[k];
       sp_wmask[64*k +: 64] = '1;
     end
+  end
+
+  // Write data straight from the registers that hold the results
+  always_comb begin
+    access_data[1] = access_word[1] == 4'd0 ? {state_iono, state_tau} : {state_dopp, state_theta};
+    access_data[0] = access_word[0] == 4'd0 ? {code[0], 32'd0} : {code[0], carrier_e1};
+    access_data[2] = access_word[2] == 4'd0 ? {code[1], 32'd0} : {code[1], big_p[0][31:0]};
+    access_data[3] = access_word[3] == 4'd0 ? {code[2], 32'd0} : {code[2], big_p[1][31:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -700,85 +715,36 @@ module trk_combiner #(
   );
 
   // Read data, keeping only the fields and the taps 2 to 6 that are used
-  logic [31:0]  code_phase [4];
-  logic [15:0]  carrier_fraction;
-  logic [159:0] taps [4];
-  logic [63:0]  state_word0;
-  logic [63:0]  state_word1;
+  // The tap registers later hold the interpolated values and the scaled code
+  // rates, once the taps they replace have been used.
+  logic [159:0]      taps [4];
+  logic [5:0]        fraction;
+  logic [4:0]        shift;
+  logic              point_j [3];
+  logic [13:0]       point_f [3];
+  logic [31:0]       rate;
+  logic [31:0]       tau_c;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        code_phase[k] <= '0;
-        taps[k] <= '0;
-      end
-      carrier_fraction <= '0;
-      state_word0 <= '0;
-      state_word1 <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (sp_rvalid[k]) begin
-          if (return_index[k] == 4'd0) begin
-            if (k == 1) begin
-              state_word0 <= sp_rdata[64*k +: 64];
-            end else begin
-              code_phase[k] <= sp_rdata[64*k+32 +: 32];
-            end
-            if (k == 0) begin
-              carrier_fraction <= sp_rdata[15:0];
-            end
-          end else if (k == 1 && return_index[k] == read_count[1] - 4'd1) begin
-            state_word1 <= sp_rdata[64*k +: 64];
-          end else if (return_index[k] == 4'd3) begin
-            taps[k][159:128] <= sp_rdata[64*k +: 32];
-          end else if (return_index[k][1]) begin
-            taps[k][127:64] <= sp_rdata[64*k +: 64];
-          end else begin
-            taps[k][63:0] <= sp_rdata[64*k +: 64];
-          end
-        end
-      end
-    end
-  end
-
-  // Loop state as read
-  logic [31:0] state_tau;
-  logic signed [31:0] state_iono;
-  logic [31:0] state_theta;
-  logic signed [31:0] state_dopp;
-  logic [4:0]  shift;
-
-  assign state_tau = state_word0[31:0];
-  assign state_iono = state_word0[63:32];
-  assign state_theta = state_word1[31:0];
-  assign state_dopp = state_word1[63:32];
   assign shift = 5'd10 + {2'b0, op_log2};
-
-  // Scale the L1 advance of one interval, 154 dq 2^(s-10), on a large multiplier
-  logic signed [15:0] theta_scale;
-  logic               theta_unit;
-
-  assign theta_scale = 16'sd154 <<< op_log2;
-  assign theta_unit = op_init;
 
   // Multipliers
   logic [3:0]          small_load;
-  logic [1:0]          big_load;
   logic signed [17:0]  small_a [4];
-  logic signed [16:0]  small_b [4];
+  logic signed [17:0]  small_b [4];
   logic signed [31:0]  small_c [4];
-  logic signed [35:0]  small_p [4];
+  logic signed [34:0]  small_p [4];
+  logic [1:0]          big_load;
   logic signed [31:0]  big_a [2];
   logic signed [15:0]  big_b [2];
-  logic signed [31:0]  big_c [2];
-  logic signed [48:0]  big_p [2];
+  logic signed [20:0]  big_c [2];
 
   for (genvar m = 0; m < 4; m++) begin : small_unit
     trk_combiner_multiply #(
       .A_WIDTH (18),
-      .B_WIDTH (17),
+      .B_WIDTH (18),
       .C_WIDTH (32),
-      .SPLIT   (8)
+      .P_WIDTH (35),
+      .BLOCK   (12)
     ) u_multiply (
       .clk    (gclk),
       .rst_n  (rst_n),
@@ -795,8 +761,9 @@ module trk_combiner #(
     trk_combiner_multiply #(
       .A_WIDTH (32),
       .B_WIDTH (16),
-      .C_WIDTH (32),
-      .SPLIT   (8)
+      .C_WIDTH (21),
+      .P_WIDTH (48),
+      .BLOCK   (8)
     ) u_multiply (
       .clk    (gclk),
       .rst_n  (rst_n),
@@ -810,477 +777,507 @@ module trk_combiner #(
   end
 
   // Datapath registers
-  logic [31:0]        tau_k;
-  logic [31:0]        theta_k;
-  logic               point_j [3];
-  logic [13:0]        point_f [3];
-  logic [7:0]         angle_index [2];
-  logic signed [11:0] sine_value;
+  logic [7:0]         angle [2];
   logic signed [11:0] rotate_cos [2];
   logic signed [11:0] rotate_sin [2];
-  logic [31:0]        gain_delay [2];
-  logic [31:0]        rate_e1;
-  logic signed [15:0] e1_early [2];
-  logic signed [15:0] e1_prompt [2];
-  logic signed [15:0] e1_late [2];
-  logic signed [15:0] quad_early [2];
-  logic signed [15:0] quad_prompt [2];
-  logic signed [15:0] quad_late [2];
-  logic signed [15:0] l5_prompt [2];
-  logic signed [17:0] e6_difference [2];
-  logic signed [17:0] l5_difference [2];
-  logic signed [16:0] rotated_e6 [2];
-  logic signed [16:0] rotated_l5 [2];
-  logic signed [17:0] rotated_difference [2];
   logic signed [18:0] wide_prompt [2];
   logic signed [18:0] wide_difference [2];
-  logic [4:0]         lead;
-  logic signed [14:0] prompt_norm [2];
+  logic [19:0]        magnitude [2];
+  logic signed [15:0] rotated_e6 [2];
+  logic signed [15:0] rotated_l5 [2];
+  logic signed [35:0] pair_sum [2];
+  logic signed [36:0] norm_num;
+  logic [5:0]         norm_lead;
+  logic               norm_zero;
   logic signed [15:0] e_phase;
-  logic signed [35:0] l5_num;
-  logic [35:0]        l5_den;
   logic signed [15:0] e_l5;
-  logic signed [35:0] power_difference;
-  logic [35:0]        power_sum;
-  logic [5:0]         power_lead;
-  logic               power_zero;
+  logic signed [13:0] l5_term;
   logic signed [15:0] e_boc;
-  logic signed [35:0] wide_num;
-  logic [35:0]        wide_pair;
-  logic [5:0]         wide_lead;
-  logic               wide_zero;
+  logic signed [15:0] e_iono;
+  logic signed [15:0] e_wide;
   logic signed [15:0] e_delay;
-  logic [31:0]        dopp_eff;
-  logic [31:0]        tau_c;
+
+  // Select the multiplier operands of each step
+  // A small multiplier takes a = x1 + x2 - y1 - y2 and b = bx - by. An
+  // interpolation adds lo << 14 with lo = y1 - x2, which covers both the plain
+  // taps and the early-minus-late taps of E6 and L5.
+  logic signed [17:0] x1 [4];
+  logic signed [17:0] x2 [4];
+  logic signed [17:0] y1 [4];
+  logic signed [17:0] y2 [4];
+  logic signed [16:0] bx [4];
+  logic signed [16:0] by [4];
+  logic [13:0]        round [4];
+  logic               interpolate;
+  logic signed [15:0] e_delay_now;
+
+  always_comb begin
+    e_delay_now = clamp16(64'(e_wide) + 64'(e_boc));
+    small_load = '0;
+    interpolate = 1'b0;
+    for (int m = 0; m < 4; m++) begin
+      x1[m] = '0;
+      x2[m] = '0;
+      y1[m] = '0;
+      y2[m] = '0;
+      bx[m] = '0;
+      by[m] = '0;
+      round[m] = '0;
+    end
+    if (!op_init) begin
+      case (step)
+        // Interpolate E1: early in step 7, late in step 8, prompt in step 11
+        6'd7, 6'd8, 6'd11: begin
+          small_load = {4{advance}};
+          interpolate = 1'b1;
+          for (int m = 0; m < 4; m++) begin
+            if (op_present[0]) begin
+              case (step)
+                6'd7: begin
+                  x1[m] = window_tap(taps[m / 2], point_j[0], 1, m % 2);
+                  y1[m] = window_tap(taps[m / 2], point_j[0], 0, m % 2);
+                end
+                6'd8: begin
+                  x1[m] = window_tap(taps[m / 2], point_j[0], 3, m % 2);
+                  y1[m] = window_tap(taps[m / 2], point_j[0], 2, m % 2);
+                end
+                default: begin
+                  x1[m] = window_tap(taps[m / 2], point_j[0], 2, m % 2);
+                  y1[m] = window_tap(taps[m / 2], point_j[0], 1, m % 2);
+                end
+              endcase
+              bx[m] = 17'(point_f[0]);
+            end
+          end
+        end
+        // Interpolate E6 in step 9 and L5 in step 10, prompt and early-minus-late
+        6'd9, 6'd10: begin
+          automatic logic         l5 = step == 6'd10;
+          automatic logic [159:0] band_taps = l5 ? taps[3] : taps[2];
+          automatic logic         band_j = l5 ? point_j[2] : point_j[1];
+          automatic logic [13:0]  band_f = l5 ? point_f[2] : point_f[1];
+          small_load = {4{advance}};
+          interpolate = 1'b1;
+          if (l5 ? op_present[2] : op_present[1]) begin
+            for (int q = 0; q < 2; q++) begin
+              x1[q] = window_tap(band_taps, band_j, 2, q);
+              y1[q] = window_tap(band_taps, band_j, 1, q);
+              x1[2+q] = window_tap(band_taps, band_j, 1, q);
+              x2[2+q] = window_tap(band_taps, band_j, 2, q);
+              y1[2+q] = window_tap(band_taps, band_j, 0, q);
+              y2[2+q] = window_tap(band_taps, band_j, 3, q);
+              bx[q] = 17'(band_f);
+              bx[2+q] = 17'(band_f);
+            end
+          end
+        end
+        // Rotate E6 and L5, the prompts straight from the product registers
+        6'd12, 6'd13, 6'd14, 6'd15: begin
+          automatic logic r = step == 6'd13 || step == 6'd15;
+          automatic logic signed [17:0] value_i;
+          automatic logic signed [17:0] value_q;
+          small_load = {4{advance}};
+          case (step)
+            6'd12, 6'd13: begin
+              value_i = lerp_value(small_p[0]);
+              value_q = lerp_value(small_p[1]);
+            end
+            6'd14: begin
+              value_i = taps[2][17:0];
+              value_q = taps[2][145:128];
+            end
+            default: begin
+              value_i = taps[3][17:0];
+              value_q = taps[3][145:128];
+            end
+          endcase
+          x1[0] = value_i;
+          bx[0] = 17'(rotate_cos[r]);
+          x1[1] = value_q;
+          bx[1] = 17'(rotate_sin[r]);
+          x1[2] = value_q;
+          bx[2] = 17'(rotate_cos[r]);
+          y2[3] = value_i;
+          bx[3] = 17'(rotate_sin[r]);
+        end
+        // Form the L5 discriminator products
+        6'd16: begin
+          small_load = {4{advance}};
+          for (int q = 0; q < 2; q++) begin
+            x1[q] = q == 0 ? taps[3][17:0] : taps[3][145:128];
+            bx[q] = 17'(tap16(taps[3], 4, q));
+            x1[2+q] = 18'(tap16(taps[3], 4, q));
+            bx[2+q] = 17'(tap16(taps[3], 4, q));
+          end
+        end
+        // Square the E1 prompts, then form (E + L)(E - L) for both sets
+        6'd17: begin
+          small_load = {4{advance}};
+          for (int m = 0; m < 4; m++) begin
+            x1[m] = 18'(tap16(taps[m / 2], 4, m % 2));
+            bx[m] = 17'(tap16(taps[m / 2], 4, m % 2));
+          end
+        end
+        6'd18: begin
+          small_load = {4{advance}};
+          for (int m = 0; m < 4; m++) begin
+            x1[m] = 18'(tap16(taps[m / 2], 2, m % 2));
+            x2[m] = 18'(tap16(taps[m / 2], 6, m % 2));
+            bx[m] = 17'(tap16(taps[m / 2], 2, m % 2));
+            by[m] = 17'(tap16(taps[m / 2], 6, m % 2));
+          end
+        end
+        // Form the wideband products, the powers one step before the cross terms
+        6'd20: begin
+          small_load = {{2{advance}}, 2'b00};
+          for (int q = 0; q < 2; q++) begin
+            x1[2+q] = 18'(wide_prompt[q]);
+            bx[2+q] = 17'(wide_prompt[q]);
+          end
+        end
+        6'd21: begin
+          small_load = {2'b00, {2{advance}}};
+          for (int q = 0; q < 2; q++) begin
+            x1[q] = wide_difference[q][17:0];
+            bx[q] = 17'(wide_prompt[q]);
+          end
+        end
+        // Apply the loop gains, with the rounding constants as addends
+        6'd22: begin
+          small_load = {2'b00, {2{advance}}};
+          x1[0] = {2'd0, gain_phase};
+          bx[0] = 17'(e_phase);
+          round[0] = 14'd8;
+          x1[1] = {2'd0, gain_freq};
+          bx[1] = 17'(e_phase);
+          round[1] = 14'd8192;
+        end
+        6'd26: begin
+          small_load = {2'b00, {2{advance}}};
+          x1[0] = {2'd0, gain_code};
+          bx[0] = 17'(e_delay_now);
+          round[0] = 14'd2;
+          x1[1] = {2'd0, gain_iono};
+          bx[1] = 17'(e_iono);
+          round[1] = 14'd32;
+        end
+        default: begin
+        end
+      endcase
+    end
+    for (int m = 0; m < 4; m++) begin
+      automatic logic signed [17:0] low = y1[m] - x2[m];
+      small_a[m] = x1[m] + x2[m] - y1[m] - y2[m];
+      small_b[m] = 18'(bx[m]) - 18'(by[m]);
+      small_c[m] = interpolate ? 32'(low) <<< 14 : {18'd0, round[m]};
+    end
+  end
+
+  // Large multiplier operands
+  // The gain products G_6 and G_5 stay in the product registers from steps 10
+  // and 13 until the ionosphere error arrives in step 26.
+  logic signed [15:0] theta_scale;
+
+  assign theta_scale = 16'sd154 <<< op_log2;
+
+  always_comb begin
+    big_load = '0;
+    for (int m = 0; m < 2; m++) begin
+      big_a[m] = '0;
+      big_b[m] = '0;
+      big_c[m] = '0;
+    end
+    case (step)
+      6'd0: begin
+        big_load = {1'b0, advance};
+        big_a[0] = R_BLOCK;
+        big_b[0] = {op_gap, 4'd0};
+      end
+      6'd4: begin
+        big_load = {2{advance}};
+        big_a[0] = state_iono;
+        big_b[0] = K_DELAY_E6;
+        big_a[1] = state_iono;
+        big_b[1] = K_DELAY_L5;
+      end
+      6'd5: begin
+        big_load = {op_init ? 1'b0 : advance, advance};
+        if (op_init) begin
+          big_a[0] = state_dopp;
+          big_b[0] = K_TENTH;
+        end else begin
+          big_a[0] = state_iono;
+          big_b[0] = K_ROTATE_E6;
+          big_a[1] = state_iono;
+          big_b[1] = K_ROTATE_L5;
+        end
+      end
+      6'd6: begin
+        big_load = op_init ? 2'b00 : {2{advance}};
+        big_a[0] = state_dopp;
+        big_b[0] = K_TENTH;
+        big_a[1] = state_dopp;
+        big_b[1] = {op_gap, 4'd0};
+      end
+      6'd7, 6'd28: begin
+        big_load = {2{advance}};
+        if (op_init || step == 6'd28) begin
+          big_a[0] = 32'(carrier_e1);
+          big_b[0] = theta_scale;
+          big_a[1] = 32'(carrier_e1);
+          big_b[1] = 16'sd154;
+        end else begin
+          big_load = {1'b0, advance};
+          big_a[0] = {16'd0, gain_iono};
+          big_b[0] = K_DELAY_E6;
+        end
+      end
+      6'd8, 6'd29: begin
+        big_load = op_init || step == 6'd29 ? {2{advance}} : 2'b00;
+        big_a[0] = 32'(carrier_e1);
+        big_b[0] = 16'sd125;
+        big_a[1] = 32'(carrier_e1);
+        big_b[1] = 16'sd115;
+      end
+      6'd9: begin
+        big_load = op_init ? 2'b00 : {advance, 1'b0};
+        big_a[1] = 32'(big_p[1] >>> 16);
+        big_b[1] = 16'sd154;
+      end
+      6'd10: begin
+        big_load = op_init ? 2'b00 : {advance, 1'b0};
+        big_a[1] = {16'd0, gain_iono};
+        big_b[1] = K_DELAY_L5;
+      end
+      6'd26: begin
+        big_load = op_init ? 2'b00 : {2{advance}};
+        big_a[0] = big_p[0][31:0];
+        big_b[0] = e_iono;
+        big_c[0] = 21'sd524288;
+        big_a[1] = big_p[1][31:0];
+        big_b[1] = e_iono;
+        big_c[1] = 21'sd524288;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Capture the read data, then hold the interpolated values in the tap registers
+  // E1 writes early over tap 2, late over tap 6 and prompt over tap 4 of both
+  // sets. E6 and L5 write the early-minus-late I over tap 2 and Q over tap 6,
+  // and L5 its prompt over tap 4. Taps 5 of E6 and L5 take 5r and 10r.
+  logic scale_step;
+
+  assign scale_step = op_init ? step == 6'd9 : step == 6'd10;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        taps[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        automatic logic [3:0] word = k == 1 ? return_index[k] - 4'd1 : return_index[k];
+        if (sp_rvalid[k] && (k == 1 ? return_index[k] >= 4'd2 : return_index[k] != 4'd0)) begin
+          case (word)
+            4'd1: taps[k][63:0] <= sp_rdata[64*k +: 64];
+            4'd2: taps[k][127:64] <= sp_rdata[64*k +: 64];
+            default: taps[k][159:128] <= sp_rdata[64*k +: 32];
+          endcase
+        end
+      end
+      if (advance && scale_step) begin
+        taps[2][127:96] <= rate + (rate << 2);
+        taps[3][127:96] <= (rate << 1) + (rate << 3);
+      end
+      if (advance && !op_init) begin
+        case (step)
+          6'd10: begin
+            taps[0][31:0] <= {lerp16(small_p[1]), lerp16(small_p[0])};
+            taps[1][31:0] <= {lerp16(small_p[3]), lerp16(small_p[2])};
+          end
+          6'd11: begin
+            taps[0][159:128] <= {lerp16(small_p[1]), lerp16(small_p[0])};
+            taps[1][159:128] <= {lerp16(small_p[3]), lerp16(small_p[2])};
+          end
+          6'd12: begin
+            taps[2][31:0] <= 32'(lerp_value(small_p[2]));
+            taps[2][159:128] <= 32'(lerp_value(small_p[3]));
+          end
+          6'd13: begin
+            taps[3][31:0] <= 32'(lerp_value(small_p[2]));
+            taps[3][159:128] <= 32'(lerp_value(small_p[3]));
+            taps[3][95:64] <= {lerp16(small_p[1]), lerp16(small_p[0])};
+          end
+          6'd14: begin
+            taps[0][95:64] <= {lerp16(small_p[1]), lerp16(small_p[0])};
+            taps[1][95:64] <= {lerp16(small_p[3]), lerp16(small_p[2])};
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
 
   // Look up one sine per step for the two rotations
   logic [7:0] sine_index;
 
   always_comb begin
     case (step)
-      6'd10: sine_index = angle_index[0];
-      6'd11: sine_index = angle_index[0] + 8'd64;
-      6'd12: sine_index = angle_index[1];
-      default: sine_index = angle_index[1] + 8'd64;
+      6'd9: sine_index = angle[0] + 8'd64;
+      6'd10: sine_index = angle[0];
+      6'd11: sine_index = angle[1] + 8'd64;
+      default: sine_index = angle[1];
     endcase
-    sine_value = sine(sine_index);
   end
 
-  // Share one normalising shift between e_l5 (step 21) and e_boc (step 24). Its
-  // inputs come from registers and it loads registers only, so that no path runs
-  // through it from one step into another.
-  logic signed [35:0] product_sum;
-  logic signed [35:0] product_pair;
-  logic [5:0]         lead_now;
-  logic [5:0]         l5_lead;
-  logic signed [35:0] norm_num;
-  logic [5:0]         norm_lead;
-  logic               norm_zero;
-  logic signed [15:0] norm_out;
+  // Loop state, code phases, rates and interpolation points
+  // The E1 carrier register holds dopp_eff, then dq and at last 154 dq.
+  logic               step_dopp;
+  logic               step_nco;
+  logic               step_rate;
+  logic signed [31:0] delay_step;
+  logic signed [31:0] iono_step;
+  logic [31:0]        scaled_rate [3];
+  logic               phase_carry;
 
-  always_comb begin
-    product_sum = small_p[0] + small_p[1] + small_p[2] + small_p[3];
-    product_pair = small_p[2] + small_p[3];
-    if (step == 6'd23) begin
-      lead_now = leading_one(power_sum);
-    end else begin
-      lead_now = leading_one(wide_pair);
-    end
-    l5_lead = leading_one(l5_den);
-    if (step == 6'd21) begin
-      norm_num = l5_num;
-      norm_lead = l5_lead;
-      norm_zero = l5_den == '0;
-    end else begin
-      norm_num = power_difference;
-      norm_lead = power_lead;
-      norm_zero = power_zero;
-    end
-    norm_out = normalize(norm_num, norm_lead, norm_zero);
-  end
-
-  // Form the errors that feed the loop gains
-  logic signed [15:0] e_wide_now;
-  logic signed [15:0] e_delay_now;
-  logic signed [15:0] e_iono_now;
-  logic signed [17:0] difference_norm [2];
-  logic [4:0]         magnitude_lead;
-
-  always_comb begin
-    e_wide_now = normalize(wide_num, wide_lead, wide_zero);
-    e_delay_now = sat16(48'(e_wide_now) + 48'(e_boc));
-    if (op_present[0] && op_present[2]) begin
-      e_iono_now = sat16(48'(e_boc) - ((48'(e_l5) * 48'sd5) >>> 5));
-    end else begin
-      e_iono_now = 16'sd0;
-    end
-    for (int q = 0; q < 2; q++) begin
-      if (lead <= 5'd13) begin
-        difference_norm[q] = sat18(48'(wide_difference[q]) <<< (5'd13 - lead));
-      end else begin
-        difference_norm[q] = sat18(48'(wide_difference[q]) >>> (lead - 5'd13));
-      end
-    end
-  end
-
-  // Find the leading one of the wideband prompt magnitude
-  always_comb begin
-    automatic logic [18:0] absolute_i = wide_prompt[0][18] ? 19'(-wide_prompt[0]) : 19'(wide_prompt[0]);
-    automatic logic [18:0] absolute_q = wide_prompt[1][18] ? 19'(-wide_prompt[1]) : 19'(wide_prompt[1]);
-    automatic logic [19:0] magnitude;
-    if (absolute_i >= absolute_q) begin
-      magnitude = {1'b0, absolute_i} + {2'b0, absolute_q[18:1]};
-    end else begin
-      magnitude = {1'b0, absolute_q} + {2'b0, absolute_i[18:1]};
-    end
-    if (magnitude == '0) begin
-      magnitude_lead = 5'd13;
-    end else begin
-      magnitude_lead = 5'(leading_one(36'(magnitude)));
-    end
-  end
-
-  // Select the multiplier operands of each step
-  always_comb begin
-    automatic logic signed [17:0] low;
-    automatic logic signed [17:0] high;
-    automatic logic signed [17:0] early_value;
-    automatic logic signed [17:0] late_value;
-    small_load = '0;
-    big_load = '0;
-    for (int m = 0; m < 4; m++) begin
-      small_a[m] = '0;
-      small_b[m] = '0;
-      small_c[m] = '0;
-    end
-    for (int m = 0; m < 2; m++) begin
-      big_a[m] = '0;
-      big_b[m] = '0;
-      big_c[m] = '0;
-    end
-
-    if (op_init) begin
-      case (step)
-        6'd4: begin
-          big_load = {2{advance}};
-          big_a[0] = state_iono;
-          big_b[0] = K_DELAY_E6;
-          big_a[1] = state_iono;
-          big_b[1] = K_DELAY_L5;
-        end
-        6'd5: begin
-          big_load = {2{advance}} & 2'b01;
-          big_a[0] = state_dopp;
-          big_b[0] = K_TENTH;
-        end
-        6'd6: begin
-          big_load = {2{advance}} & 2'b10;
-          big_a[1] = 32'(dq);
-          big_b[1] = theta_scale;
-        end
-        default: begin
-        end
-      endcase
-    end else begin
-      case (step)
-        6'd0: begin
-          big_load = {2{advance}};
-          big_a[0] = R_BLOCK;
-          big_b[0] = op_gap;
-          big_a[1] = {16'd0, gain_iono};
-          big_b[1] = K_DELAY_E6;
-        end
-        6'd1: begin
-          big_load = {2{advance}} & 2'b10;
-          big_a[1] = {16'd0, gain_iono};
-          big_b[1] = K_DELAY_L5;
-        end
-        6'd4: begin
-          big_load = {2{advance}};
-          big_a[0] = state_iono;
-          big_b[0] = K_DELAY_E6;
-          big_a[1] = state_iono;
-          big_b[1] = K_DELAY_L5;
-        end
-        6'd5: begin
-          big_load = {2{advance}};
-          big_a[0] = state_iono;
-          big_b[0] = K_ROTATE_E6;
-          big_a[1] = state_iono;
-          big_b[1] = K_ROTATE_L5;
-        end
-        6'd8: begin
-          small_load = {4{advance}};
-          for (int q = 0; q < 2; q++) begin
-            low = 18'(window_tap(taps[0], point_j[0], 0, q));
-            high = 18'(window_tap(taps[0], point_j[0], 1, q));
-            small_a[q] = high - low;
-            small_b[q] = {3'd0, point_f[0]};
-            small_c[q] = 32'(low) <<< 14;
-            low = 18'(window_tap(taps[0], point_j[0], 1, q));
-            high = 18'(window_tap(taps[0], point_j[0], 2, q));
-            small_a[2+q] = high - low;
-            small_b[2+q] = {3'd0, point_f[0]};
-            small_c[2+q] = 32'(low) <<< 14;
-          end
-        end
-        6'd9: begin
-          small_load = {4{advance}};
-          big_load = {2{advance}};
-          big_a[0] = state_dopp;
-          big_b[0] = K_TENTH;
-          big_a[1] = state_dopp;
-          big_b[1] = op_gap;
-          for (int q = 0; q < 2; q++) begin
-            low = 18'(window_tap(taps[0], point_j[0], 2, q));
-            high = 18'(window_tap(taps[0], point_j[0], 3, q));
-            small_a[q] = high - low;
-            small_b[q] = {3'd0, point_f[0]};
-            small_c[q] = 32'(low) <<< 14;
-            low = 18'(window_tap(taps[1], point_j[0], 0, q));
-            high = 18'(window_tap(taps[1], point_j[0], 1, q));
-            small_a[2+q] = high - low;
-            small_b[2+q] = {3'd0, point_f[0]};
-            small_c[2+q] = 32'(low) <<< 14;
-          end
-        end
-        6'd10, 6'd11: begin
-          automatic logic [1:0] k = step == 6'd10 ? 2'd2 : 2'd3;
-          automatic logic [1:0] b = step == 6'd10 ? 2'd1 : 2'd2;
-          small_load = {4{advance}};
-          for (int q = 0; q < 2; q++) begin
-            low = 18'(window_tap(taps[k], point_j[b], 1, q));
-            high = 18'(window_tap(taps[k], point_j[b], 2, q));
-            small_a[q] = high - low;
-            small_b[q] = {3'd0, point_f[b]};
-            small_c[q] = 32'(low) <<< 14;
-            early_value = 18'(window_tap(taps[k], point_j[b], 0, q));
-            late_value = 18'(window_tap(taps[k], point_j[b], 2, q));
-            low = early_value - late_value;
-            early_value = 18'(window_tap(taps[k], point_j[b], 1, q));
-            late_value = 18'(window_tap(taps[k], point_j[b], 3, q));
-            high = early_value - late_value;
-            small_a[2+q] = high - low;
-            small_b[2+q] = {3'd0, point_f[b]};
-            small_c[2+q] = 32'(low) <<< 14;
-          end
-        end
-        6'd12: begin
-          small_load = {4{advance}};
-          for (int q = 0; q < 2; q++) begin
-            low = 18'(window_tap(taps[1], point_j[0], 1, q));
-            high = 18'(window_tap(taps[1], point_j[0], 2, q));
-            small_a[q] = high - low;
-            small_b[q] = {3'd0, point_f[0]};
-            small_c[q] = 32'(low) <<< 14;
-            low = 18'(window_tap(taps[1], point_j[0], 2, q));
-            high = 18'(window_tap(taps[1], point_j[0], 3, q));
-            small_a[2+q] = high - low;
-            small_b[2+q] = {3'd0, point_f[0]};
-            small_c[2+q] = 32'(low) <<< 14;
-          end
-        end
-        6'd13, 6'd14, 6'd15, 6'd16: begin
-          automatic logic r = !(step == 6'd13 || step == 6'd15);
-          automatic logic signed [17:0] value_i;
-          automatic logic signed [17:0] value_q;
-          small_load = {4{advance}};
-          if (step == 6'd13) begin
-            big_load = {2{advance}} & 2'b10;
-            big_a[1] = 32'(big_p[1] >>> 16);
-            big_b[1] = 16'sd154;
-          end
-          // Take the prompts from the product registers, one step before they are loaded
-          case (step)
-            6'd13: begin
-              value_i = op_present[1] ? lerp_out(small_p[0]) : 18'sd0;
-              value_q = op_present[1] ? lerp_out(small_p[1]) : 18'sd0;
-            end
-            6'd14: begin
-              value_i = op_present[2] ? lerp_out(small_p[0]) : 18'sd0;
-              value_q = op_present[2] ? lerp_out(small_p[1]) : 18'sd0;
-            end
-            6'd15: begin
-              value_i = e6_difference[0];
-              value_q = e6_difference[1];
-            end
-            default: begin
-              value_i = l5_difference[0];
-              value_q = l5_difference[1];
-            end
-          endcase
-          small_a[0] = value_i;
-          small_b[0] = 17'(rotate_cos[r]);
-          small_a[1] = value_q;
-          small_b[1] = 17'(rotate_sin[r]);
-          small_a[2] = value_q;
-          small_b[2] = 17'(rotate_cos[r]);
-          small_a[3] = value_i;
-          small_b[3] = -17'(rotate_sin[r]);
-        end
-        6'd17: begin
-          small_load = {4{advance}};
-          small_a[0] = l5_difference[0];
-          small_b[0] = 17'(l5_prompt[0]);
-          small_a[1] = l5_difference[1];
-          small_b[1] = 17'(l5_prompt[1]);
-          small_a[2] = 18'(l5_prompt[0]);
-          small_b[2] = 17'(l5_prompt[0]);
-          small_a[3] = 18'(l5_prompt[1]);
-          small_b[3] = 17'(l5_prompt[1]);
-        end
-        6'd18: begin
-          small_load = {4{advance}};
-          for (int q = 0; q < 2; q++) begin
-            small_a[q] = 18'(e1_early[q]) - 18'(e1_late[q]);
-            small_b[q] = 17'(e1_early[q]) + 17'(e1_late[q]);
-            small_a[2+q] = 18'(quad_early[q]) - 18'(quad_late[q]);
-            small_b[2+q] = 17'(quad_early[q]) + 17'(quad_late[q]);
-          end
-        end
-        6'd19: begin
-          small_load = {4{advance}};
-          for (int q = 0; q < 2; q++) begin
-            small_a[q] = 18'(e1_prompt[q]);
-            small_b[q] = 17'(e1_prompt[q]);
-            small_a[2+q] = 18'(quad_prompt[q]);
-            small_b[2+q] = 17'(quad_prompt[q]);
-          end
-        end
-        6'd20: begin
-          small_load = {4{advance}};
-          small_a[0] = difference_norm[0];
-          small_b[0] = 17'(prompt_norm[0]);
-          small_a[1] = difference_norm[1];
-          small_b[1] = 17'(prompt_norm[1]);
-          small_a[2] = 18'(prompt_norm[0]);
-          small_b[2] = 17'(prompt_norm[0]);
-          small_a[3] = 18'(prompt_norm[1]);
-          small_b[3] = 17'(prompt_norm[1]);
-        end
-        6'd21: begin
-          small_load = {4{advance}} & 4'b0011;
-          small_a[0] = {2'd0, gain_phase};
-          small_b[0] = 17'(e_phase);
-          small_c[0] = 32'sd8;
-          small_a[1] = {2'd0, gain_freq};
-          small_b[1] = 17'(e_phase);
-          small_c[1] = 32'sd8192;
-        end
-        6'd25: begin
-          small_load = {4{advance}} & 4'b0011;
-          big_load = {2{advance}};
-          small_a[0] = {2'd0, gain_code};
-          small_b[0] = 17'(e_delay_now);
-          small_c[0] = 32'sd2;
-          small_a[1] = {2'd0, gain_iono};
-          small_b[1] = 17'(e_iono_now);
-          small_c[1] = 32'sd32;
-          big_a[0] = gain_delay[0];
-          big_b[0] = e_iono_now;
-          big_c[0] = 32'sd524288;
-          big_a[1] = gain_delay[1];
-          big_b[1] = e_iono_now;
-          big_c[1] = 32'sd524288;
-        end
-        6'd26: begin
-          big_load = {2{advance}} & 2'b01;
-          big_a[0] = 32'(dq);
-          big_b[0] = theta_scale;
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
-
-  // Shared results of both operations
-  logic        theta_step;
-  logic [15:0] phase_fraction;
-  logic        phase_carry;
+  assign step_dopp = op_init ? step == 6'd5 : step == 6'd26;
+  assign step_nco = op_init ? step == 6'd6 : step == 6'd27;
+  assign step_rate = op_init ? step == 6'd8 : step == 6'd9;
+  assign delay_step = 32'(small_p[0] >>> 2);
+  assign iono_step = 32'(small_p[1] >>> 6);
+  assign scaled_rate[0] = rate;
+  assign scaled_rate[1] = taps[2][127:96];
+  assign scaled_rate[2] = taps[3][127:96];
 
   // The product holds 154 dq 2^(s-10), so its low six bits and the E1 fraction
   // give the carry of ((154 dq) << s) + fraction past bit 16.
-  assign theta_step = op_init ? step == 6'd9 : step == 6'd29;
-  assign phase_fraction = !op_init && op_present[0] ? carrier_fraction : 16'd0;
-  assign phase_carry = ({1'b0, big_p[theta_unit][5:0], 10'd0} + {1'b0, phase_fraction}) >= 17'h10000;
+  assign phase_carry = {1'b0, big_p[0][5:0]} + {1'b0, op_present[0] && !op_init ? fraction : 6'd0} >= 7'd64;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      state_tau <= '0;
+      state_iono <= '0;
+      state_theta <= '0;
+      state_dopp <= '0;
       for (int b = 0; b < 3; b++) begin
-        code_rate[b] <= '0;
+        code[b] <= '0;
+        point_j[b] <= 1'b0;
+        point_f[b] <= '0;
       end
-      tau_new <= '0;
-      iono_new <= '0;
-      theta_new <= '0;
-      dopp_new <= '0;
-      tau_k <= '0;
-      theta_k <= '0;
-      rate_e1 <= '0;
-      dopp_eff <= '0;
-      dq <= '0;
-    end else if (advance) begin
-      if (theta_step) begin
-        theta_new <= theta_k + 32'(big_p[theta_unit] >>> 6) + {31'd0, phase_carry};
+      fraction <= '0;
+      carrier_e1 <= '0;
+      rate <= '0;
+      tau_c <= '0;
+      angle[0] <= '0;
+      angle[1] <= '0;
+      rotate_cos[0] <= '0;
+      rotate_cos[1] <= '0;
+      rotate_sin[0] <= '0;
+      rotate_sin[1] <= '0;
+    end else begin
+      // Capture word 0 of every band and the two state words
+      for (int k = 0; k < 4; k++) begin
+        if (sp_rvalid[k] && return_index[k] == 4'd0) begin
+          if (k == 1) begin
+            state_tau <= sp_rdata[95:64];
+            state_iono <= sp_rdata[127:96];
+          end else begin
+            code[k == 0 ? 0 : k - 1] <= sp_rdata[64*k+32 +: 32];
+          end
+          if (k == 0) begin
+            fraction <= sp_rdata[15:10];
+          end
+        end
       end
-      if (op_init) begin
-        case (step)
-          6'd5: begin
-            dq <= nco_step(state_dopp);
-            theta_k <= state_theta;
-            iono_new <= state_iono;
-            dopp_new <= state_dopp;
-          end
-          6'd9: begin
-            rate_e1 <= R_NOM + 32'(big_p[0] >>> 30);
-          end
-          6'd10: begin
-            code_rate[0] <= rate_e1;
-            code_rate[1] <= 32'(5 * rate_e1);
-            code_rate[2] <= 32'(10 * rate_e1);
-            tau_new <= state_tau + (rate_e1 << shift);
-          end
-          default: begin
-          end
-        endcase
-      end else begin
+      if (sp_rvalid[1] && return_index[1] == 4'd1) begin
+        state_theta <= sp_rdata[95:64];
+        state_dopp <= sp_rdata[127:96];
+      end
+
+      // Code rates of an init pass, once word 0 has been written
+      for (int k = 0; k < 4; k++) begin
+        if (k != 1 && op_init && sp_req[k] && sp_gnt[k] && access_word[k] == 4'd0 && !access_read[k]) begin
+          code[k == 0 ? 0 : k - 1] <= scaled_rate[k == 0 ? 0 : k - 1];
+        end
+      end
+
+      if (advance) begin
+        if (step_dopp) begin
+          carrier_e1 <= state_dopp + (op_init ? 32'd0 : 32'(small_p[0] >>> 4));
+        end
+        if (step_nco) begin
+          carrier_e1 <= (carrier_e1 >>> 12) + $signed({31'd0, carrier_e1[11]});
+        end
+        if (step_rate) begin
+          rate <= R_NOM + 32'(big_p[0] >>> 30);
+        end
         case (step)
           6'd4: begin
-            tau_k <= state_tau + big_p[0][31:0];
+            state_tau <= state_tau + big_p[0][31:0];
+            code[0] <= state_iono + (op_present[0] ? code[0] : 32'd0);
           end
-          6'd13: begin
-            rate_e1 <= R_NOM + 32'(big_p[0] >>> 30);
+          6'd5: begin
+            code[0] <= state_tau - code[0];
+            code[1] <= (state_tau << 2) + state_tau - (op_present[1] ? code[1] : 32'd0);
+            code[2] <= (state_tau << 3) + (state_tau << 1) - (op_present[2] ? code[2] : 32'd0);
           end
-          6'd16: begin
-            theta_k <= state_theta + 32'(big_p[1] >>> 6);
+          6'd6: begin
+            {point_j[0], point_f[0]} <= tap_point(code[0], 1'b0);
           end
-          6'd24: begin
-            automatic logic [31:0] dopp_integral = state_dopp + 32'(small_p[1] >>> 14);
-            dopp_new <= dopp_integral;
-            dopp_eff <= dopp_integral + 32'(small_p[0] >>> 4);
+          6'd7: begin
+            code[1] <= code[1] - (big_p[0][45:14] << 2) - big_p[0][45:14];
+            code[2] <= code[2] - (big_p[1][45:14] << 3) - (big_p[1][45:14] << 1);
+          end
+          6'd8: begin
+            {point_j[1], point_f[1]} <= tap_point(code[1], 1'b0);
+            {point_j[2], point_f[2]} <= tap_point(code[2], 1'b1);
+            angle[0] <= big_p[0][34:27] + {7'd0, big_p[0][26]};
+            angle[1] <= big_p[1][34:27] + {7'd0, big_p[1][26]};
+          end
+          6'd9: begin
+            rotate_cos[0] <= sine(sine_index);
+          end
+          6'd10: begin
+            rotate_sin[0] <= sine(sine_index);
+            if (op_init) begin
+              state_tau <= state_tau + (rate << shift);
+              state_theta <= state_theta + 32'(big_p[0] >>> 6) + {31'd0, phase_carry};
+              carrier_e1 <= big_p[1][31:0];
+            end
+          end
+          6'd11: begin
+            rotate_cos[1] <= sine(sine_index);
+          end
+          6'd12: begin
+            rotate_sin[1] <= sine(sine_index);
+            if (!op_init) begin
+              state_theta <= state_theta + 32'(big_p[1] >>> 6);
+            end
           end
           6'd25: begin
-            dq <= nco_step(dopp_eff);
-          end
-          6'd28: begin
-            iono_new <= state_iono + 32'(small_p[1] >>> 6);
+            state_dopp <= state_dopp + 32'(small_p[1] >>> 14);
           end
           6'd29: begin
-            if (op_present[0]) begin
-              code_rate[0] <= rate_e1 + 32'(offset[0] >>> shift);
-            end else begin
-              code_rate[0] <= rate_e1;
-            end
-            tau_new <= tau_c + (rate_e1 << shift);
-            if (op_present[1]) begin
-              code_rate[1] <= 32'(5 * rate_e1) + 32'(offset[1] >>> shift);
-            end else begin
-              code_rate[1] <= 32'(5 * rate_e1);
-            end
-            if (op_present[2]) begin
-              code_rate[2] <= 32'(10 * rate_e1) + 32'(offset[2] >>> shift);
-            end else begin
-              code_rate[2] <= 32'(10 * rate_e1);
+            tau_c <= state_tau + delay_step;
+            state_tau <= state_tau + delay_step;
+            state_iono <= state_iono + iono_step;
+            code[0] <= code[0] + delay_step - iono_step;
+            code[1] <= code[1] - (32'(big_p[0] >>> 20) << 2) - 32'(big_p[0] >>> 20);
+            code[2] <= code[2] - (32'(big_p[1] >>> 20) << 3) - (32'(big_p[1] >>> 20) << 1);
+          end
+          6'd30: begin
+            state_tau <= state_tau + (rate << shift);
+            code[1] <= code[1] + (delay_step << 2) + delay_step;
+            code[2] <= code[2] + (delay_step << 3) + (delay_step << 1);
+          end
+          6'd31: begin
+            state_theta <= state_theta + 32'(big_p[0] >>> 6) + {31'd0, phase_carry};
+            carrier_e1 <= big_p[1][31:0];
+            for (int b = 0; b < 3; b++) begin
+              code[b] <= scaled_rate[b] + (op_present[b] ? 32'($signed(code[b]) >>> shift) : 32'd0);
             end
           end
           default: begin
@@ -1290,193 +1287,135 @@ module trk_combiner #(
     end
   end
 
-  // Update datapath
+  // Normalise a discriminator on the leading one of its denominator
+  function automatic logic signed [15:0] normalize(input logic signed [36:0] num, input logic [5:0] lead, input logic zero);
+    if (zero) begin
+      return 16'sd0;
+    end
+    return clamp16((64'(num) <<< 12) >>> lead);
+  endfunction
+
+  // Band sums, discriminators and their normalisation
+  // Every step adds two operands at most. A pair sum of products is registered
+  // before it is used, and each normalisation takes the leading one of its
+  // denominator in one step and the shift in the next.
+  logic [5:0] prompt_lead;
+
+  assign prompt_lead = leading_one(64'(magnitude[0]));
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < 3; b++) begin
-        offset[b] <= '0;
-        point_j[b] <= 1'b0;
-        point_f[b] <= '0;
-      end
       for (int q = 0; q < 2; q++) begin
-        rotate_cos[q] <= '0;
-        angle_index[q] <= '0;
-        rotate_sin[q] <= '0;
-        gain_delay[q] <= '0;
-        e1_early[q] <= '0;
-        e1_prompt[q] <= '0;
-        e1_late[q] <= '0;
-        quad_early[q] <= '0;
-        quad_prompt[q] <= '0;
-        quad_late[q] <= '0;
-        l5_prompt[q] <= '0;
-        e6_difference[q] <= '0;
-        l5_difference[q] <= '0;
-        rotated_e6[q] <= '0;
-        rotated_l5[q] <= '0;
-        rotated_difference[q] <= '0;
         wide_prompt[q] <= '0;
         wide_difference[q] <= '0;
-        prompt_norm[q] <= '0;
+        magnitude[q] <= '0;
+        rotated_e6[q] <= '0;
+        rotated_l5[q] <= '0;
+        pair_sum[q] <= '0;
       end
-      lead <= '0;
+      norm_num <= '0;
+      norm_lead <= '0;
+      norm_zero <= 1'b0;
       e_phase <= '0;
-      l5_num <= '0;
-      l5_den <= '0;
       e_l5 <= '0;
-      power_difference <= '0;
-      power_sum <= '0;
-      power_lead <= '0;
-      power_zero <= 1'b0;
+      l5_term <= '0;
       e_boc <= '0;
-      wide_num <= '0;
-      wide_pair <= '0;
-      wide_lead <= '0;
-      wide_zero <= 1'b0;
+      e_iono <= '0;
+      e_wide <= '0;
       e_delay <= '0;
-      tau_c <= '0;
-    end else if (advance && op_init) begin
+    end else if (advance && !op_init) begin
+      // Add the products in pairs
+      if ((step >= 6'd15 && step <= 6'd21) || step == 6'd24) begin
+        pair_sum[0] <= 36'(small_p[0]) + 36'(small_p[1]);
+      end
+      if ((step >= 6'd15 && step <= 6'd21) || step == 6'd23) begin
+        pair_sum[1] <= 36'(small_p[2]) + 36'(small_p[3]);
+      end
+
       case (step)
-        6'd4: begin
-          offset[0] <= state_tau - state_iono;
-        end
-        6'd7: begin
-          offset[1] <= 32'(5 * (state_tau - big_p[0][45:14]));
-          offset[2] <= 32'(10 * (state_tau - big_p[1][45:14]));
-        end
-        default: begin
-        end
-      endcase
-    end else if (advance) begin
-      case (step)
-        6'd3: begin
-          gain_delay[0] <= big_p[1][31:0];
-        end
-        6'd4: begin
-          offset[0] <= state_tau + big_p[0][31:0] - state_iono - code_phase[0];
-          gain_delay[1] <= big_p[1][31:0];
-        end
-        6'd5: begin
-          automatic logic [14:0] point = tap_point(offset[0], 1'b0);
-          point_j[0] <= point[14];
-          point_f[0] <= point[13:0];
-          offset[1] <= 32'(5 * tau_k) - code_phase[2];
-          offset[2] <= 32'(10 * tau_k) - code_phase[3];
-        end
-        6'd7: begin
-          offset[1] <= offset[1] - 32'(5 * big_p[0][45:14]);
-          offset[2] <= offset[2] - 32'(10 * big_p[1][45:14]);
-        end
-        6'd9: begin
-          automatic logic [14:0] point_e6 = tap_point(offset[1], 1'b0);
-          automatic logic [14:0] point_l5 = tap_point(offset[2], 1'b1);
-          point_j[1] <= point_e6[14];
-          point_f[1] <= point_e6[13:0];
-          point_j[2] <= point_l5[14];
-          point_f[2] <= point_l5[13:0];
-          angle_index[0] <= 8'((big_p[0][34:26] + 9'd1) >> 1);
-          angle_index[1] <= 8'((big_p[1][34:26] + 9'd1) >> 1);
-        end
-        6'd10: begin
-          rotate_sin[0] <= sine_value;
-        end
-        6'd11: begin
-          rotate_cos[0] <= sine_value;
-          for (int q = 0; q < 2; q++) begin
-            e1_early[q] <= op_present[0] ? 16'(lerp_out(small_p[q])) : 16'sd0;
-            e1_prompt[q] <= op_present[0] ? 16'(lerp_out(small_p[2+q])) : 16'sd0;
-          end
-        end
-        6'd12: begin
-          rotate_sin[1] <= sine_value;
-          for (int q = 0; q < 2; q++) begin
-            e1_late[q] <= op_present[0] ? 16'(lerp_out(small_p[q])) : 16'sd0;
-            quad_early[q] <= op_present[0] ? 16'(lerp_out(small_p[2+q])) : 16'sd0;
-          end
-        end
-        6'd13: begin
-          rotate_cos[1] <= sine_value;
-          for (int q = 0; q < 2; q++) begin
-            e6_difference[q] <= op_present[1] ? lerp_out(small_p[2+q]) : 18'sd0;
-          end
-        end
-        6'd14: begin
-          for (int q = 0; q < 2; q++) begin
-            l5_prompt[q] <= op_present[2] ? 16'(lerp_out(small_p[q])) : 16'sd0;
-            l5_difference[q] <= op_present[2] ? lerp_out(small_p[2+q]) : 18'sd0;
-          end
-        end
-        6'd15: begin
-          for (int q = 0; q < 2; q++) begin
-            quad_prompt[q] <= op_present[0] ? 16'(lerp_out(small_p[q])) : 16'sd0;
-            quad_late[q] <= op_present[0] ? 16'(lerp_out(small_p[2+q])) : 16'sd0;
-          end
-        end
+        // Sum the rotated prompts into the E1 prompt
         6'd16: begin
-          rotated_e6[0] <= 17'((small_p[0] + small_p[1]) >>> 11);
-          rotated_e6[1] <= 17'((small_p[2] + small_p[3]) >>> 11);
+          for (int q = 0; q < 2; q++) begin
+            wide_prompt[q] <= 19'(tap16(taps[0], 4, q)) + 19'(pair_sum[q] >>> 11);
+            rotated_e6[q] <= clamp16(64'(pair_sum[q] >>> 11));
+          end
         end
         6'd17: begin
-          rotated_l5[0] <= 17'((small_p[0] + small_p[1]) >>> 11);
-          rotated_l5[1] <= 17'((small_p[2] + small_p[3]) >>> 11);
-          wide_prompt[0] <= 19'((small_p[0] + small_p[1] + ((36'(e1_prompt[0]) + 36'(rotated_e6[0])) <<< 11)) >>> 11);
-          wide_prompt[1] <= 19'((small_p[2] + small_p[3] + ((36'(e1_prompt[1]) + 36'(rotated_e6[1])) <<< 11)) >>> 11);
-        end
-        6'd18: begin
-          rotated_difference[0] <= 18'((small_p[0] + small_p[1]) >>> 11);
-          rotated_difference[1] <= 18'((small_p[2] + small_p[3]) >>> 11);
-          lead <= magnitude_lead;
-        end
-        6'd19: begin
-          wide_difference[0] <= 19'((small_p[0] + small_p[1] + (36'(rotated_difference[0]) <<< 11)) >>> 11);
-          wide_difference[1] <= 19'((small_p[2] + small_p[3] + (36'(rotated_difference[1]) <<< 11)) >>> 11);
           for (int q = 0; q < 2; q++) begin
-            if (lead <= 5'd13) begin
-              prompt_norm[q] <= 15'(wide_prompt[q] <<< (5'd13 - lead));
-            end else begin
-              prompt_norm[q] <= 15'(wide_prompt[q] >>> (lead - 5'd13));
-            end
+            automatic logic signed [18:0] rotated = 19'(pair_sum[q] >>> 11);
+            automatic logic signed [18:0] sum = wide_prompt[q] + rotated;
+            automatic logic signed [18:0] negated = -wide_prompt[q] - rotated;
+            wide_prompt[q] <= sum;
+            magnitude[q] <= 20'(sum[18] ? negated : sum);
+            rotated_l5[q] <= clamp16(64'(pair_sum[q] >>> 11));
           end
         end
-        6'd20: begin
-          l5_num <= small_p[0] + small_p[1];
-          l5_den <= small_p[2] + small_p[3];
-          if (!prompt_norm[0][14]) begin
-            e_phase <= 16'(prompt_norm[1]);
-          end else if (!prompt_norm[1][14]) begin
+        // Sum the rotated early-minus-late, and find the prompt magnitude
+        6'd18: begin
+          for (int q = 0; q < 2; q++) begin
+            wide_difference[q] <= 19'(pair_sum[q] >>> 11);
+          end
+          if (magnitude[0] >= magnitude[1]) begin
+            magnitude[0] <= magnitude[0] + (magnitude[1] >> 1);
+          end else begin
+            magnitude[0] <= magnitude[1] + (magnitude[0] >> 1);
+          end
+        end
+        // Scale the prompt, then the early-minus-late, so that the magnitude lies in [2^13, 2^14)
+        6'd19: begin
+          automatic logic signed [31:0] scaled_i = (32'(wide_prompt[0]) <<< 13) >>> prompt_lead;
+          automatic logic signed [31:0] scaled_q = (32'(wide_prompt[1]) <<< 13) >>> prompt_lead;
+          for (int q = 0; q < 2; q++) begin
+            wide_difference[q] <= wide_difference[q] + 19'(pair_sum[q] >>> 11);
+          end
+          wide_prompt[0] <= 19'($signed(scaled_i[14:0]));
+          wide_prompt[1] <= 19'($signed(scaled_q[14:0]));
+          if (!wide_prompt[0][18]) begin
+            e_phase <= 16'($signed(scaled_q[14:0]));
+          end else if (!scaled_q[14]) begin
             e_phase <= 16'sd32767;
           end else begin
             e_phase <= -16'sd32768;
           end
         end
+        // Start e_l5 on the L5 products
+        6'd20: begin
+          for (int q = 0; q < 2; q++) begin
+            wide_difference[q] <= 19'(clamp18((64'(wide_difference[q]) <<< 13) >>> prompt_lead));
+          end
+          norm_num <= 37'(pair_sum[0]);
+          norm_lead <= leading_one(64'(pair_sum[1]));
+          norm_zero <= pair_sum[1] == '0;
+        end
+        // Finish e_l5 and start e_boc on the E1 powers
         6'd21: begin
-          e_l5 <= norm_out;
-          power_difference <= product_sum;
+          e_l5 <= normalize(norm_num, norm_lead, norm_zero);
+          norm_num <= 37'(pair_sum[0]) + 37'(pair_sum[1]);
         end
         6'd22: begin
-          power_sum <= product_sum;
+          l5_term <= 14'((19'(e_l5) + (19'(e_l5) <<< 2)) >>> 5);
+          norm_lead <= leading_one(64'(norm_num));
+          norm_zero <= norm_num == '0;
+          norm_num <= 37'(pair_sum[0]) + 37'(pair_sum[1]);
         end
         6'd23: begin
-          power_lead <= lead_now;
-          power_zero <= power_sum == '0;
-          wide_num <= small_p[0] + small_p[1];
-          wide_pair <= product_pair;
+          e_boc <= normalize(norm_num, norm_lead, norm_zero);
         end
+        // Form e_iono and start e_wide on the wideband power
         6'd24: begin
-          e_boc <= norm_out;
-          wide_lead <= lead_now;
-          wide_zero <= wide_pair == '0;
+          if (op_present[0] && op_present[2]) begin
+            e_iono <= clamp16(64'(e_boc) - 64'(l5_term));
+          end else begin
+            e_iono <= '0;
+          end
+          norm_lead <= leading_one(64'(pair_sum[1]));
+          norm_zero <= pair_sum[1] == '0;
         end
         6'd25: begin
-          e_delay <= e_delay_now;
+          e_wide <= normalize(37'(pair_sum[0]), norm_lead, norm_zero);
         end
-        6'd28: begin
-          automatic logic signed [31:0] tau_step = 32'(small_p[0] >>> 2);
-          automatic logic signed [31:0] iono_step = 32'(small_p[1] >>> 6);
-          tau_c <= tau_k + tau_step;
-          offset[0] <= offset[0] + tau_step - iono_step;
-          offset[1] <= offset[1] + 32'(5 * (tau_step - 32'(big_p[0] >>> 20)));
-          offset[2] <= offset[2] + 32'(10 * (tau_step - 32'(big_p[1] >>> 20)));
+        6'd26: begin
+          e_delay <= e_delay_now;
         end
         default: begin
         end
@@ -1499,10 +1438,10 @@ module trk_combiner #(
   end
 
   assign rec_data[63:0] = {16'hA55A, 8'd6, 4'd0, op_channel, op_block, missing, lost[op_channel], overrun, 1'b0, sequence_number};
-  assign rec_data[127:64] = {iono_new, tau_new};
-  assign rec_data[191:128] = {dopp_new, theta_new};
-  assign rec_data[255:192] = {sat16(48'(rotated_e6[1])), sat16(48'(rotated_e6[0])), e1_prompt[1], e1_prompt[0]};
-  assign rec_data[319:256] = {e_l5, e_boc, sat16(48'(rotated_l5[1])), sat16(48'(rotated_l5[0]))};
+  assign rec_data[127:64] = {state_iono, state_tau};
+  assign rec_data[191:128] = {state_dopp, state_theta};
+  assign rec_data[255:192] = {rotated_e6[1], rotated_e6[0], taps[0][95:64]};
+  assign rec_data[319:256] = {e_l5, e_boc, rotated_l5[1], rotated_l5[0]};
   assign rec_data[383:320] = {e_phase, e_delay, tau_c};
 
 endmodule

@@ -2,10 +2,10 @@
 
 module trk_combiner_multiply #(
   parameter int A_WIDTH = 18,
-  parameter int B_WIDTH = 17,
+  parameter int B_WIDTH = 16,
   parameter int C_WIDTH = 32,
-  parameter int SPLIT   = 8,
-  localparam int P_WIDTH = A_WIDTH + B_WIDTH + 1
+  parameter int P_WIDTH = 34,
+  parameter int BLOCK   = 12
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -17,44 +17,164 @@ module trk_combiner_multiply #(
   output logic signed [P_WIDTH-1:0] p
 );
 
-  localparam int HIGH = B_WIDTH - SPLIT;
+  localparam int DIGITS = B_WIDTH / 2;
+  localparam int ROWS = DIGITS + 2;
+  localparam int BLOCKS = (P_WIDTH + BLOCK - 1) / BLOCK;
+  localparam int WIDTH = BLOCK * BLOCKS;
 
-  logic signed [A_WIDTH-1:0]      a_q;
-  logic signed [B_WIDTH-1:0]      b_q;
-  logic signed [C_WIDTH-1:0]      c_q;
-  logic signed [P_WIDTH-1:0]      low_sum;
-  logic signed [A_WIDTH+HIGH-1:0] high_product;
+  // Rows left after each level of 3:2 compression
+  function automatic int rows_after(input int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_levels();
+    int level;
+    level = 0;
+    while (rows_after(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = tree_levels();
+
+  // Fold the sign bits of every row into one constant
+  // Each row is stored with its sign bit inverted, which adds 2^(w-1) to it, so
+  // the constant takes those offsets back out and no row needs sign extension.
+  function automatic logic [WIDTH-1:0] sign_constant();
+    logic [WIDTH-1:0] constant;
+    constant = '0;
+    for (int d = 0; d < DIGITS; d++) begin
+      constant = constant - (WIDTH'(1) << (A_WIDTH + 2 * d));
+    end
+    constant = constant - (WIDTH'(1) << (C_WIDTH - 1));
+    return constant;
+  endfunction
+
+  logic signed [A_WIDTH-1:0] a_q;
+  logic [DIGITS-1:0]         one_q;
+  logic [DIGITS-1:0]         two_q;
+  logic [DIGITS-1:0]         negative_q;
+  logic signed [C_WIDTH-1:0] c_q;
+
+  // Recode the second operand into radix-4 Booth digits as it is loaded
+  // The digit selects then come straight from flip-flops into the partial products.
+  logic [DIGITS-1:0] one;
+  logic [DIGITS-1:0] two;
+  logic [DIGITS-1:0] negative;
+
+  always_comb begin
+    for (int d = 0; d < DIGITS; d++) begin
+      logic high;
+      logic middle;
+      logic low;
+      high = b[2*d+1];
+      middle = b[2*d];
+      low = d == 0 ? 1'b0 : b[2*d-1];
+      one[d] = middle ^ low;
+      two[d] = (high ^ middle) & ~(middle ^ low);
+      negative[d] = high;
+    end
+  end
 
   // Hold the operands between issues so that the array does not toggle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_q <= '0;
-      b_q <= '0;
+      one_q <= '0;
+      two_q <= '0;
+      negative_q <= '0;
       c_q <= '0;
     end else if (load) begin
       a_q <= a;
-      b_q <= b;
+      one_q <= one;
+      two_q <= two;
+      negative_q <= negative;
       c_q <= c;
     end
   end
 
-  // Form the two partial products, the addend with the low one
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_sum      <= '0;
-      high_product <= '0;
-    end else if (enable) begin
-      low_sum      <= P_WIDTH'(a_q * $signed({1'b0, b_q[SPLIT-1:0]})) + P_WIDTH'(c_q);
-      high_product <= a_q * $signed(b_q[B_WIDTH-1:SPLIT]);
+  // Form the partial products, the addend and the constant
+  logic [WIDTH-1:0] tree [LEVELS+1][ROWS];
+
+  always_comb begin
+    logic [WIDTH-1:0] increment;
+    increment = '0;
+    for (int d = 0; d < DIGITS; d++) begin
+      logic [A_WIDTH:0] row;
+      row = ({(A_WIDTH+1){one_q[d]}} & {a_q[A_WIDTH-1], a_q}) | ({(A_WIDTH+1){two_q[d]}} & {a_q, 1'b0});
+      row = row ^ {(A_WIDTH+1){negative_q[d]}};
+      row[A_WIDTH] = ~row[A_WIDTH];
+      tree[0][d] = WIDTH'(row) << (2 * d);
+      increment[2*d] = negative_q[d];
+    end
+    tree[0][DIGITS] = sign_constant() | increment;
+    tree[0][DIGITS+1] = WIDTH'({~c_q[C_WIDTH-1], c_q[C_WIDTH-2:0]});
+  end
+
+  // Compress three rows into two until two are left
+  for (genvar l = 0; l < LEVELS; l++) begin : level
+    localparam int COUNT = rows_after(l);
+    localparam int GROUPS = COUNT / 3;
+    for (genvar g = 0; g < GROUPS; g++) begin : compress
+      logic [WIDTH-1:0] x;
+      logic [WIDTH-1:0] y;
+      logic [WIDTH-1:0] z;
+      assign x = tree[l][3*g];
+      assign y = tree[l][3*g+1];
+      assign z = tree[l][3*g+2];
+      assign tree[l+1][2*g] = x ^ y ^ z;
+      assign tree[l+1][2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : pass
+      assign tree[l+1][2*GROUPS+r-3*GROUPS] = tree[l][r];
+    end
+    for (genvar r = rows_after(l + 1); r < ROWS; r++) begin : unused
+      assign tree[l+1][r] = '0;
     end
   end
 
-  // Add the partial products
+  // Add the two rows in short blocks, keeping the carry out of each
+  // The blocks keep every carry chain short enough for an area-mapped adder.
+  logic [WIDTH-1:0]  block_sum;
+  logic [BLOCKS-1:0] block_carry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_sum <= '0;
+      block_carry <= '0;
+    end else if (enable) begin
+      for (int k = 0; k < BLOCKS; k++) begin
+        automatic logic [BLOCK:0] sum;
+        sum = {1'b0, tree[LEVELS][0][BLOCK*k +: BLOCK]} + {1'b0, tree[LEVELS][1][BLOCK*k +: BLOCK]};
+        block_sum[BLOCK*k +: BLOCK] <= sum[BLOCK-1:0];
+        block_carry[k] <= sum[BLOCK];
+      end
+    end
+  end
+
+  // Pass the block carries on
+  logic [WIDTH-1:0] total;
+
+  always_comb begin
+    logic carry;
+    carry = 1'b0;
+    for (int k = 0; k < BLOCKS; k++) begin
+      total[BLOCK*k +: BLOCK] = block_sum[BLOCK*k +: BLOCK] + BLOCK'(carry);
+      carry = block_carry[k] | (carry & &block_sum[BLOCK*k +: BLOCK]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p <= '0;
     end else if (enable) begin
-      p <= (P_WIDTH'(high_product) <<< SPLIT) + low_sum;
+      p <= total[P_WIDTH-1:0];
     end
   end
 

@@ -206,6 +206,19 @@ module tisdale_trk_tb;
   int reads_matched = 0;
   int reads_wrong = 0;
   int ring_failures = 0;
+  longint ring_edges = 0;
+
+  // Register values written, and the last write whose handshake may be under way
+  logic [31:0] written [logic [15:0]];
+  logic write_live = 1'b0;
+  logic [15:0] write_address;
+  logic [31:0] write_data;
+  logic write_old_known;
+  logic [31:0] write_old;
+  logic write_status_seen = 1'b0;
+  logic [7:0] write_status;
+  longint write_status_edge;
+  logic readback_pending = 1'b0;
 
   // Verdict
   int errors = 0;
@@ -270,8 +283,10 @@ module tisdale_trk_tb;
       return $sformatf("CHANNEL[%0d]", address - REG_CHANNEL);
     if (address >= REG_LANE && address < REG_LANE + 16'h0018)
       return $sformatf("%s[%0d]", address[0] ? "LANE_BUSY" : "LANE_SAMPLES", (address - REG_LANE) >> 1);
+    if (address[15] && address[0])
+      return $sformatf("STATE[%0d][%0d].high", address[10:9], address[8:1]);
     if (address[15])
-      return $sformatf("STATE[%0d][%0d].%s", address[10:9], address[8:1], address[0] ? "high" : "low");
+      return $sformatf("STATE[%0d][%0d].low", address[10:9], address[8:1]);
     return $sformatf("register 0x%04h", address);
   endfunction
 
@@ -397,6 +412,7 @@ module tisdale_trk_tb;
   end
 
   always @(posedge ring_clk) begin
+    ring_edges++;
     ring_reset_acted = ring_reset_seen;
     ring_reset_seen = !ring_rst_n;
     if (!ring_reset_seen)
@@ -501,8 +517,6 @@ module tisdale_trk_tb;
 
     // Drop everything while in reset
     if (reset_next) begin
-      if (pending_channel.size() != 0 && !reset_now)
-        $display("bench: core reset drops %0d outstanding code requests", pending_channel.size());
       pending_channel.delete();
       pending_due.delete();
       response_shown = 1'b0;
@@ -621,6 +635,21 @@ module tisdale_trk_tb;
     return expected[index * RECORD_BEATS];
   endfunction
 
+  // Check that the core reset lands in mid-traffic
+  // The beat state is that of the last edge before the reset, because the
+  // reset is asserted ahead of the next one.
+  function automatic void check_reset_traffic(input longint at);
+    int outstanding = pending_channel.size();
+    $display("bench: cycle %0d, core reset meets %0d outstanding code requests", at, outstanding);
+    if (beat_held)
+      $display("bench: cycle %0d, core reset meets a record after %0d of %0d beats, beat %0d held with m_axis_tready low",
+               at, beat_count, RECORD_BEATS, beat_count);
+    else
+      $display("bench: cycle %0d, core reset meets %0d beats of a record and no held beat", at, beat_count);
+    if (outstanding == 0 || beat_count == 0 || !beat_held)
+      fail("core reset missed its traffic: it needs code requests outstanding and a record half sent with m_axis_tready low");
+  endfunction
+
   // Mark the expected records that a core reset may have cut or flushed
   function automatic void note_core_reset();
     if (beat_count != 0)
@@ -730,7 +759,7 @@ module tisdale_trk_tb;
     end
   endfunction
 
-  function automatic void serve_measurements(input logic reset_now, input logic reset_next);
+  function automatic void serve_measurements(input logic reset_now, input logic reset_next, input logic reset_follows);
     logic fire;
 
     // Check the stream against its reset and the hold rule
@@ -745,7 +774,10 @@ module tisdale_trk_tb;
       else fail($sformatf("m_axis beat changed before it was taken: %016h to %016h", held_data, m_axis_tdata));
     end
 
+    // Stall the last edge before a core reset, so that the reset meets a held beat
     m_axis_tready = chance(params[P_AXIS_READY]);
+    if (reset_follows)
+      m_axis_tready = 1'b0;
     if (reset_next) begin
       beat_held = 1'b0;
       return;
@@ -803,10 +835,12 @@ module tisdale_trk_tb;
       reset_next = core_reset_at(at);
       released_now = core_reset_at(at - 1) && !reset_next;
 
+      if (reset_next && !core_reset_at(at - 1))
+        check_reset_traffic(at);
       clear_code_response();
       drive_streams(at);
       serve_code_port(at, reset_now, reset_next, released_now);
-      serve_measurements(reset_now, reset_next);
+      serve_measurements(reset_now, reset_next, core_reset_at(at + 1) && !reset_next);
 
       // Apply the mid-run core reset
       if (reset_next && !core_reset_at(at - 1)) begin
@@ -844,6 +878,16 @@ module tisdale_trk_tb;
     end
   endfunction
 
+  // Note the status byte of the last write as it passes
+  function automatic void watch_write_status();
+    if (write_live && incoming_count == 9 && incoming[0] == NODE_ADDRESS && incoming[1] == CMD_WRITE
+        && incoming[2] == write_address[7:0] && incoming[3] == write_address[15:8]) begin
+      write_status_seen = 1'b1;
+      write_status = incoming[8];
+      write_status_edge = ring_edges;
+    end
+  endfunction
+
   always @(negedge ring_clk) begin
     if (ring_reset_acted) begin
       assert (!ring_out_valid)
@@ -855,6 +899,7 @@ module tisdale_trk_tb;
           incoming[incoming_count] = ring_out_data;
         incoming_count++;
         watch_channel_write();
+        watch_write_status();
       end else if (incoming_count != 0) begin
         for (int n = 0; n < 16; n++)
           answer_bytes.push_back(incoming[n]);
@@ -882,6 +927,15 @@ module tisdale_trk_tb;
       ring_in_data = 8'h00;
       frame_cut = 1'b1;
       $display("bench: cycle %0d, ring reset asserted", cycle);
+      if (write_live && !(write_status_seen && !write_status[0])) begin
+        readback_pending = 1'b1;
+        if (write_status_seen)
+          $display("bench: cycle %0d, ring reset %0d ring cycles after the status byte of the write of %s (accepted)",
+                   cycle, ring_edges - write_status_edge, register_name(write_address));
+        else
+          $display("bench: cycle %0d, ring reset before the status byte of the write of %s came back",
+                   cycle, register_name(write_address));
+      end
       while (cycle < longint'(params[P_RING_RESET]) + longint'(params[P_RING_RESET + 1]))
         @(negedge ring_clk);
       ring_reset_n = 1'b1;
@@ -930,6 +984,16 @@ module tisdale_trk_tb;
     answer_bytes.delete();
     answer_length.delete();
 
+    // Keep a write until its handshake is known to be over
+    if (command == CMD_WRITE) begin
+      write_live = 1'b1;
+      write_address = address;
+      write_data = data;
+      write_old_known = written.exists(address);
+      write_old = write_old_known ? written[address] : 32'h0;
+      write_status_seen = 1'b0;
+    end
+
     // Send the nine bytes
     for (int n = 0; n < 9; n++) begin
       ring_in_valid = 1'b1;
@@ -969,6 +1033,12 @@ module tisdale_trk_tb;
     end
     if (!returned && !fresh)
       fail($sformatf("ring frame for %s did not come back", register_name(address)));
+
+    // Close the last write once it was refused or the node shows no transfer under way
+    if (returned && command == CMD_WRITE && !status[0])
+      write_live = 1'b0;
+    if (returned && command != CMD_WRITE && !status[2])
+      write_live = 1'b0;
 
     // Check that a frame that met only core reset was refused
     if (returned && core_held && !core_rst_n && command != CMD_POLL) begin
@@ -1019,6 +1089,7 @@ module tisdale_trk_tb;
         continue;
       end
       if (command == CMD_WRITE) begin
+        written[address] = data;
         done = 1'b1;
         return;
       end
@@ -1042,6 +1113,30 @@ module tisdale_trk_tb;
     end
   endtask
 
+  // Read back the write that a ring reset met, before it is sent again
+  task automatic check_cut_write();
+    logic [31:0] value;
+    logic done;
+    string name = register_name(write_address);
+    ring_transaction(CMD_READ, write_address, 32'h0, 1'b1, value, done);
+    write_live = 1'b0;
+    if (!done)
+      return;
+    if (value == write_data) begin
+      reads_matched++;
+      written[write_address] = value;
+      $display("bench: cycle %0d, %s reads %08h, so the write met by the ring reset was applied once", cycle, name, value);
+    end else if (write_old_known && value == write_old) begin
+      reads_matched++;
+      written[write_address] = value;
+      $display("bench: cycle %0d, %s reads %08h, so the write met by the ring reset was dropped whole", cycle, name, value);
+    end else begin
+      reads_wrong++;
+      fail($sformatf("%s reads %08h after the ring reset, neither the earlier %08h nor the written %08h",
+                     name, value, write_old, write_data));
+    end
+  endtask
+
   // Read ID in the first ring cycle after a reset ends
   task automatic service_probes();
     logic [31:0] value;
@@ -1055,6 +1150,10 @@ module tisdale_trk_tb;
       end else if (done) begin
         reads_wrong++;
         fail($sformatf("ID read after reset gave %08h", value));
+      end
+      if (readback_pending) begin
+        readback_pending = 1'b0;
+        check_cut_write();
       end
     end
   endtask

@@ -10,7 +10,7 @@ from model import gen_cases
 CONSTELLATION = gen_cases.satellites(16)
 
 
-def build(name, lanes=3):
+def build(name, lanes=2):
     scenario, transactions = gen_cases.RUNS[name](lanes, CONSTELLATION)
     model = scenario.run(transactions)
     assert not model.doubts, model.doubts
@@ -23,7 +23,7 @@ def headers(model):
 
 def test_workload_dumps():
     scenario, model = build("workload")
-    assert {record.channel for record in model.records} == set(range(12))
+    assert {record.channel for record in model.records} == set(range(4 * scenario.lanes))
     for n, header in enumerate(headers(model)):
         channel, block = header >> 32 & 0xFF, header >> 16 & 0xFFFF
         assert header >> 48 == 0xA55A and header >> 40 & 0xFF == 6
@@ -31,6 +31,11 @@ def test_workload_dumps():
         assert header & 0xFF == n and header >> 9 & 0x7F == 0
     busy = sum(64 for burst in model.bursts)
     print(f"    {len(model.records)} records, {len(model.bursts)} bursts, {busy} lane cycles")
+
+
+def test_workload_at_three_lanes():
+    scenario, model = build("workload", lanes=3)
+    assert {record.channel for record in model.records} == set(range(12))
 
 
 def test_workload_at_four_lanes():
@@ -67,3 +72,40 @@ def test_core_reset_sequence():
     scenario, model = build("core_reset")
     sequence = [h & 0xFF for h in headers(model)]
     assert sequence.count(0) == 2, sequence
+
+
+def test_skip_near_record_is_flagged():
+    scenario, transactions = gen_cases.run_stream_gap(2, CONSTELLATION, channels=[3, 4, 5, 6])
+    model = scenario.run(transactions)
+    assert any("skip meets the record of channel 5" in doubt for doubt in model.doubts), model.doubts
+
+
+def test_core_reset_meets_traffic():
+    scenario, model = build("core_reset")
+    reset_at, _ = scenario.core_reset
+    stall = scenario.code_stall
+    assert stall.start + stall.length == reset_at
+    held = [cycle for cycle, _, _ in model.requests if stall.start <= cycle < reset_at]
+    assert held, "no chip request is held at the reset"
+    offered = [record.cycle for record in model.records if record.cycle < reset_at]
+    assert reset_at - offered[-1] == gen_cases.RESET_AFTER_RECORD
+    assert scenario.axis_ready == gen_cases.RESET_AXIS_READY
+    print(f"    reset at {reset_at}, {len(held)} chip requests in the stall from {stall.start}")
+
+
+def test_ring_reset_meets_write():
+    scenario, model = build("ring_reset")
+    reset_at, _ = scenario.ring_reset
+    spare = [t for t in scenario.transactions if t.address == gen_cases.reg.state_address(
+        gen_cases.reg.SRAM_E1_B, 4 * scenario.lanes - 1, 0, False)]
+    cut = [t for t in spare if t.cycle < reset_at][-1]
+    assert cut.data == gen_cases.SPARE_WORDS[1]
+
+    # check that the reset falls on the planned ring edge after the status byte
+    edge = gen_cases.first_ring_edge(cut.cycle) + 9 + gen_cases.CUT_EDGES_AFTER_STATUS
+    assert gen_cases.first_ring_edge(reset_at) == edge
+
+    # check that a write and a read of the third value follow the reset
+    after = [(t.command, t.data) for t in spare if t.cycle > reset_at]
+    last = gen_cases.SPARE_WORDS[2]
+    assert after == [(gen_cases.reg.WRITE, last), (gen_cases.reg.READ, last)], after

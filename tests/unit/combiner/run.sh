@@ -4,7 +4,7 @@
 set -e
 cd "$(dirname "$0")/../../.."
 
-out=build/combiner
+out=${OUT:-build/combiner}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 python=${PYTHON_EXE:-python3}
 seeds=${*:-"1 2 3"}

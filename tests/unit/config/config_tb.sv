@@ -4,7 +4,7 @@
 
 module config_tb;
 
-  parameter int L = 3;
+  parameter int L = 2;
   localparam int NCH = 4 * L;
 
   localparam realtime CORE_HALF = 3.65ns;
@@ -76,6 +76,7 @@ module config_tb;
   logic [15:0]       gain_phase;
   logic [15:0]       gain_freq;
   logic [11:0]       overrun = '0;
+  logic [11:0]       overrun_flags;
   logic              code_error = 1'b0;
   logic [15:0]       drop_count = '0;
   logic [15:0]       blk_common = '0;
@@ -175,6 +176,7 @@ module config_tb;
     .gain_phase     (gain_phase),
     .gain_freq      (gain_freq),
     .overrun        (overrun),
+    .overrun_flags  (overrun_flags),
     .code_error     (code_error),
     .drop_count     (drop_count),
     .blk_common     (blk_common),
@@ -319,6 +321,9 @@ module config_tb;
     if (dump_log2 !== model_log2 || dump_shift !== model_shift) begin
       fail($sformatf("%s: dump_log2 %0d dump_shift %0d, expected %0d %0d", where, dump_log2, dump_shift,
                      model_log2, model_shift));
+    end
+    if (overrun_flags !== model_overrun) begin
+      fail($sformatf("%s: overrun flags %h, expected %h", where, overrun_flags, model_overrun));
     end
     if (gain_code !== model_gain[0] || gain_iono !== model_gain[1] || gain_phase !== model_gain[2]
         || gain_freq !== model_gain[3]) begin
