@@ -1047,22 +1047,28 @@ module tisdale_trk_tb;
     end
   endtask
 
-  task automatic ring_transaction(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
-                                  input logic probe, output logic [31:0] value, output logic done);
+  // Send one access until it is done, failed, or a reset probe must go first
+  task automatic ring_attempts(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                               input logic probe, output logic [31:0] value, output logic done,
+                               output logic interrupted, inout int tries);
     logic returned;
     logic [7:0] status;
     logic [31:0] result;
-    int tries = 0;
     string kind = command == CMD_WRITE ? "write" : "read";
 
     value = 32'h0;
     done = 1'b0;
+    interrupted = 1'b0;
     forever begin
-      if (!probe)
-        service_probes();
+      if (!probe && probe_pending) begin
+        interrupted = 1'b1;
+        return;
+      end
       wait_clear();
-      if (!probe && probe_pending)
-        service_probes();
+      if (!probe && probe_pending) begin
+        interrupted = 1'b1;
+        return;
+      end
 
       tries++;
       if (tries > RING_TRIES) begin
@@ -1113,12 +1119,28 @@ module tisdale_trk_tb;
     end
   endtask
 
+  // Serve pending reset probes first, so a probe never waits behind the script
+  task automatic ring_transaction(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                                  input logic probe, output logic [31:0] value, output logic done);
+    logic interrupted;
+    int tries = 0;
+    forever begin
+      if (!probe)
+        service_probes();
+      ring_attempts(command, address, data, probe, value, done, interrupted, tries);
+      if (!interrupted)
+        return;
+    end
+  endtask
+
   // Read back the write that a ring reset met, before it is sent again
   task automatic check_cut_write();
     logic [31:0] value;
     logic done;
     string name = register_name(write_address);
-    ring_transaction(CMD_READ, write_address, 32'h0, 1'b1, value, done);
+    logic interrupted;
+    int tries = 0;
+    ring_attempts(CMD_READ, write_address, 32'h0, 1'b1, value, done, interrupted, tries);
     write_live = 1'b0;
     if (!done)
       return;
@@ -1141,10 +1163,13 @@ module tisdale_trk_tb;
   task automatic service_probes();
     logic [31:0] value;
     logic done;
+    logic interrupted;
+    int tries;
     while (probe_pending) begin
       probe_pending = 1'b0;
       $display("bench: cycle %0d, ring access right after reset", cycle);
-      ring_transaction(CMD_READ, REG_ID, 32'h0, 1'b1, value, done);
+      tries = 0;
+      ring_attempts(CMD_READ, REG_ID, 32'h0, 1'b1, value, done, interrupted, tries);
       if (done && value == ID_VALUE) begin
         reads_matched++;
       end else if (done) begin
