@@ -589,6 +589,10 @@ class BlockModel:
 
     def _state_write(self, cycle, window, address, data):
         sram, c, word, high = reg.decode_state_address(address)
+
+        # Accept scratch writes to a channel that never runs, which no result reads
+        if c < self.channels_per_band and word > 1 and self.channels[c].generation == 0:
+            return
         if c >= self.channels_per_band or word > 1:
             self.doubt(cycle, f"state write to channel {c} word {word} is not modelled")
             return

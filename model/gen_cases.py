@@ -162,11 +162,28 @@ def run_lane_load(lanes, constellation):
     channels = [0, 4, 5] + ([8, 9, 10] if lanes > 2 else [1, 2])
 
     # Leave channel 5 off E1, so E1 lane 1 carries channel 4 alone
-    track_list = [Track(c, constellation[c], 0b110 if c == 5 else 0b111, handover_error(c)) for c in channels]
+    masks = {5: 0b110}
+
+    # Run channel 3 on E6 alone, so a band mask with one bit starts a channel
+    if lanes == 2:
+        channels.append(3)
+        masks[3] = 0b010
+    track_list = [Track(c, constellation[c], masks.get(c, 0b111), handover_error(c)) for c in channels]
     scenario = Scenario("lane_load", track_list, lanes=lanes,
                         cycles=quiet_end(30000, channels), start=(STREAM_START,) * 3, gains=GAINS)
     transactions, cycle = configure(scenario, 40)
     start_all(scenario, transactions, cycle, scenario.tracks)
+
+    # Write the high half of an unused state word before its low half, then read both back
+    spare = 4 * lanes - 1
+    cycle = max(t.cycle for t in transactions) + WRITE_PITCH
+    halves = ((1, 0x93579BDF), (0, 0x2468ACE0))
+    for high, value in halves:
+        transactions.append(reg.Transaction(cycle, reg.WRITE, reg.state_address(reg.SRAM_E1_A, spare, 5, high), value))
+        cycle += WRITE_PITCH
+    for high, value in halves:
+        transactions.append(reg.Transaction(cycle, reg.READ, reg.state_address(reg.SRAM_E1_A, spare, 5, high), value))
+        cycle += READ_PITCH
     return scenario, transactions
 
 
