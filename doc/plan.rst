@@ -5,13 +5,16 @@ Tisdale-TRK is the coherent triple-band code tracker of the survey GNSS
 receiver. It tracks up to 4L satellites on L1/E1, E6 and L5/E5a at once and
 combines each satellite's three correlation functions into one wideband
 function that steers a common code phase, an ionospheric delay, a carrier
-phase and a Doppler. L is ``LANES_PER_BAND`` (planned 3, allowed 2 to 4).
-The block is one flat hard macro in IHP SG13G2 at 137 MHz (7.30 ns).
+phase and a Doppler. L is ``LANES_PER_BAND``, which the RTL accepts from 2 to
+4. The block is built with L = 2, the value that the first scan synthesis
+set, so it tracks eight satellites. It is one flat hard macro in IHP SG13G2
+at 137 MHz (7.30 ns).
 
 This plan is the specification that the RTL, the reference model and the
-testbench are written from. Ports and registers are given in full in the
-interface description (``doc/interface.rst``). Numbers that verification needs
-appear once, here or there.
+testbench are written from. You find the ports and registers on the page
+"Tisdale-TRK interface", the module boundaries on "Tisdale-TRK units" and the
+combiner's integer arithmetic on "Combiner arithmetic". A number that
+verification needs is given once, on one of these pages.
 
 Bands and channels
 ------------------
@@ -45,24 +48,35 @@ samples and a block is eight ring words. Block k occupies ring addresses
 ``blk`` (16 bits, wrapping), the index of the block being written. It starts
 at 0 after core reset.
 
-A band is *running* while a word arrived within the last 64 cycles. When a
+A band is *running* while its words arrive at most 64 cycles apart. When a
 band stops, the partial block is discarded and the write position returns to
-the start of block ``blk``. When a stopped band (or a band after reset) gets
-its first word and another band is running, it discards words until a
-running band starts a new block j and then writes block j from its first word
-(``blk`` := j). If no other band runs, it continues at its own ``blk``. A
-jump of ``blk`` is a *resync*: the band's lanes continue at the new block
-and mark their channels lost. The common block count ``blk_common`` is the
-largest ``blk`` of the running bands.
+the start of block ``blk``.
+
+A band that starts, after a stop or after reset, aligns to the others. If no
+other band is running, it writes from its first word on at its own ``blk``.
+Otherwise it discards words, with ``running`` low, until a running band
+completes a block j. Its first word written is the first one that arrives
+after that band's block-completing word, so a word in the same cycle is
+discarded, and it writes block j from there (``blk`` := j). If two bands
+complete a block in the same cycle, it takes the later block number,
+compared modulo 2^16. A jump of ``blk`` is a *resync*: the band's lanes
+continue at the new block and mark their channels lost. Aligning to its own
+block number is not a jump and causes no resync.
+
+The common block count ``blk_common`` follows the latest ``blk`` of the
+running bands. The combiner keeps it, and the combiner arithmetic gives its
+exact rule (section "Channel table").
 
 Sample ring and lane schedule
 -----------------------------
 
 Each ring is one RM_IHPSG13_1P_256x32_c2_bm_bist. A free-running 3-bit slot
 counter gives lane l the read slot l and the writer slot 7, so every lane can
-read one ring word every eight cycles and a lane never waits for its ring.
-The write buffer holds one ring word, which is enough because words arrive
-at least 40 cycles apart.
+read one ring word (eight samples) every eight cycles and never waits for its
+ring. At L = 2 slots 2 to 6 stay unused. The write buffer holds one ring
+word, which is enough because ring words arrive at least 40 cycles apart. The
+last word of a block reaches the SRAM at most 11 cycles after ``blk_start``,
+well before any lane reads it.
 
 Lane l of a band starts block k ``LANE_OFFSET`` x l cycles after block k is
 complete (``LANE_OFFSET`` = floor(428 / L): 214, 142 or 107), so the lanes of
@@ -70,16 +84,40 @@ a band never end their bursts together. A lane that is behind starts the
 next block at once. The lane runs one 64-cycle burst for each active slot,
 in slot order.
 
-A lane may process block k only while the ring still holds it, that is while
-``blk`` - k <= 30. If the writer laps it, the lane sets its sticky overrun
-flag, skips to block ``blk`` - 1 and marks its channels lost.
+Burst timeline at L = 2
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Bursts of one lane follow each other without a gap, and the first burst of a
+block needs four cycles from its first ring read to its first sample. A lane
+with four active channels is therefore busy for about 260 of every 428.54
+cycles (61%). With the lane offset of 214 cycles, the two lanes of a band
+overlap in two windows of about 46 cycles per block. In the table, cycles are
+counted from the completion of block k.
+
+===========  ==============================  ==============================
+cycles       lane 0                          lane 1
+===========  ==============================  ==============================
+0 to 46      first bursts of block k         last burst of block k - 1
+46 to 214    bursts of block k               idle
+214 to 260   last burst of block k           first bursts of block k
+260 to 429   idle                            bursts of block k
+===========  ==============================  ==============================
+
+Lane 1 ends block k at 474 cycles, 46 cycles into the next block. Each lane
+idles for about 168 cycles per block, which absorbs a late chip response or a
+wait at the state port before the lane falls behind.
 
 Lane datapath
 -------------
 
 A burst processes the 64 samples of one block for one channel, one sample per
-cycle. For sample n the lane uses the current carrier phase phi (32 bits),
-code phase P (32-bit fraction of a chip) and chip buffer, then advances
+cycle, through four registered stages: the carrier NCO with its sine and
+cosine, the wipe-off, the code delay line, and the partial-sum adders. The
+adders take the tap products directly, because a tap product is the
+wiped-off sample or its negative and needs no register of its own.
+
+For sample n the lane uses the current carrier phase phi (32 bits), code
+phase P (32-bit fraction of a chip) and chip buffer, then advances
 phi := phi + omega and P := P + R (modulo 2^32). A carry out of P means
 that the next chip is the prompt chip: the chip buffer shifts by one.
 
@@ -104,12 +142,12 @@ The unit of code delay is half a chip on L5 (U = 2) and a quarter chip on
 E6 and E1 (U = 4). The unit index within the chip is q = P[31:31] on L5 and
 q = P[31:30] on E6 and E1.
 
-Each channel owns a chip buffer of 72 chips and a count of valid chips.
-Buffer bit i holds the chip at prompt - 2 + i, so bit 2 is the prompt chip.
-A chip value of 0 stands for +1 and 1 for -1. Tap t (0 to 7) correlates with
-the replica at unit offset d = 4 - t from the prompt unit, so tap 3 is one
-unit early, tap 4 prompt and tap 5 one unit late. The chip for tap t is
-buffer bit floor((2U + q + d) / U).
+Each channel owns a chip buffer and a count of valid chips. Buffer bit i
+holds the chip at prompt - 2 + i, so bit 2 is the prompt chip. A chip value
+of 0 stands for +1 and 1 for -1. Tap t (0 to 7) correlates with the replica
+at unit offset d = 4 - t from the prompt unit, so tap 3 is one unit early,
+tap 4 prompt and tap 5 one unit late. The chip for tap t is buffer bit
+floor((2U + q + d) / U).
 
 On E6 and L5 the tap partial sums add wi x r and wq x r, with r = +1 or -1
 from the chip. On E1 the subcarrier is applied too. With s = (q + d) mod 4,
@@ -120,20 +158,34 @@ first sum wi and wq over the samples of one quarter chip and apply code and
 subcarrier once per quarter chip, as in the BOC acquisition architecture
 paper (section "Proposed Scheme"); the result is the same integer.
 
-Partial sums start from zero at every burst and are 14 bits wide (the
-largest magnitude is 768).
+Partial sums start from zero at every burst and are 11 bits wide, because 64
+samples of at most 12 give at most 768.
 
 Chip supply
 ^^^^^^^^^^^
 
 The lane asks the code port for 32 chips of a channel when the chips after
-the prompt (count - 3) are fewer than the burst needs: 35 on L5, 19 on E6 and
-6 on E1, and when the buffer has room for all chips still outstanding.
-Each response carries the channel's next 32 consecutive chips, bit 0
-first, and is appended at bit ``count``. A burst starts only when the buffer
-holds enough chips, so a burst never stalls. When a channel starts, its
-buffer is emptied, and the first chip of the first response is the chip two
-before the prompt chip at the start of the channel's start block.
+the prompt (count - 3), together with those already requested, are fewer
+than the burst needs: 35 on L5, 19 on E6 and 6 on E1. Each response carries
+the channel's next 32 consecutive chips, bit 0 first, and is appended at bit
+``count``. A burst starts only when the buffer holds enough chips, so a burst
+never stalls.
+
+Because a request goes out only while the chips fall short, a buffer holds at
+most 31 chips beyond the need after the prompt: 40 chips on E1, 53 on E6 and
+69 on L5, within 72 on every band. The lane stores the chips as whole 32-chip
+words, 64 chips per channel on E1 and E6 and 96 on L5.
+
+The code port serves the lanes round robin and grants a lane in the cycle it
+asks. ``code_req_valid`` follows two cycles later, and a response reaches
+its lane two cycles after its transfer on the code interface.
+
+When a channel restarts (a write of CHANNEL[c]), its buffer is emptied, and
+every response that arrives after the cycle of the restart pulse belongs to
+the new start, responses to earlier requests included. The first chip of the
+first such response is the chip two before the prompt chip at the start of
+the channel's start block. The page "Tisdale-TRK integration notes" gives the
+procedure for the code generator (section "Code generator").
 
 Burst end and accumulators
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -147,14 +199,36 @@ zero instead of reading the accumulators. A lane never starts a burst while
 its holding bank is still busy.
 
 If the block of the burst equals the channel's ``next_dump``, the burst is a
-dump. The lane adds the partial sums to the accumulators, shifts each right by
-``DUMP_SHIFT`` with round-half-even, saturates to 16 bits, writes the result
-into the older of the channel's two dump slots, writes zero into the
-accumulators and, once the last dump write is granted, sends the combiner a
-dump notice (band, channel, block, slot).
+dump. The lane adds the partial sums to the accumulators, shifts each right
+by ``DUMP_SHIFT`` with round-half-even, saturates to 16 bits, writes the
+result into a dump slot, writes zero into the accumulators and, once the last
+dump write is granted, sends the combiner a dump notice (band, channel,
+block, slot). The first dump after a channel start goes to slot 0, and the
+slots alternate from there.
+
+A burst whose channel restarts while it is in flight runs to its end, but it
+takes no chips and writes nothing: no phases, no accumulators and no notice.
 
 Round-half-even of x >> s (s >= 1): q = floor(x / 2^s), r = x - q 2^s; add 1
 to q when r > 2^(s-1), or when r = 2^(s-1) and q is odd.
+
+Overrun and resync
+^^^^^^^^^^^^^^^^^^
+
+A lane may process block k only while the ring still holds it, that is while
+``blk`` - k <= 30. If the writer laps it, the lane skips to block ``blk`` - 1
+and pulses ``overrun``, which sets its sticky flag in STATUS. A resync of the
+band makes its lanes skip to the new block, without an overrun.
+
+On either skip the lane reports its enabled channels to the combiner, which
+marks them lost on that band and moves their ``next_dump`` as the combiner
+arithmetic gives it (section "Channel table"). Their accumulators restart
+from zero at the next burst. The NCO phases and the chip buffers carry on
+from the last burst.
+
+Note that the phases of such a channel are then off by the skipped samples.
+The combiner carries its prediction over the gap at the nominal rate only, so
+the record marks the channel lost and the processor must restart it.
 
 NCO words and the update interlock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -170,11 +244,13 @@ Channel start, dumps and updates
 
 Each channel c has, in the core domain, a band mask, a start block S, a
 ``next_dump[c]`` and a ready flag. A write of register CHANNEL[c] restarts
-the channel: S is the smallest block >= max(start field, ``blk_common`` + 2)
-with S mod 16 = (c + 1) mod 16, ``next_dump[c]`` := S + N - 1, and the
-combiner runs an *init pass* that writes words 0 and 1 of every enabled band
-from the loop state. Lanes serve the channel from block S once the init pass
-is done. A mask of zero disables the channel. Its pending update, if any, is
+the channel. The combiner then runs an *init pass* that writes words 0 and 1
+of every enabled band from the loop state. It sets S to the first block with
+S mod 16 = (c + 1) mod 16 that is not before the start field and at least two
+blocks ahead of ``blk_common``, and ``next_dump[c]`` := S + N - 1. The
+combiner arithmetic gives the exact rule in 16-bit block arithmetic (section
+"Channel table"). Lanes serve the channel from block S once the init pass is
+done. A mask of zero disables the channel, and its pending update, if any, is
 discarded.
 
 N, the dump interval in blocks, is 16 x 2^``DUMP_LOG2`` (1,024 to 131,072
@@ -188,21 +264,29 @@ block that was already served is dropped. The combiner keeps one pending
 entry per channel and serves ready entries lowest channel first. After the
 update it sets ``next_dump[c]`` := k + N, with N read then.
 
-When a lane skips blocks (overrun or resync), ``next_dump`` of each of its
-channels becomes the smallest block >= ``blk_common`` + 2 that is congruent to
-c modulo 16, and the accumulators of those channels restart from zero on the
-next burst.
-
-The combine of channel c, from the last dump write to the new rates written
-back, takes at most 48 cycles. An RTL assertion checks this bound on every
-update.
-
 Combiner
 --------
 
-The combiner arithmetic, its schedule and the record fields it fills are in
-the section "Combiner arithmetic" (``doc/combiner.rst``), which the RTL and the
-reference model both follow bit for bit.
+The combiner's arithmetic, its schedule and the record fields it fills are on
+the page "Combiner arithmetic", which the RTL and the reference model both
+follow bit for bit. That page also settles the cases at the edges: the clamp
+of the interpolation point, the code rate of an enabled band whose dump is
+missing, the bands that the ionosphere error needs, and an update that
+interrupts an init pass.
+
+Combine latency
+^^^^^^^^^^^^^^^
+
+The combine of channel c, from its last dump write to the last new rate
+written back, must take at most 48 cycles, because the model applies the new
+rates at the channel's next burst. The tabulated schedule (Combiner
+arithmetic, section "Schedule") takes 33 cycles, and an update that abandons
+an init pass, or waits for one that has begun writing, starts up to five
+cycles later. That gives at most 38 cycles. The combiner is client 0 at
+every state port, so its accesses are granted at once, and the remaining 10
+cycles are margin. The worst latency measured in the combiner's unit
+testbench is 37 cycles, in the case of an abandoned init pass. An RTL
+assertion checks the bound on every update.
 
 Loop state and units
 ^^^^^^^^^^^^^^^^^^^^
@@ -212,18 +296,22 @@ The loop state of a channel is held in words 0 and 1 of ``u_state_e1_b``.
 ============  ======  ========================================================
 state         bits    meaning
 ============  ======  ========================================================
-tau           32      E1 code phase at the end of block k, fraction of a chip
+tau           32      E1 code phase, fraction of a chip
 iono          32      ionospheric delay at L1, signed, in 2^-32 E1 chips
-theta         32      accumulated L1 carrier phase, signed, 2^-16 cycles
-dopp          32      Doppler per 10.23 MHz of carrier, signed, in 2^-32
+theta         32      E1 carrier phase with its ionospheric advance, signed,
+                      in 2^-16 cycles
+dopp          32      Doppler per 10.23 MHz of carrier, signed, in 2^-44
                       cycles per sample
 ============  ======  ========================================================
 
-Band b uses the carrier rate omega_b = n_b x dopp_eff with n_b = 154, 125,
-115, so the three carriers stay coherent exactly. Its code phase follows
-m_b x (tau - k_b x iono) modulo 2^32 with m_b = 1, 5, 10 and the Q2.14 scale
-factors k_b = 1.0, 1.518, 1.793. The ionospheric carrier advance of band b is
-kappa_b x iono with kappa_b = 1540 x f_L1 / f_b, removed by the rotation.
+``dopp`` is 4096 times finer than the carrier NCO, so that the frequency
+integrator still moves at short dump intervals. E1 is the carrier phase
+reference. The E1 carrier NCO tracks the whole E1 phase, the carrier rate of
+band b is n_b times one common rate, and the E6 and L5 correlations are
+rotated by their differential ionospheric advance. The code phase of band b
+follows m_b x (tau - k_b x iono) modulo 2^32 with m_b = 1, 5, 10 and the
+Q2.14 scale factors k_b = 1.0, 1.518, 1.793. The combiner arithmetic gives
+the details (sections "Signal convention" and "Units of the loop state").
 
 State memory map
 ----------------
@@ -231,16 +319,16 @@ State memory map
 Each channel owns 16 words of each state SRAM (address = channel x 16 +
 word). Accumulators and dumps hold tap t's I at value index 2t and Q at 2t+1.
 
-=========  ===========================================  =======================
-words      ``u_state_e6``, ``u_state_l5``, ``u_state_e1_a``  ``u_state_e1_b``
-=========  ===========================================  =======================
-0          [31:0] carrier phase, [63:32] code phase     [31:0] tau, [63:32] iono
-1          [31:0] carrier rate, [63:32] code rate       [31:0] theta, [63:32] dopp
-2 to 7     16 accumulators x 24 bits, value v at bits   quadrature-subcarrier
-           24v to 24v+23 of the 384-bit vector          accumulators
-8 to 11    dump slot 0, 16 x 16 bits, value v at 16v    quadrature dump slot 0
-12 to 15   dump slot 1                                  quadrature dump slot 1
-=========  ===========================================  =======================
+=========  ===================================================  ==========================
+words      ``u_state_e6``, ``u_state_l5``, ``u_state_e1_a``     ``u_state_e1_b``
+=========  ===================================================  ==========================
+0          [31:0] carrier phase, [63:32] code phase             [31:0] tau, [63:32] iono
+1          [31:0] carrier rate, [63:32] code rate               [31:0] theta, [63:32] dopp
+2 to 7     16 accumulators x 24 bits, value v at bits           quadrature-subcarrier
+           24v to 24v+23 of the 384-bit vector                  accumulators
+8 to 11    dump slot 0, 16 x 16 bits, value v at 16v            quadrature dump slot 0
+12 to 15   dump slot 1                                          quadrature dump slot 1
+=========  ===================================================  ==========================
 
 The SRAMs are slow (5.15 ns clock to output at the slow corner). Every SRAM
 input comes from a register and every output goes into a register at its
@@ -248,16 +336,38 @@ pins, loaded only on the registered read strobe, so a read returns data
 three cycles after it is granted. ``A_BIST_EN`` is tied low and ``A_DLY``
 high. Ring-side state access writes 32-bit halves with the bit mask.
 
-Port budget per 64-cycle window: a lane makes 15 accesses per burst on its
-port (two NCO reads, one phase write, six accumulator reads and six writes),
-and a dump adds four. With the lane offsets at most three lanes of a band
-share a window, which takes at most 49 of 64 cycles and leaves the
-combiner's six to eight accesses. The E1 port serves ``a`` and ``b`` in
-parallel, with one arbiter each.
-
 Arbitration at a state port: combiner first, then lanes by index, then
 configuration. Requests are served in order, so a write and a later read of
-the same channel stay in order.
+the same channel stay in order. The E1 port serves ``a`` and ``b`` in
+parallel, with one arbiter each.
+
+Port budget
+^^^^^^^^^^^
+
+The budget is counted per bank and per 64-cycle window, not per block,
+because the lanes' read-modify-write passes bunch at burst ends. With the
+lane offsets at most two lanes of a band share a window at L = 2, and at
+most three at L = 3 or 4. Only one channel of a band dumps in a block.
+
+A lane makes 15 accesses per burst: two NCO reads, one phase write, six
+accumulator reads and six accumulator writes.
+
+=====================================================  =========  ===========
+accesses in one 64-cycle window                        L = 2      L = 3 or 4
+=====================================================  =========  ===========
+lanes, 15 each                                         30         45
+one dump (4 writes)                                    4          4
+combiner update (at most 7, on ``u_state_e1_b``)       7          7
+combiner init pass (at most 4, on ``u_state_e1_b``)    4          4
+total, of 64                                           45         60
+=====================================================  =========  ===========
+
+On every bank of a present band the update reads word 0 and dump words 1 to
+3. It writes word 1 (the new rates) of ``u_state_e1_a``, ``u_state_e6`` and
+``u_state_l5``, and on ``u_state_e1_b`` it reads state word 1 and writes
+state words 0 and 1. A ring access reaches a state port at most once per
+frame of ten ring cycles (55 core cycles), so at most twice in a window,
+which the remaining cycles cover.
 
 Measurement records
 -------------------
@@ -281,41 +391,101 @@ bits     header field
 
 Beats 1 and 2 hold the new loop state ([31:0] tau, [63:32] iono; [31:0] theta,
 [63:32] dopp). Beats 3 to 5 hold the combiner outputs listed in the combiner
-arithmetic. The measurement FIFO holds 12 beats. A record that does not fit
-whole is dropped and counted (DROP_COUNT), never cut.
+arithmetic.
+
+The measurement FIFO holds 12 beats, the output register included. A record
+is taken whole or dropped and counted (DROP_COUNT), never cut. The decision
+uses the fill level at the start of the cycle in which the record is
+offered, so records offered at least 6 cycles apart are never dropped while
+``m_axis_tready`` stays high.
 
 Clocks, resets and modes
 ------------------------
 
 ``core_clk`` (7.30 ns) clocks everything except ``trk_ring_node``, which runs
 on ``ring_clk`` (40 ns, asynchronous). ``core_rst_n`` and ``ring_rst_n``
-assert asynchronously and release through ``trk_reset_sync``.
-
-Clock gating has two levels. A unit gate (``trk_clock_gate``, one
-sg13g2_slgcp_1) stops each lane, the combiner, the measurement FIFO, each
-state port and the register file when idle. Synthesis adds fine gates below
-for each register group with an enable. Every gate has its test enable on
-``scan_en``. Gate enables and operand-isolation controls come from registers
-computed a cycle ahead. Only the stream inputs, the synchronizers and the gate
-enables run ungated.
+assert asynchronously and release through ``trk_reset_sync`` at the second
+rising edge of their own clock after the pin rises. With cycle 0 the first
+rising ``core_clk`` edge after ``core_rst_n`` rises, the core leaves reset at
+cycle 1, the first stream word taken is the one sampled at cycle 2, and
+``code_rsp_ready`` rises at cycle 2.
 
 Core reset alone clears the registers, lanes, combiner and FIFO, drops stream
 words, holds ``code_req_valid``, ``code_rsp_ready`` and ``m_axis_tvalid`` low,
 and makes the ring node answer every frame addressed to the block as not
 accepted. Ring reset alone clears the ring framing and the ring side of the
 handshakes and leaves tracking running. ``test_mode`` bypasses every reset
-synchronizer.
+synchronizer, those of the handshakes included.
 
 In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
 40 ns and the eight chains shift: chains 0 to 6 on ``core_clk``, chain 7 on
-``ring_clk``.
+``ring_clk``. No chain changes clock.
+
+Clock gating
+^^^^^^^^^^^^
+
+Clock gating has two levels. A unit gate (``trk_clock_gate``, one
+sg13g2_slgcp_1) sits near the root of each unit's clock subtree, 3L + 9
+gates in all (15 at L = 2):
+
+==========================  ====================================================
+unit                        gate open while
+==========================  ====================================================
+each lane (3L)              a block, burst, chip request, state access or notice
+                            is pending
+each state port (3)         a request waits or an access is in flight, from a
+                            cycle ahead of the request
+each sample ring port (3)   an SRAM access is issued or its data is loaded,
+                            from a cycle ahead of the access
+combiner                    an update or init pass runs, from the cycle before
+                            step 0
+measurement FIFO            beats are held or arriving
+register file               a register transfer runs
+==========================  ====================================================
+
+Synthesis adds fine gates below the unit gates for every group of at least
+four flip-flops with a common enable. Every gate has its test enable on
+``scan_en``, so shift clocks every flip-flop. Gate enables and
+operand-isolation controls come from registers computed a cycle ahead,
+because the gate latch sees an earlier clock than the flip-flops. At least
+90% of flip-flops must sit behind a gate.
+
+Outside the unit gates sits only the logic that must follow its inputs in
+every cycle: the stream inputs, the code port, the core side of the register
+crossing, the synchronizers, the gate enables, the SRAM port registers, the
+write side of the measurement FIFO, the lanes' block scheduling flags, the
+combiner's notice collection, channel table and step counter, and the STATUS
+flags, which take pulses that come unannounced. Synthesis gives the groups
+among them that have an enable fine gates of their own.
+
+Power budget
+^^^^^^^^^^^^
+
+The power targets are ratios of standard-cell power to full load, from
+20,000-cycle runs: idle (streams running, no channel enabled) at most 15%,
+and four E1 channels alone at most 30%. Both runs carry the clock power that
+never stops, in the tree above the unit gates and in the logic outside them.
+Four E1 channels add one E1 lane busy 60% of the time, both banks of the E1
+state port and the combiner's updates.
+
+At L = 2 the design review estimated that active part at about 19% of full
+load (35% for four E1 channels against 16% of ungated power, Tisdale-TRK
+design review, R10). Clock power that never stops must therefore stay within
+10% of full load, which gives idle near 10% against 15% and four E1 channels
+near 29% against 30%. These figures are estimates, and the four-E1 margin is
+thin, so L = 2 is accepted only when the ``idle`` and ``e1_four`` runs show
+both ratios holding on the placed and then on the routed design.
 
 Floorplan
 ---------
 
 With A the standard-cell area after scan insertion and 521,190 um2 of SRAM,
-the die is W x H with W = 1.4 H and (A + 521,190) / (0.94 W H) = 0.53; the
-north-west keep-out (0.2 W x 0.3 H) is 6% of the outline.
+the die is W x H with W = 1.4 H and (A + 521,190) / (0.94 W H) = 0.53, because
+the north-west keep-out (0.2 W x 0.3 H) is 6% of the outline. Solved for the
+height, H = sqrt((A + 521,190) / 0.6975). The floorplan script computes the
+outline from the area of the scan netlist and rounds H to whole 3.78 um rows
+and W to the 0.48 um site. The outline stays this formula until the area is
+final.
 
 =================================  =============================================
 region                             contents
@@ -332,10 +502,10 @@ east                               combiner, measurement FIFO, ring node, code
 west, below the keep-out           sample inputs, clock entry, reset synchronizers
 =================================  =============================================
 
-Pins: ``core_clk``, ``core_rst_n`` and ``smp_*`` west below the keep-out;
-``code_*`` south; ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` south,
-east of the code pins; ``m_axis_*``, ``ring_*`` east. Signals use Metal2 to
-Metal5. The grid has Metal1 rails, horizontal Metal5 straps that also cross
-the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are the
-block's ``VDD`` and ``VSS`` pins. TopMetal2 stays empty. The keep-out is a
-placement and routing blockage on every layer and the grid stops at it.
+Every SRAM has a 20 um halo and at least 60 um of rows in front of its pin
+edge. The keep-out is a placement and routing blockage on every layer, and
+the grid stops at it. Signals use Metal2 to Metal5. The grid has Metal1
+rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply
+pins, and vertical TopMetal1 straps that are the block's ``VDD`` and ``VSS``
+pins. TopMetal2 stays empty. The page "Tisdale-TRK integration notes" gives
+the pin edges and the supply pins (sections "Pins" and "Power").

@@ -38,9 +38,8 @@ file                   content
                        ready percentage, code response latency in cycles
                        (maximum, random from 1), random seed, number of
                        records expected, number of ring transactions
-``stream_e1.hex``      stream words (2 hex digits per line), likewise
-``stream_e6.hex``,     ``stream_e6.hex`` and ``stream_l5.hex``; word n on line n
-``stream_l5.hex``
+``stream_<band>.hex``  stream words of that band (e1, e6, l5), 2 hex digits
+                       per line, word n on line n
 ``chips.hex``          32-bit chip words; the words of channel {band, ch}
                        start at line ``chip_base`` for that channel and follow
                        one another
@@ -51,9 +50,9 @@ file                   content
                        address, data (write data, or the expected read value,
                        ``FFFFFFFF`` for any)
 ``records.hex``        expected records, six 64-bit beats each
-``code_stall.hex``     (``code_stall`` and ``core_reset``) first cycle and length of a
-                       window in which the code generator shows no response;
-                       the held responses follow in request order
+``code_stall.hex``     (``code_stall`` and ``core_reset``) first cycle and
+                       length of a window in which the code generator shows
+                       no response; the held responses follow in request order
 =====================  ========================================================
 
 A channel restart (a write to CHANNEL[c]) rewinds the code generator for that

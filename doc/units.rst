@@ -2,9 +2,9 @@ Tisdale-TRK units
 =================
 
 This page gives the module boundaries inside ``tisdale_trk``: the ports of
-every unit and the timing of each internal interface. The behaviour is in
-the block plan (``doc/plan.rst``) and the ports and registers in the
-interface description (``doc/interface.rst``).
+every unit and the timing of each internal interface. You find the
+behaviour in "Tisdale-TRK block plan" and the ports and registers of the
+block in "Tisdale-TRK interface".
 
 Conventions
 -----------
@@ -20,7 +20,39 @@ are avoided on module ports: arrays are packed, the lowest index in the
 lowest bits.
 
 Each unit with a unit clock gate takes ``scan_en`` and instantiates
-``trk_clock_gate`` itself; its enable must come from a register.
+``trk_clock_gate`` itself. Its enable must come from a register.
+
+Instance names
+--------------
+
+The netlist is flat, so flow scripts and checks find units by these instance
+paths.
+
+===============================  ==============================================
+instance                         unit
+===============================  ==============================================
+``u_core_reset``                 ``trk_reset_sync`` of the core domain
+``u_ring_reset``                 ``trk_reset_sync`` of the ring domain
+``u_sample_<band>``              ``trk_sample_in``
+``u_ring_port_<band>``           ``trk_sample_ring``
+``u_ring_<band>``                ``trk_sram_256x32``, macro ``u_ring_<band>.u_macro``
+``u_state_port_<band>``          ``trk_state_port``
+``u_state_e1_a``                 ``trk_sram_256x64``, macro ``u_state_e1_a.u_macro``
+``u_state_e1_b``                 ``trk_sram_256x64``, macro ``u_state_e1_b.u_macro``
+``u_state_e6``                   ``trk_sram_256x64``, macro ``u_state_e6.u_macro``
+``u_state_l5``                   ``trk_sram_256x64``, macro ``u_state_l5.u_macro``
+``u_lane_<band>_<l>``            ``trk_lane``
+``u_code_port``                  ``trk_code_port``
+``u_combiner``                   ``trk_combiner``
+``u_meas_out``                   ``trk_meas_out``
+``u_regs``                       ``trk_regs``
+``u_cfg_cdc``                    ``trk_cfg_cdc``
+``u_ring_node``                  ``trk_ring_node``
+===============================  ==============================================
+
+Lanes 2 and 3 of a band exist only at L > 2 and sit inside generate blocks,
+so their path is ``lane_<band>_<l>.u_lane_<band>_<l>``. Match lanes with the
+pattern ``*u_lane_*``.
 
 Wrappers
 --------
@@ -42,9 +74,12 @@ module                        ports
 ``trk_sram_256x64``           the same with 64-bit data and mask
 ============================  =================================================
 
-The SRAM wrappers hold no registers. The ports that own them put registers
-on every SRAM input and a register loaded only on the registered read strobe
-on every output.
+The SRAM wrappers hold no registers. ``trk_sample_ring`` and
+``trk_state_port`` drive them from registers through their ``sram_*`` ports:
+``sram_clk`` (the port's gated clock), ``sram_men``, ``sram_wen``,
+``sram_ren``, ``sram_addr``, ``sram_din``, ``sram_bm`` (state port only) and
+``sram_dout``, packed per bank. Every SRAM output goes into a register loaded
+only on the registered read strobe.
 
 trk_sample_in #(BAND)
 ---------------------
@@ -76,15 +111,18 @@ trk_sample_ring #(L)
 ==================  ===  ======  ===============================================
 port                dir  width   meaning
 ==================  ===  ======  ===============================================
-wr_valid, wr_addr,  in           from ``trk_sample_in``
-wr_data
-slot                out  3       free-running slot counter
+scan_en             in   1       unit clock gate test enable
+wr_valid            in   1       from ``trk_sample_in``
+wr_addr             in   8       from ``trk_sample_in``
+wr_data             in   32      from ``trk_sample_in``
+slot                out  3       free-running slot counter, to this band's lanes
 rd_req              in   L       lane l requests a read; only in the cycle
                                  with ``slot`` = l
 rd_addr             in   8L      lane l's address in bits 8l+7:8l
 rd_data             out  32      read data, shared
 rd_valid            out  L       rd_data belongs to lane l; three cycles after
                                  its request
+sram_*                           to ``trk_sram_256x32``, without ``sram_bm``
 ==================  ===  ======  ===============================================
 
 The writer uses slot 7.
@@ -117,10 +155,11 @@ client x BANKS + bank, and so on for the others; ``rdata[64*BANKS]``.
 trk_state_port #(BANKS, NCLIENT)
 --------------------------------
 
-Ports: ``clk``, ``rst_n``, ``scan_en``, and the client arrays above. It
-instantiates ``BANKS`` ``trk_sram_256x64`` and one unit clock gate, opened a
-cycle ahead of a request (the gate enable is registered from the OR of the
-requests and held while an access is in flight).
+Ports: ``clk``, ``rst_n``, ``scan_en``, the client arrays above and the
+``sram_*`` ports to its ``BANKS`` ``trk_sram_256x64``, which the top
+instantiates. It has one unit clock gate, opened a cycle ahead of a request
+(the gate enable is registered from the OR of the requests and held while an
+access is in flight).
 
 trk_code_port #(L)
 ------------------
@@ -130,12 +169,12 @@ port                dir  width   meaning
 ==================  ===  ======  ===============================================
 lane_req_valid      in   12      lane i = 4b + l asks for 32 chips
 lane_req_slot       in   24      its slot, bits 2i+1:2i
-lane_req_ready      out  12      request taken (pulse)
+lane_req_ready      out  12      request taken, in the cycle it is asked
 lane_rsp_valid      out  12      response for lane i (pulse)
 rsp_slot            out  2       slot of the response
 rsp_chips           out  32      chips, bit 0 first
-code_req_*          out/in       block ports
-code_rsp_*          in/out       block ports
+code_req_*                       block ports
+code_rsp_*                       block ports
 code_error          out  1       pulse: response with nothing outstanding
 ==================  ===  ======  ===============================================
 
@@ -156,7 +195,9 @@ blk                 in   16      band's block being written
 blk_start           in   1       pulse
 resync              in   1       pulse
 ch_en               in   4       band enable of channels 4 LANE + j
-ch_ready            in   4       init pass done
+ch_ready            in   4       init pass done; low from the cycle after
+                                 ``ch_restart`` until the init pass has
+                                 written words 0 and 1
 ch_start            in   64      start block S of each, bits 16j+15:16j
 ch_next_dump        in   64      ``next_dump`` of each
 ch_restart          in   4       pulse: CHANNEL written, flush chip buffer and
@@ -177,7 +218,7 @@ skip_valid          out  1       pulse: the lane skipped blocks
 skip_mask           out  4       its channels that are enabled
 overrun             out  1       pulse with ``skip_valid`` when lapped
 samples             out  32      samples correlated
-busy                out  32      cycles in bursts
+busy                out  32      busy cycles, as register LANE_BUSY counts them
 ==================  ===  ======  ===============================================
 
 trk_combiner #(L)
@@ -188,22 +229,23 @@ port                dir  width   meaning
 ==================  ===  ======  ===============================================
 scan_en             in   1
 dump_*              in           the twelve lanes' notices, packed by lane i
-skip_valid,         in           the twelve lanes' skips
-skip_mask
+skip_valid          in   12      the twelve lanes' skip pulses
+skip_mask           in   48      the twelve lanes' skip masks
 band_blk            in   48      ``blk`` of the three bands
 band_running        in   3
-blk_common          out  16      largest ``blk`` of the running bands
+blk_common          out  16      latest ``blk`` of the running bands
 ch_mask             in   3 NCH   band enables from CHANNEL[c], bits 3c+2:3c
 ch_start_field      in   16 NCH  start field from CHANNEL[c]
 ch_restart          in   NCH     pulse: CHANNEL[c] written
-ch_ready            out  NCH
+ch_ready            out  NCH     init pass done
 ch_start            out  16 NCH  normalised start block S
 ch_next_dump        out  16 NCH
 dump_log2           in   3
-gain_code,          in   16 each
-gain_iono,
-gain_phase,
-gain_freq
+gain_code           in   16      GAIN_CODE
+gain_iono           in   16      GAIN_IONO
+gain_phase          in   16      GAIN_PHASE
+gain_freq           in   16      GAIN_FREQ
+overrun_flags       in   12      STATUS overrun bits, for header bit 9
 sp_*                             client 0 of the three state ports (E1: two banks)
 rec_valid           out  1       pulse: a record is offered
 rec_data            out  384     beat j in bits 64j+63:64j
@@ -214,8 +256,8 @@ trk_meas_out
 
 Ports: ``clk``, ``rst_n``, ``scan_en``, ``rec_valid``, ``rec_data[383:0]``,
 ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``,
-``drop_count[15:0]``. A record is taken whole if the 12-beat FIFO has room
-for six beats, else dropped and counted.
+``drop_count[15:0]``. The FIFO and its drop rule are in the block plan
+(section "Measurement records").
 
 trk_regs #(L)
 -------------
@@ -230,28 +272,57 @@ cfg_addr            in   16
 cfg_wdata           in   32
 cfg_done            out  1       pulse: transfer finished
 cfg_rdata           out  32      valid with ``cfg_done`` of a read
-ch_mask, ch_start_  out          CHANNEL[c] fields
-field, ch_restart
-dump_log2,          out
-dump_shift, gain_*
+ch_mask             out  3 NCH   band enables of CHANNEL[c]
+ch_start_field      out  16 NCH  start fields of CHANNEL[c]
+ch_restart          out  NCH     pulse: CHANNEL[c] written
+dump_log2           out  3       CONFIG field
+dump_shift          out  4       CONFIG field
+gain_*              out  16      one per gain register
 overrun             in   12      pulses from the lanes
+overrun_flags       out  12      sticky STATUS overrun bits, to the combiner
 code_error          in   1
 drop_count          in   16
 blk_common          in   16
-lane_samples,       in   384     32 bits per lane index i
-lane_busy
+lane_samples        in   384     32 bits per lane index i
+lane_busy           in   384     32 bits per lane index i
 sp_*                             client L + 1 of the three state ports (E1:
                                  two banks)
 ==================  ===  ======  ===============================================
 
-trk_cfg_cdc and trk_ring_node
------------------------------
+The ``sp_*`` ports of ``trk_regs`` and ``trk_combiner`` are packed over four
+banks in the order e1 ``a``, e1 ``b``, e6, l5, and the top splits them onto
+the client arrays of the three state ports.
 
-``trk_ring_node`` (``ring_clk``, ``rst_n`` from ring reset) frames the ring
-bytes. It hands an accepted transfer to ``trk_cfg_cdc`` as ``r_req`` (level,
-held), ``r_we``, ``r_addr[15:0]``, ``r_wdata[31:0]``, and waits for
-``r_ack`` with ``r_rdata[31:0]`` and ``r_ok`` (0 when the core aborted it).
-``trk_cfg_cdc`` carries the four-phase handshake across the clock domains:
-its core side drives ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
-into ``trk_regs`` and takes ``cfg_done`` and ``cfg_rdata``. It also gives the
-ring node ``core_in_reset``, the core reset synchronized to ``ring_clk``.
+trk_ring_node
+-------------
+
+``trk_ring_node`` runs on ``ring_clk`` with ``rst_n`` from the ring reset
+synchronizer. It frames the ring bytes and hands an accepted transfer to
+``trk_cfg_cdc`` as ``r_req`` (level, held until ``r_ack``), ``r_we``,
+``r_addr[15:0]`` and ``r_wdata[31:0]``. It takes back ``r_ack`` (pulse),
+``r_ok`` (0 when the core aborted the transfer), ``r_rdata[31:0]`` and
+``core_in_reset``.
+
+trk_cfg_cdc
+-----------
+
+==================  ===  ======  ===============================================
+port                dir  width   meaning
+==================  ===  ======  ===============================================
+ring_clk            in   1
+ring_rst_n          in   1       ring reset, already synchronized to ``ring_clk``
+core_clk            in   1
+core_rst_n          in   1       core reset, already synchronized to ``core_clk``
+test_mode           in   1       bypasses its own synchronizer of the core reset
+                                 into the ring domain
+r_*                              ring node side, as above
+core_in_reset       out  1       core reset as the ring side sees it
+cfg_req             out  1       pulse: a transfer for ``trk_regs``
+cfg_we              out  1       held from one ``cfg_req`` to the next
+cfg_addr            out  16      held from one ``cfg_req`` to the next
+cfg_wdata           out  32      held from one ``cfg_req`` to the next
+cfg_done            in   1       pulse: transfer finished
+cfg_rdata           in   32      valid with ``cfg_done`` of a read
+==================  ===  ======  ===============================================
+
+It carries the four-phase handshake between the two clock domains.
