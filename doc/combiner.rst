@@ -395,103 +395,145 @@ counts every record offered.
 Schedule
 --------
 
-The combiner has four small multipliers (18 x 17 bits signed with a 32-bit
-addend) and two large ones (32 x 16 bits signed with an addend). Each splits
-its second operand into an 8-bit low part and a high part. The two partial
-products form in the first stage, and the second stage adds them. Operands
-are registered in the issue step and held until the next issue, so an idle
-multiplier does not toggle. A product is usable three steps after its issue
-and stays in the product register until the next issue on that multiplier
-arrives. The large multipliers have two stages, not three. Their first stage
-holds a 32 x 8 partial product, which is at the limit of the period at the
-slow corner. If a third stage is needed, the update gains one step, and the
-48-cycle bound leaves room for it.
+The combiner has four small multipliers and two large ones, all of one
+design. The second operand is recoded into radix-4 Booth digits as it is
+issued, and the digits, the first operand and the addend are registered. In
+the next step carry-save adders reduce the partial products and the addend to
+two rows, which are added in blocks of 12 bits on a small multiplier and 8 bits
+on a large one, each block keeping its carry out. The third step passes the
+block carries on. A product is usable three steps after its issue and stays in
+the product register until the next issue on that multiplier. Operands are
+registered only in the issue step, so an idle multiplier does not toggle.
 
-Each bank serves one access per cycle. A read granted in step t returns
-data in step t + 3, which is captured and usable in step t + 4. The step
-counter and every datapath register stop while step 4 waits for word 0 of
-every bank, step 8 for the dump words and step 9 for state word 1. The
+=========  ===========  ============  =======  =====================================
+unit       first        second        addend   use
+=========  ===========  ============  =======  =====================================
+small (4)  18 bits      17 bits       32 bits  interpolation, rotation, discriminator
+                                               products, loop gains
+large (2)  32 bits      16 bits       21 bits  model rates, gap terms, scaling by
+                                               154, 125 and 115
+=========  ===========  ============  =======  =====================================
+
+A small multiplier can also negate its product, by negating every Booth digit.
+A rotation uses this for a negative sine or cosine, because the table holds
+sign and magnitude. An interpolation issues ``hi - lo`` as the first operand,
+the fraction as the second and ``lo << 14`` as the addend. Products that are
+summed in pairs are added in two halves as they form, so that the pair sum in
+the next step only passes the carry between the halves.
+
+Every 32-bit loop state and code phase register adds in 16-bit halves, the low
+half in the step shown and the high half in the next, with the carry held in a
+flip-flop. The datapath selects of a step are registered in the step before it,
+so each select comes straight from a flip-flop.
+
+Each bank serves one access per cycle. A read granted in step t returns data
+in step t + 3, which is captured and usable in step t + 4. The step counter and
+every datapath register stop while step 4 waits for word 0 of every bank that
+is read, step 5 for state word 1, step 7 for the dump words of e1a, e6 and l5
+and all but the last dump word of e1b, and step 8 for that last word. The
 combiner is client 0, so its accesses are granted at once and no wait occurs
 in normal operation.
 
 Update, by step. Reads issue back to back from step 0 in the order word 0,
-dump words 1 to 3, and on e1b state word 1 last. Reads of absent bands are
-skipped.
+state word 1 on e1b, then dump words 1 to 3. Reads of absent bands are skipped.
+Two steps joined by a dash hold the low and the high half of one addition.
 
-====  ======================  ==========================  =======================  ============================
+====  ======================  ==========================  =======================  ==========================================
 step  port accesses           large multipliers           small multipliers        other
-====  ======================  ==========================  =======================  ============================
-0     reads start             ``R_BLOCK D``, ``G_6``
-1                             ``G_5``
-3                                                                                  ``G_6``
-4                             ``iono K_6``, ``iono K_5``                           ``tau_k``, ``offset_1``, ``G_5``
-5                             ``iono KR_6``,                                       ``x_1``, ``m_b tau_k - P_b``
+====  ======================  ==========================  =======================  ==========================================
+0     reads start                                                                  gap ``D``
+1                             ``R_BLOCK D``
+4                             ``iono K_6``, ``iono K_5``                           ``tau_k`` (4-5), E1 code phase (4-5)
+5                             ``iono KR_6``,                                       offsets of the enabled bands (5-6)
                               ``iono KR_5``
-7                                                                                  ``offset_6``, ``offset_5``
-8                                                         e1 a: E, Pr
-9                             ``dopp K_TENTH``,           e1 a: Lt; e1 q: E        ``x_6``, ``x_5``, ``i_6``, ``i_5``
+6                             ``dopp K_TENTH``,                                    ``x_1``
                               ``dopp D``
-10                                                        e6: Pr, Dl               E6 sine
-11                                                        l5: Pr, Dl               E6 cosine
-12                                                        e1 q: Pr, Lt             L5 sine
-13                            154 times the gap term      rotate e6 Pr             L5 cosine, ``r``
-14                                                        rotate l5 Pr
-15                                                        rotate e6 Dl
-16                                                        rotate l5 Dl             ``RP_6``, ``theta_k``
-17                                                        L5 products              ``WP``
-18                                                        ``dQ`` products          ``n``, ``RD_6``
-19                                                        ``QP`` products          ``WD``, ``P'``
-20                                                        wide products            ``e_phase``, L5 sums
-21                                                        ``dprop``, ``dfreq``     ``e_l5``, ``dQ``
-22                                                                                 ``QP``
-23                                                                                 ``msb(QP)``, wide sums
-24                                                                                 ``e_boc``, wide ``msb``, ``dopp'``, ``dopp_eff``
-25                            ``G_6 e_iono``,             ``dtau``, ``dion``       ``e_wide``, ``e_delay``, ``e_iono``, ``dq``
+7                             ``G_6``                     e1a, e1b: E              E6 and L5 offsets less ``k_b iono`` (7-8)
+8                                                         e1a, e1b: Lt             ``x_6``, ``x_5``, angles
+9                             154 times the gap term      e6: Pr; e1b: Pr          E6 cosine, ``r``, E6 prepared operands
+10                                                        l5: Pr; e6: Dl           E6 sine, ``r << s``, L5 prepared operands
+11                            ``G_5``                     e1a: Pr; l5: Dl          L5 cosine, E1 half sums
+12                                                        rotate e6 Pr             L5 sine, ``5r``, ``10r``, ``theta_k`` (12-13)
+13                                                        rotate l5 Pr
+14                                                        rotate e6 Dl
+15                                                        rotate l5 Dl
+16                                                        L5 products              ``WP`` from ``RP_6``
+17                                                        ``QP`` products          ``WP``
+18                                                        ``dQ`` products          ``WD`` from ``RD_6``, magnitudes
+19                                                                                 ``WD``, ``n``
+20                                                                                 ``P'``, ``D'``, ``e_phase``, L5 sums
+21                                                        wide products            ``e_l5``, ``QP``
+22                                                        ``dprop``, ``dfreq``     ``msb(QP)``, ``dQ``, L5 term
+23                                                                                 ``e_boc``
+24                                                                                 ``e_iono``, wide sums
+25                                                                                 ``e_wide``, ``dopp'``, ``dopp_eff`` (25-26)
+26                            ``G_6 e_iono``,             ``dtau``, ``dion``       ``e_delay``
                               ``G_5 e_iono``
-26                            ``154 dq 2^DUMP_LOG2``
-28                                                                                 ``tau_c``, ``iono'``, ``u_1``, ``u_6``, ``u_5``
-29                                                                                 code rates, ``tau'``, ``theta'``
-30    write word 1 of e1a,
+27                                                                                 ``dq``
+28                            ``154 dq 2^DUMP_LOG2``,
+                              ``154 dq``
+29                            ``115 dq``                                           ``tau_c``, ``iono'``, ``u_b`` (29-30)
+30                            ``125 dq``                                           ``tau'`` (30-31), E6 and L5 residuals
+31                                                                                 ``theta'``, E1 code rate (31-32)
+32                                                                                 E6 and L5 code rates (32-33)
+34    write word 1 of e1a,
       e6 and l5,
       state word 0
-31    write state word 1,                                                          record next cycle
+35    write state word 1,                                                          record next cycle
       wait for the writes
-====  ======================  ==========================  =======================  ============================
+====  ======================  ==========================  =======================  ==========================================
 
-The large multipliers issue ``iono K_b`` in step 4, when ``iono`` is first
-usable, and ``iono KR_b`` in step 5. One sine table serves both rotations,
-with one lookup per step from 10 to 13. The E6 and L5 prompts are rotated in
-steps 13 and 14 straight from the product registers, one step before the
-interpolated values are loaded. The multiplications by 154 for ``theta_k``
-and ``theta'`` also run on a large multiplier, so that no step holds a wide
-constant product and an addition in series. For ``theta'`` it forms
-``154 dq 2^(s-10)``, and the carry of the E1 fraction into bit 16 comes from
-the six low bits of that product. The leading one of each power sum is found
-in the step after the sum, and ``e_wide`` has a shift of its own, so that
-every step holds one wide operation. The last rate is written in step 30.
-The dump write is granted one cycle before the notice, the entry is ready
-at the end of the notice cycle, and step 0 follows two cycles later, so the
-combine takes 33 cycles. An update that abandons an init pass, or waits for one that
-has begun writing, starts up to five cycles later. The remaining cycles of
-the 48 cover waits at the ports.
+The gap ``D`` is taken from the channel table in step 0. The large multipliers
+issue ``iono K_b`` in step 4, when ``iono`` is first usable, and ``iono KR_b``
+in step 5, whose products give the rotation angles in step 8. One sine table
+serves both rotations, with one lookup per step from 9 to 12, and its index is
+registered a step ahead. The E6 and L5 prompts are rotated in steps 12 and 13
+straight from the product registers. The early-minus-late operands of E6 and
+L5 (``lo_D`` and ``hi_D - lo_D``) are prepared in the tap registers for both
+tap windows, and the window is picked at the end. The sum of the four ``QP``
+and ``dQ`` products is held in the pair sum registers as its low and high
+halves, so that the normalization step adds them with a short carry chain. The
+loop gain products of steps 22 and 26 are held in free E1 tap registers in
+steps 24 and 28, so that the additions that use them do not load the product
+registers.
+
+The multiplications by 154 for ``theta_k`` and ``theta'`` run on a large
+multiplier, so that no step holds a wide constant product and an addition in
+series. For ``theta'`` it forms ``154 dq 2^(s-10)``, and the carry of the E1
+fraction into bit 16 comes from the six low bits of that product. The leading
+one of each power sum is found in the step after the sum, and ``e_wide`` has a
+shift of its own, so that every step holds one wide operation.
+
+The last rate is written in step 34. The dump write is granted one cycle
+before the notice, the entry is ready at the end of the notice cycle, and
+step 0 follows two cycles later, so the combine takes 37 cycles. An update that
+abandons an init pass, or waits for one that has begun writing, starts up to
+five cycles later. The remaining cycles of the 48 cover waits at the ports.
 
 Init pass, by step:
 
-====  ================================  ==========================  ==========================
-step  port accesses                     large multipliers           other
-====  ================================  ==========================  ==========================
-0     read state word 0 (e1b)
-1     read state word 1 (e1b)
-4                                       ``iono K_6``, ``iono K_5``  E1 code phase
-5                                       ``dopp K_TENTH``            ``dq``
-6                                       ``154 dq 2^DUMP_LOG2``
-7                                                                   E6 and L5 code phases
-9                                                                   ``r``, ``theta'``
-10    write word 0 of enabled bands                                 code rates, ``tau'``
-11    write word 1 of enabled bands,
+====  ================================  ==============================  ==========================================
+step  port accesses                     large multipliers               other
+====  ================================  ==============================  ==========================================
+0     read state word 0 (e1b)                                           ``blk_common + 2``
+1     read state word 1 (e1b)                                           later of it and the start field (1-2)
+3                                                                       residue of the channel, ``S``
+4                                       ``iono K_6``, ``iono K_5``      E1 code phase (4-5)
+5                                       ``dopp K_TENTH``                code phases of the enabled bands (5-6)
+6                                                                       ``dq``
+7                                       ``154 dq 2^DUMP_LOG2``,         E6 and L5 code phases less ``k_b iono``
+                                        ``154 dq``                      (7-8)
+8                                                                       ``r``
+9                                       ``125 dq``, ``115 dq``          ``r << s``, ``5r``, ``10r``
+10    write word 0 of enabled bands                                     ``tau'``, ``theta'`` (10-11), E1 carrier
+                                                                        rate
+12    write word 1 of enabled bands,
       state word 0
-12    write state word 1
-====  ================================  ==========================  ==========================
+13    write state word 1
+====  ================================  ==============================  ==========================================
+
+Each code phase register of an init pass takes its code rate from the grant
+of its word 0 write.
 
 The bound on the combine is checked by an assertion in the RTL. It fails when
 the last word 1 write of an update is granted more than 47 cycles after the

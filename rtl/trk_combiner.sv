@@ -52,9 +52,9 @@ module trk_combiner #(
   localparam logic [1:0] OPEN = 2'd1;
   localparam logic [1:0] READY = 2'd2;
 
-  localparam logic [5:0] LAST_UPDATE = 6'd33;
-  localparam logic [5:0] LAST_INIT = 6'd12;
-  localparam logic [5:0] UPDATE_WRITE = 6'd32;
+  localparam logic [5:0] LAST_UPDATE = 6'd35;
+  localparam logic [5:0] LAST_INIT = 6'd13;
+  localparam logic [5:0] UPDATE_WRITE = 6'd34;
   localparam logic [5:0] INIT_WRITE = 6'd10;
   localparam logic [8:0] TIMEOUT = 9'd255;
 
@@ -63,12 +63,6 @@ module trk_combiner #(
     logic [15:0] difference;
     difference = a - b;
     return !difference[15] && difference != 16'd0;
-  endfunction
-
-  function automatic logic [15:0] next_congruent(input logic [15:0] base, input logic [3:0] residue);
-    logic [3:0] distance;
-    distance = residue - base[3:0];
-    return base + {12'd0, distance};
   endfunction
 
   // Datapath helpers
@@ -94,15 +88,18 @@ module trk_combiner #(
     return x[17:0];
   endfunction
 
-  // Find the leading one by halving the window, so that the depth grows with the log of the width
+  // Find the leading one through a prefix OR, so that no select passes along a chain
   function automatic logic [5:0] leading_one(input logic [63:0] x);
+    logic [63:0] above;
     logic [5:0]  position;
-    logic [63:0] window;
-    window = x;
-    for (int k = 5; k >= 0; k--) begin
-      position[k] = |(window >> (1 << k));
-      if (position[k]) begin
-        window = window >> (1 << k);
+    above = x;
+    for (int d = 1; d < 64; d = d * 2) begin
+      above = above | (above >> d);
+    end
+    position = '0;
+    for (int i = 0; i < 64; i++) begin
+      if (x[i] && (i == 63 || !above[i+1])) begin
+        position = position | 6'(i);
       end
     end
     return position;
@@ -112,34 +109,27 @@ module trk_combiner #(
     return taps[32*(tap-2) + 16*part +: 16];
   endfunction
 
-  function automatic logic signed [17:0] window_tap(input logic [159:0] taps, input logic high, input int position, input int part);
-    if (high) begin
-      return 18'(tap16(taps, position + 3, part));
-    end
-    return 18'(tap16(taps, position + 2, part));
-  endfunction
-
   function automatic logic signed [17:0] lerp_value(input logic signed [34:0] product);
-    return product[31:14];
+    return 18'(product >>> 14);
   endfunction
 
   function automatic logic [15:0] lerp16(input logic signed [34:0] product);
-    return product[29:14];
+    return 16'(product >>> 14);
   endfunction
 
-  // Place the model delay in the tap window: j is 4 when the point lies at or past tap 4
-  function automatic logic [14:0] tap_point(input logic signed [31:0] offset, input logic half_chip);
+  // Place the model delay in the tap window from the upper half of the offset
+  // j is 4 when the point lies at or past tap 4. The fraction is -y mod 2^14,
+  // kept here as y and a flag, because the negation is done where it is used.
+  function automatic logic [15:0] tap_point(input logic [15:0] upper, input logic half_chip);
     logic signed [15:0] y;
-    logic [13:0]        fraction;
-    y = half_chip ? 16'(offset >>> 17) : offset[31:16];
-    fraction = 14'(~y) + 14'd1;
+    y = half_chip ? {upper[15], upper[15:1]} : upper;
     if (y[15] && (!y[14] || y[13:0] == 14'd0)) begin
-      return {1'b1, 14'h3FFF};
+      return {1'b1, 1'b0, 14'h3FFF};
     end
     if (!y[15] && y[14] && |y[13:0]) begin
-      return {1'b0, 14'h0000};
+      return {1'b0, 1'b0, 14'h0000};
     end
-    return {y[15] || y == 16'sd0, fraction};
+    return {y[15] || y == 16'sd0, 1'b1, y[13:0]};
   endfunction
 
   // Values are floor(2047 sin(2 pi k / 256) + 0.5); the model computes the same table.
@@ -213,17 +203,15 @@ module trk_combiner #(
     endcase
   endfunction
 
-  function automatic logic signed [11:0] sine(input logic [7:0] index);
+  // Return the sine as a sign and an 11-bit magnitude
+  function automatic logic [11:0] sine(input logic [7:0] index);
     logic [10:0] value;
     if (index[6]) begin
       value = quarter_sine(7'd64 - {1'b0, index[5:0]});
     end else begin
       value = quarter_sine({1'b0, index[5:0]});
     end
-    if (index[7]) begin
-      return -$signed({1'b0, value});
-    end
-    return $signed({1'b0, value});
+    return {index[7] && value != 11'd0, value};
   endfunction
 
   // Channel table
@@ -243,17 +231,22 @@ module trk_combiner #(
   // Operation in progress
   logic        op_busy;
   logic        op_init;
+  logic        op_update;
   logic [3:0]  op_channel;
+  logic [NCH-1:0] op_selected;
   logic [15:0] op_block;
   logic [2:0]  op_mask;
   logic [2:0]  op_present;
   logic [2:0]  op_slot;
   logic [2:0]  op_log2;
+  logic [2:0]  code_shift [3];
   logic [11:0] op_gap;
   logic [6:0]  op_latency;
   logic        rates_checked;
   logic [5:0]  step;
+  logic [35:0] at;
   logic        advance;
+  logic        holding;
   logic [7:0]  sequence_number;
 
   // Port access state per bank
@@ -261,6 +254,7 @@ module trk_combiner #(
   logic [3:0]  return_index [4];
   logic [3:0]  read_count [4];
   logic [3:0]  write_count [4];
+  logic [3:0]  access_count [4];
 
   // Notices and skips seen by each channel
   logic [2:0]  notice [NCH];
@@ -268,7 +262,7 @@ module trk_combiner #(
   logic [2:0]  skip_hit [NCH];
 
   logic [15:0] common_next;
-  logic        common_found;
+  logic [15:0] common_ahead;
   logic        idle;
   logic        pick_found;
   logic [3:0]  pick;
@@ -282,32 +276,53 @@ module trk_combiner #(
   logic        rates_written;
   logic        done;
   logic [5:0]  last_step;
-  logic [15:0] start_base;
-  logic [15:0] start_next;
-  logic [15:0] skip_base;
-  logic [15:0] interval;
+  logic [11:0] ahead_next;
+  logic [11:0] interval_blocks;
 
-  // Track the common block count
+  // Track the common block count, the latest of the running bands
+  // The three comparisons run side by side, and the choice follows the band
+  // order, in which a later band replaces the earlier one only when it is later.
   always_comb begin
-    common_next = blk_common;
-    common_found = 1'b0;
+    automatic logic [15:0] band [3];
+    automatic logic        later_10;
+    automatic logic        later_20;
+    automatic logic        later_21;
     for (int b = 0; b < 3; b++) begin
-      if (band_running[b]) begin
-        if (!common_found || later(band_blk[16*b +: 16], common_next)) begin
-          common_next = band_blk[16*b +: 16];
-        end
-        common_found = 1'b1;
-      end
+      band[b] = band_blk[16*b +: 16];
     end
+    later_10 = later(band[1], band[0]);
+    later_20 = later(band[2], band[0]);
+    later_21 = later(band[2], band[1]);
+    case (band_running)
+      3'b001: common_next = band[0];
+      3'b010: common_next = band[1];
+      3'b100: common_next = band[2];
+      3'b011: common_next = later_10 ? band[1] : band[0];
+      3'b101: common_next = later_20 ? band[2] : band[0];
+      3'b110: common_next = later_21 ? band[2] : band[1];
+      3'b111: begin
+        if (later_10) begin
+          common_next = later_21 ? band[2] : band[1];
+        end else begin
+          common_next = later_20 ? band[2] : band[0];
+        end
+      end
+      default: common_next = blk_common;
+    endcase
   end
 
+  // Keep blk_common + 2 beside it, the earliest block that a start or a skip may take
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_common <= '0;
+      common_ahead <= 16'd2;
     end else begin
       blk_common <= common_next;
+      common_ahead <= common_next + 16'd2;
     end
   end
+
+  assign ahead_next = common_ahead[15:4] + 12'd1;
 
   // Route notices and skips to channels
   always_comb begin
@@ -316,7 +331,7 @@ module trk_combiner #(
         automatic int lane = 4 * b + c / 4;
         automatic logic hit;
         hit = dump_valid[lane] && dump_ch[4*lane +: 4] == 4'(c) && dump_blk[16*lane +: 16] == {next_dump[c], 4'(c)};
-        notice[c][b] = hit && ready[c] && ch_mask[3*c+b] && !(op_busy && !op_init && op_channel == 4'(c));
+        notice[c][b] = hit && ready[c] && ch_mask[3*c+b] && !(op_busy && !op_init && op_selected[c]);
         notice_slot[c][b] = dump_slot[lane];
         skip_hit[c][b] = skip_valid[lane] && skip_mask[4*lane + c%4];
       end
@@ -348,21 +363,23 @@ module trk_combiner #(
   assign idle = !op_busy && !rec_valid;
   assign start_update = idle && pick_found;
   assign start_init = idle && !any_open && init_found;
-  assign interval = 16'd16 << op_log2;
+  assign interval_blocks = 12'd1 << op_log2;
+
+  // Form the channel's next dump ahead of the end of the operation
+  // The start block of an init pass is final after step 3, long before done.
+  logic [11:0] dump_after;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_after <= '0;
+    end else begin
+      automatic logic [11:0] following = op_block[15:4] + interval_blocks;
+      dump_after <= following - {11'd0, op_init && op_block[3:0] == 4'd0};
+    end
+  end
 
   // Give way to an update while an init pass has written nothing
   assign abort = op_busy && op_init && pick_found && step < INIT_WRITE && return_index[1] == 4'd2;
-
-  // Normalise the start block of the channel being initialised, in step 0 of its pass
-  always_comb begin
-    if (later(ch_start_field[16*op_channel +: 16], blk_common + 16'd2)) begin
-      start_base = ch_start_field[16*op_channel +: 16];
-    end else begin
-      start_base = blk_common + 16'd2;
-    end
-    start_next = next_congruent(start_base, op_channel + 4'd1);
-    skip_base = blk_common + 16'd2;
-  end
 
   // Update the channel table
   always_ff @(posedge clk or negedge rst_n) begin
@@ -384,10 +401,8 @@ module trk_combiner #(
         automatic logic [2:0] present_next = entry_present[c] | notice[c];
         automatic logic complete = (ch_mask[3*c +: 3] & band_running & ~present_next) == 3'b000;
         automatic logic served = start_update && pick == 4'(c);
-        automatic logic updating = op_busy && !op_init && op_channel == 4'(c);
-        automatic logic [15:0] skip_next = next_congruent(skip_base, 4'(c));
-        automatic logic [15:0] init_next = op_block + interval - 16'd1;
-        automatic logic [15:0] update_next = op_block + interval;
+        automatic logic updating = op_busy && !op_init && op_selected[c];
+        automatic logic [11:0] skip_dump = 4'(c) < common_ahead[3:0] ? ahead_next : common_ahead[15:4];
 
         // Collect the notices of one dump
         if (ch_restart[c] || served) begin
@@ -425,31 +440,28 @@ module trk_combiner #(
         end
 
         // Mark skipped bands and move the next dump past the skip
-        if (rec_valid && op_channel == 4'(c)) begin
+        if (rec_valid && op_selected[c]) begin
           lost[c] <= skip_hit[c];
         end else begin
           lost[c] <= lost[c] | skip_hit[c];
         end
         if (|skip_hit[c] && entry_state[c] == IDLE && !updating && !served) begin
-          next_dump[c] <= skip_next[15:4];
+          next_dump[c] <= skip_dump;
         end
 
         // Restart and initialise
         if (start_init && init_pick == 4'(c)) begin
           restart_pending[c] <= 1'b0;
         end
-        if (abort && op_channel == 4'(c)) begin
+        if (abort && op_selected[c]) begin
           restart_pending[c] <= 1'b1;
         end
-        if (done && op_channel == 4'(c)) begin
+        if (done && op_selected[c]) begin
+          next_dump[c] <= dump_after;
+          pred_blk[c] <= dump_after;
           if (op_init) begin
             start_block[c] <= op_block[15:4];
-            next_dump[c] <= init_next[15:4];
-            pred_blk[c] <= init_next[15:4];
             ready[c] <= !restart_pending[c];
-          end else begin
-            next_dump[c] <= update_next[15:4];
-            pred_blk[c] <= update_next[15:4];
           end
         end
         if (ch_restart[c]) begin
@@ -467,103 +479,259 @@ module trk_combiner #(
     assign ch_next_dump[16*c +: 16] = {next_dump[c], 4'(c)};
   end
 
-  // Size the access lists of the operation
-  always_comb begin
-    if (op_init) begin
-      read_count[0] = 4'd0;
-      read_count[1] = 4'd2;
-      read_count[2] = 4'd0;
-      read_count[3] = 4'd0;
-      write_count[0] = op_mask[0] ? 4'd2 : 4'd0;
-      write_count[1] = 4'd2;
-      write_count[2] = op_mask[1] ? 4'd2 : 4'd0;
-      write_count[3] = op_mask[2] ? 4'd2 : 4'd0;
-    end else begin
-      read_count[0] = op_present[0] ? 4'd4 : 4'd0;
-      read_count[1] = op_present[0] ? 4'd5 : 4'd2;
-      read_count[2] = op_present[1] ? 4'd4 : 4'd0;
-      read_count[3] = op_present[2] ? 4'd4 : 4'd0;
-      write_count[0] = {3'd0, op_mask[0]};
-      write_count[1] = 4'd2;
-      write_count[2] = {3'd0, op_mask[1]};
-      write_count[3] = {3'd0, op_mask[2]};
-    end
-  end
-
-  // Wait for read data where a step needs it
-  // Word 0 of every bank is needed in step 4, state word 1 in step 5, the dump
-  // words in step 7 and the last E1 quadrature word in step 8. The same rules
-  // hold for an init pass, which reads state words 0 and 1 only.
-  function automatic logic waiting(input logic [5:0] at, input logic [3:0] returned [4]);
-    logic wait_now;
-    wait_now = 1'b0;
-    if (at == 6'd4) begin
-      for (int k = 0; k < 4; k++) begin
-        if (read_count[k] != 4'd0 && returned[k] == 4'd0) begin
-          wait_now = 1'b1;
-        end
-      end
-    end
-    if (at == 6'd5 && returned[1] < 4'd2) begin
-      wait_now = 1'b1;
-    end
-    if (at == 6'd7 && (returned[0] != read_count[0] || returned[2] != read_count[2]
-                       || returned[3] != read_count[3] || returned[1] < read_count[1] - 4'd1)) begin
-      wait_now = 1'b1;
-    end
-    if (at == 6'd8 && returned[1] != read_count[1]) begin
-      wait_now = 1'b1;
-    end
-    return wait_now;
-  endfunction
-
   assign last_step = op_init ? LAST_INIT : LAST_UPDATE;
 
   always_comb begin
     accesses_done = 1'b1;
     for (int k = 0; k < 4; k++) begin
-      if (access_index[k] != read_count[k] + write_count[k] || return_index[k] != read_count[k]) begin
+      if (access_index[k] != access_count[k] || return_index[k] != read_count[k]) begin
         accesses_done = 1'b0;
       end
     end
   end
 
   assign done = op_busy && step == last_step && accesses_done;
-  assign rates_written = access_index[0] == read_count[0] + write_count[0]
-                         && access_index[2] == read_count[2] + write_count[2]
-                         && access_index[3] == read_count[3] + write_count[3];
+  assign rates_written = access_index[0] == access_count[0] && access_index[2] == access_count[2]
+                         && access_index[3] == access_count[3];
 
   // Decide a cycle ahead whether the next step advances
-  // Every datapath register is enabled by this flag, so it must come straight
-  // from a flip-flop rather than from the return counters.
-  logic [5:0] step_next;
-  logic [3:0] return_next [4];
-  logic       advance_next;
+  // Word 0 of every bank is needed in step 4, state word 1 in step 5, the dump
+  // words in step 7 and the last E1 quadrature word in step 8. The same rules
+  // hold for an init pass, which reads state words 0 and 1 only.
+  logic [5:0]  step_next;
+  logic [35:0] at_next;
+  logic [3:0]  return_next [4];
+  logic        waiting;
+  logic        advance_next;
 
   always_comb begin
-    step_next = step + {5'd0, advance};
+    // The step logic takes the inverted copy of advance, which synthesis keeps
+    // apart, so that it does not wait for the buffer tree of the register enables.
+    step_next = step + {5'd0, !holding};
+    // The flags clear when the operation ends, so a new one starts from step 0 without a select set
+    at_next = holding ? at : at << 1;
+    at_next = op_busy ? at_next : 36'd0;
+    at_next[0] = start_update || start_init || (op_busy && holding && at[0]);
     for (int k = 0; k < 4; k++) begin
       return_next[k] = return_index[k] + {3'd0, sp_rvalid[k]};
     end
-    advance_next = op_busy && !done && !abort && step_next != last_step && !waiting(step_next, return_next);
+    waiting = 1'b0;
+    if (at_next[4]) begin
+      for (int k = 0; k < 4; k++) begin
+        if (read_count[k] != 4'd0 && return_next[k] == 4'd0) begin
+          waiting = 1'b1;
+        end
+      end
+    end
+    if (at_next[5] && return_next[1] < 4'd2) begin
+      waiting = 1'b1;
+    end
+    if (at_next[7] && (return_next[0] != read_count[0] || return_next[2] != read_count[2]
+                       || return_next[3] != read_count[3] || return_next[1] < read_count[1] - 4'd1)) begin
+      waiting = 1'b1;
+    end
+    if (at_next[8] && return_next[1] != read_count[1]) begin
+      waiting = 1'b1;
+    end
+    advance_next = op_busy && !done && !abort && !(op_init ? at_next[LAST_INIT] : at_next[LAST_UPDATE]) && !waiting;
+  end
+
+  // Datapath selects of the next step
+  // Each select has a flip-flop of its own, so that it reaches its multiplexers
+  // through one buffer tree and no decode. An operation on the halves of a
+  // 32-bit register takes the low half in its step and the high half in the next.
+  typedef struct packed {
+    // Large multiplier operands
+    logic big_gap;
+    logic big_delay;
+    logic big_rotate;
+    logic big_tenth;
+    logic big_dopp_gap;
+    logic big_gain_e6;
+    logic big_theta;
+    logic big_gain_l5;
+    logic big_iono;
+    logic big_scale;
+    logic big_rate_e6;
+    logic big_rate_l5;
+    logic big_issue_low;
+    logic big_issue_high;
+    // Tap register stores
+    logic prepare_e6;
+    logic prepare_l5;
+    logic store_e1_early;
+    logic store_e1_late;
+    logic store_e1q_prompt;
+    logic store_e6;
+    logic store_l5;
+    logic store_carrier_steps;
+    logic store_delay_steps;
+    logic scale_store;
+    // Loop state
+    logic [1:0] tau_gap;
+    logic [1:0] tau_rate;
+    logic       tau_copy;
+    logic [1:0] tau_delay;
+    logic       rate_shift;
+    logic       norm_first;
+    logic [1:0] theta_gap;
+    logic [1:0] theta_rate;
+    logic [1:0] dopp_frequency;
+    logic       dopp_copy;
+    logic       dopp_round;
+    logic       rate_load;
+    logic       carrier_load;
+    // Code phase registers, low and high halves
+    logic [1:0] code_start;
+    logic [2:0] code_phase;
+    logic [2:0] code_shifted;
+    logic [2:0][1:0] code_offset;
+    logic [2:0][1:0] code_delay;
+    logic [2:0][1:0] code_residual;
+    logic [2:0][1:0] code_scaled;
+    logic [2:0][1:0] code_rate;
+  } select_t;
+
+  logic        init_next;
+  logic [2:0]  present_next;
+  logic [2:0]  mask_next;
+  select_t     select_next;
+  select_t     select;
+
+  // Pair a low-half flag in step s with its high half in step s + 1
+  function automatic logic [1:0] halves(input logic [35:0] at_step, input int s, input logic enable);
+    return {enable && at_step[s+1], enable && at_step[s]};
+  endfunction
+
+  always_comb begin
+    automatic logic run;
+    automatic select_t flags;
+    init_next = start_init || (op_init && !start_update);
+    if (start_update) begin
+      present_next = entry_present[pick] & ch_mask[3*pick +: 3];
+      mask_next = ch_mask[3*pick +: 3];
+    end else if (start_init) begin
+      present_next = '0;
+      mask_next = ch_mask[3*init_pick +: 3];
+    end else begin
+      present_next = op_present;
+      mask_next = op_mask;
+    end
+    // No select is set in step 0, so the flags of a new operation follow from its registers a step later.
+    run = op_update;
+
+    flags.big_gap = at_next[1];
+    flags.big_delay = at_next[4];
+    flags.big_rotate = run && at_next[5];
+    flags.big_tenth = op_init ? at_next[5] : at_next[6];
+    flags.big_dopp_gap = run && at_next[6];
+    flags.big_gain_e6 = run && at_next[7];
+    flags.big_theta = run && at_next[9];
+    flags.big_gain_l5 = run && at_next[11];
+    flags.big_iono = run && at_next[26];
+    flags.big_scale = op_init ? at_next[7] : at_next[28];
+    flags.big_rate_e6 = op_init ? at_next[9] : at_next[30];
+    flags.big_rate_l5 = op_init ? at_next[9] : at_next[29];
+    flags.big_issue_low = flags.big_gap || flags.big_delay || flags.big_rotate || flags.big_tenth
+                                || flags.big_gain_e6 || flags.big_iono || flags.big_scale
+                                || flags.big_rate_e6;
+    flags.big_issue_high = flags.big_delay || flags.big_rotate || flags.big_dopp_gap
+                                 || flags.big_theta || flags.big_gain_l5 || flags.big_iono
+                                 || flags.big_scale || flags.big_rate_l5;
+
+    flags.prepare_e6 = run && at_next[9];
+    flags.prepare_l5 = run && at_next[10];
+    flags.store_e1_early = run && at_next[10];
+    flags.store_e1_late = run && at_next[11];
+    flags.store_e1q_prompt = run && at_next[12];
+    flags.store_e6 = run && at_next[13];
+    flags.store_l5 = run && at_next[14];
+    flags.store_carrier_steps = run && at_next[24];
+    flags.store_delay_steps = run && at_next[28];
+    flags.scale_store = op_init ? at_next[9] : at_next[12];
+
+    flags.tau_gap = halves(at_next, 4, 1'b1);
+    flags.tau_rate = halves(at_next, op_init ? 10 : 30, 1'b1);
+    flags.theta_gap = halves(at_next, 12, run);
+    flags.theta_rate = halves(at_next, op_init ? 10 : 31, 1'b1);
+    flags.tau_copy = op_init && at_next[6];
+    flags.tau_delay = halves(at_next, 29, run);
+    flags.rate_shift = op_init ? at_next[9] : at_next[10];
+    flags.norm_first = run && at_next[20];
+    flags.dopp_frequency = halves(at_next, 25, run);
+    flags.dopp_copy = op_init && at_next[5];
+    flags.dopp_round = op_init ? at_next[6] : at_next[27];
+    flags.rate_load = op_init ? at_next[8] : at_next[9];
+    flags.carrier_load = op_init ? at_next[10] : at_next[31];
+
+    flags.code_start = halves(at_next, 4, op_mask[0]);
+    for (int b = 0; b < 3; b++) begin
+      flags.code_offset[b] = halves(at_next, 5, op_mask[b]);
+      flags.code_delay[b] = halves(at_next, 7, op_mask[b] && b != 0);
+      flags.code_residual[b] = halves(at_next, 29, op_mask[b] && run);
+      flags.code_scaled[b] = halves(at_next, 30, op_mask[b] && run && b != 0);
+      flags.code_rate[b] = halves(at_next, b == 0 ? 31 : 32, op_mask[b] && run);
+      flags.code_phase[b] = op_present[b] && |(b == 0 ? flags.code_start : flags.code_offset[b]);
+      flags.code_shifted[b] = op_present[b] && |flags.code_rate[b];
+    end
+    select_next = flags;
+  end
+
+  // Note, per bank, that an init pass waits for the grant of its word 0
+  // The code phase register then takes the code rate, straight from the grant.
+  logic [3:0] rate_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_pending <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        automatic logic unwritten = start_update || start_init || (access_index[k] == 4'd0 && !(sp_req[k] && sp_gnt[k]));
+        rate_pending[k] <= k != 1 && init_next && mask_next[k == 0 ? 0 : k - 1] && step_next >= INIT_WRITE && unwritten;
+      end
+    end
   end
 
   // Start, step and finish operations
+  logic [15:0] start_field;
+  logic        field_later;
+
+  always_comb begin
+    start_field = '0;
+    for (int c = 0; c < NCH; c++) begin
+      start_field |= op_selected[c] ? ch_start_field[16*c +: 16] : 16'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_busy <= 1'b0;
       op_init <= 1'b0;
+      op_update <= 1'b0;
       op_channel <= '0;
+      op_selected <= '0;
       op_block <= '0;
+      field_later <= 1'b0;
       op_mask <= '0;
       op_present <= '0;
       op_slot <= '0;
       op_log2 <= '0;
+      for (int b = 0; b < 3; b++) begin
+        code_shift[b] <= '0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        read_count[k] <= '0;
+        write_count[k] <= '0;
+        access_count[k] <= '0;
+      end
       op_gap <= '0;
       op_latency <= '0;
       rates_checked <= 1'b0;
       step <= '0;
+      at <= '0;
+      select <= '0;
       advance <= 1'b0;
+      holding <= 1'b1;
       rec_valid <= 1'b0;
       sequence_number <= '0;
     end else begin
@@ -578,31 +746,90 @@ module trk_combiner #(
         rates_checked <= 1'b1;
       end
       step <= step_next;
+      at <= at_next;
+      select <= select_next;
+
       advance <= advance_next;
-      if (op_busy && op_init && step == 6'd0) begin
-        op_block <= start_next;
+      holding <= !advance_next;
+
+      // Place the start block of an init pass: blk_common + 2 in step 0, the later
+      // of it and the start field in steps 1 and 2, the channel's residue in step 3
+      if (op_busy && op_init && advance && step == 6'd0) begin
+        op_block <= common_ahead;
+      end
+      if (op_busy && op_init && advance && step == 6'd1) begin
+        field_later <= later(start_field, op_block);
+      end
+      if (op_busy && op_init && advance && step == 6'd2 && field_later) begin
+        op_block <= start_field;
+      end
+      if (op_busy && op_init && advance && step == 6'd3) begin
+        automatic logic [3:0] residue = op_channel + 4'd1;
+        op_block <= {residue < op_block[3:0] ? op_block[15:4] + 12'd1 : op_block[15:4], residue};
+      end
+      if (op_busy && !op_init && advance && step == 6'd0) begin
+        automatic logic [11:0] dump = '0;
+        automatic logic [11:0] predicted = '0;
+        for (int c = 0; c < NCH; c++) begin
+          dump |= op_selected[c] ? next_dump[c] : 12'd0;
+          predicted |= op_selected[c] ? pred_blk[c] : 12'd0;
+        end
+        op_gap <= dump - predicted;
       end
       if (done || abort) begin
         op_busy <= 1'b0;
       end
+
+      // Give each band its own copy of the rate shift, because each copy drives a wide shifter
+      if (start_update || start_init) begin
+        for (int b = 0; b < 3; b++) begin
+          code_shift[b] <= dump_log2 & {3{mask_next[b]}};
+        end
+      end
+
+      // Size the access lists of the operation
+      if (start_init) begin
+        for (int k = 0; k < 4; k++) begin
+          automatic logic enabled = k == 1 || mask_next[k == 0 ? 0 : k - 1];
+          read_count[k] <= k == 1 ? 4'd2 : 4'd0;
+          write_count[k] <= enabled ? 4'd2 : 4'd0;
+          access_count[k] <= (k == 1 ? 4'd2 : 4'd0) + (enabled ? 4'd2 : 4'd0);
+        end
+      end
+      if (start_update) begin
+        for (int k = 0; k < 4; k++) begin
+          automatic logic present = present_next[k == 0 || k == 1 ? 0 : k - 1];
+          automatic logic enabled = k == 1 || mask_next[k == 0 ? 0 : k - 1];
+          automatic logic [3:0] reads = k == 1 ? (present ? 4'd5 : 4'd2) : (present ? 4'd4 : 4'd0);
+          automatic logic [3:0] writes = k == 1 ? 4'd2 : {3'd0, enabled};
+          read_count[k] <= reads;
+          write_count[k] <= writes;
+          access_count[k] <= reads + writes;
+        end
+      end
       if (start_update) begin
         op_busy <= 1'b1;
         op_init <= 1'b0;
+        op_update <= 1'b1;
         op_channel <= pick;
+        op_selected <= NCH'(1) << pick;
         op_block <= {next_dump[pick], pick};
         op_mask <= ch_mask[3*pick +: 3];
         op_present <= entry_present[pick] & ch_mask[3*pick +: 3];
         op_slot <= entry_slot[pick];
         op_log2 <= dump_log2;
-        op_gap <= next_dump[pick] - pred_blk[pick];
+        op_gap <= '0;
         op_latency <= 7'(entry_age[pick]) + 7'd1;
         rates_checked <= 1'b0;
         step <= '0;
         advance <= 1'b1;
+        holding <= 1'b0;
       end else if (start_init) begin
         op_busy <= 1'b1;
         op_init <= 1'b1;
+        op_update <= 1'b0;
         op_channel <= init_pick;
+        op_selected <= NCH'(1) << init_pick;
         op_mask <= ch_mask[3*init_pick +: 3];
         op_present <= '0;
         op_slot <= '0;
@@ -612,6 +839,7 @@ module trk_combiner #(
         rates_checked <= 1'b1;
         step <= '0;
         advance <= 1'b1;
+        holding <= 1'b0;
       end
     end
   end
@@ -627,6 +855,8 @@ module trk_combiner #(
   // Loop state, code phases and carrier rates, updated in place
   // Each code phase register holds the NCO code phase, then the offset of the
   // model, then the residual u and finally the code rate that is written back.
+  // An init pass writes word 1 of E1, E6 and L5 two steps after word 0, once the
+  // carrier rates are formed, and the loop state two steps later.
   logic [31:0]        state_tau;
   logic signed [31:0] state_iono;
   logic [31:0]        state_theta;
@@ -660,7 +890,7 @@ module trk_combiner #(
         end
       end else if (op_init) begin
         access_word[k] = write_number;
-        access_step[k] = (k == 1 ? INIT_WRITE + 6'd1 : INIT_WRITE) + 6'(write_number);
+        access_step[k] = k == 1 ? INIT_WRITE + 6'd2 + 6'(write_number) : INIT_WRITE + {4'd0, write_number[0], 1'b0};
       end else begin
         access_word[k] = k == 1 ? write_number : 4'd1;
         access_step[k] = UPDATE_WRITE + (k == 1 ? 6'(write_number) : 6'd0);
@@ -721,18 +951,31 @@ module trk_combiner #(
   logic [5:0]        fraction;
   logic [4:0]        shift;
   logic              point_j [3];
+  logic              point_low [3];
+  logic [13:0]       point_y [3];
+  logic              point_negate [3];
   logic [13:0]       point_f [3];
+  logic [3:0]        pair_parity;
   logic [31:0]       rate;
   logic [31:0]       tau_c;
 
   assign shift = 5'd10 + {2'b0, op_log2};
 
+  // Form the interpolation fraction f = -y mod 2^14, or the clamped value
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      point_f[b] = point_negate[b] ? 14'd0 - point_y[b] : point_y[b];
+    end
+  end
+
   // Multipliers
   logic [3:0]          small_load;
+  logic [3:0]          small_negate;
   logic signed [17:0]  small_a [4];
   logic signed [17:0]  small_b [4];
   logic signed [31:0]  small_c [4];
   logic signed [34:0]  small_p [4];
+  logic signed [34:0]  small_p_next [4];
   logic [1:0]          big_load;
   logic signed [31:0]  big_a [2];
   logic signed [15:0]  big_b [2];
@@ -750,10 +993,12 @@ module trk_combiner #(
       .rst_n  (rst_n),
       .load   (small_load[m]),
       .enable (advance),
+      .negate (small_negate[m]),
       .a      (small_a[m]),
       .b      (small_b[m]),
       .c      (small_c[m]),
-      .p      (small_p[m])
+      .p      (small_p[m]),
+      .p_next (small_p_next[m])
     );
   end
 
@@ -769,24 +1014,26 @@ module trk_combiner #(
       .rst_n  (rst_n),
       .load   (big_load[m]),
       .enable (advance),
+      .negate (1'b0),
       .a      (big_a[m]),
       .b      (big_b[m]),
       .c      (big_c[m]),
-      .p      (big_p[m])
+      .p      (big_p[m]),
+      .p_next ()
     );
   end
 
   // Datapath registers
   logic [7:0]         angle [2];
-  logic signed [11:0] rotate_cos [2];
-  logic signed [11:0] rotate_sin [2];
+  logic [11:0]        rotate_cos [2];
+  logic [11:0]        rotate_sin [2];
   logic signed [18:0] wide_prompt [2];
   logic signed [18:0] wide_difference [2];
   logic [19:0]        magnitude [2];
   logic signed [15:0] rotated_e6 [2];
   logic signed [15:0] rotated_l5 [2];
-  logic signed [35:0] pair_sum [2];
-  logic signed [36:0] norm_num;
+  logic signed [33:0] pair_sum [2];
+  logic signed [33:0] norm_num;
   logic [5:0]         norm_lead;
   logic               norm_zero;
   logic signed [15:0] e_phase;
@@ -797,279 +1044,456 @@ module trk_combiner #(
   logic signed [15:0] e_wide;
   logic signed [15:0] e_delay;
 
+  // Operand selects of each small multiplier, one flag for every source
+  // Each flag is set a step ahead, from the step, the bands present and the
+  // interpolation points as they will be in the step, so that the tap window
+  // and the sign of a rotation cost no gates in the operand paths. An
+  // interpolation has a flag for each source (0 for E1, 1 for E6, 2 for L5)
+  // and each tap of the pair.
+  typedef struct packed {
+    logic [2:0][6:3] hi;
+    logic [2:0][5:2] lo;
+    logic [2:0] fraction;
+    logic prepared_e6;
+    logic prepared_l5;
+    logic [2:0] rotate;
+    logic negate;
+    logic factor_e6;
+    logic factor_l5;
+    logic l5_products;
+    logic e1_powers;
+    logic e1_difference;
+    logic wide;
+    logic gain_carrier;
+    logic gain_delay;
+    logic interpolate;
+    logic issue;
+  } small_select_t;
+
+  small_select_t small_select_next [4];
+  small_select_t small_select [4];
+  logic          sign_next [2][2];
+  logic          high_next [3];
+  logic [26:7]   count_next;
+
+  // Decode the step count as well, for the flags of multipliers 2 and 3
+  always_comb begin
+    for (int s = 7; s <= 26; s++) begin
+      count_next[s] = op_busy && step_next == 6'(s);
+    end
+  end
+
+  // Take the signs of the cosine and sine of each angle, 0 for E6 and 1 for L5
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      automatic logic [7:0] shifted = angle[r] + 8'd64;
+      sign_next[r][0] = shifted[7] && shifted != 8'd128;
+      sign_next[r][1] = angle[r][7] && angle[r] != 8'd128;
+    end
+  end
+
+  always_comb begin
+    automatic logic e1 = op_present[0];
+    automatic logic e6 = op_present[1];
+    automatic logic l5 = op_present[2];
+    automatic logic run = op_update;
+    for (int m = 0; m < 4; m++) begin
+      automatic logic [26:7] at_step = m < 2 ? at_next[26:7] : count_next;
+      automatic logic low = m < 2;
+      automatic logic sine_term = m == 1 || m == 3;
+      automatic logic negate_e6 = sign_next[0][sine_term] ^ (m == 3);
+      automatic logic negate_l5 = sign_next[1][sine_term] ^ (m == 3);
+      automatic small_select_t flags;
+      // The pair at position i of the window starts at tap i + 2, or i + 3 when j is 4
+      automatic logic [3:0] pair;
+      automatic logic       high;
+      automatic int         source;
+      flags = '0;
+      pair = '0;
+      high = 1'b0;
+      source = 0;
+      if (run && at_step[7] && e1) begin
+        pair[0] = 1'b1;
+        high = high_next[0];
+        flags.fraction[0] = 1'b1;
+      end
+      if (run && at_step[8] && e1) begin
+        pair[2] = 1'b1;
+        high = high_next[0];
+        flags.fraction[0] = 1'b1;
+      end
+      if (run && (low ? at_step[11] : at_step[9]) && e1) begin
+        pair[1] = 1'b1;
+        high = high_next[0];
+        flags.fraction[0] = 1'b1;
+      end
+      if (low && run && at_step[9] && e6) begin
+        pair[1] = 1'b1;
+        high = high_next[1];
+        source = 1;
+        flags.fraction[1] = 1'b1;
+      end
+      if (low && run && at_step[10] && l5) begin
+        pair[1] = 1'b1;
+        high = high_next[2];
+        source = 2;
+        flags.fraction[2] = 1'b1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (pair[i]) begin
+          flags.lo[source][i + 2 + int'(high)] = 1'b1;
+          flags.hi[source][i + 3 + int'(high)] = 1'b1;
+        end
+      end
+      flags.prepared_e6 = run && !low && at_step[10] && e6;
+      flags.prepared_l5 = run && !low && at_step[11] && l5;
+      flags.fraction[1] = flags.fraction[1] || flags.prepared_e6;
+      flags.fraction[2] = flags.fraction[2] || flags.prepared_l5;
+      flags.rotate[0] = run && (at_step[12] || at_step[13]);
+      flags.rotate[1] = run && at_step[14];
+      flags.rotate[2] = run && at_step[15];
+      flags.negate = run && ((at_step[12] && negate_e6) || (at_step[13] && negate_l5)
+                             || (at_step[14] && negate_e6) || (at_step[15] && negate_l5));
+      flags.factor_e6 = run && (at_step[12] || at_step[14]);
+      flags.factor_l5 = run && (at_step[13] || at_step[15]);
+      flags.l5_products = run && at_step[16];
+      flags.e1_powers = run && at_step[17];
+      flags.e1_difference = run && at_step[18];
+      flags.wide = run && at_step[21];
+      flags.gain_carrier = run && low && at_step[22];
+      flags.gain_delay = run && low && at_step[26];
+      flags.interpolate = run && |at_step[11:7];
+      flags.issue = run && (|at_step[18:7] || at_step[21] || (low && (at_step[22] || at_step[26])));
+      small_select_next[m] = flags;
+    end
+  end
+
+  // Keep the flags of multipliers 1 and 3 inverted
+  // Together with the two step decodes this makes the four sets of flags
+  // differ, so that synthesis cannot merge them and each set drives the
+  // operands of one multiplier only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 4; m++) begin
+        small_select[m] <= m % 2 == 1 ? '1 : '0;
+      end
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        small_select[m] <= m % 2 == 1 ? ~small_select_next[m] : small_select_next[m];
+      end
+    end
+  end
+
   // Select the multiplier operands of each step
-  // A small multiplier takes a = x1 + x2 - y1 - y2 and b = bx - by. An
-  // interpolation adds lo << 14 with lo = y1 - x2, which covers both the plain
-  // taps and the early-minus-late taps of E6 and L5.
+  // A small multiplier takes a = x1 and b = bx. An interpolation takes
+  // a = hi - lo and the addend base << 14. For a pair of taps, base is lo. For
+  // the prepared early-minus-late of E6 and L5, hi is hi_D - lo_D, lo is 0 and
+  // base is lo_D. A rotation with a negative sine or cosine negates the Booth
+  // digits of b. The selects are one-hot step flags and the sources are ORed,
+  // so that no select passes through a priority chain.
   logic signed [17:0] x1 [4];
-  logic signed [17:0] x2 [4];
-  logic signed [17:0] y1 [4];
-  logic signed [17:0] y2 [4];
+  logic signed [17:0] hi [4];
+  logic signed [17:0] lo [4];
+  logic signed [17:0] base [4];
   logic signed [16:0] bx [4];
-  logic signed [16:0] by [4];
   logic [13:0]        round [4];
-  logic               interpolate;
   logic signed [15:0] e_delay_now;
+
+  function automatic logic signed [17:0] pick18(input logic select_bit, input logic signed [17:0] value);
+    return select_bit ? value : 18'sd0;
+  endfunction
+
+  function automatic logic signed [16:0] pick17(input logic select_bit, input logic signed [16:0] value);
+    return select_bit ? value : 17'sd0;
+  endfunction
 
   always_comb begin
     e_delay_now = clamp16(64'(e_wide) + 64'(e_boc));
-    small_load = '0;
-    interpolate = 1'b0;
     for (int m = 0; m < 4; m++) begin
+      automatic logic [1:0] k = m >= 2 ? 2'd1 : 2'd0;
+      automatic int q = m % 2;
+      automatic small_select_t flags = m % 2 == 1 ? ~small_select[m] : small_select[m];
+      automatic logic signed [17:0] rotated [3];
+      automatic logic [11:0] factor [2];
       x1[m] = '0;
-      x2[m] = '0;
-      y1[m] = '0;
-      y2[m] = '0;
+      hi[m] = '0;
+      lo[m] = '0;
       bx[m] = '0;
-      by[m] = '0;
       round[m] = '0;
-    end
-    if (!op_init) begin
-      case (step)
-        // Interpolate E1: early in step 7, late in step 8, prompt in step 11
-        6'd7, 6'd8, 6'd11: begin
-          small_load = {4{advance}};
-          interpolate = 1'b1;
-          for (int m = 0; m < 4; m++) begin
-            if (op_present[0]) begin
-              case (step)
-                6'd7: begin
-                  x1[m] = window_tap(taps[m / 2], point_j[0], 1, m % 2);
-                  y1[m] = window_tap(taps[m / 2], point_j[0], 0, m % 2);
-                end
-                6'd8: begin
-                  x1[m] = window_tap(taps[m / 2], point_j[0], 3, m % 2);
-                  y1[m] = window_tap(taps[m / 2], point_j[0], 2, m % 2);
-                end
-                default: begin
-                  x1[m] = window_tap(taps[m / 2], point_j[0], 2, m % 2);
-                  y1[m] = window_tap(taps[m / 2], point_j[0], 1, m % 2);
-                end
-              endcase
-              bx[m] = 17'(point_f[0]);
-            end
-          end
+
+      // Interpolate: E1 on every multiplier in steps 7 and 8, E6 and L5 prompts
+      // on multipliers 0 and 1 in steps 9 and 10, the E1 prompts in steps 9 and 11
+      for (int source = 0; source < 3; source++) begin
+        automatic logic [1:0] bank = source == 0 ? k : 2'(source + 1);
+        for (int t = 3; t <= 6; t++) begin
+          hi[m] |= pick18(flags.hi[source][t], 18'(tap16(taps[bank], t, q)));
         end
-        // Interpolate E6 in step 9 and L5 in step 10, prompt and early-minus-late
-        6'd9, 6'd10: begin
-          automatic logic         l5 = step == 6'd10;
-          automatic logic [159:0] band_taps = l5 ? taps[3] : taps[2];
-          automatic logic         band_j = l5 ? point_j[2] : point_j[1];
-          automatic logic [13:0]  band_f = l5 ? point_f[2] : point_f[1];
-          small_load = {4{advance}};
-          interpolate = 1'b1;
-          if (l5 ? op_present[2] : op_present[1]) begin
-            for (int q = 0; q < 2; q++) begin
-              x1[q] = window_tap(band_taps, band_j, 2, q);
-              y1[q] = window_tap(band_taps, band_j, 1, q);
-              x1[2+q] = window_tap(band_taps, band_j, 1, q);
-              x2[2+q] = window_tap(band_taps, band_j, 2, q);
-              y1[2+q] = window_tap(band_taps, band_j, 0, q);
-              y2[2+q] = window_tap(band_taps, band_j, 3, q);
-              bx[q] = 17'(band_f);
-              bx[2+q] = 17'(band_f);
-            end
-          end
+        for (int t = 2; t <= 5; t++) begin
+          lo[m] |= pick18(flags.lo[source][t], 18'(tap16(taps[bank], t, q)));
         end
-        // Rotate E6 and L5, the prompts straight from the product registers
-        6'd12, 6'd13, 6'd14, 6'd15: begin
-          automatic logic r = step == 6'd13 || step == 6'd15;
-          automatic logic signed [17:0] value_i;
-          automatic logic signed [17:0] value_q;
-          small_load = {4{advance}};
-          case (step)
-            6'd12, 6'd13: begin
-              value_i = lerp_value(small_p[0]);
-              value_q = lerp_value(small_p[1]);
-            end
-            6'd14: begin
-              value_i = taps[2][17:0];
-              value_q = taps[2][145:128];
-            end
-            default: begin
-              value_i = taps[3][17:0];
-              value_q = taps[3][145:128];
-            end
-          endcase
-          x1[0] = value_i;
-          bx[0] = 17'(rotate_cos[r]);
-          x1[1] = value_q;
-          bx[1] = 17'(rotate_sin[r]);
-          x1[2] = value_q;
-          bx[2] = 17'(rotate_cos[r]);
-          y2[3] = value_i;
-          bx[3] = 17'(rotate_sin[r]);
-        end
-        // Form the L5 discriminator products
-        6'd16: begin
-          small_load = {4{advance}};
-          for (int q = 0; q < 2; q++) begin
-            x1[q] = q == 0 ? taps[3][17:0] : taps[3][145:128];
-            bx[q] = 17'(tap16(taps[3], 4, q));
-            x1[2+q] = 18'(tap16(taps[3], 4, q));
-            bx[2+q] = 17'(tap16(taps[3], 4, q));
-          end
-        end
-        // Square the E1 prompts, then form (E + L)(E - L) for both sets
-        6'd17: begin
-          small_load = {4{advance}};
-          for (int m = 0; m < 4; m++) begin
-            x1[m] = 18'(tap16(taps[m / 2], 4, m % 2));
-            bx[m] = 17'(tap16(taps[m / 2], 4, m % 2));
-          end
-        end
-        6'd18: begin
-          small_load = {4{advance}};
-          for (int m = 0; m < 4; m++) begin
-            x1[m] = 18'(tap16(taps[m / 2], 2, m % 2));
-            x2[m] = 18'(tap16(taps[m / 2], 6, m % 2));
-            bx[m] = 17'(tap16(taps[m / 2], 2, m % 2));
-            by[m] = 17'(tap16(taps[m / 2], 6, m % 2));
-          end
-        end
-        // Form the wideband products, the powers one step before the cross terms
-        6'd20: begin
-          small_load = {{2{advance}}, 2'b00};
-          for (int q = 0; q < 2; q++) begin
-            x1[2+q] = 18'(wide_prompt[q]);
-            bx[2+q] = 17'(wide_prompt[q]);
-          end
-        end
-        6'd21: begin
-          small_load = {2'b00, {2{advance}}};
-          for (int q = 0; q < 2; q++) begin
-            x1[q] = wide_difference[q][17:0];
-            bx[q] = 17'(wide_prompt[q]);
-          end
-        end
-        // Apply the loop gains, with the rounding constants as addends
-        6'd22: begin
-          small_load = {2'b00, {2{advance}}};
-          x1[0] = {2'd0, gain_phase};
-          bx[0] = 17'(e_phase);
-          round[0] = 14'd8;
-          x1[1] = {2'd0, gain_freq};
-          bx[1] = 17'(e_phase);
-          round[1] = 14'd8192;
-        end
-        6'd26: begin
-          small_load = {2'b00, {2{advance}}};
-          x1[0] = {2'd0, gain_code};
-          bx[0] = 17'(e_delay_now);
-          round[0] = 14'd2;
-          x1[1] = {2'd0, gain_iono};
-          bx[1] = 17'(e_iono);
-          round[1] = 14'd32;
-        end
-        default: begin
-        end
-      endcase
-    end
-    for (int m = 0; m < 4; m++) begin
-      automatic logic signed [17:0] low = y1[m] - x2[m];
-      small_a[m] = x1[m] + x2[m] - y1[m] - y2[m];
-      small_b[m] = 18'(bx[m]) - 18'(by[m]);
-      small_c[m] = interpolate ? 32'(low) <<< 14 : {18'd0, round[m]};
+      end
+      for (int b = 0; b < 3; b++) begin
+        bx[m] |= pick17(flags.fraction[b], 17'(point_f[b]));
+      end
+
+      // Interpolate the early-minus-late of E6 and L5 from the prepared operands
+      base[m] = lo[m];
+      if (m >= 2) begin
+        hi[m] |= pick18(flags.prepared_e6, taps[2][64*q+32 +: 18]);
+        base[m] |= pick18(flags.prepared_e6, 18'($signed(taps[2][64*q +: 17])));
+        hi[m] |= pick18(flags.prepared_l5, taps[3][64*q+32 +: 18]);
+        base[m] |= pick18(flags.prepared_l5, 18'($signed(taps[3][64*q +: 17])));
+      end
+
+      // Rotate E6 and L5, the prompts straight from the product registers
+      // The sine and cosine are held as sign and magnitude, and the sign comes in as the negate flag.
+      rotated[0] = lerp_value(small_p[m == 0 || m == 3 ? 0 : 1]);
+      rotated[1] = m == 0 || m == 3 ? taps[2][17:0] : taps[2][145:128];
+      rotated[2] = m == 0 || m == 3 ? taps[3][17:0] : taps[3][145:128];
+      for (int r = 0; r < 3; r++) begin
+        x1[m] |= pick18(flags.rotate[r], rotated[r]);
+      end
+      for (int r = 0; r < 2; r++) begin
+        factor[r] = m == 1 || m == 3 ? rotate_sin[r] : rotate_cos[r];
+      end
+      bx[m] |= pick17(flags.factor_e6, {6'd0, factor[0][10:0]});
+      bx[m] |= pick17(flags.factor_l5, {6'd0, factor[1][10:0]});
+
+      // Form the L5 discriminator products
+      if (m < 2) begin
+        x1[m] |= pick18(flags.l5_products, q == 0 ? taps[3][17:0] : taps[3][145:128]);
+      end else begin
+        x1[m] |= pick18(flags.l5_products, 18'(tap16(taps[3], 4, q)));
+      end
+      bx[m] |= pick17(flags.l5_products, 17'(tap16(taps[3], 4, q)));
+
+      // Square the E1 prompts in step 17, then form (E - L)(E + L) in step 18
+      // Taps 2 and 6 hold (E + L) >> 1 and (E - L) >> 1, and both sums share the parity bit.
+      x1[m] |= pick18(flags.e1_powers, 18'(tap16(taps[k], 4, q)));
+      bx[m] |= pick17(flags.e1_powers, 17'(tap16(taps[k], 4, q)));
+      x1[m] |= pick18(flags.e1_difference, 18'($signed({tap16(taps[k], 6, q), pair_parity[m]})));
+      bx[m] |= pick17(flags.e1_difference, {tap16(taps[k], 2, q), pair_parity[m]});
+
+      // Form the wideband products
+      x1[m] |= pick18(flags.wide, m < 2 ? wide_difference[q][17:0] : 18'(wide_prompt[q]));
+      bx[m] |= pick17(flags.wide, 17'(wide_prompt[q]));
+
+      // Apply the loop gains, with the rounding constants as addends
+      if (m < 2) begin
+        x1[m] |= pick18(flags.gain_carrier, {2'd0, m == 0 ? gain_phase : gain_freq});
+        bx[m] |= pick17(flags.gain_carrier, 17'(e_phase));
+        x1[m] |= pick18(flags.gain_delay, {2'd0, m == 0 ? gain_code : gain_iono});
+        bx[m] |= pick17(flags.gain_delay, 17'(m == 0 ? e_delay_now : e_iono));
+        round[m] |= flags.gain_carrier ? (m == 0 ? 14'd8 : 14'd8192) : 14'd0;
+        round[m] |= flags.gain_delay ? (m == 0 ? 14'd2 : 14'd32) : 14'd0;
+      end
+
+      small_load[m] = advance && flags.issue;
+      small_a[m] = flags.interpolate ? hi[m] - lo[m] : x1[m];
+      small_negate[m] = flags.negate;
+      small_b[m] = 18'(bx[m]);
+      small_c[m] = flags.interpolate ? 32'(base[m]) <<< 14 : {18'd0, round[m]};
     end
   end
 
   // Large multiplier operands
   // The gain products G_6 and G_5 stay in the product registers from steps 10
-  // and 13 until the ionosphere error arrives in step 26.
+  // and 14 until the ionosphere error arrives in step 26.
   logic signed [15:0] theta_scale;
 
   assign theta_scale = 16'sd154 <<< op_log2;
 
   always_comb begin
-    big_load = '0;
-    for (int m = 0; m < 2; m++) begin
-      big_a[m] = '0;
-      big_b[m] = '0;
-      big_c[m] = '0;
-    end
-    case (step)
-      6'd0: begin
-        big_load = {1'b0, advance};
-        big_a[0] = R_BLOCK;
-        big_b[0] = {op_gap, 4'd0};
-      end
-      6'd4: begin
-        big_load = {2{advance}};
-        big_a[0] = state_iono;
-        big_b[0] = K_DELAY_E6;
-        big_a[1] = state_iono;
-        big_b[1] = K_DELAY_L5;
-      end
-      6'd5: begin
-        big_load = {op_init ? 1'b0 : advance, advance};
-        if (op_init) begin
-          big_a[0] = state_dopp;
-          big_b[0] = K_TENTH;
-        end else begin
-          big_a[0] = state_iono;
-          big_b[0] = K_ROTATE_E6;
-          big_a[1] = state_iono;
-          big_b[1] = K_ROTATE_L5;
-        end
-      end
-      6'd6: begin
-        big_load = op_init ? 2'b00 : {2{advance}};
-        big_a[0] = state_dopp;
-        big_b[0] = K_TENTH;
-        big_a[1] = state_dopp;
-        big_b[1] = {op_gap, 4'd0};
-      end
-      6'd7, 6'd28: begin
-        big_load = {2{advance}};
-        if (op_init || step == 6'd28) begin
-          big_a[0] = 32'(carrier_e1);
-          big_b[0] = theta_scale;
-          big_a[1] = 32'(carrier_e1);
-          big_b[1] = 16'sd154;
-        end else begin
-          big_load = {1'b0, advance};
-          big_a[0] = {16'd0, gain_iono};
-          big_b[0] = K_DELAY_E6;
-        end
-      end
-      6'd8, 6'd29: begin
-        big_load = op_init || step == 6'd29 ? {2{advance}} : 2'b00;
-        big_a[0] = 32'(carrier_e1);
-        big_b[0] = 16'sd125;
-        big_a[1] = 32'(carrier_e1);
-        big_b[1] = 16'sd115;
-      end
-      6'd9: begin
-        big_load = op_init ? 2'b00 : {advance, 1'b0};
-        big_a[1] = 32'(big_p[1] >>> 16);
-        big_b[1] = 16'sd154;
-      end
-      6'd10: begin
-        big_load = op_init ? 2'b00 : {advance, 1'b0};
-        big_a[1] = {16'd0, gain_iono};
-        big_b[1] = K_DELAY_L5;
-      end
-      6'd26: begin
-        big_load = op_init ? 2'b00 : {2{advance}};
-        big_a[0] = big_p[0][31:0];
-        big_b[0] = e_iono;
-        big_c[0] = 21'sd524288;
-        big_a[1] = big_p[1][31:0];
-        big_b[1] = e_iono;
-        big_c[1] = 21'sd524288;
-      end
-      default: begin
-      end
-    endcase
+    big_a[0] = '0;
+    big_b[0] = '0;
+    big_c[0] = '0;
+    big_a[1] = '0;
+    big_b[1] = '0;
+    big_c[1] = '0;
+
+    big_a[0] |= select.big_gap ? R_BLOCK : 32'd0;
+    big_b[0] |= select.big_gap ? {op_gap, 4'd0} : 16'd0;
+    big_a[0] |= select.big_delay || select.big_rotate ? state_iono : 32'd0;
+    big_b[0] |= select.big_delay ? K_DELAY_E6 : 16'd0;
+    big_b[0] |= select.big_rotate ? K_ROTATE_E6 : 16'd0;
+    big_a[0] |= select.big_tenth ? state_dopp : 32'd0;
+    big_b[0] |= select.big_tenth ? K_TENTH : 16'd0;
+    big_a[0] |= select.big_gain_e6 ? {16'd0, gain_iono} : 32'd0;
+    big_b[0] |= select.big_gain_e6 ? K_DELAY_E6 : 16'd0;
+    big_a[0] |= select.big_iono ? big_p[0][31:0] : 32'd0;
+    big_b[0] |= select.big_iono ? e_iono : 16'd0;
+    big_c[0] |= select.big_iono ? 21'sd524288 : 21'sd0;
+    big_a[0] |= select.big_scale || select.big_rate_e6 ? carrier_e1 : 32'd0;
+    big_b[0] |= select.big_scale ? theta_scale : 16'd0;
+    big_b[0] |= select.big_rate_e6 ? 16'sd125 : 16'd0;
+
+    big_a[1] |= select.big_delay || select.big_rotate ? state_iono : 32'd0;
+    big_b[1] |= select.big_delay ? K_DELAY_L5 : 16'd0;
+    big_b[1] |= select.big_rotate ? K_ROTATE_L5 : 16'd0;
+    big_a[1] |= select.big_dopp_gap ? state_dopp : 32'd0;
+    big_b[1] |= select.big_dopp_gap ? {op_gap, 4'd0} : 16'd0;
+    big_a[1] |= select.big_theta ? 32'(big_p[1] >>> 16) : 32'd0;
+    big_b[1] |= select.big_theta ? 16'sd154 : 16'd0;
+    big_a[1] |= select.big_gain_l5 ? {16'd0, gain_iono} : 32'd0;
+    big_b[1] |= select.big_gain_l5 ? K_DELAY_L5 : 16'd0;
+    big_a[1] |= select.big_iono ? big_p[1][31:0] : 32'd0;
+    big_b[1] |= select.big_iono ? e_iono : 16'd0;
+    big_c[1] |= select.big_iono ? 21'sd524288 : 21'sd0;
+    big_a[1] |= select.big_scale || select.big_rate_l5 ? carrier_e1 : 32'd0;
+    big_b[1] |= select.big_scale ? 16'sd154 : 16'd0;
+    big_b[1] |= select.big_rate_l5 ? 16'sd115 : 16'd0;
+
+    big_load[0] = advance && select.big_issue_low;
+    big_load[1] = advance && select.big_issue_high;
   end
 
   // Capture the read data, then hold the interpolated values in the tap registers
   // E1 writes early over tap 2, late over tap 6 and prompt over tap 4 of both
-  // sets. E6 and L5 write the early-minus-late I over tap 2 and Q over tap 6,
-  // and L5 its prompt over tap 4. Taps 5 of E6 and L5 take 5r and 10r.
-  logic scale_step;
+  // sets. E6 and L5 first take the prepared early-minus-late operands (lo_D and
+  // hi_D - lo_D for I and Q over taps 2 to 5), then the results (I over tap 2,
+  // Q over tap 6), L5 its prompt over tap 4, and 5r and 10r over tap 3.
+  // Both windows are formed, and j picks one at the end, so that j does not
+  // wait in front of the adders. With the window w0 to w3 starting at tap i,
+  // lo_D = w0 - w2 and hi_D - lo_D = w1 + w2 - w3 - w0.
+  function automatic logic [17:0] add_four(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c, input logic [17:0] d);
+    logic [17:0] sum;
+    logic [17:0] carry;
+    logic [17:0] sum_next;
+    logic [17:0] carry_next;
+    // Reduce a + b - c - d to two rows with carry-save adders, then add once
+    // Written as gates, the rows stay carry-save, where separate adders would
+    // be mapped as two ripple chains in series.
+    sum = a ^ b ^ ~c;
+    carry = ((a & b) | (a & ~c) | (b & ~c)) << 1;
+    sum_next = sum ^ carry ^ ~d;
+    carry_next = ((sum & carry) | (sum & ~d) | (carry & ~d)) << 1;
+    return sum_next + carry_next + 18'd2;
+  endfunction
 
-  assign scale_step = op_init ? step == 6'd9 : step == 6'd10;
+  function automatic logic [127:0] difference_operands(input logic [159:0] window_taps, input logic high);
+    logic [127:0] operands;
+    for (int q = 0; q < 2; q++) begin
+      automatic logic [17:0] tap [2:6];
+      automatic logic [17:0] low [2];
+      automatic logic [17:0] slope [2];
+      for (int t = 2; t <= 6; t++) begin
+        tap[t] = 18'(tap16(window_taps, t, q));
+      end
+      for (int i = 0; i < 2; i++) begin
+        low[i] = tap[i + 2] - tap[i + 4];
+        slope[i] = add_four(tap[i + 3], tap[i + 4], tap[i + 5], tap[i + 2]);
+      end
+      operands[64*q +: 32] = {14'd0, high ? low[1] : low[0]};
+      operands[64*q+32 +: 32] = {14'd0, high ? slope[1] : slope[0]};
+    end
+    return operands;
+  endfunction
+
+  // Each 32-bit slot of the tap registers takes either the returning read data
+  // or one step result, so that the step flags select data without passing
+  // through the advance flag.
+  logic [159:0] taps_next [4];
+  logic [4:0]   taps_load [4];
+  logic [127:0] prepared [2];
+  logic [15:0]  half_sum [4];
+  logic [15:0]  half_difference [4];
+
+  // Halve E + L and E - L, which keep their common parity apart
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      automatic logic signed [16:0] early = 17'(tap16(taps[m / 2], 2, m % 2));
+      automatic logic signed [16:0] late = 17'($signed(lerp16(small_p[m])));
+      automatic logic signed [16:0] sum = early + late;
+      automatic logic signed [16:0] difference = early - late;
+      half_sum[m] = 16'(sum >>> 1);
+      half_difference[m] = 16'(difference >>> 1);
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_parity <= '0;
+    end else if (advance && select.store_e1_late) begin
+      for (int m = 0; m < 4; m++) begin
+        pair_parity[m] <= taps[m / 2][16*(m%2)] ^ small_p[m][14];
+      end
+    end
+  end
+
+  // Take j from its inverted copy, which synthesis keeps apart, to halve its fanout
+  assign prepared[0] = difference_operands(taps[2], !point_low[1]);
+  assign prepared[1] = difference_operands(taps[3], !point_low[2]);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      taps_next[k] = '0;
+      taps_load[k] = '0;
+    end
+
+    // Interpolated values of E1, then the half sums (E + L) >> 1 and (E - L) >> 1
+    for (int k = 0; k < 2; k++) begin
+      for (int q = 0; q < 2; q++) begin
+        taps_next[k][16*q +: 16] = select.store_e1_late ? half_sum[2*k+q] : lerp16(small_p[2*k+q]);
+        taps_next[k][128+16*q +: 16] = half_difference[2*k+q];
+      end
+      taps_load[k][0] = select.store_e1_early || select.store_e1_late;
+      taps_load[k][4] = select.store_e1_late;
+    end
+    taps_next[0][95:64] = {lerp16(small_p[1]), lerp16(small_p[0])};
+    taps_load[0][2] = select.store_l5;
+    taps_next[1][95:64] = {lerp16(small_p[3]), lerp16(small_p[2])};
+    taps_load[1][2] = select.store_e1q_prompt;
+
+    // Hold the loop steps in taps 3 and 5 of the E1 quadrature set, which are free after step 18
+    // The frequency and proportional steps come in step 24, the delay and
+    // ionosphere steps in step 28, straight from the products as they form, so
+    // that the adders that use them do not load the product registers.
+    if (select.store_carrier_steps) begin
+      taps_next[1][63:32] = 32'(small_p_next[1] >>> 14);
+      taps_next[1][127:96] = 32'(small_p_next[0] >>> 4);
+    end else begin
+      taps_next[1][63:32] = 32'(small_p_next[0] >>> 2);
+      taps_next[1][127:96] = 32'(small_p_next[1] >>> 6);
+    end
+    taps_load[1][1] = select.store_carrier_steps || select.store_delay_steps;
+    taps_load[1][3] = select.store_carrier_steps || select.store_delay_steps;
+
+    // Prepared operands, early-minus-late results and scaled rates of E6 and L5
+    for (int k = 2; k < 4; k++) begin
+      automatic logic prepare = k == 2 ? select.prepare_e6 : select.prepare_l5;
+      automatic logic store = k == 2 ? select.store_e6 : select.store_l5;
+      taps_next[k][127:0] = prepare ? prepared[k-2] : 128'd0;
+      taps_next[k][31:0] |= store ? {14'd0, lerp_value(small_p[2])} : 32'd0;
+      taps_next[k][159:128] = {14'd0, lerp_value(small_p[3])};
+      taps_next[k][63:32] |= select.scale_store ? (k == 2 ? rate + (rate << 2) : (rate << 1) + (rate << 3)) : 32'd0;
+      taps_load[k] = {store, prepare, prepare, prepare || select.scale_store, prepare || store};
+    end
+    taps_next[3][95:64] |= select.store_e6 ? {lerp16(small_p[1]), lerp16(small_p[0])} : 32'd0;
+    taps_load[3][2] = taps_load[3][2] || select.store_e6;
+
+    // Qualify the step results, then let returning data take precedence
+    for (int k = 0; k < 4; k++) begin
+      automatic logic [3:0] word = k == 1 ? return_index[k] - 4'd1 : return_index[k];
+      automatic logic       returned = sp_rvalid[k] && (k == 1 ? return_index[k] >= 4'd2 : return_index[k] != 4'd0);
+      taps_load[k] = {5{advance}} & taps_load[k];
+      if (returned) begin
+        case (word)
+          4'd1: begin
+            taps_next[k][63:0] = sp_rdata[64*k +: 64];
+            taps_load[k][1:0] = 2'b11;
+          end
+          4'd2: begin
+            taps_next[k][127:64] = sp_rdata[64*k +: 64];
+            taps_load[k][3:2] = 2'b11;
+          end
+          default: begin
+            taps_next[k][159:128] = sp_rdata[64*k +: 32];
+            taps_load[k][4] = 1'b1;
+          end
+        endcase
+      end
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1078,83 +1502,217 @@ module trk_combiner #(
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        automatic logic [3:0] word = k == 1 ? return_index[k] - 4'd1 : return_index[k];
-        if (sp_rvalid[k] && (k == 1 ? return_index[k] >= 4'd2 : return_index[k] != 4'd0)) begin
-          case (word)
-            4'd1: taps[k][63:0] <= sp_rdata[64*k +: 64];
-            4'd2: taps[k][127:64] <= sp_rdata[64*k +: 64];
-            default: taps[k][159:128] <= sp_rdata[64*k +: 32];
-          endcase
+        for (int t = 0; t < 5; t++) begin
+          if (taps_load[k][t]) begin
+            taps[k][32*t +: 32] <= taps_next[k][32*t +: 32];
+          end
         end
-      end
-      if (advance && scale_step) begin
-        taps[2][127:96] <= rate + (rate << 2);
-        taps[3][127:96] <= (rate << 1) + (rate << 3);
-      end
-      if (advance && !op_init) begin
-        case (step)
-          6'd10: begin
-            taps[0][31:0] <= {lerp16(small_p[1]), lerp16(small_p[0])};
-            taps[1][31:0] <= {lerp16(small_p[3]), lerp16(small_p[2])};
-          end
-          6'd11: begin
-            taps[0][159:128] <= {lerp16(small_p[1]), lerp16(small_p[0])};
-            taps[1][159:128] <= {lerp16(small_p[3]), lerp16(small_p[2])};
-          end
-          6'd12: begin
-            taps[2][31:0] <= 32'(lerp_value(small_p[2]));
-            taps[2][159:128] <= 32'(lerp_value(small_p[3]));
-          end
-          6'd13: begin
-            taps[3][31:0] <= 32'(lerp_value(small_p[2]));
-            taps[3][159:128] <= 32'(lerp_value(small_p[3]));
-            taps[3][95:64] <= {lerp16(small_p[1]), lerp16(small_p[0])};
-          end
-          6'd14: begin
-            taps[0][95:64] <= {lerp16(small_p[1]), lerp16(small_p[0])};
-            taps[1][95:64] <= {lerp16(small_p[3]), lerp16(small_p[2])};
-          end
-          default: begin
-          end
-        endcase
       end
     end
   end
 
   // Look up one sine per step for the two rotations
+  // The index is registered a step ahead, so the table starts from a flip-flop.
+  // The first index takes the E6 angle as it is written in step 8.
   logic [7:0] sine_index;
+  logic [7:0] angle_new [2];
 
   always_comb begin
-    case (step)
-      6'd9: sine_index = angle[0] + 8'd64;
-      6'd10: sine_index = angle[0];
-      6'd11: sine_index = angle[1] + 8'd64;
-      default: sine_index = angle[1];
-    endcase
+    for (int r = 0; r < 2; r++) begin
+      angle_new[r] = big_p[r][34:27] + {7'd0, big_p[r][26]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sine_index <= '0;
+    end else begin
+      automatic logic [7:0] first = at[8] ? angle_new[0] : angle[0];
+      automatic logic [7:0] index = '0;
+      index |= at_next[9] ? first + 8'd64 : 8'd0;
+      index |= at_next[10] ? angle[0] : 8'd0;
+      index |= at_next[11] ? angle[1] + 8'd64 : 8'd0;
+      index |= at_next[12] ? angle[1] : 8'd0;
+      sine_index <= index;
+    end
   end
 
   // Loop state, code phases, rates and interpolation points
-  // The E1 carrier register holds dopp_eff, then dq and at last 154 dq.
-  logic               step_dopp;
-  logic               step_nco;
-  logic               step_rate;
-  logic signed [31:0] delay_step;
-  logic signed [31:0] iono_step;
+  // The 32-bit loop state and code phase registers add in 16-bit halves, the low
+  // half in the step of the operation and the high half in the next, with the
+  // carry between them in a flip-flop. The E1 carrier register holds dopp_eff,
+  // then dq and at last 154 dq.
+  logic [31:0]        delay_step;
+  logic [31:0]        iono_step;
   logic [31:0]        scaled_rate [3];
+  logic [31:0]        rate_shifted;
+  logic [16:0]        tau_c_low;
+  logic [15:0]        tau_c_high;
+  logic               tau_c_carry;
+  logic [16:0]        iono_low;
+  logic [15:0]        iono_high;
+  logic               iono_carry;
+  logic [31:0]        delay_held [2];
   logic               phase_carry;
+  logic [16:0]        tau_low;
+  logic [15:0]        tau_high;
+  logic               tau_carry;
+  logic [16:0]        theta_low;
+  logic [15:0]        theta_high;
+  logic               theta_carry;
+  logic [17:0]        code_low [3];
+  logic [15:0]        code_high [3];
+  logic [1:0]         code_carry [3];
+  logic [16:0]        dopp_low;
+  logic [15:0]        dopp_high;
+  logic               dopp_carry;
+  logic [17:0]        effective_low;
+  logic [15:0]        effective_high;
+  logic [1:0]         effective_carry;
+  logic [31:0]        frequency_step;
+  logic [31:0]        proportional_step;
 
-  assign step_dopp = op_init ? step == 6'd5 : step == 6'd26;
-  assign step_nco = op_init ? step == 6'd6 : step == 6'd27;
-  assign step_rate = op_init ? step == 6'd8 : step == 6'd9;
-  assign delay_step = 32'(small_p[0] >>> 2);
-  assign iono_step = 32'(small_p[1] >>> 6);
+  // Add the frequency and proportional steps to dopp in halves, in steps 25 and 26
+  assign frequency_step = taps[1][63:32];
+  assign proportional_step = taps[1][127:96];
+  assign dopp_low = 17'(state_dopp[15:0]) + 17'(frequency_step[15:0]);
+  assign dopp_high = state_dopp[31:16] + frequency_step[31:16] + {15'd0, dopp_carry};
+  assign effective_low = 18'(state_dopp[15:0]) + 18'(frequency_step[15:0]) + 18'(proportional_step[15:0]);
+  assign effective_high = state_dopp[31:16] + frequency_step[31:16] + proportional_step[31:16] + {14'd0, effective_carry};
+
+  assign delay_step = taps[1][63:32];
+  assign iono_step = taps[1][127:96];
   assign scaled_rate[0] = rate;
-  assign scaled_rate[1] = taps[2][127:96];
-  assign scaled_rate[2] = taps[3][127:96];
+  assign scaled_rate[1] = taps[2][63:32];
+  assign scaled_rate[2] = taps[3][63:32];
+  assign tau_c_low = 17'(state_tau[15:0]) + 17'(delay_step[15:0]);
+  assign tau_c_high = state_tau[31:16] + delay_step[31:16] + {15'd0, tau_c_carry};
+  assign iono_low = 17'(state_iono[15:0]) + 17'(iono_step[15:0]);
+  assign iono_high = state_iono[31:16] + iono_step[31:16] + {15'd0, iono_carry};
+
+  // Keep the upper bits of k_b iono for the high half of the offset in step 8
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      delay_held[q] = {pair_sum[q][18:0], 13'd0};
+    end
+  end
 
   // The product holds 154 dq 2^(s-10), so its low six bits and the E1 fraction
-  // give the carry of ((154 dq) << s) + fraction past bit 16.
-  assign phase_carry = {1'b0, big_p[0][5:0]} + {1'b0, op_present[0] && !op_init ? fraction : 6'd0} >= 7'd64;
+  // give the carry of ((154 dq) << s) + fraction past bit 16. The fraction is
+  // cleared in step 0, so it stays 0 unless E1 is read.
+  assign phase_carry = {1'b0, big_p[0][5:0]} + {1'b0, fraction} >= 7'd64;
+
+  // Form the upper half of each offset again for the interpolation point
+  // These adders take no operand selects, so the point is not held up by the
+  // shared code phase adders.
+  logic [15:0] offset_upper [3];
+
+  always_comb begin
+    offset_upper[0] = state_tau[31:16] + ~code[0][31:16] + {15'd0, code_carry[0][0]};
+    for (int b = 1; b < 3; b++) begin
+      automatic int m = b == 1 ? 2 : 3;
+      automatic int n = b == 1 ? 0 : 1;
+      automatic logic [31:0] delay = delay_held[b - 1];
+      offset_upper[b] = code[b][31:16] + ~16'((delay << m) >> 16) + ~16'((delay << n) >> 16) + 16'(code_carry[b]);
+    end
+  end
+
+  // Tell the operand selects where the interpolation points will be in the next step
+  logic [15:0] point_new [3];
+
+  always_comb begin
+    point_new[0] = tap_point(offset_upper[0], 1'b0);
+    point_new[1] = tap_point(offset_upper[1], 1'b0);
+    point_new[2] = tap_point(offset_upper[2], 1'b1);
+    high_next[0] = select.code_offset[0][1] ? point_new[0][15] : point_j[0];
+    high_next[1] = select.code_delay[1][1] ? point_new[1][15] : point_j[1];
+    high_next[2] = select.code_delay[2][1] ? point_new[2][15] : point_j[2];
+  end
+
+  // Add the halves of tau and theta
+  always_comb begin
+    logic [31:0] augend;
+    logic [31:0] addend;
+    augend = '0;
+    addend = '0;
+    augend |= select.tau_gap[0] ? state_tau : 32'd0;
+    addend |= select.tau_gap[0] ? big_p[0][31:0] : 32'd0;
+    augend |= select.tau_rate[0] ? tau_c : 32'd0;
+    addend |= select.tau_rate[0] ? rate_shifted : 32'd0;
+    tau_low = 17'(augend[15:0]) + 17'(addend[15:0]);
+    augend = '0;
+    addend = '0;
+    augend |= select.tau_gap[1] ? state_tau : 32'd0;
+    addend |= select.tau_gap[1] ? big_p[0][31:0] : 32'd0;
+    augend |= select.tau_rate[1] ? tau_c : 32'd0;
+    addend |= select.tau_rate[1] ? rate_shifted : 32'd0;
+    tau_high = augend[31:16] + addend[31:16] + {15'd0, tau_carry};
+
+    addend = '0;
+    addend |= select.theta_gap[0] ? 32'(big_p[1] >>> 6) : 32'd0;
+    addend |= select.theta_rate[0] ? 32'(big_p[0] >>> 6) : 32'd0;
+    theta_low = 17'(state_theta[15:0]) + 17'(addend[15:0]) + {16'd0, select.theta_rate[0] && phase_carry};
+    addend = '0;
+    addend |= select.theta_gap[1] ? 32'(big_p[1] >>> 6) : 32'd0;
+    addend |= select.theta_rate[1] ? 32'(big_p[0] >>> 6) : 32'd0;
+    theta_high = state_theta[31:16] + addend[31:16] + {15'd0, theta_carry};
+  end
+
+  // Add the halves of each code phase register
+  // It forms the offset of the model in steps 4 to 8, the residual u in steps 29
+  // to 31 and the code rate in steps 31 to 33.
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      automatic logic k = b == 2;
+      automatic int m = b == 1 ? 2 : 3;
+      automatic int n = b == 1 ? 0 : 1;
+      automatic logic [31:0] phase_present = select.code_phase[b] ? code[b] : 32'd0;
+      automatic logic [31:0] shifted = select.code_shifted[b] ? 32'($signed(code[b]) >>> (5'd10 + {2'd0, code_shift[b]})) : 32'd0;
+      automatic logic [31:0] delay_now = big_p[k][45:14];
+      automatic logic [31:0] delay_change = 32'(big_p[k] >>> 20);
+      automatic logic [31:0] a [2];
+      automatic logic [31:0] b_term [2];
+      automatic logic [31:0] c_term [2];
+      for (int h = 0; h < 2; h++) begin
+        automatic logic [31:0] delay = h == 0 ? delay_now : delay_held[k];
+        a[h] = '0;
+        b_term[h] = '0;
+        c_term[h] = '0;
+        if (b == 0) begin
+          a[h] |= select.code_start[h] ? state_iono : 32'd0;
+          b_term[h] |= select.code_start[h] ? phase_present : 32'd0;
+          a[h] |= select.code_offset[0][h] ? state_tau : 32'd0;
+          b_term[h] |= select.code_offset[0][h] ? ~code[0] : 32'd0;
+          a[h] |= select.code_residual[0][h] ? code[0] : 32'd0;
+          b_term[h] |= select.code_residual[0][h] ? delay_step : 32'd0;
+          c_term[h] |= select.code_residual[0][h] ? ~iono_step : 32'd0;
+        end else begin
+          a[h] |= select.code_offset[b][h] ? state_tau << m : 32'd0;
+          b_term[h] |= select.code_offset[b][h] ? state_tau << n : 32'd0;
+          c_term[h] |= select.code_offset[b][h] ? ~phase_present : 32'd0;
+          a[h] |= select.code_delay[b][h] || select.code_residual[b][h] || select.code_scaled[b][h] ? code[b] : 32'd0;
+          b_term[h] |= select.code_delay[b][h] ? ~(delay << m) : 32'd0;
+          c_term[h] |= select.code_delay[b][h] ? ~(delay << n) : 32'd0;
+          b_term[h] |= select.code_residual[b][h] ? ~(delay_change << m) : 32'd0;
+          c_term[h] |= select.code_residual[b][h] ? ~(delay_change << n) : 32'd0;
+          b_term[h] |= select.code_scaled[b][h] ? delay_step << m : 32'd0;
+          c_term[h] |= select.code_scaled[b][h] ? delay_step << n : 32'd0;
+        end
+        a[h] |= select.code_rate[b][h] ? scaled_rate[b] : 32'd0;
+        b_term[h] |= select.code_rate[b][h] ? shifted : 32'd0;
+      end
+      begin
+        automatic logic [1:0] units;
+        if (b == 0) begin
+          units = {1'b0, select.code_offset[0][0] || select.code_residual[0][0]};
+        end else begin
+          units = select.code_offset[b][0] ? 2'd1 : select.code_delay[b][0] || select.code_residual[b][0] ? 2'd2 : 2'd0;
+        end
+        code_low[b] = 18'(a[0][15:0]) + 18'(b_term[0][15:0]) + 18'(c_term[0][15:0]) + 18'(units);
+        code_high[b] = a[1][31:16] + b_term[1][31:16] + c_term[1][31:16] + 16'(code_carry[b]);
+      end
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1162,10 +1720,18 @@ module trk_combiner #(
       state_iono <= '0;
       state_theta <= '0;
       state_dopp <= '0;
+      tau_carry <= 1'b0;
+      theta_carry <= 1'b0;
+      tau_c_carry <= 1'b0;
+      iono_carry <= 1'b0;
+      rate_shifted <= '0;
+      dopp_carry <= 1'b0;
+      effective_carry <= '0;
       for (int b = 0; b < 3; b++) begin
-        code[b] <= '0;
         point_j[b] <= 1'b0;
-        point_f[b] <= '0;
+        point_low[b] <= 1'b1;
+        point_negate[b] <= 1'b0;
+        point_y[b] <= '0;
       end
       fraction <= '0;
       carrier_e1 <= '0;
@@ -1178,130 +1744,208 @@ module trk_combiner #(
       rotate_sin[0] <= '0;
       rotate_sin[1] <= '0;
     end else begin
-      // Capture word 0 of every band and the two state words
-      for (int k = 0; k < 4; k++) begin
-        if (sp_rvalid[k] && return_index[k] == 4'd0) begin
-          if (k == 1) begin
-            state_tau <= sp_rdata[95:64];
-            state_iono <= sp_rdata[127:96];
-          end else begin
-            code[k == 0 ? 0 : k - 1] <= sp_rdata[64*k+32 +: 32];
-          end
-          if (k == 0) begin
-            fraction <= sp_rdata[15:10];
-          end
-        end
+      // Capture the two state words and the E1 carrier fraction
+      if (sp_rvalid[1] && return_index[1] == 4'd0) begin
+        state_tau <= sp_rdata[95:64];
+        state_iono <= sp_rdata[127:96];
       end
       if (sp_rvalid[1] && return_index[1] == 4'd1) begin
         state_theta <= sp_rdata[95:64];
         state_dopp <= sp_rdata[127:96];
       end
-
-      // Code rates of an init pass, once word 0 has been written
-      for (int k = 0; k < 4; k++) begin
-        if (k != 1 && op_init && sp_req[k] && sp_gnt[k] && access_word[k] == 4'd0 && !access_read[k]) begin
-          code[k == 0 ? 0 : k - 1] <= scaled_rate[k == 0 ? 0 : k - 1];
-        end
+      if (sp_rvalid[0] && return_index[0] == 4'd0) begin
+        fraction <= sp_rdata[15:10];
+      end else if (at[0]) begin
+        fraction <= '0;
       end
 
       if (advance) begin
-        if (step_dopp) begin
-          carrier_e1 <= state_dopp + (op_init ? 32'd0 : 32'(small_p[0] >>> 4));
+        if (select.tau_gap[0] || select.tau_rate[0]) begin
+          state_tau[15:0] <= tau_low[15:0];
+          tau_carry <= tau_low[16];
         end
-        if (step_nco) begin
+        if (select.tau_gap[1] || select.tau_rate[1]) begin
+          state_tau[31:16] <= tau_high;
+        end
+        if (select.theta_gap[0] || select.theta_rate[0]) begin
+          state_theta[15:0] <= theta_low[15:0];
+          theta_carry <= theta_low[16];
+        end
+        if (select.theta_gap[1] || select.theta_rate[1]) begin
+          state_theta[31:16] <= theta_high;
+        end
+        if (select.tau_copy) begin
+          tau_c <= state_tau;
+        end
+        if (select.tau_delay[0]) begin
+          tau_c[15:0] <= tau_c_low[15:0];
+          tau_c_carry <= tau_c_low[16];
+          state_iono[15:0] <= iono_low[15:0];
+          iono_carry <= iono_low[16];
+        end
+        if (select.tau_delay[1]) begin
+          tau_c[31:16] <= tau_c_high;
+          state_iono[31:16] <= iono_high;
+        end
+        if (select.rate_shift) begin
+          rate_shifted <= rate << shift;
+        end
+        if (select.dopp_frequency[0]) begin
+          state_dopp[15:0] <= dopp_low[15:0];
+          dopp_carry <= dopp_low[16];
+          carrier_e1[15:0] <= effective_low[15:0];
+          effective_carry <= effective_low[17:16];
+        end
+        if (select.dopp_frequency[1]) begin
+          state_dopp[31:16] <= dopp_high;
+          carrier_e1[31:16] <= effective_high;
+        end
+        if (select.dopp_copy) begin
+          carrier_e1 <= state_dopp;
+        end
+        if (select.dopp_round) begin
           carrier_e1 <= (carrier_e1 >>> 12) + $signed({31'd0, carrier_e1[11]});
         end
-        if (step_rate) begin
+        if (select.carrier_load) begin
+          carrier_e1 <= big_p[1][31:0];
+        end
+        if (select.rate_load) begin
           rate <= R_NOM + 32'(big_p[0] >>> 30);
         end
-        case (step)
-          6'd4: begin
-            state_tau <= state_tau + big_p[0][31:0];
-            code[0] <= state_iono + (op_present[0] ? code[0] : 32'd0);
-          end
-          6'd5: begin
-            code[0] <= state_tau - code[0];
-            code[1] <= (state_tau << 2) + state_tau - (op_present[1] ? code[1] : 32'd0);
-            code[2] <= (state_tau << 3) + (state_tau << 1) - (op_present[2] ? code[2] : 32'd0);
-          end
-          6'd6: begin
-            {point_j[0], point_f[0]} <= tap_point(code[0], 1'b0);
-          end
-          6'd7: begin
-            code[1] <= code[1] - (big_p[0][45:14] << 2) - big_p[0][45:14];
-            code[2] <= code[2] - (big_p[1][45:14] << 3) - (big_p[1][45:14] << 1);
-          end
-          6'd8: begin
-            {point_j[1], point_f[1]} <= tap_point(code[1], 1'b0);
-            {point_j[2], point_f[2]} <= tap_point(code[2], 1'b1);
-            angle[0] <= big_p[0][34:27] + {7'd0, big_p[0][26]};
-            angle[1] <= big_p[1][34:27] + {7'd0, big_p[1][26]};
-          end
-          6'd9: begin
-            rotate_cos[0] <= sine(sine_index);
-          end
-          6'd10: begin
-            rotate_sin[0] <= sine(sine_index);
-            if (op_init) begin
-              state_tau <= state_tau + (rate << shift);
-              state_theta <= state_theta + 32'(big_p[0] >>> 6) + {31'd0, phase_carry};
-              carrier_e1 <= big_p[1][31:0];
+        if (select.code_offset[0][1]) begin
+          {point_j[0], point_negate[0], point_y[0]} <= point_new[0];
+        end
+        if (select.code_delay[1][1]) begin
+          {point_j[1], point_negate[1], point_y[1]} <= point_new[1];
+          point_low[1] <= !point_new[1][15];
+        end
+        if (select.code_delay[2][1]) begin
+          {point_j[2], point_negate[2], point_y[2]} <= point_new[2];
+          point_low[2] <= !point_new[2][15];
+        end
+        if (at[8]) begin
+          angle[0] <= angle_new[0];
+          angle[1] <= angle_new[1];
+        end
+        if (at[9]) begin
+          rotate_cos[0] <= sine(sine_index);
+        end
+        if (at[10]) begin
+          rotate_sin[0] <= sine(sine_index);
+        end
+        if (at[11]) begin
+          rotate_cos[1] <= sine(sine_index);
+        end
+        if (at[12]) begin
+          rotate_sin[1] <= sine(sine_index);
+        end
+      end
+    end
+  end
+
+  // Code phase registers
+  // Word 0 is captured as it returns, and an init pass loads the code rate once
+  // its word 0 has been written. Neither waits for the step flags.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 3; b++) begin
+        code[b] <= '0;
+        code_carry[b] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (k != 1) begin
+          automatic int b = k == 0 ? 0 : k - 1;
+          automatic logic captured = sp_rvalid[k] && return_index[k] == 4'd0;
+          automatic logic granted = rate_pending[k] && sp_gnt[k];
+          automatic logic low_step = select.code_offset[b][0] || select.code_delay[b][0] || select.code_residual[b][0]
+                                     || select.code_scaled[b][0] || select.code_rate[b][0] || (b == 0 && select.code_start[0]);
+          automatic logic high_step = select.code_offset[b][1] || select.code_delay[b][1] || select.code_residual[b][1]
+                                      || select.code_scaled[b][1] || select.code_rate[b][1] || (b == 0 && select.code_start[1]);
+          if (captured) begin
+            code[b] <= sp_rdata[64*k+32 +: 32];
+          end else if (granted) begin
+            code[b] <= scaled_rate[b];
+          end else begin
+            if (advance && low_step) begin
+              code[b][15:0] <= code_low[b][15:0];
+              code_carry[b] <= code_low[b][17:16];
+            end
+            if (advance && high_step) begin
+              code[b][31:16] <= code_high[b];
             end
           end
-          6'd11: begin
-            rotate_cos[1] <= sine(sine_index);
-          end
-          6'd12: begin
-            rotate_sin[1] <= sine(sine_index);
-            if (!op_init) begin
-              state_theta <= state_theta + 32'(big_p[1] >>> 6);
-            end
-          end
-          6'd25: begin
-            state_dopp <= state_dopp + 32'(small_p[1] >>> 14);
-          end
-          6'd29: begin
-            tau_c <= state_tau + delay_step;
-            state_tau <= state_tau + delay_step;
-            state_iono <= state_iono + iono_step;
-            code[0] <= code[0] + delay_step - iono_step;
-            code[1] <= code[1] - (32'(big_p[0] >>> 20) << 2) - 32'(big_p[0] >>> 20);
-            code[2] <= code[2] - (32'(big_p[1] >>> 20) << 3) - (32'(big_p[1] >>> 20) << 1);
-          end
-          6'd30: begin
-            state_tau <= state_tau + (rate << shift);
-            code[1] <= code[1] + (delay_step << 2) + delay_step;
-            code[2] <= code[2] + (delay_step << 3) + (delay_step << 1);
-          end
-          6'd31: begin
-            state_theta <= state_theta + 32'(big_p[0] >>> 6) + {31'd0, phase_carry};
-            carrier_e1 <= big_p[1][31:0];
-            for (int b = 0; b < 3; b++) begin
-              code[b] <= scaled_rate[b] + (op_present[b] ? 32'($signed(code[b]) >>> shift) : 32'd0);
-            end
-          end
-          default: begin
-          end
-        endcase
+        end
       end
     end
   end
 
   // Normalise a discriminator on the leading one of its denominator
-  function automatic logic signed [15:0] normalize(input logic signed [36:0] num, input logic [5:0] lead, input logic zero);
+  function automatic logic signed [15:0] normalize(input logic signed [33:0] num, input logic [5:0] lead, input logic zero);
     if (zero) begin
       return 16'sd0;
     end
     return clamp16((64'(num) <<< 12) >>> lead);
   endfunction
 
-  // Band sums, discriminators and their normalisation
-  // Every step adds two operands at most. A pair sum of products is registered
-  // before it is used, and each normalisation takes the leading one of its
-  // denominator in one step and the shift in the next.
-  logic [5:0] prompt_lead;
+  // Normalise e_wide on a denominator that lies in [2^25, 2^29)
+  // The prompt was scaled so that its magnitude lies in [2^13, 2^14), which
+  // bounds |P'|^2, so only bits 28 to 25 can hold the leading one.
+  logic signed [15:0] wide_error;
 
-  assign prompt_lead = leading_one(64'(magnitude[0]));
+  always_comb begin
+    automatic logic [33:0] power = pair_sum[1];
+    automatic logic [5:0]  lead = power[28] ? 6'd28 : power[27] ? 6'd27 : power[26] ? 6'd26 : 6'd25;
+    wide_error = normalize(pair_sum[0], lead, power == '0);
+  end
+
+  // Band sums, discriminators and their normalisation
+  // A pair sum of products is registered before it is used, and each
+  // normalisation takes the leading one of its denominator in one step and the
+  // shift in the next.
+  logic [4:0]         prompt_lead;
+  logic               prompt_extra;
+  logic signed [33:0] num_sum;
+  logic signed [31:0] prompt_scaled [2];
+  logic signed [31:0] difference_scaled [2];
+  logic               extra_now;
+
+  // Scale by 2^(13 - n), n being the leading one of the magnitude
+  // n is the leading one of the larger component, or one more when the
+  // magnitude carries into the next bit, so the shift is split in two.
+  assign extra_now = prompt_extra;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      prompt_scaled[q] = ((32'(wide_prompt[q]) <<< 13) >>> prompt_lead) >>> extra_now;
+      difference_scaled[q] = ((32'(wide_difference[q]) <<< 13) >>> prompt_lead) >>> extra_now;
+    end
+  end
+
+  // In steps 21 and 22 the pair sum registers hold the sum of all four products
+  // in two parts: the low halves with their carries in register 0 and the
+  // high halves in register 1.
+  assign num_sum = select.norm_first ? pair_sum[0] : {pair_sum[1][16:0] + 17'(pair_sum[0][18:17]), pair_sum[0][16:0]};
+
+  // Add each product pair in two halves as the products form
+  // The pair sums then only pass the carry between the halves, which keeps
+  // every carry chain short.
+  logic [17:0] pair_low [2];
+  logic [16:0] pair_high [2];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 2; q++) begin
+        pair_low[q] <= '0;
+        pair_high[q] <= '0;
+      end
+    end else if (advance) begin
+      for (int q = 0; q < 2; q++) begin
+        pair_low[q] <= 18'(small_p_next[2*q][16:0]) + 18'(small_p_next[2*q+1][16:0]);
+        pair_high[q] <= small_p_next[2*q][33:17] + small_p_next[2*q+1][33:17];
+      end
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1313,6 +1957,8 @@ module trk_combiner #(
         rotated_l5[q] <= '0;
         pair_sum[q] <= '0;
       end
+      prompt_lead <= '0;
+      prompt_extra <= 1'b0;
       norm_num <= '0;
       norm_lead <= '0;
       norm_zero <= 1'b0;
@@ -1323,103 +1969,107 @@ module trk_combiner #(
       e_iono <= '0;
       e_wide <= '0;
       e_delay <= '0;
-    end else if (advance && !op_init) begin
-      // Add the products in pairs
-      if ((step >= 6'd15 && step <= 6'd21) || step == 6'd24) begin
-        pair_sum[0] <= 36'(small_p[0]) + 36'(small_p[1]);
+    end else if (advance) begin
+      // Hold the upper bits of k_b iono from step 7 to step 8, then add the products in pairs
+      if (at[7]) begin
+        pair_sum[0][18:0] <= big_p[0][45:27];
+        pair_sum[1][18:0] <= big_p[1][45:27];
       end
-      if ((step >= 6'd15 && step <= 6'd21) || step == 6'd23) begin
-        pair_sum[1] <= 36'(small_p[2]) + 36'(small_p[3]);
+      if (op_update && (|at[19:15] || at[24])) begin
+        for (int q = 0; q < 2; q++) begin
+          pair_sum[q] <= {pair_high[q] + {16'd0, pair_low[q][17]}, pair_low[q][16:0]};
+        end
+      end
+      if (op_update && (at[20] || at[21])) begin
+        pair_sum[0] <= 34'(19'(pair_low[0]) + 19'(pair_low[1]));
+        pair_sum[1] <= 34'(pair_high[0] + pair_high[1]);
       end
 
-      case (step)
-        // Sum the rotated prompts into the E1 prompt
-        6'd16: begin
-          for (int q = 0; q < 2; q++) begin
-            wide_prompt[q] <= 19'(tap16(taps[0], 4, q)) + 19'(pair_sum[q] >>> 11);
-            rotated_e6[q] <= clamp16(64'(pair_sum[q] >>> 11));
-          end
+      // Sum the rotated prompts into the E1 prompt
+      if (op_update && at[16]) begin
+        for (int q = 0; q < 2; q++) begin
+          wide_prompt[q] <= 19'(tap16(taps[0], 4, q)) + 19'(pair_sum[q] >>> 11);
+          rotated_e6[q] <= clamp16(64'(pair_sum[q] >>> 11));
         end
-        6'd17: begin
-          for (int q = 0; q < 2; q++) begin
-            automatic logic signed [18:0] rotated = 19'(pair_sum[q] >>> 11);
-            automatic logic signed [18:0] sum = wide_prompt[q] + rotated;
-            automatic logic signed [18:0] negated = -wide_prompt[q] - rotated;
-            wide_prompt[q] <= sum;
-            magnitude[q] <= 20'(sum[18] ? negated : sum);
-            rotated_l5[q] <= clamp16(64'(pair_sum[q] >>> 11));
-          end
+      end
+      if (op_update && at[17]) begin
+        for (int q = 0; q < 2; q++) begin
+          wide_prompt[q] <= wide_prompt[q] + 19'(pair_sum[q] >>> 11);
+          rotated_l5[q] <= clamp16(64'(pair_sum[q] >>> 11));
         end
-        // Sum the rotated early-minus-late, and find the prompt magnitude
-        6'd18: begin
-          for (int q = 0; q < 2; q++) begin
-            wide_difference[q] <= 19'(pair_sum[q] >>> 11);
-          end
-          if (magnitude[0] >= magnitude[1]) begin
-            magnitude[0] <= magnitude[0] + (magnitude[1] >> 1);
-          end else begin
-            magnitude[0] <= magnitude[1] + (magnitude[0] >> 1);
-          end
+      end
+
+      // Sum the rotated early-minus-late, and find the prompt magnitude
+      if (op_update && at[18]) begin
+        for (int q = 0; q < 2; q++) begin
+          wide_difference[q] <= 19'(pair_sum[q] >>> 11);
+          magnitude[q] <= wide_prompt[q][18] ? 20'(-wide_prompt[q]) : 20'(wide_prompt[q]);
         end
-        // Scale the prompt, then the early-minus-late, so that the magnitude lies in [2^13, 2^14)
-        6'd19: begin
-          automatic logic signed [31:0] scaled_i = (32'(wide_prompt[0]) <<< 13) >>> prompt_lead;
-          automatic logic signed [31:0] scaled_q = (32'(wide_prompt[1]) <<< 13) >>> prompt_lead;
-          for (int q = 0; q < 2; q++) begin
-            wide_difference[q] <= wide_difference[q] + 19'(pair_sum[q] >>> 11);
-          end
-          wide_prompt[0] <= 19'($signed(scaled_i[14:0]));
-          wide_prompt[1] <= 19'($signed(scaled_q[14:0]));
-          if (!wide_prompt[0][18]) begin
-            e_phase <= 16'($signed(scaled_q[14:0]));
-          end else if (!scaled_q[14]) begin
-            e_phase <= 16'sd32767;
-          end else begin
-            e_phase <= -16'sd32768;
-          end
+      end
+      if (op_update && at[19]) begin
+        automatic logic [19:0] first = magnitude[0] + (magnitude[1] >> 1);
+        automatic logic [19:0] second = magnitude[1] + (magnitude[0] >> 1);
+        for (int q = 0; q < 2; q++) begin
+          wide_difference[q] <= wide_difference[q] + 19'(pair_sum[q] >>> 11);
         end
-        // Start e_l5 on the L5 products
-        6'd20: begin
-          for (int q = 0; q < 2; q++) begin
-            wide_difference[q] <= 19'(clamp18((64'(wide_difference[q]) <<< 13) >>> prompt_lead));
-          end
-          norm_num <= 37'(pair_sum[0]);
-          norm_lead <= leading_one(64'(pair_sum[1]));
-          norm_zero <= pair_sum[1] == '0;
+        begin
+          automatic logic [19:0] combined = magnitude[0] >= magnitude[1] ? first : second;
+          automatic logic [4:0]  lead = 5'(leading_one(64'(magnitude[0] | magnitude[1])));
+          magnitude[0] <= combined;
+          prompt_lead <= lead;
+          prompt_extra <= combined[lead + 5'd1];
         end
-        // Finish e_l5 and start e_boc on the E1 powers
-        6'd21: begin
-          e_l5 <= normalize(norm_num, norm_lead, norm_zero);
-          norm_num <= 37'(pair_sum[0]) + 37'(pair_sum[1]);
+      end
+
+      // Scale the prompt and the early-minus-late so that the magnitude lies in [2^13, 2^14)
+      if (op_update && at[20]) begin
+        for (int q = 0; q < 2; q++) begin
+          wide_prompt[q] <= 19'($signed(prompt_scaled[q][14:0]));
+          wide_difference[q] <= 19'(clamp18(64'(difference_scaled[q])));
         end
-        6'd22: begin
-          l5_term <= 14'((19'(e_l5) + (19'(e_l5) <<< 2)) >>> 5);
-          norm_lead <= leading_one(64'(norm_num));
-          norm_zero <= norm_num == '0;
-          norm_num <= 37'(pair_sum[0]) + 37'(pair_sum[1]);
+        if (!wide_prompt[0][18]) begin
+          e_phase <= 16'($signed(prompt_scaled[1][14:0]));
+        end else if (!prompt_scaled[1][14]) begin
+          e_phase <= 16'sd32767;
+        end else begin
+          e_phase <= -16'sd32768;
         end
-        6'd23: begin
-          e_boc <= normalize(norm_num, norm_lead, norm_zero);
+      end
+
+      // Normalise e_l5, e_boc and e_wide in turn
+      if (op_update && (at[20] || at[21] || at[22])) begin
+        norm_num <= num_sum;
+      end
+      if (op_update && at[20]) begin
+        norm_lead <= leading_one(64'(pair_sum[1]));
+        norm_zero <= pair_sum[1] == '0;
+      end
+      if (op_update && at[22]) begin
+        norm_lead <= leading_one(64'(norm_num));
+        norm_zero <= norm_num == '0;
+        l5_term <= 14'((19'(e_l5) + (19'(e_l5) <<< 2)) >>> 5);
+      end
+      if (op_update && at[21]) begin
+        e_l5 <= normalize(norm_num, norm_lead, norm_zero);
+      end
+      if (op_update && at[23]) begin
+        e_boc <= normalize(norm_num, norm_lead, norm_zero);
+      end
+      if (op_update && at[24]) begin
+        if (op_present[0] && op_present[2]) begin
+          e_iono <= clamp16(64'(e_boc) - 64'(l5_term));
+        end else begin
+          e_iono <= '0;
         end
-        // Form e_iono and start e_wide on the wideband power
-        6'd24: begin
-          if (op_present[0] && op_present[2]) begin
-            e_iono <= clamp16(64'(e_boc) - 64'(l5_term));
-          end else begin
-            e_iono <= '0;
-          end
-          norm_lead <= leading_one(64'(pair_sum[1]));
-          norm_zero <= pair_sum[1] == '0;
-        end
-        6'd25: begin
-          e_wide <= normalize(37'(pair_sum[0]), norm_lead, norm_zero);
-        end
-        6'd26: begin
-          e_delay <= e_delay_now;
-        end
-        default: begin
-        end
-      endcase
+      end
+      if (op_update && at[25]) begin
+        e_wide <= wide_error;
+        assert (pair_sum[1][33:29] == '0 && (pair_sum[1] == '0 || |pair_sum[1][28:25]))
+          else $error("combiner: wideband power %0d outside [2^25, 2^29)", pair_sum[1]);
+      end
+      if (op_update && at[26]) begin
+        e_delay <= e_delay_now;
+      end
     end
   end
 

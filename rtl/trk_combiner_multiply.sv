@@ -11,10 +11,12 @@ module trk_combiner_multiply #(
   input  logic                      rst_n,
   input  logic                      load,
   input  logic                      enable,
+  input  logic                      negate,
   input  logic signed [A_WIDTH-1:0] a,
   input  logic signed [B_WIDTH-1:0] b,
   input  logic signed [C_WIDTH-1:0] c,
-  output logic signed [P_WIDTH-1:0] p
+  output logic signed [P_WIDTH-1:0] p,
+  output logic signed [P_WIDTH-1:0] p_next
 );
 
   localparam int DIGITS = B_WIDTH / 2;
@@ -63,7 +65,8 @@ module trk_combiner_multiply #(
   logic signed [C_WIDTH-1:0] c_q;
 
   // Recode the second operand into radix-4 Booth digits as it is loaded
-  // The digit selects then come straight from flip-flops into the partial products.
+  // The digit selects then come straight from flip-flops into the partial
+  // products. Negating every digit negates the product.
   logic [DIGITS-1:0] one;
   logic [DIGITS-1:0] two;
   logic [DIGITS-1:0] negative;
@@ -78,7 +81,7 @@ module trk_combiner_multiply #(
       low = d == 0 ? 1'b0 : b[2*d-1];
       one[d] = middle ^ low;
       two[d] = (high ^ middle) & ~(middle ^ low);
-      negative[d] = high;
+      negative[d] = high ^ negate;
     end
   end
 
@@ -99,10 +102,14 @@ module trk_combiner_multiply #(
     end
   end
 
-  // Form the partial products, the addend and the constant
-  logic [WIDTH-1:0] tree [LEVELS+1][ROWS];
+  // Form the partial products, the addend and the constant, then compress
+  // three rows into two until two are left
+  logic [WIDTH-1:0] sum_row;
+  logic [WIDTH-1:0] carry_row;
 
   always_comb begin
+    logic [WIDTH-1:0] rows [ROWS];
+    logic [WIDTH-1:0] next [ROWS];
     logic [WIDTH-1:0] increment;
     increment = '0;
     for (int d = 0; d < DIGITS; d++) begin
@@ -110,50 +117,53 @@ module trk_combiner_multiply #(
       row = ({(A_WIDTH+1){one_q[d]}} & {a_q[A_WIDTH-1], a_q}) | ({(A_WIDTH+1){two_q[d]}} & {a_q, 1'b0});
       row = row ^ {(A_WIDTH+1){negative_q[d]}};
       row[A_WIDTH] = ~row[A_WIDTH];
-      tree[0][d] = WIDTH'(row) << (2 * d);
+      rows[d] = WIDTH'(row) << (2 * d);
       increment[2*d] = negative_q[d];
     end
-    tree[0][DIGITS] = sign_constant() | increment;
-    tree[0][DIGITS+1] = WIDTH'({~c_q[C_WIDTH-1], c_q[C_WIDTH-2:0]});
-  end
+    rows[DIGITS] = sign_constant() | increment;
+    rows[DIGITS+1] = WIDTH'({~c_q[C_WIDTH-1], c_q[C_WIDTH-2:0]});
 
-  // Compress three rows into two until two are left
-  for (genvar l = 0; l < LEVELS; l++) begin : level
-    localparam int COUNT = rows_after(l);
-    localparam int GROUPS = COUNT / 3;
-    for (genvar g = 0; g < GROUPS; g++) begin : compress
-      logic [WIDTH-1:0] x;
-      logic [WIDTH-1:0] y;
-      logic [WIDTH-1:0] z;
-      assign x = tree[l][3*g];
-      assign y = tree[l][3*g+1];
-      assign z = tree[l][3*g+2];
-      assign tree[l+1][2*g] = x ^ y ^ z;
-      assign tree[l+1][2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        next[r] = '0;
+      end
+      for (int g = 0; g < ROWS / 3; g++) begin
+        if (g < rows_after(l) / 3) begin
+          next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+          next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+        end
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        if (r >= 3 * (rows_after(l) / 3) && r < rows_after(l)) begin
+          next[r - rows_after(l) / 3] = rows[r];
+        end
+      end
+      rows = next;
     end
-    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : pass
-      assign tree[l+1][2*GROUPS+r-3*GROUPS] = tree[l][r];
-    end
-    for (genvar r = rows_after(l + 1); r < ROWS; r++) begin : unused
-      assign tree[l+1][r] = '0;
-    end
+    sum_row = rows[0];
+    carry_row = rows[1];
   end
 
   // Add the two rows in short blocks, keeping the carry out of each
-  // The blocks keep every carry chain short enough for an area-mapped adder.
+  // The blocks keep every carry chain short enough for an area-mapped adder. A
+  // block also notes whether it would pass a carry on, so that the next stage
+  // resolves the carries without looking at the sums again.
   logic [WIDTH-1:0]  block_sum;
   logic [BLOCKS-1:0] block_carry;
+  logic [BLOCKS-1:0] block_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_sum <= '0;
       block_carry <= '0;
+      block_pass <= '0;
     end else if (enable) begin
       for (int k = 0; k < BLOCKS; k++) begin
         automatic logic [BLOCK:0] sum;
-        sum = {1'b0, tree[LEVELS][0][BLOCK*k +: BLOCK]} + {1'b0, tree[LEVELS][1][BLOCK*k +: BLOCK]};
+        sum = {1'b0, sum_row[BLOCK*k +: BLOCK]} + {1'b0, carry_row[BLOCK*k +: BLOCK]};
         block_sum[BLOCK*k +: BLOCK] <= sum[BLOCK-1:0];
         block_carry[k] <= sum[BLOCK];
+        block_pass[k] <= &(sum_row[BLOCK*k +: BLOCK] ^ carry_row[BLOCK*k +: BLOCK]);
       end
     end
   end
@@ -166,15 +176,17 @@ module trk_combiner_multiply #(
     carry = 1'b0;
     for (int k = 0; k < BLOCKS; k++) begin
       total[BLOCK*k +: BLOCK] = block_sum[BLOCK*k +: BLOCK] + BLOCK'(carry);
-      carry = block_carry[k] | (carry & &block_sum[BLOCK*k +: BLOCK]);
+      carry = block_carry[k] | (carry & block_pass[k]);
     end
   end
+
+  assign p_next = P_WIDTH'(total);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p <= '0;
     end else if (enable) begin
-      p <= total[P_WIDTH-1:0];
+      p <= p_next;
     end
   end
 

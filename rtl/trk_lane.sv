@@ -8,7 +8,10 @@ module trk_lane #(
   localparam int BANKS = BOC ? 2 : 1
 ) (
   input  logic                clk,
+  // Assertions sample the reset to stay quiet while it is applied
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                scan_en,
 
   input  logic [2:0]          slot,
@@ -55,19 +58,25 @@ module trk_lane #(
   output logic [31:0]         busy
 );
 
-  localparam int SETS = BOC ? 2 : 1;
-  localparam int VALUES = 16;
   localparam int UNIT_BITS = (BAND == 2) ? 1 : 2;
   localparam int UNITS = 1 << UNIT_BITS;
   localparam int BURST_CHIPS = (BAND == 0) ? 6 : ((BAND == 1) ? 19 : 35);
   localparam int START_CHIPS = BURST_CHIPS + 3;
   localparam int LANE_OFFSET = 428 / L;
   localparam int OFFSET = LANE * LANE_OFFSET;
-  localparam logic [2:0] SLOT_BEFORE = 3'((LANE + 7) % 8);
+  localparam int OFFSET_BITS = (OFFSET > 1) ? $clog2(OFFSET + 1) : 1;
+  localparam logic [2:0] SLOT_AHEAD = 3'((LANE + 6) % 8);
   localparam logic [1:0] LANE_BITS = 2'(LANE);
 
-  // 64 samples of at most 12 need 11 bits
-  localparam int PARTIAL_WIDTH = 11;
+  // E1 sums collect the samples of one code unit against one chip of the
+  // window, chips 1 to 3, so that each tap value is a sum of one sum per
+  // unit. E6 and L5 keep a sum per tap.
+  localparam int SUM_WIDTH = 11;
+  localparam int FIRST_CHIP = (UNITS == 2) ? 0 : 1;
+  localparam int CHIPS = (UNITS == 2) ? 5 : 3;
+  localparam int CHIP_INDEX_BITS = (CHIPS > 4) ? 3 : 2;
+
+  localparam logic [SUM_WIDTH-1:0] EXCESS_TOTAL = SUM_WIDTH'(64 * 12);
 
   // A response arrives while fewer than START_CHIPS chips are held, so the
   // buffer needs one 32-chip word more than that, rounded up to whole words
@@ -97,75 +106,84 @@ module trk_lane #(
     return $signed(a - b) < 16'sd0;
   endfunction
 
-  function automatic logic [23:0] add_saturate(input logic [23:0] a, input logic [23:0] b);
+  // Add a tap value to an accumulator, or subtract it when negative is set,
+  // and saturate
+  function automatic logic [23:0] add_saturate(input logic [23:0] value, input logic [10:0] tap,
+                                               input logic negative);
     logic [24:0] sum;
-    sum = {a[23], a} + {b[23], b};
+    sum = {value[23], value} + (25'($signed(tap)) ^ {25{negative}}) + 25'(negative);
     if (sum[24] != sum[23]) begin
       return sum[24] ? 24'h800000 : 24'h7fffff;
     end
     return sum[23:0];
   endfunction
 
-  // Round half to even after the shift, then saturate to 16 bits
+  // Round half to even after the shift, then saturate to 16 bits. The
+  // guard bit is the highest bit shifted out and the sticky bit tells
+  // whether any bit below it is set.
   function automatic logic [15:0] round_dump(input logic [23:0] value, input logic [3:0] shift);
     logic [23:0] quotient;
-    logic [23:0] below;
+    logic [13:0] seen;
     logic        guard;
     logic        sticky;
-    logic [24:0] rounded;
+    logic        up;
     quotient = $signed(value) >>> shift;
-    below = (24'd1 << shift) - 24'd1;
-    guard = |(value & (below ^ (below >> 1)));
-    sticky = |(value & (below >> 1));
-    rounded = {quotient[23], quotient} + 25'(guard && (sticky || quotient[0]));
-    if (!rounded[24] && rounded[23:15] != '0) begin
+    seen[0] = value[0];
+    for (int i = 1; i < 14; i++) begin
+      seen[i] = seen[i-1] || value[i];
+    end
+    guard = (shift != 4'd0) && value[5'(shift - 4'd1)];
+    sticky = (shift > 4'd1) && seen[shift - 4'd2];
+    up = guard && (sticky || quotient[0]);
+    if (quotient[23:15] != '0 && quotient[23:15] != '1) begin
+      return quotient[23] ? 16'h8000 : 16'h7fff;
+    end
+    if (!quotient[23] && quotient[14:0] == '1 && up) begin
       return 16'h7fff;
     end
-    if (rounded[24] && rounded[23:15] != '1) begin
-      return 16'h8000;
+    return quotient[15:0] + 16'(up);
+  endfunction
+
+  // Multiply two values of magnitude 1 or 3, given as the sign of the product
+  // and whether each magnitude is 3
+  function automatic logic [4:0] product(input logic negative, input logic three_a, input logic three_b);
+    logic [4:0] magnitude;
+    magnitude = (three_a && three_b) ? 5'd9 : ((three_a || three_b) ? 5'd3 : 5'd1);
+    return negative ? -magnitude : magnitude;
+  endfunction
+
+  // Find the window chip that tap t uses at code unit q
+  function automatic int chip_of(input int unit, input int tap);
+    return (2 * UNITS + 4 + unit - tap) / UNITS;
+  endfunction
+
+  // Tell whether any tap uses chip k at code unit q
+  function automatic bit sum_used(input int unit, input int chip);
+    for (int t = 0; t < 8; t++) begin
+      if (chip_of(unit, t) == chip) begin
+        return 1'b1;
+      end
     end
-    return rounded[15:0];
+    return 1'b0;
   endfunction
 
-  function automatic logic signed [2:0] cosine(input logic [2:0] octant);
-    case (octant)
-      3'd0: return 3'sd3;
-      3'd1: return 3'sd1;
-      3'd2: return -3'sd1;
-      3'd3: return -3'sd3;
-      3'd4: return -3'sd3;
-      3'd5: return -3'sd1;
-      3'd6: return 3'sd1;
-      default: return 3'sd3;
-    endcase
-  endfunction
-
-  function automatic logic signed [2:0] sine(input logic [2:0] octant);
-    case (octant)
-      3'd0: return 3'sd1;
-      3'd1: return 3'sd3;
-      3'd2: return 3'sd3;
-      3'd3: return 3'sd1;
-      3'd4: return -3'sd1;
-      3'd5: return -3'sd3;
-      3'd6: return -3'sd3;
-      default: return -3'sd1;
-    endcase
-  endfunction
-
-  function automatic logic signed [4:0] sample_value(input logic [1:0] code);
-    return code[1] ? (code[0] ? -5'sd3 : -5'sd1) : (code[0] ? 5'sd3 : 5'sd1);
+  // Tell whether the E1 subcarrier of a set is -1 for tap t at code unit q
+  function automatic logic subcarrier_negative(input int set, input logic [1:0] unit, input logic [1:0] tap);
+    logic [1:0] quarter;
+    quarter = unit - tap;
+    return (set == 0) ? quarter[1] : (quarter[1] ^ quarter[0]);
   endfunction
 
   // Gate the lane clock
 
-  logic       gate_enable;
-  logic       gclk;
-  logic       wake;
-  logic       resync_seen;
-  logic [3:0] restart_seen;
-  logic [8:0] offset_count;
-  logic       offset_pending;
+  logic                   gate_enable;
+  logic                   gclk;
+  logic                   wake;
+  logic                   resync_seen;
+  logic [3:0]             restart_seen;
+  logic [OFFSET_BITS-1:0] offset_count;
+  logic                   offset_pending;
+  logic                   at_slot;
 
   trk_clock_gate u_clock_gate (
     .clk     (clk),
@@ -174,6 +192,8 @@ module trk_lane #(
     .gclk    (gclk)
   );
 
+  logic pending_seen;
+
   // Count down the lane offset after each finished block
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,35 +201,54 @@ module trk_lane #(
     end else if (resync) begin
       offset_count <= '0;
     end else if (blk_start) begin
-      offset_count <= 9'(OFFSET);
+      offset_count <= OFFSET_BITS'(OFFSET);
     end else if (offset_count != '0) begin
-      offset_count <= offset_count - 9'd1;
+      offset_count <= offset_count - 1'b1;
     end
   end
 
   assign offset_pending = (offset_count != '0) || (blk_start && OFFSET != 0);
 
-  // Hold the pulses for one cycle, because the lane clock starts a cycle after them
+  // Hold the pulses for one cycle, because the lane clock starts a cycle
+  // after them. The gate is open in reset, so that the gated registers take
+  // their reset values in a simulation whose reset is asserted from time zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync_seen  <= 1'b0;
       restart_seen <= '0;
-      gate_enable  <= 1'b0;
+      pending_seen <= 1'b0;
+      gate_enable  <= 1'b1;
     end else begin
       resync_seen  <= resync;
       restart_seen <= ch_restart;
+      pending_seen <= offset_pending;
       gate_enable  <= wake;
+    end
+  end
+
+  // Flag a cycle ahead that the slot before the lane's own comes next, so
+  // that the ring's counter reaches only this flip-flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_slot <= 1'b0;
+    end else begin
+      at_slot <= slot == SLOT_AHEAD;
     end
   end
 
   // Choose the next block and slot
 
   logic [15:0] block;
-  logic [15:0] block_next;
   logic [2:0]  slot_next;
-  logic [15:0] released;
-  logic [15:0] lag_next;
+  logic [5:0]  lag;
   logic        clock_edge;
+  logic        moving;
+  logic [1:0]  judge;
+  logic [2:0]  judged_count;
+  logic        judged;
+  logic [15:0] judge_start;
+  logic [15:0] judge_dump;
+  logic [15:0] ahead;
   logic        settled;
   logic        lap_early;
   logic        lap;
@@ -227,10 +266,10 @@ module trk_lane #(
   logic        dump_now;
   logic        start;
 
-  // Release block blk - 1 once the lane offset has passed. Nothing is judged
-  // in the two cycles in which a resync moves blk.
-  assign released = blk - 16'(offset_pending);
-  assign settled = !resync && !resync_seen;
+  // Decide nothing until all four channels are judged against the block,
+  // nor in the cycle in which a resync moves it
+  assign judged = judged_count[2];
+  assign settled = judged && !resync_seen;
   assign lap = settled && lap_early;
   assign eligible = settled && eligible_early;
 
@@ -255,27 +294,23 @@ module trk_lane #(
   assign advance = !candidate_valid && eligible && !lap;
   assign block_change = resync_seen || lap || advance;
 
-  // Find the block of the next cycle; it moves only on an edge of the lane clock
+  // Move the block; it moves only on an edge of the lane clock
   assign clock_edge = gate_enable || scan_en;
-
-  always_comb begin
-    block_next = block;
-    if (clock_edge && resync_seen) begin
-      block_next = blk;
-    end else if (clock_edge && lap) begin
-      block_next = blk - 16'd1;
-    end else if (clock_edge && advance) begin
-      block_next = block + 16'd1;
-    end
-  end
+  assign moving = clock_edge && block_change;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       block     <= '0;
       slot_next <= '0;
     end else begin
-      block <= block_next;
-      if (resync_seen || lap || advance) begin
+      if (resync_seen) begin
+        block <= blk;
+      end else if (lap) begin
+        block <= block + 16'(lag) - 16'd1;
+      end else if (advance) begin
+        block <= block + 16'd1;
+      end
+      if (block_change) begin
         slot_next <= '0;
       end else if (start) begin
         slot_next <= {1'b0, candidate} + 3'd1;
@@ -283,26 +318,58 @@ module trk_lane #(
     end
   end
 
-  // Judge the next block a cycle ahead, because the start blocks, dump blocks
-  // and block count reach the lane from far away. These flags run on the
-  // ungated clock so that they follow their inputs while the lane sleeps.
-  assign lag_next = blk - block_next;
+  // Count the blocks by which the lane lags the band, so that the block
+  // count and the resync pulse reach no comparison. The count follows blk
+  // a cycle late, is lost while a resync moves blk, and restarts when the
+  // lane takes the new block.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag <= '0;
+    end else if (moving && resync_seen) begin
+      lag <= '0;
+    end else if (moving && lap) begin
+      lag <= 6'd1 + 6'(blk_start);
+    end else if (blk_start || moving) begin
+      lag <= lag + 6'(blk_start) - 6'(moving && advance);
+    end
+  end
+
+  // Judge one channel per cycle in turn against the block, because the
+  // start blocks and dump blocks reach the lane from far away. These flags
+  // run on the ungated clock so that they follow their inputs while the lane
+  // sleeps. Block blk - 1 is released once the lane offset has passed, that
+  // is when the lag exceeds the pending offset.
+  assign judge_start = ch_start[16*judge +: 16];
+  assign judge_dump = ch_next_dump[16*judge +: 16];
+  assign ahead = judge_dump - block;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      judge          <= '0;
+      judged_count   <= '0;
       active         <= '0;
       dump_ok        <= '0;
       dump_here      <= '0;
       eligible_early <= 1'b0;
       lap_early      <= 1'b0;
     end else begin
-      for (int j = 0; j < 4; j++) begin
-        active[j]    <= ch_en[j] && ch_ready[j] && !earlier(block_next, ch_start[16*j +: 16]);
-        dump_ok[j]   <= !earlier(ch_next_dump[16*j +: 16], block_next);
-        dump_here[j] <= ch_next_dump[16*j +: 16] == block_next;
+      judge <= judge + 2'd1;
+      if (moving) begin
+        judged_count <= '0;
+      end else if (!judged) begin
+        judged_count <= judged_count + 3'd1;
       end
-      eligible_early <= earlier(block_next, released);
-      lap_early      <= !lag_next[15] && (lag_next > 16'd30);
+      for (int j = 0; j < 4; j++) begin
+        if (judge == 2'(j)) begin
+          active[j]    <= ch_en[j] && ch_ready[j] && !earlier(block, judge_start);
+          dump_ok[j]   <= !ahead[15];
+          dump_here[j] <= ahead == '0;
+        end else begin
+          active[j] <= active[j] && ch_en[j] && ch_ready[j];
+        end
+      end
+      eligible_early <= lag > {5'd0, pending_seen};
+      lap_early      <= lag > 6'd30;
     end
   end
 
@@ -361,8 +428,10 @@ module trk_lane #(
   logic        prefetch_word1;
   logic        prefetch_ready;
   logic        phase_next;
+  logic        phase_nco;
 
   logic        hold_busy;
+  logic        sums_coming;
   logic        chips_ok;
   logic [3:0][6:0] chip_count;
 
@@ -372,7 +441,11 @@ module trk_lane #(
   assign same_candidate = last_valid && (last_slot == candidate);
 
   // Start only when chips, NCO words and the holding bank are all ready,
-  // because a burst never stalls once its first ring word is requested.
+  // because a burst never stalls once its first ring word is requested. The
+  // holding bank may still be busy with the pass of the last burst if no
+  // other sums are on their way to it, because the new sums then wait in
+  // place for that pass. End phases that wait in the NCO are written first,
+  // because the load takes the NCO over.
   always_comb begin
     if (in_valid && (feed_slot == candidate)) begin
       chips_ok = chip_count[candidate] >= 7'(SAME_SLOT_CHIPS);
@@ -381,9 +454,10 @@ module trk_lane #(
     end
   end
 
-  assign start = (slot == SLOT_BEFORE) && !reading && !load_pending
+  assign start = at_slot && !reading && !load_pending
                  && candidate_valid && eligible && !lap && lock_ok && prefetch_ready && chips_ok
-                 && !hold_busy && !(prefetch_same && phase_next) && !restart_seen[candidate];
+                 && !(hold_busy && sums_coming) && !(prefetch_same && phase_next) && !phase_nco
+                 && !restart_seen[candidate];
 
   // Read the eight ring words in the lane's own slot
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -394,13 +468,13 @@ module trk_lane #(
       read_word  <= '0;
       read_block <= '0;
     end else begin
-      rd_req <= start || ((slot == SLOT_BEFORE) && reading);
+      rd_req <= start || (at_slot && reading);
       if (start) begin
         rd_addr    <= {block[4:0], 3'd0};
         read_block <= block[4:0];
         read_word  <= 3'd1;
         reading    <= 1'b1;
-      end else if ((slot == SLOT_BEFORE) && reading) begin
+      end else if (at_slot && reading) begin
         rd_addr   <= {read_block, read_word};
         read_word <= read_word + 3'd1;
         if (read_word == 3'd7) begin
@@ -483,14 +557,15 @@ module trk_lane #(
   end
 
   // Keep the block of the dump. One register is enough, because only one
-  // channel of a lane dumps in any block.
-  logic [15:0] dump_block;
+  // channel of a lane dumps in any block. Its low four bits are the channel,
+  // because channel c dumps only in blocks congruent to c modulo 16.
+  logic [15:4] dump_block;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       dump_block <= '0;
     end else if (start && dump_now) begin
-      dump_block <= block;
+      dump_block <= block[15:4];
     end
   end
 
@@ -537,7 +612,6 @@ module trk_lane #(
   logic        want_word1;
   logic        want_phase;
   logic [1:0]  phase_next_slot;
-  logic        phase_nco;
   logic [1:0]  phase_nco_slot;
   logic [1:0]  phase_slot;
   logic        take_word0;
@@ -558,11 +632,13 @@ module trk_lane #(
   assign kill = retarget && !start;
   assign prefetch_ready = target_match && prefetch_word1 && (prefetch_same || prefetch_word0);
 
-  // Read words 0 and 1 only when no update of the channel is pending
-  assign want_word0 = target_match && !retarget && lock_ok && !load_pending && !restart_seen[candidate]
-                      && !prefetch_same && !prefetch_word0 && !prefetch_busy0 && !phase_next;
-  assign want_word1 = target_match && !retarget && lock_ok && !load_pending && !restart_seen[candidate]
-                      && !prefetch_word1 && !prefetch_busy1;
+  // Read words 0 and 1 only when no update of the channel is pending, as
+  // judged against the current block
+  assign want_word0 = target_match && !retarget && judged && lock_ok && !load_pending
+                      && !restart_seen[candidate] && !prefetch_same && !prefetch_word0 && !prefetch_busy0
+                      && !phase_next;
+  assign want_word1 = target_match && !retarget && judged && lock_ok && !load_pending
+                      && !restart_seen[candidate] && !prefetch_word1 && !prefetch_busy1;
   assign want_phase = phase_next || phase_nco;
   assign phase_slot = phase_next ? phase_next_slot : phase_nco_slot;
 
@@ -624,22 +700,19 @@ module trk_lane #(
     end
   end
 
-  // Hand the end phases over at the next load. They wait in the NCO until
-  // then and in next_phase until their write is granted, and word 0 is only
-  // prefetched into a free next_phase.
+  // Hand the end phases over when the next burst loads as this one ends.
+  // They wait in next_phase until their write is granted, and word 0 is
+  // only prefetched into a free next_phase. End phases of a burst that ends
+  // alone are written from the NCO, and no burst starts before that write.
   logic hand_over_end;
-  logic hand_over_held;
 
   assign hand_over_end = load && burst_end && !feed_cancel_now;
-  assign hand_over_held = load && phase_nco && !restart_seen[phase_nco_slot] && !phase_granted;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       next_phase <= '0;
     end else if (hand_over_end) begin
       next_phase <= phase_advanced;
-    end else if (hand_over_held) begin
-      next_phase <= nco_phase;
     end else if (return_word0) begin
       next_phase <= sp_rdata[63:0];
     end
@@ -657,9 +730,9 @@ module trk_lane #(
     if (!rst_n) begin
       phase_next      <= 1'b0;
       phase_next_slot <= '0;
-    end else if (hand_over_end || hand_over_held) begin
+    end else if (hand_over_end) begin
       phase_next      <= 1'b1;
-      phase_next_slot <= hand_over_end ? feed_slot : phase_nco_slot;
+      phase_next_slot <= feed_slot;
     end else if ((phase_granted || restart_seen[phase_next_slot]) && phase_next) begin
       phase_next <= 1'b0;
     end
@@ -693,17 +766,27 @@ module trk_lane #(
     end
   end
 
+  // Wipe off the carrier and take the chips of the window. In carrier octant
+  // k the cosine and sine have magnitudes 3 and 1, swapped when k[0] and
+  // k[1] differ. The cosine is negative when k[2] and k[1] differ and the
+  // sine when k[2] is set. Sample bit 1 of each part is its sign and bit 0
+  // marks magnitude 3.
+
   logic                 s1_valid;
   logic                 s1_first;
   logic                 s1_last;
-  logic [2:0]           s1_cos;
-  logic [2:0]           s1_sin;
-  logic [3:0]           s1_sample;
-  logic [UNIT_BITS-1:0] s1_unit;
+  logic signed [4:0]    s1_wipe_i;
+  logic signed [4:0]    s1_wipe_q;
   logic [4:0]           s1_window;
   logic [4:0]           window;
+  logic                 swap;
+  logic                 cos_negative;
+  logic                 sin_negative;
 
-  // Look up cosine and sine
+  assign swap = nco_phase[29] ^ nco_phase[30];
+  assign cos_negative = nco_phase[31] ^ nco_phase[30];
+  assign sin_negative = nco_phase[31];
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -718,147 +801,187 @@ module trk_lane #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_cos    <= '0;
-      s1_sin    <= '0;
-      s1_sample <= '0;
-      s1_unit   <= '0;
+      s1_wipe_i <= '0;
+      s1_wipe_q <= '0;
       s1_window <= '0;
     end else if (in_valid) begin
-      s1_cos    <= cosine(nco_phase[31:29]);
-      s1_sin    <= sine(nco_phase[31:29]);
-      s1_sample <= ring_word[3:0];
-      s1_unit   <= nco_phase[63 -: UNIT_BITS];
+      s1_wipe_i <= product(ring_word[1] ^ cos_negative, ring_word[0], !swap)
+                   + product(ring_word[3] ^ sin_negative, ring_word[2], swap);
+      s1_wipe_q <= product(ring_word[3] ^ cos_negative, ring_word[2], !swap)
+                   - product(ring_word[1] ^ sin_negative, ring_word[0], swap);
       s1_window <= window;
     end
   end
 
-  // Wipe off the carrier
-  logic                 s2_valid;
-  logic                 s2_first;
-  logic                 s2_last;
-  logic signed [4:0]    s2_wipe_i;
-  logic signed [4:0]    s2_wipe_q;
-  logic [UNIT_BITS-1:0] s2_unit;
-  logic [4:0]           s2_window;
-  logic signed [4:0]    in_phase;
-  logic signed [4:0]    quadrature;
-  logic signed [4:0]    cos_value;
-  logic signed [4:0]    sin_value;
-  logic signed [4:0]    wipe_i;
-  logic signed [4:0]    wipe_q;
+  // Add the sample to the sums, which move to the holding bank once it is
+  // free. Both sum layouts start from zero at the first sample of a burst.
 
-  assign in_phase = sample_value(s1_sample[1:0]);
-  assign quadrature = sample_value(s1_sample[3:2]);
-  assign cos_value = 5'($signed(s1_cos));
-  assign sin_value = 5'($signed(s1_sin));
-  assign wipe_i = in_phase * cos_value + quadrature * sin_value;
-  assign wipe_q = quadrature * cos_value - in_phase * sin_value;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_valid <= 1'b0;
-      s2_first <= 1'b0;
-      s2_last  <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
-      s2_first <= s1_first;
-      s2_last  <= s1_last;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_wipe_i <= '0;
-      s2_wipe_q <= '0;
-      s2_unit   <= '0;
-      s2_window <= '0;
-    end else if (s1_valid) begin
-      s2_wipe_i <= wipe_i;
-      s2_wipe_q <= wipe_q;
-      s2_unit   <= s1_unit;
-      s2_window <= s1_window;
-    end
-  end
-
-  // Pick the chip and subcarrier sign of every tap
-  logic                 s3_valid;
-  logic                 s3_first;
-  logic                 s3_last;
-  logic signed [4:0]    s3_wipe_i;
-  logic signed [4:0]    s3_wipe_q;
-  logic [SETS-1:0][7:0] s3_sign;
-  logic [SETS-1:0][7:0] tap_sign;
-
-  always_comb begin
-    for (int t = 0; t < 8; t++) begin
-      logic [3:0] position;
-      logic [2:0] index;
-      logic       chip;
-      logic [1:0] quarter;
-      position = 4'(2 * UNITS + 4 - t) + 4'(s2_unit);
-      index = 3'(position >> UNIT_BITS);
-      chip = s2_window[index];
-      quarter = 2'(s2_unit) - 2'(t);
-      tap_sign[0][t] = BOC ? (chip ^ quarter[1]) : chip;
-      tap_sign[SETS-1][t] = BOC ? (chip ^ quarter[1] ^ quarter[0]) : chip;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      s3_valid <= 1'b0;
-      s3_first <= 1'b0;
-      s3_last  <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-      s3_first <= s2_first;
-      s3_last  <= s2_last;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      s3_wipe_i <= '0;
-      s3_wipe_q <= '0;
-      s3_sign   <= '0;
-    end else if (s2_valid) begin
-      s3_wipe_i <= s2_wipe_i;
-      s3_wipe_q <= s2_wipe_q;
-      s3_sign   <= tap_sign;
-    end
-  end
-
-  // Add the tap products to the partial sums. A product is the wiped-off
-  // sample or its negative, so it enters the partial-sum adder inverted with
-  // a carry-in, and the tap products need no register of their own.
-  logic [SETS*VALUES-1:0][PARTIAL_WIDTH-1:0] partial;
-  logic                                      sums_ready;
-  logic                                      move;
+  logic [UNITS-1:0][CHIPS-1:0][1:0][SUM_WIDTH-1:0] hold;
+  logic [UNITS-1:0]                                hold_valid;
+  logic [15:0][SUM_WIDTH-1:0]                      tap_partial;
+  logic [15:0][SUM_WIDTH-1:0]                      tap_hold;
+  logic                                            first_gather_go;
+  logic                                            sums_ready;
+  logic                                            move;
 
   assign move = sums_ready && !hold_busy;
+  assign sums_coming = in_valid || s1_valid || sums_ready;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      partial <= '0;
-    end else if (s3_valid) begin
-      for (int s = 0; s < SETS; s++) begin
-        for (int v = 0; v < VALUES; v++) begin
-          logic [4:0]               wiped;
-          logic                     flip;
-          logic [PARTIAL_WIDTH-1:0] base;
-          wiped = v[0] ? s3_wipe_q : s3_wipe_i;
-          flip = s3_sign[s][v / 2];
-          base = s3_first ? '0 : partial[VALUES*s + v];
-          partial[VALUES*s + v] <= base + PARTIAL_WIDTH'($signed(wiped ^ {5{flip}})) + PARTIAL_WIDTH'(flip);
+  if (BOC) begin : unit_sums
+    // Keep one sum per code unit and window chip, for I and Q, because an E1
+    // unit lasts about five samples and a sample then updates only the six
+    // sums of its own unit. A unit's sums count only once it has a sample in
+    // the burst, so the first sample clears the valid flags, not the sums.
+    logic [UNITS-1:0][CHIPS-1:0][1:0][SUM_WIDTH-1:0] sums;
+    logic [CHIPS-1:0][1:0][SUM_WIDTH-1:0]            sum_next;
+    logic [UNITS-1:0]                                sum_valid;
+    logic [UNITS-1:0]                                valid_after;
+    logic [UNITS-1:0]                                unit_hot;
+    logic                                            unit_fresh;
+
+    // Decode the unit of the next sample and whether its sums start from
+    // zero a cycle ahead, to keep both off the adders' path
+    always_comb begin
+      valid_after = sum_valid;
+      if (s1_valid) begin
+        valid_after = (s1_first ? '0 : sum_valid) | unit_hot;
+      end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        unit_hot   <= '0;
+        unit_fresh <= 1'b0;
+      end else if (in_valid) begin
+        unit_hot   <= UNITS'(1) << nco_phase[63 -: UNIT_BITS];
+        unit_fresh <= (in_index == 6'd0) || !valid_after[nco_phase[63 -: UNIT_BITS]];
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < CHIPS; k++) begin
+        for (int part = 0; part < 2; part++) begin
+          logic [4:0]           wiped;
+          logic                 chip;
+          logic [SUM_WIDTH-1:0] base;
+          wiped = (part == 0) ? s1_wipe_i : s1_wipe_q;
+          chip = s1_window[FIRST_CHIP + k];
+          base = '0;
+          for (int q = 0; q < UNITS; q++) begin
+            base = base | (sums[q][k][part] & {SUM_WIDTH{unit_hot[q] && !unit_fresh}});
+          end
+          sum_next[k][part] = base + SUM_WIDTH'($signed(wiped ^ {5{chip}})) + SUM_WIDTH'(chip);
         end
       end
+    end
+
+    for (genvar q = 0; q < UNITS; q++) begin : code_unit
+      for (genvar k = 0; k < CHIPS; k++) begin : chip
+        if (sum_used(q, FIRST_CHIP + k)) begin : used
+          logic [1:0][SUM_WIDTH-1:0] value;
+          logic [1:0][SUM_WIDTH-1:0] held;
+
+          always_ff @(posedge gclk or negedge rst_n) begin
+            if (!rst_n) begin
+              value <= '0;
+            end else if (s1_valid && unit_hot[q]) begin
+              value <= sum_next[k];
+            end
+          end
+
+          always_ff @(posedge gclk or negedge rst_n) begin
+            if (!rst_n) begin
+              held <= '0;
+            end else if (move) begin
+              held <= value;
+            end
+          end
+
+          assign sums[q][k] = value;
+          assign hold[q][k] = held;
+        end else begin : unused
+          assign sums[q][k] = '0;
+          assign hold[q][k] = '0;
+        end
+      end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_valid  <= '0;
+        hold_valid <= '0;
+      end else begin
+        sum_valid <= valid_after;
+        if (move) begin
+          hold_valid <= sum_valid;
+        end
+      end
+    end
+
+    assign tap_partial = '0;
+  end else begin : tap_sums
+    // Keep one sum per tap, for I and Q, because the code unit moves on at
+    // every E6 and L5 sample. The sums add 12 + w or 12 - w, which is never
+    // negative, so they need no sign extension and carry 64 x 12 too much.
+    logic [15:0][SUM_WIDTH-1:0] partial;
+    logic [15:0][SUM_WIDTH-1:0] partial_next;
+    logic [1:0][4:0]            plus;
+    logic [1:0][4:0]            minus;
+    logic [UNIT_BITS-1:0]       unit;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        unit <= '0;
+      end else if (in_valid) begin
+        unit <= nco_phase[63 -: UNIT_BITS];
+      end
+    end
+
+    assign plus[0] = 5'd12 + s1_wipe_i;
+    assign plus[1] = 5'd12 + s1_wipe_q;
+    assign minus[0] = 5'd12 - s1_wipe_i;
+    assign minus[1] = 5'd12 - s1_wipe_q;
+
+    always_comb begin
+      for (int v = 0; v < 16; v++) begin
+        logic [3:0]           position;
+        logic                 chip;
+        logic [SUM_WIDTH-1:0] base;
+        position = 4'(2 * UNITS + 4 - v / 2) + 4'(unit);
+        chip = s1_window[3'(position >> UNIT_BITS)];
+        base = s1_first ? '0 : partial[v];
+        partial_next[v] = base + SUM_WIDTH'(chip ? minus[v % 2] : plus[v % 2]);
+      end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        partial <= '0;
+      end else if (s1_valid) begin
+        partial <= partial_next;
+      end
+    end
+
+    assign tap_partial = partial;
+    assign hold = '0;
+    assign hold_valid = '0;
+  end
+
+  // Hand the E6 and L5 sums to the pass in order, one per gather
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_hold <= '0;
+    end else if (move) begin
+      tap_hold <= tap_partial;
+    end else if (first_gather_go) begin
+      tap_hold <= {SUM_WIDTH'(0), tap_hold[15:1]};
     end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       sums_ready <= 1'b0;
-    end else if (s3_valid && s3_last) begin
+    end else if (s1_valid && s1_last) begin
       sums_ready <= 1'b1;
     end else if (move) begin
       sums_ready <= 1'b0;
@@ -868,13 +991,22 @@ module trk_lane #(
   // Keep each channel's chips as 32-chip words in a circle, read from a
   // pointer that every code carry advances
 
+  localparam int WORD_BITS = (CHIP_WORDS > 2) ? 2 : 1;
+  localparam int POINTER_BITS = 5 + WORD_BITS;
+
   logic [3:0][CHIP_WORDS-1:0][31:0] chip_word;
   logic [3:0][1:0]                  chip_write;
-  logic [3:0][6:0]                  chip_read;
+  logic [3:0][POINTER_BITS-1:0]     chip_read;
   logic [3:0][1:0]                  chip_pending;
+  logic [3:0][1:0]                  write_next;
+  logic [3:0][POINTER_BITS-1:0]     read_next;
+  logic [3:0][1:0]                  pending_next;
   logic [3:0]                       chip_need;
   logic                             chip_taken;
-  logic [CHIP_BITS+3:0]             chip_circle;
+  logic [POINTER_BITS-1:0]          read_pointer;
+  logic [WORD_BITS-1:0]             read_index;
+  logic [WORD_BITS-1:0]             follow_index;
+  logic [35:0]                      chip_pair;
 
   assign chip_taken = chip_req_valid && chip_req_ready;
 
@@ -883,7 +1015,7 @@ module trk_lane #(
       logic [7:0] written;
       logic [7:0] held;
       written = {1'b0, chip_write[j], 5'd0};
-      held = written - {1'b0, chip_read[j]};
+      held = written - 8'(chip_read[j]);
       if (held[7]) begin
         held = held + 8'(CHIP_BITS);
       end
@@ -891,9 +1023,13 @@ module trk_lane #(
     end
   end
 
-  // Read five chips at the pointer of the bursting slot
-  assign chip_circle = {chip_word[feed_slot][0][3:0], chip_word[feed_slot]};
-  assign window = chip_circle[chip_read[feed_slot] +: 5];
+  // Read five chips at the pointer of the bursting slot, from its word and
+  // the first four chips of the word after it
+  assign read_pointer = chip_read[feed_slot];
+  assign read_index = read_pointer[5 +: WORD_BITS];
+  assign follow_index = (read_index == WORD_BITS'(CHIP_WORDS - 1)) ? '0 : read_index + 1'b1;
+  assign chip_pair = {chip_word[feed_slot][follow_index][3:0], chip_word[feed_slot][read_index]};
+  assign window = 5'(chip_pair >> read_pointer[4:0]);
 
   // Ask for 32 chips when the buffer, with what is on its way, runs short
   always_comb begin
@@ -924,10 +1060,39 @@ module trk_lane #(
     if (!rst_n) begin
       chip_word <= '0;
     end else if (chip_rsp_valid) begin
-      for (int w = 0; w < CHIP_WORDS; w++) begin
-        if ((restart_seen[chip_rsp_slot] ? 2'd0 : chip_write[chip_rsp_slot]) == 2'(w)) begin
-          chip_word[chip_rsp_slot][w] <= chip_rsp_chips;
+      for (int j = 0; j < 4; j++) begin
+        for (int w = 0; w < CHIP_WORDS; w++) begin
+          if (chip_rsp_slot == 2'(j) && (restart_seen[j] ? 2'd0 : chip_write[j]) == 2'(w)) begin
+            chip_word[j][w] <= chip_rsp_chips;
+          end
         end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic append;
+      logic shift;
+      logic asked;
+      append = chip_rsp_valid && (chip_rsp_slot == 2'(j));
+      shift = in_valid && (feed_slot == 2'(j)) && code_carry && !feed_cancel_now && (chip_count[j] != '0);
+      asked = chip_taken && (chip_req_slot == 2'(j));
+      write_next[j] = restart_seen[j] ? 2'd0 : chip_write[j];
+      if (append) begin
+        write_next[j] = (write_next[j] == 2'(CHIP_WORDS - 1)) ? 2'd0 : write_next[j] + 2'd1;
+      end
+      read_next[j] = chip_read[j];
+      if (restart_seen[j]) begin
+        read_next[j] = '0;
+      end else if (shift) begin
+        read_next[j] = (chip_read[j] == POINTER_BITS'(CHIP_BITS - 1)) ? '0 : chip_read[j] + 1'b1;
+      end
+      pending_next[j] = chip_pending[j];
+      if (asked && !append) begin
+        pending_next[j] = chip_pending[j] + 2'd1;
+      end else if (append && !asked) begin
+        pending_next[j] = chip_pending[j] - 2'd1;
       end
     end
   end
@@ -938,30 +1103,9 @@ module trk_lane #(
       chip_read    <= '0;
       chip_pending <= '0;
     end else begin
-      for (int j = 0; j < 4; j++) begin
-        logic [1:0] write_pointer;
-        logic       append;
-        logic       shift;
-        logic       asked;
-        append = chip_rsp_valid && (chip_rsp_slot == 2'(j));
-        shift = in_valid && (feed_slot == 2'(j)) && code_carry && !feed_cancel_now && (chip_count[j] != '0);
-        asked = chip_taken && (chip_req_slot == 2'(j));
-        write_pointer = restart_seen[j] ? 2'd0 : chip_write[j];
-        if (append) begin
-          write_pointer = (write_pointer == 2'(CHIP_WORDS - 1)) ? 2'd0 : write_pointer + 2'd1;
-        end
-        chip_write[j] <= write_pointer;
-        if (restart_seen[j]) begin
-          chip_read[j] <= '0;
-        end else if (shift) begin
-          chip_read[j] <= (chip_read[j] == 7'(CHIP_BITS - 1)) ? 7'd0 : chip_read[j] + 7'd1;
-        end
-        if (asked && !append) begin
-          chip_pending[j] <= chip_pending[j] + 2'd1;
-        end else if (append && !asked) begin
-          chip_pending[j] <= chip_pending[j] - 2'd1;
-        end
-      end
+      chip_write   <= write_next;
+      chip_read    <= read_next;
+      chip_pending <= pending_next;
     end
   end
 
@@ -1034,7 +1178,7 @@ module trk_lane #(
   end
 
   assign dump_ch = {LANE_BITS, hold_slot};
-  assign dump_blk = dump_block;
+  assign dump_blk = {dump_block, LANE_BITS, hold_slot};
   assign dump_slot = hold_dump_slot;
 
   // Run the accumulator pass and the state port requests, one bank per
@@ -1057,8 +1201,115 @@ module trk_lane #(
   assign take_word0 = source_free[0] && (nco_choice == SOURCE_WORD0);
   assign take_word1 = source_free[0] && (nco_choice == SOURCE_WORD1);
 
+  // Share the gather, add and round logic between the banks. It serves one
+  // bank per cycle from registers, taking turns while both banks run, and
+  // each bank takes its results in the cycles that serve it.
+
+  logic                            serving;
+  logic                            serving_next;
+  logic [3:0]                      gather_index;
+  logic [1:0]                      bank_running;
+  logic [1:0][3:0]                 bank_lookahead_next;
+  logic                            operand_bank_n;
+  logic                            operand_bank;
+  logic [1:0][23:0]                bank_old;
+  logic [1:0][SUM_WIDTH-1:0]       bank_tap;
+  logic [1:0]                      bank_tap_negative;
+  logic [1:0][23:0]                bank_pack_sum;
+  logic [UNITS-1:0][SUM_WIDTH-1:0] term;
+  logic [UNITS-1:0]                negative;
+  logic [SUM_WIDTH-1:0]            gathered_value;
+  logic                            gathered_negative;
+  logic [23:0]                     shared_sum;
+  logic [15:0]                     shared_rounded;
+
+  // Copy the served bank's next gather index into a register of its own,
+  // because the bank choice fans out to every shared multiplexer
+  assign serving_next = (bank_running[0] && bank_running[1]) ? !serving : bank_running[1];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      serving      <= 1'b0;
+      gather_index <= '0;
+    end else begin
+      serving      <= serving_next;
+      gather_index <= bank_lookahead_next[serving_next];
+    end
+  end
+
+  // Keep a second copy of the bank choice for the add operands, inverted so
+  // that synthesis does not merge it with the first
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_bank_n <= 1'b1;
+    end else begin
+      operand_bank_n <= !serving_next;
+    end
+  end
+
+  assign operand_bank = !operand_bank_n;
+
+  if (BANKS == 1) begin : single
+    assign bank_running[1] = 1'b0;
+    assign bank_old[1] = '0;
+    assign bank_lookahead_next[1] = '0;
+    assign bank_tap[1] = '0;
+    assign bank_tap_negative[1] = 1'b0;
+    assign bank_pack_sum[1] = '0;
+  end
+
+  // Gather the next tap value of the served bank, to be registered ahead of
+  // its add. An E1 tap is one sum per code unit, with the subcarrier of the
+  // bank's set. The terms are added or subtracted relative to the first,
+  // whose sign is applied in the accumulator add, and the four terms go
+  // through two carry-save stages to a single carry-propagate add, to keep
+  // the path short. E6 and L5 taps keep their own sums.
+  always_comb begin
+    logic [2:0] tap;
+    logic       part;
+    tap = gather_index[3:1];
+    part = gather_index[0];
+    for (int q = 0; q < UNITS; q++) begin
+      logic [3:0]                 position;
+      logic [CHIP_INDEX_BITS-1:0] chip;
+      position = 4'(2 * UNITS + 4 + q) - 4'(tap);
+      chip = CHIP_INDEX_BITS'((position >> UNIT_BITS) - 4'(FIRST_CHIP));
+      term[q] = hold_valid[q] ? hold[q][chip][part] : '0;
+      negative[q] = subcarrier_negative(int'(serving), 2'(q), tap[1:0]);
+    end
+    if (BOC) begin
+      logic [UNITS-1:0]                relative;
+      logic [UNITS-1:0][SUM_WIDTH-1:0] operand;
+      logic [SUM_WIDTH-1:0]            partial_sum;
+      logic [SUM_WIDTH-1:0]            partial_carry;
+      logic [SUM_WIDTH-1:0]            last_sum;
+      logic [SUM_WIDTH-1:0]            last_carry;
+      for (int q = 0; q < UNITS; q++) begin
+        relative[q] = negative[q] ^ negative[0];
+        operand[q] = term[q] ^ {SUM_WIDTH{relative[q]}};
+      end
+      partial_sum = operand[0] ^ operand[1] ^ operand[UNITS-2];
+      partial_carry = (operand[0] & operand[1]) | (operand[0] & operand[UNITS-2]) | (operand[1] & operand[UNITS-2]);
+      partial_carry = {partial_carry[SUM_WIDTH-2:0], relative[1]};
+      last_sum = partial_sum ^ partial_carry ^ operand[UNITS-1];
+      last_carry = (partial_sum & partial_carry) | (partial_sum & operand[UNITS-1])
+                   | (partial_carry & operand[UNITS-1]);
+      last_carry = {last_carry[SUM_WIDTH-2:0], relative[UNITS-2]};
+      gathered_value = last_sum + last_carry + SUM_WIDTH'(relative[UNITS-1]);
+      gathered_negative = negative[0];
+    end else begin
+      gathered_value = tap_hold[0] - EXCESS_TOTAL;
+      gathered_negative = 1'b0;
+    end
+  end
+
+  // Add the served bank's tap value to its old accumulator
+  assign shared_sum = add_saturate(bank_old[operand_bank], bank_tap[operand_bank],
+                                   bank_tap_negative[operand_bank]);
+  assign shared_rounded = round_dump(bank_pack_sum[serving], hold_shift);
+
   for (genvar b = 0; b < BANKS; b++) begin : bank
-    logic [VALUES-1:0][PARTIAL_WIDTH-1:0] hold;
+    logic        served;
     logic        running;
     logic [4:0]  value;
     logic [2:0]  reads;
@@ -1067,41 +1318,82 @@ module trk_lane #(
     logic [63:0] word;
     logic [15:0] low;
     logic [2:0]  unit;
+    logic [23:0] old_value;
     logic [2:0]  need;
     logic        data_ok;
-    logic [23:0] old_value;
-    logic [23:0] sum;
     logic        add_go;
     logic        pack_valid;
     logic [3:0]  pack_value;
     logic [23:0] pack_sum;
-    logic [2:0]  pack_unit;
-    logic [15:0] rounded;
+    logic [2:0]  pack_ends;
     logic        pack_complete;
     logic        pack_go;
     logic [63:0] out;
     logic        dump_ready;
     logic [1:0]  dump_index;
-    logic        write_granted;
     logic        write_last;
     logic [63:0] complete_word;
     logic [3:0]  complete_index;
     logic        granted;
     logic        return_acc;
     logic        want_read;
+    logic [4:0]  read_after;
+    logic        read_early;
     logic        want_write;
     logic        want_zero;
     logic [2:0]  choice;
+    logic [3:0]  lookahead;
+    logic [SUM_WIDTH-1:0] tap_value;
+    logic        tap_negative;
+    logic        gathered;
+    logic        gather_go;
+    logic        write_done;
+    logic        data_next;
+    logic        data_nco;
+    logic        data_write;
 
+    assign served = serving == 1'(b);
     assign granted = sp_gnt[b] && (source[b] != SOURCE_NONE);
 
-    // Add one old accumulator per cycle to the head of the holding bank
-    assign unit = value[2:0];
-    assign need = (value[3] ? 3'd3 : 3'd0) + ((unit < 3'd2) ? 3'd0 : ((unit < 3'd5) ? 3'd1 : 3'd2));
-    assign data_ok = hold_fresh || (words == need + 3'd1);
-    assign add_go = running && !value[4] && data_ok && (!pack_valid || pack_go);
+    assign bank_running[b] = running;
+    assign bank_old[b] = old_value;
+    assign bank_tap[b] = tap_value;
+    assign bank_tap_negative[b] = tap_negative;
+    assign bank_pack_sum[b] = pack_sum;
 
-    // Take values 2 and 5 of each group of eight from two words
+    // Register the next tap value ahead of its add. The index runs one value
+    // ahead, so the late add decision only loads the register, and the first
+    // value waits a cycle for the holding bank.
+    assign gather_go = served && (!gathered || add_go);
+    if (b == 0) begin : first_bank
+      assign first_gather_go = gather_go;
+    end
+    assign bank_lookahead_next[b] = start_pass ? '0 : lookahead + 4'(gather_go);
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        lookahead <= '0;
+        gathered  <= 1'b0;
+      end else begin
+        lookahead <= bank_lookahead_next[b];
+        gathered  <= !start_pass && (gathered || gather_go);
+      end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_value    <= '0;
+        tap_negative <= 1'b0;
+      end else if (gather_go) begin
+        tap_value    <= gathered_value;
+        tap_negative <= gathered_negative;
+      end
+    end
+
+    // Add one old accumulator to its tap value in each cycle that serves
+    // the bank, taking values 2 and 5 of each group of eight from two words
+    assign unit = value[2:0];
+
     always_comb begin
       case (unit)
         3'd0: old_value = word[23:0];
@@ -1118,17 +1410,9 @@ module trk_lane #(
       end
     end
 
-    assign sum = add_saturate(24'($signed(hold[0])), old_value);
-
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
-        hold <= '0;
-      end else if (start_pass) begin
-        hold <= partial[VALUES*b +: VALUES];
-      end else if (add_go) begin
-        hold <= {PARTIAL_WIDTH'(0), hold[VALUES-1:1]};
-      end
-    end
+    assign need = (value[3] ? 3'd3 : 3'd0) + ((unit < 3'd2) ? 3'd0 : ((unit < 3'd5) ? 3'd1 : 3'd2));
+    assign data_ok = hold_fresh || (words == need + 3'd1);
+    assign add_go = served && running && gathered && !value[4] && data_ok && (!pack_valid || pack_go);
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1146,27 +1430,28 @@ module trk_lane #(
       end
     end
 
-    // Pack the values into 64-bit words. A dump word is rounded into out and
-    // written from there, to keep the rounder off the path to the state port.
-    assign pack_unit = pack_value[2:0];
-    assign rounded = round_dump(pack_sum, hold_shift);
-    assign pack_complete = !hold_dump && (pack_unit == 3'd2 || pack_unit == 3'd5 || pack_unit == 3'd7);
-    assign write_granted = granted && (source[b] == SOURCE_WRITE);
-    assign pack_go = pack_valid && (hold_dump ? !dump_ready : (!pack_complete || write_granted));
+    // Pack the values into 64-bit words by shifting them into out from the
+    // top, so that a finished word is a fixed slice of out and the value that
+    // completes it. Values 2, 5 and 7 of a group complete a word, and are
+    // flagged when added, to keep the decoding off the path to the port. A
+    // dump word is rounded into out and written from there, to keep the
+    // rounder off that path too.
+    assign pack_complete = !hold_dump && (|pack_ends);
+    assign pack_go = pack_valid && (hold_dump ? (served && !dump_ready) : (!pack_complete || write_done));
     assign write_last = hold_dump ? (dump_index == 2'd3) : (pack_value == 4'd15);
 
     always_comb begin
       if (hold_dump) begin
         complete_word = out;
         complete_index = {1'b1, hold_dump_slot, dump_index};
-      end else if (pack_unit == 3'd2) begin
-        complete_word = {pack_sum[15:0], out[47:0]};
+      end else if (pack_ends[0]) begin
+        complete_word = {pack_sum[15:0], out[63:16]};
         complete_index = pack_value[3] ? 4'd5 : 4'd2;
-      end else if (pack_unit == 3'd5) begin
-        complete_word = {pack_sum[7:0], out[55:0]};
+      end else if (pack_ends[1]) begin
+        complete_word = {pack_sum[7:0], out[63:8]};
         complete_index = pack_value[3] ? 4'd6 : 4'd3;
       end else begin
-        complete_word = {pack_sum, out[39:0]};
+        complete_word = {pack_sum, out[63:24]};
         complete_index = pack_value[3] ? 4'd7 : 4'd4;
       end
     end
@@ -1175,13 +1460,15 @@ module trk_lane #(
       if (!rst_n) begin
         pack_valid <= 1'b0;
         pack_value <= '0;
+        pack_ends  <= '0;
         pack_sum   <= '0;
       end else if (start_pass) begin
         pack_valid <= 1'b0;
       end else if (add_go) begin
         pack_valid <= 1'b1;
         pack_value <= value[3:0];
-        pack_sum   <= sum;
+        pack_ends  <= {unit == 3'd7, unit == 3'd5, unit == 3'd2};
+        pack_sum   <= shared_sum;
       end else if (pack_go) begin
         pack_valid <= 1'b0;
       end
@@ -1191,21 +1478,9 @@ module trk_lane #(
       if (!rst_n) begin
         out <= '0;
       end else if (pack_go && hold_dump) begin
-        for (int j = 0; j < 4; j++) begin
-          if (pack_value[1:0] == 2'(j)) begin
-            out[16*j +: 16] <= rounded;
-          end
-        end
+        out <= {shared_rounded, out[63:16]};
       end else if (pack_go) begin
-        case (pack_unit)
-          3'd0: out[23:0] <= pack_sum;
-          3'd1: out[47:24] <= pack_sum;
-          3'd2: out <= {56'd0, pack_sum[23:16]};
-          3'd3: out[31:8] <= pack_sum;
-          3'd4: out[55:32] <= pack_sum;
-          3'd5: out <= {48'd0, pack_sum[23:8]};
-          default: out[39:16] <= pack_sum;
-        endcase
+        out <= {pack_sum, out[63:24]};
       end
     end
 
@@ -1218,17 +1493,32 @@ module trk_lane #(
       end else if (pack_go && hold_dump && pack_value[1:0] == 2'd3) begin
         dump_ready <= 1'b1;
         dump_index <= pack_value[3:2];
-      end else if (write_granted) begin
+      end else if (write_done) begin
         dump_ready <= 1'b0;
       end
     end
 
     // Read each word once the values of the one before are added, and zero
-    // the accumulators of a dump after their reads
+    // the accumulators of a dump after their reads. Outside a dump the next
+    // word is read early, once the values still to come from this one can no
+    // longer wait for a write, because they are then added before the next
+    // word lands in the same register.
+    always_comb begin
+      case (words)
+        3'd1: read_after = 5'd0;
+        3'd2: read_after = 5'd3;
+        3'd3: read_after = 5'd6;
+        3'd4: read_after = 5'd8;
+        3'd5: read_after = 5'd11;
+        default: read_after = 5'd14;
+      endcase
+    end
+
+    assign read_early = !hold_dump && !(pack_valid && pack_complete) && (value >= read_after);
     assign want_read = running && !hold_fresh && (reads < 3'd6) && (reads == words)
-                       && (words == 3'd0 || need == words);
-    assign want_write = hold_dump ? (dump_ready && !(write_last && zeros != 3'd6))
-                                  : (pack_valid && pack_complete);
+                       && (words == 3'd0 || need == words || read_early);
+    assign want_write = !write_done && (hold_dump ? (dump_ready && !(write_last && zeros != 3'd6))
+                                                  : (pack_valid && pack_complete));
     assign want_zero = running && hold_dump && (zeros < 3'd6) && (hold_fresh || zeros < reads);
     assign return_acc = sp_rvalid[b] && (tag2[b] == TAG_ACC);
 
@@ -1257,7 +1547,7 @@ module trk_lane #(
           words <= words + 3'd1;
           word  <= sp_rdata[64*b +: 64];
         end
-        if (write_granted && write_last) begin
+        if (write_done && write_last) begin
           running      <= 1'b0;
           bank_done[b] <= 1'b1;
         end
@@ -1265,8 +1555,9 @@ module trk_lane #(
     end
 
     // Choose the next source once the current one is granted, NCO words on
-    // bank 0 first. A source is not chosen again in its own grant cycle,
-    // because its counters and flags move only at the grant.
+    // bank 0 first. The choice leaves out the source being presented, so it
+    // does not wait for the grant, and a source is not chosen again in its
+    // own grant cycle, because its counters and flags move only at the grant.
     assign source_free[b] = (source[b] == SOURCE_NONE) || granted;
     if (b == 0) begin : nco_side
       assign nco_choice = choice;
@@ -1274,18 +1565,28 @@ module trk_lane #(
 
     always_comb begin
       choice = SOURCE_NONE;
-      if (b == 0 && want_phase && !(granted && source[b] == SOURCE_PHASE)) begin
+      if (b == 0 && want_phase && source[b] != SOURCE_PHASE) begin
         choice = SOURCE_PHASE;
-      end else if (b == 0 && want_word0 && !(granted && source[b] == SOURCE_WORD0)) begin
+      end else if (b == 0 && want_word0 && source[b] != SOURCE_WORD0) begin
         choice = SOURCE_WORD0;
-      end else if (b == 0 && want_word1 && !(granted && source[b] == SOURCE_WORD1)) begin
+      end else if (b == 0 && want_word1 && source[b] != SOURCE_WORD1) begin
         choice = SOURCE_WORD1;
-      end else if (want_read && !(granted && source[b] == SOURCE_READ)) begin
+      end else if (want_read && source[b] != SOURCE_READ) begin
         choice = SOURCE_READ;
-      end else if (want_write && !(granted && source[b] == SOURCE_WRITE)) begin
+      end else if (want_write && source[b] != SOURCE_WRITE) begin
         choice = SOURCE_WRITE;
-      end else if (want_zero && !(granted && source[b] == SOURCE_ZERO)) begin
+      end else if (want_zero && source[b] != SOURCE_ZERO) begin
         choice = SOURCE_ZERO;
+      end
+    end
+
+    // Note a write grant a cycle late, so that the state port's late grant
+    // drives no wide enable. The write is not chosen again meanwhile.
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_done <= 1'b0;
+      end else begin
+        write_done <= granted && (source[b] == SOURCE_WRITE);
       end
     end
 
@@ -1322,17 +1623,32 @@ module trk_lane #(
 
     assign tags_busy[b] = (tag0[b] != TAG_NONE) || (tag1[b] != TAG_NONE) || (tag2[b] != TAG_NONE);
 
+    // Pick the write data with flags set along with the source, to keep the
+    // decoding off the path to the port. The phase flag holds while the
+    // write waits, because no burst ends or loads before it is granted.
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_next  <= 1'b0;
+        data_nco   <= 1'b0;
+        data_write <= 1'b0;
+      end else if (source_free[b]) begin
+        data_next  <= choice == SOURCE_PHASE && phase_next;
+        data_nco   <= choice == SOURCE_PHASE && !phase_next;
+        data_write <= choice == SOURCE_WRITE;
+      end
+    end
+
     // Present the request of the chosen source
     always_comb begin
       sp_req[b] = source[b] != SOURCE_NONE;
       sp_we[b] = 1'b1;
       sp_addr[8*b +: 8] = {LANE_BITS, hold_slot, 4'(zeros) + 4'd2};
-      sp_wdata[64*b +: 64] = '0;
+      sp_wdata[64*b +: 64] = ({64{data_next}} & next_phase) | ({64{data_nco}} & nco_phase)
+                             | ({64{data_write}} & complete_word);
       sp_wmask[64*b +: 64] = '1;
       case (source[b])
         SOURCE_PHASE: begin
           sp_addr[8*b +: 8] = {LANE_BITS, phase_slot, 4'd0};
-          sp_wdata[64*b +: 64] = phase_next ? next_phase : nco_phase;
           sp_wmask[64*b +: 64] = phase_masked ? '0 : '1;
         end
         SOURCE_WORD0, SOURCE_WORD1: begin
@@ -1347,7 +1663,6 @@ module trk_lane #(
         end
         SOURCE_WRITE: begin
           sp_addr[8*b +: 8] = {LANE_BITS, hold_slot, complete_index};
-          sp_wdata[64*b +: 64] = complete_word;
         end
         default: begin
         end
@@ -1405,39 +1720,43 @@ module trk_lane #(
   assign wake = resync || (|ch_restart) || blk_start || resync_seen || (|restart_seen)
                 || lap || eligible || retarget || want_word0 || want_word1
                 || reading || rd_req || load_pending || in_valid
-                || s1_valid || s2_valid || s3_valid || sums_ready || hold_busy
+                || s1_valid || sums_ready || hold_busy
                 || source_busy || (|tags_busy) || prefetch_busy0 || prefetch_busy1 || phase_next || phase_nco
                 || chip_req_valid || (|chip_pending) || (|chip_need)
                 || dump_valid || skip_valid;
 
-  // Check the lane's own hazards
+  // Check the lane's own hazards, out of reset only, because the flip-flops
+  // hold random values in simulation until reset reaches them
 
-  always_ff @(posedge gclk) begin
-    // A finished burst reaches the holding bank before the next one adds
-    no_sum_overwrite: assert (!(s3_valid && s3_first && sums_ready && !move));
+  // A finished burst reaches the holding bank before the next one adds
+  no_sum_overwrite: assert property (@(posedge gclk) disable iff (!rst_n)
+    !(s1_valid && s1_first && sums_ready && !move));
 
-    // A burst never runs short of chips unless its channel restarted
-    no_chip_underflow: assert (!(in_valid && code_carry && chip_count[feed_slot] == '0 && !feed_cancel_now));
+  // A burst never runs short of chips unless its channel restarted
+  no_chip_underflow: assert property (@(posedge gclk) disable iff (!rst_n)
+    !(in_valid && code_carry && chip_count[feed_slot] == '0 && !feed_cancel_now));
 
-    // A response never lands on chips still held
-    no_chip_overflow: assert (!(chip_rsp_valid && !restart_seen[chip_rsp_slot]
-                                && chip_count[chip_rsp_slot] > 7'(CHIP_BITS - 32)));
+  // A response never lands on chips still held
+  no_chip_overflow: assert property (@(posedge gclk) disable iff (!rst_n)
+    !(chip_rsp_valid && !restart_seen[chip_rsp_slot] && chip_count[chip_rsp_slot] > 7'(CHIP_BITS - 32)));
 
-    // Ring data arrive only for a burst, and end phases never overwrite a
-    // pending write
-    ring_on_time: assert (!(rd_valid && !load_pending && !in_valid));
-    phase_free: assert (!(load && phase_next));
+  // Ring data arrive only for a burst
+  ring_on_time: assert property (@(posedge gclk) disable iff (!rst_n)
+    !(rd_valid && !load_pending && !in_valid));
 
-    // A second dump is never decided before the notice of the first
-    one_dump: assert (!(start && dump_now && (decided_dump && load_pending
-                        || feed_dump && in_valid || tail_dump && sums_ready || hold_busy && hold_dump)));
-  end
+  // End phases never overwrite a pending write
+  phase_free: assert property (@(posedge gclk) disable iff (!rst_n)
+    !(load && phase_next));
 
+  // A second dump is never decided before the notice of the first
+  one_dump: assert property (@(posedge gclk) disable iff (!rst_n)
+    !(start && dump_now && (decided_dump && load_pending || feed_dump && in_valid
+                            || tail_dump && sums_ready || hold_busy && hold_dump)));
+
+  // State data arrive exactly three cycles after each read grant
   for (genvar b = 0; b < BANKS; b++) begin : check
-    // State data arrive exactly three cycles after each read grant
-    always_ff @(posedge gclk) begin
-      state_on_time: assert (sp_rvalid[b] == (tag2[b] != TAG_NONE));
-    end
+    state_on_time: assert property (@(posedge gclk) disable iff (!rst_n)
+      sp_rvalid[b] == (tag2[b] != TAG_NONE));
   end
 
 endmodule

@@ -302,6 +302,8 @@ module lane_tb;
   int gate_closed;
   int pass_began;
   int longest_pass;
+  int pass_total;
+  int pass_count;
 
   function automatic int first_burst(int slot);
     return int'(run_field(run_of[slot], 8));
@@ -574,6 +576,10 @@ module lane_tb;
       if (dut.pass_done && cycle - pass_began > longest_pass) begin
         longest_pass = cycle - pass_began;
       end
+      if (dut.pass_done) begin
+        pass_total += cycle - pass_began;
+        pass_count++;
+      end
     end
   end
 
@@ -711,6 +717,48 @@ module lane_tb;
     end
   endtask
 
+  // Rebuild the partial sums from the lane's sums. An E1 lane keeps one sum
+  // per code unit q and window chip k, valid once the unit has a sample, and
+  // tap t takes chip (2U + q + 4 - t) / U at unit q with the subcarrier of
+  // its set. E6 and L5 lanes keep one sum per tap, carrying 12 per sample.
+  int rebuilt [32];
+
+  if (BOC) begin : unit_view
+    always_comb begin
+      for (int v = 0; v < 32; v++) begin
+        int set;
+        int tap;
+        int part;
+        set = v / 16;
+        tap = (v % 16) / 2;
+        part = v % 2;
+        rebuilt[v] = 0;
+        for (int q = 0; q < 4; q++) begin
+          int chip;
+          int quarter;
+          int term;
+          chip = (12 + q - tap) / 4;
+          quarter = (q + 8 - tap) % 4;
+          term = dut.unit_sums.sum_valid[q] ? int'($signed(dut.unit_sums.sums[q][chip - 1][part])) : 0;
+          if ((set == 0) ? (quarter >= 2) : (quarter == 1 || quarter == 2)) begin
+            term = -term;
+          end
+          rebuilt[v] += term;
+        end
+      end
+    end
+  end else begin : tap_view
+    always_comb begin
+      for (int v = 0; v < 32; v++) begin
+        rebuilt[v] = int'(dut.tap_sums.partial[v % 16]) - 64 * 12;
+      end
+    end
+  end
+
+  function automatic int tap_value(int v);
+    return rebuilt[v];
+  endfunction
+
   task automatic check_partials();
     int s;
     int n;
@@ -726,9 +774,9 @@ module lane_tb;
                      burst_field(n, 1)[1]));
     end
     for (int v = 0; v < VALUES; v++) begin
-      if (32'($signed(dut.partial[v])) != burst_field(n, 44 + v)) begin
+      if (32'(tap_value(v)) != burst_field(n, 44 + v)) begin
         fail($sformatf("channel %0d block %0d: partial sum %0d is %0d, expected %0d", 4 * LANE + s,
-                       burst_field(n, 0), v, $signed(dut.partial[v]), $signed(burst_field(n, 44 + v))));
+                       burst_field(n, 0), v, tap_value(v), $signed(burst_field(n, 44 + v))));
       end
     end
     partial_seen[s]++;
@@ -760,7 +808,7 @@ module lane_tb;
     x = int'(run_field(next_trigger, 13));
     if (kind == 1) begin
       if (dut.block == 16'(x + 1) && dut.slot_next == 3'd0 && !dut.load_pending && !dut.reading
-          && !dut.in_valid && !dut.s1_valid && !dut.s2_valid && !dut.s3_valid && !dut.sums_ready
+          && !dut.in_valid && !dut.s1_valid && !dut.sums_ready
           && !dut.hold_busy && !dut.phase_next && !dut.phase_nco && !update_pending[s]) begin
         check_run_complete(s, burst_count(s));
         restart(s, next_trigger);
@@ -861,7 +909,8 @@ module lane_tb;
     end
     $display("lane: %0d bursts and %0d dumps checked, %0d skips, lane clock stopped in %0d of %0d cycles",
              bursts_checked, dumps_checked, skip_seen, gate_closed, cycle);
-    $display("lane: longest accumulator pass %0d cycles", longest_pass);
+    $display("lane: accumulator pass %0d cycles at most, %0d on average", longest_pass,
+             pass_total / (pass_count > 0 ? pass_count : 1));
     if (errors == 0) begin
       $display("PASS lane");
     end else begin
