@@ -2,20 +2,20 @@
 
 DESIGN := tisdale_trk
 LANES_PER_BAND ?= 2
-THREADS ?= 4
+THREADS ?= 8
 OUT ?= build/$(DESIGN)
-MUTANTS ?= 0
+MUTANTS ?= 1
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan place flow tools early check-floorplan bench ci FORCE
+.PHONY: all synth scan floorplan place flow tools early check-floorplan check-floorplan-bad bench ci FORCE
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RTL_LIST ?= rtl/files.f
 RTL := $(shell sed -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/clock.tcl
 SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -45,7 +45,7 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.digest
 	CELL_LIB=$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	MACRO_LIBS="$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
 	DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" ABC_SCRIPT=flow/lib/abc_area.script \
-	yosys -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
+	TMPDIR=/tmp yosys -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
 
 # Scan replacement
 $(OUT)/2_scan.digest: $(OUT)/1_synth.v flow/$(DESIGN)/scan.tcl $(FLOW_LIB) FORCE
@@ -88,11 +88,21 @@ early: $(OUT)/4_place.odb
 check-floorplan: $(OUT)/4_place.odb
 	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) scripts/check_floorplan.tcl | tee $(OUT)/logs/check_floorplan.log
 
+# Show that the check fails on a placed design with an SRAM moved into the keep-out
+check-floorplan-bad: $(OUT)/4_place.odb
+	BAD_OUT=$(OUT)/bad OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) tests/floorplan/macro_in_keep_out.tcl > $(OUT)/logs/bad_input.log
+	@if OUT=$(OUT) DB=$(OUT)/bad/4_place.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad input"; exit 1; \
+	else \
+	  grep '^FAIL' $(OUT)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: the check failed on the bad input, as it must"; \
+	fi
+
 # Continuous integration, in order
 ci: tools
 	$(MAKE) bench
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 
 comma := ,

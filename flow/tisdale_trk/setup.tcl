@@ -1,0 +1,55 @@
+# Tisdale-TRK flow settings
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/clock.tcl
+source flow/lib/scan.tcl
+source flow/tisdale_trk/clock.tcl
+
+set design tisdale_trk
+set sdc constraints/func.sdc
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# Outline
+set aspect 1.4
+set sram_area 521190
+set utilisation 0.53
+set keep_out_width 0.2
+set keep_out_height 0.3
+set core_margin {7.68 7.56}
+
+# SRAMs by master and instance path, with orientation (R0 has the pins south, MX north)
+set srams {
+  u_ring_e1    {RM_IHPSG13_1P_256x32_c2_bm_bist u_ring_e1.* R0}
+  u_ring_e6    {RM_IHPSG13_1P_256x32_c2_bm_bist u_ring_e6.* R0}
+  u_ring_l5    {RM_IHPSG13_1P_256x32_c2_bm_bist u_ring_l5.* R0}
+  u_state_e6   {RM_IHPSG13_1P_256x64_c2_bm_bist u_state_e6.* MX}
+  u_state_l5   {RM_IHPSG13_1P_256x64_c2_bm_bist u_state_l5.* R0}
+  u_state_e1_a {RM_IHPSG13_1P_256x64_c2_bm_bist u_state_e1_a.* MX}
+  u_state_e1_b {RM_IHPSG13_1P_256x64_c2_bm_bist u_state_e1_b.* MX}
+}
+set sram_halo 20.0
+# Depth of rows that every SRAM's pin edge faces, beyond its halo
+set pin_front 60.0
+# Share of the height between the south row and the north row that the E6 lanes take
+set e6_share 0.35
+
+# Pins by edge
+set west_pins {core_clk core_rst_n smp_e1_data* smp_e1_valid smp_e6_data* smp_e6_valid smp_l5_data* smp_l5_valid}
+set south_pins {code_req_valid code_req_ready code_req_channel* code_rsp_valid code_rsp_ready code_rsp_chips*}
+set test_pins {scan_en test_mode scan_in* scan_out*}
+set east_pins {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tready ring_clk ring_rst_n ring_in_data* ring_in_valid ring_out_data* ring_out_valid}
+set pin_layers {Metal3 Metal2}
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 50.4
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 6.0
+
+# Placement
+set density 0.62
