@@ -66,7 +66,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ready_random",
-      "+test=e1_offset"
+      "+test=e1_offset",
+      "+test=e1_strong"
     ]
   },
   "spec": "doc/plan.rst",

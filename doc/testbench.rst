@@ -85,9 +85,19 @@ ring_reset    ring reset while a write's handshake is under way, then a ring
               access in the first cycle after it; the written register must
               read back as before or as written (R5)
 ready_random  random ``m_axis_tready`` and ``code_req_ready`` with protocol
-              assertions (R6)
+              assertions (R6), then tap 0 of every E1 channel read back
 e1_offset     E1 started half a chip off (R9)
+e1_strong     a strong E1 signal whose early plus late needs 17 bits in the
+              discriminator products, and an E1 channel disabled during a burst
 ============  ==================================================================
+
+Two runs also check state that no record carries, by reading state SRAM
+words through the STATE window once the streams have ended. The expected
+values are in ``ring.hex`` like any other read. ready_random reads tap 0 of
+the last dump and of the accumulators of every E1 channel in both subcarrier
+sets, because the combiner uses taps 2 to 6 only. e1_strong reads the
+accumulators of the disabled channel, which must hold what they held before
+the cut burst.
 
 Before a core reset the testbench holds ``m_axis_tready`` low for one cycle
 and fails the run unless chip requests are outstanding and a record is half

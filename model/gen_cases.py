@@ -2,6 +2,7 @@
 """Testbench case writer"""
 
 import argparse
+import dataclasses
 import math
 import os
 import sys
@@ -13,10 +14,10 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import registers as reg
-from model.block import BURST_CYCLES, CodeStall, record_lines
+from model.block import BURST_CYCLES, NOTICE_DELAY, RING_LANDING, CodeStall, record_lines
 from model.lane import BANDS, BAND_NAMES, E1, E6
 from model.scenario import READ_PITCH, WRITE_PITCH, Scenario, Track
-from model.signal import Satellite, chip_words
+from model.signal import SEQUENCE_LENGTH, Satellite, chip_words
 from model.stream import word_cycle
 
 HEADER = "// Written by model/gen_cases.py, do not edit"
@@ -41,6 +42,28 @@ RESET_AFTER_RECORD = 28
 CUT_EDGES_AFTER_STATUS = 3
 SPARE_WORDS = (0x0F0F1234, 0xA5A55678, 0x5A5A9ABC)
 
+# Strong E1 run: a satellite on an alternating E1 code, handed over half a
+# chip off, and an echo of it a quarter chip away. The quadrature early and
+# late then reach about 20,000 each with one sign, so that their sum needs 17
+# bits in the discriminator products, and the echo keeps the prompt large
+# enough that e_boc does not saturate. Dumps of 128 blocks reach these levels,
+# and every gain is zero so that each dump sees the same offsets. The seed
+# gives E - L bit 5 set in two of the three updates, so that the top Booth
+# digit of (E - L)(E + L) meets a one in that bit.
+STRONG_CN0 = 70.0
+ECHO_CN0 = 64.0
+ECHO_SHIFT = -0.25
+STRONG_DUMP_LOG2 = 3
+STRONG_UPDATES = 3
+OPEN_LOOP_GAINS = (0, 0, 0, 0)
+STRONG_SEED = 2
+
+# The strong run also disables an E1 channel of lane 1 during its fifth
+# burst. The write is sent 45 cycles before the model's burst start, so that
+# the model lands it at most 55 cycles into the 68-cycle burst.
+CUT_BURST = 4
+CUT_LEAD = 45
+
 # Testbench time base in picoseconds
 RESET_CYCLES = 16
 CORE_PERIOD_PS = 7300
@@ -49,6 +72,15 @@ RING_PERIOD_PS = 40000
 # Words per band that arrive in exactly the same cycles as word 0 onwards
 LOCKSTEP_WORDS = 125
 LOCKSTEP_CYCLES = 1674
+
+
+class AlternatingSatellite(Satellite):
+    """A satellite whose E1 chips alternate, so that its code repeats every two chips."""
+
+    def sequence(self, band):
+        if band == E1:
+            return np.resize(np.array((0, 1), dtype=np.uint8), SEQUENCE_LENGTH)
+        return super().sequence(band)
 
 
 def satellites(count, seed=7):
@@ -118,6 +150,53 @@ def quiet_end(cycles, channels, start=STREAM_START):
 
 def block_complete(scenario, index, band=E1, after=0):
     return scenario.trace.block(band, index, after).complete
+
+
+# Read-back of the state SRAMs
+
+E1_SETS = ((reg.SRAM_E1_A, slice(0, 16)), (reg.SRAM_E1_B, slice(16, 32)))
+
+
+def state_half(values, width, word, high):
+    """32-bit half of a word of values packed from bit 0, width bits each, from the first word on."""
+    bits = 0
+    for n, value in enumerate(values):
+        bits |= (value & ((1 << width) - 1)) << (width * n)
+    return bits >> (64 * word + 32 * high) & 0xFFFFFFFF
+
+
+def settled(model, cycles):
+    """A cycle after the streams end by which every burst, pass and dump is over."""
+    last = max((burst[0] for burst in model.bursts), default=0)
+    return max(cycles, last + BURST_CYCLES + NOTICE_DELAY) + 4 * READ_PITCH
+
+
+def state_reads(cycle, expected):
+    """Reads of (address, value) pairs, READ_PITCH apart, leaving out values that the bench takes as any."""
+    transactions = []
+    for address, value in expected:
+        if value != reg.ANY:
+            transactions.append(reg.Transaction(cycle, reg.READ, address, value))
+            cycle += READ_PITCH
+    return transactions
+
+
+def tap_zero_reads(model, cycle, channels):
+    """Reads of tap 0 in the last dump and in the accumulators of E1 channels, in both sets.
+
+    The combiner uses taps 2 to 6 only, so no record shows tap 0.
+    """
+    expected = []
+    for c in channels:
+        state = model.lane_channels[E1][c]
+        slot = state.slot_next ^ 1
+        if state.slots[slot] is None or state.accumulators is None:
+            continue
+        for sram, values in E1_SETS:
+            dump = state_half(state.slots[slot][values], 16, 0, 0)
+            expected.append((reg.state_address(sram, c, 8 + 4 * slot, False), dump))
+            expected.append((reg.state_address(sram, c, 2, False), state_half(state.accumulators[values], 24, 0, 0)))
+    return state_reads(cycle, expected)
 
 
 # Runs
@@ -351,6 +430,10 @@ def run_ready_random(lanes, constellation):
                         code_latency=20, seed=5)
     transactions, cycle = configure(scenario, 40)
     start_all(scenario, transactions, cycle, scenario.tracks)
+
+    # read back tap 0 of every E1 channel once the streams have ended
+    model = scenario.run(transactions)
+    transactions.extend(tap_zero_reads(model, settled(model, scenario.cycles), sorted(channels)))
     return scenario, transactions
 
 
@@ -360,6 +443,64 @@ def run_e1_offset(lanes, constellation):
                         start=(STREAM_START,) * 3, gains=E1_OFFSET_GAINS)
     transactions, cycle = configure(scenario, 40)
     start_all(scenario, transactions, cycle, scenario.tracks)
+    return scenario, transactions
+
+
+def run_e1_strong(lanes, constellation):
+    channel = 1
+    strong = AlternatingSatellite(**{**dataclasses.asdict(constellation[channel]), "cn0": STRONG_CN0})
+    strong_track = Track(channel, strong, 0b001, (0.5, 0.0, 0.0, 0.0))
+
+    # Run channel 5, on lane 1, on E1 alone beside it, to be disabled in mid-burst
+    other = 5
+    cut_track = Track(other, constellation[other], 0b001, handover_error(other))
+    track_list = [strong_track, cut_track]
+
+    # Run until the last dump of the strong channel is served
+    interval = 16 << STRONG_DUMP_LOG2
+    probe = Scenario("e1_strong", track_list, lanes=lanes, cycles=(STRONG_UPDATES + 2) * interval * 428,
+                     start=(STREAM_START,) * 3, gains=OPEN_LOOP_GAINS, dump_log2=STRONG_DUMP_LOG2)
+    transactions, cycle = configure(probe, 40)
+    start_all(probe, transactions, cycle, probe.tracks)
+    start = [s for track, s, _, _ in probe.plans if track.channel == channel][0]
+    cycles = quiet_end(block_complete(probe, start + STRONG_UPDATES * interval - 1) + 1000, [channel, other])
+
+    def build(disable_at):
+        scenario = Scenario("e1_strong", track_list, lanes=lanes, cycles=cycles, start=(STREAM_START,) * 3,
+                            gains=OPEN_LOOP_GAINS, dump_log2=STRONG_DUMP_LOG2, seed=STRONG_SEED)
+        transactions, cycle = configure(scenario, 40)
+        start_all(scenario, transactions, cycle, scenario.tracks)
+
+        # Add the echo with the carrier phase that the hand-over set
+        scenario.noise_satellites = [dataclasses.replace(strong, position=strong.position + ECHO_SHIFT, cn0=ECHO_CN0)]
+        if disable_at is not None:
+            transactions.append(reg.Transaction(disable_at, reg.WRITE, reg.CHANNEL + other, reg.channel_word(0, 0)))
+        return scenario, transactions
+
+    # Find the burst to cut
+    scenario, transactions = build(None)
+    model = scenario.run(transactions)
+    bursts = [cycle for cycle, band, c, _, _ in model.bursts if band == E1 and c == other]
+
+    # Take the accumulators from a run in which the disable lands between the cut burst and the one before
+    scenario, transactions = build(bursts[CUT_BURST - 1] + (bursts[CUT_BURST] - bursts[CUT_BURST - 1]) // 3)
+    model = scenario.run(transactions)
+    if model.doubts:
+        raise RuntimeError(f"e1_strong: the disable between bursts is in doubt: {model.doubts[0]}")
+    accumulators = model.lane_channels[E1][other].accumulators
+    expected = [(reg.state_address(sram, other, 2, high), state_half(accumulators[values], 24, 0, high))
+                for sram, values in E1_SETS for high in (0, 1)]
+    reads = state_reads(settled(model, scenario.cycles), expected)
+
+    # Check that the disable lands before the burst ends, however late the ring delivers it
+    cut_at = bursts[CUT_BURST] - CUT_LEAD
+    if cut_at + RING_LANDING[1] >= bursts[CUT_BURST] + BURST_CYCLES:
+        raise RuntimeError(f"e1_strong: the disable may land after the burst at cycle {bursts[CUT_BURST]}")
+
+    # Disable it in mid-burst, which must leave its accumulators as they were
+    scenario, transactions = build(cut_at)
+    scenario.cut_write = transactions[-1]
+    transactions.extend(reads)
     return scenario, transactions
 
 
@@ -375,6 +516,7 @@ RUNS = {
     "ring_reset": run_ring_reset,
     "ready_random": run_ready_random,
     "e1_offset": run_e1_offset,
+    "e1_strong": run_e1_strong,
 }
 
 
@@ -434,6 +576,16 @@ def write_case(folder, scenario, transactions, model):
         write_lines(os.path.join(folder, "code_stall.hex"), [f"{stall.start:08x}", f"{stall.length:08x}"])
 
 
+def intended(scenario, doubt):
+    """The doubt about the channel write that a run places in an E1 burst on purpose."""
+    cut = getattr(scenario, "cut_write", None)
+    if cut is None:
+        return False
+    window = cut.cycle + RING_LANDING[0]
+    channel = cut.address - reg.CHANNEL
+    return doubt == f"cycle {window}: CHANNEL[{channel}] write lands near a burst of the channel on band {E1}"
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
@@ -448,10 +600,11 @@ def main(argv=None):
         began = time.time()
         scenario, transactions = RUNS[name](args.lanes, constellation)
         model = scenario.run(transactions)
-        if model.doubts:
+        doubts = [doubt for doubt in model.doubts if not intended(scenario, doubt)]
+        if doubts:
             failed += 1
             print(f"{name}: FAILED, the outcome depends on timing:")
-            for doubt in model.doubts:
+            for doubt in doubts:
                 print(f"  {doubt}")
             continue
         write_case(os.path.join(args.out, name), scenario, scenario.transactions, model)

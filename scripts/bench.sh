@@ -14,7 +14,7 @@ mkdir -p "$out"
 # The file list follows rtl/files.f, taken from RTL_DIR
 files=$(sed -e 's/#.*//' rtl/files.f | sed -e "s|^rtl/|$rtl/|")
 echo "bench: building in $out"
-verilator --binary --timing -j 8 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps \
   +define+FUNCTIONAL \
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
@@ -28,7 +28,7 @@ verilator --binary --timing -j 8 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps 
     exit 1
   }
 
-cases=${*:-workload idle e1_four lane_load retune stream_gap code_stall core_reset ring_reset ready_random e1_offset}
+cases=${*:-workload idle e1_four lane_load retune stream_gap code_stall core_reset ring_reset ready_random e1_offset e1_strong}
 status=0
 for c in $cases; do
   if "$out/obj/Vtisdale_trk_tb" +test="$c" > "$out/$c.log" 2>&1 && grep -q "BENCH PASS" "$out/$c.log"; then
