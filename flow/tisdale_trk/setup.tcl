@@ -4,6 +4,7 @@ source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/scan.tcl
+source flow/lib/eco.tcl
 source flow/tisdale_trk/clock.tcl
 
 set design tisdale_trk
@@ -53,3 +54,6 @@ set sram_strap_offset 6.0
 
 # Placement
 set density 0.62
+
+# Fill cells without decap, which breaks Metal1 spacing on this kit
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
