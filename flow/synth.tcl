@@ -29,10 +29,10 @@ puts "synthesizing"
 setattr -mod -set keep_hierarchy 1 trk_lane*
 synth -top $top -flatten -run :fine
 
-# Map the logic to generic gates, with Kogge-Stone carry trees
+# Map the logic to generic gates, with Han-Carlson carry trees
 # The default Brent-Kung trees came out of ABC as chains about 50 gates deep, which missed the period by
-# up to 0.9 ns after placement. A 32-bit adder alone goes from 4.7 to 3.2 ns at the slow corner.
-techmap -map +/techmap.v -map +/choices/kogge-stone.v
+# up to 0.9 ns after placement. Kogge-Stone trees met it too, but for 3,400 more cells.
+techmap -map +/techmap.v -map +/choices/han-carlson.v
 synth -top $top -run fine:check
 
 # Add fine clock gates below the unit gates
