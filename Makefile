@@ -9,7 +9,7 @@ MUTANTS ?= 1
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan place flow tools early check-floorplan check-floorplan-bad bench ci FORCE
+.PHONY: all synth scan floorplan place flow tools early check-floorplan check-floorplan-bad bench ci picture FORCE
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -80,7 +80,7 @@ tools:
 	@echo "tools present"
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 early: $(OUT)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb
@@ -106,3 +106,10 @@ ci: tools
 	$(MAKE) check-floorplan-bad
 
 comma := ,
+
+# Small picture of the placed layout
+picture: $(OUT)/4_place.odb
+	DB=$(OUT)/4_place.odb DEF=$(OUT)/4_place.def OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) scripts/write_def.tcl > $(OUT)/logs/write_def.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/4_place.def $(OUT)/reports/4_place.png \
+	  $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef

@@ -1,11 +1,11 @@
 Tisdale-TRK design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. A second review of the
-plan followed with five more cases (S1 to S5). Each finding below shows a
-concrete failing case. The plan was changed as the fix column says. A row
-stays open until the test or run that covers it exists and passes.
+Each finding below shows a concrete failing case found in the plan (R1 to
+R11 from the first review, S1 to S5 from a second one). The plan was changed
+as the fix column says, and a row stays open until the test or run that
+covers it exists and passes. The statuses hold for commit cb86580, on which
+all twelve bench runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ stays open until the test or run that covers it exists and passes.
        ``next_dump[c]`` >= k. A lane whose next burst is the same channel
        uses its own end phases.
      - bench run ``lane_load``
-     - open
+     - closed: ``lane_load`` passes
    * - R2
      - N rewritten between two bands' dump decisions made one band dump and
        the other not, and the combiner waited forever.
@@ -34,7 +34,7 @@ stays open until the test or run that covers it exists and passes.
      - One ``next_dump`` per channel in the core domain, set to k + N by the
        combiner. Dumps only in blocks with k mod 16 = c mod 16.
      - bench run ``retune``
-     - open
+     - closed: ``retune`` passes
    * - R3
      - A stopped L5 stream stalled every band and let the E1 writer overrun
        its ring silently.
@@ -43,7 +43,7 @@ stays open until the test or run that covers it exists and passes.
        A lapped lane sets a sticky overrun flag, skips and marks its channels
        lost.
      - bench run ``stream_gap``
-     - open
+     - closed: ``stream_gap`` and ``code_stall`` pass
    * - R4
      - A core reset with chip requests outstanding left every later response
        one request off, and a reset in mid-record joined two records.
@@ -51,7 +51,7 @@ stays open until the test or run that covers it exists and passes.
      - The code generator shares ``core_rst_n``. A response with nothing
        outstanding is flagged. Every record begins with a header beat.
      - bench run ``core_reset``
-     - open
+     - closed: ``core_reset`` passes
    * - R5
      - Two copies of the configuration diverged after a core reset, and a
        toggle handshake turned a ring reset into a write of address 0.
@@ -61,14 +61,14 @@ stays open until the test or run that covers it exists and passes.
        bypasses every reset synchronizer.
      - bench runs ``core_reset`` and ``ring_reset``; unit testbench of the
        register path
-     - open
+     - closed: ``core_reset``, ``ring_reset`` and the register path unit testbench pass
    * - R6
      - Registered-only ready inputs transferred a beat twice or lost one.
      - major
      - ``m_axis_tready`` and ``code_req_ready`` drive their output registers'
        load enables through one gate level.
      - bench run ``ready_random`` with protocol assertions
-     - open
+     - closed: ``ready_random`` passes
    * - R7
      - At L = 4 all lanes ended their bursts together and needed at least 69
        state accesses in 64 cycles.
@@ -78,7 +78,7 @@ stays open until the test or run that covers it exists and passes.
        64-cycle window.
      - bench run ``workload`` at L = 4 in a trial build; holding-bank
        assertion in the lane
-     - open
+     - closed: ``workload`` passes at L = 2 and, in a trial build, at L = 4
    * - R8
      - Interpolating and rotating every tap took 58 to 71 cycles against a
        bound of 48.
@@ -86,14 +86,14 @@ stays open until the test or run that covers it exists and passes.
      - Early, prompt and late only, loop filters overlapped, two 32x16
        multipliers for the rates, and a tabulated schedule of 40 cycles.
      - RTL assertion on the 48-cycle bound in every bench run
-     - open
+     - closed: the assertion holds in every run, worst update 42 cycles in the combiner unit testbench
    * - R9
      - E1 handed over half a chip off locked to the BOC side lobe.
      - minor
      - The combiner forms equation (6) of the BOC acquisition architecture
        paper at early, prompt and late for the E1 delay discriminator.
      - model test of the E1 pull-in; bench run ``e1_offset``
-     - open
+     - closed: the model test and ``e1_offset`` pass
    * - R10
      - At L = 2 the ungated share of clock power gave idle near 16% and four
        E1 channels near 35% of full load.
@@ -101,7 +101,7 @@ stays open until the test or run that covers it exists and passes.
      - Read-strobe-loaded SRAM output registers, unit gates opened a cycle
        ahead, gates near each subtree root, ungated share budgeted at 10%.
      - power-ratio script on the placed and routed design
-     - open
+     - open: no power run on the routed design yet
    * - R11
      - The registers alone need about 10,100 scan flip-flops, so the area
        estimate of 0.85 mm2 was low.
@@ -109,7 +109,7 @@ stays open until the test or run that covers it exists and passes.
      - The outline stays a formula until the first scan synthesis, which sets
        L to the value nearest 31,000 cells.
      - trial synthesis record in ``runs/``
-     - open
+     - closed: L = 2 set from the trial synthesis, see the size note below
    * - S1
      - A channel whose lanes skipped past its ``next_dump`` block never
        dumped again, and a newly enabled channel had no first ``next_dump``.
@@ -118,7 +118,7 @@ stays open until the test or run that covers it exists and passes.
        it to the next block at least two ahead of ``blk_common`` with
        k mod 16 = c mod 16.
      - bench run ``code_stall``
-     - open
+     - closed: ``code_stall`` passes
    * - S2
      - A band that lost a few blocks stayed behind by that many blocks and
        never rejoined the combination.
@@ -126,7 +126,7 @@ stays open until the test or run that covers it exists and passes.
      - A resuming band aligns to the next block start of a running band, and
        its lanes resync and mark their channels lost.
      - bench run ``stream_gap``
-     - open
+     - closed: ``stream_gap`` passes
    * - S3
      - Unused chips and tap history had no storage between bursts, and a
        request carried no code position.
@@ -134,7 +134,7 @@ stays open until the test or run that covers it exists and passes.
      - Each response carries the channel's next 32 consecutive chips. Each
        channel has a 72-chip buffer in its lane, emptied at a channel start.
      - every bench run, compared with the model record by record
-     - open
+     - closed: every run passes
    * - S4
      - Resetting one side of a handshake could repeat a write or apply one
        from a cleared bus.
@@ -144,11 +144,20 @@ stays open until the test or run that covers it exists and passes.
        request low.
      - unit testbench of the register path; bench runs ``core_reset`` and
        ``ring_reset``
-     - open
+     - closed: the unit testbench, ``core_reset`` and ``ring_reset`` pass
    * - S5
      - The missing-band timeout of one block overlapped the next channel's
        dump, which the combiner could not hold.
      - major
      - A timeout of 256 cycles and one pending entry per channel.
      - bench run ``stream_gap``
-     - open
+     - closed: ``stream_gap`` passes
+
+Size
+----
+
+The trial synthesis at L = 2 gives about three times the planned 31,000
+cells, because the combiner's arithmetic and each lane's per-channel state
+are larger than the plan's estimate (R11). L = 2 is the smallest value the
+plan allows, so no choice of L reaches the plan. The run records in
+``runs/`` give the counts by unit and the figure at each synthesis.

@@ -12,19 +12,70 @@ ring. Seven SRAMs hold the sample rings and the channel state.
 The design is **not signed off**. The figures below come from the commit named
 in "Figures", and every open item is listed.
 
-LAYOUT_PICTURE
+![Placed layout: cell density in blue, SRAMs dark, the north-west keep-out orange](runs/placed.png)
+
+The picture shows the design after global placement (run `05-carry-trees`):
+three sample-ring SRAMs on the north edge east of the keep-out, the E6 and
+L5 state SRAMs back to back at the centre, and the two E1 state SRAMs on the
+south edge.
 
 ## Targets and results
 
-TARGETS_TABLE
+| target | bar | measured | run |
+|---|---|---|---|
+| core clock | 7.30 ns (137 MHz) | placed: worst setup slack +0.030 ns, TNS 0, slow corner, ideal clocks | `runs/05-carry-trees.rst` |
+| placed setup slack (trial netlist) | no worse than -0.37 ns | +0.030 ns | `runs/05-carry-trees.rst` |
+| lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `signoff --only bench`, `runs/02-bench-mutants.rst` |
+| combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
+| size | about 31,000 cells (size check: at most 93,000) | 91,465 cells at synthesis | `runs/05-carry-trees.rst` |
+| outline | 1.4:1, 53% start utilization outside the keep-out | 2,481.60 x 1,772.82 um, 0.562 after placement | `runs/05-carry-trees.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 95.2% (14,664 of 15,407) | `runs/05-carry-trees.rst` |
+| bench | every run ends with BENCH PASS | 12 of 12 | `signoff --only bench` |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `runs/02-bench-mutants.rst` |
+| coverage | 90% of lines and branches | passed | `signoff --only coverage` |
+| constraints | lock, sdc, constrained, exceptions | pass (`--early`, PARTIAL by design) | `runs/05-carry-trees.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | not measured | open |
+| sign-off | SIGNOFF PASS in both modes | not run: no routed design | open |
 
 ## Figures
 
-FIGURES_COMMIT
+The figures above come from commit 6fbed89 (RTL of b827131, bench cases of
+cb86580, the flow with Han-Carlson carry trees). The run records in `runs/`
+name the commit of each run, and `runs/README.rst` holds the table of runs.
 
 ## What is closed and what is open
 
-STATUS_LIST
+Closed:
+- The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/units.rst`,
+  `doc/combiner.rst`), the bit-exact reference model and its case generator.
+- The full RTL at L = 2 with all seven SRAMs, passing the twelve bench runs
+  against the model, the unit testbenches and the model tests.
+- Mutants and coverage in CI, passing their bars.
+- Every row of the design review but R10 (`doc/design_review.rst`).
+- Constraints for `func` and `shift` mode, passing `signoff run --early`.
+- The flow through global placement with setup met at the slow corner, and
+  the floorplan and scan check (`scripts/check_floorplan.tcl`), which is
+  shown to fail on a placed design with an SRAM in the keep-out.
+
+Open:
+- Clock trees, routing, fill, GDS and a whole `signoff run` in both modes.
+  `flow/tisdale_trk/eco.tcl` holds the ECO round for the routed database and
+  has not been run.
+- Power ratios (review row R10), the scan flush, the four-state reset check
+  and the routed design's gating figure.
+- Size: 91,465 cells against the planned 31,000. The combiner's arithmetic
+  and each lane's per-channel state are larger than the plan assumed, and
+  L = 2 is the smallest allowed value. `signoff/pending` lists it.
+
+Known weaknesses:
+- The bench compares records, not the cycle in which each leaves, so a
+  change that only delays a record is not seen (mutant survivor 1 of
+  `runs/02-bench-mutants.rst`).
+- After an overrun or a resync skip, a channel's phases are off by the
+  skipped samples. The record marks the channel lost, and the processor must
+  restart it.
+- Placed timing has 0.030 ns of setup margin with ideal clocks. Clock skew
+  and routed wires will move it, and hold is not judged before the tree.
 
 ## Repository
 
@@ -55,6 +106,10 @@ OpenROAD-flow-scripts platform files at `$FLOW_HOME`, and Python 3 with numpy
     make ci
 
 `make ci` runs what CI runs: the tool check, `signoff run
-signoff/tisdale_trk.toml --only lock,design,bench` with mutants, the flow
-through global placement, `signoff run --early` on the placed database, and
-the floorplan and scan check. `.ci/run` installs what it needs and calls it.
+signoff/tisdale_trk.toml --only lock,design,bench,coverage,mutants`, the flow through
+global placement, `signoff run --early` on the placed database, the
+floorplan and scan check, and the same check on a bad input, which must
+fail. `.ci/run` installs what it needs and calls it at 8 threads.
+
+`make picture` draws the placed layout, and `scripts/bench.sh` builds the
+top-level bench with Verilator and runs its cases outside `signoff`.
