@@ -113,3 +113,56 @@ picture: $(OUT)/4_place.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/4_place.def $(OUT)/reports/4_place.png \
 	  $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Scan, reset and clock-gating checks on a stage's database
+DB ?= $(OUT)/4_place.odb
+.PHONY: scan-flush scan-flush-bad reset-check reset-check-bad gating gating-bad
+
+scan-flush: $(DB)
+	@mkdir -p $(OUT)/logs
+	OUT=$(OUT) DB=$(DB) THREADS=$(THREADS) scripts/scan_flush.sh | tee $(OUT)/logs/scan_flush.log
+
+# Show that the flush fails on a netlist in which two flip-flops of chain 2 have exchanged scan inputs
+scan-flush-bad: $(DB)
+	@mkdir -p $(OUT)/logs
+	BAD_OUT=$(OUT)/bad OUT=$(OUT) DB=$(DB) THREADS=$(THREADS) $(OPENROAD) tests/dft/scan_swapped.tcl > $(OUT)/logs/scan_swapped.log
+	@if OUT=$(OUT) DB=$(DB) NETLIST=$(OUT)/bad/scan_swapped.v THREADS=$(THREADS) scripts/scan_flush.sh > $(OUT)/logs/scan_flush_bad.log 2>&1; then \
+	  echo "scan-flush-bad: the flush passed a bad input"; exit 1; \
+	elif ! grep -q '^SCAN FLUSH FAIL' $(OUT)/logs/scan_flush_bad.log; then \
+	  tail -5 $(OUT)/logs/scan_flush_bad.log; echo "scan-flush-bad: the flush did not run"; exit 1; \
+	else \
+	  grep -A1 '^FAIL' $(OUT)/logs/scan_flush_bad.log; echo "scan-flush-bad: the flush failed on the bad input, as it must"; \
+	fi
+
+reset-check: $(OUT)/1_synth.v $(DB)
+	@mkdir -p $(OUT)/logs
+	OUT=$(OUT) DB=$(DB) THREADS=$(THREADS) LANES_PER_BAND=$(LANES_PER_BAND) scripts/reset_check.sh $(OUT)/1_synth.v \
+	  | tee $(OUT)/logs/reset_check.log
+
+# Show that the check fails on an RTL copy whose m_axis_tvalid register has no reset
+reset-check-bad:
+	@mkdir -p $(OUT)/logs
+	tests/dft/reset_removed.sh $(OUT)/bad/rtl_reset_removed > $(OUT)/logs/reset_removed.log
+	@if DB= OUT=$(OUT)/bad RTL_DIR=$(OUT)/bad/rtl_reset_removed LANES_PER_BAND=$(LANES_PER_BAND) scripts/reset_check.sh > $(OUT)/logs/reset_check_bad.log 2>&1; then \
+	  echo "reset-check-bad: the check passed a bad input"; exit 1; \
+	elif ! grep -q '^RESET CHECK FAIL' $(OUT)/logs/reset_check_bad.log; then \
+	  tail -5 $(OUT)/logs/reset_check_bad.log; echo "reset-check-bad: the check did not run"; exit 1; \
+	else \
+	  grep 'FAIL' $(OUT)/logs/reset_check_bad.log; echo "reset-check-bad: the check failed on the bad input, as it must"; \
+	fi
+
+gating: $(DB)
+	@mkdir -p $(OUT)/logs
+	OUT=$(OUT) DB=$(DB) THREADS=$(THREADS) $(OPENROAD) scripts/gating_coverage.tcl | tee $(OUT)/logs/gating_coverage.log
+
+# Show that the check fails on a placed design whose clock gates are bypassed
+gating-bad: $(DB)
+	@mkdir -p $(OUT)/logs
+	BAD_OUT=$(OUT)/bad OUT=$(OUT) DB=$(DB) THREADS=$(THREADS) $(OPENROAD) tests/dft/gates_bypassed.tcl > $(OUT)/logs/gates_bypassed.log
+	@if OUT=$(OUT) DB=$(OUT)/bad/gates_bypassed.odb THREADS=$(THREADS) $(OPENROAD) scripts/gating_coverage.tcl > $(OUT)/logs/gating_coverage_bad.log 2>&1; then \
+	  echo "gating-bad: the check passed a bad input"; exit 1; \
+	elif ! grep -q '^FAIL' $(OUT)/logs/gating_coverage_bad.log; then \
+	  tail -5 $(OUT)/logs/gating_coverage_bad.log; echo "gating-bad: the check did not run"; exit 1; \
+	else \
+	  grep '^FAIL' $(OUT)/logs/gating_coverage_bad.log; echo "gating-bad: the check failed on the bad input, as it must"; \
+	fi
