@@ -166,3 +166,17 @@ gating-bad: $(DB)
 	else \
 	  grep '^FAIL' $(OUT)/logs/gating_coverage_bad.log; echo "gating-bad: the check failed on the bad input, as it must"; \
 	fi
+
+# Standard-cell power ratios of the idle and four-E1 runs, from bench runs on a stage's netlist
+SPEF ?=
+POWER_OUT ?= build/power
+.PHONY: power power-bad
+
+power: $(DB)
+	@mkdir -p $(POWER_OUT)
+	OUT=$(POWER_OUT) DB=$(DB) SPEF=$(SPEF) scripts/power_ratios.sh | tee $(POWER_OUT)/power_ratios.log
+
+# Show that the ratios fail on an empty activity file, one from the wrong run and one that annotates no cell
+power-bad: $(DB)
+	@mkdir -p $(POWER_OUT)
+	OUT=$(POWER_OUT) DB=$(DB) tests/power/bad_activity.sh | tee $(POWER_OUT)/power_bad.log
