@@ -17,6 +17,9 @@ no.   record                 commit    stage reached      WNS (ns)   TNS (ns)   
 04    pipelined-placement    b827131   global placement   -0.944     -68.890     --     --        --     1,669,798
 05    carry-trees            3351673   global placement   +0.067     0.000       --     --        --     1,693,044
 05    carry-trees            6fbed89   global placement   +0.030     0.000       --     --        --     1,673,942
+06    ci-clean-checkout      15e0d4d   global placement   +0.030     0.000       --     --        --     1,673,942
+07    own-checks-placed      6fbed89   global placement   --         --          --     --        --     --
+08    power-placed           6fbed89   global placement   --         --          --     --        --     --
 ====  =====================  ========  =================  =========  ==========  =====  ========  =====  ===============
 
 Hold is judged only after the clock tree, and overflow and DRC only after

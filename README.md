@@ -34,7 +34,9 @@ south edge.
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `runs/02-bench-mutants.rst` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` |
 | constraints | lock, sdc, constrained, exceptions | pass (`--early`, PARTIAL by design) | `runs/05-carry-trees.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | not measured | open |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | 21.3% and 35.6% on the placed design, before the clock tree (fail) | `runs/08-power-placed.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains, placed netlist | `runs/07-own-checks-placed.rst` |
+| four-state reset | no control output unknown after reset | none unknown (RTL, synthesized and placed netlists) | `runs/07-own-checks-placed.rst` |
 | sign-off | SIGNOFF PASS in both modes | not run: no routed design | open |
 
 ## Figures
@@ -56,13 +58,19 @@ Closed:
 - The flow through global placement with setup met at the slow corner, and
   the floorplan and scan check (`scripts/check_floorplan.tcl`), which is
   shown to fail on a placed design with an SRAM in the keep-out.
+- The own scripts for the scan flush, the four-state reset check, the
+  clock-gating count and the power ratios, each run on the placed design and
+  each shown to fail on a bad input (`make scan-flush reset-check gating
+  power` and their `-bad` twins).
 
 Open:
 - Clock trees, routing, fill, GDS and a whole `signoff run` in both modes.
   `flow/tisdale_trk/eco.tcl` holds the ECO round for the routed database and
   has not been run.
-- Power ratios (review row R10), the scan flush, the four-state reset check
-  and the routed design's gating figure.
+- Power ratios (review row R10): both miss on the placed design, because
+  742 flip-flops, half of them the combiner's step selects, are clocked in
+  every cycle. This needs an RTL change. The own scripts are still to be run
+  on the routed design.
 - Size: 91,465 cells against the planned 31,000. The combiner's arithmetic
   and each lane's per-channel state are larger than the plan assumed, and
   L = 2 is the smallest allowed value. `signoff/pending` lists it.
@@ -76,6 +84,10 @@ Known weaknesses:
   restart it.
 - Placed timing has 0.030 ns of setup margin with ideal clocks. Clock skew
   and routed wires will move it, and hold is not judged before the tree.
+- In Verilator the kit's Verilog cell models fail the `workload` and
+  `e1_four` runs on the placed netlist, though cells modelled from Liberty
+  pass them. The cause is not proven (`runs/08-power-placed.rst`), so the
+  power and scan scripts do not use the kit's flip-flop models as they are.
 
 ## Repository
 
