@@ -9,7 +9,7 @@ MUTANTS ?= 1
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan place flow tools early check-floorplan check-floorplan-bad bench ci picture FORCE
+.PHONY: all synth scan floorplan place cts groute route flow tools early check-floorplan check-floorplan-bad bench ci picture FORCE
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -26,6 +26,9 @@ synth: $(OUT)/1_synth.v
 scan: $(OUT)/2_scan.odb
 floorplan: $(OUT)/3_floorplan.odb
 place: $(OUT)/4_place.odb
+cts: $(OUT)/5_cts.odb
+groute: $(OUT)/6_groute.odb
+route: $(OUT)/6_final.odb $(OUT)/6_final.gds
 flow: place
 
 # Record a stage's inputs by content, and touch the record only when they change
@@ -68,6 +71,39 @@ $(OUT)/4_place.digest: $(OUT)/3_floorplan.odb flow/$(DESIGN)/place.tcl $(FLOW_LI
 
 $(OUT)/4_place.odb: $(OUT)/4_place.digest
 	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/place.tcl | tee $(OUT)/logs/4_place.log
+
+# Clock trees and timing repair against them
+$(OUT)/5_cts.digest: $(OUT)/4_place.odb flow/$(DESIGN)/cts.tcl $(FLOW_LIB) $(SDC) FORCE
+	$(call digest,)
+
+$(OUT)/5_cts.odb: $(OUT)/5_cts.digest
+	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/cts.tcl | tee $(OUT)/logs/5_cts.log
+
+# Global routing and antenna repair
+$(OUT)/6_groute.digest: $(OUT)/5_cts.odb flow/$(DESIGN)/groute.tcl $(FLOW_LIB) $(SDC) FORCE
+	$(call digest,)
+
+$(OUT)/6_groute.odb: $(OUT)/6_groute.digest
+	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/groute.tcl | tee $(OUT)/logs/6_groute.log
+
+# Detailed routing
+$(OUT)/6_route.digest: $(OUT)/6_groute.odb flow/$(DESIGN)/route.tcl $(FLOW_LIB) $(SDC) FORCE
+	$(call digest,)
+
+$(OUT)/6_route.odb: $(OUT)/6_route.digest
+	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/route.tcl | tee $(OUT)/logs/6_route.log
+
+# Fill, final database and netlist
+$(OUT)/6_final.digest: $(OUT)/6_route.odb flow/$(DESIGN)/final.tcl $(FLOW_LIB) $(SDC) FORCE
+	$(call digest,)
+
+$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.digest
+	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl | tee $(OUT)/logs/6_final.log
+
+# Stream the layout with the cells' and the SRAMs' own GDS
+$(OUT)/6_final.gds: $(OUT)/6_final.def scripts/stream_gds.py
+	DESIGN=$(DESIGN) PLATFORM=$(PLATFORM) SRAM_VIEWS=$(SRAM_VIEWS) \
+	  klayout -zz -r scripts/stream_gds.py -rd in_def=$(OUT)/6_final.def -rd out_gds=$@ | tee $(OUT)/logs/6_final_gds.log
 
 # Checks
 tools:

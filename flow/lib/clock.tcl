@@ -72,3 +72,73 @@ proc report_gating {} {
   puts [format "%d of %d flip-flops behind clock gates (%.1f%%)" $gated $total $share]
   return $share
 }
+
+# Find the flip-flops that a macro's output pins reach through at most a few logic cells
+proc capture_registers {inst pattern {depth 4}} {
+  set found {}
+  set seen {}
+  set front {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {[$load isOutputSignal] || [dict exists $seen [$cell getName]]} {
+          continue
+        }
+        dict set seen [$cell getName] 1
+        if {[string match sg13g2_*df* [[$cell getMaster] getName]]} {
+          lappend found $cell
+        } elseif {[[$cell getMaster] isCore]} {
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# Return the mean clock arrival of a list of instance clock pins at a corner, in ns
+proc mean_arrival {pins corner} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    dict for {clock corners} $arrivals {
+      if {[dict exists $corners $corner]} {
+        set total [expr {$total + [dict get $corners $corner]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? 1e9 * $total / $count : 0.0}]
+}
+
+# Report each macro's clock arrival against the flip-flops that capture its outputs
+proc report_macro_clocks {corner file} {
+  sta::worst_slack -max
+  set report [open $file w]
+  puts $report [format "%-22s %10s %10s %10s %6s" macro clock_ns capture_ns offset_ns flops]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set flops [capture_registers $inst A_DOUT*]
+    set macro [mean_arrival [list [$inst getName]/A_CLK] $corner]
+    set capture [mean_arrival [lmap flop $flops {format %s/CLK [$flop getName]}] $corner]
+    set line [format "%-22s %10.3f %10.3f %10.3f %6d" [$inst getName] $macro $capture [expr {$capture - $macro}] [llength $flops]]
+    puts $report $line
+    puts $line
+  }
+  close $report
+}

@@ -139,3 +139,16 @@ proc report_setup {corner file} {
     -fields {slew capacitance fanout} -digits 3 >> $file
   puts [format "setup at %s: worst slack %.3f ns, total negative slack %.3f ns" $corner $slack $total]
 }
+
+# Report hold slack at a corner
+proc report_hold {corner file} {
+  set slack [sta::worst_slack -min -corner $corner]
+  set total [sta::total_negative_slack -min -corner $corner]
+  set report [open $file w]
+  puts $report [format "worst_hold_slack_ns %.3f" $slack]
+  puts $report [format "total_negative_slack_ns %.3f" $total]
+  close $report
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 >> $file
+  puts [format "hold at %s: worst slack %.3f ns, total negative slack %.3f ns" $corner $slack $total]
+}

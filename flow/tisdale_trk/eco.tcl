@@ -1,6 +1,7 @@
 # Tisdale-TRK timing ECO on the routed database
 
 source flow/tisdale_trk/setup.tcl
+set clock_tree_built 1
 set spef_folder [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$out/signoff/parasitics"}]
 eco_load 6_final $spef_folder
 

@@ -57,3 +57,27 @@ set density 0.62
 
 # Fill cells without decap, which breaks Metal1 spacing on this kit
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# Cells that repair and the clock tree leave alone, as in synthesis
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock tree
+# Leaf clusters stay at eight sinks, since the Liberty fanout limit of 8 binds clock nets too.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_buffer_distance 100
+
+# Timing repair after the tree
+set setup_margin 0.05
+set hold_margin 0.03
+
+# Global routing
+# Metal2 keeps a third of its tracks, because crowding it slows detailed routing at this size.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+
+# Detailed routing
+set route_iterations 64

@@ -1,0 +1,30 @@
+# Tisdale-TRK final database, netlist and timing
+
+source flow/tisdale_trk/setup.tcl
+set clock_tree_built 1
+load_stage 6_route
+
+# Fill the rows and join every cell to the supplies
+step "filling rows"
+filler_placement $fill_cells
+check_placement -verbose
+check_supplies
+report_design_area
+
+# Write the database, the DEF for streaming and the netlist without supplies or fill
+# They are written ahead of extraction, which drops the router's patches.
+save_stage 6_final
+write_def $out/6_final.def
+write_verilog -remove_cells $fill_cells $out/6_final.v
+
+# Report timing on the extracted wires of each corner
+step "extracting parasitics"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/6_final.spef
+dict for {corner condition} $corners {
+  read_spef -corner $corner $out/6_final.spef
+}
+report_setup slow $out/reports/6_final_setup.txt
+report_hold slow $out/reports/6_final_hold_slow.txt
+report_hold fast $out/reports/6_final_hold_fast.txt

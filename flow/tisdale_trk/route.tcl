@@ -1,0 +1,21 @@
+# Tisdale-TRK detailed routing
+
+source flow/tisdale_trk/setup.tcl
+set clock_tree_built 1
+load_stage 6_groute
+
+# Route on the global routes' layers and guides
+step "routing in detail"
+set route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter $route_iterations \
+  -output_drc $out/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_options
+
+# Add diodes where the routed wires still break the antenna rules, and route again
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  step "repairing antennas"
+  repair_antennas $antenna_diode
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $out/reports/6_route_antennas.txt
+
+save_stage 6_route
