@@ -37,12 +37,15 @@ south edge.
 | power ratios | idle at most 15%, four E1 at most 30% of the workload | 21.3% and 35.6% on the placed design, before the clock tree (fail) | `runs/08-power-placed.rst` |
 | scan flush | every chain shifts a pattern through | 8 of 8 chains, placed netlist | `runs/07-own-checks-placed.rst` |
 | four-state reset | no control output unknown after reset | none unknown (RTL, synthesized and placed netlists) | `runs/07-own-checks-placed.rst` |
-| sign-off | SIGNOFF PASS in both modes | not run: no routed design | open |
+| timing after the tree and at global route | met at the slow corner | -0.982 ns after the tree, -1.794 ns at global route (fail) | `runs/09-clock-tree-groute.rst` |
+| global route overflow | none | 0 on Metal2 to Metal5 | `runs/09-clock-tree-groute.rst` |
+| sign-off | SIGNOFF PASS in both modes | not run: no detailed route yet | open |
 
 ## Figures
 
 The figures above come from commit 6fbed89 (RTL of b827131, bench cases of
-cb86580, the flow with Han-Carlson carry trees). The run records in `runs/`
+cb86580, the flow with Han-Carlson carry trees), and those after the clock
+tree from the stage scripts of commit 78a85a3 on that placement. The run records in `runs/`
 name the commit of each run, and `runs/README.rst` holds the table of runs.
 
 ## What is closed and what is open
@@ -64,9 +67,17 @@ Closed:
   power` and their `-bad` twins).
 
 Open:
-- Clock trees, routing, fill, GDS and a whole `signoff run` in both modes.
-  `flow/tisdale_trk/eco.tcl` holds the ECO round for the routed database and
-  has not been run.
+- Timing after the clock tree. The tree builder balances the registers
+  under the unit gates against those under the fine gates with 1,009 delay
+  buffers, and the fine gates' enables, some of them deep logic, are clocked
+  about 0.8 ns ahead of the registers that drive them. Setup is -0.98 ns
+  after the tree and -1.79 ns at global route (`runs/09-clock-tree-groute.rst`).
+  The enables need registers in the RTL.
+- Detailed routing, fill, GDS and a whole `signoff run` in both modes. The
+  stage scripts exist (`make route`), but detailed routing waits for timing
+  at global route. `flow/tisdale_trk/eco.tcl` holds the ECO round for the
+  routed database and has not been run.
+- RTL freeze, which waits for the RTL changes above.
 - Power ratios (review row R10): both miss on the placed design, because
   742 flip-flops, half of them the combiner's step selects, are clocked in
   every cycle. This needs an RTL change. The own scripts are still to be run
