@@ -8,20 +8,21 @@ built. A dash means that the run did not reach the stage that gives the
 figure. Cell counts leave out buffers and tie cells, and areas are standard
 cells only.
 
-===  ===================  =======  ================  ========  ========  =========  ========  ===  ===============
-no.  record               commit   stage reached     WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)
-===  ===================  =======  ================  ========  ========  =========  ========  ===  ===============
-01   trial-synthesis      3598fa5  scan replacement  --        --        --         --        --   1,907,802
-02   bench-mutants        cb86580  RTL bench         --        --        --         --        --   --
-03   first-placement      975f16a  global placement  -3.118    -240      --         --        --   --
-04   pipelined-placement  b827131  global placement  -0.944    -68.890   --         --        --   1,669,798
-05   carry-trees          3351673  global placement  +0.067    0.000     --         --        --   1,693,044
-05   carry-trees          6fbed89  global placement  +0.030    0.000     --         --        --   1,673,942
-06   ci-clean-checkout    15e0d4d  global placement  +0.030    0.000     --         --        --   1,673,942
-07   own-checks-placed    6fbed89  global placement  --        --        --         --        --   --
-08   power-placed         6fbed89  global placement  --        --        --         --        --   --
-09   clock-tree-groute    78a85a3  global route      -1.794    -178      -0.608     0         --   --
-===  ===================  =======  ================  ========  ========  =========  ========  ===  ===============
+===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
+no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)
+===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
+01   trial-synthesis        3598fa5  scan replacement  --        --        --         --        --   1,907,802
+02   bench-mutants          cb86580  RTL bench         --        --        --         --        --   --
+03   first-placement        975f16a  global placement  -3.118    -240      --         --        --   --
+04   pipelined-placement    b827131  global placement  -0.944    -68.890   --         --        --   1,669,798
+05   carry-trees            3351673  global placement  +0.067    0.000     --         --        --   1,693,044
+05   carry-trees            6fbed89  global placement  +0.030    0.000     --         --        --   1,673,942
+06   ci-clean-checkout      15e0d4d  global placement  +0.030    0.000     --         --        --   1,673,942
+07   own-checks-placed      6fbed89  global placement  --        --        --         --        --   --
+08   power-placed           6fbed89  global placement  --        --        --         --        --   --
+09   clock-tree-groute      78a85a3  global route      -1.794    -178      -0.608     0         --   --
+10   combiner-gating-trial  0731862  global placement  -1.006    -3.896    --         --        --   --
+===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
 routing, which no run has reached yet. The hold figure of run 09 is from

@@ -80,8 +80,11 @@ Open:
 - RTL freeze, which waits for the RTL changes above.
 - Power ratios (review row R10): both miss on the placed design, because
   742 flip-flops, half of them the combiner's step selects, are clocked in
-  every cycle. This needs an RTL change. The own scripts are still to be run
-  on the routed design.
+  every cycle. A trial that gave 289 of them a load enable passed the bench
+  and the mutants and brought the ratios to 15.8% and 31.0%, but cost 1.0 ns
+  of placed setup slack on the lanes' fine-gate enables, so it waits for the
+  enable change below (`runs/10-combiner-gating-trial.rst`). The own scripts
+  are still to be run on the routed design.
 - Size: 91,465 cells against the planned 31,000. The combiner's arithmetic
   and each lane's per-channel state are larger than the plan assumed, and
   L = 2 is the smallest allowed value. `signoff/pending` lists it.
