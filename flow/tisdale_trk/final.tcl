@@ -4,9 +4,8 @@ source flow/tisdale_trk/setup.tcl
 set clock_tree_built 1
 load_stage 6_route
 
-# Fill the rows and join every cell to the supplies
-step "filling rows"
-filler_placement $fill_cells
+# Check the fill of the routing stage and the supplies of every cell
+step "checking rows"
 check_placement -verbose
 check_supplies
 report_design_area

@@ -32,7 +32,8 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
   # Bound the setup repair, which stalls on clock-gate enable checks that only the tree can mend
   repair_timing -setup -setup_margin 0.0 -max_iterations 400
-  repair_timing -hold -hold_margin $hold_margin
+  # Bound the hold repair by its buffer count: with a slack this far off, it ran for over an hour
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/6_groute_congestion_repair.rpt
   estimate_parasitics -global_routing

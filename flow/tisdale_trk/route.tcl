@@ -4,6 +4,12 @@ source flow/tisdale_trk/setup.tcl
 set clock_tree_built 1
 load_stage 6_groute
 
+# Fill the rows ahead of detailed routing, so that the router sees the fill and leaves it clean
+step "filling rows"
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
 # Route on the global routes' layers and guides
 step "routing in detail"
 set route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter $route_iterations \
@@ -11,9 +17,14 @@ set route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -
 detailed_route {*}$route_options
 
 # Add diodes where the routed wires still break the antenna rules, and route again
+# A diode needs room in the rows, so the fill gives way around it and comes back after.
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   step "repairing antennas"
+  remove_fillers
   repair_antennas $antenna_diode
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
   detailed_route {*}$route_options
 }
 check_antennas -report_file $out/reports/6_route_antennas.txt
