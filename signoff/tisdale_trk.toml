@@ -2,12 +2,13 @@ include = "signoff/tisdale_trk.limits.toml"
 design = "design.json"
 
 [vars]
+build = "build/tisdale_trk"
 stage = "6_final"
 
 [files]
-synth = "build/tisdale_trk/1_synth.v"
-odb = "build/tisdale_trk/$stage.odb"
-gds = "build/tisdale_trk/$stage.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/$stage.gds"
 
 [[mode]]
 name = "func"

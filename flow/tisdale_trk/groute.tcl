@@ -21,19 +21,19 @@ repair_antennas $antenna_diode -iterations $antenna_iterations
 check_antennas -report_file $out/reports/6_groute_antennas.txt
 check_placement -verbose
 
-# Repair what the routed wires cost, with the test controls free
+# Repair the setup that the routed wires cost, with the test controls free
 step "checking timing"
 dict for {port value} $test_controls {
   unset_case_analysis [get_ports $port]
 }
 estimate_parasitics -global_routing
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  step "repairing timing"
+# Hold waits for the extracted wires of the routed design. Its repair here added 2,300 buffers against
+# estimates that read clock latency differently, and the incremental route then ended congested.
+if {[sta::worst_slack -max] < 0} {
+  step "repairing setup"
   global_route -start_incremental
   # Bound the setup repair, which stalls on clock-gate enable checks that only the tree can mend
   repair_timing -setup -setup_margin 0.0 -max_iterations 400
-  # Bound the hold repair by its buffer count: with a slack this far off, it ran for over an hour
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/6_groute_congestion_repair.rpt
   estimate_parasitics -global_routing

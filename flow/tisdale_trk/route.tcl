@@ -12,8 +12,9 @@ global_connect
 
 # Route on the global routes' layers and guides
 step "routing in detail"
-set route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter $route_iterations \
-  -output_drc $out/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_options [list -droute_end_iter $route_iterations -output_drc $out/reports/6_route_drc.rpt \
+  -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
 
 # Add diodes where the routed wires still break the antenna rules, and route again
