@@ -9,7 +9,7 @@ MUTANTS ?= 1
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan place cts groute route flow tools early check-floorplan check-floorplan-bad bench ci picture FORCE
+.PHONY: all synth scan floorplan place cts groute route eco flow tools early check-floorplan check-floorplan-bad bench ci picture FORCE
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -29,6 +29,7 @@ place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb
 groute: $(OUT)/6_groute.odb
 route: $(OUT)/6_final.odb $(OUT)/6_final.gds
+eco: $(OUT)/6_1_eco.odb $(OUT)/6_1_eco.gds
 flow: place
 
 # Record a stage's inputs by content, and touch the record only when they change
@@ -97,13 +98,21 @@ $(OUT)/6_route.odb: $(OUT)/6_route.digest
 $(OUT)/6_final.digest: $(OUT)/6_route.odb flow/$(DESIGN)/final.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call digest,)
 
-$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.digest
+$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.spef &: $(OUT)/6_final.digest
 	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl | tee $(OUT)/logs/6_final.log
 
+# Timing ECO on the routed database, with the sign-off parasitics of each corner in SPEF_DIR
+SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+$(OUT)/6_1_eco.digest: $(OUT)/6_final.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SDC) FORCE
+	$(call digest,$(foreach corner,slow fast,$(shell sha256sum $(SPEF_DIR)/$(corner).spef 2>/dev/null | cut -c1-16)))
+
+$(OUT)/6_1_eco.odb $(OUT)/6_1_eco.def $(OUT)/6_1_eco.v $(OUT)/6_1_eco.spef &: $(OUT)/6_1_eco.digest
+	OUT=$(OUT) SPEF_DIR=$(SPEF_DIR) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl | tee $(OUT)/logs/6_1_eco.log
+
 # Stream the layout with the cells' and the SRAMs' own GDS
-$(OUT)/6_final.gds: $(OUT)/6_final.def scripts/stream_gds.py
+$(OUT)/%.gds: $(OUT)/%.def scripts/stream_gds.py
 	DESIGN=$(DESIGN) PLATFORM=$(PLATFORM) SRAM_VIEWS=$(SRAM_VIEWS) \
-	  klayout -zz -r scripts/stream_gds.py -rd in_def=$(OUT)/6_final.def -rd out_gds=$@ | tee $(OUT)/logs/6_final_gds.log
+	  klayout -zz -r scripts/stream_gds.py -rd in_def=$< -rd out_gds=$@ | tee $(OUT)/logs/$*_gds.log
 
 # Checks
 tools:
@@ -216,3 +225,16 @@ power: $(DB)
 power-bad: $(DB)
 	@mkdir -p $(POWER_OUT)
 	OUT=$(POWER_OUT) DB=$(DB) tests/power/bad_activity.sh | tee $(POWER_OUT)/power_bad.log
+
+# Whole sign-off of the routed design: the sign-off command, then the own scripts on the final database
+SIGNOFF_OUT ?= $(OUT)/signoff
+.PHONY: signoff own-checks
+
+signoff: $(OUT)/6_final.odb $(OUT)/6_final.gds
+	@mkdir -p $(OUT)/logs
+	signoff run signoff/$(DESIGN).toml -D build=$(OUT) --out $(SIGNOFF_OUT) -j $(THREADS) | tee $(OUT)/logs/signoff.log
+	$(MAKE) own-checks
+
+own-checks: $(OUT)/6_final.odb $(OUT)/6_final.spef
+	$(MAKE) scan-flush scan-flush-bad reset-check gating DB=$(OUT)/6_final.odb
+	$(MAKE) power DB=$(OUT)/6_final.odb SPEF=$(OUT)/6_final.spef POWER_OUT=$(OUT)/power

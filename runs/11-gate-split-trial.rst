@@ -1,5 +1,5 @@
 Trial: fine clock gates split to one leaf cluster each
-=====================================================
+======================================================
 
 Run 09 found the fine clock gates clocked about 0.8 ns ahead of the
 registers that drive their enables, because each gate sits at the root of

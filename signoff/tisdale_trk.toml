@@ -1,6 +1,9 @@
 include = "signoff/tisdale_trk.limits.toml"
 design = "design.json"
 
+# Give every tool three times its usual time, for 91,000 cells and seven SRAMs
+patience = 3
+
 [vars]
 build = "build/tisdale_trk"
 stage = "6_final"

@@ -5,16 +5,16 @@ set clock_tree_built 1
 set spef_folder [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$out/signoff/parasitics"}]
 eco_load 6_final $spef_folder
 
-# Hold the test controls as in functional mode
+# Free the test controls, so that hold repair also sees the scan shift paths
 dict for {port value} $test_controls {
-  set_case_analysis $value [get_ports $port]
+  unset_case_analysis [get_ports $port]
 }
 
 # Repair setup, then hold, on the extracted wires
 step "repairing timing"
 set before [eco_snapshot]
 eco_begin
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin 0.02 -skip_buffering
 repair_timing -hold -hold_margin 0.03
 eco_legalize $before
 
@@ -22,9 +22,24 @@ eco_legalize $before
 step "routing the changed nets"
 eco_reroute $before
 eco_finish $fill_cells
+check_antennas -report_file $out/reports/6_1_eco_antennas.txt
 
-# Report and save
-step "checking"
-estimate_parasitics -global_routing
-report_setup slow $out/reports/6_1_eco_setup.txt
+# Save before extraction, which drops the router's patches
+step "writing"
 save_stage 6_1_eco
+write_def $out/6_1_eco.def
+write_verilog -remove_cells $fill_cells $out/6_1_eco.v
+
+# Report on the new wires with the test controls held as in functional mode
+dict for {port value} $test_controls {
+  set_case_analysis $value [get_ports $port]
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/6_1_eco.spef
+dict for {corner condition} $corners {
+  read_spef -corner $corner $out/6_1_eco.spef
+}
+report_setup slow $out/reports/6_1_eco_setup.txt
+report_hold slow $out/reports/6_1_eco_hold_slow.txt
+report_hold fast $out/reports/6_1_eco_hold_fast.txt
