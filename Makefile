@@ -102,12 +102,19 @@ $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.spef &: $(
 	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl | tee $(OUT)/logs/6_final.log
 
 # Timing ECO on the routed database, with the sign-off parasitics of each corner in SPEF_DIR
-SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+SPEF_DIR ?= $(ROUTED_OUT)/parasitics
+SPEF_SLOW = $(SPEF_DIR)/slow_1p08V_125C.spef
+SPEF_FAST = $(SPEF_DIR)/fast_1p32V_m40C.spef
 $(OUT)/6_1_eco.digest: $(OUT)/6_final.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SDC) FORCE
-	$(call digest,$(foreach corner,slow fast,$(shell sha256sum $(SPEF_DIR)/$(corner).spef 2>/dev/null | cut -c1-16)))
+	$(call digest,$(shell cat $(SPEF_SLOW) $(SPEF_FAST) 2>/dev/null | sha256sum | cut -c1-16))
 
+# Link the sign-off parasitics under the flow's corner names
 $(OUT)/6_1_eco.odb $(OUT)/6_1_eco.def $(OUT)/6_1_eco.v $(OUT)/6_1_eco.spef &: $(OUT)/6_1_eco.digest
-	OUT=$(OUT) SPEF_DIR=$(SPEF_DIR) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl | tee $(OUT)/logs/6_1_eco.log
+	test -f $(SPEF_SLOW) && test -f $(SPEF_FAST)
+	mkdir -p $(OUT)/eco_parasitics
+	ln -sf $(abspath $(SPEF_SLOW)) $(OUT)/eco_parasitics/slow.spef
+	ln -sf $(abspath $(SPEF_FAST)) $(OUT)/eco_parasitics/fast.spef
+	OUT=$(OUT) SPEF_DIR=$(OUT)/eco_parasitics THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl | tee $(OUT)/logs/6_1_eco.log
 
 # Stream the layout with the cells' and the SRAMs' own GDS
 $(OUT)/%.gds: $(OUT)/%.def scripts/stream_gds.py
@@ -226,15 +233,20 @@ power-bad: $(DB)
 	@mkdir -p $(POWER_OUT)
 	OUT=$(POWER_OUT) DB=$(DB) tests/power/bad_activity.sh | tee $(POWER_OUT)/power_bad.log
 
-# Whole sign-off of the routed design: the sign-off command, then the own scripts on the final database
+# Whole sign-off: judge the routed design, repair it by ECO against that run's parasitics, judge the ECO's
+# database, then run the own scripts on it
+# The first run's verdict is not the design's, so a failure there does not stop the target.
 SIGNOFF_OUT ?= $(OUT)/signoff
+ROUTED_OUT ?= $(OUT)/signoff_routed
 .PHONY: signoff own-checks
 
 signoff: $(OUT)/6_final.odb $(OUT)/6_final.gds
 	@mkdir -p $(OUT)/logs
-	signoff run signoff/$(DESIGN).toml -D build=$(OUT) --out $(SIGNOFF_OUT) -j $(THREADS) | tee $(OUT)/logs/signoff.log
+	-signoff run signoff/$(DESIGN).toml -D build=$(OUT) --out $(ROUTED_OUT) -j $(THREADS) | tee $(OUT)/logs/signoff_routed.log
+	$(MAKE) eco SPEF_DIR=$(ROUTED_OUT)/parasitics
+	signoff run signoff/$(DESIGN).toml -D build=$(OUT) -D stage=6_1_eco --out $(SIGNOFF_OUT) -j $(THREADS) | tee $(OUT)/logs/signoff.log
 	$(MAKE) own-checks
 
-own-checks: $(OUT)/6_final.odb $(OUT)/6_final.spef
-	$(MAKE) scan-flush scan-flush-bad reset-check gating DB=$(OUT)/6_final.odb
-	$(MAKE) power DB=$(OUT)/6_final.odb SPEF=$(OUT)/6_final.spef POWER_OUT=$(OUT)/power
+own-checks: $(OUT)/6_1_eco.odb $(OUT)/6_1_eco.spef
+	$(MAKE) scan-flush scan-flush-bad reset-check gating DB=$(OUT)/6_1_eco.odb
+	$(MAKE) power DB=$(OUT)/6_1_eco.odb SPEF=$(OUT)/6_1_eco.spef POWER_OUT=$(OUT)/power

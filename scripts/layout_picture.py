@@ -52,6 +52,9 @@ for name, master, x, y, orient in placed:
     if master.startswith("RM_"):
         macros.append((x0, y0, x0 + w, y0 + h))
         continue
+    # Leave the fill cells out, so that a routed design shows its logic
+    if master.startswith("sg13g2_fill"):
+        continue
     density[int((die[3] - y0) * scale) // bin_px, int(x0 * scale) // bin_px] += w * h
 density /= (bin_px / scale) ** 2
 shade = np.kron(np.clip(density, 0.0, 1.0), np.ones((bin_px, bin_px)))[:height_px, :width_px]

@@ -2,25 +2,42 @@
 
 source flow/tisdale_trk/setup.tcl
 set clock_tree_built 1
-set spef_folder [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$out/signoff/parasitics"}]
-eco_load 6_final $spef_folder
+eco_load 6_final $::env(SPEF_DIR)
 
 # Free the test controls, so that hold repair also sees the scan shift paths
 dict for {port value} $test_controls {
   unset_case_analysis [get_ports $port]
 }
 
-# Repair setup, then hold, on the extracted wires
+# Rename the two nets that sign-off found without parasitics, and the buffer between them
+# The extracted wires of these names did not match their nets, so they were left unannotated.
+set block [ord::get_db_block]
+foreach {name plain} {{u_meas_out.m_axis_tdata\[38\]} u_meas_out.m_axis_tdata_38 scan_out[6].net scan_out_6_net} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  $net rename $plain
+}
+[$block findInst {scan_out[6].buffer}] rename scan_out_6_buffer
+
+# Repair slew, capacitance and fanout, then setup, then hold, on the extracted wires
+# The wires of the routed design load the drivers more than the placement estimate did. At sign-off 550
+# pins broke their slew limit at the slow corner, and 96 clock pins had over 150 ps of slew at typical.
+# Setup repair removes no buffer here. Once buffers were taken off routed nets, the next repair
+# stopped on a pin that the incremental route no longer reached (GRT-0703).
 step "repairing timing"
 set before [eco_snapshot]
 eco_begin
-repair_timing -setup -setup_margin 0.02 -skip_buffering
+repair_clock_nets
+repair_design
+repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 eco_legalize $before
-
-# Route what the repair touched and fill again
-step "routing the changed nets"
 eco_reroute $before
+
+# Route what the repairs touched and fill again
+step "routing the changed nets"
 eco_finish $fill_cells
 check_antennas -report_file $out/reports/6_1_eco_antennas.txt
 

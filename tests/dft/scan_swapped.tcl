@@ -7,7 +7,7 @@ set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$out/4_place.odb"}]
 read_db $database
 set block [ord::get_db_block]
 
-# Return the scan flip-flop whose scan input a net reaches through buffers
+# Return the scan flip-flop whose scan input a net reaches through buffers and delay cells
 proc next_flop {net} {
   set nets [list $net]
   while {[llength $nets]} {
@@ -21,8 +21,13 @@ proc next_flop {net} {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         return $inst
       }
-      if {[string match *_buf_* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm X] getNet]
+      # Follow buffers and the delay cells of hold repair
+      if {[regexp {_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
       }
     }
   }
