@@ -22,8 +22,19 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 08   power-placed           6fbed89  global placement  --        --        --         --        --   --
 09   clock-tree-groute      78a85a3  global route      -1.794    -178      -0.608     0         --   --
 10   combiner-gating-trial  0731862  global placement  -1.006    -3.896    --         --        --   --
+11   gate-split-trial       3648ce5  clock tree        -2.750    -369.9    --         --        --   --
+12   first-signoff          d5d52ae  sign-off          -3.941    -740.1    -1.054     0         --   --
+13   code-carry-trial       71455a2  clock tree        -2.099    -102.7    +0.029     --        --   --
+14   timing-eco             32eabd2  sign-off          -2.373    -566.3    -0.756     0         0    2,144,586
+15   clock-layers-groute    93d9311  global route      -3.390    --        -0.475     0         --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
-routing, which no run has reached yet. The hold figure of run 09 is from
-before its hold repair at global route, which had not ended.
+routing. The hold figure of run 09 is from before its hold repair at global
+route, which had not ended. From run 12 on, the figures are sign-off's:
+setup and hold at the worst corner and mode, with extracted parasitics, and
+the DRC count of the kit's deck. Run 11's figure is from after the design
+repair of its tree stage, which was stopped during setup repair. Run 12's
+design rule check did not end (its extra rule decks were stopped), and its
+cell area is not given for that reason. ``runs/signoff.csv`` holds the
+figures of run 14 and is written by ``signoff run --record``.

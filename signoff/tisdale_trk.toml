@@ -32,6 +32,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# Leave the kit's extra rules to the release, as the tool does there above 10,000 cells
+# With them, the rule decks ran for over 90 minutes on this die.
+[decks]
+extra_rules = false
+
 # Resets
 [[crossing]]
 scheme = "reset"
