@@ -106,3 +106,19 @@ The own scripts on the ECO's database:
 
     idle     / workload   37.3%, limit 15%  FAIL
     e1_four  / workload   48.7%, limit 30%  FAIL
+
+The floorplan and scan check, written for the placed database, passed its
+67 items there and failed on the ECO's database:
+
+::
+
+    FAIL  utilisation 0.645 of the area outside the keep-out lies between 0.53 and 0.609
+    FAIL  no routed signal wire, whose place this check cannot read
+    FAIL  chain 0 runs 207 flip-flops on core_clk from scan_in[0] to
+    FAIL  every scan flip-flop is on a chain (14898 left out)
+
+Repair, the tree and the ECO took the cells from 0.562 to 0.645 of the
+area outside the keep-out. The check now leaves the fill out of that
+figure. It cannot read a routed wire's bounding box from Tcl, so it fails
+on any routed database, and its chain walk stops at the delay cells that
+hold repair put on the chains, which the scan flush follows.

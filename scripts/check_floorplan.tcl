@@ -39,6 +39,19 @@ proc box_um {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
 
+# Sum the area of the fill cells in um2, which a routed design holds and utilization leaves out
+proc fill_area {} {
+  set block [ord::get_db_block]
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / double([$block getDbUnitsPerMicron]) ** 2}]
+}
+
 # Read the placed design
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$out/4_place.odb"}]
 puts "checking $database"
@@ -62,7 +75,7 @@ judge [expr {[lsort $pin_layers] eq {Metal2 Metal3}}] "pin layers $pin_layers ar
 puts "\noutline"
 judge [expr {abs($width / $height - $target_aspect) < 0.005}] [format "outline %.2f x %.2f um has aspect %.3f" $width $height [expr {$width / $height}]]
 set remaining [expr {$width * $height * (1.0 - [lindex $target_keep_out 0] * [lindex $target_keep_out 1])}]
-set used [expr {([cell_area] + [macro_area]) / $remaining}]
+set used [expr {([cell_area] - [fill_area] + [macro_area]) / $remaining}]
 judge [expr {$used >= $target_utilisation - 0.005 && $used <= $target_utilisation * (1.0 + $repair_allowance)}] \
   [format "utilisation %.3f of the area outside the keep-out lies between %.2f and %.3f" $used $target_utilisation [expr {$target_utilisation * (1.0 + $repair_allowance)}]]
 
@@ -87,9 +100,8 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [box_um [$wire getBBox]] $keep_out]} {
-    lappend shapes [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
   }
 }
 foreach bterm [$block getBTerms] {
@@ -102,6 +114,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge [expr {[llength $shapes] == 0}] "no pin, wire or grid shape in the keep-out [lrange [lsort -unique $shapes] 0 4]"
+# A routed wire's bounding box cannot be read from Tcl, so a routed database fails here
+judge [expr {![info exists routed]}] "no routed signal wire, whose place this check cannot read"
 set covered [dict create]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]

@@ -115,6 +115,10 @@ Open (each with its figure in `signoff/pending`):
   L = 2 is the smallest allowed value. The locked limit sets the planned
   count at 62,000, so the size check's bar is 93,000 and not the 62,000 that
   the limit's note gives, and the size check passes.
+- The floorplan and scan check passes on the placed database but not on
+  the final one: cells and SRAMs take 0.645 of the area outside the
+  keep-out (0.609 allowed after repair), and the check cannot read routed
+  wires or follow hold delay cells along a chain (`runs/14-timing-eco.rst`).
 - The floorplan places the E6 and L5 state SRAMs back to back and the two
   E1 state SRAMs side by side with no gap, and the kit's deck marks 1,289
   M2.b and 101 M1.b spacing errors across those shared edges, inside the
