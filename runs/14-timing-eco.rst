@@ -60,7 +60,16 @@ Every other check passed: lock, design, size, bench, structure, placement,
 crossings, equiv, grid, coverage, macros, parasitics, gatesim, corners,
 power, constrained, exceptions, sdc, routing, lvs, ir, mutants, drc, rtl
 and goals. Every failed item now stands in ``signoff/pending``, which this
-run predates, so its verdict is FAIL and not OPEN.
+run predates, so its verdict is FAIL. The failed checks alone, run again on
+the same database with the new pending list, are all open:
+
+::
+
+    OPEN  antenna      0 of 1 items passed, 101 s
+    OPEN  electrical   0 of 19 items passed, 311 s
+    OPEN  slack        31 of 39 items passed, 312 s
+    OPEN  clocks       11 of 16 items passed, 487 s
+    SIGNOFF PARTIAL tisdale_trk (not signed off): 0 passed; open: antenna, slack, clocks, electrical; ...
 
 =====================================  ===============  ===============
 figure                                 run 12           run 14 (ECO)
