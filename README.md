@@ -61,10 +61,10 @@ finding or failing test that calls for it.
 
 Sign-off figures come from the ECO's database (run 14): the RTL of commit
 b827131, the flow to GDS of commit 93d9311 on the tree of run 09, the ECO
-stage of commit 32eabd2, and `signoff run` with the configuration of the
-commit that added run 14's record. Synthesis and placement figures come
-from commit 6fbed89. The run records in `runs/` name the commit of each run, and
-`runs/README.rst` holds the table of runs.
+stage of commit 32eabd2, and `signoff run` with the configuration of commit
+6c1dd46. Synthesis and placement figures come from commit 6fbed89. The run
+records in `runs/` name the commit of each run, and `runs/README.rst` holds
+the table of runs.
 
 ## What is closed and what is open
 
