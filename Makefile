@@ -19,6 +19,9 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/c
 SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
+# Database that the checks read
+DB ?= $(OUT)/4_place.odb
+
 all: place
 
 # Stage targets
@@ -137,8 +140,8 @@ bench:
 early: $(OUT)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb
 
-check-floorplan: $(OUT)/4_place.odb
-	OUT=$(OUT) THREADS=$(THREADS) $(OPENROAD) scripts/check_floorplan.tcl | tee $(OUT)/logs/check_floorplan.log
+check-floorplan: $(DB)
+	OUT=$(OUT) DB=$(DB) THREADS=$(THREADS) $(OPENROAD) scripts/check_floorplan.tcl | tee $(OUT)/logs/check_floorplan.log
 
 # Show that the check fails on a placed design with an SRAM moved into the keep-out
 check-floorplan-bad: $(OUT)/4_place.odb
@@ -167,7 +170,6 @@ picture: $(OUT)/4_place.odb
 	  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # Scan, reset and clock-gating checks on a stage's database
-DB ?= $(OUT)/4_place.odb
 .PHONY: scan-flush scan-flush-bad reset-check reset-check-bad gating gating-bad
 
 scan-flush: $(DB)
@@ -250,3 +252,6 @@ signoff: $(OUT)/6_final.odb $(OUT)/6_final.gds
 own-checks: $(OUT)/6_1_eco.odb $(OUT)/6_1_eco.spef
 	$(MAKE) scan-flush scan-flush-bad reset-check gating DB=$(OUT)/6_1_eco.odb
 	$(MAKE) power DB=$(OUT)/6_1_eco.odb SPEF=$(OUT)/6_1_eco.spef POWER_OUT=$(OUT)/power
+
+# Fault coverage, scan description and unit pictures
+include faultsim.mk pictures.mk

@@ -6,7 +6,9 @@ source flow/tisdale_trk/setup.tcl
 set target_aspect 1.4
 set target_keep_out {0.2 0.3}
 set target_utilisation 0.53
-# Share of cell area that repair and tie cells may add after scan synthesis sized the outline
+# Share of the standard-cell area that sized the outline which repair, the clock tree and tie cells may add
+# The specification gives only the starting utilization, so this margin is the floorplan's own. It applies to
+# the cells and not to the SRAMs, whose area stays the same.
 set repair_allowance 0.15
 set target_pin_front 60.0
 set target_chains {core_clk 7 ring_clk 1}
@@ -52,7 +54,7 @@ proc fill_area {} {
   return [expr {$area / double([$block getDbUnitsPerMicron]) ** 2}]
 }
 
-# Read the placed design
+# Read the design of any stage
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$out/4_place.odb"}]
 puts "checking $database"
 read_views
@@ -75,13 +77,123 @@ judge [expr {[lsort $pin_layers] eq {Metal2 Metal3}}] "pin layers $pin_layers ar
 puts "\noutline"
 judge [expr {abs($width / $height - $target_aspect) < 0.005}] [format "outline %.2f x %.2f um has aspect %.3f" $width $height [expr {$width / $height}]]
 set remaining [expr {$width * $height * (1.0 - [lindex $target_keep_out 0] * [lindex $target_keep_out 1])}]
-set used [expr {([cell_area] - [fill_area] + [macro_area]) / $remaining}]
-judge [expr {$used >= $target_utilisation - 0.005 && $used <= $target_utilisation * (1.0 + $repair_allowance)}] \
-  [format "utilisation %.3f of the area outside the keep-out lies between %.2f and %.3f" $used $target_utilisation [expr {$target_utilisation * (1.0 + $repair_allowance)}]]
+set cells [expr {[cell_area] - [fill_area]}]
+set used [expr {($cells + [macro_area]) / $remaining}]
+set sized_cells [expr {$target_utilisation * $remaining - [macro_area]}]
+set limit [expr {($sized_cells * (1.0 + $repair_allowance) + [macro_area]) / $remaining}]
+puts [format "standard cells %.0f um2 without fill, %.0f um2 when the outline was sized, SRAMs %.0f um2" $cells $sized_cells [macro_area]]
+judge [expr {$used >= $target_utilisation - 0.005 && $used <= $limit}] \
+  [format "utilisation %.3f of the area outside the keep-out lies between %.2f and %.3f" $used $target_utilisation $limit]
+
+# Decode a routed wire into shapes, each a kind, a layer and a box in database units
+# A segment without an explicit extension reaches half its width past each end, as in DEF. Patches are read
+# from the wire's raw entries, because the decoder returns their corners through reference arguments that Tcl
+# cannot pass. Junctions, shorts and virtual wires are counted as unread, so that the check fails on them.
+proc wire_shapes {wire} {
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set shapes {}
+  set start 0
+  set raw 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_PATH} {
+      set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      set layer [$layer getName]
+      set start 1
+      set last {}
+    } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+      set width [[$decoder getRule] getWidth]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$opcode == $::odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        set extension [expr {$width / 2}]
+      } else {
+        lassign [$decoder getPoint_ext] x y extension
+      }
+      if {!$start} {
+        incr ::unread_opcodes
+      } elseif {[llength $last]} {
+        lassign $last x0 y0 extension0
+        set reach [expr {max($extension, $extension0)}]
+        set half [expr {$width / 2}]
+        if {$y == $y0} {
+          lappend shapes [list segment $layer [expr {min($x, $x0) - $reach}] [expr {$y - $half}] [expr {max($x, $x0) + $reach}] [expr {$y + $half}]]
+        } else {
+          lappend shapes [list segment $layer [expr {$x - $half}] [expr {min($y, $y0) - $reach}] [expr {$x + $half}] [expr {max($y, $y0) + $reach}]]
+        }
+      }
+      set last [list $x $y $extension]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      lassign $last x y
+      foreach box [$via getBoxes] {
+        set via_layer [$box getTechLayer]
+        if {[$via_layer getType] eq "ROUTING"} {
+          lappend shapes [list via [$via_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+      set layer [[$decoder getLayer] getName]
+      set width [[$decoder getLayer] getWidth]
+      set last [list $x $y [expr {$width / 2}]]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      while {$raw < [$wire length] && ([$wire getOpcode $raw] & 0x1f) != 14} {
+        incr raw
+      }
+      if {$raw + 3 >= [$wire length]} {
+        incr ::unread_opcodes
+        continue
+      }
+      set corners [lmap index [list $raw [incr raw] [incr raw] [incr raw]] {$wire getData $index}]
+      lassign $last x y
+      lassign $corners x1 y1 x2 y2
+      lappend shapes [list patch $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    } elseif {$opcode ni [list $::odb::dbWireDecoder_ITERM $::odb::dbWireDecoder_BTERM]} {
+      incr ::unread_opcodes
+    }
+  }
+  return $shapes
+}
+
+# Read the routed signal wires once, for the keep-out and the layers
+puts "\nrouted wires"
+set keep_out [list 0 [expr {(1.0 - [lindex $target_keep_out 1]) * $height}] [expr {[lindex $target_keep_out 0] * $width}] $height]
+set keep_out_dbu [lmap value $keep_out {ord::microns_to_dbu $value}]
+lassign $keep_out_dbu keep_x1 keep_y1 keep_x2 keep_y2
+set wire_decoder [odb::dbWireDecoder]
+set unread_opcodes 0
+set routed_nets 0
+set routed_shapes 0
+set wires_in_keep_out {}
+set layer_use [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  foreach shape [wire_shapes $wire] {
+    lassign $shape kind layer x1 y1 x2 y2
+    incr routed_shapes
+    dict incr layer_use "$kind $layer"
+    if {![dict exists $layer_use "$kind $layer net"]} {
+      dict set layer_use "$kind $layer net" [$net getName]
+    }
+    if {$x1 < $keep_x2 && $keep_x1 < $x2 && $y1 < $keep_y2 && $keep_y1 < $y2} {
+      lappend wires_in_keep_out [$net getName]
+    }
+  }
+}
+foreach key [lsort [dict keys $layer_use]] {
+  if {![string match "* net" $key]} {
+    puts [format "  %-16s %9d shapes" $key [dict get $layer_use $key]]
+  }
+}
+judge [expr {$unread_opcodes == 0 && ($routed_nets == 0 || $routed_shapes > 0)}] \
+  "routed signal wires read: $routed_nets nets, $routed_shapes shapes, $unread_opcodes entries unread"
 
 # Check that the keep-out holds no cell, macro, row, pin or wire
 puts "\nkeep-out"
-set keep_out [list 0 [expr {(1.0 - [lindex $target_keep_out 1]) * $height}] [expr {[lindex $target_keep_out 0] * $width}] $height]
 set inside {}
 foreach inst [$block getInsts] {
   if {[overlaps [box_um [$inst getBBox]] $keep_out]} {
@@ -100,10 +212,8 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-  }
 }
+lappend shapes {*}$wires_in_keep_out
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
@@ -114,8 +224,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge [expr {[llength $shapes] == 0}] "no pin, wire or grid shape in the keep-out [lrange [lsort -unique $shapes] 0 4]"
-# A routed wire's bounding box cannot be read from Tcl, so a routed database fails here
-judge [expr {![info exists routed]}] "no routed signal wire, whose place this check cannot read"
 set covered [dict create]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -251,11 +359,36 @@ foreach level [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]] {
   lappend range [expr {$layer eq "NULL" ? "unset" : [$layer getName]}]
 }
 judge [expr {$range eq $target_layers}] "signal routing layers [join $range { to }] are [join $target_layers { to }]"
+
+# Hold routed segments and patches to the signal layers, and vias to Metal1 pins at the lowest
+set signal_levels [lmap name {Metal2 Metal3 Metal4 Metal5} {[[ord::get_db_tech] findLayer $name] getRoutingLevel}]
+set wrong {}
 set top {}
+foreach key [dict keys $layer_use "* net"] {
+  lassign $key kind layer
+  set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+  set lowest [expr {$kind eq "via" ? 1 : [lindex $signal_levels 0]}]
+  if {$level < $lowest || $level > [lindex $signal_levels end]} {
+    lappend wrong "$kind on $layer ([dict get $layer_use $key])"
+  }
+  if {$layer eq "TopMetal2"} {
+    lappend top [dict get $layer_use $key]
+  }
+}
+judge [expr {[llength $wrong] == 0}] "routed signal segments and patches on Metal2 to Metal5, vias from Metal1 to Metal5 [join $wrong {, }]"
+
+# Check TopMetal2 in the grid and in the routed wires
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+      if {![$box isVia]} {
+        set layer [$box getTechLayer]
+      } elseif {[$box getTechVia] ne "NULL"} {
+        set layer [[$box getTechVia] getTopLayer]
+      } else {
+        set layer [[$box getBlockVia] getTopLayer]
+      }
+      if {[$layer getName] eq "TopMetal2"} {
         lappend top [$net getName]
       }
     }
@@ -283,7 +416,7 @@ foreach inst [$block getInsts] {
 judge [expr {[llength $loose] == 0}] "every scan flip-flop and clock gate takes scan_en [lrange $loose 0 4]"
 set clocks [flop_clocks]
 
-# Follow a net through buffers and inverters to the scan inputs and ports that it reaches
+# Follow a net through buffers, hold delay cells and inverters to the scan inputs and ports that it reaches
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -303,7 +436,7 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" && [dict exists $::scan_flops $inst]} {
         lappend found [list flop $inst]
-      } elseif {[regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -349,6 +482,6 @@ judge [expr {$left == 0}] "every scan flip-flop is on a chain ($left left out)"
 # Report the result
 puts ""
 if {[llength $failures]} {
-  error "floorplan check failed: [llength $failures] findings"
+  error "floorplan check failed on $database: [llength $failures] findings"
 }
-puts "floorplan check passed"
+puts "floorplan check passed on $database"
