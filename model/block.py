@@ -128,6 +128,7 @@ class Record:
     beats: list
     present: tuple
     state: tuple
+    started: int = 0
 
 
 @dataclass
@@ -537,7 +538,7 @@ class BlockModel:
                   | missing << 13 | lost << 10 | int(overrun) << 9 | self.sequence & 0xFF)
         tau, iono, theta, dopp = new_state
         beats = [header, iono << 32 | tau, dopp << 32 | theta] + [x & 0xFFFFFFFFFFFFFFFF for x in outputs]
-        self.records.append(Record(cycle, c, entry.block, beats, present, new_state))
+        self.records.append(Record(cycle, c, entry.block, beats, present, new_state, channel.update_start))
         self.sequence += 1
         self.updates.append((cycle, c, entry.block, present, new_state))
 
@@ -739,4 +740,9 @@ def record_lines(records):
     for record in records:
         lines.extend(f"{beat:016x}" for beat in record.beats)
     return lines
+
+
+def update_start_lines(records):
+    """Cycle at which each record's update starts, after its last dump notice or the timeout."""
+    return [f"{record.started:08x}" for record in records]
 

@@ -14,7 +14,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import registers as reg
-from model.block import BURST_CYCLES, NOTICE_DELAY, RING_LANDING, CodeStall, record_lines
+from model.block import BURST_CYCLES, NOTICE_DELAY, RING_LANDING, CodeStall, record_lines, update_start_lines
 from model.lane import BANDS, BAND_NAMES, E1, E6
 from model.scenario import READ_PITCH, WRITE_PITCH, Scenario, Track
 from model.signal import SEQUENCE_LENGTH, Satellite, chip_words
@@ -571,6 +571,7 @@ def write_case(folder, scenario, transactions, model):
         ring.extend(f"{value:08x}" for value in transaction.lines())
     write_lines(os.path.join(folder, "ring.hex"), ring)
     write_lines(os.path.join(folder, "records.hex"), record_lines(records))
+    write_lines(os.path.join(folder, "update_start.hex"), update_start_lines(records))
     stall = scenario.code_stall
     if stall.length:
         write_lines(os.path.join(folder, "code_stall.hex"), [f"{stall.start:08x}", f"{stall.length:08x}"])

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Top-level testbench: build once with Verilator, then run the named cases
 #   scripts/bench.sh [case ...]      (default: every case of design.json)
-# OUT chooses the build folder (default build/bench), RTL_DIR the RTL (default rtl).
+# OUT chooses the build folder (default build/bench), RTL_DIR the RTL (default rtl),
+# JOBS the build threads (default 4).
 
 set -e
 cd "$(dirname "$0")/.."
@@ -14,7 +15,7 @@ mkdir -p "$out"
 # The file list follows rtl/files.f, taken from RTL_DIR
 files=$(sed -e 's/#.*//' rtl/files.f | sed -e "s|^rtl/|$rtl/|")
 echo "bench: building in $out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps \
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps \
   +define+FUNCTIONAL \
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \

@@ -12,6 +12,7 @@ module tisdale_trk_tb;
   localparam int RING_LINES = 4096;
   localparam int RECORD_BEATS = 6;
   localparam int RECORD_LINES = 6144;
+  localparam int RECORD_MAX = RECORD_LINES / RECORD_BEATS;
 
   // Positions in params.hex
   localparam int P_CYCLES = 0;
@@ -46,6 +47,15 @@ module tisdale_trk_tb;
   localparam int LINGER_CYCLES = 500;
   localparam longint WATCHDOG_CYCLES = 60000;
   localparam longint PROGRESS_CYCLES = 5000;
+
+  // Record timing. The model's event cycles are nominal, and its case
+  // generator keeps competing events at least MODEL_GUARD cycles apart, so a
+  // dump may land that far from the model's cycle. The combine then takes at
+  // most COMBINE_LIMIT cycles, the record is offered one cycle after it, and
+  // the header is in the output register one cycle after that.
+  localparam longint MODEL_GUARD = 40;
+  localparam longint COMBINE_LIMIT = 48;
+  localparam longint OFFER_CYCLES = 2;
 
   // Ring frames and registers
   localparam logic [7:0] NODE_ADDRESS = 8'h54;
@@ -148,6 +158,7 @@ module tisdale_trk_tb;
   logic [31:0] chip_base [64];
   logic [31:0] ring_script [RING_LINES];
   logic [63:0] expected [RECORD_LINES];
+  logic [31:0] update_start [RECORD_MAX];
   int record_count;
   int ring_count;
   logic [31:0] code_stall [2];
@@ -181,6 +192,10 @@ module tisdale_trk_tb;
   int records_lost = 0;
   int risk_end = 0;
   logic after_core_reset = 1'b0;
+  longint header_cycle = 0;
+  logic header_queued = 1'b0;
+  longint last_beat_edge = -1;
+  int records_mistimed = 0;
   logic beat_held = 1'b0;
   logic [63:0] held_data;
   logic held_last;
@@ -315,6 +330,8 @@ module tisdale_trk_tb;
       ring_script[n] = MISSING;
     for (int n = 0; n < RECORD_LINES; n++)
       expected[n] = {2{MISSING}};
+    for (int n = 0; n < RECORD_MAX; n++)
+      update_start[n] = MISSING;
 
     $readmemh($sformatf("%s/params.hex", case_dir), params);
     $readmemh($sformatf("%s/stream_e1.hex", case_dir), stream_e1);
@@ -324,6 +341,15 @@ module tisdale_trk_tb;
     $readmemh($sformatf("%s/chip_base.hex", case_dir), chip_base);
     $readmemh($sformatf("%s/ring.hex", case_dir), ring_script);
     $readmemh($sformatf("%s/records.hex", case_dir), expected);
+
+    // Read the model's update start of every record, which times its check
+    file = $fopen($sformatf("%s/update_start.hex", case_dir), "r");
+    if (file == 0) begin
+      fail($sformatf("%s/update_start.hex is missing, so record timing cannot be checked", case_dir));
+    end else begin
+      $fclose(file);
+      $readmemh($sformatf("%s/update_start.hex", case_dir), update_start);
+    end
 
     // Read the optional code generator stall (start cycle and length)
     code_stall[0] = 32'h0;
@@ -361,6 +387,9 @@ module tisdale_trk_tb;
     end
     if (params[P_RECORDS] != MISSING && params[P_RECORDS] != 0 && expected[RECORD_BEATS * (params[P_RECORDS] - 1)] == {2{MISSING}})
       fail("records.hex is shorter than params.hex says");
+    if (params[P_RECORDS] != MISSING && params[P_RECORDS] != 0 && params[P_RECORDS] <= RECORD_MAX
+        && update_start[params[P_RECORDS] - 1] == MISSING)
+      fail("update_start.hex is shorter than params.hex says");
     if (params[P_RING_COUNT] != MISSING && params[P_RING_COUNT] != 0 && ring_script[4 * (params[P_RING_COUNT] - 1)] == MISSING)
       fail("ring.hex is shorter than params.hex says");
     if (errors != 0) begin
@@ -670,6 +699,20 @@ module tisdale_trk_tb;
     after_core_reset = 1'b1;
   endfunction
 
+  // Check that the header came within its window around the model's update
+  // start. A header that waited behind the record before it left as soon as
+  // the stream allowed, so only its earliest cycle is checked.
+  function automatic void check_record_timing(input int index, input logic [63:0] header);
+    longint start = longint'(update_start[index]);
+    longint earliest = start - MODEL_GUARD;
+    longint latest = start + MODEL_GUARD + COMBINE_LIMIT + OFFER_CYCLES;
+    if (header_cycle < earliest || (header_cycle > latest && !header_queued)) begin
+      records_mistimed++;
+      fail($sformatf("record %0d (channel %0d, block %0d) reached the stream at cycle %0d, outside cycles %0d to %0d around the model's update start at %0d",
+                     index, header[39:32], header[31:16], header_cycle, earliest, latest, start));
+    end
+  endfunction
+
   function automatic void finish_record();
     int beat_error = -1;
     int length = beat_count;
@@ -724,10 +767,12 @@ module tisdale_trk_tb;
     if (length != RECORD_BEATS && beat_error < 0)
       beat_error = RECORD_BEATS;
 
+    check_record_timing(record_index, header);
     if (beat_error < 0) begin
       records_matched++;
-      $display("bench: cycle %0d, record %0d matched (channel %0d, block %0d, sequence %0d)",
-               cycle, record_index, header[39:32], header[31:16], header[7:0]);
+      $display("bench: cycle %0d, record %0d matched (channel %0d, block %0d, sequence %0d), header at cycle %0d, %0d after the model's update start%s",
+               cycle, record_index, header[39:32], header[31:16], header[7:0], header_cycle,
+               header_cycle - longint'(update_start[record_index]), header_queued ? ", queued" : "");
     end else begin
       records_wrong++;
       fail($sformatf("record %0d differs at beat %0d (channel %0d, block %0d, sequence %0d, %0d beats)",
@@ -783,7 +828,16 @@ module tisdale_trk_tb;
       return;
     end
 
+    // Note the cycle in which a header reaches the output register, and
+    // whether it came in the edge that took the last beat of the record before
+    if (m_axis_tvalid && !reset_now && beat_count == 0 && !beat_held) begin
+      header_cycle = cycle;
+      header_queued = cycle == last_beat_edge;
+    end
+
     fire = m_axis_tvalid && m_axis_tready && !reset_now;
+    if (fire && m_axis_tlast)
+      last_beat_edge = cycle + 1;
     if (fire)
       take_beat(m_axis_tdata, m_axis_tlast);
     beat_held = m_axis_tvalid && !m_axis_tready && !reset_now;
@@ -1319,8 +1373,8 @@ module tisdale_trk_tb;
                      missing, header[39:32], header[31:16], header[7:0]));
     end
 
-    $display("bench: records %0d matched, %0d wrong, %0d extra, %0d lost to reset, of %0d expected",
-             records_matched, records_wrong, records_extra, records_lost, record_count);
+    $display("bench: records %0d matched, %0d wrong, %0d extra, %0d lost to reset, %0d outside their time window, of %0d expected",
+             records_matched, records_wrong, records_extra, records_lost, records_mistimed, record_count);
     $display("bench: ring reads %0d matched, %0d wrong, %0d transactions failed", reads_matched, reads_wrong, ring_failures);
     $display("bench: code generator %0d requests, %0d responses", code_requests, code_responses);
     if (errors == 0)
