@@ -126,13 +126,20 @@ fi
 for run in $runs; do
   [ -s "$activity/$run.saif" ] || stop "activity file $activity/$run.saif is missing or empty"
   progress "reporting power of run $run"
-  rm -f "$out/$run.power"
+  rm -f "$out/$run.power" "$out/$run.cells"
   DB=$db SPEF=$spef RUN=$run SAIF=$activity/$run.saif RESULT=$out/$run.power OUT=$out THREADS=4 timeout 1800 \
     openroad -exit -no_init -threads 4 scripts/power_report.tcl > "$out/$run.power.log" 2>&1
   status=$?
   grep -E '^\[|activity annotates|clock port|no clock tree|^run ' "$out/$run.power.log" | grep -v '^\[INFO' | sed 's/^/  /'
   [ $status = 0 ] && [ -f "$out/$run.power" ] || { grep -m 3 '^Error' "$out/$run.power.log"; stop "power of run $run not reported, see $out/$run.power.log"; }
 done
+
+# Split each run's power by unit and class
+progress "splitting power by unit and class"
+rm -f "$out/units.txt"
+"$PYTHON_EXE" scripts/power_units.py "$out" $runs > "$out/units.log" 2>&1
+units_status=$?
+cat "$out/units.log"
 
 # Compare each run with the workload
 {
@@ -167,6 +174,12 @@ done
 # Refuse a verdict on activity from runs that went wrong on the netlist
 if [ -n "${bench_failures:-}" ]; then
   echo "testbench errors on the netlist in run(s)$bench_failures, so their activity is not that of the intended traffic" >> "$out/summary.txt"
+  verdict=FAIL
+fi
+
+# Refuse a verdict on power that the units do not add up to
+if [ $units_status != 0 ]; then
+  echo "power by unit not reported or not adding up to the totals, see $out/units.log" >> "$out/summary.txt"
   verdict=FAIL
 fi
 echo "POWER $verdict" >> "$out/summary.txt"

@@ -112,6 +112,71 @@ set clock_network [lindex $design 15]
 report_power -digits 4 > [file rootname $result].report.txt
 step "reported power of run $run"
 
+# Write the class and power of every cell, and the pins of every signal net, for the split by unit
+# A cell counts as a clock cell when all its outputs lie in the clock network, which is how the report
+# forms its clock group. Cells without signal pins (fill) are left out.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set cells [open [file rootname $result].cells w]
+puts $cells "# cell NAME MASTER CLASS INTERNAL SWITCHING LEAKAGE (W), net NAME INSTANCE PIN ..., output MASTER PIN"
+set written 0
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set pins [get_pins -of_objects $cell]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set outputs 0
+  set clock_outputs 0
+  foreach pin $pins {
+    if {[get_property $pin direction] eq "output"} {
+      incr outputs
+      if {[sta::is_clock $pin]} {
+        incr clock_outputs
+      }
+    }
+  }
+  if {$name in $sram_names} {
+    set class sram
+  } elseif {$outputs && $clock_outputs == $outputs} {
+    set class clock
+  } elseif {[dict exists $registers $name]} {
+    set class register
+  } else {
+    set class logic
+  }
+  lassign [sta::instance_power $cell $scene] cell_internal cell_switching cell_leakage
+  puts $cells [format "cell %s %s %s %.6e %.6e %.6e" $name [get_property $cell ref_name] $class \
+    $cell_internal $cell_switching $cell_leakage]
+  incr written
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set line "net [$net getName]"
+  foreach iterm [$net getITerms] {
+    append line " [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    append line " PIN [$bterm getName]"
+  }
+  puts $cells $line
+}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+        puts $cells "output [$master getName] [$mterm getName]"
+      }
+    }
+  }
+}
+close $cells
+step "wrote the power of $written cells and the nets to [file rootname $result].cells"
+
 # Estimate the clock nets that ports drive, which no cell's power includes
 # Before the clock tree each clock port drives its gates and ungated flip-flops directly.
 set port_clocks {}

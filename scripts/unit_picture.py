@@ -8,21 +8,10 @@ from collections import Counter, defaultdict
 import klayout.db as db
 import klayout.lay as lay
 
+from unit_map import from_design, gate_units, named_units, spread_units, units
+
 definition, stage, units_picture, gates_picture, *lef_files = sys.argv[1:]
 
-# Units by the top level of the instance name, in legend order
-units = [
-    ("E1 lanes", r"u_lane_e1_\d+", 0x1F5FBF),
-    ("E6 lanes", r"u_lane_e6_\d+", 0x2CA02C),
-    ("L5 lanes", r"u_lane_l5_\d+", 0x8E44C8),
-    ("combiner", r"u_combiner", 0xD62728),
-    ("measurement FIFO", r"u_meas_out", 0xFF8C1A),
-    ("registers, ring node", r"u_regs|u_cfg_cdc|u_ring_node", 0x8C564B),
-    ("code port", r"u_code_port", 0xE85AAD),
-    ("sample inputs, resets", r"u_sample_\w+|u_core_reset|u_ring_reset", 0xB5B51A),
-    ("ring ports", r"u_ring_port_\w+|u_ring_(e1|e6|l5)", 0x17BECF),
-    ("state ports", r"u_state_port_\w+|u_state_(e6|l5|e1_a|e1_b)", 0x0B6E6E),
-]
 grey = 0xB4B4B4
 pale = 0xE2E2E2
 sram_colour = 0x28284A
@@ -78,67 +67,16 @@ for statement in nets.split("\n    - ")[1:]:
 del text, components, nets
 print(f"read {len(instances)} instances without fill and {len(members)} nets")
 
-# Give each named instance its unit
-patterns = [re.compile(pattern) for _, pattern, _ in units]
-unit_of = {}
-for name in instances:
-    top = name.split(".", 1)[0]
-    for index, pattern in enumerate(patterns):
-        if pattern.fullmatch(top):
-            unit_of[name] = index
-            break
-named = dict(unit_of)
+# Give each named instance its unit, and spread the units to the unnamed logic
+masters = {name: master for name, (master, _) in instances.items()}
+named = named_units(instances)
+unit_of = spread_units(named, instances, members)
 print(f"{len(named)} instances carry a unit in their name")
-
-# Spread the units to the unnamed logic through signal nets, wave by wave from the named instances
-# Clock nets, scan links and nets of more than 32 pins are left out, because they cross units.
-clock_nets = {net for net, pins in members.items() if any(pin in ("CLK", "GCLK") for _, pin in pins)}
-links = defaultdict(list)
-for net, pins in members.items():
-    if net in clock_nets or len(pins) > 32:
-        continue
-    cells = [inst for inst, pin in pins if inst != "PIN" and inst in instances and pin not in ("SCD", "SCE")]
-    for inst in cells:
-        links[inst].append(cells)
-frontier = list(unit_of)
-while frontier:
-    votes = defaultdict(Counter)
-    for inst in frontier:
-        for cells in links[inst]:
-            for other in cells:
-                if other not in unit_of:
-                    votes[other][unit_of[inst]] += 1
-    for other, count in votes.items():
-        unit_of[other] = count.most_common(1)[0][0]
-    frontier = list(votes)
 print(f"{len(unit_of) - len(named)} unnamed instances take the unit of the logic around them")
 
-# Follow a clock net through buffers and inverters to the clock pins that it reaches, clock gates included
-def clock_loads(net):
-    found = []
-    queue = [net]
-    seen = set()
-    while queue:
-        net = queue.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for inst, pin in members.get(net, []):
-            master = instances.get(inst, ("", None))[0]
-            if pin == "CLK":
-                found.append(inst)
-                if "gcp" in master:
-                    queue += [other for other, other_pin in nets_of[inst] if other_pin == "GCLK"]
-            elif re.search(r"_(buf|inv)_", master) and pin not in outputs[master]:
-                queue += [other for other, other_pin in nets_of[inst] if other_pin in outputs[master]]
-    return found
-
 # Give each clock gate the unit that most of its named registers belong to
-gates = [name for name, (master, _) in instances.items() if "slgcp" in master]
-gate_unit = {}
-for gate in gates:
-    clocked = Counter(named[inst] for net, pin in nets_of[gate] if pin == "GCLK" for inst in clock_loads(net) if inst in named)
-    gate_unit[gate] = clocked.most_common(1)[0][0] if clocked else None
+gate_unit = gate_units(named, members, masters, nets_of, outputs)
+gates = list(gate_unit)
 print(f"{len(gates)} clock gates, {sum(unit is None for unit in gate_unit.values())} without a named register")
 
 # Find the clock root buffers, from each clock port through buffers up to the root of its tree
@@ -225,7 +163,7 @@ counts = Counter()
 for name, (master, box) in instances.items():
     if master.startswith("RM_"):
         continue
-    unit = unit_of.get(name) if re.fullmatch(r"u_.*|_\d+_", name.split(".", 1)[0]) else None
+    unit = unit_of.get(name) if from_design(name) else None
     counts[unit] += 1
     cell.shapes(background[1] if unit is None else unit_layers[unit]).insert(box)
 floorplan(cell, sram_layer, background[0], outline_layer)

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Power ratios on bad activity files
+# Power ratios on bad activity files, and power by unit on missing cells
 
 cd "$(dirname "$0")/../.."
 out=${OUT:-build/power}/bad
@@ -65,5 +65,8 @@ expect_failure wrong_run "holds the activity of run idle, not of run workload"
 mkdir -p "$out/few_nets"
 write_saif "$out/few_nets/workload.saif" workload other
 expect_failure few_nets "annotates 0.0% of standard-cell pins"
+
+# Power by unit on a whole design and on one whose cell lists lack a unit's registers
+tests/power/unit_sum.sh || status=1
 
 exit $status
