@@ -9,7 +9,8 @@ MUTANTS ?= 1
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan place cts groute route eco flow tools early check-floorplan check-floorplan-bad bench ci picture FORCE
+.PHONY: all synth scan floorplan place cts groute route eco flow tools early check-floorplan check-floorplan-bad bench ci picture \
+  bench-late-record verilator-models FORCE
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -44,14 +45,14 @@ define digest
 endef
 
 # Synthesis
-$(OUT)/1_synth.digest: $(RTL_LIST) $(RTL) flow/synth.tcl flow/lib/abc_area.script FORCE
+$(OUT)/1_synth.digest: $(RTL_LIST) $(RTL) flow/synth.tcl FORCE
 	$(call digest,LANES_PER_BAND=$(LANES_PER_BAND))
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.digest
-	DESIGN=$(DESIGN) OUT=$(OUT) LANES_PER_BAND=$(LANES_PER_BAND) PERIOD_NS=7.30 RTL_LIST=$(RTL_LIST) \
+	DESIGN=$(DESIGN) OUT=$(OUT) LANES_PER_BAND=$(LANES_PER_BAND) ABC_DELAY_NS=4.40 RTL_LIST=$(RTL_LIST) \
 	CELL_LIB=$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	MACRO_LIBS="$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
-	DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" ABC_SCRIPT=flow/lib/abc_area.script \
+	DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	TMPDIR=/tmp yosys -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
 
 # Scan replacement
@@ -136,6 +137,14 @@ tools:
 
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+# Show that the bench fails on a copy of the RTL that delays every record by 40 cycles
+bench-late-record:
+	OUT=$(OUT)/bench_late_record tb/late_record.sh
+
+# Show on two small netlists that the kit's flip-flop primitive fails in Verilator and a nonblocking model passes
+verilator-models:
+	OUT=$(abspath $(OUT))/verilator_models tests/cases/verilator_models/run.sh
 
 early: $(OUT)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/4_place.odb
@@ -254,4 +263,4 @@ own-checks: $(OUT)/6_1_eco.odb $(OUT)/6_1_eco.spef
 	$(MAKE) power DB=$(OUT)/6_1_eco.odb SPEF=$(OUT)/6_1_eco.spef POWER_OUT=$(OUT)/power
 
 # Fault coverage, scan description and unit pictures
-include faultsim.mk pictures.mk
+include faultsim.mk pictures.mk handoff.mk

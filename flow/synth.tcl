@@ -6,7 +6,7 @@ set top $::env(DESIGN)
 set out $::env(OUT)
 set lanes $::env(LANES_PER_BAND)
 set cell_lib $::env(CELL_LIB)
-set period_ps [expr {round($::env(PERIOD_NS) * 1000)}]
+set delay_ps [expr {round($::env(ABC_DELAY_NS) * 1000)}]
 set dont_use {}
 foreach cell $::env(DONT_USE) {
   lappend dont_use -dont_use $cell
@@ -31,11 +31,13 @@ synth -top $top -flatten -run :fine
 
 # Map the logic to generic gates, with Han-Carlson carry trees
 # The default Brent-Kung trees came out of ABC as chains about 50 gates deep, which missed the period by
-# up to 0.9 ns after placement. Kogge-Stone trees met it too, but for 3,400 more cells.
+# up to 0.9 ns after placement. Kogge-Stone trees met it too, but for 3,400 more cells. The generic ABC
+# pass of synth stays off, because it collapsed the trees into carry chains before the mapping to cells:
+# a 56-bit accumulator took 4.3 ns with it and 2.3 ns without.
 techmap -map +/techmap.v -map +/choices/han-carlson.v
-synth -top $top -run fine:check
+synth -top $top -run fine:check -noabc
 
-# Add fine clock gates below the unit gates
+# Add fine clock gates, which the scan stage lifts from below the unit gates onto the root clock
 # The test enable is tied low here and moved to scan_en when the flops are replaced.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
 
@@ -47,10 +49,14 @@ opt -purge
 dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 
-# Map with the area script, which meets the period on this kit with fewer cells
+# Map against a delay target of 60% of the period, leaving the rest for wires, the tree's skew and setup
 puts "mapping to cells"
 setundef -zero
-abc -liberty $cell_lib {*}$dont_use -D $period_ps -script $::env(ABC_SCRIPT)
+abc -liberty $cell_lib {*}$dont_use -D $delay_ps -script "+strash;dch;map,{D};topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
+
+# Name each lane's logic cells, so that reports by unit can tell the lanes apart
+# Flattening then prefixes every cell with its lane's instance name.
+yosys rename -enumerate -pattern logic_% A:keep_hierarchy c:* %i
 
 # Flatten the lanes, keeping register names
 setattr -mod -unset keep_hierarchy *

@@ -273,11 +273,28 @@ if {[dict size $boxes] == 7} {
   lassign [dict get $boxes u_state_e6] m6_x1 m6_y1 m6_x2 m6_y2
   lassign [dict get $boxes u_state_l5] m5_x1 m5_y1 m5_x2 m5_y2
   judge [expr {abs(($m6_x1 + $m6_x2) / 2.0 - $width / 2.0) < 1.0 && abs(($m5_x1 + $m5_x2) / 2.0 - $width / 2.0) < 1.0}] "E6 and L5 state SRAMs centred at half the width"
-  judge [expr {abs($m6_y1 - $m5_y2) < 1e-3}] "E6 state SRAM back to back over the L5 one"
+  judge [expr {abs($m6_x1 - $m5_x1) < 1e-3 && $m6_y1 >= $m5_y2 - 1e-3}] "E6 state SRAM over the L5 one"
   lassign [dict get $boxes u_state_e1_a] a_x1 a_y1 a_x2 a_y2
   lassign [dict get $boxes u_state_e1_b] b_x1 b_y1 b_x2 b_y2
   judge [expr {$a_y1 <= $core_y1 + 1e-3 && $b_y1 <= $core_y1 + 1e-3}] "E1 state SRAMs on the south edge"
   judge [expr {$m5_y1 > $a_y2 && $e1_y1 > $m6_y2}] "middle pair between the south row and the north row"
+  set closest {}
+  foreach {name box} $boxes {
+    foreach {other other_box} $boxes {
+      if {[string compare $name $other] >= 0} {
+        continue
+      }
+      lassign $box x1 y1 x2 y2
+      lassign $other_box u1 v1 u2 v2
+      set gap [expr {max($u1 - $x2, $x1 - $u2, $v1 - $y2, $y1 - $v2)}]
+      if {$closest eq "" || $gap < [lindex $closest 0]} {
+        set closest [list $gap $name $other]
+      }
+    }
+  }
+  lassign $closest gap name other
+  judge [expr {$gap >= 2 * $sram_halo - 1e-3}] [format "no two SRAMs closer than a halo on each side (%.0f um): %s and %s are %.2f um apart" \
+    [expr {2 * $sram_halo}] $name $other $gap]
   dict for {name box} $boxes {
     lassign $box x1 y1 x2 y2
     set depth [expr {$sram_halo + $target_pin_front}]

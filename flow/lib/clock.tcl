@@ -142,3 +142,105 @@ proc report_macro_clocks {corner file} {
   }
   close $report
 }
+
+# Walk every clock tree from its port, with each net's driver, sinks and span
+# The result maps each net to its driving cell, level, sink count and half-perimeter in um.
+proc clock_nets {ports} {
+  set block [ord::get_db_block]
+  set units [[$block getTech] getDbUnitsPerMicron]
+  set found {}
+  foreach port $ports {
+    set front [list [list [[$block findBTerm $port] getNet] $port 0]]
+    while {[llength $front]} {
+      set next {}
+      foreach entry $front {
+        lassign $entry net driver level
+        set box [odb::newSetFromRect 0 0 0 0]
+        set xs {}
+        set ys {}
+        set sinks 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          incr sinks
+          lassign [$iterm getAvgXY] ok x y
+          lappend xs $x
+          lappend ys $y
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {_(buf|inv|slgcp|lgcp)_} $master]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [list [$output getNet] $master [expr {$level + 1}]]
+              }
+            }
+          }
+        }
+        set span 0.0
+        if {[llength $xs]} {
+          set xs [lsort -integer $xs]
+          set ys [lsort -integer $ys]
+          set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $units}]
+        }
+        dict set found [$net getName] [list $driver $level $sinks $span]
+      }
+      set front $next
+    }
+  }
+  return $found
+}
+
+# Report the built tree: latency and skew by gate depth, buffers by kind, the widest leaf nets
+proc report_clock_tree {corner file} {
+  sta::worst_slack -max
+  set report [open $file w]
+  puts $report "latency at the $corner corner by clock and clock gates passed (ns)"
+  puts $report [format "%-10s %6s %7s %8s %8s %8s %8s" clock gates flops min mean max skew]
+  set groups {}
+  dict for {inst source} [flop_clocks] {
+    dict lappend groups $source "[$inst getName]/CLK"
+  }
+  foreach key [lsort [dict keys $groups]] {
+    set arrivals {}
+    foreach pin [dict get $groups $key] {
+      lappend arrivals [mean_arrival [list $pin] $corner]
+    }
+    set arrivals [lsort -real $arrivals]
+    set total 0.0
+    foreach value $arrivals {
+      set total [expr {$total + $value}]
+    }
+    lassign $key clock gates
+    puts $report [format "%-10s %6d %7d %8.3f %8.3f %8.3f %8.3f" $clock $gates [llength $arrivals] [lindex $arrivals 0] \
+      [expr {$total / [llength $arrivals]}] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  }
+  set nets [clock_nets [dict keys $::clock_ports]]
+  set kinds {}
+  set levels 0
+  dict for {net entry} $nets {
+    lassign $entry driver level
+    dict incr kinds $driver
+    set levels [expr {max($levels, $level)}]
+  }
+  puts $report "\ncells driving clock nets, by kind"
+  dict for {kind count} $kinds {
+    puts $report [format "%-20s %6d" $kind $count]
+  }
+  puts $report "deepest net: $levels cells below the port"
+  puts $report "\nclock nets with the widest span"
+  puts $report [format "%-50s %-18s %6s %6s %9s" net driver level sinks span_um]
+  set ranked [lsort -real -decreasing -index 4 [lmap {net entry} $nets {list $net {*}$entry}]]
+  foreach entry [lrange $ranked 0 19] {
+    puts $report [format "%-50s %-18s %6d %6d %9.1f" {*}$entry]
+  }
+  set over 0
+  foreach entry $ranked {
+    if {[lindex $entry 3] > 8} {
+      incr over
+    }
+  }
+  puts $report "\nclock nets with more than 8 sinks: $over"
+  close $report
+  puts "wrote $file"
+}

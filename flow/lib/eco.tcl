@@ -7,6 +7,7 @@ proc eco_load {stage spef_folder} {
   read_db $::out/$stage.odb
   read_constraints $::sdc
   source $::platform/setRC.tcl
+  source flow/lib/wire_rc.tcl
   dict for {corner condition} $::corners {
     set spef $spef_folder/$corner.spef
     if {![file exists $spef]} {
@@ -76,9 +77,15 @@ proc eco_reroute {before} {
   return [dict size $nets]
 }
 
-# Route the freed nets, fill the rows again and join every new cell to the supplies
-proc eco_finish {fill_cells} {
+# Route the freed nets, add diodes where rerouted nets break the antenna rules, fill the rows again
+# and join every new cell to the supplies
+proc eco_finish {fill_cells diode} {
   detailed_route -output_drc $::out/reports/eco_route_drc.rpt -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas $diode
+    detailed_placement
+    detailed_route -output_drc $::out/reports/eco_route_drc.rpt -verbose 1
+  }
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

@@ -55,6 +55,41 @@ proc connect_gate_enables {enable_port gate_cell} {
   puts "moved the test enable of $count clock gates to $enable_port"
 }
 
+# Hang every clock gate that sits below another gate on that gate's clock, with both enables through an AND
+# Every gated flip-flop then passes exactly one gate. With mixed depths the tree builder had balanced the
+# registers behind two gates against those behind one with 1,009 always-on delay buffers.
+proc lift_nested_gates {gate_cell and_cell} {
+  set block [ord::get_db_block]
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} {
+      continue
+    }
+    set parent {}
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [$iterm getInst]
+      }
+    }
+    if {$parent eq "" || [[$parent getMaster] getName] ne $gate_cell} {
+      continue
+    }
+    set enable [$inst findITerm GATE]
+    set both [odb::dbNet_create $block [$inst getName]_enable]
+    set and [odb::dbInst_create $block [[ord::get_db] findMaster $and_cell] [$inst getName]_enable]
+    [$and findITerm A] connect [$enable getNet]
+    [$and findITerm B] connect [[$parent findITerm GATE] getNet]
+    [$and findITerm X] connect $both
+    $enable disconnect
+    $enable connect $both
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect [[$parent findITerm CLK] getNet]
+    incr lifted
+  }
+  puts "lifted $lifted clock gates onto their parent gate's clock"
+}
+
 # Remove a tie cell and its net once nothing else is on the net
 proc remove_unloaded_tie {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
@@ -174,11 +209,12 @@ proc connect_chain {order scan_in scan_out} {
   set old [$port getNet]
   $port disconnect
   if {[llength [$source getBTerms]]} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${scan_out}.buffer]
+    set plain [string map {[ _ ] {}} $scan_out]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${plain}_buffer]
     $buffer setLocation {*}[[lindex $order end] getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $source
-    set source [odb::dbNet_create $block ${scan_out}.net]
+    set source [odb::dbNet_create $block ${plain}_net]
     [$buffer findITerm X] connect $source
   }
   $port connect $source

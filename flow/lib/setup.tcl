@@ -46,6 +46,7 @@ proc load_stage {stage} {
   read_db $::out/$stage.odb
   read_constraints $::sdc
   source $::platform/setRC.tcl
+  source flow/lib/wire_rc.tcl
 }
 
 # Write a stage's database

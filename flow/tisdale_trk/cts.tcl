@@ -26,12 +26,13 @@ dict for {port value} $test_controls {
 }
 estimate_parasitics -placement
 report_macro_clocks slow $out/reports/5_cts_macro_clocks.txt
+report_clock_tree slow $out/reports/5_cts_tree.txt
 report_clock_skew -setup -digits 3 > $out/reports/5_cts_skew.txt
 report_setup slow $out/reports/5_cts_setup_before_repair.txt
 
 # Repair setup, then hold at both corners
 step "repairing timing"
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Take out the rebuffer chains that setup repair strings along side paths, and size the rest again
@@ -44,6 +45,15 @@ if {[llength $chained]} {
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# Count the cells that hold repair has added so far
+set delay_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr delay_cells
+  }
+}
+puts "$delay_cells cells added by hold repair"
 
 # Check and report with the test controls held as in functional mode
 step "checking"

@@ -9,18 +9,6 @@ dict for {port value} $test_controls {
   unset_case_analysis [get_ports $port]
 }
 
-# Rename the two nets that sign-off found without parasitics, and the buffer between them
-# The extracted wires of these names did not match their nets, so they were left unannotated.
-set block [ord::get_db_block]
-foreach {name plain} {{u_meas_out.m_axis_tdata\[38\]} u_meas_out.m_axis_tdata_38 scan_out[6].net scan_out_6_net} {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name"
-  }
-  $net rename $plain
-}
-[$block findInst {scan_out[6].buffer}] rename scan_out_6_buffer
-
 # Repair slew, capacitance and fanout, then setup, then hold, on the extracted wires
 # The wires of the routed design load the drivers more than the placement estimate did. At sign-off 550
 # pins broke their slew limit at the slow corner, and 96 clock pins had over 150 ps of slew at typical.
@@ -38,7 +26,7 @@ eco_reroute $before
 
 # Route what the repairs touched and fill again
 step "routing the changed nets"
-eco_finish $fill_cells
+eco_finish $fill_cells $antenna_diode
 check_antennas -report_file $out/reports/6_1_eco_antennas.txt
 
 # Save before extraction, which drops the router's patches

@@ -3,12 +3,11 @@
 source flow/tisdale_trk/setup.tcl
 load_stage 2_scan
 
-# Size the outline from the standard-cell area with scan
-set area [cell_area]
-set product [expr {($area + $sram_area) / ($utilisation * (1.0 - $keep_out_width * $keep_out_height))}]
-set height [snap [expr {sqrt($product / $aspect)}] 3.78]
-set width [snap [expr {$aspect * $height}] 0.48]
-puts [format "cells %.0f um2, SRAMs %.0f um2, outline %.2f x %.2f um" $area [macro_area] $width $height]
+# Fix the outline at its size at RTL freeze
+# It came from the synthesized area with scan at 53% utilization outside the keep-out, and stays put since.
+lassign $outline width height
+puts [format "cells %.0f um2, SRAMs %.0f um2, outline %.2f x %.2f um, %.1f%% of the free core" [cell_area] [macro_area] \
+  $width $height [expr {100.0 * ([cell_area] + [macro_area]) / ($width * $height * (1.0 - $keep_out_width * $keep_out_height))}]]
 
 # Initialize rows and tracks
 # Metal1 to Metal5 take the cells' own pitches, because the platform's tracks miss the cell grid.
@@ -24,7 +23,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Reserve the north-west corner for the RF synthesizer
 set keep_out_right [expr {ceil($keep_out_width * $width / 0.48) * 0.48}]
@@ -51,17 +50,19 @@ foreach name {u_ring_e1 u_ring_e6 u_ring_l5} index {0 1 2} {
   place_fixed [dict get $sram_inst $name] $x $ring_y [lindex [dict get $srams $name] 2]
 }
 
-# Place the E1 state pair on the south edge, centred
-set south_x [snap [expr {$width / 2.0 - $state_width}] 0.48]
+# Place the E1 state pair on the south edge, centred, with a channel between them
+# Abutted, the SRAMs' own layouts break Metal1 and Metal2 spacing across the shared edge.
+set south_x [snap [expr {$width / 2.0 - $state_width - $sram_channel / 2.0}] 0.48]
+set south_east_x [expr {ceil(($south_x + $state_width + $sram_channel) / 0.48 - 1e-6) * 0.48}]
 place_fixed [dict get $sram_inst u_state_e1_a] $south_x $core_bottom [lindex [dict get $srams u_state_e1_a] 2]
-place_fixed [dict get $sram_inst u_state_e1_b] [expr {$south_x + $state_width}] $core_bottom \
-  [lindex [dict get $srams u_state_e1_b] 2]
+place_fixed [dict get $sram_inst u_state_e1_b] $south_east_x $core_bottom [lindex [dict get $srams u_state_e1_b] 2]
 
-# Place the E6 and L5 state pair back to back at the centre line
+# Place the E6 and L5 state pair back to back at the centre line, with a channel between them
 # The E6 lanes above it take e6_share of the free height, the L5 and E1 lanes below take the rest.
-set free [expr {$ring_y - ($core_bottom + $sram_height) - 2 * $sram_height}]
+set pair_height [expr {2 * $sram_height + $sram_channel}]
+set free [expr {$ring_y - ($core_bottom + $sram_height) - $pair_height}]
 set middle_top [snap [expr {$ring_y - $e6_share * $free}] 0.005]
-foreach depth [list [expr {$ring_y - $middle_top}] [expr {$middle_top - 2 * $sram_height - $core_bottom - $sram_height}]] {
+foreach depth [list [expr {$ring_y - $middle_top}] [expr {$middle_top - $pair_height - $core_bottom - $sram_height}]] {
   if {$depth < $pin_front + 2 * $sram_halo} {
     error [format "only %.1f um between facing SRAM pins, %.1f um needed" $depth [expr {$pin_front + 2 * $sram_halo}]]
   }
@@ -69,19 +70,20 @@ foreach depth [list [expr {$ring_y - $middle_top}] [expr {$middle_top - 2 * $sra
 set middle_x [snap [expr {$width / 2.0 - $state_width / 2.0}] 0.48]
 place_fixed [dict get $sram_inst u_state_e6] $middle_x [expr {$middle_top - $sram_height}] \
   [lindex [dict get $srams u_state_e6] 2]
-place_fixed [dict get $sram_inst u_state_l5] $middle_x [expr {$middle_top - 2 * $sram_height}] \
+place_fixed [dict get $sram_inst u_state_l5] $middle_x [snap [expr {$middle_top - $pair_height}] 0.005] \
   [lindex [dict get $srams u_state_l5] 2]
 check_macros
 
 # Cut the rows under the SRAMs with their halos and under the keep-out
-# The row below the keep-out goes too, because its rail on the boundary would reach into the blockage.
+# The row below the keep-out goes too, because its rail on the boundary would reach into the blockage. Two
+# sites east of it go as well, because the wells of a cell at the edge reached 0.24 um into the keep-out.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
-cut_rows_in 0 [expr {$keep_out_bottom - 3.78}] $keep_out_right $height
+cut_rows_in 0 [expr {$keep_out_bottom - 3.78}] [expr {$keep_out_right + 0.96}] $height
 
 # Place the pins by edge
 step "placing pins"
 set west_top [expr {$keep_out_bottom - 20.0}]
-set code_left [expr {$south_x + 2 * $state_width + $sram_halo}]
+set code_left [expr {$south_east_x + $state_width + $sram_halo}]
 set code_right [expr {$code_left + 0.6 * ($core_right - $code_left)}]
 set_io_pin_constraint -region left:[expr {$core_bottom + 20.0}]-$west_top -pin_names [port_names $west_pins]
 set_io_pin_constraint -region bottom:$code_left-$code_right -pin_names [port_names $south_pins]

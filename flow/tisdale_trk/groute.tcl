@@ -5,8 +5,9 @@ set clock_tree_built 1
 load_stage 5_cts
 set_dont_use $dont_use_cells
 
-# Route signals and clocks on Metal2 to Metal5, with part of each layer left to detailed routing
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Route signals on Metal2 to Metal5 and clocks on Metal4 and Metal5, with part of each layer left to detailed routing
+# On the lower layers the clock latency came out 0.3 to 0.6 ns above the tree's estimate.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -15,29 +16,40 @@ dict for {layer adjustment} $routing_adjustments {
 step "routing globally"
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/6_groute_congestion.rpt -verbose
 
+# Repair slew, capacitance, setup and hold on the global routes' parasitics, with the test controls free
+# The tree's wires now lie on the layers that its estimate assumed, so hold is judged here as well.
+step "repairing on the global routes"
+dict for {port value} $test_controls {
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -global_routing
+report_setup slow $out/reports/6_groute_setup_before_repair.txt
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[sta::worst_slack -max] < 0} {
+  # Bound the setup repair, which can stall on a few paths that only the RTL can mend
+  repair_timing -setup -setup_margin 0.0 -max_iterations 400
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/6_groute_congestion_repair.rpt
+check_placement -verbose
+
+# Count the cells that hold repair has added so far
+set delay_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr delay_cells
+  }
+}
+puts "$delay_cells cells added by hold repair"
+
 # Add diodes where a net breaks the antenna rules, and route the changed nets again
 step "repairing antennas"
 repair_antennas $antenna_diode -iterations $antenna_iterations
 check_antennas -report_file $out/reports/6_groute_antennas.txt
 check_placement -verbose
-
-# Repair the setup that the routed wires cost, with the test controls free
-step "checking timing"
-dict for {port value} $test_controls {
-  unset_case_analysis [get_ports $port]
-}
 estimate_parasitics -global_routing
-# Hold waits for the extracted wires of the routed design. Its repair here added 2,300 buffers against
-# estimates that read clock latency differently, and the incremental route then ended congested.
-if {[sta::worst_slack -max] < 0} {
-  step "repairing setup"
-  global_route -start_incremental
-  # Bound the setup repair, which stalls on clock-gate enable checks that only the tree can mend
-  repair_timing -setup -setup_margin 0.0 -max_iterations 400
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/reports/6_groute_congestion_repair.rpt
-  estimate_parasitics -global_routing
-}
 
 # Report with the test controls held as in functional mode
 step "reporting"

@@ -29,10 +29,15 @@ global_placement -timing_driven -density $density
 step "stitching scan chains"
 stitch_scan_chains $scan_chains
 
+# Buffer every port, so that each port sees one cell of known drive and load
+# Ports under case analysis are skipped, so the test controls stay free until the final report.
+step "buffering ports"
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # Buffer long and high-fanout nets, then legalize
 step "repairing and legalizing"
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # Resize and buffer the remaining setup misses, then legalize again

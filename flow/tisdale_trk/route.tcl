@@ -12,7 +12,7 @@ global_connect
 
 # Route on the global routes' layers and guides
 step "routing in detail"
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set route_options [list -droute_end_iter $route_iterations -output_drc $out/reports/6_route_drc.rpt \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options

@@ -12,9 +12,9 @@ set sdc constraints/func.sdc
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
-# Outline
+# Outline, fixed at RTL freeze from the synthesized area at 53% utilization outside the keep-out
+set outline {2481.60 1772.82}
 set aspect 1.4
-set sram_area 521190
 set utilisation 0.53
 set keep_out_width 0.2
 set keep_out_height 0.3
@@ -31,6 +31,8 @@ set srams {
   u_state_e1_b {RM_IHPSG13_1P_256x64_c2_bm_bist u_state_e1_b.* MX}
 }
 set sram_halo 20.0
+# Channel between two SRAMs, a halo on each side
+set sram_channel [expr {2 * $sram_halo}]
 # Depth of rows that every SRAM's pin edge faces, beyond its halo
 set pin_front 60.0
 # Share of the height between the south row and the north row that the E6 lanes take
@@ -69,7 +71,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_buffer_distance 100
 
-# Timing repair after the tree
+# Repair margins, in percent of the Liberty slew and capacitance limits and in ns of slack
+# The extraction of the routed design loads the drivers more than any estimate before it.
+set slew_margin 20
+set cap_margin 20
 set setup_margin 0.05
 set hold_margin 0.03
 
