@@ -76,7 +76,7 @@ proc lift_nested_gates {gate_cell and_cell} {
     }
     set enable [$inst findITerm GATE]
     set both [odb::dbNet_create $block [$inst getName]_enable]
-    set and [odb::dbInst_create $block [[ord::get_db] findMaster $and_cell] [$inst getName]_enable]
+    set and [odb::dbInst_create $block [[ord::get_db] findMaster $and_cell] [$inst getName]_and]
     [$and findITerm A] connect [$enable getNet]
     [$and findITerm B] connect [[$parent findITerm GATE] getNet]
     [$and findITerm X] connect $both
