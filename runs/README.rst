@@ -27,6 +27,9 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 13   code-carry-trial       71455a2  clock tree        -2.099    -102.7    +0.029     --        --   --
 14   timing-eco             32eabd2  sign-off          -2.373    -566.3    -0.756     0         0    2,144,586
 15   clock-layers-groute    93d9311  global route      -3.390    --        -0.475     0         --   --
+17   uniform-gate-depth     c6ba692  clock tree        -2.461    -256.4    +0.027     --        --   1,599,969
+17   uniform-gate-depth     c6ba692  clock tree        -0.402    -8.111    +0.030     --        --   1,617,703
+18   lifted-gates           f026bf0  clock tree        -0.703    -6.118    +0.026     --        --   1,462,378
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -37,4 +40,9 @@ the DRC count of the kit's deck. Run 11's figure is from after the design
 repair of its tree stage, which was stopped during setup repair. Run 12's
 design rule check did not end (its extra rule decks were stopped), and its
 cell area is not given for that reason. ``runs/signoff.csv`` holds the
-figures of run 14 and is written by ``signoff run --record``.
+figures of run 14 and is written by ``signoff run --record``. Runs 17 and 18
+ran the working tree after the commit named, whose stage scripts landed
+with their records; the two lines of run 17 are its multiplexer runs with
+and without Yosys's generic ABC pass, and their area is that of
+synthesis. ``runs/16-wire-calibration-table.txt`` is the wire calibration
+that the flow's estimates use, written by ``scripts/rc_calibration.tcl``.

@@ -1,0 +1,70 @@
+One clock gate for every gated flip-flop
+========================================
+
+The scan stage now lifts every fine clock gate that synthesis put below a
+unit gate onto the root clock and feeds it both enables through an AND
+cell, so every gated flip-flop passes exactly one gate, without the hold
+multiplexers and enable fan-out buffers of run 17. Synthesis runs without
+Yosys's generic ABC pass, so the carry trees reach the mapping to cells
+intact. The floorplan fixes the outline at 2,481.60 x 1,772.82 um and keeps
+a 40 um channel between the two SRAM pairs. This run used commit f026bf0
+at 8 threads through global routing; its AND cells were renamed in the
+databases after the tree stage, because Verilator refused their names,
+which equalled their nets' (commit c617ca6 names them so from the start).
+
+============================================  ============  ============
+figure                                        run 09/12     this run
+============================================  ============  ============
+cells at synthesis                            91,465        91,918
+standard-cell area at synthesis (um2)         1,450,156     1,462,378
+clock gates lifted onto the root clock        --            335
+flip-flops behind one gate / two gates        3,227 / 11,437  14,521 / 0
+placed setup WNS / TNS (ns)                   +0.030 / 0    +0.017 / 0
+utilization after placement                   0.562         0.570
+floorplan and scan check, placed              67 of 67      69 of 69
+delay buffers the tree inserted               1,009         554
+mean latency of gated flip-flops, slow (ns)   5.40 to 5.65  4.71
+skew of gated flip-flops, slow (ns)           0.94          0.78
+setup after the tree, before / after repair   -2.03 / -0.98  -1.30 / -0.70
+setup after the tree, TNS after repair (ns)   -19.3         -6.1
+hold after repair, slow / fast (ns)           +0.03 / -0.02  +0.04 / +0.03
+cells added by hold repair at the tree        --            1,889
+recovery after the tree, slow (ns)            --            +0.752
+============================================  ============  ============
+
+The tree report (``5_cts_tree.txt``):
+
+::
+
+    clock       gates   flops      min     mean      max     skew
+    core_clk        0     717    4.528    4.753    5.063    0.535
+    core_clk        1   14521    4.362    4.714    5.142    0.780
+    ring_clk        0      31    1.370    1.374    1.378    0.008
+    ring_clk        1     168    1.302    1.373    1.435    0.132
+    deepest net: 34 cells below the port
+    clock nets with more than 8 sinks: 0
+
+Each SRAM's clock now reaches it within 0.074 ns of the registers that
+capture its read data (``5_cts_macro_clocks.txt``).
+
+The delay buffers fell to about half, but the tree misses the plan's
+latency of 2.5 ns and skew of 0.3 ns by about a factor of two. The lanes'
+registers still spread over most of the die's width (run 17), so every
+lane's subtree spans it, and the tree builder puts three or four buffers on
+each branch at 100 um apart. The 461 gates each get a subtree of their
+own, and the small ones are balanced against the lanes' with delay buffers
+above them. The remaining tree work is a designed trunk to the gates and
+lanes kept together in placement; region fences did not work (run 17).
+
+The worst setup paths after the tree's repair are gate enables, now
+clocked about 1 ns ahead of their registers (``5_cts_setup.txt``):
+
+::
+
+    -0.703 u_combiner.access_count[9]$_DFF_PN0_ -> _115882_
+    -0.404 u_lane_l5_0.nco_rate[33]$_DFF_PN0_ -> u_lane_l5_0.logic_5343
+    -0.368 u_lane_l5_0.nco_rate[33]$_DFF_PN0_ -> u_lane_l5_0.logic_5340
+
+The first ends on a combiner fine gate's enable, the others on the lanes'
+``chip_read`` gates through the code carry. Both call for enables from
+registers a cycle ahead, an RTL change that this run did not make.
