@@ -68,3 +68,69 @@ clocked about 1 ns ahead of their registers (``5_cts_setup.txt``):
 The first ends on a combiner fine gate's enable, the others on the lanes'
 ``chip_read`` gates through the code carry. Both call for enables from
 registers a cycle ahead, an RTL change that this run did not make.
+
+Power from the bench's activity (``make power``, typical corner, standard
+cells only, estimated parasitics), after placement without a tree and after
+the tree:
+
+==================================  ================  ================
+figure                              placed, no tree   after the tree
+==================================  ================  ================
+workload (mW)                       26.36             56.69
+idle (mW)                           6.30              26.76
+e1_four (mW)                        9.89              32.08
+idle / workload (at most 15%)       23.9%             47.2%
+e1_four / workload (at most 30%)    37.5%             56.6%
+clock trunk in every run (mW)       --                13.14
+combiner in idle (mW)               2.43              5.33
+==================================  ================  ================
+
+The tree now costs more than it did in run 14 (idle 37.3% there, routed),
+because the 335 lifted gates and the 554 delay buffers all hang on the
+always-running trunk: it takes 13.1 mW in every run, 23.2 of the 47.2
+points of the idle ratio. The combiner keeps 92% of its workload power in
+idle, because about 830 of its flip-flops run free or behind gates whose
+enables stay high. Both ratios need a trunk without delay buffers and with
+few gates on it, and the combiner's free-running registers gated in the
+RTL.
+
+Global routing (``make groute``) first overflowed by one track in 37 places
+on Metal3 and Metal5 over the combiner, after 50 extra iterations, and
+stopped with GRT-0116. With Metal3 and Metal5 giving up less of their
+tracks (0.45 and 0.10 in place of 0.5 and 0.15) it routed without overflow.
+The figures then, from the stage's reports and a tree report on the global
+routes' parasitics:
+
+============================================  ============  ============
+figure                                        after tree    global route
+============================================  ============  ============
+setup WNS / TNS before repair (ns)            -1.30 / -93   -5.63 / -1,932
+setup after design repair (ns)                --            -2.51
+setup after setup repair (ns)                 -0.70 / -6.1  -1.26 / -275
+setup at the end of the stage (ns)            -0.70 / -6.1  -8.56 / -1,559
+hold at the end, slow / fast (ns)             +0.04 / +0.03  -0.48 / -0.59
+cells added by hold repair, in all            1,889         4,633
+mean latency of gated flip-flops (ns)         4.71          5.14
+skew of gated flip-flops (ns)                 0.78          1.84
+overflow                                      --            0
+============================================  ============  ============
+
+::
+
+    1     0.889   11.426    7.541   17.781 ^ u_lane_e1_0.logic_6111/Y (sg13g2_a21oi_1)
+    -8.559   slack (VIOLATED)
+
+The estimate on the global routes loads the drivers far more than the
+placement estimate did: before repair, NAND3 and OAI gates of the lanes
+drove 0.30 to 0.34 pF, and the tree's buffers took 0.5 to 0.66 ns each
+where the tree stage had 0.14 ns. Design and setup repair brought setup to
+-1.26 ns, but after hold repair and two antenna rounds, which route the
+changed nets again, single nets such as the one above carried 0.9 pF, and
+the clock skew had grown from 0.78 to 1.84 ns. Detailed routing was not
+started, because setup at global route is far from met.
+
+Three causes stand out and go into the next pass: the lanes' spread over
+the die (long nets and long clock subtrees), the tree built on estimates
+that global routing does not keep (the skew more than doubles), and the
+incremental reroutes after repair at global route, whose detours the stage
+does not repair again.

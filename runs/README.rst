@@ -30,6 +30,7 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 17   uniform-gate-depth     c6ba692  clock tree        -2.461    -256.4    +0.027     --        --   1,599,969
 17   uniform-gate-depth     c6ba692  clock tree        -0.402    -8.111    +0.030     --        --   1,617,703
 18   lifted-gates           f026bf0  clock tree        -0.703    -6.118    +0.026     --        --   1,462,378
+18   lifted-gates           f026bf0  global route      -8.559    -1,559    -0.588     0         --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -44,5 +45,6 @@ figures of run 14 and is written by ``signoff run --record``. Runs 17 and 18
 ran the working tree after the commit named, whose stage scripts landed
 with their records; the two lines of run 17 are its multiplexer runs with
 and without Yosys's generic ABC pass, and their area is that of
-synthesis. ``runs/16-wire-calibration-table.txt`` is the wire calibration
+synthesis. Run 18's global route used the routing adjustments that land
+with its record (Metal3 0.45, Metal5 0.10). ``runs/16-wire-calibration-table.txt`` is the wire calibration
 that the flow's estimates use, written by ``scripts/rc_calibration.tcl``.

@@ -79,8 +79,10 @@ set setup_margin 0.05
 set hold_margin 0.03
 
 # Global routing
-# Metal2 keeps a third of its tracks, because crowding it slows detailed routing at this size.
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps a third of its tracks, because crowding it slows detailed routing at this size. Metal3 and
+# Metal5 give up less than before, because with the clocks on Metal4 and Metal5 they overflowed by one track
+# in 37 places over the combiner.
+set routing_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 

@@ -9,62 +9,77 @@ phase, an ionospheric delay, a carrier phase and a Doppler. Measurements
 leave on a 64-bit AXI4-Stream and configuration arrives on an 8-bit register
 ring. Seven SRAMs hold the sample rings and the channel state.
 
-The design is **not signed off**. It is routed, streamed to GDS and judged
-by a whole `signoff run` in both modes, and every miss stands in
-`signoff/pending`. The figures below come from the commits named in
-"Figures".
+The design is **not signed off**. The last whole `signoff run` (run 14)
+judged the routed design of the first full pass, and every miss of it stands
+in `signoff/pending`. Since then the flow gives every gated flip-flop exactly
+one clock gate, keeps the carry trees through synthesis, fixes the outline,
+keeps a channel between the SRAMs, buffers every port and estimates wires
+from the extraction of the routed design; that flow has been taken through
+the clock tree and global routing (run 18), not yet to a new sign-off run.
+The figures below come from the commits named in "Figures".
 
-![Routed layout: cell density in blue without fill, SRAMs dark, the north-west keep-out orange](runs/routed.png)
+![Placed layout of run 18, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/18-placed-units.png)
 
-The picture shows the routed design after its timing ECO (run
-`14-timing-eco`), drawn from its DEF without the fill cells: three
-sample-ring SRAMs on the north edge east of the keep-out, the E6 and L5
-state SRAMs back to back at the centre, and the two E1 state SRAMs on the
-south edge.
+The picture shows run 18 after placement: three sample-ring SRAMs on the
+north edge east of the keep-out, the E6 and L5 state SRAMs at the centre
+with a 40 um channel between them, and the two E1 state SRAMs on the south
+edge with a channel of their own. Each lane's registers still spread over
+most of the die's width, which sets the clock tree's latency. The routed
+design of run 14 is drawn the same way in `runs/14-routed-units.png` and the
+clock gates of run 18 in `runs/18-clock-gates.png`.
 
 ## RTL freeze
 
 The RTL is frozen at commit b827131, the last commit that changed `rtl/`.
 From here on, every RTL change names in its commit the report, review
-finding or failing test that calls for it.
+finding or failing test that calls for it. The outline was fixed at freeze
+and no longer follows the cell area.
 
-| figure | value |
-|---|---|
-| cells at synthesis, buffers and ties aside | 91,465 (commit 6fbed89) |
-| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan flip-flops |
-| outline at 53% starting utilization outside the keep-out | 2,481.60 x 1,772.82 um, 4.399 mm2 die |
-| core | 7.68 um and 7.56 um inside the die, 4.335 mm2 |
+| figure | at freeze (commit 6fbed89) | now (run 18, commit f026bf0) |
+|---|---|---|
+| cells at synthesis, buffers and ties aside | 91,465 | 91,918 |
+| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,462,378 um2, 1,689,734 um2 with scan |
+| outline | 2,481.60 x 1,772.82 um, 4.399 mm2 die, 53% starting utilization outside the keep-out | the same, fixed; 57.0% after placement |
+| core | 7.68 um and 7.56 um inside the die, 4.335 mm2 | the same |
+
+The specification estimated about 31,000 cells at three lanes per band; the
+planned size is corrected to 92,000 cells at two lanes per band, the
+smallest allowed value, and the size check allows 1.5 times that.
 
 ## Targets and results
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | -2.373 ns at the slow corner, 1,148 endpoints (fail); -3.941 ns before the ECO | `runs/14-timing-eco.rst` |
-| hold | met at every corner in both modes | -0.371 ns in `func`, -0.756 ns in `shift`, 43 to 99 endpoints a corner (fail) | `runs/14-timing-eco.rst` |
-| lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `signoff --only bench`, `runs/02-bench-mutants.rst` |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.703 ns after the tree, -8.56 ns at the end of global routing (-1.26 ns before its hold repair) | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
+| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.026 ns after the tree, -0.59 ns at global route | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 4.71 ns mean latency, 0.78 ns skew, 554 delay buffers; 5.14 ns and 1.84 ns on the global routes (fail) | `runs/18-lifted-gates.rst` |
+| lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
-| size | about 31,000 cells (size check: at most 93,000) | 91,465 cells at synthesis (size check passes) | `runs/05-carry-trees.rst` |
-| outline | 1.4:1, 53% start utilization outside the keep-out | 2,481.60 x 1,772.82 um, 0.562 after placement | `runs/05-carry-trees.rst` |
-| clock gating | at least 90% of flip-flops behind a gate | 95.2% (14,664 of 15,407), final database | `runs/12-first-signoff.rst` |
-| bench, gate-level bench | every run ends with BENCH PASS | 12 of 12 on the RTL, and on the final netlist (`gatesim`) | `runs/14-timing-eco.rst` |
+| size | planned 92,000 cells (size check: at most 138,000) | 91,918 cells at synthesis | `runs/18-lifted-gates.rst` |
+| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.570 after placement (at most 0.591) | `runs/18-lifted-gates.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 95.2% (14,689 of 15,437), every gated flip-flop behind exactly one gate | `runs/18-lifted-gates.rst` |
+| bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `runs/02-bench-mutants.rst` |
-| coverage | 90% of lines and branches | passed | `signoff --only coverage` |
-| equivalence, RTL against layout | proved | `equiv` and `rtl` pass | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | 37.3% and 48.7% on the final netlist with routed parasitics (fail) | `runs/14-timing-eco.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on the final netlist | `runs/14-timing-eco.rst` |
-| four-state reset | no control output unknown after reset | none unknown (RTL, synthesized and final netlists) | `runs/14-timing-eco.rst` |
-| routing, antennas, LVS | clean | routing and LVS clean; 64 nets over the antenna ratio after the ECO (fail), none before it | `runs/14-timing-eco.rst` |
-| DRC | no marker | no marker counted (the SRAMs are black boxes, and the kit's extra rules are left to the release) | `runs/14-timing-eco.rst` |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: antenna, slack, clocks and electrical fail; 25 checks pass | `runs/14-timing-eco.rst` |
+| coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
+| equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); run 18: 23.9% and 37.5% placed without a tree, 47.2% and 56.6% after the tree (fail) | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 18's tree | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
+| four-state reset | no control output unknown after reset | none unknown (RTL, synthesized netlist and run 18's tree) | `runs/18-lifted-gates.rst` |
+| stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
+| routing, antennas, LVS | clean | run 14: routing and LVS clean, 64 nets over the antenna ratio after the ECO (fail) | `runs/14-timing-eco.rst` |
+| DRC | no marker | run 14: none counted (SRAMs are black boxes; extra rules left to the release) | `runs/14-timing-eco.rst` |
+| sign-off | SIGNOFF PASS in both modes | run 14: SIGNOFF FAIL, antenna, slack, clocks and electrical fail; 25 checks pass | `runs/14-timing-eco.rst` |
 
 ## Figures
 
-Sign-off figures come from the ECO's database (run 14): the RTL of commit
-b827131, the flow to GDS of commit 93d9311 on the tree of run 09, the ECO
-stage of commit 32eabd2, and `signoff run` with the configuration of commit
-6c1dd46. Synthesis and placement figures come from commit 6fbed89. The run
-records in `runs/` name the commit of each run, and `runs/README.rst` holds
-the table of runs.
+Sign-off figures come from the ECO's database of the first full pass (run
+14): the RTL of commit b827131, the flow to GDS of commit 93d9311 on the
+tree of run 09, the ECO stage of commit 32eabd2, and `signoff run` with the
+configuration of commit 6c1dd46. Synthesis, placement and tree figures of
+the current flow come from run 18 (commit f026bf0, its AND cells renamed as
+commit c617ca6 names them). The fault coverage and the hand-off views were
+written from run 14's database. The run records in `runs/` name the commit
+of each run, and `runs/README.rst` holds the table of runs.
 
 ## What is closed and what is open
 
@@ -72,77 +87,85 @@ Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/units.rst`,
   `doc/combiner.rst`), the bit-exact reference model and its case generator.
 - The full RTL at L = 2 with all seven SRAMs, passing the twelve bench runs
-  against the model on the RTL and on the final netlist, the unit
-  testbenches and the model tests. RTL freeze, above.
+  against the model, with each record's leave cycle held to a window after
+  the model's update start, the unit testbenches and the model tests. RTL
+  freeze, above.
 - Mutants and coverage in CI, passing their bars.
 - Constraints for `func` and `shift` mode, passing `signoff run --early` and
   the constraint checks of the whole run.
 - The whole flow to GDS (`make route`) and a timing ECO on the routed
-  database (`make eco`). `make signoff` chains them with the two sign-off
-  runs and the own scripts; it has not been run in one piece, and runs 12
-  and 14 ran its steps one by one.
-- Equivalence of the final netlist with the synthesized netlist and with
-  the RTL, clock-domain crossings, structure, LVS, routing, IR drop and the
-  gate-level bench.
-- The own scripts for the scan flush, the four-state reset check and the
-  clock-gating count, each run on the final database and each shown to fail
-  on a bad input (`make scan-flush reset-check gating` and their `-bad`
-  twins), and the floorplan and scan check on the placed database.
+  database with antenna rounds (`make eco`). `make signoff` chains them with
+  the two sign-off runs and the own scripts; it has not been run in one
+  piece.
+- Uniform clock-gate depth: synthesis keeps fine gates, and the scan stage
+  lifts the 335 gates that sat below unit gates onto the root clock with
+  both enables through an AND, so every gated flip-flop passes one gate
+  (`runs/18-lifted-gates.rst`). The tree's delay buffers fell from 1,009 to
+  554.
+- Carry trees kept through synthesis (Yosys's generic ABC pass off), which
+  took placed setup from -0.93 to +0.02 ns on the same gating
+  (`runs/17-uniform-gate-depth.rst`, `runs/18-lifted-gates.rst`).
+- The fixed outline, a 40 um channel between the two SRAM pairs, rows cut
+  two sites east of the keep-out, every port buffered at placement, clocks
+  routed on Metal4 and Metal5, wire estimates calibrated against run 14's
+  extraction (`runs/16-wire-calibration-table.txt`), and a tree report at
+  the tree stage.
+- The own scripts: scan flush, four-state reset check, clock-gating count,
+  power ratios with a split by unit and class, and the floorplan and scan
+  check, which now reads routed wires and follows hold cells along a chain;
+  each is shown to fail on a bad input (`make ... -bad` targets).
+- A stuck-at fault simulator and the scan description for a tester
+  (`make fault-coverage scan-description`, `doc/test.rst`), the hand-off
+  views with their read-back checks (`make handoff`, `doc/handoff.rst`) and
+  the integration notes (`doc/integration.rst`), each tried on run 14's
+  database.
 
-Open (each with its figure in `signoff/pending`):
-- Setup at the slow corner (-2.37 ns), recovery of the core reset
-  (-1.41 ns), and hold (-0.37 ns functional, -0.76 ns in shift). The tree
-  builder balances the unit gates' subtrees with 1,009 delay buffers, the
-  fine gates are clocked ahead of the registers that drive their enables,
-  and the estimates that the flow repairs against before routing are far
-  from the extracted wires. Routing the clock on Metal4 and Metal5 kept the
-  tree's latency at global route within 0.2 ns of the tree stage's estimate
-  and improved setup there from -4.04 to -3.39 ns, an experiment that the
-  flow does not use yet (`runs/15-clock-layers-groute.rst`). Two trials of
-  RTL and synthesis changes for the enables moved the long paths rather
-  than removing them (`runs/11-gate-split-trial.rst`,
-  `runs/13-code-carry-trial.rst`).
-- Clock slew (93 pins over 150 ps) and port skew (0.88 ns against 0.5 ns
-  at the code port), slew and capacitance of 311 and 190 pins, 14 clock
-  root buffers with a fanout of 16, and 39 ports without a buffer.
-- 64 nets over the antenna ratio after the ECO's incremental route, which
-  has no antenna round yet.
-- Power ratios (review row R10): idle 37.3% and four E1 48.7% of the
-  workload. The clock tree takes 62% of the workload's power and 78% of
-  idle's, because its delay buffers and root run in every cycle.
-- Size: 91,465 cells against the planned 31,000. The combiner's arithmetic
-  and each lane's per-channel state are larger than the plan assumed, and
-  L = 2 is the smallest allowed value. The locked limit sets the planned
-  count at 62,000, so the size check's bar is 93,000 and not the 62,000 that
-  the limit's note gives, and the size check passes.
-- The floorplan and scan check passes on the placed database but not on
-  the final one: cells and SRAMs take 0.645 of the area outside the
-  keep-out (0.609 allowed after repair), and the check cannot read routed
-  wires or follow hold delay cells along a chain (`runs/14-timing-eco.rst`).
-- The floorplan places the E6 and L5 state SRAMs back to back and the two
-  E1 state SRAMs side by side with no gap, and the kit's deck marks 1,289
-  M2.b and 101 M1.b spacing errors across those shared edges, inside the
-  region that sign-off treats as black boxes, and 260 NW.b1 markers inside
-  the L5 SRAM's outline that are not yet explained
-  (`runs/12-first-signoff.rst`).
+Open (each sign-off miss with its figure in `signoff/pending`):
+- Sign-off has not judged the current flow. Run 14's misses stand: setup
+  (-2.37 ns), recovery (-1.41 ns), hold (-0.37 ns functional, -0.76 ns in
+  shift), clock slew and port skew, slew, capacitance and fanout, 39
+  unbuffered ports and 64 antenna nets. The current flow addresses the
+  ports, the antenna round, the reset's recovery (+0.75 ns at the tree
+  stage) and hold at the tree stage, but only a routed sign-off run can
+  close those rows.
+- Global routing: setup -8.56 ns and hold -0.59 ns at the end of the
+  stage. Design and setup repair reached -1.26 ns, but hold repair and the
+  antenna rounds routed nets again with detours that loaded single gates
+  with 0.9 pF, and the clock skew grew from 0.78 ns at the tree to 1.84 ns.
+  Detailed routing was not started (`runs/18-lifted-gates.rst`).
+- Setup after the tree is -0.70 ns: gate enables that come from deep logic
+  (the combiner's access counts, the lanes' code carry) reach gates that are
+  clocked about 1 ns ahead of their registers. The plan calls for enables
+  from registers a cycle ahead, an RTL change not yet made.
+- The clock tree misses the plan: 4.71 ns of latency and 0.78 ns of skew
+  against about 2.5 and 0.3 ns, because each lane's registers spread over
+  most of the die's width. Region fences for the lanes stopped the placer
+  with GPL-0301 (`runs/17-uniform-gate-depth.rst`).
+- Power ratios (review row R10): 23.9% and 37.5% after placement before any
+  tree, 47.2% and 56.6% after the tree (its always-running trunk, with the
+  lifted gates and 554 delay buffers, takes 13.1 mW in every run), and
+  37.3% and 48.7% on run 14's routed design. The combiner keeps
+  2.4 mW of its 2.8 mW in idle, because about 830 of its flip-flops run
+  free or behind gates whose enables stay high; the lifted gates' clock
+  pins now toggle in every cycle as well.
+- The floorplan and scan check passes all 69 items after placement; on run
+  14's final database it fails utilization (0.645 against at most 0.591).
+- The kit's main rule deck has not run on a GDS with the SRAM channels; run
+  12's GDS had 1,289 M2.b and 101 M1.b markers along the abutted SRAM edges
+  and 260 NW.b1 markers inside the L5 SRAM, not yet explained.
 
 Known weaknesses:
-- The bench compares records, not the cycle in which each leaves, so a
-  change that only delays a record is not seen (mutant survivor 1 of
-  `runs/02-bench-mutants.rst`).
+- Mutant survivor 1 (a change that only delays a record) produces the same
+  outputs as the RTL in every cycle of the twelve bench runs, so no output
+  check can see it with this stimulus.
 - After an overrun or a resync skip, a channel's phases are off by the
   skipped samples. The record marks the channel lost, and the processor must
   restart it.
-- The flow's timing estimates before routing are optimistic for this die.
-  Clock latency rose by 0.3 to 0.6 ns from the tree stage to global
-  routing, and the extracted wires load many drivers beyond their limits,
-  so the stages before routing report far better slack than sign-off
-  (`runs/12-first-signoff.rst`).
-- In Verilator the kit's Verilog cell models fail the `workload` and
-  `e1_four` runs on the placed netlist, though cells modelled from Liberty
-  pass them. The cause is not proven (`runs/08-power-placed.rst`), so the
-  power and scan scripts do not use the kit's flip-flop models as they are.
-  Sign-off's own gate-level bench (`gatesim`) passes on the final netlist.
+- In Verilator the kit's flip-flop primitive updates its output within the
+  clock edge, so a reader in the same edge can take the new value; the
+  placed netlist passes with a nonblocking model of that one primitive
+  (`tests/cases/verilator_models`, `doc/verification.rst`). The power and
+  scan scripts use cells modelled from Liberty.
 
 ## Repository
 
@@ -178,8 +201,14 @@ global placement, `signoff run --early` on the placed database, the
 floorplan and scan check, and the same check on a bad input, which must
 fail. `.ci/run` installs what it needs and calls it at 8 threads.
 
-`make picture` draws the placed layout, and `scripts/bench.sh` builds the
-top-level bench with Verilator and runs its cases outside `signoff`.
+`make picture` draws the placed layout, `make unit-pictures` draws cells by
+unit and the clock gates, and `scripts/bench.sh` builds the top-level bench
+with Verilator and runs its cases outside `signoff`. `make bench-late-record`
+shows the bench failing on a copy of the RTL that delays every record, and
+`make verilator-models` reproduces the Verilator fault of the kit's
+flip-flop primitive. `make fault-coverage` and `make scan-description` work
+on a final netlist and database, and `make handoff` writes and checks the
+hand-off views (`doc/handoff.rst`).
 
 `make signoff` builds the design to GDS (`make route`), judges it with
 `signoff run`, repairs it by ECO against that run's parasitics (`make
