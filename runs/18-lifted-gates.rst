@@ -134,3 +134,11 @@ the die (long nets and long clock subtrees), the tree built on estimates
 that global routing does not keep (the skew more than doubles), and the
 incremental reroutes after repair at global route, whose detours the stage
 does not repair again.
+
+A trial repeated the stage with a second design repair after the antenna
+rounds, inside its own incremental route, followed by another antenna
+round (same tree database, 6 threads, 51 minutes). It inserted 119 buffers
+on 103 nets and took the worst setup at the end of the stage from -8.56 to
+-3.78 ns, but the total stayed near -1,600 ns and hold at the fast corner
+fell from -0.59 to -1.02 ns. It was not adopted: the detours are a symptom,
+and the skew that the tree loses on the global routes is the larger cause.
