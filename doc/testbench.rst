@@ -53,6 +53,10 @@ file                   content
 ``code_stall.hex``     (``code_stall`` and ``core_reset``) first cycle and
                        length of a window in which the code generator shows
                        no response; the held responses follow in request order
+``update_start.hex``   one line a record: the cycle at which the model
+                       starts the update that writes it; the record's header
+                       must reach the output register within 40 cycles
+                       before and 90 after
 =====================  ========================================================
 
 A channel restart (a write to CHANNEL[c]) rewinds the code generator for that

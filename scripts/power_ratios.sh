@@ -52,10 +52,10 @@ if [ -z "$activity" ]; then
   progress "scan_en and test_mode are netlist inputs, tied low by the testbench"
 
   # Write cell models from the typical Liberty
-  # The kit's Verilog models change a flip-flop's output in the same scheduling region as a gated
-  # clock, so at zero delay flip-flops behind clock gates took data launched at the same edge, and
-  # every workload record came out wrong. Models written from Liberty update with nonblocking
-  # assignments. Liberty gives the clock gate no function, so scripts/power_clock_gate.v models it.
+  # Under Verilator the kit's flip-flop primitive changes its output within the clock edge, so a
+  # reader in the same edge took data launched at that edge, and every workload record came out
+  # wrong. Models written from Liberty update with nonblocking assignments. Liberty gives the clock
+  # gate no function, so scripts/power_clock_gate.v models it.
   liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   [ -f "$liberty" ] || stop "no Liberty $liberty"
   timeout 300 yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $liberty; write_verilog -noattr $out/liberty_cells.v" \
