@@ -247,6 +247,9 @@ module trk_combiner #(
   logic [35:0] at;
   logic        advance;
   logic        holding;
+  logic        op_end;
+  logic        op_done;
+  logic        work_waiting;
   logic [7:0]  sequence_number;
 
   // Port access state per bank
@@ -271,13 +274,28 @@ module trk_combiner #(
   logic        any_open;
   logic        start_update;
   logic        start_init;
+  logic        start_now;
+  logic        capture;
   logic        abort;
   logic        accesses_done;
   logic        rates_written;
   logic        done;
+  logic        end_now;
   logic [5:0]  last_step;
   logic [11:0] ahead_next;
   logic [11:0] interval_blocks;
+
+  // Datapath clock, open only while an operation runs
+  // A register on it without an enable of its own loads in every cycle of an
+  // operation, the last one included, and keeps that value until the next.
+  logic gclk;
+
+  trk_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (op_busy),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
 
   // Track the common block count, the latest of the running bands
   // The three comparisons run side by side, and the choice follows the band
@@ -311,12 +329,39 @@ module trk_combiner #(
     endcase
   end
 
+  // Note which bands changed their count or running flag
+  // A running band steps its count by one, so its low bit toggles at every
+  // change, and a band that aligns to another's count starts running in the
+  // same cycle. Comparing those bits with their copies gives a load enable one
+  // gate level from flip-flops. Any other jump is caught a cycle later by
+  // comparing the whole count.
+  logic [2:0] band_parity;
+  logic [2:0] seen_parity;
+  logic [2:0] seen_running;
+  logic       common_stale;
+  logic       common_load;
+
+  assign band_parity = {band_blk[32], band_blk[16], band_blk[0]};
+  assign common_load = |(band_parity ^ seen_parity) || |(band_running ^ seen_running) || common_stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_parity <= '0;
+      seen_running <= '0;
+      common_stale <= 1'b0;
+    end else begin
+      seen_parity <= band_parity;
+      seen_running <= band_running;
+      common_stale <= !common_load && common_next != blk_common;
+    end
+  end
+
   // Keep blk_common + 2 beside it, the earliest block that a start or a skip may take
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_common <= '0;
       common_ahead <= 16'd2;
-    end else begin
+    end else if (common_load) begin
       blk_common <= common_next;
       common_ahead <= common_next + 16'd2;
     end
@@ -363,13 +408,20 @@ module trk_combiner #(
   assign idle = !op_busy && !rec_valid;
   assign start_update = idle && pick_found;
   assign start_init = idle && !any_open && init_found;
+  assign start_now = start_update || start_init;
   assign interval_blocks = 12'd1 << op_log2;
+
+  // Open the operation registers in every idle cycle in which work waits
+  // work_waiting is decided a cycle ahead, so this enable is one gate from
+  // flip-flops. It is also set when the waiting channel is written in the same
+  // cycle and no operation starts, and then nothing reads what was loaded.
+  assign capture = idle && work_waiting;
 
   // Form the channel's next dump ahead of the end of the operation
   // The start block of an init pass is final after step 3, long before done.
   logic [11:0] dump_after;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       dump_after <= '0;
     end else begin
@@ -380,6 +432,107 @@ module trk_combiner #(
 
   // Give way to an update while an init pass has written nothing
   assign abort = op_busy && op_init && pick_found && step < INIT_WRITE && return_index[1] == 4'd2;
+
+  // Table events of each channel
+  // Each table register loads on an enable of flip-flops alone: a restart, a
+  // dump or skip on one of the channel's lanes, an open entry, a record, or an
+  // operation on the channel starting or ending. Where a field keeps its value
+  // under that enable it is merged by a mask or set to a constant, never fed
+  // back through a select, because synthesis would fold the select's deep
+  // condition into the enable.
+  logic [NCH-1:0] entry_event;
+  logic [NCH-1:0] schedule_event;
+  logic [1:0]     entry_state_next [NCH];
+  logic [8:0]     entry_age_next [NCH];
+  logic [2:0]     entry_present_next [NCH];
+  logic [2:0]     entry_slot_next [NCH];
+  logic [2:0]     lost_next [NCH];
+  logic [11:0]    next_dump_next [NCH];
+  logic [NCH-1:0] ready_next;
+  logic [NCH-1:0] pending_next;
+  logic           work_next;
+
+  always_comb begin
+    for (int c = 0; c < NCH; c++) begin
+      automatic logic dumped = 1'b0;
+      automatic logic skipped = 1'b0;
+      for (int b = 0; b < 3; b++) begin
+        dumped |= dump_valid[4*b + c/4];
+        skipped |= skip_valid[4*b + c/4];
+      end
+      entry_event[c] = ch_restart[c] || dumped || skipped || entry_state[c] != IDLE || rec_valid;
+      schedule_event[c] = ch_restart[c] || skipped || ((op_end || at[0]) && op_selected[c]);
+    end
+  end
+
+  always_comb begin
+    work_next = 1'b0;
+    for (int c = 0; c < NCH; c++) begin
+      automatic logic [2:0] present_next = entry_present[c] | notice[c];
+      automatic logic complete = (ch_mask[3*c +: 3] & band_running & ~present_next) == 3'b000;
+      automatic logic served = start_update && pick == 4'(c);
+      automatic logic cleared = rec_valid && op_selected[c];
+      automatic logic updating = op_busy && !op_init && op_selected[c];
+      automatic logic moved = |skip_hit[c] && entry_state[c] == IDLE && !updating;
+      automatic logic finished = op_done && op_selected[c];
+      automatic logic initialised = finished && op_init;
+      automatic logic started = at[0] && op_init && op_selected[c];
+      automatic logic aborted = op_end && !op_done && op_selected[c];
+      automatic logic [11:0] skip_dump = 4'(c) < common_ahead[3:0] ? ahead_next : common_ahead[15:4];
+      automatic logic [11:0] kept_dump = finished ? dump_after : next_dump[c];
+
+      // Collect the notices of one dump
+      // An idle entry always has age 0.
+      entry_present_next[c] = ch_restart[c] || served ? 3'b000 : present_next;
+      entry_slot_next[c] = (entry_slot[c] & ~notice[c]) | (notice_slot[c] & notice[c]);
+      if (ch_restart[c] || served) begin
+        entry_state_next[c] = IDLE;
+        entry_age_next[c] = '0;
+      end else begin
+        case (entry_state[c])
+          IDLE: begin
+            entry_state_next[c] = |notice[c] ? (complete ? READY : OPEN) : IDLE;
+            entry_age_next[c] = {8'd0, |notice[c]};
+          end
+          OPEN: begin
+            if (complete || entry_age[c] >= TIMEOUT) begin
+              entry_state_next[c] = READY;
+              entry_age_next[c] = 9'd1;
+            end else begin
+              entry_state_next[c] = OPEN;
+              entry_age_next[c] = entry_age[c] + 9'd1;
+            end
+          end
+          default: begin
+            entry_state_next[c] = READY;
+            entry_age_next[c] = entry_age[c] + {8'd0, entry_age[c] != 9'h1FF};
+          end
+        endcase
+      end
+
+      // Mark skipped bands, and clear them as the record is offered
+      lost_next[c] = ch_restart[c] ? 3'b000 : (lost[c] & {3{!cleared}}) | skip_hit[c];
+
+      // Move the next dump past a skip, or past the update in the cycle after it
+      // A skip in that cycle found no update running, so it takes precedence.
+      next_dump_next[c] = ({12{moved}} & skip_dump) | ({12{!moved}} & kept_dump);
+
+      // Restart and initialise
+      // A channel is ready after its init pass unless it was written again
+      // meanwhile, or disabled.
+      ready_next[c] = !ch_restart[c] && ((initialised && !restart_pending[c] && |ch_mask[3*c +: 3])
+                                         || (!initialised && ready[c]));
+      pending_next[c] = ch_restart[c] ? |ch_mask[3*c +: 3] : (restart_pending[c] && !started) || aborted;
+
+      // Tell the operation registers a cycle ahead that work waits
+      // This repeats the table's selects in another form, because synthesis only
+      // turns a select that has one reader into a clock-gate enable.
+      if ((entry_event[c] && entry_state_next[c] == READY) || (!entry_event[c] && entry_state[c] == READY)
+          || (schedule_event[c] && pending_next[c]) || (!schedule_event[c] && restart_pending[c])) begin
+        work_next = 1'b1;
+      end
+    end
+  end
 
   // Update the channel table
   always_ff @(posedge clk or negedge rst_n) begin
@@ -398,76 +551,23 @@ module trk_combiner #(
       restart_pending <= '0;
     end else begin
       for (int c = 0; c < NCH; c++) begin
-        automatic logic [2:0] present_next = entry_present[c] | notice[c];
-        automatic logic complete = (ch_mask[3*c +: 3] & band_running & ~present_next) == 3'b000;
-        automatic logic served = start_update && pick == 4'(c);
-        automatic logic updating = op_busy && !op_init && op_selected[c];
-        automatic logic [11:0] skip_dump = 4'(c) < common_ahead[3:0] ? ahead_next : common_ahead[15:4];
-
-        // Collect the notices of one dump
-        if (ch_restart[c] || served) begin
-          entry_state[c] <= IDLE;
-          entry_present[c] <= '0;
-          entry_age[c] <= '0;
-        end else begin
-          entry_present[c] <= present_next;
-          for (int b = 0; b < 3; b++) begin
-            if (notice[c][b]) begin
-              entry_slot[c][b] <= notice_slot[c][b];
-            end
-          end
-          case (entry_state[c])
-            IDLE: begin
-              if (|notice[c]) begin
-                entry_state[c] <= complete ? READY : OPEN;
-                entry_age[c] <= 9'd1;
-              end
-            end
-            OPEN: begin
-              if (complete || entry_age[c] >= TIMEOUT) begin
-                entry_state[c] <= READY;
-                entry_age[c] <= 9'd1;
-              end else begin
-                entry_age[c] <= entry_age[c] + 9'd1;
-              end
-            end
-            default: begin
-              if (entry_age[c] != 9'h1FF) begin
-                entry_age[c] <= entry_age[c] + 9'd1;
-              end
-            end
-          endcase
+        if (entry_event[c]) begin
+          entry_state[c] <= entry_state_next[c];
+          entry_age[c] <= entry_age_next[c];
+          entry_present[c] <= entry_present_next[c];
+          entry_slot[c] <= entry_slot_next[c];
+          lost[c] <= lost_next[c];
         end
-
-        // Mark skipped bands and move the next dump past the skip
-        if (rec_valid && op_selected[c]) begin
-          lost[c] <= skip_hit[c];
-        end else begin
-          lost[c] <= lost[c] | skip_hit[c];
+        if (schedule_event[c]) begin
+          next_dump[c] <= next_dump_next[c];
+          ready[c] <= ready_next[c];
+          restart_pending[c] <= pending_next[c];
         end
-        if (|skip_hit[c] && entry_state[c] == IDLE && !updating && !served) begin
-          next_dump[c] <= skip_dump;
-        end
-
-        // Restart and initialise
-        if (start_init && init_pick == 4'(c)) begin
-          restart_pending[c] <= 1'b0;
-        end
-        if (abort && op_selected[c]) begin
-          restart_pending[c] <= 1'b1;
-        end
-        if (done && op_selected[c]) begin
-          next_dump[c] <= dump_after;
+        if (op_done && op_selected[c]) begin
           pred_blk[c] <= dump_after;
-          if (op_init) begin
-            start_block[c] <= op_block[15:4];
-            ready[c] <= !restart_pending[c];
-          end
         end
-        if (ch_restart[c]) begin
-          ready[c] <= 1'b0;
-          restart_pending[c] <= |ch_mask[3*c +: 3];
-          lost[c] <= '0;
+        if (op_done && op_init && op_selected[c]) begin
+          start_block[c] <= op_block[15:4];
         end
       end
     end
@@ -491,6 +591,7 @@ module trk_combiner #(
   end
 
   assign done = op_busy && step == last_step && accesses_done;
+  assign end_now = done || abort;
   assign rates_written = access_index[0] == access_count[0] && access_index[2] == access_count[2]
                          && access_index[3] == access_count[3];
 
@@ -511,7 +612,7 @@ module trk_combiner #(
     // The flags clear when the operation ends, so a new one starts from step 0 without a select set
     at_next = holding ? at : at << 1;
     at_next = op_busy ? at_next : 36'd0;
-    at_next[0] = start_update || start_init || (op_busy && holding && at[0]);
+    at_next[0] = start_now || (op_busy && holding && at[0]);
     for (int k = 0; k < 4; k++) begin
       return_next[k] = return_index[k] + {3'd0, sp_rvalid[k]};
     end
@@ -590,11 +691,19 @@ module trk_combiner #(
     logic [2:0][1:0] code_residual;
     logic [2:0][1:0] code_scaled;
     logic [2:0][1:0] code_rate;
+    // Register loads, each gathered into one flag
+    logic [3:0][4:0] tap_store;
+    logic [2:0][1:0] code_step;
+    logic       pair_low;
+    logic       pair_high;
+    logic       prompt_sum;
+    logic       difference_sum;
+    logic       magnitude_sum;
+    logic       norm_load;
+    logic       lead_load;
+    logic [26:16] update_step;
   } select_t;
 
-  logic        init_next;
-  logic [2:0]  present_next;
-  logic [2:0]  mask_next;
   select_t     select_next;
   select_t     select;
 
@@ -606,17 +715,6 @@ module trk_combiner #(
   always_comb begin
     automatic logic run;
     automatic select_t flags;
-    init_next = start_init || (op_init && !start_update);
-    if (start_update) begin
-      present_next = entry_present[pick] & ch_mask[3*pick +: 3];
-      mask_next = ch_mask[3*pick +: 3];
-    end else if (start_init) begin
-      present_next = '0;
-      mask_next = ch_mask[3*init_pick +: 3];
-    end else begin
-      present_next = op_present;
-      mask_next = op_mask;
-    end
     // No select is set in step 0, so the flags of a new operation follow from its registers a step later.
     run = op_update;
 
@@ -673,45 +771,135 @@ module trk_combiner #(
       flags.code_rate[b] = halves(at_next, b == 0 ? 31 : 32, op_mask[b] && run);
       flags.code_phase[b] = op_present[b] && |(b == 0 ? flags.code_start : flags.code_offset[b]);
       flags.code_shifted[b] = op_present[b] && |flags.code_rate[b];
+      for (int h = 0; h < 2; h++) begin
+        flags.code_step[b][h] = flags.code_offset[b][h] || flags.code_delay[b][h] || flags.code_residual[b][h]
+                                || flags.code_scaled[b][h] || flags.code_rate[b][h] || (b == 0 && flags.code_start[h]);
+      end
     end
+
+    // Tap register slots that each step loads
+    flags.tap_store = '0;
+    for (int k = 0; k < 2; k++) begin
+      flags.tap_store[k][0] = flags.store_e1_early || flags.store_e1_late;
+      flags.tap_store[k][4] = flags.store_e1_late;
+    end
+    flags.tap_store[0][2] = flags.store_l5;
+    flags.tap_store[1][2] = flags.store_e1q_prompt;
+    flags.tap_store[1][1] = flags.store_carrier_steps || flags.store_delay_steps;
+    flags.tap_store[1][3] = flags.store_carrier_steps || flags.store_delay_steps;
+    for (int k = 2; k < 4; k++) begin
+      automatic logic prepare = k == 2 ? flags.prepare_e6 : flags.prepare_l5;
+      automatic logic store = k == 2 ? flags.store_e6 : flags.store_l5;
+      flags.tap_store[k] = {store, prepare, prepare || (k == 3 && flags.store_e6), prepare || flags.scale_store, prepare || store};
+    end
+
+    // Datapath register loads of an update
+    for (int s = 16; s <= 26; s++) begin
+      flags.update_step[s] = run && at_next[s];
+    end
+    flags.pair_high = run && (|at_next[21:15] || at_next[24]);
+    flags.pair_low = at_next[7] || flags.pair_high;
+    flags.prompt_sum = run && (at_next[16] || at_next[17] || at_next[20]);
+    flags.difference_sum = run && (at_next[18] || at_next[19] || at_next[20]);
+    flags.magnitude_sum = run && (at_next[18] || at_next[19]);
+    flags.norm_load = run && (at_next[20] || at_next[21] || at_next[22]);
+    flags.lead_load = run && (at_next[20] || at_next[22]);
     select_next = flags;
   end
 
-  // Note, per bank, that an init pass waits for the grant of its word 0
-  // The code phase register then takes the code rate, straight from the grant.
-  logic [3:0] rate_pending;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold the selects of each step, and clear them as the operation ends
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      rate_pending <= '0;
+      select <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        automatic logic unwritten = start_update || start_init || (access_index[k] == 4'd0 && !(sp_req[k] && sp_gnt[k]));
-        rate_pending[k] <= k != 1 && init_next && mask_next[k == 0 ? 0 : k - 1] && step_next >= INIT_WRITE && unwritten;
-      end
+      select <= end_now ? '0 : select_next;
     end
   end
 
   // Start, step and finish operations
   logic [15:0] start_field;
-  logic        field_later;
+  logic [3:0]  start_channel;
+  logic [2:0]  start_mask;
+  logic [2:0]  start_present;
+  logic [3:0]  start_reads [4];
+  logic [3:0]  start_writes [4];
 
   always_comb begin
     start_field = '0;
     for (int c = 0; c < NCH; c++) begin
       start_field |= op_selected[c] ? ch_start_field[16*c +: 16] : 16'd0;
     end
+    start_channel = start_update ? pick : init_pick;
+    start_mask = ch_mask[3*start_channel +: 3];
+    start_present = start_update ? entry_present[pick] & start_mask : 3'b000;
+
+    // Size the access lists of the operation
+    for (int k = 0; k < 4; k++) begin
+      automatic logic present = start_present[k == 0 || k == 1 ? 0 : k - 1];
+      automatic logic enabled = k == 1 || start_mask[k == 0 ? 0 : k - 1];
+      if (start_update) begin
+        start_reads[k] = k == 1 ? (present ? 4'd5 : 4'd2) : (present ? 4'd4 : 4'd0);
+        start_writes[k] = k == 1 ? 4'd2 : {3'd0, enabled};
+      end else begin
+        start_reads[k] = k == 1 ? 4'd2 : 4'd0;
+        start_writes[k] = enabled ? 4'd2 : 4'd0;
+      end
+    end
+  end
+
+  // Run the operation flags on the ungated clock, each from its full condition
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_busy <= 1'b0;
+      advance <= 1'b0;
+      holding <= 1'b1;
+      op_end <= 1'b0;
+      op_done <= 1'b0;
+      rec_valid <= 1'b0;
+      work_waiting <= 1'b0;
+    end else begin
+      op_busy <= start_now || (op_busy && !end_now);
+      advance <= start_now || advance_next;
+      holding <= !(start_now || advance_next);
+      op_end <= end_now;
+      op_done <= done;
+      rec_valid <= done && !op_init;
+      work_waiting <= work_next;
+    end
+  end
+
+  // Step the operation
+  // The step and its flags clear in the cycle after the operation ends, so a
+  // new one starts from step 0 without a flag set. The start flag at[0] loads
+  // in every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      at <= '0;
+    end else begin
+      at[0] <= at_next[0];
+      if (advance || op_end) begin
+        at[35:1] <= op_end ? 35'd0 : at[34:0];
+        step <= op_end ? 6'd0 : step + 6'd1;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_busy <= 1'b0;
+      sequence_number <= '0;
+    end else if (rec_valid) begin
+      sequence_number <= sequence_number + 8'd1;
+    end
+  end
+
+  // Take the operation's channel, bands and access lists
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       op_init <= 1'b0;
       op_update <= 1'b0;
       op_channel <= '0;
       op_selected <= '0;
-      op_block <= '0;
-      field_later <= 1'b0;
       op_mask <= '0;
       op_present <= '0;
       op_slot <= '0;
@@ -724,122 +912,78 @@ module trk_combiner #(
         write_count[k] <= '0;
         access_count[k] <= '0;
       end
+    end else if (capture) begin
+      op_init <= !start_update;
+      op_update <= start_update;
+      op_channel <= start_channel;
+      op_selected <= NCH'(1) << start_channel;
+      op_mask <= start_mask;
+      op_present <= start_present;
+      op_slot <= start_update ? entry_slot[pick] : 3'b000;
+      op_log2 <= dump_log2;
+
+      // Give each band its own copy of the rate shift, because each copy drives a wide shifter
+      for (int b = 0; b < 3; b++) begin
+        code_shift[b] <= dump_log2 & {3{start_mask[b]}};
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        read_count[k] <= start_reads[k];
+        write_count[k] <= start_writes[k];
+        access_count[k] <= start_reads[k] + start_writes[k];
+      end
+    end
+  end
+
+  // Place the operation's block
+  // An update takes its dump block. An init pass takes the later of
+  // blk_common + 2 and the start field in step 0, then moves to the channel's
+  // residue in step 3, which leaves the block as it is when repeated.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_block <= '0;
+    end else if (capture) begin
+      op_block <= {next_dump[pick], pick};
+    end else if (op_init && at[0]) begin
+      op_block <= later(start_field, common_ahead) ? start_field : common_ahead;
+    end else if (op_init && at[3]) begin
+      automatic logic [3:0] residue = op_channel + 4'd1;
+      op_block <= {op_block[15:4] + {11'd0, residue < op_block[3:0]}, residue};
+    end
+  end
+
+  // Form the gap to the predicted block in step 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       op_gap <= '0;
+    end else if (at[0]) begin
+      automatic logic [11:0] dump = '0;
+      automatic logic [11:0] predicted = '0;
+      for (int c = 0; c < NCH; c++) begin
+        dump |= op_selected[c] ? next_dump[c] : 12'd0;
+        predicted |= op_selected[c] ? pred_blk[c] : 12'd0;
+      end
+      op_gap <= op_init ? 12'd0 : dump - predicted;
+    end
+  end
+
+  // Count the cycles of the combine for the bound check
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       op_latency <= '0;
       rates_checked <= 1'b0;
-      step <= '0;
-      at <= '0;
-      select <= '0;
-      advance <= 1'b0;
-      holding <= 1'b1;
-      rec_valid <= 1'b0;
-      sequence_number <= '0;
+    end else if (start_update) begin
+      op_latency <= 7'(entry_age[pick]) + 7'd1;
+      rates_checked <= 1'b0;
+    end else if (start_init) begin
+      op_latency <= '0;
+      rates_checked <= 1'b1;
     end else begin
-      rec_valid <= done && !op_init;
-      if (rec_valid) begin
-        sequence_number <= sequence_number + 8'd1;
-      end
       if (op_latency != 7'h7F) begin
         op_latency <= op_latency + 7'd1;
       end
       if (rates_written) begin
         rates_checked <= 1'b1;
-      end
-      step <= step_next;
-      at <= at_next;
-      select <= select_next;
-
-      advance <= advance_next;
-      holding <= !advance_next;
-
-      // Place the start block of an init pass: blk_common + 2 in step 0, the later
-      // of it and the start field in steps 1 and 2, the channel's residue in step 3
-      if (op_busy && op_init && advance && step == 6'd0) begin
-        op_block <= common_ahead;
-      end
-      if (op_busy && op_init && advance && step == 6'd1) begin
-        field_later <= later(start_field, op_block);
-      end
-      if (op_busy && op_init && advance && step == 6'd2 && field_later) begin
-        op_block <= start_field;
-      end
-      if (op_busy && op_init && advance && step == 6'd3) begin
-        automatic logic [3:0] residue = op_channel + 4'd1;
-        op_block <= {residue < op_block[3:0] ? op_block[15:4] + 12'd1 : op_block[15:4], residue};
-      end
-      if (op_busy && !op_init && advance && step == 6'd0) begin
-        automatic logic [11:0] dump = '0;
-        automatic logic [11:0] predicted = '0;
-        for (int c = 0; c < NCH; c++) begin
-          dump |= op_selected[c] ? next_dump[c] : 12'd0;
-          predicted |= op_selected[c] ? pred_blk[c] : 12'd0;
-        end
-        op_gap <= dump - predicted;
-      end
-      if (done || abort) begin
-        op_busy <= 1'b0;
-      end
-
-      // Give each band its own copy of the rate shift, because each copy drives a wide shifter
-      if (start_update || start_init) begin
-        for (int b = 0; b < 3; b++) begin
-          code_shift[b] <= dump_log2 & {3{mask_next[b]}};
-        end
-      end
-
-      // Size the access lists of the operation
-      if (start_init) begin
-        for (int k = 0; k < 4; k++) begin
-          automatic logic enabled = k == 1 || mask_next[k == 0 ? 0 : k - 1];
-          read_count[k] <= k == 1 ? 4'd2 : 4'd0;
-          write_count[k] <= enabled ? 4'd2 : 4'd0;
-          access_count[k] <= (k == 1 ? 4'd2 : 4'd0) + (enabled ? 4'd2 : 4'd0);
-        end
-      end
-      if (start_update) begin
-        for (int k = 0; k < 4; k++) begin
-          automatic logic present = present_next[k == 0 || k == 1 ? 0 : k - 1];
-          automatic logic enabled = k == 1 || mask_next[k == 0 ? 0 : k - 1];
-          automatic logic [3:0] reads = k == 1 ? (present ? 4'd5 : 4'd2) : (present ? 4'd4 : 4'd0);
-          automatic logic [3:0] writes = k == 1 ? 4'd2 : {3'd0, enabled};
-          read_count[k] <= reads;
-          write_count[k] <= writes;
-          access_count[k] <= reads + writes;
-        end
-      end
-      if (start_update) begin
-        op_busy <= 1'b1;
-        op_init <= 1'b0;
-        op_update <= 1'b1;
-        op_channel <= pick;
-        op_selected <= NCH'(1) << pick;
-        op_block <= {next_dump[pick], pick};
-        op_mask <= ch_mask[3*pick +: 3];
-        op_present <= entry_present[pick] & ch_mask[3*pick +: 3];
-        op_slot <= entry_slot[pick];
-        op_log2 <= dump_log2;
-        op_gap <= '0;
-        op_latency <= 7'(entry_age[pick]) + 7'd1;
-        rates_checked <= 1'b0;
-        step <= '0;
-        advance <= 1'b1;
-        holding <= 1'b0;
-      end else if (start_init) begin
-        op_busy <= 1'b1;
-        op_init <= 1'b1;
-        op_update <= 1'b0;
-        op_channel <= init_pick;
-        op_selected <= NCH'(1) << init_pick;
-        op_mask <= ch_mask[3*init_pick +: 3];
-        op_present <= '0;
-        op_slot <= '0;
-        op_log2 <= dump_log2;
-        op_gap <= '0;
-        op_latency <= '0;
-        rates_checked <= 1'b1;
-        step <= '0;
-        advance <= 1'b1;
-        holding <= 1'b0;
       end
     end
   end
@@ -864,85 +1008,151 @@ module trk_combiner #(
   logic [31:0]        code [3];
   logic signed [31:0] carrier_e1;
   logic signed [47:0] big_p [2];
+  logic [31:0]        scaled_rate [3];
+
+  // Plan one access of bank k: whether it reads, its word, and the earliest step of a write
+  function automatic logic [10:0] plan(input int k, input logic [3:0] index, input logic [3:0] reads,
+                                       input logic init, input logic [2:0] slot);
+    logic       read;
+    logic [3:0] word;
+    logic [5:0] earliest;
+    logic [3:0] write_number;
+    logic [1:0] slot_bit;
+    write_number = index - reads;
+    slot_bit = k == 0 || k == 1 ? 2'd0 : 2'(k - 1);
+    read = index < reads;
+    earliest = '0;
+    if (read) begin
+      if (index == 4'd0) begin
+        word = 4'd0;
+      end else if (k == 1 && index == 4'd1) begin
+        word = 4'd1;
+      end else if (k == 1) begin
+        word = 4'd7 + {1'b0, slot[slot_bit], 2'b00} + index;
+      end else begin
+        word = 4'd8 + {1'b0, slot[slot_bit], 2'b00} + index;
+      end
+    end else if (init) begin
+      word = write_number;
+      earliest = k == 1 ? INIT_WRITE + 6'd2 + 6'(write_number) : INIT_WRITE + {4'd0, write_number[0], 1'b0};
+    end else begin
+      word = k == 1 ? write_number : 4'd1;
+      earliest = UPDATE_WRITE + (k == 1 ? 6'(write_number) : 6'd0);
+    end
+    return {read, word, earliest};
+  endfunction
 
   // Issue and count the port accesses
   logic        access_read [4];
   logic [3:0]  access_word [4];
-  logic [5:0]  access_step [4];
   logic [63:0] access_data [4];
+  logic [3:0]  request_now;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      automatic logic [3:0] index = access_index[k];
-      automatic logic [3:0] write_number = index - read_count[k];
-      automatic logic [1:0] slot_bit = k == 0 || k == 1 ? 2'd0 : 2'(k - 1);
-      access_read[k] = index < read_count[k];
-      access_step[k] = '0;
-      if (access_read[k]) begin
-        if (index == 4'd0) begin
-          access_word[k] = 4'd0;
-        end else if (k == 1 && index == 4'd1) begin
-          access_word[k] = 4'd1;
-        end else if (k == 1) begin
-          access_word[k] = 4'd7 + {1'b0, op_slot[slot_bit], 2'b00} + index;
-        end else begin
-          access_word[k] = 4'd8 + {1'b0, op_slot[slot_bit], 2'b00} + index;
-        end
-      end else if (op_init) begin
-        access_word[k] = write_number;
-        access_step[k] = k == 1 ? INIT_WRITE + 6'd2 + 6'(write_number) : INIT_WRITE + {4'd0, write_number[0], 1'b0};
-      end else begin
-        access_word[k] = k == 1 ? write_number : 4'd1;
-        access_step[k] = UPDATE_WRITE + (k == 1 ? 6'(write_number) : 6'd0);
-      end
-      sp_req[k] = op_busy && index < read_count[k] + write_count[k] && (access_read[k] || step >= access_step[k]);
-      sp_we[k] = !access_read[k];
+      automatic logic [5:0] earliest;
+      {access_read[k], access_word[k], earliest} = plan(k, access_index[k], read_count[k], op_init, op_slot);
+      request_now[k] = op_busy && access_index[k] < read_count[k] + write_count[k] && (access_read[k] || step >= earliest);
       sp_addr[8*k +: 8] = {op_channel, access_word[k]};
       sp_wdata[64*k +: 64] = access_data[k];
       sp_wmask[64*k +: 64] = '1;
     end
   end
 
-  // Write data straight from the registers that hold the results
+  // Decide the requests of the next cycle from the next index, step and access lists
+  // The request and write flags are flip-flops, because the state ports open
+  // clock gates with them. The next lists are merged by masks, as in the
+  // channel table, so that the operation registers keep their own enable.
+  logic [3:0] index_next [4];
+  logic [3:0] request_next;
+  logic [3:0] write_next;
+
   always_comb begin
-    access_data[1] = access_word[1] == 4'd0 ? {state_iono, state_tau} : {state_dopp, state_theta};
-    access_data[0] = access_word[0] == 4'd0 ? {code[0], 32'd0} : {code[0], carrier_e1};
-    access_data[2] = access_word[2] == 4'd0 ? {code[1], 32'd0} : {code[1], big_p[0][31:0]};
-    access_data[3] = access_word[3] == 4'd0 ? {code[2], 32'd0} : {code[2], big_p[1][31:0]};
+    automatic logic busy = start_now || (op_busy && !end_now);
+    automatic logic init = (capture && !start_update) || (!capture && op_init);
+    automatic logic [5:0] step_following = op_end ? 6'd0 : step + {5'd0, advance};
+    for (int k = 0; k < 4; k++) begin
+      automatic logic [3:0] reads = ({4{capture}} & start_reads[k]) | ({4{!capture}} & read_count[k]);
+      automatic logic [3:0] writes = ({4{capture}} & start_writes[k]) | ({4{!capture}} & write_count[k]);
+      automatic logic       read;
+      automatic logic [3:0] word;
+      automatic logic [5:0] earliest;
+      index_next[k] = end_now ? 4'd0 : access_index[k] + {3'd0, sp_req[k] && sp_gnt[k]};
+      {read, word, earliest} = plan(k, index_next[k], reads, init, 3'b000);
+      request_next[k] = busy && index_next[k] < reads + writes && (read || step_following >= earliest);
+      write_next[k] = !read;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sp_req <= '0;
+      sp_we <= '0;
+    end else if (op_busy || capture) begin
+      sp_req <= request_next;
+      sp_we <= write_next;
+    end
+  end
+
+  // The requests decided a cycle ahead are those of the cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        access_index[k] <= '0;
-        return_index[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (start_update || start_init) begin
-          access_index[k] <= '0;
-          return_index[k] <= '0;
-        end else begin
-          if (sp_req[k] && sp_gnt[k]) begin
-            access_index[k] <= access_index[k] + 4'd1;
-          end
-          if (sp_rvalid[k]) begin
-            return_index[k] <= return_index[k] + 4'd1;
-          end
-        end
+        assert (sp_req[k] == request_now[k] && (!sp_req[k] || sp_we[k] == !access_read[k]))
+          else $error("combiner: bank %0d request %0d, write %0d, expected %0d, %0d", k, sp_req[k], sp_we[k],
+                      request_now[k], !access_read[k]);
       end
     end
   end
 
-  // Datapath clock, open only while an operation runs
-  logic gclk;
+  // Write data straight from the registers that hold the results
+  // Word 1 of an init pass takes the scaled code rate, which is final from step 10.
+  always_comb begin
+    automatic logic [31:0] rate_word [3];
+    for (int b = 0; b < 3; b++) begin
+      rate_word[b] = op_init ? scaled_rate[b] : code[b];
+    end
+    access_data[1] = access_word[1] == 4'd0 ? {state_iono, state_tau} : {state_dopp, state_theta};
+    access_data[0] = access_word[0] == 4'd0 ? {code[0], 32'd0} : {rate_word[0], carrier_e1};
+    access_data[2] = access_word[2] == 4'd0 ? {code[1], 32'd0} : {rate_word[1], big_p[0][31:0]};
+    access_data[3] = access_word[3] == 4'd0 ? {code[2], 32'd0} : {rate_word[2], big_p[1][31:0]};
+  end
 
-  trk_clock_gate u_gate (
-    .clk     (clk),
-    .enable  (op_busy),
-    .scan_en (scan_en),
-    .gclk    (gclk)
-  );
+  // Count the accesses and returns, and decode which word returns next
+  // They clear as the operation ends, so a new one starts from zero.
+  logic [4:0] return_word [4];
+
+  function automatic logic [4:0] returning(input int k, input logic [3:0] index);
+    if (index == 4'd0) begin
+      return 5'b00001;
+    end
+    if (k == 1 && index == 4'd1) begin
+      return 5'b00010;
+    end
+    if (index == (k == 1 ? 4'd2 : 4'd1)) begin
+      return 5'b00100;
+    end
+    if (index == (k == 1 ? 4'd3 : 4'd2)) begin
+      return 5'b01000;
+    end
+    return 5'b10000;
+  endfunction
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        access_index[k] <= '0;
+        return_index[k] <= '0;
+        return_word[k] <= 5'b00001;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        access_index[k] <= index_next[k];
+        return_index[k] <= end_now ? 4'd0 : return_next[k];
+        return_word[k] <= returning(k, end_now ? 4'd0 : return_next[k]);
+      end
+    end
+  end
 
   // Read data, keeping only the fields and the taps 2 to 6 that are used
   // The tap registers later hold the interpolated values and the scaled code
@@ -1171,15 +1381,16 @@ module trk_combiner #(
   // Keep the flags of multipliers 1 and 3 inverted
   // Together with the two step decodes this makes the four sets of flags
   // differ, so that synthesis cannot merge them and each set drives the
-  // operands of one multiplier only.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // operands of one multiplier only. They clear as the operation ends.
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 4; m++) begin
         small_select[m] <= m % 2 == 1 ? '1 : '0;
       end
     end else begin
       for (int m = 0; m < 4; m++) begin
-        small_select[m] <= m % 2 == 1 ? ~small_select_next[m] : small_select_next[m];
+        automatic small_select_t flags = end_now ? '0 : small_select_next[m];
+        small_select[m] <= m % 2 == 1 ? ~flags : flags;
       end
     end
   end
@@ -1427,7 +1638,6 @@ module trk_combiner #(
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       taps_next[k] = '0;
-      taps_load[k] = '0;
     end
 
     // Interpolated values of E1, then the half sums (E + L) >> 1 and (E - L) >> 1
@@ -1436,13 +1646,9 @@ module trk_combiner #(
         taps_next[k][16*q +: 16] = select.store_e1_late ? half_sum[2*k+q] : lerp16(small_p[2*k+q]);
         taps_next[k][128+16*q +: 16] = half_difference[2*k+q];
       end
-      taps_load[k][0] = select.store_e1_early || select.store_e1_late;
-      taps_load[k][4] = select.store_e1_late;
     end
     taps_next[0][95:64] = {lerp16(small_p[1]), lerp16(small_p[0])};
-    taps_load[0][2] = select.store_l5;
     taps_next[1][95:64] = {lerp16(small_p[3]), lerp16(small_p[2])};
-    taps_load[1][2] = select.store_e1q_prompt;
 
     // Hold the loop steps in taps 3 and 5 of the E1 quadrature set, which are free after step 18
     // The frequency and proportional steps come in step 24, the delay and
@@ -1455,8 +1661,6 @@ module trk_combiner #(
       taps_next[1][63:32] = 32'(small_p_next[0] >>> 2);
       taps_next[1][127:96] = 32'(small_p_next[1] >>> 6);
     end
-    taps_load[1][1] = select.store_carrier_steps || select.store_delay_steps;
-    taps_load[1][3] = select.store_carrier_steps || select.store_delay_steps;
 
     // Prepared operands, early-minus-late results and scaled rates of E6 and L5
     for (int k = 2; k < 4; k++) begin
@@ -1466,31 +1670,23 @@ module trk_combiner #(
       taps_next[k][31:0] |= store ? {14'd0, lerp_value(small_p[2])} : 32'd0;
       taps_next[k][159:128] = {14'd0, lerp_value(small_p[3])};
       taps_next[k][63:32] |= select.scale_store ? (k == 2 ? rate + (rate << 2) : (rate << 1) + (rate << 3)) : 32'd0;
-      taps_load[k] = {store, prepare, prepare, prepare || select.scale_store, prepare || store};
     end
     taps_next[3][95:64] |= select.store_e6 ? {lerp16(small_p[1]), lerp16(small_p[0])} : 32'd0;
-    taps_load[3][2] = taps_load[3][2] || select.store_e6;
 
     // Qualify the step results, then let returning data take precedence
     for (int k = 0; k < 4; k++) begin
-      automatic logic [3:0] word = k == 1 ? return_index[k] - 4'd1 : return_index[k];
-      automatic logic       returned = sp_rvalid[k] && (k == 1 ? return_index[k] >= 4'd2 : return_index[k] != 4'd0);
-      taps_load[k] = {5{advance}} & taps_load[k];
-      if (returned) begin
-        case (word)
-          4'd1: begin
-            taps_next[k][63:0] = sp_rdata[64*k +: 64];
-            taps_load[k][1:0] = 2'b11;
-          end
-          4'd2: begin
-            taps_next[k][127:64] = sp_rdata[64*k +: 64];
-            taps_load[k][3:2] = 2'b11;
-          end
-          default: begin
-            taps_next[k][159:128] = sp_rdata[64*k +: 32];
-            taps_load[k][4] = 1'b1;
-          end
-        endcase
+      taps_load[k] = {5{advance}} & select.tap_store[k];
+      if (sp_rvalid[k] && return_word[k][2]) begin
+        taps_next[k][63:0] = sp_rdata[64*k +: 64];
+        taps_load[k][1:0] = 2'b11;
+      end
+      if (sp_rvalid[k] && return_word[k][3]) begin
+        taps_next[k][127:64] = sp_rdata[64*k +: 64];
+        taps_load[k][3:2] = 2'b11;
+      end
+      if (sp_rvalid[k] && return_word[k][4]) begin
+        taps_next[k][159:128] = sp_rdata[64*k +: 32];
+        taps_load[k][4] = 1'b1;
       end
     end
   end
@@ -1523,7 +1719,7 @@ module trk_combiner #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       sine_index <= '0;
     end else begin
@@ -1544,7 +1740,6 @@ module trk_combiner #(
   // then dq and at last 154 dq.
   logic [31:0]        delay_step;
   logic [31:0]        iono_step;
-  logic [31:0]        scaled_rate [3];
   logic [31:0]        rate_shifted;
   logic [16:0]        tau_c_low;
   logic [15:0]        tau_c_high;
@@ -1745,15 +1940,15 @@ module trk_combiner #(
       rotate_sin[1] <= '0;
     end else begin
       // Capture the two state words and the E1 carrier fraction
-      if (sp_rvalid[1] && return_index[1] == 4'd0) begin
+      if (sp_rvalid[1] && return_word[1][0]) begin
         state_tau <= sp_rdata[95:64];
         state_iono <= sp_rdata[127:96];
       end
-      if (sp_rvalid[1] && return_index[1] == 4'd1) begin
+      if (sp_rvalid[1] && return_word[1][1]) begin
         state_theta <= sp_rdata[95:64];
         state_dopp <= sp_rdata[127:96];
       end
-      if (sp_rvalid[0] && return_index[0] == 4'd0) begin
+      if (sp_rvalid[0] && return_word[0][0]) begin
         fraction <= sp_rdata[15:10];
       end else if (at[0]) begin
         fraction <= '0;
@@ -1844,8 +2039,7 @@ module trk_combiner #(
   end
 
   // Code phase registers
-  // Word 0 is captured as it returns, and an init pass loads the code rate once
-  // its word 0 has been written. Neither waits for the step flags.
+  // Word 0 is captured as it returns, without waiting for the step flags.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 3; b++) begin
@@ -1856,22 +2050,15 @@ module trk_combiner #(
       for (int k = 0; k < 4; k++) begin
         if (k != 1) begin
           automatic int b = k == 0 ? 0 : k - 1;
-          automatic logic captured = sp_rvalid[k] && return_index[k] == 4'd0;
-          automatic logic granted = rate_pending[k] && sp_gnt[k];
-          automatic logic low_step = select.code_offset[b][0] || select.code_delay[b][0] || select.code_residual[b][0]
-                                     || select.code_scaled[b][0] || select.code_rate[b][0] || (b == 0 && select.code_start[0]);
-          automatic logic high_step = select.code_offset[b][1] || select.code_delay[b][1] || select.code_residual[b][1]
-                                      || select.code_scaled[b][1] || select.code_rate[b][1] || (b == 0 && select.code_start[1]);
+          automatic logic captured = sp_rvalid[k] && return_word[k][0];
           if (captured) begin
             code[b] <= sp_rdata[64*k+32 +: 32];
-          end else if (granted) begin
-            code[b] <= scaled_rate[b];
           end else begin
-            if (advance && low_step) begin
+            if (advance && select.code_step[b][0]) begin
               code[b][15:0] <= code_low[b][15:0];
               code_carry[b] <= code_low[b][17:16];
             end
-            if (advance && high_step) begin
+            if (advance && select.code_step[b][1]) begin
               code[b][31:16] <= code_high[b];
             end
           end
@@ -1971,62 +2158,64 @@ module trk_combiner #(
       e_delay <= '0;
     end else if (advance) begin
       // Hold the upper bits of k_b iono from step 7 to step 8, then add the products in pairs
-      if (at[7]) begin
-        pair_sum[0][18:0] <= big_p[0][45:27];
-        pair_sum[1][18:0] <= big_p[1][45:27];
-      end
-      if (op_update && (|at[19:15] || at[24])) begin
-        for (int q = 0; q < 2; q++) begin
-          pair_sum[q] <= {pair_high[q] + {16'd0, pair_low[q][17]}, pair_low[q][16:0]};
+      for (int q = 0; q < 2; q++) begin
+        automatic logic [33:0] added = {pair_high[q] + {16'd0, pair_low[q][17]}, pair_low[q][16:0]};
+        automatic logic [33:0] joined = q == 0 ? 34'(19'(pair_low[0]) + 19'(pair_low[1])) : 34'(pair_high[0] + pair_high[1]);
+        automatic logic [33:0] sum = at[20] || at[21] ? joined : added;
+        if (select.pair_low) begin
+          pair_sum[q][18:0] <= at[7] ? big_p[q][45:27] : sum[18:0];
         end
-      end
-      if (op_update && (at[20] || at[21])) begin
-        pair_sum[0] <= 34'(19'(pair_low[0]) + 19'(pair_low[1]));
-        pair_sum[1] <= 34'(pair_high[0] + pair_high[1]);
+        if (select.pair_high) begin
+          pair_sum[q][33:19] <= sum[33:19];
+        end
       end
 
-      // Sum the rotated prompts into the E1 prompt
-      if (op_update && at[16]) begin
-        for (int q = 0; q < 2; q++) begin
-          wide_prompt[q] <= 19'(tap16(taps[0], 4, q)) + 19'(pair_sum[q] >>> 11);
+      // Sum the rotated prompts into the E1 prompt, then scale it in step 20
+      for (int q = 0; q < 2; q++) begin
+        automatic logic signed [18:0] augend = at[16] ? 19'(tap16(taps[0], 4, q)) : wide_prompt[q];
+        if (select.prompt_sum) begin
+          wide_prompt[q] <= at[20] ? 19'($signed(prompt_scaled[q][14:0])) : augend + 19'(pair_sum[q] >>> 11);
+        end
+        if (select.update_step[16]) begin
           rotated_e6[q] <= clamp16(64'(pair_sum[q] >>> 11));
         end
-      end
-      if (op_update && at[17]) begin
-        for (int q = 0; q < 2; q++) begin
-          wide_prompt[q] <= wide_prompt[q] + 19'(pair_sum[q] >>> 11);
+        if (select.update_step[17]) begin
           rotated_l5[q] <= clamp16(64'(pair_sum[q] >>> 11));
         end
       end
 
-      // Sum the rotated early-minus-late, and find the prompt magnitude
-      if (op_update && at[18]) begin
-        for (int q = 0; q < 2; q++) begin
-          wide_difference[q] <= 19'(pair_sum[q] >>> 11);
-          magnitude[q] <= wide_prompt[q][18] ? 20'(-wide_prompt[q]) : 20'(wide_prompt[q]);
+      // Sum the rotated early-minus-late, then scale it in step 20
+      for (int q = 0; q < 2; q++) begin
+        automatic logic signed [18:0] augend = at[19] ? wide_difference[q] : 19'sd0;
+        if (select.difference_sum) begin
+          wide_difference[q] <= at[20] ? 19'(clamp18(64'(difference_scaled[q]))) : augend + 19'(pair_sum[q] >>> 11);
         end
       end
-      if (op_update && at[19]) begin
+
+      // Find the prompt magnitude in steps 18 and 19
+      begin
         automatic logic [19:0] first = magnitude[0] + (magnitude[1] >> 1);
         automatic logic [19:0] second = magnitude[1] + (magnitude[0] >> 1);
+        automatic logic [19:0] combined = magnitude[0] >= magnitude[1] ? first : second;
+        automatic logic [4:0]  lead = 5'(leading_one(64'(magnitude[0] | magnitude[1])));
+        automatic logic [19:0] absolute [2];
         for (int q = 0; q < 2; q++) begin
-          wide_difference[q] <= wide_difference[q] + 19'(pair_sum[q] >>> 11);
+          absolute[q] = wide_prompt[q][18] ? 20'(-wide_prompt[q]) : 20'(wide_prompt[q]);
         end
-        begin
-          automatic logic [19:0] combined = magnitude[0] >= magnitude[1] ? first : second;
-          automatic logic [4:0]  lead = 5'(leading_one(64'(magnitude[0] | magnitude[1])));
-          magnitude[0] <= combined;
+        if (select.magnitude_sum) begin
+          magnitude[0] <= at[19] ? combined : absolute[0];
+        end
+        if (select.update_step[18]) begin
+          magnitude[1] <= absolute[1];
+        end
+        if (select.update_step[19]) begin
           prompt_lead <= lead;
           prompt_extra <= combined[lead + 5'd1];
         end
       end
 
-      // Scale the prompt and the early-minus-late so that the magnitude lies in [2^13, 2^14)
-      if (op_update && at[20]) begin
-        for (int q = 0; q < 2; q++) begin
-          wide_prompt[q] <= 19'($signed(prompt_scaled[q][14:0]));
-          wide_difference[q] <= 19'(clamp18(64'(difference_scaled[q])));
-        end
+      // Take the phase error from the scaled prompt
+      if (select.update_step[20]) begin
         if (!wide_prompt[0][18]) begin
           e_phase <= 16'($signed(prompt_scaled[1][14:0]));
         end else if (!prompt_scaled[1][14]) begin
@@ -2037,37 +2226,35 @@ module trk_combiner #(
       end
 
       // Normalise e_l5, e_boc and e_wide in turn
-      if (op_update && (at[20] || at[21] || at[22])) begin
+      if (select.norm_load) begin
         norm_num <= num_sum;
       end
-      if (op_update && at[20]) begin
-        norm_lead <= leading_one(64'(pair_sum[1]));
-        norm_zero <= pair_sum[1] == '0;
+      if (select.lead_load) begin
+        norm_lead <= leading_one(64'(at[22] ? norm_num : pair_sum[1]));
+        norm_zero <= (at[22] ? norm_num : pair_sum[1]) == '0;
       end
-      if (op_update && at[22]) begin
-        norm_lead <= leading_one(64'(norm_num));
-        norm_zero <= norm_num == '0;
+      if (select.update_step[22]) begin
         l5_term <= 14'((19'(e_l5) + (19'(e_l5) <<< 2)) >>> 5);
       end
-      if (op_update && at[21]) begin
+      if (select.update_step[21]) begin
         e_l5 <= normalize(norm_num, norm_lead, norm_zero);
       end
-      if (op_update && at[23]) begin
+      if (select.update_step[23]) begin
         e_boc <= normalize(norm_num, norm_lead, norm_zero);
       end
-      if (op_update && at[24]) begin
+      if (select.update_step[24]) begin
         if (op_present[0] && op_present[2]) begin
           e_iono <= clamp16(64'(e_boc) - 64'(l5_term));
         end else begin
           e_iono <= '0;
         end
       end
-      if (op_update && at[25]) begin
+      if (select.update_step[25]) begin
         e_wide <= wide_error;
         assert (pair_sum[1][33:29] == '0 && (pair_sum[1] == '0 || |pair_sum[1][28:25]))
           else $error("combiner: wideband power %0d outside [2^25, 2^29)", pair_sum[1]);
       end
-      if (op_update && at[26]) begin
+      if (select.update_step[26]) begin
         e_delay <= e_delay_now;
       end
     end

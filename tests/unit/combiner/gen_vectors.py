@@ -154,7 +154,7 @@ class Scenario:
             return
         self.initialise(c, start_field, when + check_after)
 
-    def initialise(self, c, start_field, check_cycle):
+    def initialise(self, c, start_field, check_cycle, ready=True):
         channel = self.channels[c]
         base = start_field if later(start_field, (self.blk_common() + 2) & MASK16) else (self.blk_common() + 2) & MASK16
         channel.start = next_congruent(base, (c + 1) % 16)
@@ -169,7 +169,7 @@ class Scenario:
         channel.state = cm.init_state(channel.state, self.dump_log2)
         self.memory[(1, 16 * c)] = channel.state.iono << 32 | channel.state.tau
         self.memory[(1, 16 * c + 1)] = channel.state.dopp << 32 | channel.state.theta
-        channel.ready = True
+        channel.ready = ready
         self.inits += 1
         for b in range(3):
             if channel.mask >> b & 1:
@@ -437,6 +437,19 @@ def build(seed, rounds):
     s.check_memory(t0 + 250, 1, 16 * b)
     s.cycle = t0 + 260
     print("gen_vectors: update during an init pass")
+
+    # A disable during an init pass lets the pass finish and leaves the channel not ready
+    c7 = next(c for c in range(CHANNELS) if s.channels[c].mask == 7)
+    s.write_state(c7, s.random_state())
+    t0 = s.cycle
+    s.event(t0, RESTART, c7, 7, 0)
+    s.channels[c7].lost = 0
+    s.cycle = t0 + 2
+    s.initialise(c7, 0, t0 + 250, ready=False)
+    s.event(t0 + 8, RESTART, c7, 0, 0)
+    s.channels[c7].mask = 0
+    s.cycle = t0 + 260
+    print("gen_vectors: disable during an init pass")
 
     # Longer dump intervals
     for dump_log2 in (2, 7, 5):
