@@ -230,6 +230,31 @@ gating-bad: $(DB)
 	  grep '^FAIL' $(OUT)/logs/gating_coverage_bad.log; echo "gating-bad: the check failed on the bad input, as it must"; \
 	fi
 
+# Depth of every clock gate's enable on the synthesized netlist, in cells after a flip-flop or port
+# DEPTH_SCOPE picks the units judged against DEPTH_BAR, for example 'u_lane_*', and every gate is reported either way.
+DEPTH_BAR ?= 4
+DEPTH_SCOPE ?= *
+DEPTH_LIBS = CELL_LIB=$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  MACRO_LIBS="$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+.PHONY: gate-depth gate-depth-bad
+
+gate-depth: $(OUT)/1_synth.v
+	@mkdir -p $(OUT)/logs
+	NETLIST=$< DESIGN=$(DESIGN) DEPTH_BAR=$(DEPTH_BAR) DEPTH_SCOPE='$(DEPTH_SCOPE)' $(DEPTH_LIBS) \
+	  sta -no_init -exit scripts/gate_enable_depth.tcl | tee $(OUT)/logs/gate_enable_depth.log
+
+# Show that the check fails on a small netlist with one gate enable six cells deep
+gate-depth-bad:
+	@mkdir -p $(OUT)/logs
+	@if NETLIST=tests/cases/gate_enable_depth/deep_enable.v DESIGN=deep_enable $(DEPTH_LIBS) \
+	    sta -no_init -exit scripts/gate_enable_depth.tcl > $(OUT)/logs/gate_enable_depth_bad.log 2>&1; then \
+	  echo "gate-depth-bad: the check passed a bad input"; exit 1; \
+	elif ! grep -q '^FAIL.*worst u_gate_far$$' $(OUT)/logs/gate_enable_depth_bad.log; then \
+	  tail -5 $(OUT)/logs/gate_enable_depth_bad.log; echo "gate-depth-bad: the check did not run"; exit 1; \
+	else \
+	  grep '^FAIL' $(OUT)/logs/gate_enable_depth_bad.log; echo "gate-depth-bad: the check failed on the bad input, as it must"; \
+	fi
+
 # Standard-cell power ratios of the idle and four-E1 runs, from bench runs on a stage's netlist
 SPEF ?=
 POWER_OUT ?= build/power

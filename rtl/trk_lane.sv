@@ -87,19 +87,27 @@ module trk_lane #(
   // samples have yet to advance the code phase, so five chips more are needed
   localparam int SAME_SLOT_CHIPS = START_CHIPS + 5;
 
+  // End phases are written from next_phase or from the NCO, and the two
+  // sources differ only in where the data comes from
   localparam logic [2:0] SOURCE_NONE = 3'd0;
-  localparam logic [2:0] SOURCE_PHASE = 3'd1;
+  localparam logic [2:0] SOURCE_PHASE_NEXT = 3'd1;
   localparam logic [2:0] SOURCE_WORD0 = 3'd2;
   localparam logic [2:0] SOURCE_WORD1 = 3'd3;
   localparam logic [2:0] SOURCE_READ = 3'd4;
   localparam logic [2:0] SOURCE_WRITE = 3'd5;
   localparam logic [2:0] SOURCE_ZERO = 3'd6;
+  localparam logic [2:0] SOURCE_PHASE_NCO = 3'd7;
 
   localparam logic [2:0] TAG_NONE = 3'd0;
   localparam logic [2:0] TAG_DISCARD = 3'd1;
   localparam logic [2:0] TAG_WORD0 = 3'd2;
   localparam logic [2:0] TAG_WORD1 = 3'd3;
   localparam logic [2:0] TAG_ACC = 3'd4;
+
+  // Tell whether a state port source writes end phases
+  function automatic logic phase_source(input logic [2:0] source);
+    return (source == SOURCE_PHASE_NEXT) || (source == SOURCE_PHASE_NCO);
+  endfunction
 
   // Tell whether a lies before b in the wrapping block count
   function automatic logic earlier(input logic [15:0] a, input logic [15:0] b);
@@ -142,6 +150,24 @@ module trk_lane #(
       return 16'h7fff;
     end
     return quotient[15:0] + 16'(up);
+  endfunction
+
+  // Give the index of the accumulator word that holds the last bits of a
+  // value, counting from the first word of the pass
+  function automatic logic [2:0] word_needed(input logic [4:0] value);
+    return (value[3] ? 3'd3 : 3'd0) + ((value[2:0] < 3'd2) ? 3'd0 : ((value[2:0] < 3'd5) ? 3'd1 : 3'd2));
+  endfunction
+
+  // Tell whether a bank can add its next value, apart from the packer
+  function automatic logic add_possible(input logic served, input logic running, input logic gathered,
+                                        input logic [4:0] value, input logic fresh, input logic [2:0] words);
+    return served && running && gathered && !value[4] && (fresh || (words == word_needed(value) + 3'd1));
+  endfunction
+
+  // Tell whether the packed value can move on without waiting for a write
+  function automatic logic pack_free(input logic dump, input logic served, input logic dump_ready,
+                                     input logic [2:0] ends);
+    return dump ? (served && !dump_ready) : !(|ends);
   endfunction
 
   // Multiply two values of magnitude 1 or 3, given as the sign of the product
@@ -193,21 +219,28 @@ module trk_lane #(
   );
 
   logic pending_seen;
+  logic offset_running;
 
-  // Count down the lane offset after each finished block
+  // Count down the lane offset after each finished block. A flag tells
+  // whether the count runs, so that the count's clock gate enable is no
+  // comparison.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_count <= '0;
+      offset_count   <= '0;
+      offset_running <= 1'b0;
     end else if (resync) begin
-      offset_count <= '0;
+      offset_count   <= '0;
+      offset_running <= 1'b0;
     end else if (blk_start) begin
-      offset_count <= OFFSET_BITS'(OFFSET);
-    end else if (offset_count != '0) begin
-      offset_count <= offset_count - 1'b1;
+      offset_count   <= OFFSET_BITS'(OFFSET);
+      offset_running <= OFFSET != 0;
+    end else if (offset_running) begin
+      offset_count   <= offset_count - 1'b1;
+      offset_running <= offset_count != OFFSET_BITS'(1);
     end
   end
 
-  assign offset_pending = (offset_count != '0) || (blk_start && OFFSET != 0);
+  assign offset_pending = offset_running || (blk_start && OFFSET != 0);
 
   // Hold the pulses for one cycle, because the lane clock starts a cycle
   // after them. The gate is open in reset, so that the gated registers take
@@ -298,18 +331,24 @@ module trk_lane #(
   assign clock_edge = gate_enable || scan_en;
   assign moving = clock_edge && block_change;
 
+  // Step the block by zero when it stays, so that the late move decision
+  // reaches only the adder and not a clock gate enable
+  logic [15:0] block_step;
+
+  assign block_step = lap ? 16'(lag) - 16'd1 : 16'(advance);
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      block     <= '0;
+      block <= '0;
+    end else begin
+      block <= resync_seen ? blk : block + block_step;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_next <= '0;
     end else begin
-      if (resync_seen) begin
-        block <= blk;
-      end else if (lap) begin
-        block <= block + 16'(lag) - 16'd1;
-      end else if (advance) begin
-        block <= block + 16'd1;
-      end
       if (block_change) begin
         slot_next <= '0;
       end else if (start) begin
@@ -321,16 +360,19 @@ module trk_lane #(
   // Count the blocks by which the lane lags the band, so that the block
   // count and the resync pulse reach no comparison. The count follows blk
   // a cycle late, is lost while a resync moves blk, and restarts when the
-  // lane takes the new block.
+  // lane takes the new block. It loads on every block start and lane clock
+  // edge, because the move decision is too late for a clock gate enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lag <= '0;
-    end else if (moving && resync_seen) begin
-      lag <= '0;
-    end else if (moving && lap) begin
-      lag <= 6'd1 + 6'(blk_start);
-    end else if (blk_start || moving) begin
-      lag <= lag + 6'(blk_start) - 6'(moving && advance);
+    end else if (blk_start || clock_edge) begin
+      if (moving && resync_seen) begin
+        lag <= '0;
+      end else if (moving && lap) begin
+        lag <= 6'd1 + 6'(blk_start);
+      end else begin
+        lag <= lag + 6'(blk_start) - 6'(moving && advance);
+      end
     end
   end
 
@@ -373,7 +415,9 @@ module trk_lane #(
     end
   end
 
-  // Report skips and overruns
+  // Report skips and overruns. The mask is taken whenever a lap may come,
+  // to keep the judging off its clock gate enable, and is read only along
+  // with skip_valid.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       skip_valid <= 1'b0;
@@ -382,7 +426,7 @@ module trk_lane #(
     end else begin
       skip_valid <= resync_seen || lap;
       overrun    <= lap;
-      if (resync_seen || lap) begin
+      if (resync_seen || lap_early) begin
         skip_mask <= ch_en;
       end
     end
@@ -435,8 +479,26 @@ module trk_lane #(
   logic        chips_ok;
   logic [3:0][6:0] chip_count;
 
-  assign load = rd_valid && load_pending;
-  assign burst_end = in_valid && (in_index == 6'd63);
+  // Know a cycle ahead that the first ring word of the decided burst
+  // arrives, from the ring's fixed read latency of three cycles, because
+  // the load enables the clock gates of the NCO registers
+  logic [1:0] read_delay;
+  logic       loading;
+  logic       loading_after;
+
+  assign loading_after = read_delay[1] && (start || (load_pending && !loading));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_delay <= '0;
+      loading    <= 1'b0;
+    end else begin
+      read_delay <= {read_delay[0], rd_req};
+      loading    <= loading_after;
+    end
+  end
+
+  assign load = loading;
   assign feed_cancel_now = feed_cancel || restart_seen[feed_slot];
   assign same_candidate = last_valid && (last_slot == candidate);
 
@@ -462,20 +524,15 @@ module trk_lane #(
   // Read the eight ring words in the lane's own slot
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_req     <= 1'b0;
-      rd_addr    <= '0;
-      reading    <= 1'b0;
-      read_word  <= '0;
-      read_block <= '0;
+      rd_req    <= 1'b0;
+      reading   <= 1'b0;
+      read_word <= '0;
     end else begin
       rd_req <= start || (at_slot && reading);
       if (start) begin
-        rd_addr    <= {block[4:0], 3'd0};
-        read_block <= block[4:0];
-        read_word  <= 3'd1;
-        reading    <= 1'b1;
+        read_word <= 3'd1;
+        reading   <= 1'b1;
       end else if (at_slot && reading) begin
-        rd_addr   <= {read_block, read_word};
         read_word <= read_word + 3'd1;
         if (read_word == 3'd7) begin
           reading <= 1'b0;
@@ -484,21 +541,48 @@ module trk_lane #(
     end
   end
 
+  // Present an address before every slot of the lane's own, and follow the
+  // block while no read runs. Start is decided too late for a clock gate
+  // enable, and the ring takes the address only along with rd_req.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr <= '0;
+    end else if (at_slot) begin
+      rd_addr <= reading ? {read_block, read_word} : {block[4:0], 3'd0};
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_block <= '0;
+    end else if (!reading) begin
+      read_block <= block[4:0];
+    end
+  end
+
+  // Follow the candidate until a burst is decided, which then holds it
+  // until its load
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided_slot  <= '0;
+      decided_dump  <= 1'b0;
+      decided_fresh <= 1'b0;
+      decided_same  <= 1'b0;
+    end else if (!load_pending) begin
+      decided_slot  <= candidate;
+      decided_dump  <= dump_now;
+      decided_fresh <= fresh[candidate];
+      decided_same  <= prefetch_same;
+    end
+  end
+
   // Latch the decided burst
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       load_pending   <= 1'b0;
-      decided_slot   <= '0;
-      decided_dump   <= 1'b0;
-      decided_fresh  <= 1'b0;
-      decided_same   <= 1'b0;
       decided_cancel <= 1'b0;
     end else if (start) begin
       load_pending   <= 1'b1;
-      decided_slot   <= candidate;
-      decided_dump   <= dump_now;
-      decided_fresh  <= fresh[candidate];
-      decided_same   <= prefetch_same;
       decided_cancel <= 1'b0;
     end else begin
       if (load) begin
@@ -509,6 +593,20 @@ module trk_lane #(
       end
     end
   end
+
+  // Flag the last sample of a burst a cycle ahead, because the tail
+  // registers load on it through a clock gate
+  logic in_last;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_last <= 1'b0;
+    end else begin
+      in_last <= !load && in_valid && (in_index == 6'd62);
+    end
+  end
+
+  assign burst_end = in_last;
 
   // Feed the burst when its first ring word arrives
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -558,13 +656,24 @@ module trk_lane #(
 
   // Keep the block of the dump. One register is enough, because only one
   // channel of a lane dumps in any block. Its low four bits are the channel,
-  // because channel c dumps only in blocks congruent to c modulo 16.
+  // because channel c dumps only in blocks congruent to c modulo 16. It
+  // loads in the cycle after the start, from a flip-flop enable, and the
+  // block cannot move in the start cycle.
   logic [15:4] dump_block;
+  logic        started;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= start;
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       dump_block <= '0;
-    end else if (start && dump_now) begin
+    end else if (started && decided_dump) begin
       dump_block <= block[15:4];
     end
   end
@@ -599,6 +708,7 @@ module trk_lane #(
   logic [63:0] next_phase;
   logic [63:0] next_rate;
   logic [31:0] carrier_advanced;
+  logic [32:0] code_sum;
   logic [31:0] code_advanced;
   logic        code_carry;
   logic [63:0] phase_advanced;
@@ -621,7 +731,7 @@ module trk_lane #(
   logic        return_word1;
 
   assign carrier_advanced = nco_phase[31:0] + nco_rate[31:0];
-  assign {code_carry, code_advanced} = {1'b0, nco_phase[63:32]} + {1'b0, nco_rate[63:32]};
+  assign {code_carry, code_advanced} = code_sum;
   assign phase_advanced = {code_advanced, carrier_advanced};
 
   // Follow the next burst and drop words read for an old target
@@ -700,28 +810,83 @@ module trk_lane #(
     end
   end
 
+  // Keep the code NCO's next sum and carry in a register, so that the carry,
+  // which advances the chip pointer, comes from a flip-flop. The register
+  // loads the sum of the values that the code phase and rate registers take,
+  // so it always holds the sum of what they hold.
+  //
+  // Choose the phase operand with flags registered a cycle ahead, apart
+  // from the NCO's own choice, because that choice loads about a hundred
+  // multiplexer inputs and stood ahead of the adder on the worst path after
+  // the clock tree.
+  logic        sum_of_next;
+  logic        sum_of_sum;
+  logic        next_after;
+  logic        in_valid_after;
+  logic [31:0] code_phase_after;
+  logic [31:0] code_rate_after;
+
+  assign next_after = loading_after && !(load_pending ? decided_same : prefetch_same);
+  assign in_valid_after = load || (in_valid && !burst_end);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_of_next <= 1'b0;
+      sum_of_sum  <= 1'b0;
+    end else begin
+      sum_of_next <= next_after;
+      sum_of_sum  <= in_valid_after && !next_after;
+    end
+  end
+
+  always_comb begin
+    if (sum_of_next) begin
+      code_phase_after = next_phase[63:32];
+    end else if (sum_of_sum) begin
+      code_phase_after = code_sum[31:0];
+    end else begin
+      code_phase_after = nco_phase[63:32];
+    end
+  end
+
+  assign code_rate_after = load ? next_rate[63:32] : nco_rate[63:32];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_sum <= '0;
+    end else if (load || in_valid) begin
+      code_sum <= {1'b0, code_phase_after} + {1'b0, code_rate_after};
+    end
+  end
+
   // Hand the end phases over when the next burst loads as this one ends.
   // They wait in next_phase until their write is granted, and word 0 is
   // only prefetched into a free next_phase. End phases of a burst that ends
   // alone are written from the NCO, and no burst starts before that write.
+  //
+  // The word registers load on every load and every returning word, and only
+  // the flags tell whether they hold anything. This keeps the retarget and
+  // cancel decisions, which come late, off their clock gate enables. At a
+  // load neither register holds a word that is still needed, and a word is
+  // never read while the end phases wait.
   logic hand_over_end;
+  logic word0_arrives;
+  logic word1_arrives;
 
   assign hand_over_end = load && burst_end && !feed_cancel_now;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       next_phase <= '0;
-    end else if (hand_over_end) begin
-      next_phase <= phase_advanced;
-    end else if (return_word0) begin
-      next_phase <= sp_rdata[63:0];
+    end else if (load || word0_arrives) begin
+      next_phase <= load_pending ? phase_advanced : sp_rdata[63:0];
     end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       next_rate <= '0;
-    end else if (return_word1) begin
+    end else if (word1_arrives) begin
       next_rate <= sp_rdata[63:0];
     end
   end
@@ -1070,11 +1235,15 @@ module trk_lane #(
     end
   end
 
+  // Step each read pointer by zero or one instead of holding it, so that
+  // the late shift decision reaches only the adder and not a clock gate
+  // enable
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic append;
-      logic shift;
-      logic asked;
+      logic                  append;
+      logic                  shift;
+      logic                  asked;
+      logic [POINTER_BITS:0] stepped;
       append = chip_rsp_valid && (chip_rsp_slot == 2'(j));
       shift = in_valid && (feed_slot == 2'(j)) && code_carry && !feed_cancel_now && (chip_count[j] != '0);
       asked = chip_taken && (chip_req_slot == 2'(j));
@@ -1082,11 +1251,11 @@ module trk_lane #(
       if (append) begin
         write_next[j] = (write_next[j] == 2'(CHIP_WORDS - 1)) ? 2'd0 : write_next[j] + 2'd1;
       end
-      read_next[j] = chip_read[j];
-      if (restart_seen[j]) begin
+      stepped = {1'b0, chip_read[j]} + (POINTER_BITS + 1)'(shift);
+      if (restart_seen[j] || stepped == (POINTER_BITS + 1)'(CHIP_BITS)) begin
         read_next[j] = '0;
-      end else if (shift) begin
-        read_next[j] = (chip_read[j] == POINTER_BITS'(CHIP_BITS - 1)) ? '0 : chip_read[j] + 1'b1;
+      end else begin
+        read_next[j] = stepped[POINTER_BITS-1:0];
       end
       pending_next[j] = chip_pending[j];
       if (asked && !append) begin
@@ -1122,26 +1291,41 @@ module trk_lane #(
   logic       pass_done;
   logic       start_pass;
 
+  logic       hold_fresh_after;
+  logic       hold_dump_after;
+
   assign start_pass = move && !tail_cancel && !restart_seen[tail_slot];
   assign pass_done = hold_busy && (&bank_done);
+  assign hold_fresh_after = move ? tail_fresh : hold_fresh;
+  assign hold_dump_after = move ? tail_dump : hold_dump;
 
+  // Take the burst's description whenever sums move, because a cancelled
+  // burst is known too late for a clock gate enable. Nothing reads it
+  // before the next pass starts, and the dump notice, which reads it, comes
+  // only at the end of a pass.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_busy      <= 1'b0;
       hold_slot      <= '0;
       hold_dump      <= 1'b0;
       hold_fresh     <= 1'b0;
-      hold_cancel    <= 1'b0;
       hold_dump_slot <= 1'b0;
       hold_shift     <= '0;
-    end else if (start_pass) begin
-      hold_busy      <= 1'b1;
+    end else if (move) begin
       hold_slot      <= tail_slot;
       hold_dump      <= tail_dump;
       hold_fresh     <= tail_fresh;
-      hold_cancel    <= 1'b0;
       hold_dump_slot <= dump_toggle[tail_slot];
       hold_shift     <= dump_shift;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_busy   <= 1'b0;
+      hold_cancel <= 1'b0;
+    end else if (start_pass) begin
+      hold_busy   <= 1'b1;
+      hold_cancel <= 1'b0;
     end else begin
       if (pass_done) begin
         hold_busy <= 1'b0;
@@ -1195,9 +1379,11 @@ module trk_lane #(
   logic                  word_killed;
   logic                  phase_masked;
 
-  assign phase_granted = sp_gnt[0] && (source[0] == SOURCE_PHASE) && !phase_masked;
-  assign return_word0 = sp_rvalid[0] && (tag2[0] == TAG_WORD0) && !kill;
-  assign return_word1 = sp_rvalid[0] && (tag2[0] == TAG_WORD1) && !kill;
+  assign phase_granted = sp_gnt[0] && phase_source(source[0]) && !phase_masked;
+  assign word0_arrives = sp_rvalid[0] && (tag2[0] == TAG_WORD0);
+  assign word1_arrives = sp_rvalid[0] && (tag2[0] == TAG_WORD1);
+  assign return_word0 = word0_arrives && !kill;
+  assign return_word1 = word1_arrives && !kill;
   assign take_word0 = source_free[0] && (nco_choice == SOURCE_WORD0);
   assign take_word1 = source_free[0] && (nco_choice == SOURCE_WORD1);
 
@@ -1320,7 +1506,6 @@ module trk_lane #(
     logic [2:0]  unit;
     logic [23:0] old_value;
     logic [2:0]  need;
-    logic        data_ok;
     logic        add_go;
     logic        pack_valid;
     logic [3:0]  pack_value;
@@ -1348,9 +1533,16 @@ module trk_lane #(
     logic        gathered;
     logic        gather_go;
     logic        write_done;
+    logic [2:0]  source_after;
     logic        data_next;
     logic        data_nco;
     logic        data_write;
+    logic        add_now;
+    logic        add_after_write;
+    logic        pack_now;
+    logic        pack_after_write;
+    logic        gather_now;
+    logic        low_due;
 
     assign served = serving == 1'(b);
     assign granted = sp_gnt[b] && (source[b] != SOURCE_NONE);
@@ -1364,7 +1556,7 @@ module trk_lane #(
     // Register the next tap value ahead of its add. The index runs one value
     // ahead, so the late add decision only loads the register, and the first
     // value waits a cycle for the holding bank.
-    assign gather_go = served && (!gathered || add_go);
+    assign gather_go = gather_now || (add_after_write && write_done);
     if (b == 0) begin : first_bank
       assign first_gather_go = gather_go;
     end
@@ -1410,23 +1602,26 @@ module trk_lane #(
       end
     end
 
-    assign need = (value[3] ? 3'd3 : 3'd0) + ((unit < 3'd2) ? 3'd0 : ((unit < 3'd5) ? 3'd1 : 3'd2));
-    assign data_ok = hold_fresh || (words == need + 3'd1);
-    assign add_go = served && running && gathered && !value[4] && data_ok && (!pack_valid || pack_go);
+    assign need = word_needed(value);
+    assign add_go = add_now || (add_after_write && write_done);
 
+    // Clear the value count whenever sums move, because a cancelled burst is
+    // known too late for a clock gate enable, and no pass runs then
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-        low   <= '0;
-      end else if (start_pass) begin
+      end else if (move) begin
         value <= '0;
       end else if (add_go) begin
         value <= value + 5'd1;
-        if (unit == 3'd1) begin
-          low <= word[63:48];
-        end else if (unit == 3'd4) begin
-          low <= {8'd0, word[63:56]};
-        end
+      end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        low <= '0;
+      end else if (add_go && low_due) begin
+        low <= (unit == 3'd1) ? word[63:48] : {8'd0, word[63:56]};
       end
     end
 
@@ -1437,7 +1632,7 @@ module trk_lane #(
     // dump word is rounded into out and written from there, to keep the
     // rounder off that path too.
     assign pack_complete = !hold_dump && (|pack_ends);
-    assign pack_go = pack_valid && (hold_dump ? (served && !dump_ready) : (!pack_complete || write_done));
+    assign pack_go = pack_now || (pack_after_write && write_done);
     assign write_last = hold_dump ? (dump_index == 2'd3) : (pack_value == 4'd15);
 
     always_comb begin
@@ -1459,16 +1654,10 @@ module trk_lane #(
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         pack_valid <= 1'b0;
-        pack_value <= '0;
-        pack_ends  <= '0;
-        pack_sum   <= '0;
       end else if (start_pass) begin
         pack_valid <= 1'b0;
       end else if (add_go) begin
         pack_valid <= 1'b1;
-        pack_value <= value[3:0];
-        pack_ends  <= {unit == 3'd7, unit == 3'd5, unit == 3'd2};
-        pack_sum   <= shared_sum;
       end else if (pack_go) begin
         pack_valid <= 1'b0;
       end
@@ -1476,11 +1665,21 @@ module trk_lane #(
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
+        pack_value <= '0;
+        pack_ends  <= '0;
+        pack_sum   <= '0;
+      end else if (add_go) begin
+        pack_value <= value[3:0];
+        pack_ends  <= {unit == 3'd7, unit == 3'd5, unit == 3'd2};
+        pack_sum   <= shared_sum;
+      end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
         out <= '0;
-      end else if (pack_go && hold_dump) begin
-        out <= {shared_rounded, out[63:16]};
       end else if (pack_go) begin
-        out <= {pack_sum, out[63:24]};
+        out <= hold_dump ? {shared_rounded, out[63:16]} : {pack_sum, out[63:24]};
       end
     end
 
@@ -1495,6 +1694,56 @@ module trk_lane #(
         dump_index <= pack_value[3:2];
       end else if (write_done) begin
         dump_ready <= 1'b0;
+      end
+    end
+
+    // Decide the add, gather and pack moves a cycle ahead. Each flag is
+    // registered from the next values of the registers that it depends on,
+    // because the conditions are too deep for clock gate enables. A move
+    // either goes now or waits only for the noted write grant, which comes
+    // from a flip-flop, so every move is one gate from flip-flops.
+    logic       served_after;
+    logic       running_after;
+    logic       gathered_after;
+    logic [4:0] value_after;
+    logic [2:0] words_after;
+    logic       pack_valid_after;
+    logic [2:0] pack_ends_after;
+    logic       dump_ready_after;
+
+    assign served_after = serving_next == 1'(b);
+    assign running_after = start_pass || (running && !(write_done && write_last));
+    assign gathered_after = !start_pass && (gathered || gather_go);
+    assign value_after = move ? '0 : value + 5'(add_go);
+    assign words_after = start_pass ? '0 : words + 3'(return_acc);
+    assign pack_valid_after = !start_pass && (add_go || (pack_valid && !pack_go));
+    assign pack_ends_after = add_go ? {unit == 3'd7, unit == 3'd5, unit == 3'd2} : pack_ends;
+    assign dump_ready_after = !start_pass && ((pack_go && hold_dump && pack_value[1:0] == 2'd3)
+                                              || (dump_ready && !write_done));
+
+    logic add_ready_after;
+    logic pack_free_after;
+
+    assign add_ready_after = add_possible(served_after, running_after, gathered_after, value_after,
+                                          hold_fresh_after, words_after);
+    assign pack_free_after = pack_free(hold_dump_after, served_after, dump_ready_after, pack_ends_after);
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        add_now          <= 1'b0;
+        add_after_write  <= 1'b0;
+        pack_now         <= 1'b0;
+        pack_after_write <= 1'b0;
+        gather_now       <= 1'(b == 0);
+        low_due          <= 1'b0;
+      end else begin
+        add_now          <= add_ready_after && (!pack_valid_after || pack_free_after);
+        add_after_write  <= add_ready_after && !hold_dump_after;
+        pack_now         <= pack_valid_after && pack_free_after;
+        pack_after_write <= pack_valid_after && !hold_dump_after;
+        gather_now       <= (served_after && !gathered_after)
+                            || (add_ready_after && (!pack_valid_after || pack_free_after));
+        low_due          <= (value_after[2:0] == 3'd1) || (value_after[2:0] == 3'd4);
       end
     end
 
@@ -1524,11 +1773,18 @@ module trk_lane #(
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
+        word <= '0;
+      end else if (return_acc) begin
+        word <= sp_rdata[64*b +: 64];
+      end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
         running      <= 1'b0;
         reads        <= '0;
         words        <= '0;
         zeros        <= '0;
-        word         <= '0;
         bank_done[b] <= 1'b0;
       end else if (start_pass) begin
         running      <= 1'b1;
@@ -1545,7 +1801,6 @@ module trk_lane #(
         end
         if (return_acc) begin
           words <= words + 3'd1;
-          word  <= sp_rdata[64*b +: 64];
         end
         if (write_done && write_last) begin
           running      <= 1'b0;
@@ -1565,8 +1820,8 @@ module trk_lane #(
 
     always_comb begin
       choice = SOURCE_NONE;
-      if (b == 0 && want_phase && source[b] != SOURCE_PHASE) begin
-        choice = SOURCE_PHASE;
+      if (b == 0 && want_phase && !phase_source(source[b])) begin
+        choice = phase_next ? SOURCE_PHASE_NEXT : SOURCE_PHASE_NCO;
       end else if (b == 0 && want_word0 && source[b] != SOURCE_WORD0) begin
         choice = SOURCE_WORD0;
       end else if (b == 0 && want_word1 && source[b] != SOURCE_WORD1) begin
@@ -1590,11 +1845,13 @@ module trk_lane #(
       end
     end
 
+    assign source_after = source_free[b] ? choice : source[b];
+
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         source[b] <= SOURCE_NONE;
-      end else if (source_free[b]) begin
-        source[b] <= choice;
+      end else begin
+        source[b] <= source_after;
       end
     end
 
@@ -1623,18 +1880,18 @@ module trk_lane #(
 
     assign tags_busy[b] = (tag0[b] != TAG_NONE) || (tag1[b] != TAG_NONE) || (tag2[b] != TAG_NONE);
 
-    // Pick the write data with flags set along with the source, to keep the
-    // decoding off the path to the port. The phase flag holds while the
-    // write waits, because no burst ends or loads before it is granted.
+    // Pick the write data with flags decoded from the next source, to keep
+    // the decoding off the path to the port. They load in every cycle, so
+    // that the state port's late grant drives no clock gate enable.
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         data_next  <= 1'b0;
         data_nco   <= 1'b0;
         data_write <= 1'b0;
-      end else if (source_free[b]) begin
-        data_next  <= choice == SOURCE_PHASE && phase_next;
-        data_nco   <= choice == SOURCE_PHASE && !phase_next;
-        data_write <= choice == SOURCE_WRITE;
+      end else begin
+        data_next  <= source_after == SOURCE_PHASE_NEXT;
+        data_nco   <= source_after == SOURCE_PHASE_NCO;
+        data_write <= source_after == SOURCE_WRITE;
       end
     end
 
@@ -1647,7 +1904,7 @@ module trk_lane #(
                              | ({64{data_write}} & complete_word);
       sp_wmask[64*b +: 64] = '1;
       case (source[b])
-        SOURCE_PHASE: begin
+        SOURCE_PHASE_NEXT, SOURCE_PHASE_NCO: begin
           sp_addr[8*b +: 8] = {LANE_BITS, phase_slot, 4'd0};
           sp_wmask[64*b +: 64] = phase_masked ? '0 : '1;
         end
@@ -1679,12 +1936,12 @@ module trk_lane #(
       phase_masked <= 1'b0;
     end else if (source_free[0]) begin
       word_killed  <= 1'b0;
-      phase_masked <= (nco_choice == SOURCE_PHASE) && restart_seen[phase_slot];
+      phase_masked <= phase_source(nco_choice) && restart_seen[phase_slot];
     end else begin
       if (kill && (source[0] == SOURCE_WORD0 || source[0] == SOURCE_WORD1)) begin
         word_killed <= 1'b1;
       end
-      if (source[0] == SOURCE_PHASE && restart_seen[phase_slot]) begin
+      if (phase_source(source[0]) && restart_seen[phase_slot]) begin
         phase_masked <= 1'b1;
       end
     end
@@ -1740,9 +1997,12 @@ module trk_lane #(
   no_chip_overflow: assert property (@(posedge gclk) disable iff (!rst_n)
     !(chip_rsp_valid && !restart_seen[chip_rsp_slot] && chip_count[chip_rsp_slot] > 7'(CHIP_BITS - 32)));
 
-  // Ring data arrive only for a burst
+  // Ring data arrive only for a burst, and the first word in the cycle
+  // that the load flag foresaw
   ring_on_time: assert property (@(posedge gclk) disable iff (!rst_n)
     !(rd_valid && !load_pending && !in_valid));
+  load_on_time: assert property (@(posedge gclk) disable iff (!rst_n)
+    loading == (rd_valid && load_pending));
 
   // End phases never overwrite a pending write
   phase_free: assert property (@(posedge gclk) disable iff (!rst_n)
@@ -1753,10 +2013,48 @@ module trk_lane #(
     !(start && dump_now && (decided_dump && load_pending || feed_dump && in_valid
                             || tail_dump && sums_ready || hold_busy && hold_dump)));
 
-  // State data arrive exactly three cycles after each read grant
+  // A word never lands on one still needed
+  word0_free: assert property (@(posedge gclk) disable iff (!rst_n)
+    !(word0_arrives && (load_pending || prefetch_word0 || phase_next)));
+  word1_free: assert property (@(posedge gclk) disable iff (!rst_n)
+    !(word1_arrives && (load_pending || prefetch_word1)));
+
+  // Sums move only while no pass runs
+  move_idle: assert property (@(posedge gclk) disable iff (!rst_n)
+    !(move && (|bank_running)));
+
+  // The flags decided a cycle ahead follow their registers
+  offset_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    offset_running == (offset_count != '0));
+  last_sample_follows: assert property (@(posedge gclk) disable iff (!rst_n)
+    in_last == (in_valid && (in_index == 6'd63)));
+  code_sum_follows: assert property (@(posedge gclk) disable iff (!rst_n)
+    code_sum == {1'b0, nco_phase[63:32]} + {1'b0, nco_rate[63:32]});
+  code_operand_follows: assert property (@(posedge gclk) disable iff (!rst_n)
+    sum_of_next == (load && !decided_same) && sum_of_sum == (in_valid && !(load && !decided_same)));
+
   for (genvar b = 0; b < BANKS; b++) begin : check
+    // State data arrive exactly three cycles after each read grant
     state_on_time: assert property (@(posedge gclk) disable iff (!rst_n)
       sp_rvalid[b] == (tag2[b] != TAG_NONE));
+
+    // Accumulator words arrive only during a pass
+    word_in_pass: assert property (@(posedge gclk) disable iff (!rst_n)
+      !(start_pass && bank[b].return_acc));
+
+    // The moves decided a cycle ahead follow the bank's registers
+    add_follows: assert property (@(posedge gclk) disable iff (!rst_n)
+      bank[b].add_go == (add_possible(bank[b].served, bank[b].running, bank[b].gathered, bank[b].value,
+                                      hold_fresh, bank[b].words)
+                         && (!bank[b].pack_valid || bank[b].pack_go)));
+    pack_follows: assert property (@(posedge gclk) disable iff (!rst_n)
+      bank[b].pack_go == (bank[b].pack_valid
+                          && (pack_free(hold_dump, bank[b].served, bank[b].dump_ready, bank[b].pack_ends)
+                              || (!hold_dump && bank[b].write_done))));
+    gather_follows: assert property (@(posedge gclk) disable iff (!rst_n)
+      bank[b].gather_go == (bank[b].served && (!bank[b].gathered || bank[b].add_go)));
+    low_due_follows: assert property (@(posedge gclk) disable iff (!rst_n)
+      bank[b].low_due == ((bank[b].unit == 3'd1) || (bank[b].unit == 3'd4)));
   end
 
 endmodule
