@@ -33,10 +33,15 @@ module trk_code_port #(
 
   logic [11:0] request;
   logic        full;
-  logic        found;
+  logic        open;
+  logic [DEPTH-1:0] slot_open;
+  logic        any_request;
   logic [4:0]  candidate;
   logic [3:0]  chosen;
   logic        accept;
+  logic [2:0]  write_pointer_next;
+  logic [2:0]  read_pointer_next;
+  logic        room_next;
   logic        unsent;
   logic        load;
   logic [2:0]  outstanding;
@@ -56,7 +61,7 @@ module trk_code_port #(
 
   // Pick the next requesting lane after the last one served
   always_comb begin
-    found = 1'b0;
+    automatic logic found = 1'b0;
     chosen = '0;
     for (int k = 1; k <= 12; k++) begin
       candidate = {1'b0, last_lane} + 5'(k);
@@ -70,7 +75,29 @@ module trk_code_port #(
     end
   end
 
-  assign accept = found && !full && active;
+  // Accept when any lane requests and the queue has room
+  // The room and the free entry are flip-flops decided a cycle ahead, because
+  // they open the queue's clock gates along with the lanes' requests.
+  assign any_request = |request;
+  assign accept = any_request && open;
+
+  assign write_pointer_next = write_pointer + {2'd0, accept};
+  assign read_pointer_next = read_pointer + {2'd0, response_valid && !response_stray};
+  assign room_next = (write_pointer_next - read_pointer_next) != 3'(DEPTH);
+
+  // The room flag leaves reset low, as the response port's ready does, so no
+  // request is taken in the first cycle after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open      <= 1'b0;
+      slot_open <= '0;
+    end else begin
+      open <= room_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_open[i] <= room_next && write_pointer_next[1:0] == 2'(i);
+      end
+    end
+  end
 
   always_comb begin
     lane_req_ready = '0;
@@ -93,8 +120,12 @@ module trk_code_port #(
       for (int i = 0; i < DEPTH; i++) begin
         entry[i] <= '0;
       end
-    end else if (accept) begin
-      entry[write_pointer[1:0]] <= {chosen, lane_req_slot[2*chosen +: 2]};
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (any_request && slot_open[i]) begin
+          entry[i] <= {chosen, lane_req_slot[2*chosen +: 2]};
+        end
+      end
     end
   end
 
@@ -179,5 +210,11 @@ module trk_code_port #(
       rsp_chips <= response_chips;
     end
   end
+
+  // Check the flags decided a cycle ahead against the queue
+  room_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    open == (!full && active));
+  entry_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_open == ({DEPTH{open}} & (DEPTH'(1) << write_pointer[1:0])));
 
 endmodule

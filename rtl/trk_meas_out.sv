@@ -23,8 +23,11 @@ module trk_meas_out (
   logic         gate_enable;
   logic         gclk;
 
+  logic         room;
   logic         accept;
   logic         nonempty;
+  logic [3:0]   stored_next;
+  logic         valid_next;
   logic         load;
   logic         take;
   logic         read_slot;
@@ -32,7 +35,9 @@ module trk_meas_out (
   logic [63:0]  beat;
 
   // Take only whole records, counting the beat on the stream
-  assign accept = rec_valid && stored + {3'd0, m_axis_tvalid} <= FIFO_BEATS - RECORD_BEATS;
+  // The room is a flip-flop decided a cycle ahead, because it opens the
+  // record registers' clock gates.
+  assign accept = rec_valid && room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,11 +57,13 @@ module trk_meas_out (
   end
 
   // Count dropped records, saturating
+  // The count steps by zero once full, so that the comparison stays off the
+  // clock gate enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
-    end else if (rec_valid && !accept && drop_count != 16'hFFFF) begin
-      drop_count <= drop_count + 16'd1;
+    end else if (rec_valid && !room) begin
+      drop_count <= drop_count + {15'd0, drop_count != 16'hFFFF};
     end
   end
 
@@ -65,11 +72,16 @@ module trk_meas_out (
   assign load = !m_axis_tvalid || m_axis_tready;
   assign take = load && nonempty;
 
+  assign stored_next = stored + (accept ? RECORD_BEATS : 4'd0) - {3'd0, take};
+  assign valid_next = load ? nonempty : m_axis_tvalid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= '0;
+      room   <= 1'b1;
     end else begin
-      stored <= stored + (accept ? RECORD_BEATS : 4'd0) - {3'd0, take};
+      stored <= stored_next;
+      room   <= stored_next + {3'd0, valid_next} <= FIFO_BEATS - RECORD_BEATS;
     end
   end
 
@@ -113,5 +125,9 @@ module trk_meas_out (
       read_position <= read_position == FIFO_BEATS - 4'd1 ? 4'd0 : read_position + 4'd1;
     end
   end
+
+  // Check the room decided a cycle ahead against the count that it replaces
+  room_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    room == (stored + {3'd0, m_axis_tvalid} <= FIFO_BEATS - RECORD_BEATS));
 
 endmodule

@@ -83,6 +83,10 @@ module trk_regs #(
   logic        code_error_flag;
 
   logic        access;
+  logic        state_access;
+  logic        direct_access;
+  logic [4:0]  config_write;
+  logic [NCH-1:0] channel_write;
   logic        state_window;
   logic [1:0]  sram;
   logic [1:0]  port;
@@ -125,6 +129,8 @@ module trk_regs #(
   );
 
   // Decode the address
+  // cfg_addr is valid from the cycle of cfg_req, so the decisions of the
+  // access are registered along with it.
   assign state_window = cfg_addr[15:11] == 5'b10000;
   assign sram = cfg_addr[10:9];
   assign half = cfg_addr[0];
@@ -171,35 +177,54 @@ module trk_regs #(
 
   assign sram_data = sp_rdata[64*port +: 64];
 
+  // Decide the access a cycle ahead
+  // These flags open the clock gates of the registers that they write, so
+  // they are flip-flops on the free clock, each checked below against the
+  // decode that it replaces.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_access  <= 1'b0;
+      direct_access <= 1'b0;
+      config_write  <= '0;
+      channel_write <= '0;
+    end else begin
+      state_access  <= cfg_req && state_window;
+      direct_access <= cfg_req && (cfg_we || !state_window);
+      config_write  <= {5{cfg_req && cfg_we}} & {cfg_addr == ADDR_GAIN_FREQ, cfg_addr == ADDR_GAIN_PHASE,
+                                                 cfg_addr == ADDR_GAIN_IONO, cfg_addr == ADDR_GAIN_CODE,
+                                                 cfg_addr == ADDR_CONFIG};
+      for (int c = 0; c < NCH; c++) begin
+        channel_write[c] <= cfg_req && cfg_we && is_channel && channel == 4'(c);
+      end
+    end
+  end
+
   assign state_half = half ? sram_data[63:32] : sram_data[31:0];
 
   // Run the access
+  // A write clears the read result when it starts, and a state read loads
+  // it from any valid flag of the regs client, because only the port that
+  // the access asked can answer.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      phase     <= IDLE;
-      cfg_done  <= 1'b0;
-      cfg_rdata <= '0;
-      sp_req    <= '0;
+      phase    <= IDLE;
+      cfg_done <= 1'b0;
     end else begin
       cfg_done <= 1'b0;
       case (phase)
         IDLE: begin
-          if (access && state_window) begin
-            sp_req[port] <= 1'b1;
-            phase        <= GRANT;
+          if (state_access) begin
+            phase <= GRANT;
           end else if (access) begin
-            cfg_rdata <= cfg_we ? '0 : register_value;
-            cfg_done  <= 1'b1;
-            phase     <= FINISH;
+            cfg_done <= 1'b1;
+            phase    <= FINISH;
           end
         end
         GRANT: begin
           if (|(sp_req & sp_gnt)) begin
-            sp_req <= '0;
             if (cfg_we) begin
-              cfg_rdata <= '0;
-              cfg_done  <= 1'b1;
-              phase     <= FINISH;
+              cfg_done <= 1'b1;
+              phase    <= FINISH;
             end else begin
               phase <= DATA;
             end
@@ -207,15 +232,35 @@ module trk_regs #(
         end
         DATA: begin
           if (sp_rvalid[port]) begin
-            cfg_rdata <= state_half;
-            cfg_done  <= 1'b1;
-            phase     <= FINISH;
+            cfg_done <= 1'b1;
+            phase    <= FINISH;
           end
         end
         default: begin
           phase <= IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else if (direct_access) begin
+      cfg_rdata <= cfg_we ? '0 : register_value;
+    end else if (phase == DATA && (|sp_rvalid)) begin
+      cfg_rdata <= state_half;
+    end
+  end
+
+  // Request the state port until the grant, then drop the request
+  // The request is clear outside the grant phase, so it follows the grant in
+  // every gated cycle and the late grant reaches no clock gate enable.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sp_req <= '0;
+    end else begin
+      sp_req <= state_access ? 4'b0001 << port : sp_req & ~sp_gnt;
     end
   end
 
@@ -226,7 +271,7 @@ module trk_regs #(
       access_addr <= '0;
       access_data <= '0;
       access_half <= 1'b0;
-    end else if (access && state_window) begin
+    end else if (state_access) begin
       access_we   <= cfg_we;
       access_addr <= cfg_addr[8:1];
       access_data <= cfg_wdata;
@@ -249,19 +294,23 @@ module trk_regs #(
       gain_iono  <= GAIN_IONO_RESET;
       gain_phase <= GAIN_PHASE_RESET;
       gain_freq  <= GAIN_FREQ_RESET;
-    end else if (access && cfg_we) begin
-      case (cfg_addr)
-        ADDR_CONFIG: begin
-          dump_log2  <= cfg_wdata[6:4];
-          dump_shift <= cfg_wdata[11:8];
-        end
-        ADDR_GAIN_CODE: gain_code <= cfg_wdata[15:0];
-        ADDR_GAIN_IONO: gain_iono <= cfg_wdata[15:0];
-        ADDR_GAIN_PHASE: gain_phase <= cfg_wdata[15:0];
-        ADDR_GAIN_FREQ: gain_freq <= cfg_wdata[15:0];
-        default: begin
-        end
-      endcase
+    end else begin
+      if (config_write[0]) begin
+        dump_log2  <= cfg_wdata[6:4];
+        dump_shift <= cfg_wdata[11:8];
+      end
+      if (config_write[1]) begin
+        gain_code <= cfg_wdata[15:0];
+      end
+      if (config_write[2]) begin
+        gain_iono <= cfg_wdata[15:0];
+      end
+      if (config_write[3]) begin
+        gain_phase <= cfg_wdata[15:0];
+      end
+      if (config_write[4]) begin
+        gain_freq <= cfg_wdata[15:0];
+      end
     end
   end
 
@@ -272,9 +321,9 @@ module trk_regs #(
       ch_start_field <= '0;
       ch_restart     <= '0;
     end else begin
+      ch_restart <= channel_write;
       for (int c = 0; c < NCH; c++) begin
-        ch_restart[c] <= access && cfg_we && is_channel && channel == 4'(c);
-        if (access && cfg_we && is_channel && channel == 4'(c)) begin
+        if (channel_write[c]) begin
           ch_mask[3*c +: 3]          <= cfg_wdata[2:0];
           ch_start_field[16*c +: 16] <= cfg_wdata[31:16];
         end
@@ -312,6 +361,24 @@ module trk_regs #(
   // first reset edge of a four-state simulation pass.
   always_ff @(posedge clk) begin
     one_transfer_at_a_time: assert ((cfg_req && gate_enable) !== 1'b1);
+  end
+
+  // Check the flags decided a cycle ahead against the decode that they
+  // replace, and that only the asked port answers
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      access_flags_follow: assert (state_access == (access && state_window)
+                                   && direct_access == (access && (cfg_we || !state_window))
+                                   && (!access || phase == IDLE));
+      config_flags_follow: assert (config_write == ({5{access && cfg_we}} & {cfg_addr == ADDR_GAIN_FREQ,
+                                   cfg_addr == ADDR_GAIN_PHASE, cfg_addr == ADDR_GAIN_IONO,
+                                   cfg_addr == ADDR_GAIN_CODE, cfg_addr == ADDR_CONFIG}));
+      for (int c = 0; c < NCH; c++) begin
+        channel_flags_follow: assert (channel_write[c] == (access && cfg_we && is_channel && channel == 4'(c)));
+      end
+      request_in_grant: assert (phase == GRANT || sp_req == '0);
+      answer_on_port: assert (phase != DATA || (sp_rvalid & ~(4'b0001 << port)) == '0);
+    end
   end
 
 endmodule

@@ -25,9 +25,11 @@ module trk_sample_in #(
   logic        word_valid;
   logic [7:0]  word;
   logic [6:0]  idle_count;
+  logic        staying;
   logic        writing;
   logic        waiting;
   logic [4:0]  position;
+  logic        block_last;
 
   logic [6:0]  idle_next;
   logic        live_next;
@@ -42,6 +44,10 @@ module trk_sample_in #(
   logic [15:0] blk_next;
   logic        blk_start_next;
   logic        resync_next;
+  logic        position_load;
+  logic [4:0]  position_after;
+  logic        block_load;
+  logic [15:0] block_after;
 
   // Register the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,7 +70,9 @@ module trk_sample_in #(
     end
   end
 
-  assign live_next = idle_next != STOPPED;
+  // Keep the stream live while a word arrives or the count stays below its
+  // stop value, from a flag decided a cycle ahead
+  assign live_next = word_valid || staying;
 
   // Pick the latest block that another band starts in this cycle
   assign others_running = |(band_running & OTHERS);
@@ -129,30 +137,61 @@ module trk_sample_in #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count <= STOPPED;
+      staying    <= 1'b0;
       writing    <= 1'b0;
       waiting    <= 1'b0;
-      position   <= '0;
-      blk        <= '0;
       blk_start  <= 1'b0;
       resync     <= 1'b0;
       running    <= 1'b0;
     end else begin
       idle_count <= idle_next;
+      staying    <= idle_next < STOPPED - 7'd1;
       writing    <= writing_next;
       waiting    <= waiting_next;
-      position   <= position_next;
-      blk        <= blk_next;
       blk_start  <= blk_start_next;
       resync     <= resync_next;
       running    <= writing_next && live_next;
     end
   end
 
+  // Move the position on each word and clear it when the stream stops
+  // The position is zero whenever the band is not writing, so the load can
+  // take every arriving word, and the next value is written without a hold
+  // arm, which would bring the whole decision back onto the clock gate.
+  assign position_load = word_valid || (writing && !staying);
+  assign position_after = writing ? (live_next ? position + 5'd1 : 5'd0) : {4'd0, take_word};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position   <= '0;
+      block_last <= 1'b0;
+    end else if (position_load) begin
+      position   <= position_after;
+      block_last <= position_after == 5'd31;
+    end
+  end
+
+  // Step the block at the last word of a block, or align it to the others
+  assign block_load = (writing && word_valid && block_last)
+                      || (!writing && align_valid && (word_valid || (waiting && staying)));
+
+  assign block_after = writing ? blk + 16'd1 : align_blk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blk <= '0;
+    end else if (block_load) begin
+      blk <= block_after;
+    end
+  end
+
   // Pack four words into a ring word, the earliest in the low byte
+  // A word that is not taken arrives only while the band is not writing, so
+  // it lands in byte 0, which the first word taken fills again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_data <= '0;
-    end else if (take_word) begin
+    end else if (word_valid) begin
       for (int j = 0; j < 4; j++) begin
         if (position[1:0] == 2'(j)) begin
           wr_data[8*j +: 8] <= word;
@@ -168,10 +207,25 @@ module trk_sample_in #(
       wr_addr  <= '0;
     end else begin
       wr_valid <= take_word && position[1:0] == 2'd3;
-      if (take_word && position[1:0] == 2'd3) begin
+      if (word_valid && position[1:0] == 2'd3) begin
         wr_addr <= {blk[4:0], position[4:2]};
       end
     end
   end
+
+  // Check the flags decided a cycle ahead and the loads that replace the
+  // decision, against the expressions that they replace
+  staying_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    staying == (idle_count < STOPPED - 7'd1) && live_next == (idle_next != STOPPED));
+  block_last_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    block_last == (position == 5'd31));
+  position_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    writing || position == '0);
+  position_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    position_next == (position_load ? position_after : position));
+  block_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    blk_next == (block_load ? block_after : blk));
+  word_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    !(writing && word_valid && !take_word));
 
 endmodule

@@ -75,23 +75,20 @@ module trk_state_port #(
       end
     end
 
+    // Take the write data and mask on every grant, reads included, because
+    // the SRAM reads them only with its write enable and the clients' write
+    // flags come too late for a clock gate enable
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         access_addr   <= '0;
         access_client <= '0;
+        access_data   <= '0;
+        access_mask   <= '0;
       end else if (found) begin
         access_addr   <= addr[8*(winner*BANKS+b) +: 8];
         access_client <= winner;
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        access_data <= '0;
-        access_mask <= '0;
-      end else if (found && winner_we) begin
-        access_data <= wdata[64*(winner*BANKS+b) +: 64];
-        access_mask <= wmask[64*(winner*BANKS+b) +: 64];
+        access_data   <= wdata[64*(winner*BANKS+b) +: 64];
+        access_mask   <= wmask[64*(winner*BANKS+b) +: 64];
       end
     end
 

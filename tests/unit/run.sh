@@ -14,7 +14,7 @@ for unit in "$@"; do
 
   # Build the bench, finding the RTL by module name and the kit cells as libraries
   echo "unit $unit: building in $out"
-  verilator --binary --timing -j 4 -Wno-SPECIFYIGN --timescale 1ns/1ps \
+  verilator --binary --timing --assert -j 4 -Wno-SPECIFYIGN --timescale 1ns/1ps \
     +define+FUNCTIONAL +libext+.sv -y rtl \
     -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
