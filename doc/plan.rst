@@ -458,6 +458,18 @@ combiner's notice collection, channel table and step counter, and the STATUS
 flags, which take pulses that come unannounced. Synthesis gives the groups
 among them that have an enable fine gates of their own.
 
+The tree stage makes the gate depth uniform, so that every gated flip-flop
+passes exactly two gates. A unit gate's own flip-flops get a fine gate with
+its enable tied high, and fine gates outside the unit gates get a unit gate
+with its enable tied high, one for each region of about 800 um that their
+flip-flops occupy. Each unit gate is copied for each such region of its
+registers, and each fine gate for each group of at most six flip-flops
+within 50 um, so a fine gate drives its flip-flops without a buffer and
+keeps the clock slew limit. The tree is built to the unit gates and the
+ungated flip-flops, with a subtree below each unit gate, and the early
+branches are then delayed to the latest. When a unit idles, its whole
+subtree stops at the unit gate, and only the trunk keeps running.
+
 Power budget
 ^^^^^^^^^^^^
 

@@ -215,6 +215,10 @@ proc report_clock_tree {corner file} {
     puts $report [format "%-10s %6d %7d %8.3f %8.3f %8.3f %8.3f" $clock $gates [llength $arrivals] [lindex $arrivals 0] \
       [expr {$total / [llength $arrivals]}] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   }
+  puts $report "\nmean latency at the $corner corner by unit gate (ns)"
+  dict for {key latency} [branch_latencies $::clock_gate_cell $corner] {
+    puts $report [format "%-10s %-44s %8.3f" {*}$key $latency]
+  }
   set nets [clock_nets [dict keys $::clock_ports]]
   set kinds {}
   set levels 0
@@ -243,4 +247,477 @@ proc report_clock_tree {corner file} {
   puts $report "\nclock nets with more than 8 sinks: $over"
   close $report
   puts "wrote $file"
+}
+
+# Split a list of sink pins at the median of their wider axis until each part is small and local
+proc split_sinks {sinks max_span max_sinks} {
+  set xs [lsort -integer [lmap entry $sinks {lindex $entry 1}]]
+  set ys [lsort -integer [lmap entry $sinks {lindex $entry 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $max_sinks && max($width, $height) <= $max_span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_span $max_sinks] \
+    [split_sinks [lrange $sorted $half end] $max_span $max_sinks]]
+}
+
+# Give every group of a clock gate's registers a copy of the gate at the group's centre
+# A gate whose registers spread over the die otherwise gets a subtree as wide as the die, and the tree
+# builder then delays every other branch to match it. Each copy shares the gate's clock, enable and test
+# enable, so the registers behind it still pass exactly one gate.
+proc split_clock_gates {gate_cell max_span max_sinks {gates {}}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $gate_cell]
+  if {![llength $gates]} {
+    set gates [clock_gates $gate_cell]
+  }
+  set copies 0
+  set split 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    set groups [split_sinks $sinks [expr {round($max_span * $units)}] $max_sinks]
+    set index 0
+    foreach group $groups {
+      set x [expr {round([::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+      if {$index == 0} {
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block $master "[$gate getName]_split$index"]
+        foreach pin [$gate getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            [$inst findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+          }
+        }
+        set net [odb::dbNet_create $block "[$gate getName]_split${index}_clock"]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        foreach entry $group {
+          set sink [lindex $entry 0]
+          $sink disconnect
+          $sink connect $net
+        }
+        incr copies
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+    if {$index > 1} {
+      incr split
+    }
+  }
+  puts "split $split of [llength $gates] clock gates into $copies more copies"
+}
+
+# Drive each clock port's net from a strong buffer at the pin, and return the nets that the tree starts from
+# The port's modelled driver then sees one short wire, and buffers that repair put on the net go. The buffer
+# is moved to the pin by hand, because insert_buffer puts it at the centre of the loads.
+proc buffer_clock_entries {ports cell} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {_buf_} [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+      }
+    }
+    if {[llength $buffers]} {
+      remove_buffers {*}$buffers
+    }
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set buffer [insert_buffer -buffer_cell $cell -net $port -buffer_name ${port}_entry -net_name ${port}_root]
+    set inst [$block findInst [get_full_name $buffer]]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend roots [[[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet] getName]
+  }
+  return $roots
+}
+
+# Return the clock gates of the block, and the gate that drives a net, if any
+proc clock_gates {gate_cell} {
+  lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] getName] eq $gate_cell ? $inst : [continue]}}
+}
+
+proc net_gate {net gate_cell} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $gate_cell} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# Add a clock gate with its enable tied high, clocked from a net, and move the given clock pins behind it
+proc add_open_gate {name clock sinks gate_cell tie_cell test_enable {enable {}}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  if {$enable eq ""} {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] ${name}_tie]
+    set enable [odb::dbNet_create $block ${name}_high]
+    [$tie findITerm L_HI] connect $enable
+  }
+  [$gate findITerm GATE] connect $enable
+  [$gate findITerm SCE] connect [$block findNet $test_enable]
+  [$gate findITerm CLK] connect $clock
+  [$gate findITerm GCLK] connect $output
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] ok sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    $sink disconnect
+    $sink connect $output
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  if {[info exists tie]} {
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  }
+  return $gate
+}
+
+# OR a list of nets through a tree of OR cells of up to four inputs, each placed at its first driver
+proc or_tree {name nets} {
+  set block [ord::get_db_block]
+  set masters {2 sg13g2_or2_1 3 sg13g2_or3_1 4 sg13g2_or4_1}
+  set level 0
+  while {[llength $nets] > 1} {
+    set next {}
+    for {set first 0} {$first < [llength $nets]} {incr first 4} {
+      set group [lrange $nets $first [expr {$first + 3}]]
+      if {[llength $group] == 1} {
+        lappend next [lindex $group 0]
+        continue
+      }
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $masters [llength $group]]] \
+        ${name}_or_${level}_$first]
+      foreach net $group pin {A B C D} {
+        if {$net ne ""} {
+          [$cell findITerm $pin] connect $net
+        }
+      }
+      set output [odb::dbNet_create $block ${name}_or_${level}_${first}_out]
+      [$cell findITerm X] connect $output
+      lassign [net_driver [lindex $group 0]] kind driver
+      if {$kind eq "pin"} {
+        $cell setLocation {*}[[$driver getInst] getLocation]
+      }
+      $cell setPlacementStatus PLACED
+      lappend next $output
+    }
+    set nets $next
+    incr level
+  }
+  return [lindex $nets 0]
+}
+
+# Give every gated flip-flop exactly two gates, a unit gate and a fine gate
+# A unit gate's own flip-flops get a fine gate whose enable is tied high, and fine gates on the root clock get
+# a unit gate for each region of the die that their registers occupy, enabled by the OR of their enables. The
+# tree builder then balances branches of equal depth, and idle units stop their whole subtree at the unit gate.
+# With those unit gates tied high instead, their subtrees took 1.9 mW of the measurement FIFO in idle.
+proc nest_clock_gates {gate_cell tie_cell test_enable region_span} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set fine_added 0
+  set unit_added 0
+  set roots {}
+  foreach gate [clock_gates $gate_cell] {
+    set clock [[$gate findITerm CLK] getNet]
+    if {[llength [net_gate $clock $gate_cell]]} {
+      continue
+    }
+    set flops {}
+    set children 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq $gate_cell} {
+        incr children
+      } else {
+        lappend flops $iterm
+      }
+    }
+    if {$children && [llength $flops]} {
+      add_open_gate [$gate getName]_open [[$gate findITerm GCLK] getNet] $flops $gate_cell $tie_cell $test_enable
+      incr fine_added
+    } elseif {!$children} {
+      lassign [$gate getLocation] x y
+      dict lappend roots [$clock getName] [list [$gate findITerm CLK] $x $y]
+    }
+  }
+  dict for {clock pins} $roots {
+    set index 0
+    foreach group [split_sinks $pins [expr {round($region_span * $units)}] 100000] {
+      set enables {}
+      foreach entry $group {
+        set net [[[[lindex $entry 0] getInst] findITerm GATE] getNet]
+        if {$net ne "NULL" && $net ni $enables} {
+          lappend enables $net
+        }
+      }
+      set enable [or_tree ${clock}_unit_$index $enables]
+      add_open_gate ${clock}_unit_$index [$block findNet $clock] [lmap entry $group {lindex $entry 0}] \
+        $gate_cell $tie_cell $test_enable $enable
+      incr index
+      incr unit_added
+    }
+  }
+  puts "added $fine_added fine gates with their enables tied high under unit gates, and $unit_added unit gates\
+    above fine gates, each enabled by the OR of the enables below it"
+}
+
+# Split the second-level gates, those clocked by another gate, into local copies
+proc split_fine_gates {gate_cell max_span max_sinks} {
+  set fine {}
+  foreach gate [clock_gates $gate_cell] {
+    if {[llength [net_gate [[$gate findITerm CLK] getNet] $gate_cell]]} {
+      lappend fine $gate
+    }
+  }
+  split_clock_gates $gate_cell $max_span $max_sinks $fine
+}
+
+# Return the mean clock arrival, at a corner, of the flip-flops behind each unit gate and of the ungated ones
+proc branch_latencies {gate_cell corner} {
+  sta::worst_slack -max
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_*df* $master]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set unit ungated
+    while {$net ne "NULL"} {
+      lassign [net_driver $net] kind driver
+      if {$kind ne "pin"} {
+        break
+      }
+      set cell [$driver getInst]
+      if {[[$cell getMaster] getName] eq $gate_cell} {
+        set unit [$cell getName]
+      }
+      set input [expr {[[$cell getMaster] getName] eq $gate_cell ? "CLK" : "A"}]
+      if {[$cell findITerm $input] eq "NULL"} {
+        break
+      }
+      set net [[$cell findITerm $input] getNet]
+    }
+    dict lappend groups [list [lindex [clock_source [$inst findITerm CLK]] 0] $unit] "[$inst getName]/CLK"
+  }
+  set result {}
+  dict for {unit pins} $groups {
+    dict set result $unit [mean_arrival $pins $corner]
+  }
+  return $result
+}
+
+# Return whether a clock pin leads to gated flip-flops, ungated ones or both, as a set of kinds
+proc sink_kinds {iterm gate_cell memo_name} {
+  upvar $memo_name memo
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq $gate_cell} {
+    return gated
+  }
+  if {[string match sg13g2_*df* $master] || [[$inst getMaster] isBlock]} {
+    return ungated
+  }
+  if {[info exists memo([$inst getName])]} {
+    return $memo([$inst getName])
+  }
+  set kinds {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        foreach kind [sink_kinds $load $gate_cell memo] {
+          if {$kind ni $kinds} {
+            lappend kinds $kind
+          }
+        }
+      }
+    }
+  }
+  set memo([$inst getName]) $kinds
+  return $kinds
+}
+
+# Return the highest clock pins below a root net whose subtrees hold only ungated flip-flops
+proc ungated_entries {roots gate_cell} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach root $roots {
+    set front [list [$block findNet $root]]
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set kinds [sink_kinds $load $gate_cell memo]
+          if {$kinds eq "ungated"} {
+            lappend found "[[$load getInst] getName]/[[$load getMTerm] getName]"
+          } elseif {"ungated" in $kinds} {
+            foreach output [[$load getInst] getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $found
+}
+
+# Delay the early branches of each clock tree until every branch arrives with the latest
+# The tree builder balances the subtrees below one net, but not branches behind different unit gates or the
+# ungated registers' tree. Each step puts one buffer right after a unit gate, where it stops with the gate,
+# or at the entry of the ungated registers' tree, and times the tree again. The
+# target stays the latest branch before balancing, since chasing the latest as it moves had raised it from
+# 3.77 to 4.49 ns.
+proc balance_branches {roots gate_cell delay_cell corner {tolerance 0.06}} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < 24} {incr round} {
+    estimate_parasitics -placement
+    set latencies [branch_latencies $gate_cell $corner]
+    if {$round == 0} {
+      set latest {}
+      dict for {key latency} $latencies {
+        set clock [lindex $key 0]
+        if {![dict exists $latest $clock] || $latency > [dict get $latest $clock]} {
+          dict set latest $clock $latency
+        }
+      }
+      dict for {key latency} $latencies {
+        puts [format "branch %-10s %-50s %7.3f ns" {*}$key $latency]
+      }
+    }
+    set moved 0
+    dict for {key latency} $latencies {
+      lassign $key clock unit
+      if {[dict get $latest $clock] - $latency < $tolerance} {
+        continue
+      }
+      if {$unit ne "ungated"} {
+        set gate [$block findInst $unit]
+        lassign [$gate getLocation] x y
+        set units [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $delay_cell -net [[[$gate findITerm GCLK] getNet] getName] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name balance_[string map {. _} $unit]_ -net_name balance_net_
+        incr added
+        incr moved
+        continue
+      }
+      set pins [ungated_entries [lmap root $roots {expr {[lindex [clock_source [lindex [[[ord::get_db_block] findNet $root] getITerms] 0]] 0] eq $clock ? $root : [continue]}}] $gate_cell]
+      foreach pin $pins {
+        set inst [$block findInst [lindex [split $pin /] 0]]
+        set iterm [$inst findITerm [lindex [split $pin /] 1]]
+        lassign [$iterm getAvgXY] ok x y
+        set units [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name balance_[string map {. _ / _} [lindex [split $pin /] 0]]_ -net_name balance_net_
+        incr added
+        incr moved
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  dict for {clock latency} $latest {
+    puts [format "latest branch of %s at %.3f ns" $clock $latency]
+  }
+  puts "added $added buffers to balance the branches"
+  return $added
+}
+
+# Split the unit gates, those on a root clock, into a copy for each region of the die that their sinks occupy
+proc split_unit_gates {gate_cell max_span} {
+  set units {}
+  foreach gate [clock_gates $gate_cell] {
+    if {![llength [net_gate [[$gate findITerm CLK] getNet] $gate_cell]]} {
+      lappend units $gate
+    }
+  }
+  split_clock_gates $gate_cell $max_span 100000 $units
+}
+
+# Put each clock's entry buffer back at its pin after the tree is built, without the buffers put before it
+# The tree builder moves the driver of a root net to the centre of the tree, so the port's modelled driver
+# then had a wire of 1.4 mm and a repeater to drive, 0.9 ns in all.
+proc return_clock_entries {ports} {
+  set block [ord::get_db_block]
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![string match ${port}_entry* [$inst getName]]} {
+        lappend buffers [$inst getName]
+      }
+    }
+    if {[llength $buffers]} {
+      remove_buffers {*}$buffers
+    }
+    set entry {}
+    foreach iterm [$net getITerms] {
+      if {[string match ${port}_entry* [[$iterm getInst] getName]]} {
+        set entry [$iterm getInst]
+      }
+    }
+    if {$entry eq ""} {
+      error "no entry buffer on $port"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$entry getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$entry getMaster] getHeight])}]
+    $entry setLocation $x $y
+    $entry setPlacementStatus PLACED
+  }
 }

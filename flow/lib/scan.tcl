@@ -55,41 +55,6 @@ proc connect_gate_enables {enable_port gate_cell} {
   puts "moved the test enable of $count clock gates to $enable_port"
 }
 
-# Hang every clock gate that sits below another gate on that gate's clock, with both enables through an AND
-# Every gated flip-flop then passes exactly one gate. With mixed depths the tree builder had balanced the
-# registers behind two gates against those behind one with 1,009 always-on delay buffers.
-proc lift_nested_gates {gate_cell and_cell} {
-  set block [ord::get_db_block]
-  set lifted 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $gate_cell} {
-      continue
-    }
-    set parent {}
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set parent [$iterm getInst]
-      }
-    }
-    if {$parent eq "" || [[$parent getMaster] getName] ne $gate_cell} {
-      continue
-    }
-    set enable [$inst findITerm GATE]
-    set both [odb::dbNet_create $block [$inst getName]_enable]
-    set and [odb::dbInst_create $block [[ord::get_db] findMaster $and_cell] [$inst getName]_and]
-    [$and findITerm A] connect [$enable getNet]
-    [$and findITerm B] connect [[$parent findITerm GATE] getNet]
-    [$and findITerm X] connect $both
-    $enable disconnect
-    $enable connect $both
-    set clock [$inst findITerm CLK]
-    $clock disconnect
-    $clock connect [[$parent findITerm CLK] getNet]
-    incr lifted
-  }
-  puts "lifted $lifted clock gates onto their parent gate's clock"
-}
-
 # Remove a tie cell and its net once nothing else is on the net
 proc remove_unloaded_tie {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {

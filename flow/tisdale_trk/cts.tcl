@@ -9,13 +9,38 @@ dict for {port value} $test_controls {
   unset_case_analysis [get_ports $port]
 }
 
-# Build a tree for each clock, with a subtree below every clock gate
-# Non-default rules stay off, since they stop repair after the tree on this kit (ODB-0445).
-step "building clock trees"
+# Put every gated flip-flop behind a unit gate and a fine gate, with a copy of the fine gate for each small
+# group of its flip-flops
+step "preparing clock gates"
 repair_clock_inverters
+nest_clock_gates $clock_gate_cell $tie_high_cell $scan_enable_port $unit_gate_span
+set roots [buffer_clock_entries [dict keys $clock_ports] $clock_entry_buffer]
+split_unit_gates $clock_gate_cell $unit_gate_span
+split_fine_gates $clock_gate_cell $fine_gate_span $fine_gate_sinks
+detailed_placement
+
+# Build the trunk to the unit gates and the ungated flip-flops, and a subtree below each unit gate
+# Fine gates drive their flip-flops directly. Non-default rules stay off, since they stop repair after the
+# tree on this kit (ODB-0445).
+step "building clock trees"
+set tree_nets $roots
+foreach gate [clock_gates $clock_gate_cell] {
+  if {![llength [net_gate [[$gate findITerm CLK] getNet] $clock_gate_cell]]} {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
+  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -clk_nets [join $tree_nets] -apply_ndr none -repair_clock_nets
+return_clock_entries [dict keys $clock_ports]
+repair_clock_nets
+detailed_placement
+
+# Delay the early branches to the latest one
+estimate_parasitics -placement
+report_clock_tree slow $out/reports/5_cts_tree_unbalanced.txt
+balance_branches $roots $clock_gate_cell $cts_balance_buffer slow
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the built tree
@@ -34,14 +59,6 @@ report_setup slow $out/reports/5_cts_setup_before_repair.txt
 step "repairing timing"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-
-# Take out the rebuffer chains that setup repair strings along side paths, and size the rest again
-# One chain of 40 buffers on a lane's phase adder cost 1.7 ns once the repair had moved on.
-set chained [lmap cell [get_cells -quiet rebuffer*] {get_full_name $cell}]
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering
-}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

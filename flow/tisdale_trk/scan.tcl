@@ -10,7 +10,6 @@ link_design $design
 # Replace the flip-flops before the power grid is built, because replacement crashes on this kit afterwards
 replace_scan_flops $scan_enable_port
 connect_gate_enables $scan_enable_port $clock_gate_cell
-lift_nested_gates $clock_gate_cell sg13g2_and2_1
 
 # Report the size with scan
 set cells 0

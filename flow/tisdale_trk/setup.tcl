@@ -63,13 +63,27 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # Cells that repair and the clock tree leave alone, as in synthesis
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Clock gates
+# A fine gate drives at most six flip-flops within 50 um, so that its own output keeps the clock slew limit
+# of 150 ps without a buffer. Each unit gate gets a copy for each region of 800 um that its registers
+# occupy, and fine gates on the root clock get an open unit gate for each such region.
+set tie_high_cell sg13g2_tiehi
+set fine_gate_sinks 6
+set fine_gate_span 50
+set unit_gate_span 800
+
 # Clock tree
-# Leaf clusters stay at eight sinks, since the Liberty fanout limit of 8 binds clock nets too.
+# Leaf clusters stay at eight sinks, since the Liberty fanout limit of 8 binds clock nets too. The entry
+# buffer at each clock pin differs from the tree's root buffer, because the tree builder skips a net that
+# its root buffer already drives (CTS-0105).
+set clock_entry_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer sg13g2_buf_16
+set cts_root_buffer sg13g2_buf_8
+set cts_balance_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 50
-set cts_buffer_distance 100
+set cts_gate_cluster_diameter 100
+set cts_buffer_distance 300
 
 # Repair margins, in percent of the Liberty slew and capacitance limits and in ns of slack
 # The extraction of the routed design loads the drivers more than any estimate before it.
