@@ -31,6 +31,9 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 17   uniform-gate-depth     c6ba692  clock tree        -0.402    -8.111    +0.030     --        --   1,617,703
 18   lifted-gates           f026bf0  clock tree        -0.703    -6.118    +0.026     --        --   1,462,378
 18   lifted-gates           f026bf0  global route      -8.559    -1,559    -0.588     0         --   --
+19   two-level-tree         bce0f18  clock tree        -0.514    -13.07    +0.018     --        --   1,463,643
+20   two-level-tree         d05b314  clock tree        -1.058    -25.40    +0.025     --        --   1,492,268
+20   two-level-tree         d05b314  clock tree        -0.384    -0.813    +0.027     --        --   1,492,268
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -48,3 +51,7 @@ and without Yosys's generic ABC pass, and their area is that of
 synthesis. Run 18's global route used the routing adjustments that land
 with its record (Metal3 0.45, Metal5 0.10). ``runs/16-wire-calibration-table.txt`` is the wire calibration
 that the flow's estimates use, written by ``scripts/rc_calibration.tcl``.
+Runs 19 and 20 ran their tree stages with the scripts of the working tree
+after the commit named; the second line of run 20 is its tree stage with
+the balancing after the unit gates and without the removal of rebuffer
+chains (run 20b of its record), and their area is that of synthesis.

@@ -11,12 +11,14 @@ ring. Seven SRAMs hold the sample rings and the channel state.
 
 The design is **not signed off**. The last whole `signoff run` (run 14)
 judged the routed design of the first full pass, and every miss of it stands
-in `signoff/pending`. Since then the flow gives every gated flip-flop exactly
-one clock gate, keeps the carry trees through synthesis, fixes the outline,
-keeps a channel between the SRAMs, buffers every port and estimates wires
-from the extraction of the routed design; that flow has been taken through
-the clock tree and global routing (run 18), not yet to a new sign-off run.
-The figures below come from the commits named in "Figures".
+in `signoff/pending`. Since then every clock-gate enable of the lanes, the
+combiner and most smaller units comes from flip-flops, the tree stage gives
+every gated flip-flop a unit gate and a fine gate, keeps the carry trees
+through synthesis, fixes the outline, keeps a channel between the SRAMs,
+buffers every port and estimates wires from the extraction of the routed
+design; that flow has been taken through the clock tree and global routing
+(runs 19 and 20), not yet to a new sign-off run.
+The figures below come from the commits named in "Figures" and in each run record; tree-stage figures of the current flow are from runs 19 and 20 (commits bce0f18 and d05b314, tree scripts of commit 5c1fdd4).
 
 ![Placed layout of run 18, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/18-placed-units.png)
 
@@ -50,19 +52,19 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.703 ns after the tree, -8.56 ns at the end of global routing (-1.26 ns before its hold repair) | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
-| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.026 ns after the tree, -0.59 ns at global route | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 4.71 ns mean latency, 0.78 ns skew, 554 delay buffers; 5.14 ns and 1.84 ns on the global routes (fail) | `runs/18-lifted-gates.rst` |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.384 ns after the tree (run 20b), -1.70 ns with the OR'ed unit enables (run 20e), -5.14 ns at the end of global routing (run 20b) | `runs/14-timing-eco.rst`, `runs/19-two-level-tree.rst` |
+| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.027 ns after the tree, -2.29 ns at the end of global routing (run 20b) | `runs/14-timing-eco.rst`, `runs/19-two-level-tree.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.52 ns mean latency, 1.00 ns skew, balancing buffers after the unit gates (fail) | `runs/19-two-level-tree.rst` (run 20e) |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
-| size | planned 92,000 cells (size check: at most 138,000) | 91,918 cells at synthesis | `runs/18-lifted-gates.rst` |
+| size | planned 92,000 cells (size check: at most 138,000) | 93,472 cells at synthesis (run 20) | `runs/19-two-level-tree.rst` |
 | outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.570 after placement (at most 0.591) | `runs/18-lifted-gates.rst` |
-| clock gating | at least 90% of flip-flops behind a gate | 95.2% (14,689 of 15,437), every gated flip-flop behind exactly one gate | `runs/18-lifted-gates.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 97.4% (15,399 of 15,806), every gated flip-flop behind a unit gate and a fine gate | `runs/19-two-level-tree.rst` |
 | bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `runs/02-bench-mutants.rst` |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 at commit 2a80fcf | `signoff --only mutants` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); run 18: 23.9% and 37.5% placed without a tree, 47.2% and 56.6% after the tree (fail) | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 20e: 14.9% and 31.6% (four E1 fails) | `runs/14-timing-eco.rst`, `runs/19-two-level-tree.rst` |
 | scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 18's tree | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
 | four-state reset | no control output unknown after reset | none unknown (RTL, synthesized netlist and run 18's tree) | `runs/18-lifted-gates.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
@@ -97,11 +99,13 @@ Closed:
   database with antenna rounds (`make eco`). `make signoff` chains them with
   the two sign-off runs and the own scripts; it has not been run in one
   piece.
-- Uniform clock-gate depth: synthesis keeps fine gates, and the scan stage
-  lifts the 335 gates that sat below unit gates onto the root clock with
-  both enables through an AND, so every gated flip-flop passes one gate
-  (`runs/18-lifted-gates.rst`). The tree's delay buffers fell from 1,009 to
-  554.
+- Uniform clock-gate depth: the tree stage gives every gated flip-flop a
+  unit gate and a fine gate, copies gates to their registers, and balances
+  branches after the unit gates, so an idle unit stops its whole subtree;
+  the trunk takes 1.6 mW (`runs/19-two-level-tree.rst`).
+- Gate enables from flip-flops in the lanes, the combiner, the code port,
+  the sample inputs, the FIFO and the register file, each predicted
+  register checked by an assertion (`make gate-depth`).
 - Carry trees kept through synthesis (Yosys's generic ABC pass off), which
   took placed setup from -0.93 to +0.02 ns on the same gating
   (`runs/17-uniform-gate-depth.rst`, `runs/18-lifted-gates.rst`).
@@ -128,26 +132,21 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   ports, the antenna round, the reset's recovery (+0.75 ns at the tree
   stage) and hold at the tree stage, but only a routed sign-off run can
   close those rows.
-- Global routing: setup -8.56 ns and hold -0.59 ns at the end of the
-  stage. Design and setup repair reached -1.26 ns, but hold repair and the
-  antenna rounds routed nets again with detours that loaded single gates
-  with 0.9 pF, and the clock skew grew from 0.78 ns at the tree to 1.84 ns.
-  Detailed routing was not started (`runs/18-lifted-gates.rst`).
-- Setup after the tree is -0.70 ns: gate enables that come from deep logic
-  (the combiner's access counts, the lanes' code carry) reach gates that are
-  clocked about 1 ns ahead of their registers. The plan calls for enables
-  from registers a cycle ahead, an RTL change not yet made.
-- The clock tree misses the plan: 4.71 ns of latency and 0.78 ns of skew
-  against about 2.5 and 0.3 ns, because each lane's registers spread over
-  most of the die's width. Region fences for the lanes stopped the placer
-  with GPL-0301 (`runs/17-uniform-gate-depth.rst`).
-- Power ratios (review row R10): 23.9% and 37.5% after placement before any
-  tree, 47.2% and 56.6% after the tree (its always-running trunk, with the
-  lifted gates and 554 delay buffers, takes 13.1 mW in every run), and
-  37.3% and 48.7% on run 14's routed design. The combiner keeps
-  2.4 mW of its 2.8 mW in idle, because about 830 of its flip-flops run
-  free or behind gates whose enables stay high; the lifted gates' clock
-  pins now toggle in every cycle as well.
+- Global routing (run 20b): setup -5.14 ns and hold -2.29 ns at the end of
+  the stage, with the route needing 36 of 50 extra iterations to clear
+  overflow in run 20, whose incremental route after repair stopped with
+  GRT-0232. Detailed routing was not started (`runs/19-two-level-tree.rst`).
+- Setup after the tree: -0.384 ns in run 20b (combiner code carry, a lane's
+  code sum); -1.70 ns in run 20e, where the OR'ed enables of the new unit
+  gates arrive late and setup repair strung 45 rebuffer cells on one path.
+  `make gate-depth` still fails on 4 of 415 gates (state ports and ring
+  node at 5 cells).
+- The clock tree misses the plan: 3.52 ns of latency and 1.00 ns of skew
+  against about 2.5 and 0.3 ns. The tree builder's binary H-tree makes unit
+  subtrees six to seven buffers deep, and the lanes still spread over the
+  die; lane fences stopped placement (RSZ-2008, DPL-0036, run 19 record).
+- Power ratios after the tree (run 20e): idle 14.9% (met), four E1 31.6%
+  (limit 30%); not yet measured on a routed design.
 - The floorplan and scan check passes all 69 items after placement; on run
   14's final database it fails utilization (0.645 against at most 0.591).
 - The kit's main rule deck has not run on a GDS with the SRAM channels; run
