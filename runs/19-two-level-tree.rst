@@ -22,8 +22,10 @@ and a fine gate:
 
 An idle unit then stops its whole subtree at its unit gate. The RTL changes
 of this pass (gate enables from flip-flops in the combiner, the lanes and
-the smaller units) are recorded in their commits: 6e80fe8, 59d4b3a and
-2a80fcf. ``make gate-depth`` reports every gate enable's depth in cells.
+the smaller units) landed in commits ba340c6, b49227d and cce86c8; the
+working commits that runs 19 and 20 were made from were lost with their
+machine before they landed, and their content is in those commits and in
+fab072b. ``make gate-depth`` reports every gate enable's depth in cells.
 
 Trials on run 18's placement
 ----------------------------
@@ -65,8 +67,8 @@ cycle, so they now go after the gate, where they stop with it.
 Runs through the tree stage
 ---------------------------
 
-Run 19 used commit bce0f18 (combiner change, old lanes) and run 20 commit
-d05b314 (lanes changed too), each through synthesis, scan, floorplan and
+Run 19 used a working commit with the combiner change and the old lanes,
+and run 20 one with the lanes changed too (neither landed; see above), each through synthesis, scan, floorplan and
 placement at 8 and 6 threads; their tree stages ran the scripts of the
 working tree, as listed.
 
@@ -136,7 +138,7 @@ combiner stay the causes to work on.
 Run 20e
 -------
 
-Run 20e repeated run 20's tree stage from its placement (commit d05b314
+Run 20e repeated run 20's tree stage from its placement (run 20's working commit
 with the stage scripts that land with this record, 5 threads) with two more
 changes: unit gates above fine gates on the root clock are enabled by the
 OR of the enables below them, and each clock's entry buffer is put back at

@@ -5,7 +5,8 @@ One line per run that decided something, newest last. Setup figures are
 worst and total negative slack at the slow corner from the flow's own
 report, with ideal clocks and placement parasitics until the clock tree is
 built. A dash means that the run did not reach the stage that gives the
-figure. Cell counts leave out buffers and tie cells, and areas are standard
+figure. "(lost)" marks a working commit that was lost before it landed.
+Cell counts leave out buffers and tie cells, and areas are standard
 cells only.
 
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
@@ -31,9 +32,9 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 17   uniform-gate-depth     c6ba692  clock tree        -0.402    -8.111    +0.030     --        --   1,617,703
 18   lifted-gates           f026bf0  clock tree        -0.703    -6.118    +0.026     --        --   1,462,378
 18   lifted-gates           f026bf0  global route      -8.559    -1,559    -0.588     0         --   --
-19   two-level-tree         bce0f18  clock tree        -0.514    -13.07    +0.018     --        --   1,463,643
-20   two-level-tree         d05b314  clock tree        -1.058    -25.40    +0.025     --        --   1,492,268
-20   two-level-tree         d05b314  clock tree        -0.384    -0.813    +0.027     --        --   1,492,268
+19   two-level-tree         (lost)   clock tree        -0.514    -13.07    +0.018     --        --   1,463,643
+20   two-level-tree         (lost)   clock tree        -1.058    -25.40    +0.025     --        --   1,492,268
+20   two-level-tree         (lost)   clock tree        -0.384    -0.813    +0.027     --        --   1,492,268
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed

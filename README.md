@@ -18,7 +18,7 @@ through synthesis, fixes the outline, keeps a channel between the SRAMs,
 buffers every port and estimates wires from the extraction of the routed
 design; that flow has been taken through the clock tree and global routing
 (runs 19 and 20), not yet to a new sign-off run.
-The figures below come from the commits named in "Figures" and in each run record; tree-stage figures of the current flow are from runs 19 and 20 (commits bce0f18 and d05b314, tree scripts of commit 5c1fdd4).
+The figures below come from the commits named in "Figures" and in each run record; tree-stage figures of the current flow are from runs 19 and 20, made from working commits that were lost before they landed; their content landed in commits ba340c6 to fab072b, and the figures are to be remade on the landed commits.
 
 ![Placed layout of run 18, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/18-placed-units.png)
 
@@ -61,7 +61,7 @@ smallest allowed value, and the size check allows 1.5 times that.
 | outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.570 after placement (at most 0.591) | `runs/18-lifted-gates.rst` |
 | clock gating | at least 90% of flip-flops behind a gate | 97.4% (15,399 of 15,806), every gated flip-flop behind a unit gate and a fine gate | `runs/19-two-level-tree.rst` |
 | bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 at commit 2a80fcf | `signoff --only mutants` |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 at the content of commit cce86c8 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
 | power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 20e: 14.9% and 31.6% (four E1 fails) | `runs/14-timing-eco.rst`, `runs/19-two-level-tree.rst` |
