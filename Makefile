@@ -164,6 +164,8 @@ check-floorplan-bad: $(OUT)/4_place.odb
 # Continuous integration, in order
 ci: tools
 	$(MAKE) bench
+	$(MAKE) combiner-bad-request
+	$(MAKE) gate-depth-bad
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -254,6 +256,11 @@ gate-depth-bad:
 	else \
 	  grep '^FAIL' $(OUT)/logs/gate_enable_depth_bad.log; echo "gate-depth-bad: the check failed on the bad input, as it must"; \
 	fi
+
+# Show that the combiner unit testbench's request check fails on a copy with a wrong step
+.PHONY: combiner-bad-request
+combiner-bad-request:
+	OUT=build/combiner_bad_request sh tests/unit/combiner/bad_request.sh
 
 # Standard-cell power ratios of the idle and four-E1 runs, from bench runs on a stage's netlist
 SPEF ?=
