@@ -35,6 +35,8 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 19   two-level-tree         (lost)   clock tree        -0.514    -13.07    +0.018     --        --   1,463,643
 20   two-level-tree         (lost)   clock tree        -1.058    -25.40    +0.025     --        --   1,492,268
 20   two-level-tree         (lost)   clock tree        -0.384    -0.813    +0.027     --        --   1,492,268
+21   tree-on-landed-commits 657ac00  clock tree        -1.307    -9.831    +0.025     --        --   --
+21   tree-on-landed-commits 657ac00  clock tree        -1.317    -2.886    +0.025     --        --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed

@@ -58,7 +58,7 @@ report_setup slow $out/reports/5_cts_setup_before_repair.txt
 # Repair setup, then hold at both corners
 step "repairing timing"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -91,6 +91,10 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0.05
 set hold_margin 0.03
+# Setup repair at the tree stage resizes, swaps and splits loads but neither buffers nor clones: with
+# buffering it strung chains of up to 45 drive-1 buffers along short paths, -1.307 ns and -9.83 ns in all,
+# against -1.317 ns and -2.89 ns without (runs 21 and 21b)
+set setup_repair_options {-skip_gate_cloning -sequence "unbuffer,sizeup,swap,split"}
 
 # Global routing
 # Metal2 keeps a third of its tracks, because crowding it slows detailed routing at this size. Metal3 and

@@ -18,7 +18,7 @@ through synthesis, fixes the outline, keeps a channel between the SRAMs,
 buffers every port and estimates wires from the extraction of the routed
 design; that flow has been taken through the clock tree and global routing
 (runs 19 and 20), not yet to a new sign-off run.
-The figures below come from the commits named in "Figures" and in each run record; tree-stage figures of the current flow are from runs 19 and 20, made from working commits that were lost before they landed; their content landed in commits ba340c6 to fab072b, and the figures are to be remade on the landed commits.
+The figures below come from the commits named in "Figures" and in each run record; tree-stage figures of the current flow are from run 21 (commit 657ac00, `runs/21-tree-on-landed-commits.rst`); runs 19 and 20 were made from working commits that were lost before they landed, whose content landed in commits ba340c6 to fab072b.
 
 ![Placed layout of run 18, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/18-placed-units.png)
 
@@ -54,7 +54,7 @@ smallest allowed value, and the size check allows 1.5 times that.
 |---|---|---|---|
 | core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.384 ns after the tree (run 20b), -1.70 ns with the OR'ed unit enables (run 20e), -5.14 ns at the end of global routing (run 20b) | `runs/14-timing-eco.rst`, `runs/19-two-level-tree.rst` |
 | hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.027 ns after the tree, -2.29 ns at the end of global routing (run 20b) | `runs/14-timing-eco.rst`, `runs/19-two-level-tree.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.52 ns mean latency, 1.00 ns skew, balancing buffers after the unit gates (fail) | `runs/19-two-level-tree.rst` (run 20e) |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.86 ns mean latency, 0.79 ns skew, balancing buffers after the unit gates, one cloned gate unclocked (fail) | `runs/21-tree-on-landed-commits.rst` (run 21) |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
 | size | planned 92,000 cells (size check: at most 138,000) | 93,472 cells at synthesis (run 20) | `runs/19-two-level-tree.rst` |
@@ -125,6 +125,13 @@ Closed:
   database.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
+- The tree stage is unfit for sign-off: hold repair cloned a fine clock
+  gate and left the clone's clock pin unconnected, so three flip-flops of
+  lane E1 1 get no clock and the workload bench run on the tree netlist
+  reports wrong records (run 21). Keeping gate cloning off clock gates and
+  failing the tree report on an unclocked group are not done. Run 21's tree:
+  setup -1.317 ns (OR'ed enables into a unit gate), mean latency 3.86 ns,
+  skew 0.79 ns (`runs/21-tree-on-landed-commits.rst`).
 - Sign-off has not judged the current flow. Run 14's misses stand: setup
   (-2.37 ns), recovery (-1.41 ns), hold (-0.37 ns functional, -0.76 ns in
   shift), clock slew and port skew, slew, capacitance and fanout, 39
