@@ -170,6 +170,8 @@ ci: tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) clock-pins
+	$(MAKE) clock-pins-bad
 
 comma := ,
 
@@ -230,6 +232,24 @@ gating-bad: $(DB)
 	  tail -5 $(OUT)/logs/gating_coverage_bad.log; echo "gating-bad: the check did not run"; exit 1; \
 	else \
 	  grep '^FAIL' $(OUT)/logs/gating_coverage_bad.log; echo "gating-bad: the check failed on the bad input, as it must"; \
+	fi
+
+# Every clock pin of a stage's database traces back to a clock port
+.PHONY: clock-pins clock-pins-bad
+clock-pins: $(DB)
+	@mkdir -p $(OUT)/logs
+	OUT=$(OUT) DB=$(DB) THREADS=$(THREADS) $(OPENROAD) scripts/check_clock_pins.tcl | tee $(OUT)/logs/check_clock_pins.log
+
+# Show that the check fails on a placed design with one clock gate's clock pin open
+clock-pins-bad: $(OUT)/4_place.odb
+	@mkdir -p $(OUT)/logs
+	BAD_OUT=$(OUT)/bad OUT=$(OUT) DB=$(OUT)/4_place.odb THREADS=$(THREADS) $(OPENROAD) tests/dft/clock_gate_open.tcl > $(OUT)/logs/clock_gate_open.log
+	@if OUT=$(OUT) DB=$(OUT)/bad/clock_gate_open.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_clock_pins.tcl > $(OUT)/logs/check_clock_pins_bad.log 2>&1; then \
+	  echo "clock-pins-bad: the check passed a bad input"; exit 1; \
+	elif ! grep -q '^FAIL unclocked' $(OUT)/logs/check_clock_pins_bad.log; then \
+	  tail -5 $(OUT)/logs/check_clock_pins_bad.log; echo "clock-pins-bad: the check did not run"; exit 1; \
+	else \
+	  grep '^FAIL' $(OUT)/logs/check_clock_pins_bad.log; echo "clock-pins-bad: the check failed on the bad input, as it must"; \
 	fi
 
 # Depth of every clock gate's enable on the synthesized netlist, in cells after a flip-flop or port

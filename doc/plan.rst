@@ -458,17 +458,24 @@ combiner's notice collection, channel table and step counter, and the STATUS
 flags, which take pulses that come unannounced. Synthesis gives the groups
 among them that have an enable fine gates of their own.
 
-The tree stage makes the gate depth uniform, so that every gated flip-flop
-passes exactly two gates. A unit gate's own flip-flops get a fine gate with
-its enable tied high, and fine gates outside the unit gates get a unit gate
-with its enable tied high, one for each region of about 800 um that their
-flip-flops occupy. Each unit gate is copied for each such region of its
-registers, and each fine gate for each group of at most six flip-flops
-within 50 um, so a fine gate drives its flip-flops without a buffer and
-keeps the clock slew limit. The tree is built to the unit gates and the
-ungated flip-flops, with a subtree below each unit gate, and the early
-branches are then delayed to the latest. When a unit idles, its whole
-subtree stops at the unit gate, and only the trunk keeps running.
+The tree stage makes the gate depth uniform, so that every flip-flop passes
+exactly two gates. A unit gate's own flip-flops get a fine gate with its
+enable tied high. Fine gates outside the unit gates get a unit gate for each
+region of about 150 um, enabled by the OR of their enables. A fine gate
+whose enable comes from an input port in the same cycle (the code port's
+request and response, the ring input) gets a unit gate tied high instead,
+because the unit gate is clocked ahead of the port's data. The free-running
+flip-flops get a unit gate and a fine gate that are both tied high, so they
+sit as deep in the tree as the gated ones and need no delay chain.
+
+Each fine gate is copied for each group of at most six flip-flops within
+50 um, so it drives them without a buffer and keeps the clock slew limit.
+Each unit gate is then copied for each group of at most eight fine gates
+within 150 um, which the tree builder drives through one buffer. The trunk
+is built to the unit gates, and the early branches are then delayed to the
+latest, with one buffer on the highest trunk net whose branches are all
+early. When a unit idles, its fine gates stop at the unit gates and only the
+trunk keeps running.
 
 Power budget
 ^^^^^^^^^^^^

@@ -37,6 +37,10 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 20   two-level-tree         (lost)   clock tree        -0.384    -0.813    +0.027     --        --   1,492,268
 21   tree-on-landed-commits 657ac00  clock tree        -1.307    -9.831    +0.025     --        --   --
 21   tree-on-landed-commits 657ac00  clock tree        -1.317    -2.886    +0.025     --        --   --
+22   local-unit-gates       333fd35  clock tree        -0.545    -2.367    +0.028     --        --   --
+22   local-unit-gates       333fd35  clock tree        -0.214    -0.388    +0.030     --        --   --
+22   local-unit-gates       333fd35  clock tree        -0.223    -1.631    +0.026     --        --   --
+22   local-unit-gates       333fd35  clock tree        -0.071    -0.081    +0.028     --        --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -58,3 +62,6 @@ Runs 19 and 20 ran their tree stages with the scripts of the working tree
 after the commit named; the second line of run 20 is its tree stage with
 the balancing after the unit gates and without the removal of rebuffer
 chains (run 20b of its record), and their area is that of synthesis.
+The four lines of run 22 are its tree stages 22a, 22d, 22f and 22h, each
+run with the scripts of a working copy after commit 333fd35 on that
+commit's placement; the scripts of 22h land with its record.

@@ -16,7 +16,7 @@ set by_unit [dict create]
 set total 0
 set gated 0
 dict for {inst source} [flop_clocks] {
-  lassign $source clock gates
+  lassign $source clock gates enabled
   if {$clock eq ""} {
     set clock "(untraced)"
   }
@@ -24,7 +24,7 @@ dict for {inst source} [flop_clocks] {
   if {$unit eq [$inst getName]} {
     set unit "(top)"
   }
-  set behind [expr {$gates > 0}]
+  set behind [expr {$enabled > 0}]
   foreach {table key} [list by_clock $clock by_unit $unit] {
     dict update $table $key counts {
       if {![info exists counts]} {

@@ -16,14 +16,16 @@ proc net_driver {net} {
 }
 
 # Trace a clock pin back to its port through clock gates, buffers and inverters
-# The result is the port name and the number of clock gates passed.
+# The result is the port name, the number of clock gates passed and the number of those whose enable is not
+# tied high.
 proc clock_source {iterm} {
   set gates 0
+  set enabled 0
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     lassign [net_driver $net] kind driver
     if {$kind eq "port"} {
-      return [list $driver $gates]
+      return [list $driver $gates $enabled]
     }
     if {$kind ne "pin"} {
       break
@@ -32,6 +34,9 @@ proc clock_source {iterm} {
     set function [[$inst getMaster] getName]
     if {[string match *gcp* $function]} {
       incr gates
+      if {![tied_high [[$inst findITerm GATE] getNet]]} {
+        incr enabled
+      }
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {_(buf|inv|clkbuf|clkinv)_} $function]} {
       set net [[$inst findITerm A] getNet]
@@ -39,7 +44,16 @@ proc clock_source {iterm} {
       break
     }
   }
-  return [list {} $gates]
+  return [list {} $gates $enabled]
+}
+
+# Return whether a tie cell drives a net
+proc tied_high {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  lassign [net_driver $net] kind driver
+  return [expr {$kind eq "pin" && [string match *tiehi* [[[$driver getInst] getMaster] getName]]}]
 }
 
 # List the flip-flops of the block, each with its clock port and gate count
@@ -64,7 +78,7 @@ proc report_gating {} {
   set gated 0
   dict for {inst source} [flop_clocks] {
     incr total
-    if {[lindex $source 1] > 0} {
+    if {[lindex $source 2] > 0} {
       incr gated
     }
   }
@@ -195,8 +209,8 @@ proc clock_nets {ports} {
 proc report_clock_tree {corner file} {
   sta::worst_slack -max
   set report [open $file w]
-  puts $report "latency at the $corner corner by clock and clock gates passed (ns)"
-  puts $report [format "%-10s %6s %7s %8s %8s %8s %8s" clock gates flops min mean max skew]
+  puts $report "latency at the $corner corner by clock, clock gates passed and gates among them not tied open (ns)"
+  puts $report [format "%-10s %6s %7s %7s %8s %8s %8s %8s" clock gates enabled flops min mean max skew]
   set groups {}
   dict for {inst source} [flop_clocks] {
     dict lappend groups $source "[$inst getName]/CLK"
@@ -211,8 +225,11 @@ proc report_clock_tree {corner file} {
     foreach value $arrivals {
       set total [expr {$total + $value}]
     }
-    lassign $key clock gates
-    puts $report [format "%-10s %6d %7d %8.3f %8.3f %8.3f %8.3f" $clock $gates [llength $arrivals] [lindex $arrivals 0] \
+    lassign $key clock gates enabled
+    if {$clock eq ""} {
+      set clock (none)
+    }
+    puts $report [format "%-10s %6d %7d %7d %8.3f %8.3f %8.3f %8.3f" $clock $gates $enabled [llength $arrivals] [lindex $arrivals 0] \
       [expr {$total / [llength $arrivals]}] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   }
   puts $report "\nmean latency at the $corner corner by unit gate (ns)"
@@ -480,25 +497,116 @@ proc nest_clock_gates {gate_cell tie_cell test_enable region_span} {
       dict lappend roots [$clock getName] [list [$gate findITerm CLK] $x $y]
     }
   }
-  dict for {clock pins} $roots {
+  # Put the free-running flip-flops on each root clock behind a unit gate and a fine gate, both tied open,
+  # so that they sit as deep in the tree as the gated ones. Balancing them with a chain of buffers at their
+  # own tree's entry had taken 12 to 18 buffers in series (run 22).
+  set free_added 0
+  foreach port [dict keys $::clock_ports] {
+    set clock [[$block findBTerm $port] getNet]
+    set pins {}
+    foreach iterm [$clock getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master getName] ne $gate_cell && ![$master isBlock]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend pins [list $iterm $x $y]
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
     set index 0
     foreach group [split_sinks $pins [expr {round($region_span * $units)}] 100000] {
-      set enables {}
-      foreach entry $group {
-        set net [[[[lindex $entry 0] getInst] findITerm GATE] getNet]
-        if {$net ne "NULL" && $net ni $enables} {
-          lappend enables $net
-        }
-      }
-      set enable [or_tree ${clock}_unit_$index $enables]
-      add_open_gate ${clock}_unit_$index [$block findNet $clock] [lmap entry $group {lindex $entry 0}] \
-        $gate_cell $tie_cell $test_enable $enable
+      set flops [lmap entry $group {lindex $entry 0}]
+      set unit [add_open_gate ${port}_free_$index $clock $flops $gate_cell $tie_cell $test_enable]
+      add_open_gate ${port}_free_${index}_fine [[$unit findITerm GCLK] getNet] $flops $gate_cell $tie_cell $test_enable
       incr index
-      incr unit_added
+      incr free_added
+    }
+  }
+  puts "put the free-running flip-flops behind $free_added pairs of gates tied open"
+
+  # A fine gate whose enable comes from an input port in the same cycle goes under a unit gate tied high:
+  # the unit gate is clocked near the root, before the port's data arrive, so an OR of such an enable missed
+  # setup by 1.3 ns (run 21b, code_req_ready into a unit gate)
+  set open_added 0
+  set skip [concat [dict keys $::clock_ports] [dict keys $::test_controls]]
+  dict for {clock pins} $roots {
+    set index 0
+    set registered {}
+    set from_port {}
+    foreach entry $pins {
+      set net [[[[lindex $entry 0] getInst] findITerm GATE] getNet]
+      set ports [expr {$net eq "NULL" ? {} : [enable_ports $net $skip port_memo]}]
+      if {[llength $ports]} {
+        lappend from_port $entry
+        puts "fine gate [[[lindex $entry 0] getInst] getName] takes its enable from [join $ports {, }]"
+      } else {
+        lappend registered $entry
+      }
+    }
+    foreach {pins tied} [list $registered 0 $from_port 1] {
+      foreach group [split_sinks $pins [expr {round($region_span * $units)}] 100000] {
+        set enable {}
+        if {!$tied} {
+          set enables {}
+          foreach entry $group {
+            set net [[[[lindex $entry 0] getInst] findITerm GATE] getNet]
+            if {$net ne "NULL" && $net ni $enables} {
+              lappend enables $net
+            }
+          }
+          set enable [or_tree ${clock}_unit_$index $enables]
+        } else {
+          incr open_added
+        }
+        add_open_gate ${clock}_unit_$index [$block findNet $clock] [lmap entry $group {lindex $entry 0}] \
+          $gate_cell $tie_cell $test_enable $enable
+        incr index
+        incr unit_added
+      }
     }
   }
   puts "added $fine_added fine gates with their enables tied high under unit gates, and $unit_added unit gates\
-    above fine gates, each enabled by the OR of the enables below it"
+    above fine gates, $open_added of them tied high over fine gates enabled from ports and the others enabled by\
+    the OR of the enables below them"
+}
+
+# Return the input ports, other than those skipped, in the combinational fan-in of a net
+# The search stops at flip-flops, latches, clock gates and SRAMs.
+proc enable_ports {net skip memo_name} {
+  upvar $memo_name memo
+  set name [$net getName]
+  if {[info exists memo($name)]} {
+    return $memo($name)
+  }
+  set memo($name) {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $skip} {
+      lappend found [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(df|dlh|dll|sdf|slgcp|lgcp)} $master]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        foreach port [enable_ports [$input getNet] $skip memo] {
+          if {$port ni $found} {
+            lappend found $port
+          }
+        }
+      }
+    }
+  }
+  set memo($name) $found
+  return $found
 }
 
 # Split the second-level gates, those clocked by another gate, into local copies
@@ -547,80 +655,17 @@ proc branch_latencies {gate_cell corner} {
   return $result
 }
 
-# Return whether a clock pin leads to gated flip-flops, ungated ones or both, as a set of kinds
-proc sink_kinds {iterm gate_cell memo_name} {
-  upvar $memo_name memo
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {$master eq $gate_cell} {
-    return gated
-  }
-  if {[string match sg13g2_*df* $master] || [[$inst getMaster] isBlock]} {
-    return ungated
-  }
-  if {[info exists memo([$inst getName])]} {
-    return $memo([$inst getName])
-  }
-  set kinds {}
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        foreach kind [sink_kinds $load $gate_cell memo] {
-          if {$kind ni $kinds} {
-            lappend kinds $kind
-          }
-        }
-      }
-    }
-  }
-  set memo([$inst getName]) $kinds
-  return $kinds
-}
-
-# Return the highest clock pins below a root net whose subtrees hold only ungated flip-flops
-proc ungated_entries {roots gate_cell} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach root $roots {
-    set front [list [$block findNet $root]]
-    while {[llength $front]} {
-      set next {}
-      foreach net $front {
-        foreach load [$net getITerms] {
-          if {![$load isInputSignal]} {
-            continue
-          }
-          set kinds [sink_kinds $load $gate_cell memo]
-          if {$kinds eq "ungated"} {
-            lappend found "[[$load getInst] getName]/[[$load getMTerm] getName]"
-          } elseif {"ungated" in $kinds} {
-            foreach output [[$load getInst] getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend next [$output getNet]
-              }
-            }
-          }
-        }
-      }
-      set front $next
-    }
-  }
-  return $found
-}
-
 # Delay the early branches of each clock tree until every branch arrives with the latest
-# The tree builder balances the subtrees below one net, but not branches behind different unit gates or the
-# ungated registers' tree. Each step puts one buffer right after a unit gate, where it stops with the gate,
-# or at the entry of the ungated registers' tree, and times the tree again. The
-# target stays the latest branch before balancing, since chasing the latest as it moves had raised it from
-# 3.77 to 4.49 ns.
+# The tree builder balances the tree below one net, but not the branches behind different unit gates. Each
+# round times the tree, takes for every trunk net the smallest lead of the branches below it over the latest
+# branch, and puts one buffer on the highest net whose lead still exceeds the tolerance beyond what the nets
+# above it take. A delay shared by a whole part of the trunk therefore costs one buffer at its top; balancing
+# each unit gate on its own had taken 3,387 buffers (run 22f). The target stays the latest branch before
+# balancing, since chasing the latest as it moves had raised it from 3.77 to 4.49 ns.
 proc balance_branches {roots gate_cell delay_cell corner {tolerance 0.06}} {
   set block [ord::get_db_block]
   set added 0
-  for {set round 0} {$round < 24} {incr round} {
+  for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
     set latencies [branch_latencies $gate_cell $corner]
     if {$round == 0} {
@@ -631,39 +676,16 @@ proc balance_branches {roots gate_cell delay_cell corner {tolerance 0.06}} {
           dict set latest $clock $latency
         }
       }
-      dict for {key latency} $latencies {
-        puts [format "branch %-10s %-50s %7.3f ns" {*}$key $latency]
-      }
+    }
+    set leads {}
+    dict for {key latency} $latencies {
+      dict set leads [lindex $key 1] [expr {[dict get $latest [lindex $key 0]] - $latency}]
     }
     set moved 0
-    dict for {key latency} $latencies {
-      lassign $key clock unit
-      if {[dict get $latest $clock] - $latency < $tolerance} {
-        continue
-      }
-      if {$unit ne "ungated"} {
-        set gate [$block findInst $unit]
-        lassign [$gate getLocation] x y
-        set units [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $delay_cell -net [[[$gate findITerm GCLK] getNet] getName] \
-          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-          -buffer_name balance_[string map {. _} $unit]_ -net_name balance_net_
-        incr added
-        incr moved
-        continue
-      }
-      set pins [ungated_entries [lmap root $roots {expr {[lindex [clock_source [lindex [[[ord::get_db_block] findNet $root] getITerms] 0]] 0] eq $clock ? $root : [continue]}}] $gate_cell]
-      foreach pin $pins {
-        set inst [$block findInst [lindex [split $pin /] 0]]
-        set iterm [$inst findITerm [lindex [split $pin /] 1]]
-        lassign [$iterm getAvgXY] ok x y
-        set units [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-          -buffer_name balance_[string map {. _ / _} [lindex [split $pin /] 0]]_ -net_name balance_net_
-        incr added
-        incr moved
-      }
+    foreach root $roots {
+      set moved [expr {$moved + [balance_net [$block findNet $root] $leads $gate_cell $delay_cell $tolerance]}]
     }
+    incr added $moved
     if {!$moved} {
       break
     }
@@ -675,15 +697,95 @@ proc balance_branches {roots gate_cell delay_cell corner {tolerance 0.06}} {
   return $added
 }
 
+# Return the smallest lead of the branches below a clock net, or nothing when none is known
+proc net_lead {net leads gate_cell memo_name} {
+  upvar $memo_name memo
+  set name [$net getName]
+  if {[info exists memo($name)]} {
+    return $memo($name)
+  }
+  set lead {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    set below {}
+    if {$master eq $gate_cell} {
+      if {[dict exists $leads [$inst getName]]} {
+        set below [dict get $leads [$inst getName]]
+      }
+    } elseif {[regexp {_(buf|clkbuf)_} $master]} {
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        set below [net_lead [$output getNet] $leads $gate_cell memo]
+      }
+    } elseif {[dict exists $leads ungated]} {
+      set below [dict get $leads ungated]
+    }
+    if {$below ne "" && ($lead eq "" || $below < $lead)} {
+      set lead $below
+    }
+  }
+  set memo($name) $lead
+  return $lead
+}
+
+# Put one delay buffer on the highest nets below a clock net whose branches all lead by more than the
+# tolerance, and return the number of buffers put
+proc balance_net {net leads gate_cell delay_cell tolerance} {
+  set lead [net_lead $net $leads $gate_cell memo]
+  if {$lead eq ""} {
+    return 0
+  }
+  if {$lead > $tolerance} {
+    delay_net $net $delay_cell
+    return 1
+  }
+  set put 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $gate_cell} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL" && [dict exists $leads [$inst getName]] && [dict get $leads [$inst getName]] > $tolerance} {
+        delay_net $output $delay_cell
+        incr put
+      }
+    } elseif {[regexp {_(buf|clkbuf)_} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+      incr put [balance_net [[$inst findITerm X] getNet] $leads $gate_cell $delay_cell $tolerance]
+    }
+  }
+  return $put
+}
+
+# Put a delay buffer at the driver of a clock net, in front of all its loads
+proc delay_net {net delay_cell} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [net_driver $net] kind driver
+  if {$kind ne "pin"} {
+    error "clock net [$net getName] has no driving pin to delay"
+  }
+  lassign [$driver getAvgXY] ok x y
+  insert_buffer -buffer_cell $delay_cell -net [$net getName] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name balance_ -net_name balance_net_
+}
+
 # Split the unit gates, those on a root clock, into a copy for each region of the die that their sinks occupy
-proc split_unit_gates {gate_cell max_span} {
+proc split_unit_gates {gate_cell max_span max_sinks} {
   set units {}
   foreach gate [clock_gates $gate_cell] {
     if {![llength [net_gate [[$gate findITerm CLK] getNet] $gate_cell]]} {
       lappend units $gate
     }
   }
-  split_clock_gates $gate_cell $max_span 100000 $units
+  split_clock_gates $gate_cell $max_span $max_sinks $units
 }
 
 # Put each clock's entry buffer back at its pin after the tree is built, without the buffers put before it
@@ -720,4 +822,80 @@ proc return_clock_entries {ports} {
     $entry setLocation $x $y
     $entry setPlacementStatus PLACED
   }
+}
+
+# Fail when a flip-flop, an SRAM or a clock gate has a clock pin that no clock port reaches
+# An open pin has no net, a driverless net or a net that traces back to no port through gates and buffers;
+# repair that clones a clock gate and leaves the clone's clock pin open shows up here.
+# With a file name given, a failing check first writes the database there, for inspection.
+proc check_clock_pins {{keep {}}} {
+  set open {}
+  set checked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *gcp* $master]} {
+      set pin [$inst findITerm CLK]
+    } elseif {[string match sg13g2_*df* $master] || [string match RM_IHPSG13_* $master]} {
+      set pin [$inst findITerm [expr {[string match RM_* $master] ? "A_CLK" : "CLK"}]]
+    } else {
+      continue
+    }
+    if {$pin eq "NULL"} {
+      continue
+    }
+    incr checked
+    if {[$pin getNet] eq "NULL"} {
+      lappend open "[$inst getName] ($master): clock pin on no net"
+      continue
+    }
+    lassign [clock_source $pin] port gates
+    if {$port eq ""} {
+      lappend open "[$inst getName] ($master): clock net [[$pin getNet] getName] reaches no clock port"
+    }
+  }
+  if {!$checked} {
+    error "check_clock_pins: no clock pin found"
+  }
+  foreach line [lrange $open 0 19] {
+    puts "FAIL unclocked $line"
+  }
+  if {[llength $open]} {
+    if {$keep ne ""} {
+      write_db $keep
+      puts "wrote $keep"
+    }
+    error "check_clock_pins: [llength $open] of $checked clock pins reach no clock port"
+  }
+  puts "clock pins: $checked, each reaches a clock port"
+}
+
+# Connect the open inputs of clock gates that the tree builder cloned to the nets of the gate they copy
+# The tree builder of this OpenROAD version copies a clock gate now and then, named clone_N_ and the
+# original's name, and leaves the copy's clock pin open, so its flip-flops get no clock (run 21).
+proc reconnect_cloned_gates {gate_cell} {
+  set block [ord::get_db_block]
+  set fixed 0
+  foreach gate [clock_gates $gate_cell] {
+    if {![regexp {^clone_[0-9]+_(.+)$} [$gate getName] -> name]} {
+      continue
+    }
+    set original [$block findInst $name]
+    if {$original eq "NULL"} {
+      error "cloned clock gate [$gate getName] has no original $name"
+    }
+    foreach pin [$gate getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] ne "NULL"} {
+        continue
+      }
+      set pin_name [[$pin getMTerm] getName]
+      set net [[$original findITerm $pin_name] getNet]
+      if {$net eq "NULL"} {
+        error "cloned clock gate [$gate getName]: pin $pin_name is open on the original as well"
+      }
+      $pin connect $net
+      puts "connected $pin_name of cloned clock gate [$gate getName] to [$net getName]"
+      incr fixed
+    }
+  }
+  puts "connected $fixed open pins of cloned clock gates"
 }

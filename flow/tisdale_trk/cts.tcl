@@ -9,17 +9,17 @@ dict for {port value} $test_controls {
   unset_case_analysis [get_ports $port]
 }
 
-# Put every gated flip-flop behind a unit gate and a fine gate, with a copy of the fine gate for each small
-# group of its flip-flops
+# Put every flip-flop behind a unit gate and a fine gate, with a copy of the fine gate for each small group
+# of its flip-flops and a copy of the unit gate for each small group of fine gates
 step "preparing clock gates"
 repair_clock_inverters
 nest_clock_gates $clock_gate_cell $tie_high_cell $scan_enable_port $unit_gate_span
 set roots [buffer_clock_entries [dict keys $clock_ports] $clock_entry_buffer]
-split_unit_gates $clock_gate_cell $unit_gate_span
 split_fine_gates $clock_gate_cell $fine_gate_span $fine_gate_sinks
+split_unit_gates $clock_gate_cell $unit_gate_span $unit_gate_sinks
 detailed_placement
 
-# Build the trunk to the unit gates and the ungated flip-flops, and a subtree below each unit gate
+# Build the trunk to the unit gates, and a buffer below each unit gate
 # Fine gates drive their flip-flops directly. Non-default rules stay off, since they stop repair after the
 # tree on this kit (ODB-0445).
 step "building clock trees"
@@ -34,8 +34,16 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
   -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -clk_nets [join $tree_nets] -apply_ndr none -repair_clock_nets
 return_clock_entries [dict keys $clock_ports]
+reconnect_cloned_gates $clock_gate_cell
 repair_clock_nets
 detailed_placement
+
+# Read the constraints again, so that the clocks are propagated through the built tree before balancing
+set clock_tree_built 1
+read_constraints $sdc
+dict for {port value} $test_controls {
+  unset_case_analysis [get_ports $port]
+}
 
 # Delay the early branches to the latest one
 estimate_parasitics -placement
@@ -43,8 +51,7 @@ report_clock_tree slow $out/reports/5_cts_tree_unbalanced.txt
 balance_branches $roots $clock_gate_cell $cts_balance_buffer slow
 detailed_placement
 
-# Read the constraints again, so that the port budgets count from the built tree
-set clock_tree_built 1
+# Read the constraints again, so that the port budgets count from the balanced tree
 read_constraints $sdc
 dict for {port value} $test_controls {
   unset_case_analysis [get_ports $port]
@@ -59,7 +66,7 @@ report_setup slow $out/reports/5_cts_setup_before_repair.txt
 step "repairing timing"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 
@@ -85,4 +92,6 @@ report_hold fast $out/reports/5_cts_hold_fast.txt
 report_clock_skew -hold -digits 3 >> $out/reports/5_cts_skew.txt
 report_gating
 
+# Stop on a clock pin that repair has left open, before the database is saved
+check_clock_pins $out/5_cts_unclocked.odb
 save_stage 5_cts

@@ -19,8 +19,8 @@ set before [eco_snapshot]
 eco_begin
 repair_clock_nets
 repair_design
-repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 0.03 -skip_gate_cloning
 eco_legalize $before
 eco_reroute $before
 
@@ -31,6 +31,8 @@ check_antennas -report_file $out/reports/6_1_eco_antennas.txt
 
 # Save before extraction, which drops the router's patches
 step "writing"
+# Stop on a clock pin that repair has left open, before the database is saved
+check_clock_pins $out/6_1_eco_unclocked.odb
 save_stage 6_1_eco
 write_def $out/6_1_eco.def
 write_verilog -remove_cells $fill_cells $out/6_1_eco.v

@@ -28,9 +28,9 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[sta::worst_slack -max] < 0} {
   # Bound the setup repair, which can stall on a few paths that only the RTL can mend
-  repair_timing -setup -setup_margin 0.0 -max_iterations 400
+  repair_timing -setup -setup_margin 0.0 -max_iterations 400 -skip_gate_cloning
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -skip_gate_cloning
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/6_groute_congestion_repair.rpt
 check_placement -verbose
@@ -61,4 +61,6 @@ report_hold slow $out/reports/6_groute_hold_slow.txt
 report_hold fast $out/reports/6_groute_hold_fast.txt
 report_design_area
 
+# Stop on a clock pin that repair has left open, before the database is saved
+check_clock_pins $out/6_groute_unclocked.odb
 save_stage 6_groute

@@ -65,12 +65,15 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock gates
 # A fine gate drives at most six flip-flops within 50 um, so that its own output keeps the clock slew limit
-# of 150 ps without a buffer. Each unit gate gets a copy for each region of 800 um that its registers
-# occupy, and fine gates on the root clock get an open unit gate for each such region.
+# of 150 ps without a buffer. A unit gate gets a copy for every eight fine gates within 150 um, which the tree
+# builder drives through one buffer, so that every gated flip-flop sits the same two gates and one buffer
+# below the trunk. With copies for regions of 800 um, each unit gate had a subtree as wide as the die and
+# the gated flip-flops a latency of 3.9 ns.
 set tie_high_cell sg13g2_tiehi
 set fine_gate_sinks 6
 set fine_gate_span 50
-set unit_gate_span 800
+set unit_gate_sinks 8
+set unit_gate_span 150
 
 # Clock tree
 # Leaf clusters stay at eight sinks, since the Liberty fanout limit of 8 binds clock nets too. The entry

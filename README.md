@@ -16,9 +16,14 @@ combiner and most smaller units comes from flip-flops, the tree stage gives
 every gated flip-flop a unit gate and a fine gate, keeps the carry trees
 through synthesis, fixes the outline, keeps a channel between the SRAMs,
 buffers every port and estimates wires from the extraction of the routed
-design; that flow has been taken through the clock tree and global routing
-(runs 19 and 20), not yet to a new sign-off run.
-The figures below come from the commits named in "Figures" and in each run record; tree-stage figures of the current flow are from run 21 (commit 657ac00, `runs/21-tree-on-landed-commits.rst`); runs 19 and 20 were made from working commits that were lost before they landed, whose content landed in commits ba340c6 to fab072b.
+design; that flow has been taken through the clock tree (run 22) and, in an
+earlier form, through global routing (runs 19 and 20), not yet to a new
+sign-off run.
+The figures below come from the commits named in "Figures" and in each run
+record. Tree-stage figures of the current flow are from run 22h
+(`runs/22-local-unit-gates.rst`), whose scripts land with the commit that
+adds that record; runs 19 and 20 were made from working commits that were
+lost before they landed, whose content landed in commits ba340c6 to fab072b.
 
 ![Placed layout of run 18, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/18-placed-units.png)
 
@@ -52,19 +57,19 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.384 ns after the tree (run 20b), -1.70 ns with the OR'ed unit enables (run 20e), -5.14 ns at the end of global routing (run 20b) | `runs/14-timing-eco.rst`, `runs/19-two-level-tree.rst` |
-| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.027 ns after the tree, -2.29 ns at the end of global routing (run 20b) | `runs/14-timing-eco.rst`, `runs/19-two-level-tree.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.86 ns mean latency, 0.79 ns skew, balancing buffers after the unit gates, one cloned gate unclocked (fail) | `runs/21-tree-on-landed-commits.rst` (run 21) |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.071 ns, TNS -0.081 ns after the tree (run 22h); -5.14 ns at the end of global routing in the earlier flow (run 20b) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst`, `runs/19-two-level-tree.rst` |
+| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.028 ns after the tree (run 22h), -2.29 ns at the end of global routing in the earlier flow (run 20b) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst`, `runs/19-two-level-tree.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.45 ns mean latency (fail), 0.261 ns skew over every flip-flop of `core_clk`, no clock net over 8 sinks, 1,123 balancing buffers on the trunk, some in series (fail) | `runs/22-local-unit-gates.rst` (run 22h) |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
-| size | planned 92,000 cells (size check: at most 138,000) | 93,472 cells at synthesis (run 20) | `runs/19-two-level-tree.rst` |
+| size | planned 92,000 cells (size check: at most 138,000) | 93,800 cells at synthesis, SRAMs included (runs 21 and 22) | `runs/21-tree-on-landed-commits.rst` |
 | outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.570 after placement (at most 0.591) | `runs/18-lifted-gates.rst` |
-| clock gating | at least 90% of flip-flops behind a gate | 97.4% (15,399 of 15,806), every gated flip-flop behind a unit gate and a fine gate | `runs/19-two-level-tree.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833), every flip-flop behind a unit gate and a fine gate, gates tied open not counted | `runs/22-local-unit-gates.rst` |
 | bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 at the content of commit cce86c8 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 20e: 14.9% and 31.6% (four E1 fails) | `runs/14-timing-eco.rst`, `runs/19-two-level-tree.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 22h: 30.3% and 44.8% (fail), run 22f: 20.3% and 37.3% (fail) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst` |
 | scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 18's tree | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
 | four-state reset | no control output unknown after reset | none unknown (RTL, synthesized netlist and run 18's tree) | `runs/18-lifted-gates.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
@@ -77,9 +82,11 @@ smallest allowed value, and the size check allows 1.5 times that.
 Sign-off figures come from the ECO's database of the first full pass (run
 14): the RTL of commit b827131, the flow to GDS of commit 93d9311 on the
 tree of run 09, the ECO stage of commit 32eabd2, and `signoff run` with the
-configuration of commit 6c1dd46. Synthesis, placement and tree figures of
-the current flow come from run 18 (commit f026bf0, its AND cells renamed as
-commit c617ca6 names them). The fault coverage and the hand-off views were
+configuration of commit 6c1dd46. Synthesis and placement figures of the
+current flow come from run 22 (`make place` at commit 333fd35 from an empty
+build folder) and its tree figures from run 22h, the tree stage of the
+commit that adds `runs/22-local-unit-gates.rst` on that placement; the RTL
+freeze table's second column is still run 18's (commit f026bf0). The fault coverage and the hand-off views were
 written from run 14's database. The run records in `runs/` name the commit
 of each run, and `runs/README.rst` holds the table of runs.
 
@@ -99,10 +106,11 @@ Closed:
   database with antenna rounds (`make eco`). `make signoff` chains them with
   the two sign-off runs and the own scripts; it has not been run in one
   piece.
-- Uniform clock-gate depth: the tree stage gives every gated flip-flop a
-  unit gate and a fine gate, copies gates to their registers, and balances
-  branches after the unit gates, so an idle unit stops its whole subtree;
-  the trunk takes 1.6 mW (`runs/19-two-level-tree.rst`).
+- Uniform clock-gate depth: the tree stage puts every flip-flop behind a
+  unit gate and a fine gate (gates tied open for the free-running ones),
+  copies fine gates to groups of six flip-flops and unit gates to groups of
+  eight fine gates, and balances on the trunk; skew 0.261 ns over every
+  flip-flop of `core_clk` (`runs/22-local-unit-gates.rst`).
 - Gate enables from flip-flops in the lanes, the combiner, the code port,
   the sample inputs, the FIFO and the register file, each predicted
   register checked by an assertion (`make gate-depth`).
@@ -115,6 +123,7 @@ Closed:
   extraction (`runs/16-wire-calibration-table.txt`), and a tree report at
   the tree stage.
 - The own scripts: scan flush, four-state reset check, clock-gating count,
+  clock pin check,
   power ratios with a split by unit and class, and the floorplan and scan
   check, which now reads routed wires and follows hold cells along a chain;
   each is shown to fail on a bad input (`make ... -bad` targets).
@@ -125,13 +134,19 @@ Closed:
   database.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- The tree stage is unfit for sign-off: hold repair cloned a fine clock
-  gate and left the clone's clock pin unconnected, so three flip-flops of
-  lane E1 1 get no clock and the workload bench run on the tree netlist
-  reports wrong records (run 21). Keeping gate cloning off clock gates and
-  failing the tree report on an unclocked group are not done. Run 21's tree:
-  setup -1.317 ns (OR'ed enables into a unit gate), mean latency 3.86 ns,
-  skew 0.79 ns (`runs/21-tree-on-landed-commits.rst`).
+- The clock tree misses the plan's latency: 3.45 ns against about 2.5 ns
+  (run 22h). The trunk takes 2.44 ns to a unit gate, 0.95 ns of it from the
+  port's entry buffer to the tree's first buffer at the die's centre, and
+  balancing follows a late tail of unit branches. Its 1,123 balancing
+  buffers run in every cycle, some in series on one trunk net. Skew
+  (0.261 ns) and the fanout limit are met (`runs/22-local-unit-gates.rst`).
+- The tree builder of the installed OpenROAD copies a clock gate now and
+  then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
+  global route and ECO stages now stop on any clock pin that reaches no
+  clock port (`make clock-pins`, shown failing on a bad input by `make
+  clock-pins-bad`), and connect such a copy's open inputs to the nets of
+  the gate it copies; with the fine gates split first, no copy appeared in
+  runs 22d to 22h.
 - Sign-off has not judged the current flow. Run 14's misses stand: setup
   (-2.37 ns), recovery (-1.41 ns), hold (-0.37 ns functional, -0.76 ns in
   shift), clock slew and port skew, slew, capacitance and fanout, 39
@@ -143,17 +158,18 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   the stage, with the route needing 36 of 50 extra iterations to clear
   overflow in run 20, whose incremental route after repair stopped with
   GRT-0232. Detailed routing was not started (`runs/19-two-level-tree.rst`).
-- Setup after the tree: -0.384 ns in run 20b (combiner code carry, a lane's
-  code sum); -1.70 ns in run 20e, where the OR'ed enables of the new unit
-  gates arrive late and setup repair strung 45 rebuffer cells on one path.
-  `make gate-depth` still fails on 4 of 415 gates (state ports and ring
-  node at 5 cells).
-- The clock tree misses the plan: 3.52 ns of latency and 1.00 ns of skew
-  against about 2.5 and 0.3 ns. The tree builder's binary H-tree makes unit
-  subtrees six to seven buffers deep, and the lanes still spread over the
-  die; lane fences stopped placement (RSZ-2008, DPL-0036, run 19 record).
-- Power ratios after the tree (run 20e): idle 14.9% (met), four E1 31.6%
-  (limit 30%); not yet measured on a routed design.
+- Setup after the tree: -0.071 ns, TNS -0.081 ns (run 22h), on a lane's
+  resync path, an OR'ed unit enable from `u_combiner.rec_valid` and
+  `m_axis_tready`. `make gate-depth` still fails on 4 of 415 gates (state
+  ports and ring node at 5 cells). The lanes still spread over the die;
+  lane fences stopped placement (RSZ-2008, DPL-0036, run 19 record).
+- Power ratios after the tree fail: idle 30.3% and four E1 44.8% in run
+  22h, where about 1,100 unit gate copies and 1,123 drive-8 balancing
+  buffers sit on the trunk and run in every cycle (20.3% and 37.3% in run
+  22f, with the balancing after the unit gates). The last passing idle
+  figure, 14.9%, came from the lost run 20e with unit gates per 800 um and a
+  tree of 3.5 ns latency and 1.0 ns skew. Not yet measured on a routed
+  design.
 - The floorplan and scan check passes all 69 items after placement; on run
   14's final database it fails utilization (0.645 against at most 0.591).
 - The kit's main rule deck has not run on a GDS with the SRAM channels; run
@@ -205,7 +221,10 @@ OpenROAD-flow-scripts platform files at `$FLOW_HOME`, and Python 3 with numpy
 signoff/tisdale_trk.toml --only lock,design,bench,coverage,mutants`, the flow through
 global placement, `signoff run --early` on the placed database, the
 floorplan and scan check, and the same check on a bad input, which must
-fail. `.ci/run` installs what it needs and calls it at 8 threads.
+fail, and the clock pin check on the placed design and on a copy with one
+clock gate's clock pin open, which must fail. The combiner's request check
+and the enable depth check also run on bad inputs. `.ci/run` installs what
+it needs and calls it at 8 threads.
 
 `make picture` draws the placed layout, `make unit-pictures` draws cells by
 unit and the clock gates, and `scripts/bench.sh` builds the top-level bench
