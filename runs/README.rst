@@ -41,6 +41,7 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 22   local-unit-gates       333fd35  clock tree        -0.214    -0.388    +0.030     --        --   --
 22   local-unit-gates       333fd35  clock tree        -0.223    -1.631    +0.026     --        --   --
 22   local-unit-gates       333fd35  clock tree        -0.071    -0.081    +0.028     --        --   --
+22   local-unit-gates       f08f482  clock tree        -0.004    -0.004    +0.007     --        --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -62,6 +63,7 @@ Runs 19 and 20 ran their tree stages with the scripts of the working tree
 after the commit named; the second line of run 20 is its tree stage with
 the balancing after the unit gates and without the removal of rebuffer
 chains (run 20b of its record), and their area is that of synthesis.
-The four lines of run 22 are its tree stages 22a, 22d, 22f and 22h, each
-run with the scripts of a working copy after commit 333fd35 on that
-commit's placement; the scripts of 22h land with its record.
+The five lines of run 22 are its tree stages 22a, 22d, 22f, 22h and 22i,
+each run with the scripts of a working copy on the placement of commit
+333fd35; the scripts of 22h landed as commit f08f482 and those of 22i in
+the commit after it.

@@ -658,8 +658,8 @@ proc branch_latencies {gate_cell corner} {
 # Delay the early branches of each clock tree until every branch arrives with the latest
 # The tree builder balances the tree below one net, but not the branches behind different unit gates. Each
 # round times the tree, takes for every trunk net the smallest lead of the branches below it over the latest
-# branch, and puts one buffer on the highest net whose lead still exceeds the tolerance beyond what the nets
-# above it take. A delay shared by a whole part of the trunk therefore costs one buffer at its top; balancing
+# branch, and puts one buffer in front of the highest cells whose branches all lead by more than the
+# tolerance. A delay shared by a whole part of the trunk therefore costs one buffer at its top; balancing
 # each unit gate on its own had taken 3,387 buffers (run 22f). The target stays the latest branch before
 # balancing, since chasing the latest as it moves had raised it from 3.77 to 4.49 ns.
 proc balance_branches {roots gate_cell delay_cell corner {tolerance 0.06}} {
@@ -732,17 +732,11 @@ proc net_lead {net leads gate_cell memo_name} {
   return $lead
 }
 
-# Put one delay buffer on the highest nets below a clock net whose branches all lead by more than the
-# tolerance, and return the number of buffers put
+# Put one delay buffer at the input of the highest cells below a clock net whose branches all lead by more
+# than the tolerance, and return the number of buffers put
+# The buffer drives only that cell's clock pin, so a small one keeps its slew. Drive-8 buffers put after the
+# driver of each such net, in front of its whole load, had taken 6.4 mW of the trunk in every run (run 22h).
 proc balance_net {net leads gate_cell delay_cell tolerance} {
-  set lead [net_lead $net $leads $gate_cell memo]
-  if {$lead eq ""} {
-    return 0
-  }
-  if {$lead > $tolerance} {
-    delay_net $net $delay_cell
-    return 1
-  }
   set put 0
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
@@ -751,28 +745,29 @@ proc balance_net {net leads gate_cell delay_cell tolerance} {
     set inst [$load getInst]
     set master [[$inst getMaster] getName]
     if {$master eq $gate_cell} {
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL" && [dict exists $leads [$inst getName]] && [dict get $leads [$inst getName]] > $tolerance} {
-        delay_net $output $delay_cell
+      if {[dict exists $leads [$inst getName]] && [dict get $leads [$inst getName]] > $tolerance} {
+        delay_pin $load $delay_cell
         incr put
       }
     } elseif {[regexp {_(buf|clkbuf)_} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
-      incr put [balance_net [[$inst findITerm X] getNet] $leads $gate_cell $delay_cell $tolerance]
+      set lead [net_lead [[$inst findITerm X] getNet] $leads $gate_cell memo]
+      if {$lead ne "" && $lead > $tolerance} {
+        delay_pin $load $delay_cell
+        incr put
+      } else {
+        incr put [balance_net [[$inst findITerm X] getNet] $leads $gate_cell $delay_cell $tolerance]
+      }
     }
   }
   return $put
 }
 
-# Put a delay buffer at the driver of a clock net, in front of all its loads
-proc delay_net {net delay_cell} {
+# Put a delay buffer in front of one clock pin, at its cell
+proc delay_pin {pin delay_cell} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  lassign [net_driver $net] kind driver
-  if {$kind ne "pin"} {
-    error "clock net [$net getName] has no driving pin to delay"
-  }
-  lassign [$driver getAvgXY] ok x y
-  insert_buffer -buffer_cell $delay_cell -net [$net getName] \
+  lassign [$pin getAvgXY] ok x y
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name balance_ -net_name balance_net_
 }

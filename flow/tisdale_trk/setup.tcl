@@ -82,7 +82,7 @@ set unit_gate_span 150
 set clock_entry_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
-set cts_balance_buffer sg13g2_buf_8
+set cts_balance_buffer sg13g2_buf_1
 set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_gate_cluster_diameter 100

@@ -20,9 +20,9 @@ design; that flow has been taken through the clock tree (run 22) and, in an
 earlier form, through global routing (runs 19 and 20), not yet to a new
 sign-off run.
 The figures below come from the commits named in "Figures" and in each run
-record. Tree-stage figures of the current flow are from run 22h
-(`runs/22-local-unit-gates.rst`), whose scripts land with the commit that
-adds that record; runs 19 and 20 were made from working commits that were
+record. Tree-stage figures of the current flow are from run 22i
+(`runs/22-local-unit-gates.rst`), whose scripts are those of the commit
+after f08f482; runs 19 and 20 were made from working commits that were
 lost before they landed, whose content landed in commits ba340c6 to fab072b.
 
 ![Placed layout of run 18, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/18-placed-units.png)
@@ -57,9 +57,9 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.071 ns, TNS -0.081 ns after the tree (run 22h); -5.14 ns at the end of global routing in the earlier flow (run 20b) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst`, `runs/19-two-level-tree.rst` |
-| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.028 ns after the tree (run 22h), -2.29 ns at the end of global routing in the earlier flow (run 20b) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst`, `runs/19-two-level-tree.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.45 ns mean latency (fail), 0.261 ns skew over every flip-flop of `core_clk`, no clock net over 8 sinks, 1,123 balancing buffers on the trunk, some in series (fail) | `runs/22-local-unit-gates.rst` (run 22h) |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.004 ns, TNS -0.004 ns after the tree (run 22i); -5.14 ns at the end of global routing in the earlier flow (run 20b) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst`, `runs/19-two-level-tree.rst` |
+| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.007 ns after the tree (run 22i), -2.29 ns at the end of global routing in the earlier flow (run 20b) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst`, `runs/19-two-level-tree.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.46 ns mean latency (fail), 0.300 ns skew over every flip-flop of `core_clk`, no clock net over 8 sinks, 1,047 drive-1 balancing buffers on the trunk, some in series (fail) | `runs/22-local-unit-gates.rst` (run 22i) |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
 | size | planned 92,000 cells (size check: at most 138,000) | 93,800 cells at synthesis, SRAMs included (runs 21 and 22) | `runs/21-tree-on-landed-commits.rst` |
@@ -69,7 +69,7 @@ smallest allowed value, and the size check allows 1.5 times that.
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 at the content of commit cce86c8 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 22h: 30.3% and 44.8% (fail), run 22f: 20.3% and 37.3% (fail) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 22i: 30.3% and 44.4% (fail), run 22d: 20.0% and 36.1% (fail) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst` |
 | scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 18's tree | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
 | four-state reset | no control output unknown after reset | none unknown (RTL, synthesized netlist and run 18's tree) | `runs/18-lifted-gates.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
@@ -84,8 +84,8 @@ Sign-off figures come from the ECO's database of the first full pass (run
 tree of run 09, the ECO stage of commit 32eabd2, and `signoff run` with the
 configuration of commit 6c1dd46. Synthesis and placement figures of the
 current flow come from run 22 (`make place` at commit 333fd35 from an empty
-build folder) and its tree figures from run 22h, the tree stage of the
-commit that adds `runs/22-local-unit-gates.rst` on that placement; the RTL
+build folder) and its tree figures from run 22i, the tree stage of the
+commit after f08f482 on that placement; the RTL
 freeze table's second column is still run 18's (commit f026bf0). The fault coverage and the hand-off views were
 written from run 14's database. The run records in `runs/` name the commit
 of each run, and `runs/README.rst` holds the table of runs.
@@ -109,7 +109,7 @@ Closed:
 - Uniform clock-gate depth: the tree stage puts every flip-flop behind a
   unit gate and a fine gate (gates tied open for the free-running ones),
   copies fine gates to groups of six flip-flops and unit gates to groups of
-  eight fine gates, and balances on the trunk; skew 0.261 ns over every
+  eight fine gates, and balances on the trunk; skew 0.300 ns over every
   flip-flop of `core_clk` (`runs/22-local-unit-gates.rst`).
 - Gate enables from flip-flops in the lanes, the combiner, the code port,
   the sample inputs, the FIFO and the register file, each predicted
@@ -134,12 +134,12 @@ Closed:
   database.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- The clock tree misses the plan's latency: 3.45 ns against about 2.5 ns
-  (run 22h). The trunk takes 2.44 ns to a unit gate, 0.95 ns of it from the
+- The clock tree misses the plan's latency: 3.46 ns against about 2.5 ns
+  (run 22i). The trunk takes 2.44 ns to a unit gate, 0.95 ns of it from the
   port's entry buffer to the tree's first buffer at the die's centre, and
-  balancing follows a late tail of unit branches. Its 1,123 balancing
-  buffers run in every cycle, some in series on one trunk net. Skew
-  (0.261 ns) and the fanout limit are met (`runs/22-local-unit-gates.rst`).
+  balancing follows a late tail of unit branches. Its 1,047 balancing
+  buffers run in every cycle, some in series at one clock pin. Skew
+  (0.300 ns) and the fanout limit are met (`runs/22-local-unit-gates.rst`).
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
   global route and ECO stages now stop on any clock pin that reaches no
@@ -158,15 +158,15 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   the stage, with the route needing 36 of 50 extra iterations to clear
   overflow in run 20, whose incremental route after repair stopped with
   GRT-0232. Detailed routing was not started (`runs/19-two-level-tree.rst`).
-- Setup after the tree: -0.071 ns, TNS -0.081 ns (run 22h), on a lane's
-  resync path, an OR'ed unit enable from `u_combiner.rec_valid` and
-  `m_axis_tready`. `make gate-depth` still fails on 4 of 415 gates (state
+- Setup after the tree: -0.004 ns, TNS -0.004 ns (run 22i), on a lane's
+  pack sum; hold +0.007 ns at the fast corner, short of the repair's 30 ps
+  margin. `make gate-depth` still fails on 4 of 415 gates (state
   ports and ring node at 5 cells). The lanes still spread over the die;
   lane fences stopped placement (RSZ-2008, DPL-0036, run 19 record).
-- Power ratios after the tree fail: idle 30.3% and four E1 44.8% in run
-  22h, where about 1,100 unit gate copies and 1,123 drive-8 balancing
-  buffers sit on the trunk and run in every cycle (20.3% and 37.3% in run
-  22f, with the balancing after the unit gates). The last passing idle
+- Power ratios after the tree fail: idle 30.3% and four E1 44.4% in run
+  22i, where about 1,100 unit gate copies and 1,047 balancing buffers sit on
+  the trunk and run in every cycle (20.0% and 36.1% in run 22d, with unit
+  gates per 200 um and the balancing after them). The last passing idle
   figure, 14.9%, came from the lost run 20e with unit gates per 800 um and a
   tree of 3.5 ns latency and 1.0 ns skew. Not yet measured on a routed
   design.
