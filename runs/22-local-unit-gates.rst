@@ -6,9 +6,9 @@ at commit 333fd35, 8 threads, with run 21's figures to the digit (93,800
 cells at synthesis, placed setup +0.027 ns, 15,402 of 15,833 flip-flops
 behind clock gates). Its tree stages 22a to 22h ran directly on that
 placement, each with the scripts of a working copy. Run 22h ran the
-scripts of commit f08f482 (comments aside) and run 22i those of the commit
-that follows it, whose only change is the balancing buffer and its place,
-both at 8 threads.
+scripts of commit f08f482 (comments aside) and run 22i those of commit
+2c3566f, whose only change is the balancing buffer and its place, both at
+8 threads.
 
 The clock gate without a clock
 ------------------------------
@@ -158,5 +158,10 @@ What is open
   pins have several in series, which the plan's "no delay chains"
   excludes. With them and the gate copies on the trunk, both power ratios
   fail by far (30.3% and 44.4%). Skew sits at the limit (0.300 ns).
-- Not run: global routing and everything after it, the scan flush, reset
-  check and floorplan check on this tree, and sign-off.
+- Not run: global routing and everything after it, the reset check and
+  floorplan check on this tree, and sign-off.
+
+On run 22i's tree, with the scripts of commit 2c3566f, ``make scan-flush``
+passes (SCAN FLUSH PASS, 15,833 of 15,833 scan flip-flops on the eight
+chains), so the gates tied open pass the shift clock, and ``make gating``
+passes at 97.3% (15,402 of 15,833).

@@ -65,5 +65,5 @@ the balancing after the unit gates and without the removal of rebuffer
 chains (run 20b of its record), and their area is that of synthesis.
 The five lines of run 22 are its tree stages 22a, 22d, 22f, 22h and 22i,
 each run with the scripts of a working copy on the placement of commit
-333fd35; the scripts of 22h landed as commit f08f482 and those of 22i in
-the commit after it.
+333fd35; the scripts of 22h landed as commit f08f482 and those of 22i as
+commit 2c3566f.

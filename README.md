@@ -21,8 +21,8 @@ earlier form, through global routing (runs 19 and 20), not yet to a new
 sign-off run.
 The figures below come from the commits named in "Figures" and in each run
 record. Tree-stage figures of the current flow are from run 22i
-(`runs/22-local-unit-gates.rst`), whose scripts are those of the commit
-after f08f482; runs 19 and 20 were made from working commits that were
+(`runs/22-local-unit-gates.rst`), whose scripts are those of commit
+2c3566f; runs 19 and 20 were made from working commits that were
 lost before they landed, whose content landed in commits ba340c6 to fab072b.
 
 ![Placed layout of run 18, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/18-placed-units.png)
@@ -70,7 +70,7 @@ smallest allowed value, and the size check allows 1.5 times that.
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
 | power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 22i: 30.3% and 44.4% (fail), run 22d: 20.0% and 36.1% (fail) | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 18's tree | `runs/14-timing-eco.rst`, `runs/18-lifted-gates.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 22i's tree | `runs/14-timing-eco.rst`, `runs/22-local-unit-gates.rst` |
 | four-state reset | no control output unknown after reset | none unknown (RTL, synthesized netlist and run 18's tree) | `runs/18-lifted-gates.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
 | routing, antennas, LVS | clean | run 14: routing and LVS clean, 64 nets over the antenna ratio after the ECO (fail) | `runs/14-timing-eco.rst` |
@@ -84,8 +84,8 @@ Sign-off figures come from the ECO's database of the first full pass (run
 tree of run 09, the ECO stage of commit 32eabd2, and `signoff run` with the
 configuration of commit 6c1dd46. Synthesis and placement figures of the
 current flow come from run 22 (`make place` at commit 333fd35 from an empty
-build folder) and its tree figures from run 22i, the tree stage of the
-commit after f08f482 on that placement; the RTL
+build folder) and its tree figures from run 22i, the tree stage of commit
+2c3566f on that placement; the RTL
 freeze table's second column is still run 18's (commit f026bf0). The fault coverage and the hand-off views were
 written from run 14's database. The run records in `runs/` name the commit
 of each run, and `runs/README.rst` holds the table of runs.
