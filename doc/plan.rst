@@ -461,21 +461,25 @@ among them that have an enable fine gates of their own.
 The tree stage makes the gate depth uniform, so that every flip-flop passes
 exactly two gates. A unit gate's own flip-flops get a fine gate with its
 enable tied high. Fine gates outside the unit gates get a unit gate for each
-region of about 150 um, enabled by the OR of their enables. A fine gate
+region of about 800 um, enabled by the OR of their enables. A fine gate
 whose enable comes from an input port in the same cycle (the code port's
 request and response, the ring input) gets a unit gate tied high instead,
 because the unit gate is clocked ahead of the port's data. The free-running
 flip-flops get a unit gate and a fine gate that are both tied high, so they
-sit as deep in the tree as the gated ones and need no delay chain.
+sit as deep in the tree as the gated ones.
 
 Each fine gate is copied for each group of at most six flip-flops within
 50 um, so it drives them without a buffer and keeps the clock slew limit.
-Each unit gate is then copied for each group of at most eight fine gates
-within 150 um, which the tree builder drives through one buffer. The trunk
-is built to the unit gates, and the early branches are then delayed to the
-latest, with one buffer on the highest trunk net whose branches are all
-early. When a unit idles, its fine gates stop at the unit gates and only the
-trunk keeps running.
+Each unit gate is then copied for each region of 800 um that its fine gates
+occupy, about a hundred copies in all, and a copy enabled by an OR gets its
+own OR of the enables below it, placed at the copy. The trunk is built to
+the unit gate copies and a subtree below each copy, and any clock net left
+with more than eight sinks gets a level of buffers. The early branches are
+then delayed to the latest below the unit gates, with one delay cell at the
+highest cell whose branches are all early, so the trunk carries no delay
+cell. When a unit idles, its fine gates and delay cells stop at its unit
+gate copies, and only the trunk, the copies' clock pins and the
+free-running branches keep running.
 
 Power budget
 ^^^^^^^^^^^^

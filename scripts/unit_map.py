@@ -81,7 +81,7 @@ def clock_loads(net, members, masters, nets_of, outputs):
                 found.append(inst)
                 if "gcp" in master:
                     queue += [other for other, other_pin in nets_of[inst] if other_pin == "GCLK"]
-            elif re.search(r"_(buf|inv)_", master) and pin not in outputs[master]:
+            elif re.search(r"_(buf|inv|dlygate4sd\d)_", master) and pin not in outputs[master]:
                 queue += [other for other, other_pin in nets_of[inst] if other_pin in outputs[master]]
     return found
 

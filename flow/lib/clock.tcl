@@ -38,7 +38,7 @@ proc clock_source {iterm} {
         incr enabled
       }
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {_(buf|inv|clkbuf|clkinv)_} $function]} {
+    } elseif {[regexp {_(buf|inv|clkbuf|clkinv|dlygate4sd\d)_} $function]} {
       set net [[$inst findITerm A] getNet]
     } else {
       break
@@ -183,7 +183,7 @@ proc clock_nets {ports} {
           lappend ys $y
           set inst [$iterm getInst]
           set master [[$inst getMaster] getName]
-          if {[regexp {_(buf|inv|slgcp|lgcp)_} $master]} {
+          if {[regexp {_(buf|inv|slgcp|lgcp|dlygate4sd\d)_} $master]} {
             foreach output [$inst getITerms] {
               if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend next [list [$output getNet] $master [expr {$level + 1}]]
@@ -249,6 +249,32 @@ proc report_clock_tree {corner file} {
     puts $report [format "%-20s %6d" $kind $count]
   }
   puts $report "deepest net: $levels cells below the port"
+
+  # Count the balancing buffers above any gate, which run in every cycle, and the longest run in series
+  set balancing 0
+  set trunk 0
+  set longest 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match balance_* [$inst getName]]} {
+      continue
+    }
+    incr balancing
+    if {![llength [gate_above [$inst findITerm A] $::clock_gate_cell]]} {
+      incr trunk
+    }
+    set run 1
+    set cell $inst
+    while {1} {
+      lassign [net_driver [[$cell findITerm A] getNet]] kind driver
+      if {$kind ne "pin" || ![string match balance_* [[$driver getInst] getName]]} {
+        break
+      }
+      set cell [$driver getInst]
+      incr run
+    }
+    set longest [expr {max($longest, $run)}]
+  }
+  puts $report "balancing buffers: $balancing, $trunk of them above every gate, at most $longest in series"
   puts $report "\nclock nets with the widest span"
   puts $report [format "%-50s %-18s %6s %6s %9s" net driver level sinks span_um]
   set ranked [lsort -real -decreasing -index 4 [lmap {net entry} $nets {list $net {*}$entry}]]
@@ -427,7 +453,7 @@ proc add_open_gate {name clock sinks gate_cell tie_cell test_enable {enable {}}}
 }
 
 # OR a list of nets through a tree of OR cells of up to four inputs, each placed at its first driver
-proc or_tree {name nets} {
+proc or_tree {name nets {location {}}} {
   set block [ord::get_db_block]
   set masters {2 sg13g2_or2_1 3 sg13g2_or3_1 4 sg13g2_or4_1}
   set level 0
@@ -449,7 +475,9 @@ proc or_tree {name nets} {
       set output [odb::dbNet_create $block ${name}_or_${level}_${first}_out]
       [$cell findITerm X] connect $output
       lassign [net_driver [lindex $group 0]] kind driver
-      if {$kind eq "pin"} {
+      if {[llength $location]} {
+        $cell setLocation {*}$location
+      } elseif {$kind eq "pin"} {
         $cell setLocation {*}[[$driver getInst] getLocation]
       }
       $cell setPlacementStatus PLACED
@@ -620,8 +648,9 @@ proc split_fine_gates {gate_cell max_span max_sinks} {
   split_clock_gates $gate_cell $max_span $max_sinks $fine
 }
 
-# Return the mean clock arrival, at a corner, of the flip-flops behind each unit gate and of the ungated ones
-proc branch_latencies {gate_cell corner} {
+# Return the mean clock arrival, at a corner, of the flip-flops behind each gate and of the ungated ones
+# The gate is the highest one above each flip-flop (level unit) or the nearest one (level fine).
+proc branch_latencies {gate_cell corner {level unit}} {
   sta::worst_slack -max
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -637,7 +666,7 @@ proc branch_latencies {gate_cell corner} {
         break
       }
       set cell [$driver getInst]
-      if {[[$cell getMaster] getName] eq $gate_cell} {
+      if {[[$cell getMaster] getName] eq $gate_cell && ($level eq "unit" || $unit eq "ungated")} {
         set unit [$cell getName]
       }
       set input [expr {[[$cell getMaster] getName] eq $gate_cell ? "CLK" : "A"}]
@@ -657,17 +686,18 @@ proc branch_latencies {gate_cell corner} {
 
 # Delay the early branches of each clock tree until every branch arrives with the latest
 # The tree builder balances the tree below one net, but not the branches behind different unit gates. Each
-# round times the tree, takes for every trunk net the smallest lead of the branches below it over the latest
-# branch, and puts one buffer in front of the highest cells whose branches all lead by more than the
-# tolerance. A delay shared by a whole part of the trunk therefore costs one buffer at its top; balancing
-# each unit gate on its own had taken 3,387 buffers (run 22f). The target stays the latest branch before
-# balancing, since chasing the latest as it moves had raised it from 3.77 to 4.49 ns.
-proc balance_branches {roots gate_cell delay_cell corner {tolerance 0.06}} {
+# round times the tree, takes for every clock net the smallest lead of the branches below it over the latest
+# branch, and puts one delay cell in front of the highest cells whose branches all lead by at least the
+# smallest cell's delay. The cell is the slowest one that the lead allows, so a long lead takes one delay cell
+# where drive-1 buffers had run ten in series (run 23b), and no branch is delayed past the target. A delay
+# shared by a whole subtree costs one cell at its top. The target stays the latest branch before balancing,
+# since chasing the latest as it moves had raised it from 3.77 to 4.49 ns.
+proc balance_branches {roots gate_cell delay_cells corner {level unit}} {
   set block [ord::get_db_block]
   set added 0
   for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
-    set latencies [branch_latencies $gate_cell $corner]
+    set latencies [branch_latencies $gate_cell $corner $level]
     if {$round == 0} {
       set latest {}
       dict for {key latency} $latencies {
@@ -683,7 +713,7 @@ proc balance_branches {roots gate_cell delay_cell corner {tolerance 0.06}} {
     }
     set moved 0
     foreach root $roots {
-      set moved [expr {$moved + [balance_net [$block findNet $root] $leads $gate_cell $delay_cell $tolerance]}]
+      set moved [expr {$moved + [balance_net [$block findNet $root] $leads $gate_cell $delay_cells]}]
     }
     incr added $moved
     if {!$moved} {
@@ -716,7 +746,7 @@ proc net_lead {net leads gate_cell memo_name} {
       if {[dict exists $leads [$inst getName]]} {
         set below [dict get $leads [$inst getName]]
       }
-    } elseif {[regexp {_(buf|clkbuf)_} $master]} {
+    } elseif {[regexp {_(buf|clkbuf|dlygate4sd\d)_} $master]} {
       set output [$inst findITerm X]
       if {[$output getNet] ne "NULL"} {
         set below [net_lead [$output getNet] $leads $gate_cell memo]
@@ -732,11 +762,11 @@ proc net_lead {net leads gate_cell memo_name} {
   return $lead
 }
 
-# Put one delay buffer at the input of the highest cells below a clock net whose branches all lead by more
-# than the tolerance, and return the number of buffers put
-# The buffer drives only that cell's clock pin, so a small one keeps its slew. Drive-8 buffers put after the
+# Put one delay cell at the input of the highest cells below a clock net whose branches all lead by at least
+# the smallest cell's delay, and return the number of cells put
+# The cell drives only that cell's clock pin, so a small one keeps its slew. Drive-8 buffers put after the
 # driver of each such net, in front of its whole load, had taken 6.4 mW of the trunk in every run (run 22h).
-proc balance_net {net leads gate_cell delay_cell tolerance} {
+proc balance_net {net leads gate_cell delay_cells} {
   set put 0
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
@@ -745,31 +775,182 @@ proc balance_net {net leads gate_cell delay_cell tolerance} {
     set inst [$load getInst]
     set master [[$inst getMaster] getName]
     if {$master eq $gate_cell} {
-      if {[dict exists $leads [$inst getName]] && [dict get $leads [$inst getName]] > $tolerance} {
-        delay_pin $load $delay_cell
-        incr put
+      if {[dict exists $leads [$inst getName]]} {
+        set cell [delay_cell [dict get $leads [$inst getName]] $delay_cells]
+        if {$cell ne ""} {
+          delay_pin $load $cell
+          incr put
+        }
       }
-    } elseif {[regexp {_(buf|clkbuf)_} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+    } elseif {[regexp {_(buf|clkbuf|dlygate4sd\d)_} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
       set lead [net_lead [[$inst findITerm X] getNet] $leads $gate_cell memo]
-      if {$lead ne "" && $lead > $tolerance} {
-        delay_pin $load $delay_cell
+      set cell [expr {$lead eq "" ? "" : [delay_cell $lead $delay_cells]}]
+      if {$cell ne ""} {
+        delay_pin $load $cell
         incr put
       } else {
-        incr put [balance_net [[$inst findITerm X] getNet] $leads $gate_cell $delay_cell $tolerance]
+        incr put [balance_net [[$inst findITerm X] getNet] $leads $gate_cell $delay_cells]
       }
     }
   }
   return $put
 }
 
+# Return the slowest delay cell whose delay, less a small margin, fits in a lead, or nothing
+# The cells come as pairs of name and delay in ns, slowest first.
+proc delay_cell {lead delay_cells} {
+  foreach {cell delay} $delay_cells {
+    if {$delay <= $lead + 0.02} {
+      return $cell
+    }
+  }
+  return {}
+}
+
+# Return the clock nets below the highest clock gates, those with no gate above them
+proc unit_gate_nets {gate_cell} {
+  set nets {}
+  foreach gate [clock_gates $gate_cell] {
+    if {![llength [gate_above [$gate findITerm CLK] $gate_cell]] && [[$gate findITerm GCLK] getNet] ne "NULL"} {
+      lappend nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+  }
+  return $nets
+}
+
+# Return the clock gate that drives a clock pin through buffers, or nothing
+proc gate_above {iterm gate_cell} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lassign [net_driver $net] kind driver
+    if {$kind ne "pin"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $gate_cell} {
+      return $inst
+    }
+    if {![regexp {_(buf|clkbuf|dlygate4sd\d)_} $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
 # Put a delay buffer in front of one clock pin, at its cell
-proc delay_pin {pin delay_cell} {
+proc delay_pin {pin cell} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   lassign [$pin getAvgXY] ok x y
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
+  insert_buffer -buffer_cell $cell -load_pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name balance_ -net_name balance_net_
+}
+
+# Give every clock net with more than eight sinks a level of buffers, one for each group of up to eight nearby
+# sinks, until no clock net has more, because the Liberty fanout limit of 8 binds clock nets too
+# The tree builder drives the leaf buffers of a subtree a few hundred micrometres wide straight from its root,
+# up to 32 of them (run 23b).
+proc split_clock_fanout {buffer_cell {max_sinks 8}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set wide {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] ok x y
+          lappend sinks [list $iterm $x $y]
+        }
+      }
+      if {[llength $sinks] > $max_sinks} {
+        lappend wide $sinks
+      }
+    }
+    if {![llength $wide]} {
+      break
+    }
+    foreach sinks $wide {
+      foreach group [split_sinks $sinks [expr {100000 * $units}] $max_sinks] {
+        if {[llength $group] < 2} {
+          continue
+        }
+        set x [expr {[::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $units}]
+        set y [expr {[::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]) / $units}]
+        set pins [lmap entry $group {
+          set iterm [lindex $entry 0]
+          get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+          -buffer_name fanout_ -net_name fanout_net_
+        incr added
+      }
+    }
+  }
+  puts "added $added buffers to clock nets with more than $max_sinks sinks"
+  return $added
+}
+
+# Give every copy of a unit gate that an OR enables its own OR of the enables of the fine gates below it, placed
+# at the copy, and remove the ORs that no gate reads any more
+# One OR for all copies of a unit gate drove copies up to 800 um apart and missed setup by 1.0 ns into the
+# combiner's unit gate copies (run 23c).
+proc local_unit_enables {gate_cell} {
+  set block [ord::get_db_block]
+  set rebuilt 0
+  foreach gate [clock_gates $gate_cell] {
+    set enable [[$gate findITerm GATE] getNet]
+    if {$enable eq "NULL"} {
+      continue
+    }
+    lassign [net_driver $enable] kind driver
+    if {$kind ne "pin" || ![string match *_or_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set enables {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $gate_cell} {
+        set net [[[$iterm getInst] findITerm GATE] getNet]
+        if {$net ne "NULL" && $net ni $enables} {
+          lappend enables $net
+        }
+      }
+    }
+    if {![llength $enables]} {
+      continue
+    }
+    [$gate findITerm GATE] disconnect
+    [$gate findITerm GATE] connect [or_tree [$gate getName]_local $enables [$gate getLocation]]
+    incr rebuilt
+  }
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match *_or_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "gave $rebuilt unit gates an OR of their own fine gates' enables, and removed $removed OR cells"
 }
 
 # Split the unit gates, those on a root clock, into a copy for each region of the die that their sinks occupy

@@ -17,6 +17,7 @@ nest_clock_gates $clock_gate_cell $tie_high_cell $scan_enable_port $unit_gate_sp
 set roots [buffer_clock_entries [dict keys $clock_ports] $clock_entry_buffer]
 split_fine_gates $clock_gate_cell $fine_gate_span $fine_gate_sinks
 split_unit_gates $clock_gate_cell $unit_gate_span $unit_gate_sinks
+local_unit_enables $clock_gate_cell
 detailed_placement
 
 # Build the trunk to the unit gates, and a buffer below each unit gate
@@ -36,6 +37,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
 return_clock_entries [dict keys $clock_ports]
 reconnect_cloned_gates $clock_gate_cell
 repair_clock_nets
+split_clock_fanout $cts_root_buffer
 detailed_placement
 
 # Read the constraints again, so that the clocks are propagated through the built tree before balancing
@@ -45,10 +47,12 @@ dict for {port value} $test_controls {
   unset_case_analysis [get_ports $port]
 }
 
-# Delay the early branches to the latest one
+# Delay the early branches to the latest one, below the unit gates
+# The trunk above the unit gates runs in every cycle, so it carries no delay buffer. The 1,047 balancing
+# buffers that run 22i put on it took a third of the idle power.
 estimate_parasitics -placement
 report_clock_tree slow $out/reports/5_cts_tree_unbalanced.txt
-balance_branches $roots $clock_gate_cell $cts_balance_buffer slow
+balance_branches [unit_gate_nets $clock_gate_cell] $clock_gate_cell $cts_balance_cells slow fine
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the balanced tree

@@ -65,15 +65,16 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock gates
 # A fine gate drives at most six flip-flops within 50 um, so that its own output keeps the clock slew limit
-# of 150 ps without a buffer. A unit gate gets a copy for every eight fine gates within 150 um, which the tree
-# builder drives through one buffer, so that every gated flip-flop sits the same two gates and one buffer
-# below the trunk. With copies for regions of 800 um, each unit gate had a subtree as wide as the die and
-# the gated flip-flops a latency of 3.9 ns.
+# of 150 ps without a buffer. A unit gate gets a copy for each region of 800 um that its fine gates occupy,
+# however many, with a subtree of its own below it. Every unit gate copy is a sink of the trunk, which runs
+# in every cycle, and idle power follows their number: 20.3 mW with 1,100 copies (a copy for every eight
+# fine gates within 150 um, run 22i), 9.5 mW with 282 (64 within 400 um, run 23a) and 7.7 mW with 95 (run
+# 23b), against a workload of 51 to 67 mW and the limit of 15%.
 set tie_high_cell sg13g2_tiehi
 set fine_gate_sinks 6
 set fine_gate_span 50
-set unit_gate_sinks 8
-set unit_gate_span 150
+set unit_gate_sinks 100000
+set unit_gate_span 800
 
 # Clock tree
 # Leaf clusters stay at eight sinks, since the Liberty fanout limit of 8 binds clock nets too. The entry
@@ -82,7 +83,8 @@ set unit_gate_span 150
 set clock_entry_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
-set cts_balance_buffer sg13g2_buf_1
+# Balancing cells with their delay at the slow corner driving one clock pin, slowest first
+set cts_balance_cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_1 0.10}
 set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_gate_cluster_diameter 100
