@@ -465,8 +465,8 @@ region of about 800 um, enabled by the OR of their enables. A fine gate
 whose enable comes from an input port in the same cycle (the code port's
 request and response, the ring input) gets a unit gate tied high instead,
 because the unit gate is clocked ahead of the port's data. The free-running
-flip-flops get a unit gate and a fine gate that are both tied high, so they
-sit as deep in the tree as the gated ones.
+flip-flops get a unit gate tied high for each region, so they hang from
+the trunk like the gated branches and are balanced below it.
 
 Each fine gate is copied for each group of at most six flip-flops within
 50 um, so it drives them without a buffer and keeps the clock slew limit.

@@ -1,12 +1,11 @@
 Run 23: balancing below the unit gates
 ======================================
 
-Run 23 builds four clock trees on run 22's placement (``make place`` at
+Run 23 builds five clock trees on run 22's placement (``make place`` at
 commit 333fd35, 93,800 cells), each with the tree stage of a working copy
-run directly, at 8 threads (23b at 4). Run 23d ran the scripts that land
-with this record; its tree report and the power split by unit were
-written again with the report fixes of the same commit, which read
-through delay cells.
+run directly, at 8 threads (23b at 4, 23e at 6). Run 23d ran the scripts of
+commit bce12f9, whose report fixes (reading through delay cells) it got
+afterwards, and run 23e those that land with this record.
 
 Why idle power was high
 -----------------------
@@ -165,11 +164,54 @@ nothing here. Logic of one unit on both sides of the pair is the cause to
 remove: lane regions that keep the E6 lanes north of the pair and the L5 lanes
 south of it, or a floorplan that moves the pair, come next.
 
+Run 23e: no fine gate over the free-running flip-flops
+------------------------------------------------------
+
+Run 23e puts the free-running flip-flops behind one unit gate tied open for
+each region of 800 um, without the fine gate tied open below it, and
+balances them below that gate like the other branches (a branch whose
+flip-flops hang straight below a unit gate takes that gate's lead). Its
+latest branch before balancing fell from 3.607 to 3.497 ns.
+
+=====================================  =========  =========
+figure (slow corner, after the tree)   23d        23e
+=====================================  =========  =========
+gates tied open over free flip-flops   199        11
+balancing cells                        2,925      2,733
+longest run of balancing cells         3          3
+clock nets over 8 sinks                0          0
+mean latency, gated flip-flops (ns)    3.605      3.495
+skew over all ``core_clk`` flip-flops  0.209      0.307
+setup WNS / TNS (ns)                   -0.007 /   +0.022 /
+                                       -0.012     0.000
+worst setup slack of a gate enable     +0.026     +0.074
+hold WNS slow / fast (ns)              +0.004 /   +0.001 /
+                                       +0.009     -0.004
+workload / idle / four E1 (mW)         50.771 /   49.983 /
+                                       7.357 /    6.678 /
+                                       15.602     14.892
+idle / workload (at most 15%)          14.5%      13.4%
+four E1 / workload (at most 30%)       30.7%      29.8%
+=====================================  =========  =========
+
+Both power ratios hold after the tree for the first time, on estimated
+parasitics. The scan flush passes (8 chains, 15,833 flip-flops), every
+clock pin traces to a clock port, and 97.3% of the flip-flops sit behind an
+enabled gate.
+
+Skew misses by 7 ps. The stage's own report before repair gave 0.228 ns
+(3.366 to 3.594 ns); after setup and hold repair and legalization the same
+report gives 3.366 to 3.673 ns. The late tail is small (the 99th
+percentile is 3.581 ns, the 99.9th 3.666 ns) and sits in the read data
+registers of the E6 state port, ``u_state_port_e6.bank[0].read_data``,
+at the SRAM's pin edge; its cause was not found in this run. One hold path
+misses by 4 ps at the fast corner, from ``u_state_port_e6.bank[0].access_addr[6]``
+into the E6 state SRAM.
+
 Not run
 -------
 
-Global and detailed routing of run 23d's tree, sign-off, the scan flush,
-reset check and floorplan check on it. The tree's latency (3.605 ns)
-still misses the plan's 2.5 ns: 0.9 ns from the port to the first buffer
-at the centre, about 1.2 ns of trunk to the unit gates and about 1.5 ns
-below them.
+Global and detailed routing of run 23e's tree, sign-off, the reset check
+and the floorplan check on it. The tree's latency (3.495 ns) still misses
+the plan's 2.5 ns: 0.9 ns from the port to the first buffer at the centre,
+about 1.2 ns of trunk to the unit gates and about 1.4 ns below them.

@@ -43,7 +43,8 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 22   local-unit-gates       333fd35  clock tree        -0.071    -0.081    +0.028     --        --   --
 22   local-unit-gates       f08f482  clock tree        -0.004    -0.004    +0.007     --        --   --
 23   balancing-below-gates  333fd35  clock tree        -1.054    -4.533    -0.110     --        --   --
-23   balancing-below-gates  333fd35  clock tree        -0.007    -0.012    +0.004     --        --   --
+23   balancing-below-gates  bce12f9  clock tree        -0.007    -0.012    +0.004     --        --   --
+23   balancing-below-gates  333fd35  clock tree        +0.022    0.000     -0.004     --        --   --
 23   balancing-below-gates  2c3566f  global route      -3.515    -647.3    -0.251     0         --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
@@ -69,6 +70,7 @@ chains (run 20b of its record), and their area is that of synthesis.
 The five lines of run 22 are its tree stages 22a, 22d, 22f, 22h and 22i,
 each run with the scripts of a working copy on the placement of commit
 333fd35; the scripts of 22h landed as commit f08f482 and those of 22i as
-commit 2c3566f. The three lines of run 23 are its tree stages 23b and 23d
-on the same placement, whose scripts landed with its record, and a global
-route of run 22i's tree with the scripts of commit 2c3566f.
+commit 2c3566f. The four lines of run 23 are its tree stages 23b, 23d and 23e
+on the same placement (23d ran the scripts of commit bce12f9, and those of
+23e landed with the record's last part), and a global route of run 22i's
+tree with the scripts of commit 2c3566f.

@@ -525,9 +525,9 @@ proc nest_clock_gates {gate_cell tie_cell test_enable region_span} {
       dict lappend roots [$clock getName] [list [$gate findITerm CLK] $x $y]
     }
   }
-  # Put the free-running flip-flops on each root clock behind a unit gate and a fine gate, both tied open,
-  # so that they sit as deep in the tree as the gated ones. Balancing them with a chain of buffers at their
-  # own tree's entry had taken 12 to 18 buffers in series (run 22).
+  # Put the free-running flip-flops on each root clock behind a unit gate tied open, one for each region,
+  # so that they hang from the trunk like the gated branches and are balanced below it. A fine gate tied open
+  # below it as well had cost 0.98 mW of idle power in its 188 copies (run 23d).
   set free_added 0
   foreach port [dict keys $::clock_ports] {
     set clock [[$block findBTerm $port] getNet]
@@ -545,13 +545,12 @@ proc nest_clock_gates {gate_cell tie_cell test_enable region_span} {
     set index 0
     foreach group [split_sinks $pins [expr {round($region_span * $units)}] 100000] {
       set flops [lmap entry $group {lindex $entry 0}]
-      set unit [add_open_gate ${port}_free_$index $clock $flops $gate_cell $tie_cell $test_enable]
-      add_open_gate ${port}_free_${index}_fine [[$unit findITerm GCLK] getNet] $flops $gate_cell $tie_cell $test_enable
+      add_open_gate ${port}_free_$index $clock $flops $gate_cell $tie_cell $test_enable
       incr index
       incr free_added
     }
   }
-  puts "put the free-running flip-flops behind $free_added pairs of gates tied open"
+  puts "put the free-running flip-flops behind $free_added gates tied open"
 
   # A fine gate whose enable comes from an input port in the same cycle goes under a unit gate tied high:
   # the unit gate is clocked near the root, before the port's data arrive, so an OR of such an enable missed
@@ -713,7 +712,13 @@ proc balance_branches {roots gate_cell delay_cells corner {level unit}} {
     }
     set moved 0
     foreach root $roots {
-      set moved [expr {$moved + [balance_net [$block findNet $root] $leads $gate_cell $delay_cells]}]
+      set net [$block findNet $root]
+      lassign [net_driver $net] kind driver
+      set own {}
+      if {$kind eq "pin" && [dict exists $leads [[$driver getInst] getName]]} {
+        set own [dict get $leads [[$driver getInst] getName]]
+      }
+      set moved [expr {$moved + [balance_net $net $leads $gate_cell $delay_cells $own]}]
     }
     incr added $moved
     if {!$moved} {
@@ -728,7 +733,7 @@ proc balance_branches {roots gate_cell delay_cells corner {level unit}} {
 }
 
 # Return the smallest lead of the branches below a clock net, or nothing when none is known
-proc net_lead {net leads gate_cell memo_name} {
+proc net_lead {net leads gate_cell memo_name {own {}}} {
   upvar $memo_name memo
   set name [$net getName]
   if {[info exists memo($name)]} {
@@ -749,8 +754,10 @@ proc net_lead {net leads gate_cell memo_name} {
     } elseif {[regexp {_(buf|clkbuf|dlygate4sd\d)_} $master]} {
       set output [$inst findITerm X]
       if {[$output getNet] ne "NULL"} {
-        set below [net_lead [$output getNet] $leads $gate_cell memo]
+        set below [net_lead [$output getNet] $leads $gate_cell memo $own]
       }
+    } elseif {$own ne ""} {
+      set below $own
     } elseif {[dict exists $leads ungated]} {
       set below [dict get $leads ungated]
     }
@@ -766,7 +773,7 @@ proc net_lead {net leads gate_cell memo_name} {
 # the smallest cell's delay, and return the number of cells put
 # The cell drives only that cell's clock pin, so a small one keeps its slew. Drive-8 buffers put after the
 # driver of each such net, in front of its whole load, had taken 6.4 mW of the trunk in every run (run 22h).
-proc balance_net {net leads gate_cell delay_cells} {
+proc balance_net {net leads gate_cell delay_cells {own {}}} {
   set put 0
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
@@ -783,13 +790,19 @@ proc balance_net {net leads gate_cell delay_cells} {
         }
       }
     } elseif {[regexp {_(buf|clkbuf|dlygate4sd\d)_} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
-      set lead [net_lead [[$inst findITerm X] getNet] $leads $gate_cell memo]
+      set lead [net_lead [[$inst findITerm X] getNet] $leads $gate_cell memo $own]
       set cell [expr {$lead eq "" ? "" : [delay_cell $lead $delay_cells]}]
       if {$cell ne ""} {
         delay_pin $load $cell
         incr put
       } else {
-        incr put [balance_net [[$inst findITerm X] getNet] $leads $gate_cell $delay_cells]
+        incr put [balance_net [[$inst findITerm X] getNet] $leads $gate_cell $delay_cells $own]
+      }
+    } elseif {$own ne "" && [string match sg13g2_*df* $master]} {
+      set cell [delay_cell $own $delay_cells]
+      if {$cell ne ""} {
+        delay_pin $load $cell
+        incr put
       }
     }
   }

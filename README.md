@@ -20,9 +20,9 @@ design; that flow has been taken through the clock tree (run 23) and
 through global routing (run 22i's tree, in run 23's record), not yet to a
 new sign-off run.
 The figures below come from the commits named in "Figures" and in each run
-record. Tree-stage figures of the current flow are from run 23d
-(`runs/23-balancing-below-gates.rst`), whose scripts land with that
-record; runs 19 and 20 were made from working commits that were
+record. Tree-stage figures of the current flow are from run 23e
+(`runs/23-balancing-below-gates.rst`), whose scripts landed with the last
+part of that record; runs 19 and 20 were made from working commits that were
 lost before they landed, whose content landed in commits ba340c6 to fab072b.
 
 ![Placed layout of run 18, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/18-placed-units.png)
@@ -57,9 +57,9 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.007 ns, TNS -0.012 ns after the tree (run 23d), every clock gate enable met (+0.026 ns); -3.515 ns at the end of global routing of run 22i's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
-| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.004 ns slow, +0.009 ns fast after the tree (run 23d), -0.251 ns at the end of global routing of run 22i's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.605 ns mean latency (fail), 0.209 ns skew over every flip-flop of `core_clk`, no clock net over 8 sinks, 2,925 balancing cells, none above the unit gates, at most 3 in series (fail) | `runs/23-balancing-below-gates.rst` (run 23d) |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: +0.022 ns after the tree (run 23e), every clock gate enable met (+0.074 ns); -3.515 ns at the end of global routing of run 22i's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
+| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.001 ns slow, -0.004 ns fast on one SRAM address pin after the tree (run 23e), -0.251 ns at the end of global routing of run 22i's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.495 ns mean latency (fail), 0.307 ns skew over every flip-flop of `core_clk` after repair (fail; 0.209 ns in run 23d), no clock net over 8 sinks, 2,733 balancing cells, none above the unit gates, at most 3 in series (fail) | `runs/23-balancing-below-gates.rst` (run 23e) |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
 | size | planned 92,000 cells (size check: at most 138,000) | 93,800 cells at synthesis, SRAMs included (runs 21 and 22) | `runs/21-tree-on-landed-commits.rst` |
@@ -69,8 +69,8 @@ smallest allowed value, and the size check allows 1.5 times that.
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 at the content of commit cce86c8 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 23d: 14.5% (pass) and 30.7% (fail), 7.36, 15.60 and 50.77 mW | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 23d's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 23e: 13.4% and 29.8% (both pass, estimated parasitics), 6.68, 14.89 and 49.98 mW | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 23e's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
 | four-state reset | no control output unknown after reset | none unknown (RTL, synthesized netlist and run 18's tree) | `runs/18-lifted-gates.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
 | routing, antennas, LVS | clean | run 14: routing and LVS clean, 64 nets over the antenna ratio after the ECO (fail) | `runs/14-timing-eco.rst` |
@@ -84,8 +84,8 @@ Sign-off figures come from the ECO's database of the first full pass (run
 tree of run 09, the ECO stage of commit 32eabd2, and `signoff run` with the
 configuration of commit 6c1dd46. Synthesis and placement figures of the
 current flow come from run 22 (`make place` at commit 333fd35 from an empty
-build folder) and its tree figures from run 23d, the tree stage of the
-commit that lands run 23's record, on that placement; the RTL
+build folder) and its tree figures from run 23e, the tree stage of the
+commit that lands the last part of run 23's record, on that placement; the RTL
 freeze table's second column is still run 18's (commit f026bf0). The fault coverage and the hand-off views were
 written from run 14's database. The run records in `runs/` name the commit
 of each run, and `runs/README.rst` holds the table of runs.
@@ -111,8 +111,9 @@ Closed:
   copies fine gates to groups of six flip-flops and unit gates to regions
   of 800 um, each copy with its own OR enable, splits clock nets over eight
   sinks, and balances below the unit gates with one delay cell per branch
-  top; skew 0.209 ns over every flip-flop of `core_clk`, idle power 14.5%
-  of the workload (`runs/23-balancing-below-gates.rst`).
+  top. After the tree (run 23e) idle power is 13.4% and four E1 channels
+  29.8% of the workload, and setup is met on every path
+  (`runs/23-balancing-below-gates.rst`).
 - Gate enables from flip-flops in the lanes, the combiner, the code port,
   the sample inputs, the FIFO and the register file, each predicted
   register checked by an assertion (`make gate-depth`).
@@ -136,12 +137,15 @@ Closed:
   database.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- The clock tree misses the plan's latency: 3.605 ns against about 2.5 ns
-  (run 23d): about 0.9 ns from the port to the first buffer at the die's
-  centre, 1.2 ns of trunk to the unit gates and 1.5 ns below them. Its
-  2,925 balancing cells run up to three in series at one clock pin. Skew
-  (0.209 ns) and the fanout limit are met, and no balancing cell sits on
-  the trunk (`runs/23-balancing-below-gates.rst`).
+- The clock tree misses the plan's latency: 3.495 ns against about 2.5 ns
+  (run 23e): about 0.9 ns from the port to the first buffer at the die's
+  centre, 1.2 ns of trunk to the unit gates and 1.4 ns below them. Its
+  2,733 balancing cells run up to three in series at one clock pin. Skew
+  is 0.307 ns after repair (0.228 ns before), a tail in the E6 state
+  port's read data registers whose cause was not found; run 23d, with fine
+  gates tied open over the free-running flip-flops, had 0.209 ns. The
+  fanout limit is met, and no balancing cell sits on the trunk
+  (`runs/23-balancing-below-gates.rst`).
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
   global route and ECO stages now stop on any clock pin that reaches no
@@ -162,15 +166,14 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   can cross from north to south (Metal1 to Metal4 blocked, Metal5 east to
   west); the lanes on both sides of it are the cause to remove. Detailed
   routing was not started (`runs/23-balancing-below-gates.rst`).
-- Setup after the tree: -0.007 ns, TNS -0.012 ns (run 23d), on a lane's
-  pack sum; hold +0.004 ns, short of the repair's 30 ps margin. `make
+- Hold after the tree: -0.004 ns at the fast corner on one address pin of
+  the E6 state SRAM (run 23e), short of the repair's 30 ps margin. `make
   gate-depth` still fails on 4 of 415 gates (state ports and ring node at
   5 cells). The lanes still spread over the die; lane fences stopped
   placement (RSZ-2008, DPL-0036, run 19 record).
-- Power ratio of four E1 channels after the tree: 30.7% against 30% (run
-  23d; idle 14.5% passes). Only power that runs in every cycle can lower
-  it, about 0.52 mW of it; the fine gates tied open over the free-running
-  flip-flops take 0.98 mW in idle. Not yet measured on a routed design.
+- Power ratios hold after the tree with estimated parasitics (run 23e:
+  13.4% and 29.8%), the four-E1 ratio by 0.2 points. Not yet measured on
+  a routed design, where `power_ratios` stays pending.
 - The floorplan and scan check passes all 69 items after placement; on run
   14's final database it fails utilization (0.645 against at most 0.591).
 - The kit's main rule deck has not run on a GDS with the SRAM channels; run
