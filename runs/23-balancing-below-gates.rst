@@ -208,10 +208,27 @@ at the SRAM's pin edge; its cause was not found in this run. One hold path
 misses by 4 ps at the fast corner, from ``u_state_port_e6.bank[0].access_addr[6]``
 into the E6 state SRAM.
 
+Reset check on the tree
+-----------------------
+
+The four-state reset check passes on the RTL and the synthesized netlist
+and fails on the tree netlists of runs 23d and 23e alike:
+
+::
+
+  scan_out[7]      x         x        FAIL, unknown from 343.1 ns
+  RESET CHECK FAIL: 1 control outputs unknown
+
+The cause is the chain order, not the tree. On run 22's placement chain 7
+ends on ``u_ring_node.r_wdata[1]``, a ring data register without a reset,
+which drives ``scan_out[7]`` through the port buffer. On run 14's design it
+ended on the second stage of the ring-domain core reset synchronizer, as
+the scan description in ``doc/test.rst`` still says. The stitching must end
+chain 7 on a flip-flop with a reset again, which needs a new placement.
+
 Not run
 -------
 
-Global and detailed routing of run 23e's tree, sign-off, the reset check
-and the floorplan check on it. The tree's latency (3.495 ns) still misses
+Detailed routing of run 23e's tree, sign-off and the floorplan check on it. The tree's latency (3.495 ns) still misses
 the plan's 2.5 ns: 0.9 ns from the port to the first buffer at the centre,
 about 1.2 ns of trunk to the unit gates and about 1.4 ns below them.

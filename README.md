@@ -71,7 +71,7 @@ smallest allowed value, and the size check allows 1.5 times that.
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
 | power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 23e: 13.4% and 29.8% (both pass, estimated parasitics), 6.68, 14.89 and 49.98 mW | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
 | scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 23e's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
-| four-state reset | no control output unknown after reset | none unknown (RTL, synthesized netlist and run 18's tree) | `runs/18-lifted-gates.rst` |
+| four-state reset | no control output unknown after reset | none unknown on the RTL and the synthesized netlist; on the trees of runs 23d and 23e `scan_out[7]` is unknown, because chain 7 now ends on a ring data register without a reset (fail) | `runs/23-balancing-below-gates.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
 | routing, antennas, LVS | clean | run 14: routing and LVS clean, 64 nets over the antenna ratio after the ECO (fail) | `runs/14-timing-eco.rst` |
 | DRC | no marker | run 14: none counted (SRAMs are black boxes; extra rules left to the release) | `runs/14-timing-eco.rst` |
@@ -174,6 +174,11 @@ Open (each sign-off miss with its figure in `signoff/pending`):
 - Power ratios hold after the tree with estimated parasitics (run 23e:
   13.4% and 29.8%), the four-E1 ratio by 0.2 points. Not yet measured on
   a routed design, where `power_ratios` stays pending.
+- The four-state reset check fails on the tree netlist: on run 22's
+  placement the stitching ends chain 7 on `u_ring_node.r_wdata[1]`, which
+  has no reset, so `scan_out[7]` is unknown after reset. `doc/test.rst`
+  still describes run 14's chain 7, which ended on the core reset's ring
+  synchronizer.
 - The floorplan and scan check passes all 69 items after placement; on run
   14's final database it fails utilization (0.645 against at most 0.591).
 - The kit's main rule deck has not run on a GDS with the SRAM channels; run
