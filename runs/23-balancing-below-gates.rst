@@ -208,6 +208,20 @@ at the SRAM's pin edge; its cause was not found in this run. One hold path
 misses by 4 ps at the fast corner, from ``u_state_port_e6.bank[0].access_addr[6]``
 into the E6 state SRAM.
 
+A global route of run 23e's tree with the stage of the same commit (4
+threads) routed in 16 minutes with no overflow and 12.21 m of wire (Metal2
+63.7%, Metal3 67.5%). Setup on the global routes read -7.731 ns (TNS
+-2,758 ns) before repair and -3.008 ns after design repair, on 2,070
+endpoints. Setup repair then stopped the stage inside the router's
+incremental update:
+
+::
+
+  [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (69, 141) usage=65535 limit=2800
+
+A usage of 65,535 on one edge is a counter that wrapped below zero, not a
+route; the stage saved no database. The cause was not looked into further.
+
 Reset check on the tree
 -----------------------
 
@@ -229,6 +243,7 @@ chain 7 on a flip-flop with a reset again, which needs a new placement.
 Not run
 -------
 
-Detailed routing of run 23e's tree, sign-off and the floorplan check on it. The tree's latency (3.495 ns) still misses
+Global routing of run 23e's tree to its end, detailed routing, sign-off
+and the floorplan check on it. The tree's latency (3.495 ns) still misses
 the plan's 2.5 ns: 0.9 ns from the port to the first buffer at the centre,
 about 1.2 ns of trunk to the unit gates and about 1.4 ns below them.

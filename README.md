@@ -164,8 +164,10 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   hold -0.251 ns at the end of the stage. 240 nets run more than twice
   their bounding box, nearly all round the middle SRAM pair, which no wire
   can cross from north to south (Metal1 to Metal4 blocked, Metal5 east to
-  west); the lanes on both sides of it are the cause to remove. Detailed
-  routing was not started (`runs/23-balancing-below-gates.rst`).
+  west); the lanes on both sides of it are the cause to remove. On run
+  23e's tree the stage read -7.73 ns before repair and stopped in setup
+  repair with GRT-0229 (an edge usage of 65,535, a wrapped counter).
+  Detailed routing was not started (`runs/23-balancing-below-gates.rst`).
 - Hold after the tree: -0.004 ns at the fast corner on one address pin of
   the E6 state SRAM (run 23e), short of the repair's 30 ps margin. `make
   gate-depth` still fails on 4 of 415 gates (state ports and ring node at
