@@ -219,8 +219,9 @@ incremental update:
 
   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (69, 141) usage=65535 limit=2800
 
-A usage of 65,535 on one edge is a counter that wrapped below zero, not a
-route; the stage saved no database. The cause was not looked into further.
+A usage of 65,535, the largest 16-bit value, on an edge with a limit of
+2,800 looks like a counter that went below zero rather than a route; this
+was not checked. The stage saved no database.
 
 Reset check on the tree
 -----------------------

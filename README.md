@@ -166,7 +166,7 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   can cross from north to south (Metal1 to Metal4 blocked, Metal5 east to
   west); the lanes on both sides of it are the cause to remove. On run
   23e's tree the stage read -7.73 ns before repair and stopped in setup
-  repair with GRT-0229 (an edge usage of 65,535, a wrapped counter).
+  repair with GRT-0229 (an edge usage of 65,535 against a limit of 2,800).
   Detailed routing was not started (`runs/23-balancing-below-gates.rst`).
 - Hold after the tree: -0.004 ns at the fast corner on one address pin of
   the E6 state SRAM (run 23e), short of the repair's 30 ps margin. `make
