@@ -119,9 +119,25 @@ proc scan_runs {flops} {
 # Stitch the flip-flops of one clock into chains by place
 # The domain is cut into vertical strips, one a chain, and each chain runs north on the west half
 # of its strip and back south on the east half, so that both its ends lie near the south edge.
+# A chain named in ::scan_chain_ends ends on the run of flip-flops whose last one matches its pattern.
 proc stitch_domain {flops chains} {
   set block [ord::get_db_block]
   set runs [scan_runs $flops]
+  set tails [dict create]
+  foreach chain $chains {
+    set scan_out [lindex $chain 1]
+    if {![info exists ::scan_chain_ends] || ![dict exists $::scan_chain_ends $scan_out]} {
+      continue
+    }
+    set pattern [dict get $::scan_chain_ends $scan_out]
+    set found [lsearch -all -inline -glob [lmap run $runs {[lindex $run end] getName}] $pattern]
+    if {[llength $found] != 1} {
+      error "[llength $found] runs of flip-flops end on '$pattern', the end of the chain to $scan_out"
+    }
+    set index [lsearch -exact [lmap run $runs {[lindex $run end] getName}] [lindex $found 0]]
+    dict set tails $scan_out [lindex $runs $index]
+    set runs [lreplace $runs $index $index]
+  }
   set placed {}
   foreach run $runs {
     lassign [[lindex $run 0] getLocation] x y
@@ -152,6 +168,9 @@ proc stitch_domain {flops chains} {
     set order {}
     foreach entry [concat $north $south] {
       lappend order {*}[lindex $entry 2]
+    }
+    if {[dict exists $tails $scan_out]} {
+      lappend order {*}[dict get $tails $scan_out]
     }
     connect_chain $order $scan_in $scan_out
   }

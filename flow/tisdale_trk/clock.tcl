@@ -16,3 +16,10 @@ set scan_chains {
             {scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]} {scan_in[6] scan_out[6]}}
   ring_clk {{scan_in[7] scan_out[7]}}
 }
+
+# Chains that end on a given flip-flop
+# Chain 7 ends on the ring-domain synchronizer of the core reset, so that scan_out[7] is known after a reset
+# (a ring data register without a reset ended it on run 22's placement, and the reset check failed).
+set scan_chain_ends {
+  scan_out[7] {u_cfg_cdc.u_core_reset_sync.sync$*}
+}
