@@ -525,6 +525,17 @@ east                               combiner, measurement FIFO, ring node, code
 west, below the keep-out           sample inputs, clock entry, reset synchronizers
 =================================  =============================================
 
+Global placement fences each lane in a region of its band (run 24): the E6
+lanes west and east in the band between the E6 state SRAM and the rings, the
+E1 lanes in the west and east columns next to the E1 state SRAMs, the L5
+lanes above them in the same columns. The combiner, about 0.6 mm2 of cells
+that takes operands from all six lanes (synthesis at RTL freeze), is
+left the centre around the middle pair instead of the east strip of the
+table above, which cannot hold it; the measurement FIFO, the register file
+and the ring node take the free rows around it. The fences stand for global
+placement only, and a last pass without them places for timing from there.
+Unfenced, each lane split into two or three clusters up to 2,000 um apart.
+
 Every SRAM has a 20 um halo and at least 60 um of rows in front of its pin
 edge. The keep-out is a placement and routing blockage on every layer, and
 the grid stops at it. Signals use Metal2 to Metal5. The grid has Metal1

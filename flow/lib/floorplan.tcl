@@ -160,3 +160,164 @@ proc check_macros {} {
 proc port_names {patterns} {
   return [lmap port [get_ports $patterns] {get_full_name $port}]
 }
+
+# Fence each unit's cells in its rectangles in um for global placement, and return the fences
+# Units maps an instance name prefix to a list of rectangles {x1 y1 x2 y2}. Each fence is an exclusive
+# region with one group of the unit's cells; placement blockages are set aside while the fences stand,
+# since the placer counts a blockage inside every region.
+proc fence_units {units} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set fences {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend ::fenced_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+  dict for {unit boxes} $units {
+    set region [odb::dbRegion_create $block $unit]
+    if {$region eq "NULL"} {
+      error "cannot make a region for $unit"
+    }
+    $region setRegionType EXCLUSIVE
+    set area 0.0
+    foreach box $boxes {
+      lassign [lmap value $box {expr {round($value * $scale)}}] left bottom right top
+      odb::dbBox_create $region $left $bottom $right $top
+      set area [expr {$area + double($right - $left) * ($top - $bottom) / $scale / $scale}]
+    }
+    set group [odb::dbGroup_create $region $unit]
+    set cells 0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      if {[string match $unit.* [$inst getName]] && [[$inst getMaster] isCore]} {
+        $group addInst $inst
+        incr cells
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $scale / $scale}]
+      }
+    }
+    if {!$cells} {
+      error "no cell of $unit to fence"
+    }
+    puts [format "fence %-12s %6d cells, %8.0f um2 in %8.0f um2, %.2f" $unit $cells $cell_area $area \
+      [expr {$cell_area / $area}]]
+    lappend fences $region
+  }
+  return $fences
+}
+
+# Take the fences down again and put back the placement blockages
+proc remove_fences {fences} {
+  set block [ord::get_db_block]
+  foreach region $fences {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  foreach box $::fenced_blockages {
+    odb::dbBlockage_create $block {*}$box
+  }
+  set ::fenced_blockages {}
+  puts "fences removed, [llength [$block getBlockages]] placement blockages back"
+}
+set fenced_blockages {}
+
+# Drive every load of a high-fanout net through a tree of buffers built by place
+# Loads are split in halves across their longer extent until each group has at most leaf_fanout loads;
+# each group gets a leaf buffer at its centre, and each level above joins up to 2^levels buffers, so that
+# no tree net has more than leaf_fanout or 2^levels loads. The driver drives the top buffer alone.
+proc buffer_tree {net leaf_cell branch_cell leaf_fanout levels prefix} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $leaf_fanout} {
+    error "[$net getName] has only [llength $loads] loads"
+  }
+  set ::buffer_tree_count 0
+  set nodes [lmap group [split_by_place $loads $leaf_fanout] {tree_buffer $prefix $leaf_cell $group 1}]
+  while {[llength $nodes] > 1} {
+    set nodes [lmap group [split_by_place $nodes [expr {1 << $levels}]] {tree_buffer $prefix $branch_cell $group 0}]
+  }
+  [[lindex $nodes 0 2] findITerm A] connect $net
+  puts [format "buffer tree on %s: %d loads, %d buffers" [$net getName] [llength $loads] $::buffer_tree_count]
+}
+
+# Split a list of {x y object} into groups of at most size items, halving across the longer extent
+proc split_by_place {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  # Cut at a multiple of the group size, so that the groups come out full
+  set groups [expr {int(ceil([llength $items] / double($size)))}]
+  set half [expr {($groups / 2) * $size}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+
+# Make one buffer at the centre of a group of {x y object} and move the group's inputs onto its output
+# Objects are load pins at a leaf and buffers of the level below otherwise; returns {x y buffer}.
+proc tree_buffer {prefix cell group leaf} {
+  set block [ord::get_db_block]
+  set n [incr ::buffer_tree_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$n]
+  set output [odb::dbNet_create $block ${prefix}_net_$n]
+  [$buffer findITerm X] connect $output
+  set sx 0
+  set sy 0
+  foreach item $group {
+    lassign $item x y object
+    incr sx $x
+    incr sy $y
+    set iterm [expr {$leaf ? $object : [$object findITerm A]}]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set x [expr {$sx / [llength $group]}]
+  set y [expr {$sy / [llength $group]}]
+  # Join the placement group that holds every instance below, if there is one
+  set groups [lsort -unique [lmap item $group {
+    [expr {$leaf ? [[lindex $item 2] getInst] : [lindex $item 2]}] getGroup
+  }]]
+  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+    [lindex $groups 0] addInst $buffer
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $x $y $buffer]
+}
+
+# Return the net that a port's buffer drives, or the port's own net when it has no buffer
+proc port_load_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [regexp {_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}
+
+# Return the net of a buffer tree entry: a net by name, or the net after a port's buffer
+proc tree_net {kind name} {
+  set net [expr {$kind eq "port" ? [port_load_net $name] : [[ord::get_db_block] findNet $name]}]
+  if {$net eq "NULL" || $net eq ""} {
+    error "no net $name for a buffer tree"
+  }
+  return $net
+}

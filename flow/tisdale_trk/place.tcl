@@ -13,17 +13,38 @@ dict for {port value} $test_controls {
   unset_case_analysis [get_ports $port]
 }
 
-# Spread the cells once, then place the pins against them
-step "spreading cells"
+# Fence each lane in its region, spread the cells once, then place the pins against them
+# Unfenced, each lane split into two or three clusters up to 2,000 um apart (run 22's placement).
+step "spreading cells in the lane regions"
+set fences [fence_units $lane_regions]
 global_placement -skip_io -density $density
 step "placing pins"
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2 \
   -min_distance_in_tracks -corner_avoidance 20
 
-# Place for timing
+# Build the designed distributions of the synchronized core reset and the scan enable
+# Every repair that touched one of their 15,600 and 16,300 loads estimated the whole net again, and design
+# repair had not ended after 40 minutes; the plan asks for a buffered reset tree that the flow builds. A tree
+# buffer whose loads all lie in one fence joins that fence.
+step "building the reset and scan enable trees"
+foreach {kind name prefix} $buffer_trees {
+  buffer_tree [tree_net $kind $name] {*}$buffer_tree_cells $prefix
+}
+
+# Place again against the pins, still fenced, then take the fences down
+# Timing-driven placement stops inside the fences (RSZ-2008, no wire step options for a lane cell), and
+# legalization with them finds no rows for the repair buffers and tie cells outside every fence (DPL-0036).
+step "placing against the pins"
+global_placement -density $density
+remove_fences $fences
+
+# Finish the placement for timing without the fences, from where the fenced placement left the cells
+# Its buffering is kept, as before the fences. The pass's overflow rises to about 67% before it falls to 7%,
+# but each lane stays one cluster near its region (run 24).
 # Routability mode stays off, because at this size it only traded cell inflation back and forth.
 step "placing for timing"
-global_placement -timing_driven -density $density
+global_placement -timing_driven -skip_initial_place -density $density -overflow 0.07 \
+  -init_density_penalty 0.001 -timing_driven_net_reweight_overflow {9 8}
 
 # Stitch the scan chains by place
 step "stitching scan chains"

@@ -57,6 +57,30 @@ set sram_strap_offset 6.0
 # Placement
 set density 0.62
 
+# High-fanout nets that get a buffer tree by place: net or port (the net after its port buffer), name, prefix
+# Leaves take sg13g2_buf_2, the levels above sg13g2_buf_8; at most 8 loads per tree net, 3 levels of
+# halving between two levels of buffers.
+set buffer_trees {
+  net core_reset_n core_reset_tree
+  port scan_en scan_en_tree
+}
+set buffer_tree_cells {sg13g2_buf_2 sg13g2_buf_8 8 3}
+
+# Lane regions for global placement, rectangles x1 y1 x2 y2 in um on the fixed outline
+# The E6 lanes take the band between the E6 state SRAM's pin front and the rings' pin front, west and east.
+# The E1 and L5 lanes take the west and east columns, E1 to the south next to the E1 state SRAMs' row.
+# The combiner, about 0.6 mm2 of cells that take operands from all six lanes, is left the centre around the
+# middle SRAM pair, since the plan's east strip cannot hold it. The strips along the SRAM pin edges and
+# 20 um channels between the fences stay free for the state ports and the other units.
+set lane_regions {
+  u_lane_e6_0 {{516 1282 1360 1580}}
+  u_lane_e6_1 {{1380 1282 2224 1580}}
+  u_lane_e1_0 {{7.68 196 620 700}}
+  u_lane_l5_0 {{7.68 720 620 1220}}
+  u_lane_e1_1 {{1860 196 2473.92 700}}
+  u_lane_l5_1 {{1860 720 2473.92 1262}}
+}
+
 # Fill cells without decap, which breaks Metal1 spacing on this kit
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
