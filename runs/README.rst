@@ -46,6 +46,10 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 23   balancing-below-gates  bce12f9  clock tree        -0.007    -0.012    +0.004     --        --   --
 23   balancing-below-gates  333fd35  clock tree        +0.022    0.000     -0.004     --        --   --
 23   balancing-below-gates  2c3566f  global route      -3.515    -647.3    -0.251     0         --   --
+24   lane-fences            d861a45  global placement  -2.224    -1,281    --         --        --   --
+24   lane-fences            d861a45  global placement  -0.447    -1.159    --         --        --   1,859,825
+24   lane-fences            d861a45  clock tree        -0.606    -1.963    +0.005     --        --   --
+24   lane-fences            d861a45  global route      -2.324    -90.50    -0.835     0         --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -73,4 +77,11 @@ each run with the scripts of a working copy on the placement of commit
 commit 2c3566f. The four lines of run 23 are its tree stages 23b, 23d and 23e
 on the same placement (23d ran the scripts of commit bce12f9, and those of
 23e landed with the record's last part), and a global route of run 22i's
-tree with the scripts of commit 2c3566f.
+tree with the scripts of commit 2c3566f. The lines of run 24 are its
+placements 24b (fenced, no timing-driven pass, trees built after the
+fences) and 24e (the placement stage of commit d861a45), the tree stage on
+24e, and run 24g, the global route of that tree with a working copy of the global-route stage, whose figures are from
+after setup repair (hold before its repair); the stage stopped later, at
+its last design repair (EST-0104). Run 24b ran a
+working copy of the placement stage; 24e's cell area is that of the
+floorplan check on its placement.

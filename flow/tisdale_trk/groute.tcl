@@ -26,13 +26,33 @@ estimate_parasitics -global_routing
 report_setup slow $out/reports/6_groute_setup_before_repair.txt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/6_groute_congestion_design.rpt
+
+# Route every net again before setup and hold repair
+# Run 23e's setup repair stopped inside the incremental update after design repair (GRT-0229), and in
+# run 22i the incremental routes of the later repairs took detours that design repair never saw.
+step "routing again after design repair"
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/6_groute_congestion_again.rpt
+estimate_parasitics -global_routing
+report_setup slow $out/reports/6_groute_setup_after_design.txt
+global_route -start_incremental
 if {[sta::worst_slack -max] < 0} {
   # Bound the setup repair, which can stall on a few paths that only the RTL can mend
   repair_timing -setup -setup_margin 0.0 -max_iterations 400 -skip_gate_cloning
 }
+report_setup slow $out/reports/6_groute_setup_after_setup.txt
+report_hold slow $out/reports/6_groute_hold_slow_before_repair.txt
+report_hold fast $out/reports/6_groute_hold_fast_before_repair.txt
+save_stage 6_groute_setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -skip_gate_cloning
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/6_groute_congestion_repair.rpt
+# The incremental routes of run 24e's setup repair ended with overflow (GRT-0116), so the stage keeps
+# them only for the database below and routes every net again from scratch, which must end without.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/6_groute_congestion_repair.rpt
+save_stage 6_groute_repaired
+step "routing again after timing repair"
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/6_groute_congestion_final.rpt
 check_placement -verbose
 
 # Count the cells that hold repair has added so far
@@ -43,6 +63,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "$delay_cells cells added by hold repair"
+
+# Repair the slew and capacitance of nets that the last full route has lengthened
+# Run 24e's stage stopped here with EST-0104 (inconsistent parasitics state) when this came after the
+# antenna repair's own incremental routes, so it comes first.
+step "repairing design on the final routes"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental
 
 # Add diodes where a net breaks the antenna rules, and route the changed nets again
 step "repairing antennas"

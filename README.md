@@ -16,24 +16,28 @@ combiner and most smaller units comes from flip-flops, the tree stage gives
 every gated flip-flop a unit gate and a fine gate, keeps the carry trees
 through synthesis, fixes the outline, keeps a channel between the SRAMs,
 buffers every port and estimates wires from the extraction of the routed
-design; that flow has been taken through the clock tree (run 23) and
-through global routing (run 22i's tree, in run 23's record), not yet to a
+design. Placement now fences each lane in a region of its band and builds
+buffer trees for the core reset and the scan enable (run 24); that flow has
+been taken through the clock tree and global routing (run 24e), not yet to a
 new sign-off run.
 The figures below come from the commits named in "Figures" and in each run
-record. Tree-stage figures of the current flow are from run 23e
-(`runs/23-balancing-below-gates.rst`), whose scripts landed with the last
-part of that record; runs 19 and 20 were made from working commits that were
-lost before they landed, whose content landed in commits ba340c6 to fab072b.
+record. Placement, tree and global-route figures of the current flow are
+from run 24e (`runs/24-lane-fences.rst`); runs 19 and 20 were made from
+working commits that were lost before they landed, whose content landed in
+commits ba340c6 to fab072b.
 
-![Placed layout of run 18, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/18-placed-units.png)
+![Placed layout of run 24e, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/24-placed-units.png)
 
-The picture shows run 18 after placement: three sample-ring SRAMs on the
+The picture shows run 24e after placement: three sample-ring SRAMs on the
 north edge east of the keep-out, the E6 and L5 state SRAMs at the centre
 with a 40 um channel between them, and the two E1 state SRAMs on the south
-edge with a channel of their own. Each lane's registers still spread over
-most of the die's width, which sets the clock tree's latency. The routed
-design of run 14 is drawn the same way in `runs/14-routed-units.png` and the
-clock gates of run 18 in `runs/18-clock-gates.png`.
+edge with a channel of their own. The E6 lanes lie in the band below the
+rings, the E1 and L5 lanes in the west and east columns, each lane in one
+cluster, and the combiner in the centre around the middle pair. Run 18's
+placement, whose lanes spread over most of the die's width, is in
+`runs/18-placed-units.png`, the routed design of run 14 in
+`runs/14-routed-units.png` and the clock gates of run 24e's tree in
+`runs/24-clock-gates.png`.
 
 ## RTL freeze
 
@@ -57,21 +61,21 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: +0.022 ns after the tree (run 23e), every clock gate enable met (+0.074 ns); -3.515 ns at the end of global routing of run 22i's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
-| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.001 ns slow, -0.004 ns fast on one SRAM address pin after the tree (run 23e), -0.251 ns at the end of global routing of run 22i's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.495 ns mean latency (fail), 0.307 ns skew over every flip-flop of `core_clk` after repair (fail; 0.209 ns in run 23d), no clock net over 8 sinks, 2,733 balancing cells, none above the unit gates, at most 3 in series (fail) | `runs/23-balancing-below-gates.rst` (run 23e) |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.606 ns after the tree (run 24e), gate enables -0.134 ns (fail); -2.324 ns after setup repair at global routing (fail) | `runs/14-timing-eco.rst`, `runs/24-lane-fences.rst` |
+| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.005 ns slow, +0.009 ns fast after the tree (run 24e); -0.835 ns at fast on the global routes before hold repair, met after it | `runs/14-timing-eco.rst`, `runs/24-lane-fences.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.435 ns mean latency (fail), 0.198 ns skew over every flip-flop of `core_clk` after repair, no clock net over 8 sinks, 2,994 balancing cells, none above the unit gates, at most 3 in series (fail) | `runs/24-lane-fences.rst` (run 24e) |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
 | size | planned 92,000 cells (size check: at most 138,000) | 93,800 cells at synthesis, SRAMs included (runs 21 and 22) | `runs/21-tree-on-landed-commits.rst` |
-| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.570 after placement (at most 0.591) | `runs/18-lifted-gates.rst` |
-| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833), every flip-flop behind a unit gate and a fine gate, gates tied open not counted | `runs/23-balancing-below-gates.rst` |
+| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.576 after placement (at most 0.591) | `runs/24-lane-fences.rst` (run 24e) |
+| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 24e's tree, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/24-lane-fences.rst` |
 | bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 at the content of commit cce86c8 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 23e: 13.4% and 29.8% (both pass, estimated parasitics), 6.68, 14.89 and 49.98 mW | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 23e's tree | `runs/14-timing-eco.rst`, `runs/23-balancing-below-gates.rst` |
-| four-state reset | no control output unknown after reset | none unknown on the RTL and the synthesized netlist; on the trees of runs 23d and 23e `scan_out[7]` is unknown, because chain 7 now ends on a ring data register without a reset (fail) | `runs/23-balancing-below-gates.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 24e: 13.6% and 29.7% (both pass, estimated parasitics), 6.97, 15.16 and 51.10 mW | `runs/14-timing-eco.rst`, `runs/24-lane-fences.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 24e's tree | `runs/14-timing-eco.rst`, `runs/24-lane-fences.rst` |
+| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 24e's tree (chain 7 ends on the ring-side core reset synchronizer again; on runs 23d and 23e it ended on a ring data register without a reset and `scan_out[7]` was unknown) | `runs/24-lane-fences.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
 | routing, antennas, LVS | clean | run 14: routing and LVS clean, 64 nets over the antenna ratio after the ECO (fail) | `runs/14-timing-eco.rst` |
 | DRC | no marker | run 14: none counted (SRAMs are black boxes; extra rules left to the release) | `runs/14-timing-eco.rst` |
@@ -82,11 +86,13 @@ smallest allowed value, and the size check allows 1.5 times that.
 Sign-off figures come from the ECO's database of the first full pass (run
 14): the RTL of commit b827131, the flow to GDS of commit 93d9311 on the
 tree of run 09, the ECO stage of commit 32eabd2, and `signoff run` with the
-configuration of commit 6c1dd46. Synthesis and placement figures of the
-current flow come from run 22 (`make place` at commit 333fd35 from an empty
-build folder) and its tree figures from run 23e, the tree stage of the
-commit that lands the last part of run 23's record, on that placement; the RTL
-freeze table's second column is still run 18's (commit f026bf0). The fault coverage and the hand-off views were
+configuration of commit 6c1dd46. Synthesis figures of the current flow
+come from run 22 (`make place` at commit 333fd35 from an empty build
+folder); placement, tree, power and global-route figures from run 24e: the
+placement stage of commit d861a45 run on run 22's floorplan, the tree
+stage of the same commit on it, and the global-route stage that lands with
+run 24's record. The RTL freeze table's second column is still run 18's
+(commit f026bf0). The fault coverage and the hand-off views were
 written from run 14's database. The run records in `runs/` name the commit
 of each run, and `runs/README.rst` holds the table of runs.
 
@@ -111,15 +117,19 @@ Closed:
   copies fine gates to groups of six flip-flops and unit gates to regions
   of 800 um, each copy with its own OR enable, splits clock nets over eight
   sinks, and balances below the unit gates with one delay cell per branch
-  top. After the tree (run 23e) idle power is 13.4% and four E1 channels
-  29.8% of the workload, and setup is met on every path
-  (`runs/23-balancing-below-gates.rst`).
+  top. After the tree idle power is 13.6% and four E1 channels 29.7% of
+  the workload (run 24e, `runs/24-lane-fences.rst`).
 - Gate enables from flip-flops in the lanes, the combiner, the code port,
   the sample inputs, the FIFO and the register file, each predicted
   register checked by an assertion (`make gate-depth`).
 - Carry trees kept through synthesis (Yosys's generic ABC pass off), which
   took placed setup from -0.93 to +0.02 ns on the same gating
   (`runs/17-uniform-gate-depth.rst`, `runs/18-lifted-gates.rst`).
+- Lane fences for global placement and buffer trees for the core reset
+  and the scan enable, built by place (run 24e: each lane one cluster,
+  5% to 95% spans of 480 to 870 um against up to 2,280 um); chain 7 ends
+  on the ring-side core reset synchronizer by name, and the four-state
+  reset check passes on the tree (`runs/24-lane-fences.rst`).
 - The fixed outline, a 40 um channel between the two SRAM pairs, rows cut
   two sites east of the keep-out, every port buffered at placement, clocks
   routed on Metal4 and Metal5, wire estimates calibrated against run 14's
@@ -137,15 +147,12 @@ Closed:
   database.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- The clock tree misses the plan's latency: 3.495 ns against about 2.5 ns
-  (run 23e): about 0.9 ns from the port to the first buffer at the die's
-  centre, 1.2 ns of trunk to the unit gates and 1.4 ns below them. Its
-  2,733 balancing cells run up to three in series at one clock pin. Skew
-  is 0.307 ns after repair (0.228 ns before), a tail in the E6 state
-  port's read data registers whose cause was not found; run 23d, with fine
-  gates tied open over the free-running flip-flops, had 0.209 ns. The
-  fanout limit is met, and no balancing cell sits on the trunk
-  (`runs/23-balancing-below-gates.rst`).
+- The clock tree misses the plan's latency: 3.435 ns against about 2.5 ns
+  (run 24e), of which about 0.9 ns is from the port to the first buffer at
+  the die's centre. Its 2,994 balancing cells run up to three in series at
+  one clock pin. Skew is 0.198 ns after repair, within the plan's 0.3 ns;
+  the fanout limit is met, and no balancing cell sits on the trunk
+  (`runs/24-lane-fences.rst`).
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
   global route and ECO stages now stop on any clock pin that reaches no
@@ -160,29 +167,32 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   ports, the antenna round, the reset's recovery (+0.75 ns at the tree
   stage) and hold at the tree stage, but only a routed sign-off run can
   close those rows.
-- Global routing of run 22i's tree: no overflow, but setup -3.515 ns and
-  hold -0.251 ns at the end of the stage. 240 nets run more than twice
-  their bounding box, nearly all round the middle SRAM pair, which no wire
-  can cross from north to south (Metal1 to Metal4 blocked, Metal5 east to
-  west); the lanes on both sides of it are the cause to remove. On run
-  23e's tree the stage read -7.73 ns before repair and stopped in setup
-  repair with GRT-0229 (an edge usage of 65,535 against a limit of 2,800).
-  Detailed routing was not started (`runs/23-balancing-below-gates.rst`).
-- Hold after the tree: -0.004 ns at the fast corner on one address pin of
-  the E6 state SRAM (run 23e), short of the repair's 30 ps margin. `make
-  gate-depth` still fails on 4 of 415 gates (state ports and ring node at
-  5 cells). The lanes still spread over the die; lane fences stopped
-  placement (RSZ-2008, DPL-0036, run 19 record).
-- Power ratios hold after the tree with estimated parasitics (run 23e:
-  13.4% and 29.8%), the four-E1 ratio by 0.2 points. Not yet measured on
+- Setup after the tree misses by 0.606 ns (run 24e): the stream's ready
+  input into the measurement FIFO, which sits 600 to 1,500 um from the
+  east pins, the register file into the combiner's sample-port request,
+  and two gate enables (-0.160 ns from `m_axis_tready`, -0.134 ns on a
+  unit gate's OR enable). Hold is met at both corners after the tree.
+- Global routing of run 24e's tree: no overflow, setup -6.31 ns before
+  repair and -2.32 ns after design repair, a second full route and setup
+  repair; hold -0.84 ns before its repair (met after 87 buffers). On the
+  global routes the tree's skew is 1.32 ns (0.20 ns on the tree stage's
+  estimate): branches at the middle SRAM pair run late, likely a detour of
+  the Metal4/Metal5 clock routes round the pair. The stage stopped in its
+  last design repair after antenna repair (EST-0104); the order is now
+  reversed but not yet run to its end, so no global-route database of the
+  current flow exists. Detailed routing was not started
+  (`runs/24-lane-fences.rst`).
+- `make gate-depth` still fails on 4 of 415 gates (state ports and ring
+  node at 5 cells). The lane fences hold only for global placement, since
+  timing-driven placement stops inside them (RSZ-2008) and legalization
+  fails with them (DPL-0036); the last, unfenced pass keeps each lane in
+  one cluster.
+- Power ratios hold after the tree with estimated parasitics (run 24e:
+  13.6% and 29.7%), the four-E1 ratio by 0.3 points. Not yet measured on
   a routed design, where `power_ratios` stays pending.
-- The four-state reset check fails on the tree netlist: on run 22's
-  placement the stitching ends chain 7 on `u_ring_node.r_wdata[1]`, which
-  has no reset, so `scan_out[7]` is unknown after reset. `doc/test.rst`
-  still describes run 14's chain 7, which ended on the core reset's ring
-  synchronizer.
-- The floorplan and scan check passes all 69 items after placement; on run
-  14's final database it fails utilization (0.645 against at most 0.591).
+- The floorplan and scan check passes all 69 items after placement (run
+  24e, utilization 0.576); on run 14's final database it fails utilization
+  (0.645 against at most 0.591).
 - The kit's main rule deck has not run on a GDS with the SRAM channels; run
   12's GDS had 1,289 M2.b and 101 M1.b markers along the abutted SRAM edges
   and 260 NW.b1 markers inside the L5 SRAM, not yet explained.
