@@ -228,9 +228,32 @@ The stage then stopped at its last design repair:
 
   [ERROR EST-0104] inconsistent parasitics state
 
-The last design repair now comes before the antenna repair instead; that
-order has not been run to its end at the commit of this record, so no
-global-route database of the current flow exists yet.
+The last design repair now comes before the antenna repair instead. Run
+24h ran that tail of the stage of commit 6da66ff (from the final full route
+on) on run 24g's database saved after hold repair, at 8 threads in 24
+minutes, and ended: no overflow, design repair of 33 slew and 55
+capacitance misses (77 buffers), antenna repair to no violation (441
+diodes, 29 jumpers), and every clock pin traced to a clock port.
+
+=====================================  ============
+figure at the end of the stage (24h)   value
+=====================================  ============
+setup WNS / TNS (ns), slow             -1.740 /
+                                       -134.6
+hold WNS slow / fast (ns)              -0.056 /
+                                       -0.693
+hold cells (tree stage and here)       1,871
+design area                            2,671,043 um2,
+                                       62% of the core
+=====================================  ============
+
+The worst setup paths are inside the combiner's code update
+(``u_combiner.code_shift[1]`` to ``u_combiner.code_carry[0]``), and the
+worst hold is a gate enable of the combiner (``u_combiner.work_waiting`` to
+clock gate ``_117031__split17``) at the fast corner: hold repair met its
+margin on run 24g's routes, and the final full route moved the tree's
+late branches again. The whole stage has not run in one piece at this
+commit.
 
 The hold misses come from the tree on the global routes. The stage's tree
 report, read on run 24g's database after setup repair with parasitics from

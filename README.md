@@ -178,9 +178,10 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   global routes the tree's skew is 1.32 ns (0.20 ns on the tree stage's
   estimate): branches at the middle SRAM pair run late, likely a detour of
   the Metal4/Metal5 clock routes round the pair. The stage stopped in its
-  last design repair after antenna repair (EST-0104); the order is now
-  reversed but not yet run to its end, so no global-route database of the
-  current flow exists. Detailed routing was not started
+  last design repair after antenna repair (EST-0104); with the order
+  reversed, its tail ended (run 24h): setup -1.740 ns, hold -0.056 ns slow
+  and -0.693 ns fast, no antenna violation, no overflow. The whole stage
+  has not run in one piece. Detailed routing was not started
   (`runs/24-lane-fences.rst`).
 - `make gate-depth` still fails on 4 of 415 gates (state ports and ring
   node at 5 cells). The lane fences hold only for global placement, since
