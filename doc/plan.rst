@@ -472,7 +472,14 @@ Each fine gate is copied for each group of at most six flip-flops within
 50 um, so it drives them without a buffer and keeps the clock slew limit.
 Each unit gate is then copied for each region of 800 um that its fine gates
 occupy, about a hundred copies in all, and a copy enabled by an OR gets its
-own OR of the enables below it, placed at the copy. The trunk is built to
+own OR of the enables below it, placed at the copy. No group of sinks that
+a gate copy or a tree net drives has sinks both north and south of an SRAM
+within its width: the SRAMs block Metal1 to Metal4, so such a net has no
+vertical way across and detours round the SRAM's end, which the tree's
+estimate does not see (run 25). The core clock's trunk therefore starts
+from two buffers at the clock pin, one for the part south of the middle
+pair and one for the part north of it, each driving its own wire to its
+part's tree. The trunk is built to
 the unit gate copies and a subtree below each copy, and any clock net left
 with more than eight sinks gets a level of buffers. The early branches are
 then delayed to the latest below the unit gates, with one delay cell at the

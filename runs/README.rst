@@ -50,6 +50,10 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 24   lane-fences            d861a45  global placement  -0.447    -1.159    --         --        --   1,859,825
 24   lane-fences            d861a45  clock tree        -0.606    -1.963    +0.005     --        --   --
 24   lane-fences            d861a45  global route      -2.324    -90.50    -0.835     0         --   --
+25   trees-off-the-srams    67a9299  clock tree        -0.663    -1.674    +0.020     --        --   --
+25   trees-off-the-srams    67a9299  global placement  -0.457    -7.938    --         --        --   --
+25   trees-off-the-srams    67a9299  global route      --        --        --         16        --   --
+25   trees-off-the-srams    67a9299  clock tree        -0.710    -1.939    +0.016     --        --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -84,4 +88,9 @@ fences) and 24e (the placement stage of commit d861a45), the tree stage on
 after setup repair (hold before its repair); the stage stopped later, at
 its last design repair (EST-0104). Run 24b ran a
 working copy of the placement stage; 24e's cell area is that of the
-floorplan check on its placement.
+floorplan check on its placement. The lines of run 25 are its tree 25a on
+run 24e's placement, the placement 25d with a region for the measurement
+FIFO, the first global route of 25d's tree (ended with overflow, so no
+timing), and the tree 25e on run 24e's placement, each with working
+copies after commit 67a9299 whose tree and global-route scripts land with
+run 25's record.

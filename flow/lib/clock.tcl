@@ -292,8 +292,64 @@ proc report_clock_tree {corner file} {
   puts "wrote $file"
 }
 
+# Return the SRAM outlines of the block, each as {xMin yMin xMax yMax} in database units
+# The SRAMs are fixed from the floorplan on, so the list is read once.
+proc macro_boxes {} {
+  if {![info exists ::macro_box_list]} {
+    set ::macro_box_list {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_box_list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $::macro_box_list
+}
+
+# Return the height at which to part a group of sink pins that an SRAM lies between, or nothing
+# The SRAMs block Metal1 to Metal4, so no vertical wire crosses one: a net with pins above and below an SRAM
+# and within its width detours round the SRAM's end. On run 24g's global routes eleven tree nets did so, up to
+# 400 um each, and the tree's skew rose from 0.20 ns on its estimate to 1.32 ns. Metal5 crosses SRAMs
+# horizontally, so sinks beside an SRAM stay together.
+proc sram_between {sinks} {
+  foreach box [macro_boxes] {
+    lassign $box x0 y0 x1 y1
+    set above 0
+    set below 0
+    foreach entry $sinks {
+      lassign $entry pin x y
+      if {$x >= $x0 && $x <= $x1} {
+        if {$y > $y1} {
+          set above 1
+        } elseif {$y < $y0} {
+          set below 1
+        }
+      }
+    }
+    if {$above && $below} {
+      return [expr {($y0 + $y1) / 2}]
+    }
+  }
+  return {}
+}
+
 # Split a list of sink pins at the median of their wider axis until each part is small and local
+# A group that an SRAM lies between is first parted at the SRAM, so that no part's wires have to cross it.
 proc split_sinks {sinks max_span max_sinks} {
+  set cut [sram_between $sinks]
+  if {$cut ne ""} {
+    set low {}
+    set high {}
+    foreach entry $sinks {
+      if {[lindex $entry 2] < $cut} {
+        lappend low $entry
+      } else {
+        lappend high $entry
+      }
+    }
+    return [concat [split_sinks $low $max_span $max_sinks] [split_sinks $high $max_span $max_sinks]]
+  }
   set xs [lsort -integer [lmap entry $sinks {lindex $entry 1}]]
   set ys [lsort -integer [lmap entry $sinks {lindex $entry 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
@@ -977,6 +1033,84 @@ proc split_unit_gates {gate_cell max_span max_sinks} {
   split_clock_gates $gate_cell $max_span $max_sinks $units
 }
 
+# Drive the sinks on each side of an SRAM that lies between a root clock's sinks from a buffer of their own,
+# and return the nets that the tree builder is to start from
+# The tree builder clusters sinks by distance alone, so a tree over the whole die has nets that cross the
+# middle SRAM pair, whose wires then detour round it (see sram_between). Each part's tree stays on its side,
+# and only the parts' buffers' own nets, each from the clock pin to its part's tree, go round the SRAMs (see
+# return_clock_entries). The parts' buffers must differ from the tree's own buffers, which the tree builder takes for a built tree (CTS-0105).
+proc part_clock_roots {roots cell} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set starts {}
+  foreach root $roots {
+    set sinks {}
+    foreach iterm [[$block findNet $root] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set groups [split_sinks $sinks [expr {100000 * $units}] 1000000]
+    if {[llength $groups] < 2} {
+      lappend starts $root
+      continue
+    }
+    set index 0
+    foreach group $groups {
+      set x [expr {[::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $units}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]) / $units}]
+      set pins [lmap entry $group {
+        set iterm [lindex $entry 0]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name ${root}_part$index -net_name ${root}_part${index}_net]
+      set inst [$block findInst [get_full_name $buffer]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setSigType CLOCK
+          lappend starts [[$iterm getNet] getName]
+        }
+      }
+      puts [format "root %s: part %d, %d sinks, buffer at %.0f %.0f um" $root $index [llength $group] $x $y]
+      incr index
+    }
+  }
+  return $starts
+}
+
+# Return the net that an entry buffer drives
+proc entry_output {entry} {
+  foreach iterm [$entry getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "entry buffer [$entry getName] drives no net"
+}
+
+# Return the buffers of a root's parts (part_clock_roots) below a net, through any repeaters between
+proc part_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match *_part* [$inst getName]]} {
+      lappend found $inst
+    } elseif {[regexp {_buf_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[part_buffers [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Put each clock's entry buffer back at its pin after the tree is built, without the buffers put before it
 # The tree builder moves the driver of a root net to the centre of the tree, so the port's modelled driver
 # then had a wire of 1.4 mm and a repeater to drive, 0.9 ns in all.
@@ -1010,6 +1144,35 @@ proc return_clock_entries {ports} {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$entry getMaster] getHeight])}]
     $entry setLocation $x $y
     $entry setPlacementStatus PLACED
+    # Put the buffers of the root's parts (part_clock_roots) beside the entry buffer, so that the long wire to
+    # each part's tree is a net of its own, with two pins, that can take its shortest way round the SRAMs.
+    # Left where the tree builder put them, at each part's centre, one net from the entry reached both parts,
+    # its Steiner tree crossed the middle SRAM pair, and on run 25a's global routes it carried 0.83 pF and
+    # one part's clock arrived 0.95 ns after the other's.
+    # The repeaters that the tree builder put between the entry and the parts go first (the stage repairs the
+    # long wires of the parts' own nets afterwards). A root without parts keeps its tree as built.
+    if {![llength [part_buffers [entry_output $entry]]]} {
+      continue
+    }
+    while {1} {
+      set repeaters {}
+      foreach iterm [[entry_output $entry] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![string match *_part* [$inst getName]] \
+            && [regexp {_buf_} [[$inst getMaster] getName]]} {
+          lappend repeaters [$inst getName]
+        }
+      }
+      if {![llength $repeaters]} {
+        break
+      }
+      remove_buffers {*}$repeaters
+    }
+    foreach inst [part_buffers [entry_output $entry]] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      puts "moved [$inst getName] to the [$bterm getName] pin"
+    }
   }
 }
 

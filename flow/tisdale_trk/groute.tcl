@@ -24,6 +24,8 @@ dict for {port value} $test_controls {
 }
 estimate_parasitics -global_routing
 report_setup slow $out/reports/6_groute_setup_before_repair.txt
+report_clock_tree slow $out/reports/6_groute_tree.txt
+report_clock_tree fast $out/reports/6_groute_tree_fast.txt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement

@@ -16,7 +16,7 @@ dict for {port value} $test_controls {
 # Fence each lane in its region, spread the cells once, then place the pins against them
 # Unfenced, each lane split into two or three clusters up to 2,000 um apart (run 22's placement).
 step "spreading cells in the lane regions"
-set fences [fence_units $lane_regions]
+set fences [fence_units $unit_regions]
 global_placement -skip_io -density $density
 step "placing pins"
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2 \

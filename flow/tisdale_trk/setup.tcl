@@ -66,13 +66,15 @@ set buffer_trees {
 }
 set buffer_tree_cells {sg13g2_buf_2 sg13g2_buf_8 8 3}
 
-# Lane regions for global placement, rectangles x1 y1 x2 y2 in um on the fixed outline
+# Unit regions for global placement, rectangles x1 y1 x2 y2 in um on the fixed outline
 # The E6 lanes take the band between the E6 state SRAM's pin front and the rings' pin front, west and east.
 # The E1 and L5 lanes take the west and east columns, E1 to the south next to the E1 state SRAMs' row.
 # The combiner, about 0.6 mm2 of cells that take operands from all six lanes, is left the centre around the
 # middle SRAM pair, since the plan's east strip cannot hold it. The strips along the SRAM pin edges and
 # 20 um channels between the fences stay free for the state ports and the other units.
-set lane_regions {
+# The measurement FIFO has no region: one next to the east column (run 25d) took its ready input's setup miss
+# away, but global routing of that placement ended with overflow and 7% more wire than run 24e's (not traced).
+set unit_regions {
   u_lane_e6_0 {{516 1282 1360 1580}}
   u_lane_e6_1 {{1380 1282 2224 1580}}
   u_lane_e1_0 {{7.68 196 620 700}}

@@ -17,12 +17,14 @@ every gated flip-flop a unit gate and a fine gate, keeps the carry trees
 through synthesis, fixes the outline, keeps a channel between the SRAMs,
 buffers every port and estimates wires from the extraction of the routed
 design. Placement now fences each lane in a region of its band and builds
-buffer trees for the core reset and the scan enable (run 24); that flow has
-been taken through the clock tree and global routing (run 24e), not yet to a
-new sign-off run.
+buffer trees for the core reset and the scan enable (run 24), and the tree
+stage keeps every gate copy and tree net on one side of an SRAM (run 25);
+that flow has been taken through the clock tree and global routing, not
+yet to a new sign-off run.
 The figures below come from the commits named in "Figures" and in each run
 record. Placement, tree and global-route figures of the current flow are
-from run 24e (`runs/24-lane-fences.rst`); runs 19 and 20 were made from
+from run 24e (`runs/24-lane-fences.rst`) and the tree stage from run 25e
+(`runs/25-trees-off-the-srams.rst`); runs 19 and 20 were made from
 working commits that were lost before they landed, whose content landed in
 commits ba340c6 to fab072b.
 
@@ -91,7 +93,9 @@ come from run 22 (`make place` at commit 333fd35 from an empty build
 folder); placement, tree, power and global-route figures from run 24e: the
 placement stage of commit d861a45 run on run 22's floorplan, the tree
 stage of the same commit on it, and the global-route stage that lands with
-run 24's record. The RTL freeze table's second column is still run 18's
+run 24's record; the tree of run 25e comes from the tree stage that lands
+with run 25's record, run on run 24e's placement, which the placement
+stage of that commit reproduces (its unit regions are those of run 24). The RTL freeze table's second column is still run 18's
 (commit f026bf0). The fault coverage and the hand-off views were
 written from run 14's database. The run records in `runs/` name the commit
 of each run, and `runs/README.rst` holds the table of runs.
@@ -125,6 +129,10 @@ Closed:
 - Carry trees kept through synthesis (Yosys's generic ABC pass off), which
   took placed setup from -0.93 to +0.02 ns on the same gating
   (`runs/17-uniform-gate-depth.rst`, `runs/18-lifted-gates.rst`).
+- Clock trees that keep off the SRAMs: every gate copy and tree net is
+  parted at an SRAM that lies between its sinks, and the core clock's
+  trunk starts from two buffers at the clock pin, one for each side of the
+  middle pair (`runs/25-trees-off-the-srams.rst`).
 - Lane fences for global placement and buffer trees for the core reset
   and the scan enable, built by place (run 24e: each lane one cluster,
   5% to 95% spans of 480 to 870 um against up to 2,280 um); chain 7 ends
@@ -147,12 +155,12 @@ Closed:
   database.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- The clock tree misses the plan's latency: 3.435 ns against about 2.5 ns
-  (run 24e), of which about 0.9 ns is from the port to the first buffer at
-  the die's centre. Its 2,994 balancing cells run up to three in series at
-  one clock pin. Skew is 0.198 ns after repair, within the plan's 0.3 ns;
-  the fanout limit is met, and no balancing cell sits on the trunk
-  (`runs/24-lane-fences.rst`).
+- The clock tree misses the plan's latency: 3.30 ns against about 2.5 ns
+  (run 25e), much of it the wire from the west clock pin to the parts'
+  trees. Its 3,046 balancing cells run up to four in series at one clock
+  pin. Skew is 0.23 ns after repair on the estimate, within the plan's
+  0.3 ns; the fanout limit is met, and no balancing cell sits on the trunk
+  (`runs/25-trees-off-the-srams.rst`).
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
   global route and ECO stages now stop on any clock pin that reaches no
@@ -167,17 +175,21 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   ports, the antenna round, the reset's recovery (+0.75 ns at the tree
   stage) and hold at the tree stage, but only a routed sign-off run can
   close those rows.
-- Setup after the tree misses by 0.606 ns (run 24e): the stream's ready
-  input into the measurement FIFO, which sits 600 to 1,500 um from the
-  east pins, the register file into the combiner's sample-port request,
-  and two gate enables (-0.160 ns from `m_axis_tready`, -0.134 ns on a
-  unit gate's OR enable). Hold is met at both corners after the tree.
+- Setup after the tree misses by 0.710 ns (run 25e): the combiner's
+  sample-port request from its channel table, the stream's ready input
+  into the measurement FIFO, which sits 600 to 1,500 um from the east pins
+  (-0.581 ns), and a unit gate's OR enable (-0.138 ns). A placement region
+  for the FIFO next to the east column took the ready path away, but its
+  global route ended with overflow, so it was not kept (run 25d). Hold is
+  met at both corners after the tree.
 - Global routing of run 24e's tree: no overflow, setup -6.31 ns before
   repair and -2.32 ns after design repair, a second full route and setup
   repair; hold -0.84 ns before its repair (met after 87 buffers). On the
   global routes the tree's skew is 1.32 ns (0.20 ns on the tree stage's
-  estimate): branches at the middle SRAM pair run late, likely a detour of
-  the Metal4/Metal5 clock routes round the pair. The stage stopped in its
+  estimate): eleven tree nets had sinks on both sides of the middle SRAM
+  pair and detoured round it (traced in run 25, whose tree stage parts
+  them; the global route of its tree is in `runs/25-trees-off-the-srams.rst`).
+  The stage stopped in its
   last design repair after antenna repair (EST-0104); with the order
   reversed, its tail ended (run 24h): setup -1.740 ns, hold -0.056 ns slow
   and -0.693 ns fast, no antenna violation, no overflow. The whole stage
@@ -188,9 +200,11 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   timing-driven placement stops inside them (RSZ-2008) and legalization
   fails with them (DPL-0036); the last, unfenced pass keeps each lane in
   one cluster.
-- Power ratios hold after the tree with estimated parasitics (run 24e:
-  13.6% and 29.7%), the four-E1 ratio by 0.3 points. Not yet measured on
-  a routed design, where `power_ratios` stays pending.
+- Power ratios after the tree with estimated parasitics: 13.6% and 29.7%
+  on run 24e, 14.8% and 30.5% on run 25d's tree (the four-E1 ratio over
+  its 30% by 0.5 points; more clock buffer power in idle, the trunk's two
+  parts among it); run 25e's tree was not measured. Not yet measured on a
+  routed design, where `power_ratios` stays pending.
 - The floorplan and scan check passes all 69 items after placement (run
   24e, utilization 0.576); on run 14's final database it fails utilization
   (0.645 against at most 0.591).
