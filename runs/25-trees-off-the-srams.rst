@@ -117,6 +117,10 @@ of the south-west in the same cycle (``u_lane_e6_0.chip_req_valid`` to
 Tree figures
 ------------
 
+``runs/25-clock-gates.png`` shows the 5,406 clock gates of run 25e's tree
+by unit, with the clock root buffers; the placement is run 24e's
+(``runs/24-placed-units.png``).
+
 The tree stage's report on each saved database, with parasitics estimated
 from placement:
 
@@ -196,5 +200,60 @@ the south part's buffer took 1.83 ns with its input wire, against 0.88 ns
 for the north part's (``u_combiner.sp_req[2]`` to
 ``u_state_port_e6.bank[0].access_addr[0]``, -3.239 ns). The run was
 stopped there, and the parts' buffers now go to the clock pin (runs 25d and
-25e). The global-route stage of this commit on run 25e's tree was running
-when this record landed.
+25e).
+
+Run 25e's global route (the global-route stage of commit ed406fd, 8 threads,
+beside the CI run of that commit) routed the tree of this commit without
+overflow (27 extra iterations, 15 minutes). The figures to the end of its
+setup repair, 43 minutes in:
+
+==============================================  ===========  ===========
+figure on the global routes                     24g          25e
+==============================================  ===========  ===========
+``core_clk`` latency, slow (ns)                 3.313 to     3.056 to
+                                                4.632        4.028
+skew, slow / fast (ns)                          1.318 /      0.972 /
+                                                1.032        0.752
+mean latency, flip-flops behind two gates,      --           3.275
+slow (ns)
+setup WNS / TNS before repair (ns)              -6.308 /     -6.061 /
+                                                -924.1       -847.3
+after design repair and a second full route     -3.679 /     -2.666 /
+                                                -534.5       -393.8
+after setup repair                              -2.324 /     -2.534 /
+                                                -90.5        -55.2
+hold WNS / TNS before hold repair, slow (ns)    -0.697       -0.142 /
+                                                             -0.160
+hold WNS / TNS before hold repair, fast (ns)    -0.835       -0.229 /
+                                                             -2.796
+hold buffers at this stage                      87           189
+==============================================  ===========  ===========
+
+Run 24g's record gives one total for hold before repair, -75.6 ns; run
+25e's worst hold before repair is a quarter of run 24g's. On the worst
+setup path the south part's first tree buffer now switches 0.24 ns after
+the north part's (1.03 ns on run 25a's routes). The skew left on the
+global routes comes from single branches: against the tree stage's
+estimate, the unit gate copies ``core_clk_unit_2_split1`` (+0.46 ns),
+``u_lane_e1_0.u_clock_gate.u_gate_split7`` (+0.32 ns) and
+``core_clk_unit_1`` (+0.30 ns) run late and ``core_clk_unit_4_split4`` and
+``core_clk_unit_5`` (-0.18 ns) early; their nets were not traced. The tree
+still has leaf nets of up to 1,270 um with seven sinks.
+
+The worst setup paths after setup repair are cross-die wires into the
+state ports under the middle pair and the combiner's request logic:
+
+::
+
+  -2.534  u_lane_l5_0.source[2] -> u_state_port_l5.bank[0].access_data[2]
+          (L5 lane in the west column to the L5 state port's write data)
+  -1.311  u_regs.ch_restart[5] -> u_combiner.sp_req[1]
+  -0.700  u_combiner.taps[369] -> u_combiner.carrier_e1[30]
+
+After the second full route, the worst path was the combiner's request to
+the E6 state port (``u_combiner.sp_req[2]`` to
+``u_state_port_e6.bank[0].access_data[15]``, -2.666 ns), with a drive-1
+cell driving 0.317 pF and a 2.95 ns slew on a net that the full route had
+lengthened after design repair. The stage went on to its final full route,
+design repair, antenna repair and reports after this record was written;
+those figures are not in this record.

@@ -54,6 +54,7 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 25   trees-off-the-srams    67a9299  global placement  -0.457    -7.938    --         --        --   --
 25   trees-off-the-srams    67a9299  global route      --        --        --         16        --   --
 25   trees-off-the-srams    67a9299  clock tree        -0.710    -1.939    +0.016     --        --   --
+25   trees-off-the-srams    ed406fd  global route      -2.534    -55.25    -0.229     0         --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -92,5 +93,7 @@ floorplan check on its placement. The lines of run 25 are its tree 25a on
 run 24e's placement, the placement 25d with a region for the measurement
 FIFO, the first global route of 25d's tree (ended with overflow, so no
 timing), and the tree 25e on run 24e's placement, each with working
-copies after commit 67a9299 whose tree and global-route scripts land with
-run 25's record.
+copies after commit 67a9299 whose tree and global-route scripts landed as
+commit ed406fd, and the global route of 25e's tree with the stage of that
+commit, whose figures are from after setup repair (hold before its
+repair).

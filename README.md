@@ -38,7 +38,8 @@ rings, the E1 and L5 lanes in the west and east columns, each lane in one
 cluster, and the combiner in the centre around the middle pair. Run 18's
 placement, whose lanes spread over most of the die's width, is in
 `runs/18-placed-units.png`, the routed design of run 14 in
-`runs/14-routed-units.png` and the clock gates of run 24e's tree in
+`runs/14-routed-units.png`, the clock gates of run 25e's tree in
+`runs/25-clock-gates.png` and those of run 24e's tree in
 `runs/24-clock-gates.png`.
 
 ## RTL freeze
@@ -94,8 +95,11 @@ folder); placement, tree, power and global-route figures from run 24e: the
 placement stage of commit d861a45 run on run 22's floorplan, the tree
 stage of the same commit on it, and the global-route stage that lands with
 run 24's record; the tree of run 25e comes from the tree stage that lands
-with run 25's record, run on run 24e's placement, which the placement
-stage of that commit reproduces (its unit regions are those of run 24). The RTL freeze table's second column is still run 18's
+with run 25's record (commit ed406fd), run on run 24e's placement, which
+the placement stage of that commit reproduces (its unit regions are those
+of run 24; CI's placement of ed406fd gave run 24e's -0.447 ns), and the
+global route of run 25e from the global-route stage of the same commit,
+up to its setup repair. The RTL freeze table's second column is still run 18's
 (commit f026bf0). The fault coverage and the hand-off views were
 written from run 14's database. The run records in `runs/` name the commit
 of each run, and `runs/README.rst` holds the table of runs.
@@ -188,7 +192,11 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   global routes the tree's skew is 1.32 ns (0.20 ns on the tree stage's
   estimate): eleven tree nets had sinks on both sides of the middle SRAM
   pair and detoured round it (traced in run 25, whose tree stage parts
-  them; the global route of its tree is in `runs/25-trees-off-the-srams.rst`).
+  them). On run 25e's global routes the skew is 0.97 ns at slow and hold
+  before its repair -0.23 ns (-0.84 ns on run 24g), setup -2.53 ns after
+  setup repair (cross-die writes into the state ports under the middle
+  pair); a few branches still run up to 0.46 ns late, not traced
+  (`runs/25-trees-off-the-srams.rst`).
   The stage stopped in its
   last design repair after antenna repair (EST-0104); with the order
   reversed, its tail ended (run 24h): setup -1.740 ns, hold -0.056 ns slow
