@@ -1061,26 +1061,77 @@ module trk_combiner #(
 
   // Decide the requests of the next cycle from the next index, step and access lists
   // The request and write flags are flip-flops, because the state ports open
-  // clock gates with them. The next lists are merged by masks, as in the
-  // channel table, so that the operation registers keep their own enable.
-  logic [3:0] index_next [4];
-  logic [3:0] request_next;
-  logic [3:0] write_next;
+  // clock gates with them. When an update starts, the requests that each
+  // channel's table entry would give are formed side by side and the channel
+  // table's pick selects one of them, so that the pick, which waits for the
+  // register file's restarts, ends in an AND-OR rather than ahead of the list
+  // sums and compares (the tree stage's worst path of run 25e, -0.710 ns from
+  // the channel table to sp_req). The lists of an init pass and of a running
+  // operation are merged as before.
+  logic [3:0]     index_next [4];
+  logic [3:0]     request_next;
+  logic [3:0]     write_next;
+  logic [NCH-1:0] pick_onehot;
+  logic [3:0]     update_request [NCH];
+  logic [3:0]     update_write [NCH];
+
+  // The lowest channel that the pick loop above chooses
+  always_comb begin
+    automatic logic [NCH-1:0] candidate;
+    automatic logic           lower = 1'b0;
+    for (int c = 0; c < NCH; c++) begin
+      candidate[c] = entry_state[c] == READY && !ch_restart[c];
+      pick_onehot[c] = candidate[c] && !lower;
+      lower = lower || candidate[c];
+    end
+  end
 
   always_comb begin
-    automatic logic busy = start_now || (op_busy && !end_now);
-    automatic logic init = (capture && !start_update) || (!capture && op_init);
     automatic logic [5:0] step_following = op_end ? 6'd0 : step + {5'd0, advance};
     for (int k = 0; k < 4; k++) begin
+      index_next[k] = end_now ? 4'd0 : access_index[k] + {3'd0, sp_req[k] && sp_gnt[k]};
+    end
+
+    // An update of each channel, as start_reads and start_writes give them for that channel
+    for (int c = 0; c < NCH; c++) begin
+      automatic logic [2:0] mask = ch_mask[3*c +: 3];
+      automatic logic [2:0] present = entry_present[c] & mask;
+      for (int k = 0; k < 4; k++) begin
+        automatic logic       bank_present = present[k == 0 || k == 1 ? 0 : k - 1];
+        automatic logic       enabled = k == 1 || mask[k == 0 ? 0 : k - 1];
+        automatic logic [3:0] reads = k == 1 ? (bank_present ? 4'd5 : 4'd2) : (bank_present ? 4'd4 : 4'd0);
+        automatic logic [3:0] writes = k == 1 ? 4'd2 : {3'd0, enabled};
+        automatic logic       read;
+        automatic logic [3:0] word;
+        automatic logic [5:0] earliest;
+        {read, word, earliest} = plan(k, index_next[k], reads, 1'b0, 3'b000);
+        update_request[c][k] = index_next[k] < reads + writes && (read || step_following >= earliest);
+        update_write[c][k] = !read;
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      automatic logic       busy = start_now || (op_busy && !end_now);
+      automatic logic       init = (capture && !start_update) || (!capture && op_init);
       automatic logic [3:0] reads = ({4{capture}} & start_reads[k]) | ({4{!capture}} & read_count[k]);
       automatic logic [3:0] writes = ({4{capture}} & start_writes[k]) | ({4{!capture}} & write_count[k]);
       automatic logic       read;
       automatic logic [3:0] word;
       automatic logic [5:0] earliest;
-      index_next[k] = end_now ? 4'd0 : access_index[k] + {3'd0, sp_req[k] && sp_gnt[k]};
+      automatic logic       picked_request = 1'b0;
+      automatic logic       picked_write = 1'b0;
       {read, word, earliest} = plan(k, index_next[k], reads, init, 3'b000);
-      request_next[k] = busy && index_next[k] < reads + writes && (read || step_following >= earliest);
-      write_next[k] = !read;
+      for (int c = 0; c < NCH; c++) begin
+        picked_request = picked_request || (pick_onehot[c] && update_request[c][k]);
+        picked_write = picked_write || (pick_onehot[c] && update_write[c][k]);
+      end
+      if (capture && start_update) begin
+        request_next[k] = picked_request;
+        write_next[k] = picked_write;
+      end else begin
+        request_next[k] = busy && index_next[k] < reads + writes && (read || step_following >= earliest);
+        write_next[k] = !read;
+      end
     end
   end
 

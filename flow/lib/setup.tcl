@@ -153,3 +153,94 @@ proc report_hold {corner file} {
     -fields {slew capacitance fanout} -digits 3 >> $file
   puts [format "hold at %s: worst slack %.3f ns, total negative slack %.3f ns" $corner $slack $total]
 }
+
+# Find chains of the setup repair's rebuffering cells: min_length or more buffers in series, each driving only
+# the next one. Returns the names of every cell in such chains.
+proc rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set buffers [$inst getName] $inst
+    }
+  }
+  set names {}
+  set longest 0
+  dict for {name inst} $buffers {
+    # Start only at a chain's head, whose driver is no rebuffering cell
+    set driver [net_driver_inst [buffer_net $inst input]]
+    if {$driver ne "" && [dict exists $buffers [$driver getName]]} {
+      continue
+    }
+    set chain [list $name]
+    set current $inst
+    while 1 {
+      set loads [net_load_insts [buffer_net $current output]]
+      if {[llength $loads] != 1 || ![dict exists $buffers [[lindex $loads 0] getName]]} {
+        break
+      }
+      set current [lindex $loads 0]
+      lappend chain [$current getName]
+    }
+    set longest [expr {max($longest, [llength $chain])}]
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  puts "rebuffering cells: [dict size $buffers], longest chain [expr {$longest}], [llength $names] in chains of $min_length or more"
+  return $names
+}
+
+proc buffer_net {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc net_driver_inst {net} {
+  if {$net eq "NULL" || $net eq ""} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc net_load_insts {net} {
+  set loads {}
+  if {$net eq "NULL" || $net eq ""} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    lappend loads PORT
+  }
+  return $loads
+}
+
+# Take out the chains of drive-1 buffers that setup repair strings along a path and then fails on
+# (runs 21 and 26: up to 45 in series, 4.2 ns on one path), and repair the slew and load of the nets that
+# they leave. The list is never empty when it reaches remove_buffers, which strips every buffer without one.
+proc remove_rebuffer_chains {min_length parasitics} {
+  set names [rebuffer_chains $min_length]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    puts "removed [llength $names] rebuffering cells in chains"
+    estimate_parasitics $parasitics
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  }
+  return [llength $names]
+}

@@ -42,6 +42,7 @@ global_route -start_incremental
 if {[sta::worst_slack -max] < 0} {
   # Bound the setup repair, which can stall on a few paths that only the RTL can mend
   repair_timing -setup -setup_margin 0.0 -max_iterations 400 -skip_gate_cloning
+  remove_rebuffer_chains $rebuffer_chain_length -global_routing
 }
 report_setup slow $out/reports/6_groute_setup_after_setup.txt
 report_hold slow $out/reports/6_groute_hold_slow_before_repair.txt

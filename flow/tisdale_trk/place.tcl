@@ -66,6 +66,15 @@ step "repairing setup"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 detailed_placement
+
+# Take out the chains of drive-1 buffers that the setup repair strung along a path
+# On ed406fd's placement (run 26) one chain of 38 held the worst path, a 14-bit counter in an E1 lane, at
+# -0.447 ns; without it the worst slack is -0.306 ns.
+step "removing rebuffering chains"
+estimate_parasitics -placement
+if {[remove_rebuffer_chains $rebuffer_chain_length -placement]} {
+  detailed_placement
+}
 check_placement -verbose
 
 # Check and report with the test controls held as in functional mode

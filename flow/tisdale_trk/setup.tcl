@@ -126,6 +126,9 @@ set hold_margin 0.03
 # buffering it strung chains of up to 45 drive-1 buffers along short paths, -1.307 ns and -9.83 ns in all,
 # against -1.317 ns and -2.89 ns without (runs 21 and 21b)
 set setup_repair_options {-skip_gate_cloning -sequence "unbuffer,sizeup,swap,split"}
+# Setup repair with buffering (placement, global route) leaves chains of this many rebuffering cells or more
+# in series to be taken out again
+set rebuffer_chain_length 4
 
 # Global routing
 # Metal2 keeps a third of its tracks, because crowding it slows detailed routing at this size. Metal3 and
