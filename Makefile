@@ -138,6 +138,11 @@ tools:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
+# Run the cases that the sign-off bench does not hold, since its list is full at twelve runs
+EXTRA_CASES = e1_join
+bench-extra:
+	OUT=$(OUT)/bench_extra sh scripts/bench.sh $(EXTRA_CASES)
+
 # Show that the bench fails on a copy of the RTL that delays every record by 40 cycles
 bench-late-record:
 	OUT=$(OUT)/bench_late_record tb/late_record.sh
@@ -164,6 +169,7 @@ check-floorplan-bad: $(OUT)/4_place.odb
 # Continuous integration, in order
 ci: tools
 	$(MAKE) bench
+	$(MAKE) bench-extra
 	$(MAKE) combiner-bad-request
 	$(MAKE) gate-depth-bad
 	$(MAKE) place

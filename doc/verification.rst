@@ -6,9 +6,9 @@ the block from case files that the reference model writes, and it compares
 every record and every ring read with the model's (page "Tisdale-TRK
 testbench"). The model is exact in values but not in cycles, so the
 testbench holds the timing of each record to a window around the model's
-cycle. This page gives that window and what it can find, and it explains why
-a netlist must not be simulated in Verilator with the kit's own flip-flop
-models.
+cycle. This page gives that window and what it can find, lists the survivors
+of the mutant draw, and explains why a netlist must not be simulated in
+Verilator with the kit's own flip-flop models.
 
 Record timing
 -------------
@@ -82,13 +82,78 @@ exits with 0 only when every run fails on record timing and on nothing else:
     late record e1_four: the bench failed on the late record, as it must
     late record workload: the bench failed on the late record, as it must
 
-Mutant survivor 1 (``bank_running[1]`` of E1 lane 0 stuck at 1 where the
-bank choice alternates) is not caught by this check, and no check of the
-outputs can catch it in these runs. Its RTL, simulated next to the unchanged
-RTL, gives the same value on every output port in every cycle of all twelve
-runs, because bank 0 of that lane never runs its accumulator pass alone for
-more than one cycle. The mutant draw and score are unchanged: 26 of 30 over
-all modules and 20 of 20 in control logic.
+Mutant survivor 0 can at most delay dump packing by a few cycles, which this
+check does not see (section "Mutant survivors").
+
+Mutant survivors
+----------------
+
+The sign-off mutant draw (``signoff run signoff/tisdale_trk.toml --only
+lock,design,mutants -j 4``) on commit 4112cff passes both bars, with 26 of
+30 caught over all modules (87%, bar 85%) and 19 of 20 in control logic
+(95%, bar 70%). Five mutants survive. Three of them also survived the draw
+in the run record "Bench, coverage and mutants on the RTL", under the
+numbers in the second column.
+
+======  =======  ==========================================  =========================================================
+number  earlier  change                                      why no output changes, or the test that kills it
+======  =======  ==========================================  =========================================================
+0       1        ``bank_running[1]`` of E1 lane 0 stuck at   while bank 0 runs alone, the choice alternates instead of
+                 1 in ``serving_next`` (``trk_lane.sv``)     staying on bank 0, which can only delay dump packing. As
+                                                             survivor 1 it gave the RTL's value on every output port
+                                                             in every cycle of all twelve runs, because bank 0 never
+                                                             runs its pass alone for more than one cycle
+8       9        combiner unit clock gate enable             every register behind that gate loads only while an
+                 (``op_busy`` at ``GATE``) stuck at 1        operation is busy, so only power changes
+9       none     E6's ``blk_start`` read as 0 in             killed by the case ``e1_join``, which is not among the
+                 ``!align_valid``, where E1 picks the        sign-off runs
+                 block it aligns to (``trk_sample_in.sv``)
+29      28       ``dump_valid`` of L5 lane 0 never reset     the lane's gate is open in reset and every input of
+                                                             ``dump_valid`` is reset, so it is 0 after the first edge
+                                                             in reset, before the combiner leaves reset
+107     none     ``dump_valid`` of L5 lane 1 stuck at 1 in   it opens the table load of channels 4 to 7 only while
+                 ``entry_event`` (``trk_combiner.sv``)       their entries are idle and nothing arrives, and every
+                                                             field then loads the value that it holds
+======  =======  ==========================================  =========================================================
+
+Survivor 9 breaks a rule of the plan ("Tisdale-TRK block plan", section
+"Sample streams"), by which a band that joins while two others complete a
+block in the same cycle takes the later block number. In ``u_sample_e1`` the loop at line 86 of ``trk_sample_in.sv``
+takes E6's block first, and with E6's ``blk_start`` read as 0 the L5 step
+replaces it whichever number is later. No sign-off run reaches this, because
+E1 never joins the other bands there. The case ``e1_join`` does (page
+"Testbench cases", section "Late E1 run"). On the RTL it passes, with its two
+records 62 and 53 cycles after the model's update start. On a copy of the
+RTL with the mutant written in by hand, E1 follows L5's block numbers, and
+both records arrive about 860 cycles late with another ``tau``:
+
+::
+
+    ERROR [cycle 16092] record 0 (channel 0, block 32) reached the stream at cycle 16087, outside cycles 15129 to 15259 around the model's update start at 15169
+    ERROR [cycle 16092] record 0 differs at beat 1 (channel 0, block 32, sequence 0, 6 beats)
+      tau: expected 0x80251628, got 0x802596e8
+    BENCH FAIL 4 errors, first: record 0 (channel 0, block 32) reached the stream at cycle 16087, outside cycles 15129 to 15259 around the model's update start at 15169
+
+The draw's own bench, built from the design as Yosys reads it, gives the
+same failure on ``e1_join`` with ``+signoff_mutant=9`` and passes it with no
+mutant on.
+
+The sign-off bench already holds the twelve runs that the tool accepts, so
+``e1_join`` is not listed in ``design.json`` and the draw still counts
+survivor 9. It will count as caught once ``e1_join`` takes the place of one
+of the twelve or is merged into ``stream_gap``. Until then it runs in CI
+after the sign-off bench (``make bench-extra``).
+
+Survivor 107 holds open the load enable of the channel table
+(``entry_event``, lines 455 to 463 of ``trk_combiner.sv``) for channels 4 to
+7. It differs from the RTL only while such an entry is ``IDLE`` and no
+restart, dump, skip or record is under way. No notice can arise then, since
+a notice needs the lane's own ``dump_valid`` (line 378), so the ``IDLE`` arm
+loads ``IDLE`` with age 0, which an idle entry already has (lines 493 to 495),
+and the present, slot and lost fields load their own values (lines 486, 487
+and 514). The early work flag (line 530) sees ``IDLE`` on both sides of the
+enable. A copy of the RTL with this mutant passes all twelve runs and
+``e1_join``, and so does the draw's own bench with ``+signoff_mutant=107``.
 
 Kit cell models in Verilator
 ----------------------------

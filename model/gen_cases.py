@@ -15,7 +15,7 @@ if __package__ in (None, ""):
 
 from model import registers as reg
 from model.block import BURST_CYCLES, NOTICE_DELAY, RING_LANDING, CodeStall, record_lines, update_start_lines
-from model.lane import BANDS, BAND_NAMES, E1, E6
+from model.lane import BANDS, BAND_NAMES, E1, E6, L5
 from model.scenario import READ_PITCH, WRITE_PITCH, Scenario, Track
 from model.signal import SEQUENCE_LENGTH, Satellite, chip_words
 from model.stream import word_cycle
@@ -504,6 +504,42 @@ def run_e1_strong(lanes, constellation):
     return scenario, transactions
 
 
+def run_e1_join(lanes, constellation):
+    # E6 runs two blocks alone and stops, then E6 and L5 start in one word cycle
+    # with blk 2 and 0, and E1 joins while both end their blocks together
+    start = (STREAM_START + 2 * LOCKSTEP_CYCLES, STREAM_START, STREAM_START + LOCKSTEP_CYCLES)
+    gap = ((0, 0), (1000, STREAM_START + LOCKSTEP_CYCLES - 1000), (0, 0))
+    channels = [0, 1]
+    residues = {c % 16 for c in channels}
+
+    def build(cycles):
+        scenario = Scenario("e1_join", tracks(channels, constellation, mask=0b001), lanes=lanes,
+                            cycles=cycles, start=start, gap=gap, gains=GAINS)
+        transactions, cycle = configure(scenario, 40)
+        joined = scenario.trace.bands[E1].starts[0][0]
+        start_all(scenario, transactions, max(cycle, joined + 100), scenario.tracks)
+        return scenario, transactions
+
+    # End the streams after a block that holds no dump and follows none
+    probe, _ = build(30000)
+    first = min(s for _, s, _, _ in probe.plans)
+    index = first + 18
+    while index % 16 in residues or (index - 1) % 16 in residues:
+        index += 1
+    scenario, transactions = build(block_complete(probe, index) + 40)
+
+    # Refuse the run unless E1 takes the later of two block numbers
+    joins = [(cycle, blk) for cycle, blk, resync in scenario.trace.bands[E1].starts if resync]
+    if len(joins) != 1:
+        raise RuntimeError(f"e1_join: E1 resyncs at {joins}, not once")
+    cycle, blk = joins[0]
+    e6 = scenario.trace.blk(E6, cycle - 1)
+    l5 = scenario.trace.blk(L5, cycle - 1)
+    if not (blk == e6 and e6 > l5):
+        raise RuntimeError(f"e1_join: E1 joined at block {blk}, with E6 at {e6} and L5 at {l5}")
+    return scenario, transactions
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -517,6 +553,7 @@ RUNS = {
     "ready_random": run_ready_random,
     "e1_offset": run_e1_offset,
     "e1_strong": run_e1_strong,
+    "e1_join": run_e1_join,
 }
 
 
