@@ -71,6 +71,7 @@ report_setup slow $out/reports/5_cts_setup_before_repair.txt
 step "repairing timing"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+remove_rebuffer_chains $rebuffer_chain_length -placement
 repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning
 detailed_placement
 check_placement -verbose

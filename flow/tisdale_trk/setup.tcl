@@ -122,10 +122,10 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0.05
 set hold_margin 0.03
-# Setup repair at the tree stage resizes, swaps and splits loads but neither buffers nor clones: with
-# buffering it strung chains of up to 45 drive-1 buffers along short paths, -1.307 ns and -9.83 ns in all,
-# against -1.317 ns and -2.89 ns without (runs 21 and 21b)
-set setup_repair_options {-skip_gate_cloning -sequence "unbuffer,sizeup,swap,split"}
+# Setup repair at the tree stage buffers but does not clone. Its chains of drive-1 buffers (up to 45 in runs
+# 21 and 21b, 10 in run 26b) are taken out after it. Without buffering, drive-1 gates kept slews of 1.6 ns on
+# gate enable nets (-0.245 ns on run 26c's tree, -0.088 ns with buffering in run 26b).
+set setup_repair_options {-skip_gate_cloning}
 # Setup repair with buffering (placement, global route) leaves chains of this many rebuffering cells or more
 # in series to be taken out again
 set rebuffer_chain_length 4
