@@ -133,8 +133,10 @@ set rebuffer_chain_length 4
 # Global routing
 # Metal2 keeps a third of its tracks, because crowding it slows detailed routing at this size. Metal3 and
 # Metal5 give up less than before, because with the clocks on Metal4 and Metal5 they overflowed by one track
-# in 37 places over the combiner.
-set routing_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.1}
+# in 37 places over the combiner. Metal3 gives up less again, because the first routes of runs 26c and 26b
+# ended with 43 and 59 overflows, nearly all horizontal ones on Metal5 in a strip along the die's middle,
+# where every east-west wire below and above the middle SRAM pair crosses.
+set routing_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 
