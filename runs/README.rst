@@ -55,6 +55,12 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 25   trees-off-the-srams    67a9299  global route      --        --        --         16        --   --
 25   trees-off-the-srams    67a9299  clock tree        -0.710    -1.939    +0.016     --        --   --
 25   trees-off-the-srams    ed406fd  global route      -2.534    -55.25    -0.229     0         --   --
+26   start-requests-chains  ed406fd  clock tree        -0.710    -1.939    +0.016     --        --   --
+26   start-requests-chains  4112cff  global placement  +0.053    0.000     --         --        --   --
+26   start-requests-chains  4112cff  global route      --        --        --         43        --   --
+26   start-requests-chains  0d83907  clock tree        -0.088    -0.366    +0.016     --        --   --
+26   start-requests-chains  0d83907  global route      --        --        --         59        --   --
+26   start-requests-chains  42e8ba1  global route      -1.812    -133.6    -0.004     0         --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -96,4 +102,9 @@ timing), and the tree 25e on run 24e's placement, each with working
 copies after commit 67a9299 whose tree and global-route scripts landed as
 commit ed406fd, and the global route of 25e's tree with the stage of that
 commit, whose figures are from after setup repair (hold before its
-repair).
+repair). The lines of run 26
+(``runs/26-start-requests-chains.rst``) are its tree 26a (``make cts`` of
+ed406fd on a new machine), the placement of 4112cff, the first global
+routes of the trees 26c and 26b (both ended with overflow, so no timing),
+the tree 26b with the tree stage of 0d83907, and the whole global-route
+stage 26d of 42e8ba1 on 26b's tree, with its end figures.

@@ -18,19 +18,24 @@ through synthesis, fixes the outline, keeps a channel between the SRAMs,
 buffers every port and estimates wires from the extraction of the routed
 design. Placement now fences each lane in a region of its band and builds
 buffer trees for the core reset and the scan enable (run 24), and the tree
-stage keeps every gate copy and tree net on one side of an SRAM (run 25);
-that flow has been taken through the clock tree and global routing, not
-yet to a new sign-off run.
+stage keeps every gate copy and tree net on one side of an SRAM (run 25).
+Run 26 forms the combiner's start requests by channel, takes the chains of
+drive-1 buffers that setup repair strings out again, and gives global
+routing more of Metal3; with it the whole global-route stage runs in one
+piece for the first time. That flow has been taken through global routing,
+not yet to a new sign-off run.
 The figures below come from the commits named in "Figures" and in each run
 record. Placement, tree and global-route figures of the current flow are
-from run 24e (`runs/24-lane-fences.rst`) and the tree stage from run 25e
-(`runs/25-trees-off-the-srams.rst`); runs 19 and 20 were made from
-working commits that were lost before they landed, whose content landed in
-commits ba340c6 to fab072b.
+from run 26 (`runs/26-start-requests-chains.rst`): placement of commit
+4112cff, the tree 26b of commit 0d83907 and the global route 26d of
+commit 42e8ba1. Runs 19 and 20 were made from working commits that were
+lost before they landed, whose content landed in commits ba340c6 to
+fab072b.
 
-![Placed layout of run 24e, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/24-placed-units.png)
+![Layout of run 26b after the tree, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/26-tree-units.png)
 
-The picture shows run 24e after placement: three sample-ring SRAMs on the
+The picture shows run 26b after the tree stage (run 24e's placement looks
+alike, `runs/24-placed-units.png`): three sample-ring SRAMs on the
 north edge east of the keep-out, the E6 and L5 state SRAMs at the centre
 with a 40 um channel between them, and the two E1 state SRAMs on the south
 edge with a channel of their own. The E6 lanes lie in the band below the
@@ -64,21 +69,21 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: -0.606 ns after the tree (run 24e), gate enables -0.134 ns (fail); -2.324 ns after setup repair at global routing (fail) | `runs/14-timing-eco.rst`, `runs/24-lane-fences.rst` |
-| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.005 ns slow, +0.009 ns fast after the tree (run 24e); -0.835 ns at fast on the global routes before hold repair, met after it | `runs/14-timing-eco.rst`, `runs/24-lane-fences.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.435 ns mean latency (fail), 0.198 ns skew over every flip-flop of `core_clk` after repair, no clock net over 8 sinks, 2,994 balancing cells, none above the unit gates, at most 3 in series (fail) | `runs/24-lane-fences.rst` (run 24e) |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: +0.053 ns after placement, -0.088 ns after the tree (run 26b), -1.812 ns at the end of the global-route stage (run 26d) (fail) | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
+| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.031 ns slow, +0.016 ns fast after the tree (run 26b); +0.017 ns slow, -0.004 ns fast at the end of the global-route stage (run 26d) | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.317 ns mean latency (fail), 0.244 ns skew over the flip-flops behind two enabled gates before repair (run 26b); on the global routes 3.225 ns and 0.365 ns (run 26d); no clock net over 8 sinks, 3,156 balancing cells, none above the unit gates, at most 4 in series (fail) | `runs/26-start-requests-chains.rst` |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
-| size | planned 92,000 cells (size check: at most 138,000) | 93,800 cells at synthesis, SRAMs included (runs 21 and 22) | `runs/21-tree-on-landed-commits.rst` |
+| size | planned 92,000 cells (size check: at most 138,000) | 94,161 cells at synthesis, SRAMs included (run 26) | `runs/26-start-requests-chains.rst` |
 | outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.576 after placement (at most 0.591) | `runs/24-lane-fences.rst` (run 24e) |
-| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 24e's tree, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/24-lane-fences.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 26b's tree, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/26-start-requests-chains.rst` |
 | bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 at the content of commit cce86c8 | `signoff --only mutants` |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 on commit 4112cff; five survivors, each listed with its reason or its test | `doc/verification.rst` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 24e: 13.6% and 29.7% (both pass, estimated parasitics), 6.97, 15.16 and 51.10 mW | `runs/14-timing-eco.rst`, `runs/24-lane-fences.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 24e's tree | `runs/14-timing-eco.rst`, `runs/24-lane-fences.rst` |
-| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 24e's tree (chain 7 ends on the ring-side core reset synchronizer again; on runs 23d and 23e it ended on a ring data register without a reset and `scan_out[7]` was unknown) | `runs/24-lane-fences.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 26b: 14.8% and 30.7% (four E1 fails, estimated parasitics), 7.69, 15.93 and 51.94 mW | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 26b's tree | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
+| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 26b's tree (chain 7 ends on the ring-side core reset synchronizer again; on runs 23d and 23e it ended on a ring data register without a reset and `scan_out[7]` was unknown) | `runs/24-lane-fences.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
 | routing, antennas, LVS | clean | run 14: routing and LVS clean, 64 nets over the antenna ratio after the ECO (fail) | `runs/14-timing-eco.rst` |
 | DRC | no marker | run 14: none counted (SRAMs are black boxes; extra rules left to the release) | `runs/14-timing-eco.rst` |
@@ -89,17 +94,12 @@ smallest allowed value, and the size check allows 1.5 times that.
 Sign-off figures come from the ECO's database of the first full pass (run
 14): the RTL of commit b827131, the flow to GDS of commit 93d9311 on the
 tree of run 09, the ECO stage of commit 32eabd2, and `signoff run` with the
-configuration of commit 6c1dd46. Synthesis figures of the current flow
-come from run 22 (`make place` at commit 333fd35 from an empty build
-folder); placement, tree, power and global-route figures from run 24e: the
-placement stage of commit d861a45 run on run 22's floorplan, the tree
-stage of the same commit on it, and the global-route stage that lands with
-run 24's record; the tree of run 25e comes from the tree stage that lands
-with run 25's record (commit ed406fd), run on run 24e's placement, which
-the placement stage of that commit reproduces (its unit regions are those
-of run 24; CI's placement of ed406fd gave run 24e's -0.447 ns), and the
-global route of run 25e from the global-route stage of the same commit,
-up to its setup repair. The RTL freeze table's second column is still run 18's
+configuration of commit 6c1dd46. Synthesis and placement figures of the
+current flow come from run 26c (`make signoff` at commit 4112cff from an
+empty build folder, which stopped at its first global route), the tree,
+own checks and power from run 26b (the tree stage of commit 0d83907 on
+that placement), and global-route figures from run 26d (the global-route
+stage of commit 42e8ba1 on run 26b's tree). The RTL freeze table's second column is still run 18's
 (commit f026bf0). The fault coverage and the hand-off views were
 written from run 14's database. The run records in `runs/` name the commit
 of each run, and `runs/README.rst` holds the table of runs.
@@ -125,8 +125,9 @@ Closed:
   copies fine gates to groups of six flip-flops and unit gates to regions
   of 800 um, each copy with its own OR enable, splits clock nets over eight
   sinks, and balances below the unit gates with one delay cell per branch
-  top. After the tree idle power is 13.6% and four E1 channels 29.7% of
-  the workload (run 24e, `runs/24-lane-fences.rst`).
+  top. After the tree idle power was 13.6% and four E1 channels 29.7% of
+  the workload on run 24e (`runs/24-lane-fences.rst`); on run 26b's tree
+  they are 14.8% and 30.7% (open, below).
 - Gate enables from flip-flops in the lanes, the combiner, the code port,
   the sample inputs, the FIFO and the register file, each predicted
   register checked by an assertion (`make gate-depth`).
@@ -137,6 +138,17 @@ Closed:
   parted at an SRAM that lies between its sinks, and the core clock's
   trunk starts from two buffers at the clock pin, one for each side of the
   middle pair (`runs/25-trees-off-the-srams.rst`).
+- The combiner's start requests formed for every channel and selected by
+  the channel pick (sequentially equivalent to the old combiner), chains
+  of drive-1 rebuffering cells taken out after each setup repair, buffering
+  allowed in the tree stage's setup repair, and Metal3 at 0.35 at global
+  routing: placement meets setup (+0.053 ns), the tree misses by 0.088 ns,
+  and the whole global-route stage runs in one piece without overflow
+  (`runs/26-start-requests-chains.rst`).
+- Mutant survivor 9 of the current draw is killed by the generated case
+  `e1_join`, which runs in CI as `make bench-extra` because the sign-off
+  bench holds twelve runs at most; survivor 107 cannot change an output
+  (`doc/verification.rst`).
 - Lane fences for global placement and buffer trees for the core reset
   and the scan enable, built by place (run 24e: each lane one cluster,
   5% to 95% spans of 480 to 870 um against up to 2,280 um); chain 7 ends
@@ -159,12 +171,13 @@ Closed:
   database.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- The clock tree misses the plan's latency: 3.30 ns against about 2.5 ns
-  (run 25e), much of it the wire from the west clock pin to the parts'
-  trees. Its 3,046 balancing cells run up to four in series at one clock
-  pin. Skew is 0.23 ns after repair on the estimate, within the plan's
-  0.3 ns; the fanout limit is met, and no balancing cell sits on the trunk
-  (`runs/25-trees-off-the-srams.rst`).
+- The clock tree misses the plan's latency: 3.32 ns mean against about
+  2.5 ns (run 26b), much of it the wire from the west clock pin to the
+  parts' trees. Its 3,156 balancing cells run up to four in series at one
+  clock pin. Skew is 0.24 ns over the flip-flops behind two enabled gates on
+  the estimate and 0.37 ns on the global routes (run 26d, 0.97 ns in run
+  25e); the 400 free-running flip-flops behind one gate reach 0.22 ns above
+  the rest there, not traced (`runs/26-start-requests-chains.rst`).
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
   global route and ECO stages now stop on any clock pin that reaches no
@@ -179,40 +192,33 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   ports, the antenna round, the reset's recovery (+0.75 ns at the tree
   stage) and hold at the tree stage, but only a routed sign-off run can
   close those rows.
-- Setup after the tree misses by 0.710 ns (run 25e): the combiner's
-  sample-port request from its channel table, the stream's ready input
-  into the measurement FIFO, which sits 600 to 1,500 um from the east pins
-  (-0.581 ns), and a unit gate's OR enable (-0.138 ns). A placement region
-  for the FIFO next to the east column took the ready path away, but its
-  global route ended with overflow, so it was not kept (run 25d). Hold is
-  met at both corners after the tree.
-- Global routing of run 24e's tree: no overflow, setup -6.31 ns before
-  repair and -2.32 ns after design repair, a second full route and setup
-  repair; hold -0.84 ns before its repair (met after 87 buffers). On the
-  global routes the tree's skew is 1.32 ns (0.20 ns on the tree stage's
-  estimate): eleven tree nets had sinks on both sides of the middle SRAM
-  pair and detoured round it (traced in run 25, whose tree stage parts
-  them). On run 25e's global routes the skew is 0.97 ns at slow and hold
-  before its repair -0.23 ns (-0.84 ns on run 24g), setup -2.53 ns after
-  setup repair (cross-die writes into the state ports under the middle
-  pair); a few branches still run up to 0.46 ns late, not traced
-  (`runs/25-trees-off-the-srams.rst`).
-  The stage stopped in its
-  last design repair after antenna repair (EST-0104); with the order
-  reversed, its tail ended (run 24h): setup -1.740 ns, hold -0.056 ns slow
-  and -0.693 ns fast, no antenna violation, no overflow. The whole stage
-  has not run in one piece. Detailed routing was not started
-  (`runs/24-lane-fences.rst`).
+- Setup after the tree misses by 0.088 ns (run 26b), on requests of an E6
+  lane into its state port that pass a daisy chain of six drive-1 buffers,
+  which placement's design repair built for the port's select; run 26b's
+  tree holds 201 such chains of three or more buffers. The stream's ready
+  input left the worst paths with run 26's placement; a placement region
+  for the measurement FIFO (run 25d) had ended its global route with
+  overflow and was not kept.
+- Global routing (run 26d): the whole stage runs in one piece without
+  overflow, setup -2.854 ns before repair, -1.594 ns after setup repair and
+  -1.812 ns at the end, hold -0.346 ns fast before its repair and -0.004 ns
+  at the end, no antenna violation. Its worst paths are combiner datapaths
+  whose last drive-1 gate drives a long wire at up to 2 ns of slew, under
+  the Liberty limit that design repair works to, and at the end one
+  register net of 0.5 pF that the final route lengthened after the last
+  design repair (not traced). Detailed routing was not started
+  (`runs/26-start-requests-chains.rst`).
 - `make gate-depth` still fails on 4 of 415 gates (state ports and ring
   node at 5 cells). The lane fences hold only for global placement, since
   timing-driven placement stops inside them (RSZ-2008) and legalization
   fails with them (DPL-0036); the last, unfenced pass keeps each lane in
   one cluster.
 - Power ratios after the tree with estimated parasitics: 13.6% and 29.7%
-  on run 24e, 14.8% and 30.5% on run 25d's tree (the four-E1 ratio over
-  its 30% by 0.5 points; more clock buffer power in idle, the trunk's two
-  parts among it); run 25e's tree was not measured. Not yet measured on a
-  routed design, where `power_ratios` stays pending.
+  on run 24e, 14.8% and 30.7% on run 26b's tree (the four-E1 ratio over
+  its 30% by 0.7 points; the E1 lanes take 7.09 of its 15.93 mW, and more
+  clock buffer power runs in idle than on run 24e's tree, the trunk's two
+  parts among it). Not yet measured on a routed design, where
+  `power_ratios` stays pending.
 - The floorplan and scan check passes all 69 items after placement (run
   24e, utilization 0.576); on run 14's final database it fails utilization
   (0.645 against at most 0.591).
