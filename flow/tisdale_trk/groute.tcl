@@ -5,6 +5,10 @@ set clock_tree_built 1
 load_stage 5_cts
 set_dont_use $dont_use_cells
 
+# Hold data slews well under the Liberty limit, since the slow slews of single drive-1 gates held most of the
+# worst paths at global route (run 26d)
+set_max_transition $data_max_slew [current_design]
+
 # Route signals on Metal2 to Metal5 and clocks on Metal4 and Metal5, with part of each layer left to detailed routing
 # On the lower layers the clock latency came out 0.3 to 0.6 ns above the tree's estimate.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5

@@ -119,6 +119,8 @@ set cts_buffer_distance 300
 # Repair margins, in percent of the Liberty slew and capacitance limits and in ns of slack
 # The extraction of the routed design loads the drivers more than any estimate before it.
 set slew_margin 20
+# Data slew limit from global routing on, under the Liberty limit of about 2.5 ns at the slow corner
+set data_max_slew 1.25
 set cap_margin 20
 set setup_margin 0.05
 set hold_margin 0.03
