@@ -17,8 +17,8 @@ run       what ran                                flow                          
           signoff``                               placement, new start requests)
 26b       tree stage on 26c's placement           0d83907 (tree repair buffers)     4
 26d       global-route stage on 26b's tree        42e8ba1 (Metal3 at 0.35)          8
-26e       global-route stage on 26b's tree        42e8ba1 with a data slew limit    6
-          (trial)                                 of 1.25 ns at global route
+26e       global-route stage on 26b's tree        4ebdbdd (data slew limit of       6
+                                                  1.25 ns)
 ========  ======================================  ================================  =======
 
 Run 26a reproduced run 25e exactly: placement -0.447 / -1.159 ns and tree
@@ -94,8 +94,16 @@ select, each driving seven loads and the next buffer:
       place31551/X (sg13g2_buf_1)   fanout 8   9.597
 
 A count on run 26b's tree finds 201 such daisy chains of three or more
-buffers (one of nine, two of six, thirteen of five). They are not taken
-out yet.
+buffers (one of nine, two of six, thirteen of five). A probe on run 26b's
+tree (not a flow stage, 2 threads) took every daisy chain of repair buffers
+out, 869 chains with 3,047 buffers under a wider count that also follows
+chains through cells with fewer loads, and built a balanced tree of
+``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` branches on each net instead,
+then repaired as the tree stage does. Setup came out at -0.990 / -8.554 ns
+against -0.088 / -0.366 ns, with the register file's restart into the
+combiner's requests worst again: a chain gives its first loads a short path,
+and a tree that ignores which loads are critical takes it from them. The
+chains were therefore kept.
 
 The own scripts pass on run 26b's tree (each ``make <check> DB=...`` at 2
 threads): the scan flush of all 8 chains, the four-state reset check,
@@ -188,14 +196,55 @@ net the final full route lengthened after the last design repair:
 Why the design repair on the final routes left this net over its slew limit
 was not traced.
 
+Data slew limit at global route (run 26e)
+-----------------------------------------
+
+Design repair works to the Liberty slew limit (about 2.5 ns at the slow
+corner, less the 20% margin), so a drive-1 gate on a long wire keeps a slew
+of up to 2 ns, which costs its own stage and the next one. Run 26e sets a
+data slew limit of 1.25 ns on the design from the start of the
+global-route stage (``data_max_slew``), which design repair then works to
+with the same margin. The stage took 54 minutes at 6 threads beside other
+runs.
+
+=====================================  ===========  ===========
+figure on the global routes (slow)     26d          26e
+=====================================  ===========  ===========
+setup after design repair and a        -2.286 /     -1.702 /
+second full route (ns)                 -414.9       -385.3
+setup after setup repair (ns)          -1.594 /     -1.606 /
+                                       -75.6        -65.9
+hold before its repair, fast (ns)      -0.346       -0.144
+setup at the end (ns)                  -1.812 /     -1.047 /
+                                       -133.6       -77.0
+hold at the end, slow / fast (ns)      +0.017 /     +0.059 /
+                                       -0.004       +0.010
+utilization                            61%          62%
+overflow, antenna violations           0, 0         0, 0
+=====================================  ===========  ===========
+
+The multiplier path above kept its 2 ns slew through setup repair in run
+26e as well (-1.606 ns), since the second full route lengthened its net
+after design repair; it is gone after the final design repair. The worst
+path at the end is a long wire:
+
+::
+
+    -1.047  u_combiner.state_tau[0] -> u_combiner.code[45]
+            place39663/X (sg13g2_buf_4)   0.509 pF  slew 0.479  delay 0.374
+            _086545_/Y (sg13g2_o21ai_1)   0.018 pF  slew 0.491  delay 1.440
+
+where most of the o21ai's 1.44 ns is the RC delay of the 0.5 pF wire before
+it, which design repair does not split. The limit lands with commit 4ebdbdd.
+
 What is open
 ------------
 
-* Setup at global route is -1.8 ns after the stage, against the 0.1 ns
-  that detailed routing waits for, so detailed routing was not started.
+* Setup at global route is -1.05 ns after the stage (run 26e), against the
+  0.1 ns that detailed routing waits for, so detailed routing was not
+  started. The worst paths are combiner paths on wires of 0.5 pF that
+  design repair does not split.
   Sign-off has still not judged the current flow.
-* Slow slews under the Liberty limit on drive-1 gates (runs 26b and 26d),
-  the design-repair daisy chains on high-fanout selects (run 26b) and the
-  register net above.
+* The design-repair daisy chains on high-fanout selects (run 26b).
 * The four-E1 power ratio (30.7%) on run 26b's tree.
 * The tree's latency, 3.32 ns mean after the tree against about 2.5 ns.

@@ -61,6 +61,7 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 26   start-requests-chains  0d83907  clock tree        -0.088    -0.366    +0.016     --        --   --
 26   start-requests-chains  0d83907  global route      --        --        --         59        --   --
 26   start-requests-chains  42e8ba1  global route      -1.812    -133.6    -0.004     0         --   --
+26   start-requests-chains  4ebdbdd  global route      -1.047    -77.00    +0.010     0         --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -107,4 +108,5 @@ repair). The lines of run 26
 ed406fd on a new machine), the placement of 4112cff, the first global
 routes of the trees 26c and 26b (both ended with overflow, so no timing),
 the tree 26b with the tree stage of 0d83907, and the whole global-route
-stage 26d of 42e8ba1 on 26b's tree, with its end figures.
+stage 26d of 42e8ba1 and 26e of 4ebdbdd (with a data slew limit) on 26b's
+tree, each with its end figures.

@@ -27,8 +27,8 @@ not yet to a new sign-off run.
 The figures below come from the commits named in "Figures" and in each run
 record. Placement, tree and global-route figures of the current flow are
 from run 26 (`runs/26-start-requests-chains.rst`): placement of commit
-4112cff, the tree 26b of commit 0d83907 and the global route 26d of
-commit 42e8ba1. Runs 19 and 20 were made from working commits that were
+4112cff, the tree 26b of commit 0d83907 and the global routes 26d of
+commit 42e8ba1 and 26e of commit 4ebdbdd. Runs 19 and 20 were made from working commits that were
 lost before they landed, whose content landed in commits ba340c6 to
 fab072b.
 
@@ -69,8 +69,8 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: +0.053 ns after placement, -0.088 ns after the tree (run 26b), -1.812 ns at the end of the global-route stage (run 26d) (fail) | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
-| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.031 ns slow, +0.016 ns fast after the tree (run 26b); +0.017 ns slow, -0.004 ns fast at the end of the global-route stage (run 26d) | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: +0.053 ns after placement, -0.088 ns after the tree (run 26b), -1.047 ns at the end of the global-route stage (run 26e) (fail) | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
+| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.031 ns slow, +0.016 ns fast after the tree (run 26b); +0.059 ns slow, +0.010 ns fast at the end of the global-route stage (run 26e) | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
 | clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.317 ns mean latency (fail), 0.244 ns skew over the flip-flops behind two enabled gates before repair (run 26b); on the global routes 3.225 ns and 0.365 ns (run 26d); no clock net over 8 sinks, 3,156 balancing cells, none above the unit gates, at most 4 in series (fail) | `runs/26-start-requests-chains.rst` |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
@@ -98,8 +98,8 @@ configuration of commit 6c1dd46. Synthesis and placement figures of the
 current flow come from run 26c (`make signoff` at commit 4112cff from an
 empty build folder, which stopped at its first global route), the tree,
 own checks and power from run 26b (the tree stage of commit 0d83907 on
-that placement), and global-route figures from run 26d (the global-route
-stage of commit 42e8ba1 on run 26b's tree). The RTL freeze table's second column is still run 18's
+that placement), and global-route figures from runs 26d and 26e (the
+global-route stages of commits 42e8ba1 and 4ebdbdd on run 26b's tree). The RTL freeze table's second column is still run 18's
 (commit f026bf0). The fault coverage and the hand-off views were
 written from run 14's database. The run records in `runs/` name the commit
 of each run, and `runs/README.rst` holds the table of runs.
@@ -141,10 +141,11 @@ Closed:
 - The combiner's start requests formed for every channel and selected by
   the channel pick (sequentially equivalent to the old combiner), chains
   of drive-1 rebuffering cells taken out after each setup repair, buffering
-  allowed in the tree stage's setup repair, and Metal3 at 0.35 at global
-  routing: placement meets setup (+0.053 ns), the tree misses by 0.088 ns,
-  and the whole global-route stage runs in one piece without overflow
-  (`runs/26-start-requests-chains.rst`).
+  allowed in the tree stage's setup repair, Metal3 at 0.35 and a data
+  slew limit of 1.25 ns at global routing: placement meets setup
+  (+0.053 ns), the tree misses by 0.088 ns, and the whole global-route
+  stage runs in one piece without overflow, ending at -1.047 ns with hold
+  met (`runs/26-start-requests-chains.rst`).
 - Mutant survivor 9 of the current draw is killed by the generated case
   `e1_join`, which runs in CI as `make bench-extra` because the sign-off
   bench holds twelve runs at most; survivor 107 cannot change an output
@@ -199,14 +200,12 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   input left the worst paths with run 26's placement; a placement region
   for the measurement FIFO (run 25d) had ended its global route with
   overflow and was not kept.
-- Global routing (run 26d): the whole stage runs in one piece without
-  overflow, setup -2.854 ns before repair, -1.594 ns after setup repair and
-  -1.812 ns at the end, hold -0.346 ns fast before its repair and -0.004 ns
-  at the end, no antenna violation. Its worst paths are combiner datapaths
-  whose last drive-1 gate drives a long wire at up to 2 ns of slew, under
-  the Liberty limit that design repair works to, and at the end one
-  register net of 0.5 pF that the final route lengthened after the last
-  design repair (not traced). Detailed routing was not started
+- Global routing (run 26e, with a data slew limit of 1.25 ns): the whole
+  stage runs in one piece without overflow, setup -2.854 ns before repair
+  and -1.047 ns at the end (-1.812 ns without the limit, run 26d), hold met
+  at both corners at the end, no antenna violation. The worst paths at the
+  end are combiner paths on wires of 0.5 pF whose RC delay design repair
+  does not split. Detailed routing was not started
   (`runs/26-start-requests-chains.rst`).
 - `make gate-depth` still fails on 4 of 415 gates (state ports and ring
   node at 5 cells). The lane fences hold only for global placement, since
