@@ -49,9 +49,11 @@ placement, whose lanes spread over most of the die's width, is in
 
 ## RTL freeze
 
-The RTL is frozen at commit b827131, the last commit that changed `rtl/`.
-From here on, every RTL change names in its commit the report, review
-finding or failing test that calls for it. The outline was fixed at freeze
+The RTL was frozen at commit b827131. Every RTL change since names in its
+commit the report, review finding or failing test that calls for it: the
+registered gate enables (ba340c6, b49227d, cce86c8) and the combiner's
+start requests formed by channel (4112cff, for the tree stage's worst path
+of run 25e). The outline was fixed at freeze
 and no longer follows the cell area.
 
 | figure | at freeze (commit 6fbed89) | now (run 18, commit f026bf0) |
