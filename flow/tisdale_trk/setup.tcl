@@ -133,12 +133,14 @@ set setup_repair_options {-skip_gate_cloning}
 set rebuffer_chain_length 4
 
 # Global routing
-# Metal2 keeps a third of its tracks, because crowding it slows detailed routing at this size. Metal3 and
-# Metal5 give up less than before, because with the clocks on Metal4 and Metal5 they overflowed by one track
-# in 37 places over the combiner. Metal3 gives up less again, because the first routes of runs 26c and 26b
-# ended with 43 and 59 overflows, nearly all horizontal ones on Metal5 in a strip along the die's middle,
-# where every east-west wire below and above the middle SRAM pair crosses.
-set routing_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.1}
+# Layer adjustments hold back part of each layer for pin access and the detailed router. The first routes
+# of runs 26c and 26b ended with overflow along the die's middle at Metal3 0.45. With Metal2 0.65, Metal3
+# 0.35, Metal4 0.15 and Metal5 0.1 (run 26e) horizontal demand filled the combiner's columns, and long
+# east-west nets there took detours: a 1 mm operand net into a multiplier ran 2,412 um through the channel
+# between the middle SRAMs, and global route read -0.888 ns where the placement estimate of the same
+# database read -0.028 ns. Holding back less (run 27 probe: 1,022 um, -0.588 ns) leaves those nets their
+# direct routes.
+set routing_adjustments {Metal2 0.55 Metal3 0.2 Metal4 0.1 Metal5 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 
