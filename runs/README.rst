@@ -62,6 +62,8 @@ no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold 
 26   start-requests-chains  0d83907  global route      --        --        --         59        --   --
 26   start-requests-chains  42e8ba1  global route      -1.812    -133.6    -0.004     0         --   --
 26   start-requests-chains  4ebdbdd  global route      -1.047    -77.00    +0.010     0         --   --
+27   first-detailed-route   16bb33d  detailed route    -0.448    -4.459    -0.037     0         0    --
+28   first-detailed-route   1ef90ec  global route      -0.623    -39.60    +0.015     0         --   --
 ===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -110,3 +112,9 @@ routes of the trees 26c and 26b (both ended with overflow, so no timing),
 the tree 26b with the tree stage of 0d83907, and the whole global-route
 stage 26d of 42e8ba1 and 26e of 4ebdbdd (with a data slew limit) on 26b's
 tree, each with its end figures.
+The line of run 27 (``runs/27-first-detailed-route.rst``) is the detailed
+route of run 26e's global routes with the route and final stages of
+commit 16bb33d, timed by the final stage's own extraction, and its DRC
+column counts the detailed router's violations; the line of run 28 is the
+global-route stage of commit 1ef90ec on run 26b's tree. Their databases
+were lost with the machine before sign-off judged them.
