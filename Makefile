@@ -166,12 +166,41 @@ check-floorplan-bad: $(OUT)/4_place.odb
 	  grep '^FAIL' $(OUT)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: the check failed on the bad input, as it must"; \
 	fi
 
+# Kit's main rule deck on a stage's GDS and on each SRAM alone, then the markers at the SRAM outlines
+# The SRAMs' own reports mark what each macro brings with it, so that the listing can tell those apart. The deck
+# exits non-zero on any marker, so a run counts only by the merged report that it leaves.
+DRC_STAGE ?= 6_1_eco
+DRC_OUT ?= $(OUT)/drc_$(DRC_STAGE)
+DRC_DECK = $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --mp=3 --density_thr=1 --disable_extra_rules
+SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+.PHONY: sram-markers sram-markers-bad
+
+sram-markers: $(OUT)/$(DRC_STAGE).gds $(OUT)/$(DRC_STAGE).def
+	rm -rf $(DRC_OUT)
+	mkdir -p $(DRC_OUT)
+	for macro in $(SRAM_MACROS); do \
+	  $(DRC_DECK) --path=$(SRAM_VIEWS)/gds/$$macro.gds --topcell=$$macro --run_dir=$(DRC_OUT)/$$macro \
+	    > $(DRC_OUT)/$$macro.log 2>&1; \
+	  ls $(DRC_OUT)/$$macro/*_full.lyrdb || exit 1; \
+	done
+	-$(DRC_DECK) --path=$(OUT)/$(DRC_STAGE).gds --topcell=$(DESIGN) --run_dir=$(DRC_OUT)/design > $(DRC_OUT)/design.log 2>&1
+	ls $(DRC_OUT)/design/*_full.lyrdb
+	-grep 'Violated rules' $(DRC_OUT)/design.log
+	$(PYTHON_EXE) scripts/sram_markers.py --def $(OUT)/$(DRC_STAGE).def $$(ls $(DRC_OUT)/design/*_full.lyrdb) \
+	  $(foreach macro,$(SRAM_MACROS),--alone $$(ls $(DRC_OUT)/$(macro)/*_full.lyrdb)) \
+	  --output $(DRC_OUT)/sram_markers.txt | tee $(OUT)/logs/sram_markers.log
+
+# Show on small cases that the listing fails on a marker along a shared edge and on unreadable reports
+sram-markers-bad:
+	OUT=$(abspath $(OUT))/sram_markers_bad tests/cases/sram_markers/run.sh
+
 # Continuous integration, in order
 ci: tools
 	$(MAKE) bench
 	$(MAKE) bench-extra
 	$(MAKE) combiner-bad-request
 	$(MAKE) gate-depth-bad
+	$(MAKE) sram-markers-bad
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
