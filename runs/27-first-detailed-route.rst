@@ -37,11 +37,11 @@ Detailed route of run 26e (run 27a)
 The detailed router cleared every violation in eight iterations (74
 minutes, with the machine oversubscribed by other runs):
 
-==========  =====  ======  ======  ===  ===  ===  ===  ===
-iteration   0      1       2       3    4    5    6    7
-==========  =====  ======  ======  ===  ===  ===  ===  ===
-violations  48,241 12,983  11,972  242  9    2    2    0
-==========  =====  ======  ======  ===  ===  ===  ===  ===
+==========  ======  ======  ======  ===  ===  ===  ===  ===
+iteration   0       1       2       3    4    5    6    7
+==========  ======  ======  ======  ===  ===  ===  ===  ===
+violations  48,241  12,983  11,972  242  9    2    2    0
+==========  ======  ======  ======  ===  ===  ===  ===  ===
 
 The antenna rounds found 55 nets over a ratio after the route, placed 96
 diodes, found 3 nets after the first round and none after the second.

@@ -9,62 +9,66 @@ figure. "(lost)" marks a working commit that was lost before it landed.
 Cell counts leave out buffers and tie cells, and areas are standard
 cells only.
 
-===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
-no.  record                 commit   stage reached     WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)
-===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
-01   trial-synthesis        3598fa5  scan replacement  --        --        --         --        --   1,907,802
-02   bench-mutants          cb86580  RTL bench         --        --        --         --        --   --
-03   first-placement        975f16a  global placement  -3.118    -240      --         --        --   --
-04   pipelined-placement    b827131  global placement  -0.944    -68.890   --         --        --   1,669,798
-05   carry-trees            3351673  global placement  +0.067    0.000     --         --        --   1,693,044
-05   carry-trees            6fbed89  global placement  +0.030    0.000     --         --        --   1,673,942
-06   ci-clean-checkout      15e0d4d  global placement  +0.030    0.000     --         --        --   1,673,942
-07   own-checks-placed      6fbed89  global placement  --        --        --         --        --   --
-08   power-placed           6fbed89  global placement  --        --        --         --        --   --
-09   clock-tree-groute      78a85a3  global route      -1.794    -178      -0.608     0         --   --
-10   combiner-gating-trial  0731862  global placement  -1.006    -3.896    --         --        --   --
-11   gate-split-trial       3648ce5  clock tree        -2.750    -369.9    --         --        --   --
-12   first-signoff          d5d52ae  sign-off          -3.941    -740.1    -1.054     0         --   --
-13   code-carry-trial       71455a2  clock tree        -2.099    -102.7    +0.029     --        --   --
-14   timing-eco             32eabd2  sign-off          -2.373    -566.3    -0.756     0         0    2,144,586
-15   clock-layers-groute    93d9311  global route      -3.390    --        -0.475     0         --   --
-17   uniform-gate-depth     c6ba692  clock tree        -2.461    -256.4    +0.027     --        --   1,599,969
-17   uniform-gate-depth     c6ba692  clock tree        -0.402    -8.111    +0.030     --        --   1,617,703
-18   lifted-gates           f026bf0  clock tree        -0.703    -6.118    +0.026     --        --   1,462,378
-18   lifted-gates           f026bf0  global route      -8.559    -1,559    -0.588     0         --   --
-19   two-level-tree         (lost)   clock tree        -0.514    -13.07    +0.018     --        --   1,463,643
-20   two-level-tree         (lost)   clock tree        -1.058    -25.40    +0.025     --        --   1,492,268
-20   two-level-tree         (lost)   clock tree        -0.384    -0.813    +0.027     --        --   1,492,268
-21   tree-on-landed-commits 657ac00  clock tree        -1.307    -9.831    +0.025     --        --   --
-21   tree-on-landed-commits 657ac00  clock tree        -1.317    -2.886    +0.025     --        --   --
-22   local-unit-gates       333fd35  clock tree        -0.545    -2.367    +0.028     --        --   --
-22   local-unit-gates       333fd35  clock tree        -0.214    -0.388    +0.030     --        --   --
-22   local-unit-gates       333fd35  clock tree        -0.223    -1.631    +0.026     --        --   --
-22   local-unit-gates       333fd35  clock tree        -0.071    -0.081    +0.028     --        --   --
-22   local-unit-gates       f08f482  clock tree        -0.004    -0.004    +0.007     --        --   --
-23   balancing-below-gates  333fd35  clock tree        -1.054    -4.533    -0.110     --        --   --
-23   balancing-below-gates  bce12f9  clock tree        -0.007    -0.012    +0.004     --        --   --
-23   balancing-below-gates  333fd35  clock tree        +0.022    0.000     -0.004     --        --   --
-23   balancing-below-gates  2c3566f  global route      -3.515    -647.3    -0.251     0         --   --
-24   lane-fences            d861a45  global placement  -2.224    -1,281    --         --        --   --
-24   lane-fences            d861a45  global placement  -0.447    -1.159    --         --        --   1,859,825
-24   lane-fences            d861a45  clock tree        -0.606    -1.963    +0.005     --        --   --
-24   lane-fences            d861a45  global route      -2.324    -90.50    -0.835     0         --   --
-25   trees-off-the-srams    67a9299  clock tree        -0.663    -1.674    +0.020     --        --   --
-25   trees-off-the-srams    67a9299  global placement  -0.457    -7.938    --         --        --   --
-25   trees-off-the-srams    67a9299  global route      --        --        --         16        --   --
-25   trees-off-the-srams    67a9299  clock tree        -0.710    -1.939    +0.016     --        --   --
-25   trees-off-the-srams    ed406fd  global route      -2.534    -55.25    -0.229     0         --   --
-26   start-requests-chains  ed406fd  clock tree        -0.710    -1.939    +0.016     --        --   --
-26   start-requests-chains  4112cff  global placement  +0.053    0.000     --         --        --   --
-26   start-requests-chains  4112cff  global route      --        --        --         43        --   --
-26   start-requests-chains  0d83907  clock tree        -0.088    -0.366    +0.016     --        --   --
-26   start-requests-chains  0d83907  global route      --        --        --         59        --   --
-26   start-requests-chains  42e8ba1  global route      -1.812    -133.6    -0.004     0         --   --
-26   start-requests-chains  4ebdbdd  global route      -1.047    -77.00    +0.010     0         --   --
-27   first-detailed-route   16bb33d  detailed route    -0.448    -4.459    -0.037     0         0    --
-28   first-detailed-route   1ef90ec  global route      -0.623    -39.60    +0.015     0         --   --
-===  =====================  =======  ================  ========  ========  =========  ========  ===  ===============
+===  ======================  =======  ================  ========  ========  =========  ========  ===  ===============
+no.  record                  commit   stage reached     WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)
+===  ======================  =======  ================  ========  ========  =========  ========  ===  ===============
+01   trial-synthesis         3598fa5  scan replacement  --        --        --         --        --   1,907,802
+02   bench-mutants           cb86580  RTL bench         --        --        --         --        --   --
+03   first-placement         975f16a  global placement  -3.118    -240      --         --        --   --
+04   pipelined-placement     b827131  global placement  -0.944    -68.890   --         --        --   1,669,798
+05   carry-trees             3351673  global placement  +0.067    0.000     --         --        --   1,693,044
+05   carry-trees             6fbed89  global placement  +0.030    0.000     --         --        --   1,673,942
+06   ci-clean-checkout       15e0d4d  global placement  +0.030    0.000     --         --        --   1,673,942
+07   own-checks-placed       6fbed89  global placement  --        --        --         --        --   --
+08   power-placed            6fbed89  global placement  --        --        --         --        --   --
+09   clock-tree-groute       78a85a3  global route      -1.794    -178      -0.608     0         --   --
+10   combiner-gating-trial   0731862  global placement  -1.006    -3.896    --         --        --   --
+11   gate-split-trial        3648ce5  clock tree        -2.750    -369.9    --         --        --   --
+12   first-signoff           d5d52ae  sign-off          -3.941    -740.1    -1.054     0         --   --
+13   code-carry-trial        71455a2  clock tree        -2.099    -102.7    +0.029     --        --   --
+14   timing-eco              32eabd2  sign-off          -2.373    -566.3    -0.756     0         0    2,144,586
+15   clock-layers-groute     93d9311  global route      -3.390    --        -0.475     0         --   --
+17   uniform-gate-depth      c6ba692  clock tree        -2.461    -256.4    +0.027     --        --   1,599,969
+17   uniform-gate-depth      c6ba692  clock tree        -0.402    -8.111    +0.030     --        --   1,617,703
+18   lifted-gates            f026bf0  clock tree        -0.703    -6.118    +0.026     --        --   1,462,378
+18   lifted-gates            f026bf0  global route      -8.559    -1,559    -0.588     0         --   --
+19   two-level-tree          (lost)   clock tree        -0.514    -13.07    +0.018     --        --   1,463,643
+20   two-level-tree          (lost)   clock tree        -1.058    -25.40    +0.025     --        --   1,492,268
+20   two-level-tree          (lost)   clock tree        -0.384    -0.813    +0.027     --        --   1,492,268
+21   tree-on-landed-commits  657ac00  clock tree        -1.307    -9.831    +0.025     --        --   --
+21   tree-on-landed-commits  657ac00  clock tree        -1.317    -2.886    +0.025     --        --   --
+22   local-unit-gates        333fd35  clock tree        -0.545    -2.367    +0.028     --        --   --
+22   local-unit-gates        333fd35  clock tree        -0.214    -0.388    +0.030     --        --   --
+22   local-unit-gates        333fd35  clock tree        -0.223    -1.631    +0.026     --        --   --
+22   local-unit-gates        333fd35  clock tree        -0.071    -0.081    +0.028     --        --   --
+22   local-unit-gates        f08f482  clock tree        -0.004    -0.004    +0.007     --        --   --
+23   balancing-below-gates   333fd35  clock tree        -1.054    -4.533    -0.110     --        --   --
+23   balancing-below-gates   bce12f9  clock tree        -0.007    -0.012    +0.004     --        --   --
+23   balancing-below-gates   333fd35  clock tree        +0.022    0.000     -0.004     --        --   --
+23   balancing-below-gates   2c3566f  global route      -3.515    -647.3    -0.251     0         --   --
+24   lane-fences             d861a45  global placement  -2.224    -1,281    --         --        --   --
+24   lane-fences             d861a45  global placement  -0.447    -1.159    --         --        --   1,859,825
+24   lane-fences             d861a45  clock tree        -0.606    -1.963    +0.005     --        --   --
+24   lane-fences             d861a45  global route      -2.324    -90.50    -0.835     0         --   --
+25   trees-off-the-srams     67a9299  clock tree        -0.663    -1.674    +0.020     --        --   --
+25   trees-off-the-srams     67a9299  global placement  -0.457    -7.938    --         --        --   --
+25   trees-off-the-srams     67a9299  global route      --        --        --         16        --   --
+25   trees-off-the-srams     67a9299  clock tree        -0.710    -1.939    +0.016     --        --   --
+25   trees-off-the-srams     ed406fd  global route      -2.534    -55.25    -0.229     0         --   --
+26   start-requests-chains   ed406fd  clock tree        -0.710    -1.939    +0.016     --        --   --
+26   start-requests-chains   4112cff  global placement  +0.053    0.000     --         --        --   --
+26   start-requests-chains   4112cff  global route      --        --        --         43        --   --
+26   start-requests-chains   0d83907  clock tree        -0.088    -0.366    +0.016     --        --   --
+26   start-requests-chains   0d83907  global route      --        --        --         59        --   --
+26   start-requests-chains   42e8ba1  global route      -1.812    -133.6    -0.004     0         --   --
+26   start-requests-chains   4ebdbdd  global route      -1.047    -77.00    +0.010     0         --   --
+27   first-detailed-route    16bb33d  detailed route    -0.448    -4.459    -0.037     0         0    --
+28   first-detailed-route    1ef90ec  global route      -0.623    -39.60    +0.015     0         --   --
+30   first-routed-signoff    6edb670  clock tree        -0.042    -0.091    -0.008     --        --   --
+30   first-routed-signoff    6edb670  global route      -0.536    -44.86    +0.003     0         --   --
+30   first-routed-signoff    6edb670  sign-off          -0.903    -30.48    -0.032     0         0    --
+30   first-routed-signoff    8ee12d5  sign-off          -3.270    -1,038    -0.042     0         0    2,159,230
+===  ======================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
 routing. The hold figure of run 09 is from before its hold repair at global
@@ -118,3 +122,10 @@ commit 16bb33d, timed by the final stage's own extraction, and its DRC
 column counts the detailed router's violations; the line of run 28 is the
 global-route stage of commit 1ef90ec on run 26b's tree. Their databases
 were lost with the machine before sign-off judged them.
+The four lines of run 30 (``runs/30-first-routed-signoff.rst``) are the
+tree and global-route stages of commit 6edb670 from an empty build folder,
+the whole sign-off run on its routed database (30a), and the whole
+sign-off run after the ECO stage (30c), which ran the flow of 8ee12d5 with
+the tie cell and clock slew steps that landed with the record. Their
+setup and hold figures are sign-off's, and the DRC column is the kit's
+deck in sign-off.

@@ -90,3 +90,131 @@ proc eco_finish {fill_cells diode} {
   global_connect
   check_placement -verbose
 }
+
+# Give every load of a tie cell that drives more than a few loads its own tie cell beside it
+# The tree stage's copies of a gate tied open share the first gate's tie net, which then spans the unit:
+# the combiner's one net reached 152 enables over 930 by 1,000 um with 4 ns of slew at the slow corner
+# (run 30). The old net keeps its first load and loses its wires, which the incremental route redraws.
+proc eco_split_tie_nets {limit} {
+  set block [ord::get_db_block]
+  set ties [lsearch -all -inline -glob [$block getInsts] *]
+  set split 0
+  foreach tie $ties {
+    set master [$tie getMaster]
+    if {![string match *tie* [$master getName]]} {
+      continue
+    }
+    foreach output [$tie getITerms] {
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$output isOutputSignal]} {
+        continue
+      }
+      set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      foreach load [lrange $loads 1 end] {
+        incr split
+        set name [$tie getName]_split$split
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block ${name}_net]
+        $load disconnect
+        $load connect $copy_net
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        $copy setLocation {*}[[$load getInst] getLocation]
+        $copy setPlacementStatus PLACED
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "added $split tie cells beside the loads of shared tie nets"
+  return $split
+}
+
+# Sharpen the clock edges at flip-flops whose clock slew reaches a limit at the slow corner
+# A leaf buffer gets the next size. The kit's clock gates come in one drive only, so a gate whose six or
+# so flip-flops lie far apart gets a buffer after it, among them; their latency rises by that buffer.
+# At 0.23 ns here, 243 clock pins of run 30 were over sign-off's 150 ps at the typical corner.
+proc eco_repair_clock_slew {limit gate_cell buffer_cell sizes} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < $limit} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] $iterm
+      }
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {name output} $drivers {
+    set inst [$output getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $sizes $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+      incr resized
+    } elseif {$master eq $gate_cell} {
+      set net [$output getNet]
+      set sinks [lsearch -all -inline -not -exact [$net getITerms] $output]
+      set x 0
+      set y 0
+      foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${name}_slew]
+      set branch [odb::dbNet_create $block ${name}_slew_net]
+      $branch setSigType CLOCK
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+      $buffer setPlacementStatus PLACED
+      incr buffered
+    }
+  }
+  puts "clock pins at $limit ns or more: [dict size $drivers] drivers, $resized resized, $buffered gates buffered"
+}
+
+# Keep design repair off the nets that pass the fanout limit only by their antenna diodes
+# The resizer counts a diode as a load where sign-off does not, and in run 30 it split 53 such routed nets
+# with drive-1 buffers, one of them driving 0.44 pF with a 2.8 ns slew.
+proc eco_protect_diode_fanout {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+        incr diodes
+      }
+    }
+    if {$loads > $limit && $loads - $diodes <= $limit} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $nets]} {
+    set_dont_touch [get_nets $nets]
+  }
+  puts "[llength $nets] nets over $limit loads only by their diodes kept from design repair"
+  return $nets
+}

@@ -23,5 +23,5 @@ set_wire_rc -signal -resistance 1.752e-03 -capacitance 2.068e-04
 # Clock nets take the Metal4 and Metal5 wire alone. Their vias stand next to the sinks, where each drives only a
 # pin, so they add next to no delay, while folded into the figure per um they made a long trunk wire four times
 # too slow: after global routing the unit gates' branches came out 0.00 to 0.22 ns earlier than the tree
-# stage had balanced them, the farther south the earlier (run 28).
+# stage had balanced them, the farther south the earlier (run 27).
 set_wire_rc -clock -resistance 4.382e-04 -capacitance 2.090e-04

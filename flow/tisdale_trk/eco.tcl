@@ -17,8 +17,15 @@ dict for {port value} $test_controls {
 step "repairing timing"
 set before [eco_snapshot]
 eco_begin
+eco_split_tie_nets 8
+eco_repair_clock_slew 0.22 $clock_gate_cell sg13g2_buf_4 \
+  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 repair_clock_nets
+set diode_nets [eco_protect_diode_fanout 8]
 repair_design
+if {[llength $diode_nets]} {
+  unset_dont_touch [get_nets $diode_nets]
+}
 repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -skip_gate_cloning
 eco_legalize $before

@@ -9,43 +9,41 @@ phase, an ionospheric delay, a carrier phase and a Doppler. Measurements
 leave on a 64-bit AXI4-Stream and configuration arrives on an 8-bit register
 ring. Seven SRAMs hold the sample rings and the channel state.
 
-The design is **not signed off**. The last whole `signoff run` (run 14)
-judged the routed design of the first full pass, and every miss of it stands
-in `signoff/pending`. Since then every clock-gate enable of the lanes, the
-combiner and most smaller units comes from flip-flops, the tree stage gives
-every gated flip-flop a unit gate and a fine gate, keeps the carry trees
-through synthesis, fixes the outline, keeps a channel between the SRAMs,
-buffers every port and estimates wires from the extraction of the routed
-design. Placement now fences each lane in a region of its band and builds
-buffer trees for the core reset and the scan enable (run 24), and the tree
-stage keeps every gate copy and tree net on one side of an SRAM (run 25).
-Run 26 forms the combiner's start requests by channel, takes the chains of
-drive-1 buffers that setup repair strings out again, and gives global
-routing more of Metal3; with it the whole global-route stage runs in one
-piece for the first time. That flow has been taken through global routing,
-not yet to a new sign-off run.
-The figures below come from the commits named in "Figures" and in each run
-record. Placement, tree and global-route figures of the current flow are
-from run 26 (`runs/26-start-requests-chains.rst`): placement of commit
-4112cff, the tree 26b of commit 0d83907 and the global routes 26d of
-commit 42e8ba1 and 26e of commit 4ebdbdd. Runs 19 and 20 were made from working commits that were
-lost before they landed, whose content landed in commits ba340c6 to
-fab072b.
+The design is **not signed off**. Run 30 took the current flow (commit
+6edb670) from an empty build folder through detailed routing and judged
+the routed design with the whole `signoff run`: 25 checks pass, among them
+antenna, DRC, LVS, recovery, port skew, fanout, capacitance and port
+buffers, and setup (-0.903 ns), hold (-0.032 ns), clock slew and data slew
+fail. The ECO stage after it (run 30c) cleared the shared tie nets and most
+of the clock slew, but its design repair buffered 53 nets that only their
+antenna diodes took over the fanout limit, and setup fell to -3.27 ns; the
+ECO now keeps repair off those nets, which has not been run yet. Every miss
+stands in `signoff/pending` with run 30's figures.
 
-![Layout of run 26b after the tree, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/26-tree-units.png)
+Since the first full pass (run 14) every clock-gate enable comes from
+flip-flops, the tree stage gives every gated flip-flop a unit gate and a
+fine gate, synthesis keeps the carry trees, the outline is fixed, the SRAMs
+keep a channel between them, every port is buffered, lanes are fenced at
+global placement, the tree keeps off the SRAMs, the combiner forms its
+start requests by channel, and global routing holds back less of each
+layer. The figures below come from the runs named in "Figures" and in each
+run record (`runs/30-first-routed-signoff.rst` for the current flow). Runs
+19 and 20 were made from working commits that were lost before they
+landed, whose content landed in commits ba340c6 to fab072b.
 
-The picture shows run 26b after the tree stage (run 24e's placement looks
-alike, `runs/24-placed-units.png`): three sample-ring SRAMs on the
-north edge east of the keep-out, the E6 and L5 state SRAMs at the centre
-with a 40 um channel between them, and the two E1 state SRAMs on the south
-edge with a channel of their own. The E6 lanes lie in the band below the
-rings, the E1 and L5 lanes in the west and east columns, each lane in one
-cluster, and the combiner in the centre around the middle pair. Run 18's
-placement, whose lanes spread over most of the die's width, is in
-`runs/18-placed-units.png`, the routed design of run 14 in
-`runs/14-routed-units.png`, the clock gates of run 25e's tree in
-`runs/25-clock-gates.png` and those of run 24e's tree in
-`runs/24-clock-gates.png`.
+![Layout of run 30c after the ECO, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/30-routed-units.png)
+
+The picture shows run 30c after routing and the ECO: three sample-ring
+SRAMs on the north edge east of the keep-out, the E6 and L5 state SRAMs at
+the centre with a 40 um channel between them, and the two E1 state SRAMs on
+the south edge with a channel of their own. The E6 lanes lie in the band
+below the rings, the E1 and L5 lanes in the west and east columns, and the
+combiner in the centre below the middle pair, with the measurement FIFO at
+its south-east. Its clock gates are in `runs/30-clock-gates.png`, the
+guide demand of its global routes in `runs/30-groute-demand.png`, run
+26b's tree in `runs/26-tree-units.png`, run 18's placement, whose lanes
+spread over most of the die's width, in `runs/18-placed-units.png`, and
+the routed design of run 14 in `runs/14-routed-units.png`.
 
 ## RTL freeze
 
@@ -60,7 +58,7 @@ and no longer follows the cell area.
 |---|---|---|
 | cells at synthesis, buffers and ties aside | 91,465 | 91,918 |
 | standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,462,378 um2, 1,689,734 um2 with scan |
-| outline | 2,481.60 x 1,772.82 um, 4.399 mm2 die, 53% starting utilization outside the keep-out | the same, fixed; 57.0% after placement |
+| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.576 after placement (run 24e), 0.648 after the ECO (run 30c) against at most 0.591 (fail) | `runs/30-first-routed-signoff.rst` |
 | core | 7.68 um and 7.56 um inside the die, 4.335 mm2 | the same |
 
 The specification estimated about 31,000 cells at three lanes per band; the
@@ -71,40 +69,40 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -2.373 ns, 1,148 endpoints (fail); current flow: +0.053 ns after placement, -0.088 ns after the tree (run 26b), -1.047 ns at the end of the global-route stage (run 26e) (fail) | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
-| hold | met at every corner in both modes | sign-off: -0.371 ns in `func`, -0.756 ns in `shift` (fail); current flow: +0.031 ns slow, +0.016 ns fast after the tree (run 26b); +0.059 ns slow, +0.010 ns fast at the end of the global-route stage (run 26e) | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.317 ns mean latency (fail), 0.244 ns skew over the flip-flops behind two enabled gates before repair (run 26b); on the global routes 3.225 ns and 0.365 ns (run 26d); no clock net over 8 sinks, 3,156 balancing cells, none above the unit gates, at most 4 in series (fail) | `runs/26-start-requests-chains.rst` |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -0.903 ns, 174 endpoints on the routed design (run 30a), -3.270 ns after the ECO (run 30c) (fail); current flow: +0.053 ns after placement, -0.042 ns after the tree, -0.536 ns at the end of the global-route stage, -0.557 ns on the flow's own extraction of the routed design (run 30a) | `runs/30-first-routed-signoff.rst` |
+| hold | met at every corner in both modes | sign-off: -0.032 ns at fast in both modes, 23 endpoints (run 30a); -0.042 ns at fast, 4 and 5 endpoints after the ECO (run 30c) (fail) | `runs/30-first-routed-signoff.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 2.978 ns mean latency and 0.219 ns skew over the flip-flops behind two enabled gates after the tree, 3.131 ns and 0.342 ns on the global routes (run 30a) (fail); no clock net over 8 sinks, 3,131 balancing cells, none above the unit gates, at most 4 in series (fail); sign-off's clock slew: 243 pins over 150 ps at typical on the routed design, 12 after the ECO (fail) | `runs/30-first-routed-signoff.rst` |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
 | size | planned 92,000 cells (size check: at most 138,000) | 94,161 cells at synthesis, SRAMs included (run 26) | `runs/26-start-requests-chains.rst` |
 | outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.576 after placement (at most 0.591) | `runs/24-lane-fences.rst` (run 24e) |
-| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 26b's tree, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/26-start-requests-chains.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 30c's ECO database, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/30-first-routed-signoff.rst` |
 | bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 on commit 4112cff; five survivors, each listed with its reason or its test | `doc/verification.rst` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 14: 37.3% and 48.7% (fail); after the tree, run 26b: 14.8% and 30.7% (four E1 fails, estimated parasitics), 7.69, 15.93 and 51.94 mW | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 14's final netlist and on run 26b's tree | `runs/14-timing-eco.rst`, `runs/26-start-requests-chains.rst` |
-| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 26b's tree (chain 7 ends on the ring-side core reset synchronizer again; on runs 23d and 23e it ended on a ring data register without a reset and `scan_out[7]` was unknown) | `runs/24-lane-fences.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 30c: 17.2% and 32.6% (fail), 10.21, 19.29 and 59.23 mW, clock cells 6.41, 10.95 and 31.46 mW of them; after the tree with estimated parasitics, run 26b: 14.8% and 30.7% | `runs/30-first-routed-signoff.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 30c's ECO database | `runs/30-first-routed-signoff.rst` |
+| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 30c's ECO database | `runs/30-first-routed-signoff.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
-| routing, antennas, LVS | clean | run 14: routing and LVS clean, 64 nets over the antenna ratio after the ECO (fail) | `runs/14-timing-eco.rst` |
-| DRC | no marker | run 14: none counted (SRAMs are black boxes; extra rules left to the release) | `runs/14-timing-eco.rst` |
-| sign-off | SIGNOFF PASS in both modes | run 14: SIGNOFF FAIL, antenna, slack, clocks and electrical fail; 25 checks pass | `runs/14-timing-eco.rst` |
+| routing, antennas, LVS | clean | pass on the routed design and after the ECO (runs 30a and 30c) | `runs/30-first-routed-signoff.rst` |
+| DRC | no marker | sign-off's DRC passes on runs 30a and 30c (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout has not run on a routed GDS (`make sram-markers`) | `runs/30-first-routed-signoff.rst` |
+| sign-off | SIGNOFF PASS in both modes | run 30a: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical fail; run 30c (ECO): SIGNOFF FAIL, 26 checks pass, electrical fails, slack and clocks open | `runs/30-first-routed-signoff.rst` |
 
 ## Figures
 
-Sign-off figures come from the ECO's database of the first full pass (run
-14): the RTL of commit b827131, the flow to GDS of commit 93d9311 on the
-tree of run 09, the ECO stage of commit 32eabd2, and `signoff run` with the
-configuration of commit 6c1dd46. Synthesis and placement figures of the
-current flow come from run 26c (`make signoff` at commit 4112cff from an
-empty build folder, which stopped at its first global route), the tree,
-own checks and power from run 26b (the tree stage of commit 0d83907 on
-that placement), and global-route figures from runs 26d and 26e (the
-global-route stages of commits 42e8ba1 and 4ebdbdd on run 26b's tree). The RTL freeze table's second column is still run 18's
-(commit f026bf0). The fault coverage and the hand-off views were
-written from run 14's database. The run records in `runs/` name the commit
-of each run, and `runs/README.rst` holds the table of runs.
+Synthesis, placement, tree, global-route and routed figures come from run
+30: `make cts` and `make signoff` of commit 6edb670 from an empty build
+folder on one machine, whose routed database (`6_final`) the whole
+`signoff run` judged as run 30a. Run 30c is the ECO stage of commit
+8ee12d5 with the tie cell and clock slew steps that landed with its
+record, run by hand on that database and judged by the whole `signoff
+run` with the configuration of the same commit; `runs/signoff.csv` holds
+its figures. The own checks and the pictures come from run 30c's
+database. The RTL freeze table's second column is still run 18's (commit
+f026bf0). The fault coverage and the hand-off views were written from run
+14's database. The run records in `runs/` name the commit of each run, and
+`runs/README.rst` holds the table of runs.
 
 ## What is closed and what is open
 
@@ -120,8 +118,9 @@ Closed:
   the constraint checks of the whole run.
 - The whole flow to GDS (`make route`) and a timing ECO on the routed
   database with antenna rounds (`make eco`). `make signoff` chains them with
-  the two sign-off runs and the own scripts; it has not been run in one
-  piece.
+  the two sign-off runs and the own scripts. On the routed design of run
+  30a, sign-off's antenna, DRC, LVS, recovery, port skew, fanout,
+  capacitance and port buffer checks pass.
 - Uniform clock-gate depth: the tree stage puts every flip-flop behind a
   unit gate and a fine gate (gates tied open for the free-running ones),
   copies fine gates to groups of six flip-flops and unit gates to regions
@@ -174,58 +173,57 @@ Closed:
   database.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- The clock tree misses the plan's latency: 3.32 ns mean against about
-  2.5 ns (run 26b), much of it the wire from the west clock pin to the
-  parts' trees. Its 3,156 balancing cells run up to four in series at one
-  clock pin. Skew is 0.24 ns over the flip-flops behind two enabled gates on
-  the estimate and 0.37 ns on the global routes (run 26d, 0.97 ns in run
-  25e); the 400 free-running flip-flops behind one gate reach 0.22 ns above
-  the rest there, not traced (`runs/26-start-requests-chains.rst`).
+- Setup: -0.903 ns at sign-off's slow corner on the routed design (run
+  30a), on combiner paths whose drive-1 and drive-2 cells drive long wires
+  (0.40 pF from a `sg13g2_buf_2` on the worst). Sign-off reads 0.35 ns
+  worse than the flow's own extraction of the same wires, whose slow
+  corner takes nominal capacitance. The ECO's setup repair reached
+  -0.002 ns on sign-off's parasitics, but its design repair had split 53
+  routed nets that only their antenna diodes took over the fanout limit
+  with drive-1 buffers, and after the ECO's route setup was -3.270 ns (run
+  30c). The ECO now keeps design repair off those nets
+  (`eco_protect_diode_fanout`), which has not been run yet.
+- Hold: -0.042 ns at the fast corner on 4 and 5 endpoints after the ECO,
+  a state port path (run 30c).
+- Clock slew: 12 clock pins over 150 ps at typical after the ECO (243
+  before it). The kit's clock gate comes in one drive only, so a fine gate
+  whose flip-flops lie apart now gets a buffer among them in the ECO; the
+  tree stage does not yet keep each fine gate's flip-flops together.
+- Slew and capacitance: 28 and 7 pins over at slow after the ECO, behind
+  its own fanout buffers (run 30a had 47 slew misses, 45 of them on shared
+  tie nets that the ECO now splits, and no capacitance miss).
+- The clock tree misses the plan's latency: 2.98 ns mean after the tree,
+  3.13 ns on the global routes, against about 2.5 ns, with 3,131 balancing
+  cells, up to four in series at one clock pin, and 0.34 ns of skew on the
+  global routes.
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
-  global route and ECO stages now stop on any clock pin that reaches no
-  clock port (`make clock-pins`, shown failing on a bad input by `make
-  clock-pins-bad`), and connect such a copy's open inputs to the nets of
-  the gate it copies; with the fine gates split first, no copy appeared in
-  runs 22d to 22h.
-- Sign-off has not judged the current flow. Run 14's misses stand: setup
-  (-2.37 ns), recovery (-1.41 ns), hold (-0.37 ns functional, -0.76 ns in
-  shift), clock slew and port skew, slew, capacitance and fanout, 39
-  unbuffered ports and 64 antenna nets. The current flow addresses the
-  ports, the antenna round, the reset's recovery (+0.75 ns at the tree
-  stage) and hold at the tree stage, but only a routed sign-off run can
-  close those rows.
-- Setup after the tree misses by 0.088 ns (run 26b), on requests of an E6
-  lane into its state port that pass a daisy chain of six drive-1 buffers,
-  which placement's design repair built for the port's select; run 26b's
-  tree holds 201 such chains of three or more buffers. The stream's ready
-  input left the worst paths with run 26's placement; a placement region
-  for the measurement FIFO (run 25d) had ended its global route with
-  overflow and was not kept.
-- Global routing (run 26e, with a data slew limit of 1.25 ns): the whole
-  stage runs in one piece without overflow, setup -2.854 ns before repair
-  and -1.047 ns at the end (-1.812 ns without the limit, run 26d), hold met
-  at both corners at the end, no antenna violation. The worst paths at the
-  end are combiner paths on wires of 0.5 pF whose RC delay design repair
-  does not split. Detailed routing was not started
-  (`runs/26-start-requests-chains.rst`).
+  global route and ECO stages stop on any clock pin that reaches no clock
+  port (`make clock-pins`, shown failing on a bad input by `make
+  clock-pins-bad`); no copy appeared since run 22d.
 - `make gate-depth` still fails on 4 of 415 gates (state ports and ring
   node at 5 cells). The lane fences hold only for global placement, since
   timing-driven placement stops inside them (RSZ-2008) and legalization
   fails with them (DPL-0036); the last, unfenced pass keeps each lane in
   one cluster.
-- Power ratios after the tree with estimated parasitics: 13.6% and 29.7%
-  on run 24e, 14.8% and 30.7% on run 26b's tree (the four-E1 ratio over
-  its 30% by 0.7 points; the E1 lanes take 7.09 of its 15.93 mW, and more
-  clock buffer power runs in idle than on run 24e's tree, the trunk's two
-  parts among it). Not yet measured on a routed design, where
-  `power_ratios` stays pending.
-- The floorplan and scan check passes all 69 items after placement (run
-  24e, utilization 0.576); on run 14's final database it fails utilization
-  (0.645 against at most 0.591).
-- The kit's main rule deck has not run on a GDS with the SRAM channels; run
-  12's GDS had 1,289 M2.b and 101 M1.b markers along the abutted SRAM edges
-  and 260 NW.b1 markers inside the L5 SRAM, not yet explained.
+- Power ratios from routed parasitics fail: idle 17.2% and four E1
+  channels 32.6% of the workload on run 30c (limits 15% and 30%). Clock
+  cells take 6.41 of the 10.21 mW in idle and 31.46 of the 59.23 mW of the
+  workload, more than the estimate after the tree gave.
+- The floorplan and scan check passes 68 of 69 items on run 30c's ECO
+  database and fails utilization (0.648 against at most 0.591).
+- The kit's main rule deck with the SRAMs' own layout has not run on a
+  routed GDS (`make sram-markers`). On each SRAM alone it gives only
+  `metal1_pin_Offgrid` (a bit-line driver's Metal1 pin 1 nm off the grid,
+  1,024 and 512 markers) and the density rules of Metal5, TopMetal1 and
+  TopMetal2, and no NW.b1 marker. The 260 NW.b1 markers of run 12 lay
+  along the edge where the E6 and L5 SRAMs abutted, where the bit-cell
+  array's NWell stripes, 1.66 um apart and joined only by the macro's own
+  taps, were judged without those taps; with the 40 um channel no SRAM
+  edge is shared.
+- `make signoff` has not run in one piece: run 30's was stopped after its
+  first sign-off run, when an edit to the ECO script changed every
+  stage's digest.
 
 Known weaknesses:
 - Mutant survivor 1 (a change that only delays a record) produces the same
@@ -273,8 +271,9 @@ signoff/tisdale_trk.toml --only lock,design,bench,coverage,mutants`, the flow th
 global placement, `signoff run --early` on the placed database, the
 floorplan and scan check, and the same check on a bad input, which must
 fail, and the clock pin check on the placed design and on a copy with one
-clock gate's clock pin open, which must fail. The combiner's request check
-and the enable depth check also run on bad inputs. `.ci/run` installs what
+clock gate's clock pin open, which must fail. The combiner's request check,
+the enable depth check and the SRAM marker listing (`make sram-markers-bad`)
+also run on bad inputs. `.ci/run` installs what
 it needs and calls it at 8 threads.
 
 `make picture` draws the placed layout, `make unit-pictures` draws cells by
@@ -289,4 +288,6 @@ hand-off views (`doc/handoff.rst`).
 `make signoff` builds the design to GDS (`make route`), judges it with
 `signoff run`, repairs it by ECO against that run's parasitics (`make
 eco`), judges the ECO's database and GDS, and runs the own scripts on it.
-It takes about four hours at 8 threads.
+In run 30, synthesis to the end of the first sign-off run took about
+two hours and twenty minutes at 8 and 12 threads, and the ECO stage 73
+minutes at 12.
