@@ -124,9 +124,9 @@ cycles is 1, and the next one, from the first stage, is 1 as well.
 Fault coverage
 --------------
 
-The stuck-at fault figures below come from the final netlist of the timing
-ECO (``6_1_eco.v``, SHA-256 beginning ``298c46712b63976d``), through ``make
-fault-coverage``.
+The stuck-at fault figures below come from the netlist of the timing ECO of
+run 30c (``6_1_eco.v``, SHA-256 beginning ``64e1fcb067e17baa``), through
+``make fault-coverage`` at 2 threads. That netlist has not passed sign-off.
 
 The fault simulator reads the netlist and models every cell from the
 ``function``, ``ff`` and ``statetable`` groups of the kit's typical Liberty
@@ -146,9 +146,10 @@ file. It models one capture cycle under full scan:
   are free inputs of the model and their inputs are observed, as if they were
   captured on the SRAM's own clock. The BIST inputs are left unobserved,
   because ``A_BIST_EN`` is tied low and the SRAM ignores them.
-* Tie cells are constants. The clock networks (7,626 buffers, inverters and
-  clock gates between the clock ports and the clock pins) and the 349
-  antenna diodes are not modelled and carry no faults.
+* Tie cells are constants. The clock networks (11,114 buffers, inverters
+  and clock gates between the clock ports and the clock pins) and the 758
+  physical cells (antenna diodes among them) are not modelled and carry no
+  faults.
 
 Faults sit on every cell output, and on every input pin whose net drives
 more than one pin. They are collapsed by equivalence: an input stuck at a
@@ -162,33 +163,34 @@ faults, and a proof of unsatisfiability makes the fault redundant.
 ==============================  ==========  ===============================================
 class                           faults      meaning
 ==============================  ==========  ===============================================
-detected in capture             432,334     a pattern detects it at a flip-flop, an output
+detected in capture             475,234     a pattern detects it at a flip-flop, an output
                                             or an SRAM input
-detected by the chain test      47,896      on the scan paths, untestable in capture
-tied                            2,599       stuck at the value that test mode holds there
-blocked                         1,053       no path to an observed point in test mode
-redundant                       2,551       the solver proved that no pattern detects it
+detected by the chain test      49,845      on the scan paths, untestable in capture
+tied                            8,472       stuck at the value that test mode holds there
+blocked                         1,576       no path to an observed point in test mode
+redundant                       2,603       the solver proved that no pattern detects it
 aborted                         0           the solver reached its limit
-collapsed faults                486,433     of 643,828 before collapsing
+collapsed faults                537,730     of 689,328 before collapsing
 ==============================  ==========  ===============================================
 
 =====================================================  ==========
 figure                                                 value
 =====================================================  ==========
-fault coverage, capture patterns alone                 88.88%
-fault coverage with the chain test                     98.72%
+fault coverage, capture patterns alone                 88.38%
+fault coverage with the chain test                     97.65%
 test coverage (untestable faults left out)             100.00%
-patterns: random ones that detected a fault first      4,732 of 45,760
-patterns: from the solver                              4,122
-run time at 2 threads (model 13 s, simulation 29 s)    47 s
+patterns: random ones that detected a fault first      4,421 of 43,200
+patterns: from the solver                              3,899
+run time at 2 threads (random 27 s, solver 123 s)      151 s
 =====================================================  ==========
 
 Fault coverage is the detected faults over all collapsed faults. The
-chain test detects the faults that count as detected by it, so 98.72% is the
+chain test detects the faults that count as detected by it, so 97.65% is the
 figure for the whole test program. Test coverage leaves out the untestable
-classes (tied, blocked and redundant, 6,203 faults). With the SRAM inputs
-left unobserved, fault coverage falls to 88.30% in capture and 98.42% with
-the chain test.
+classes (tied, blocked and redundant, 12,651 faults). The tied class is
+larger than on run 14's netlist (2,599), which was not traced. On run 14's netlist, with the SRAM inputs left
+unobserved, fault coverage fell from 88.88% to 88.30% in capture and from
+98.72% to 98.42% with the chain test; that figure was not measured again.
 
 Untestable and undetected faults
 --------------------------------

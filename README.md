@@ -84,7 +84,7 @@ smallest allowed value, and the size check allows 1.5 times that.
 | power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 30c: 17.2% and 32.6% (fail), 10.21, 19.29 and 59.23 mW, clock cells 6.41, 10.95 and 31.46 mW of them; after the tree with estimated parasitics, run 26b: 14.8% and 30.7% | `runs/30-first-routed-signoff.rst` |
 | scan flush | every chain shifts a pattern through | 8 of 8 chains on run 30c's ECO database | `runs/30-first-routed-signoff.rst` |
 | four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 30c's ECO database | `runs/30-first-routed-signoff.rst` |
-| stuck-at fault coverage | aim at 95% of collapsed faults | 88.9% in capture, 98.7% with the chain test, on run 14's netlist | `doc/test.rst` |
+| stuck-at fault coverage | aim at 95% of collapsed faults | 88.4% in capture, 97.65% with the chain test, on run 30c's ECO netlist (run 14's: 88.9% and 98.7%) | `doc/test.rst` |
 | routing, antennas, LVS | clean | pass on the routed design and after the ECO (runs 30a and 30c) | `runs/30-first-routed-signoff.rst` |
 | DRC | no marker | sign-off's DRC passes on runs 30a and 30c (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout has not run on a routed GDS (`make sram-markers`) | `runs/30-first-routed-signoff.rst` |
 | sign-off | SIGNOFF PASS in both modes | run 30a: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical fail; run 30c (ECO): SIGNOFF FAIL, 26 checks pass, electrical fails, slack and clocks open | `runs/30-first-routed-signoff.rst` |
@@ -100,8 +100,8 @@ record, run by hand on that database and judged by the whole `signoff
 run` with the configuration of the same commit; `runs/signoff.csv` holds
 its figures. The own checks and the pictures come from run 30c's
 database. The RTL freeze table's second column is still run 18's (commit
-f026bf0). The fault coverage and the hand-off views were written from run
-14's database. The run records in `runs/` name the commit of each run, and
+f026bf0). The fault coverage comes from run 30c's netlist, and the hand-off
+views were written from run 14's database. The run records in `runs/` name the commit of each run, and
 `runs/README.rst` holds the table of runs.
 
 ## What is closed and what is open
