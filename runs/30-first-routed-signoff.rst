@@ -181,6 +181,13 @@ floorplan and scan check                68 of 69; utilization 0.648
                                         against at most 0.591 (fail)
 ======================================  ==================================
 
+``make fault-coverage`` on run 30c's netlist gives 97.65% of 537,730
+collapsed faults with the chain test (88.38% in capture), and ``make
+handoff`` on its database wrote every view and passed every read-back
+check (GDS outline, LEF pins against both netlists, six Liberty models
+with 176 ports each, both SDCs read without a warning), with the power
+figures above; its power verdict fails with the ratios.
+
 The layout of run 30c, cells by unit, is in ``runs/30-routed-units.png``,
 its clock gates in ``runs/30-clock-gates.png``, and the guide demand of
 run 30a's global routes in ``runs/30-groute-demand.png`` (horizontal

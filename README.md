@@ -100,8 +100,8 @@ record, run by hand on that database and judged by the whole `signoff
 run` with the configuration of the same commit; `runs/signoff.csv` holds
 its figures. The own checks and the pictures come from run 30c's
 database. The RTL freeze table's second column is still run 18's (commit
-f026bf0). The fault coverage comes from run 30c's netlist, and the hand-off
-views were written from run 14's database. The run records in `runs/` name the commit of each run, and
+f026bf0). The fault coverage and the hand-off views come from run 30c's ECO
+database. The run records in `runs/` name the commit of each run, and
 `runs/README.rst` holds the table of runs.
 
 ## What is closed and what is open
@@ -170,7 +170,8 @@ Closed:
   (`make fault-coverage scan-description`, `doc/test.rst`), the hand-off
   views with their read-back checks (`make handoff`, `doc/handoff.rst`) and
   the integration notes (`doc/integration.rst`), each tried on run 14's
-  database.
+  database; the fault simulation and `make handoff` ran again on run 30c's
+  ECO database, where every view was written and read back.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
 - Setup: -0.903 ns at sign-off's slow corner on the routed design (run
