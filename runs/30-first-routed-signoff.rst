@@ -211,5 +211,8 @@ What is open
   6.41 and 10.95 mW of them. Against run 26b's tree with estimated
   parasitics (51.94, 7.69 and 15.93 mW) the routed clock tree costs more,
   most of all in idle.
+* The kit's main deck with the SRAMs' own layout (the steps of ``make
+  sram-markers``, run by hand on run 30c's GDS at 3 processes) had not
+  finished after an hour, so no marker of the routed GDS is listed.
 * The clock tree's latency, 3.13 ns on the global routes against about
   2.5 ns.

@@ -214,7 +214,8 @@ Open (each sign-off miss with its figure in `signoff/pending`):
 - The floorplan and scan check passes 68 of 69 items on run 30c's ECO
   database and fails utilization (0.648 against at most 0.591).
 - The kit's main rule deck with the SRAMs' own layout has not run on a
-  routed GDS (`make sram-markers`). On each SRAM alone it gives only
+  routed GDS to its end (`make sram-markers`): on run 30c's GDS it was
+  still running after an hour at 3 processes when the session ended. On each SRAM alone it gives only
   `metal1_pin_Offgrid` (a bit-line driver's Metal1 pin 1 nm off the grid,
   1,024 and 512 markers) and the density rules of Metal5, TopMetal1 and
   TopMetal2, and no NW.b1 marker. The 260 NW.b1 markers of run 12 lay
