@@ -16,7 +16,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RTL_LIST ?= rtl/files.f
 RTL := $(shell sed -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/clock.tcl
+FLOW_LIB := $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)) flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/clock.tcl
 SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -109,7 +109,7 @@ $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.spef &: $(
 SPEF_DIR ?= $(ROUTED_OUT)/parasitics
 SPEF_SLOW = $(SPEF_DIR)/slow_1p08V_125C.spef
 SPEF_FAST = $(SPEF_DIR)/fast_1p32V_m40C.spef
-$(OUT)/6_1_eco.digest: $(OUT)/6_final.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SDC) FORCE
+$(OUT)/6_1_eco.digest: $(OUT)/6_final.odb flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call digest,$(shell cat $(SPEF_SLOW) $(SPEF_FAST) 2>/dev/null | sha256sum | cut -c1-16))
 
 # Link the sign-off parasitics under the flow's corner names

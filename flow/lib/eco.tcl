@@ -91,49 +91,6 @@ proc eco_finish {fill_cells diode} {
   check_placement -verbose
 }
 
-# Give every load of a tie cell that drives more than a few loads its own tie cell beside it
-# The tree stage's copies of a gate tied open share the first gate's tie net, which then spans the unit:
-# the combiner's one net reached 152 enables over 930 by 1,000 um with 4 ns of slew at the slow corner
-# (run 30). The old net keeps its first load and loses its wires, which the incremental route redraws.
-proc eco_split_tie_nets {limit} {
-  set block [ord::get_db_block]
-  set ties [lsearch -all -inline -glob [$block getInsts] *]
-  set split 0
-  foreach tie $ties {
-    set master [$tie getMaster]
-    if {![string match *tie* [$master getName]]} {
-      continue
-    }
-    foreach output [$tie getITerms] {
-      set net [$output getNet]
-      if {$net eq "NULL" || [$net isSpecial] || ![$output isOutputSignal]} {
-        continue
-      }
-      set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
-      if {[llength $loads] <= $limit} {
-        continue
-      }
-      foreach load [lrange $loads 1 end] {
-        incr split
-        set name [$tie getName]_split$split
-        set copy [odb::dbInst_create $block $master $name]
-        set copy_net [odb::dbNet_create $block ${name}_net]
-        $load disconnect
-        $load connect $copy_net
-        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-        $copy setLocation {*}[[$load getInst] getLocation]
-        $copy setPlacementStatus PLACED
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  puts "added $split tie cells beside the loads of shared tie nets"
-  return $split
-}
-
 # Sharpen the clock edges at flip-flops whose clock slew reaches a limit at the slow corner
 # A leaf buffer gets the next size. The kit's clock gates come in one drive only, so a gate whose six or
 # so flip-flops lie far apart gets a buffer after it, among them; their latency rises by that buffer.

@@ -49,6 +49,21 @@ proc load_stage {stage} {
   source flow/lib/wire_rc.tcl
 }
 
+# Extract the routed wires as sign-off does: the kit's rules at nominal, then the capacitance scaled to each
+# corner (::wire_cap_scale of flow/lib/wire_rc.tcl), one SPEF a corner. adjust_rc scales the extraction as
+# it came out, not the last scaled copy. The nominal SPEF serves the typical corner and the power figures.
+proc extract_corners {stage} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $::out/$stage.spef
+  dict for {corner condition} $::corners {
+    set scale [dict get $::wire_cap_scale $corner]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $::out/${stage}_$corner.spef
+    read_spef -corner $corner $::out/${stage}_$corner.spef
+  }
+}
+
 # Write a stage's database
 proc save_stage {stage} {
   write_db $::out/$stage.odb

@@ -18,6 +18,8 @@ set roots [buffer_clock_entries [dict keys $clock_ports] $clock_entry_buffer]
 split_fine_gates $clock_gate_cell $fine_gate_span $fine_gate_sinks
 split_unit_gates $clock_gate_cell $unit_gate_span $unit_gate_sinks
 local_unit_enables $clock_gate_cell
+# The copies of a gate tied open share its tie net: give each its own tie cell, which legalizes beside it
+split_tie_nets 8
 set roots [part_clock_roots $roots $clock_entry_buffer]
 detailed_placement
 

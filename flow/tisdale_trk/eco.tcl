@@ -1,6 +1,7 @@
 # Tisdale-TRK timing ECO on the routed database
 
 source flow/tisdale_trk/setup.tcl
+source flow/lib/eco.tcl
 set clock_tree_built 1
 eco_load 6_final $::env(SPEF_DIR)
 
@@ -17,7 +18,8 @@ dict for {port value} $test_controls {
 step "repairing timing"
 set before [eco_snapshot]
 eco_begin
-eco_split_tie_nets 8
+# The tree stage splits the tie nets of its gate copies; on a database from before that, the ECO does
+split_tie_nets 8
 eco_repair_clock_slew 0.22 $clock_gate_cell sg13g2_buf_4 \
   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 repair_clock_nets
@@ -48,12 +50,7 @@ write_verilog -remove_cells $fill_cells $out/6_1_eco.v
 dict for {port value} $test_controls {
   set_case_analysis $value [get_ports $port]
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/6_1_eco.spef
-dict for {corner condition} $corners {
-  read_spef -corner $corner $out/6_1_eco.spef
-}
+extract_corners 6_1_eco
 report_setup slow $out/reports/6_1_eco_setup.txt
 report_hold slow $out/reports/6_1_eco_hold_slow.txt
 report_hold fast $out/reports/6_1_eco_hold_fast.txt

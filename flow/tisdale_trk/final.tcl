@@ -18,12 +18,7 @@ write_verilog -remove_cells $fill_cells $out/6_final.v
 
 # Report timing on the extracted wires of each corner
 step "extracting parasitics"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/6_final.spef
-dict for {corner condition} $corners {
-  read_spef -corner $corner $out/6_final.spef
-}
+extract_corners 6_final
 report_setup slow $out/reports/6_final_setup.txt
 report_hold slow $out/reports/6_final_hold_slow.txt
 report_hold fast $out/reports/6_final_hold_fast.txt

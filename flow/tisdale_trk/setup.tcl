@@ -4,7 +4,6 @@ source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/scan.tcl
-source flow/lib/eco.tcl
 source flow/tisdale_trk/clock.tcl
 
 set design tisdale_trk
