@@ -194,6 +194,19 @@ sram-markers: $(OUT)/$(DRC_STAGE).gds $(OUT)/$(DRC_STAGE).def
 sram-markers-bad:
 	OUT=$(abspath $(OUT))/sram_markers_bad tests/cases/sram_markers/run.sh
 
+# Connectivity of two nets that sign-off's LVS reports shorted, read by KLayout from a stage's GDS
+# Sign-off's extraction joins two Via1 cuts at the kit's least space (0.22 um) into one contact, and
+# then one net; this stands in for it on the nets it names (scripts/short_probe.py).
+SHORT_CASE ?= tests/cases/short_probe/run31b_lane_l5_1.txt
+.PHONY: short-probe short-probe-bad
+short-probe:
+	test -f $(OUT)/$(DRC_STAGE).gds
+	$(PYTHON_EXE) scripts/short_probe.py $(SHORT_CASE) --gds $(OUT)/$(DRC_STAGE).gds | tee $(OUT)/logs/short_probe.log
+
+# Show on a small layout that the probe fails on a real short and cannot pass a point on no shape
+short-probe-bad:
+	OUT=$(abspath $(OUT))/short_probe PYTHON_EXE=$(PYTHON_EXE) tests/cases/short_probe/run.sh
+
 # Continuous integration, in order
 ci: tools
 	$(MAKE) bench
@@ -201,6 +214,7 @@ ci: tools
 	$(MAKE) combiner-bad-request
 	$(MAKE) gate-depth-bad
 	$(MAKE) sram-markers-bad
+	$(MAKE) short-probe-bad
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

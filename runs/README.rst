@@ -68,6 +68,11 @@ no.  record                  commit   stage reached     WNS (ns)  TNS (ns)  hold
 30   first-routed-signoff    6edb670  global route      -0.536    -44.86    +0.003     0         --   --
 30   first-routed-signoff    6edb670  sign-off          -0.903    -30.48    -0.032     0         0    --
 30   first-routed-signoff    8ee12d5  sign-off          -3.270    -1,038    -0.042     0         0    2,159,230
+31   signoff-in-one-piece    ba104c4  sign-off          -0.928    -8.896    -0.019     0         --   --
+31   signoff-in-one-piece    9388a8b  clock tree        -0.004    -0.007    +0.020     --        --   --
+31   signoff-in-one-piece    9388a8b  global route      -0.623    -70.24    +0.016     0         --   --
+31   signoff-in-one-piece    9388a8b  sign-off          -0.766    -20.57    -0.021     0         0    --
+31   signoff-in-one-piece    9388a8b  sign-off          -0.654    -15.92    -0.019     0         0    2,158,000
 ===  ======================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -129,3 +134,11 @@ sign-off run after the ECO stage (30c), which ran the flow of 8ee12d5 with
 the tie cell and clock slew steps that landed with the record. Their
 setup and hold figures are sign-off's, and the DRC column is the kit's
 deck in sign-off.
+The five lines of run 31 (``runs/31-signoff-in-one-piece.rst``) are the
+ECO of ba104c4 on run 30a's routed database judged by sign-off's slack,
+clocks, electrical and antenna checks alone (31a), and the tree stage, the
+global-route stage, the routed sign-off run and the sign-off run after the
+ECO of ``make signoff`` of commit 9388a8b in one piece from an empty build
+folder (31b). Setup and hold on the sign-off lines are sign-off's, the DRC
+column is the kit's deck in sign-off (not run for 31a), and the cell area
+of the last line is sign-off's placement figure.

@@ -9,16 +9,17 @@ phase, an ionospheric delay, a carrier phase and a Doppler. Measurements
 leave on a 64-bit AXI4-Stream and configuration arrives on an 8-bit register
 ring. Seven SRAMs hold the sample rings and the channel state.
 
-The design is **not signed off**. Run 30 took the current flow (commit
-6edb670) from an empty build folder through detailed routing and judged
-the routed design with the whole `signoff run`: 25 checks pass, among them
-antenna, DRC, LVS, recovery, port skew, fanout, capacitance and port
-buffers, and setup (-0.903 ns), hold (-0.032 ns), clock slew and data slew
-fail. The ECO stage after it (run 30c) cleared the shared tie nets and most
-of the clock slew, but its design repair buffered 53 nets that only their
-antenna diodes took over the fanout limit, and setup fell to -3.27 ns; the
-ECO now keeps repair off those nets, which has not been run yet. Every miss
-stands in `signoff/pending` with run 30's figures.
+The design is **not signed off**. Run 31b took commit 9388a8b through
+`make signoff` in one piece from an empty build folder (3 h 51 min at 12
+threads): synthesis to routing, the routed sign-off run, the ECO stage and
+the sign-off run on the ECO's database, which ends SIGNOFF FAIL with 25
+checks passed. Clock slew, data slew, capacitance, fanout, antenna, DRC,
+recovery, port skew, power, IR, equivalence and the gate-level bench pass;
+setup misses by 0.654 ns (87 endpoints, all in the combiner's control) and
+hold by 0.019 ns at the fast corner (4 endpoints); LVS reports one short
+that the layout does not hold (sign-off's extraction joins two Via1 cuts at
+the kit's least space; `make short-probe` stands in). Every miss stands in
+`signoff/pending` with run 31b's figures.
 
 Since the first full pass (run 14) every clock-gate enable comes from
 flip-flops, the tree stage gives every gated flip-flop a unit gate and a
@@ -27,20 +28,21 @@ keep a channel between them, every port is buffered, lanes are fenced at
 global placement, the tree keeps off the SRAMs, the combiner forms its
 start requests by channel, and global routing holds back less of each
 layer. The figures below come from the runs named in "Figures" and in each
-run record (`runs/30-first-routed-signoff.rst` for the current flow). Runs
+run record (`runs/31-signoff-in-one-piece.rst` for the current flow). Runs
 19 and 20 were made from working commits that were lost before they
 landed, whose content landed in commits ba340c6 to fab072b.
 
-![Layout of run 30c after the ECO, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/30-routed-units.png)
+![Layout of run 31b after the ECO, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/31-routed-units.png)
 
-The picture shows run 30c after routing and the ECO: three sample-ring
+The picture shows run 31b after routing and the ECO: three sample-ring
 SRAMs on the north edge east of the keep-out, the E6 and L5 state SRAMs at
 the centre with a 40 um channel between them, and the two E1 state SRAMs on
 the south edge with a channel of their own. The E6 lanes lie in the band
 below the rings, the E1 and L5 lanes in the west and east columns, and the
 combiner in the centre below the middle pair, with the measurement FIFO at
-its south-east. Its clock gates are in `runs/30-clock-gates.png`, the
-guide demand of its global routes in `runs/30-groute-demand.png`, run
+its south-east. Its clock gates are in `runs/31-clock-gates.png`, run
+30c's in `runs/30-clock-gates.png`, the guide demand of run 30a's global
+routes in `runs/30-groute-demand.png`, run
 26b's tree in `runs/26-tree-units.png`, run 18's placement, whose lanes
 spread over most of the die's width, in `runs/18-placed-units.png`, and
 the routed design of run 14 in `runs/14-routed-units.png`.
@@ -54,10 +56,10 @@ start requests formed by channel (4112cff, for the tree stage's worst path
 of run 25e). The outline was fixed at freeze
 and no longer follows the cell area.
 
-| figure | at freeze (commit 6fbed89) | now (run 18, commit f026bf0) |
+| figure | at freeze (commit 6fbed89) | now (run 31b, commit 9388a8b) |
 |---|---|---|
-| cells at synthesis, buffers and ties aside | 91,465 | 91,918 |
-| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,462,378 um2, 1,689,734 um2 with scan |
+| cells at synthesis, buffers and ties aside | 91,465 | 94,125 (94,161 with 34 buffers and 2 tie cells, the seven SRAMs included) |
+| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,496,834 um2, 1,726,917 um2 with scan |
 | outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.576 after placement (run 24e), 0.648 after the ECO (run 30c) against at most 0.591 (fail) | `runs/30-first-routed-signoff.rst` |
 | core | 7.68 um and 7.56 um inside the die, 4.335 mm2 | the same |
 
@@ -69,40 +71,42 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -0.903 ns, 174 endpoints on the routed design (run 30a), -3.270 ns after the ECO (run 30c) (fail); current flow: +0.053 ns after placement, -0.042 ns after the tree, -0.536 ns at the end of the global-route stage, -0.557 ns on the flow's own extraction of the routed design (run 30a) | `runs/30-first-routed-signoff.rst` |
-| hold | met at every corner in both modes | sign-off: -0.032 ns at fast in both modes, 23 endpoints (run 30a); -0.042 ns at fast, 4 and 5 endpoints after the ECO (run 30c) (fail) | `runs/30-first-routed-signoff.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 2.978 ns mean latency and 0.219 ns skew over the flip-flops behind two enabled gates after the tree, 3.131 ns and 0.342 ns on the global routes (run 30a) (fail); no clock net over 8 sinks, 3,131 balancing cells, none above the unit gates, at most 4 in series (fail); sign-off's clock slew: 243 pins over 150 ps at typical on the routed design, 12 after the ECO (fail) | `runs/30-first-routed-signoff.rst` |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -0.766 ns, 125 endpoints on the routed design, -0.654 ns, 87 endpoints after the ECO (run 31b) (fail); current flow: -0.004 ns after the tree, -0.623 ns at the end of the global-route stage, -0.766 ns on the flow's own extraction of the routed design, now equal to sign-off's (run 31b) | `runs/31-signoff-in-one-piece.rst` |
+| hold | met at every corner in both modes | sign-off after the ECO: -0.019 ns at fast in `func` (4 endpoints, an input port path), -0.007 ns at fast in `shift` (1 endpoint) (fail); routed, before the ECO: -0.021 ns (run 31b) | `runs/31-signoff-in-one-piece.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 2.980 ns mean latency and 0.288 ns skew over the flip-flops behind two enabled gates after the tree, 3.141 ns and 0.339 ns on the global routes (run 31b) (fail); 2,928 balancing cells, none above the unit gates, at most 3 in series (fail); sign-off's clock slew: 211 pins over 150 ps at typical on the routed design, none after the ECO (run 31b) | `runs/31-signoff-in-one-piece.rst` |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
 | size | planned 92,000 cells (size check: at most 138,000) | 94,161 cells at synthesis, SRAMs included (run 26) | `runs/26-start-requests-chains.rst` |
 | outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.576 after placement (at most 0.591) | `runs/24-lane-fences.rst` (run 24e) |
-| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 30c's ECO database, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/30-first-routed-signoff.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 31b's ECO database, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/31-signoff-in-one-piece.rst` |
 | bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 on commit 4112cff; five survivors, each listed with its reason or its test | `doc/verification.rst` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 30c: 17.2% and 32.6% (fail), 10.21, 19.29 and 59.23 mW, clock cells 6.41, 10.95 and 31.46 mW of them; after the tree with estimated parasitics, run 26b: 14.8% and 30.7% | `runs/30-first-routed-signoff.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 30c's ECO database | `runs/30-first-routed-signoff.rst` |
-| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 30c's ECO database | `runs/30-first-routed-signoff.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 31b: 17.1% and 32.2% (fail), 10.04, 18.97 and 58.84 mW, clock cells 6.30, 10.69 and 31.08 mW of them; after the tree with estimated parasitics, run 26b: 14.8% and 30.7% | `runs/31-signoff-in-one-piece.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 31b's ECO database | `runs/31-signoff-in-one-piece.rst` |
+| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 31b's ECO database | `runs/31-signoff-in-one-piece.rst` |
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.4% in capture, 97.65% with the chain test, on run 30c's ECO netlist (run 14's: 88.9% and 98.7%) | `doc/test.rst` |
-| routing, antennas, LVS | clean | pass on the routed design and after the ECO (runs 30a and 30c) | `runs/30-first-routed-signoff.rst` |
-| DRC | no marker | sign-off's DRC passes on runs 30a and 30c (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout has not run on a routed GDS (`make sram-markers`) | `runs/30-first-routed-signoff.rst` |
-| sign-off | SIGNOFF PASS in both modes | run 30a: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical fail; run 30c (ECO): SIGNOFF FAIL, 26 checks pass, electrical fails, slack and clocks open | `runs/30-first-routed-signoff.rst` |
+| routing, antennas, LVS | clean | routing and antennas pass on run 31b before and after the ECO; LVS reports one short that sign-off's extraction makes of two Via1 cuts at the least space (open, `tool:` row; `make short-probe` passes) | `runs/31-signoff-in-one-piece.rst` |
+| DRC | no marker | sign-off's DRC passes on run 31b (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout on run 30c's GDS: only the SRAMs' own `metal1_pin_Offgrid` markers, none along a shared edge, and the density rules of a GDS without fill (`make sram-markers`) | `runs/31-signoff-in-one-piece.rst` |
+| sign-off | SIGNOFF PASS in both modes | run 31b after the ECO: SIGNOFF FAIL, 25 checks pass; slack open, LVS open (`tool:`), and clocks, electrical and record failed only on rows to drop and figures to renew, which the record's commit does | `runs/31-signoff-in-one-piece.rst` |
 
 ## Figures
 
-Synthesis, placement, tree, global-route and routed figures come from run
-30: `make cts` and `make signoff` of commit 6edb670 from an empty build
-folder on one machine, whose routed database (`6_final`) the whole
-`signoff run` judged as run 30a. Run 30c is the ECO stage of commit
-8ee12d5 with the tie cell and clock slew steps that landed with its
-record, run by hand on that database and judged by the whole `signoff
-run` with the configuration of the same commit; `runs/signoff.csv` holds
-its figures. The own checks and the pictures come from run 30c's
-database. The RTL freeze table's second column is still run 18's (commit
-f026bf0). The fault coverage and the hand-off views come from run 30c's ECO
-database. The run records in `runs/` name the commit of each run, and
-`runs/README.rst` holds the table of runs.
+Synthesis, placement, tree, global-route, routed, ECO and sign-off figures
+come from run 31b: `make signoff THREADS=12` of commit 9388a8b in a clean
+worktree with an empty build folder, in one piece. The own checks and the
+pictures come from run 31b's ECO database, run with `make <check>` after
+it. `runs/signoff.csv` holds run 31b's last sign-off figures for slack,
+endpoints and exceptions, and run 30c's for the rest, which run 31b
+matched within 2%. Run 31a (the ECO of ba104c4 on run 30a's database) and
+the kit's main deck on run 30c's GDS are in the same record. The fault
+coverage and the hand-off views come from run 30c's ECO database, the
+integration notes' figures from run 14. The run records in `runs/` name
+the commit of each run, and `runs/README.rst` holds the table of runs.
+The commit that adds run 31's record changes only records, documents, the
+pending list and the short probe (`scripts/short_probe.py`, its make
+targets and cases), none of the flow's stages.
 
 ## What is closed and what is open
 
@@ -118,9 +122,25 @@ Closed:
   the constraint checks of the whole run.
 - The whole flow to GDS (`make route`) and a timing ECO on the routed
   database with antenna rounds (`make eco`). `make signoff` chains them with
-  the two sign-off runs and the own scripts. On the routed design of run
-  30a, sign-off's antenna, DRC, LVS, recovery, port skew, fanout,
-  capacitance and port buffer checks pass.
+  the two sign-off runs and the own scripts, and ran in one piece from an
+  empty build folder in run 31b (3 h 51 min at 12 threads). After its ECO,
+  sign-off's clock slew, slew, capacitance, fanout, antenna, DRC, routing,
+  recovery, port skew, port buffer, power and IR checks pass.
+- Wire estimates by corner: sign-off scales the nominal extraction's
+  capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the
+  flow now does the same in its estimate and its own extraction. The
+  flow's extraction of the routed design equals sign-off's figures, and
+  setup at global route lies 0.143 ns from sign-off's routed figure (run
+  31b).
+- The ECO keeps design repair off nets that only their antenna diodes take
+  over the fanout limit; after it no slew, capacitance or fanout miss
+  remains (runs 31a and 31b), and the tree stage gives each copy of a gate
+  tied open its own tie cell.
+- The kit's main deck with the SRAMs' own layout ran on run 30c's routed
+  GDS (69 minutes at 3 processes): the only markers at the SRAMs are the
+  macros' own `metal1_pin_Offgrid`, none lies along a shared edge, there
+  is no NW.b1 marker, and elsewhere only the density rules of a GDS
+  without fill fire.
 - Uniform clock-gate depth: the tree stage puts every flip-flop behind a
   unit gate and a fine gate (gates tied open for the free-running ones),
   copies fine gates to groups of six flip-flops and unit gates to regions
@@ -174,29 +194,28 @@ Closed:
   ECO database, where every view was written and read back.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- Setup: -0.903 ns at sign-off's slow corner on the routed design (run
-  30a), on combiner paths whose drive-1 and drive-2 cells drive long wires
-  (0.40 pF from a `sg13g2_buf_2` on the worst). Sign-off reads 0.35 ns
-  worse than the flow's own extraction of the same wires, whose slow
-  corner takes nominal capacitance. The ECO's setup repair reached
-  -0.002 ns on sign-off's parasitics, but its design repair had split 53
-  routed nets that only their antenna diodes took over the fanout limit
-  with drive-1 buffers, and after the ECO's route setup was -3.270 ns (run
-  30c). The ECO now keeps design repair off those nets
-  (`eco_protect_diode_fanout`), which has not been run yet.
-- Hold: -0.042 ns at the fast corner on 4 and 5 endpoints after the ECO,
-  a state port path (run 30c).
-- Clock slew: 12 clock pins over 150 ps at typical after the ECO (243
-  before it). The kit's clock gate comes in one drive only, so a fine gate
-  whose flip-flops lie apart now gets a buffer among them in the ECO; the
-  tree stage does not yet keep each fine gate's flip-flops together.
-- Slew and capacitance: 28 and 7 pins over at slow after the ECO, behind
-  its own fanout buffers (run 30a had 47 slew misses, 45 of them on shared
-  tie nets that the ECO now splits, and no capacitance miss).
+- Setup: -0.654 ns at sign-off's slow corner after the ECO (87 endpoints,
+  -15.9 ns, run 31b), all on the combiner's control paths from
+  `op_busy`, `entry_state` and `state_tau` to `sp_req`, `work_waiting`
+  and `code_carry`, each with four or five nets of 250 to 505 fF between
+  cells hundreds of micrometres apart. The ECO can only resize on the
+  routed database (its buffering fails, RSZ-0074/0075), and judges its
+  sizing on the wires before its own route. A cure lies in the RTL or the
+  placement of the combiner's control, not yet tried.
+- Hold: -0.019 ns at fast on 4 endpoints (an input port path into
+  `u_sample_e1`) and -0.007 ns in `shift` on one chain link, after the
+  ECO's hold repair (run 31b).
+- LVS: sign-off's extraction joins two Via1 cuts at the least Via1 space
+  (0.22 um) into one contact and so reports a short at the inputs B and C
+  of an `sg13g2_nor3_1` in `u_lane_l5_1`; the layout keeps the nets apart.
+  The item stays pending with a reason that starts with `tool:`, and
+  `make short-probe` (KLayout connectivity of the nets in a window,
+  `scripts/short_probe.py`) stands in; `make short-probe-bad` shows it
+  failing on a bridged layout, in CI.
 - The clock tree misses the plan's latency: 2.98 ns mean after the tree,
-  3.13 ns on the global routes, against about 2.5 ns, with 3,131 balancing
-  cells, up to four in series at one clock pin, and 0.34 ns of skew on the
-  global routes.
+  3.14 ns on the global routes, against about 2.5 ns, with 2,928 balancing
+  cells, up to three in series at one clock pin, and 0.34 ns of skew on
+  the global routes (run 31b).
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
   global route and ECO stages stop on any clock pin that reaches no clock
@@ -207,25 +226,17 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   timing-driven placement stops inside them (RSZ-2008) and legalization
   fails with them (DPL-0036); the last, unfenced pass keeps each lane in
   one cluster.
-- Power ratios from routed parasitics fail: idle 17.2% and four E1
-  channels 32.6% of the workload on run 30c (limits 15% and 30%). Clock
-  cells take 6.41 of the 10.21 mW in idle and 31.46 of the 59.23 mW of the
-  workload, more than the estimate after the tree gave.
-- The floorplan and scan check passes 68 of 69 items on run 30c's ECO
+- Power ratios from routed parasitics fail: idle 17.1% and four E1
+  channels 32.2% of the workload on run 31b (limits 15% and 30%). Clock
+  cells take 6.30 of the 10.04 mW in idle. On run 30c the flip-flops
+  clocked in idle and the trees of the gates tied open for them took half
+  of the idle power (`runs/31-signoff-in-one-piece.rst`).
+- The floorplan and scan check passes 68 of 69 items on run 31b's ECO
   database and fails utilization (0.648 against at most 0.591).
-- The kit's main rule deck with the SRAMs' own layout has not run on a
-  routed GDS to its end (`make sram-markers`): on run 30c's GDS it was
-  still running after an hour at 3 processes when the session ended. On each SRAM alone it gives only
-  `metal1_pin_Offgrid` (a bit-line driver's Metal1 pin 1 nm off the grid,
-  1,024 and 512 markers) and the density rules of Metal5, TopMetal1 and
-  TopMetal2, and no NW.b1 marker. The 260 NW.b1 markers of run 12 lay
-  along the edge where the E6 and L5 SRAMs abutted, where the bit-cell
-  array's NWell stripes, 1.66 um apart and joined only by the macro's own
-  taps, were judged without those taps; with the 40 um channel no SRAM
-  edge is shared.
-- `make signoff` has not run in one piece: run 30's was stopped after its
-  first sign-off run, when an edit to the ECO script changed every
-  stage's digest.
+- The tree's skew after repair rose to 0.288 ns in run 31b (0.219 ns in
+  run 30a); the cause was not read.
+- The hand-off views, the fault coverage and the integration notes' figures
+  are not yet from run 31b's database.
 
 Known weaknesses:
 - Mutant survivor 1 (a change that only delays a record) produces the same
@@ -274,8 +285,8 @@ global placement, `signoff run --early` on the placed database, the
 floorplan and scan check, and the same check on a bad input, which must
 fail, and the clock pin check on the placed design and on a copy with one
 clock gate's clock pin open, which must fail. The combiner's request check,
-the enable depth check and the SRAM marker listing (`make sram-markers-bad`)
-also run on bad inputs. `.ci/run` installs what
+the enable depth check, the SRAM marker listing (`make sram-markers-bad`)
+and the short probe (`make short-probe-bad`) also run on bad inputs. `.ci/run` installs what
 it needs and calls it at 8 threads.
 
 `make picture` draws the placed layout, `make unit-pictures` draws cells by
@@ -285,7 +296,9 @@ shows the bench failing on a copy of the RTL that delays every record, and
 `make verilator-models` reproduces the Verilator fault of the kit's
 flip-flop primitive. `make fault-coverage` and `make scan-description` work
 on a final netlist and database, and `make handoff` writes and checks the
-hand-off views (`doc/handoff.rst`).
+hand-off views (`doc/handoff.rst`). `make short-probe` reads the nets of
+a case in `tests/cases/short_probe/` in a stage's GDS, where sign-off's
+LVS reports a short that its extraction makes (see above).
 
 `make signoff` builds the design to GDS (`make route`), judges it with
 `signoff run`, repairs it by ECO against that run's parasitics (`make
