@@ -15,6 +15,15 @@ proc eco_load {stage spef_folder} {
     }
     read_spef -corner $corner $spef
   }
+  eco_estimate_touched
+}
+
+# Let the resizer estimate the nets that it changes from their placement, and keep the SPEF on all others
+# With no source set, a net that repair touched lost its parasitics (EST-0027, "using wire load models"), so
+# repair judged it without wire: in run 31b, sizing read -0.105 ns where the extraction of its result read
+# -0.654 on the same paths; its hold repair left +0.030 ns where sign-off read -0.019 ns.
+proc eco_estimate_touched {} {
+  est::set_parasitics_src placement
 }
 
 # Record the master and location of every instance, to find what an edit touched
@@ -174,4 +183,64 @@ proc eco_protect_diode_fanout {limit} {
   }
   puts "[llength $nets] nets over $limit loads only by their diodes kept from design repair"
   return $nets
+}
+
+# Delay the clock of each flip-flop that misses setup by a delay cell at its clock pin, where the paths that
+# the flip-flop launches have the slack to give, and return the number of pins delayed
+# The cell is the slowest of delay_cells (pairs of name and delay at the slow corner, slowest first) that fits
+# both the miss plus need_margin and the launched paths' slack less out_margin. Hold into the flip-flop loses
+# the same delay, and the hold repair that follows mends it. The tree builder balances to one latency and has
+# no notion of the paths between branches: in run 31b the combiner's request registers were clocked 0.58 ns
+# before the registers that drive them (runs/31-signoff-in-one-piece.rst).
+proc eco_useful_skew {delay_cells need_margin out_margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    set data [get_pins -quiet $name/D]
+    if {![llength $data]} {
+      continue
+    }
+    set slack [get_property $data slack_max]
+    if {$slack eq "" || $slack >= 0} {
+      continue
+    }
+    set room {}
+    foreach output {Q Q_N} {
+      set pin [get_pins -quiet $name/$output]
+      if {[llength $pin]} {
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "" && ($room eq "" || $pin_slack < $room)} {
+          set room $pin_slack
+        }
+      }
+    }
+    if {$room eq ""} {
+      continue
+    }
+    set want [expr {min(-$slack + $need_margin, $room - $out_margin)}]
+    set cell {}
+    foreach {candidate delay} $delay_cells {
+      if {$delay <= $want} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} {
+      continue
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] ok x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name skew_ -net_name skew_net_
+    puts [format "useful skew: %s missed by %.3f ns, launches with %.3f ns, clock delayed by %s" \
+      $name [expr {-$slack}] $room $cell]
+    incr added
+  }
+  puts "useful skew: $added clock pins delayed"
+  return $added
 }

@@ -3,7 +3,12 @@
 source flow/tisdale_trk/setup.tcl
 source flow/lib/eco.tcl
 set clock_tree_built 1
-eco_load 6_final $::env(SPEF_DIR)
+# One round reads ECO_FROM with the parasitics in SPEF_DIR and writes ECO_TO. The first round starts from the
+# routed design with sign-off's extraction; the second from the first's database with the first's own extraction,
+# so that what the first round's routes changed is repaired on extracted wires.
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+eco_load $from $::env(SPEF_DIR)
 
 # Free the test controls, so that hold repair also sees the scan shift paths
 dict for {port value} $test_controls {
@@ -28,7 +33,17 @@ repair_design
 if {[llength $diode_nets]} {
   unset_dont_touch [get_nets $diode_nets]
 }
-repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal -skip_gate_cloning
+# Delay the clocks of missing flip-flops where the paths after them can give it, size, and once more for what
+# sizing has left. Setup repair neither buffers nor swaps pins here. Its buffering strung 36 drive-1 buffers
+# on a side path that the routes then read at -1.318 ns, and the incremental route cannot take them off
+# again (GRT-0703). Without pin swaps, the nets that repair changes are those of new and resized cells, which
+# the ECO routes again (run 32a).
+eco_useful_skew $cts_balance_cells 0.05 0.10
+repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal -skip_gate_cloning \
+  -skip_buffering -skip_pin_swap
+eco_useful_skew $cts_balance_cells 0.05 0.10
+repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal -skip_gate_cloning \
+  -skip_buffering -skip_pin_swap
 repair_timing -hold -hold_margin 0.03 -skip_gate_cloning
 eco_legalize $before
 eco_reroute $before
@@ -36,21 +51,21 @@ eco_reroute $before
 # Route what the repairs touched and fill again
 step "routing the changed nets"
 eco_finish $fill_cells $antenna_diode
-check_antennas -report_file $out/reports/6_1_eco_antennas.txt
+check_antennas -report_file $out/reports/${to}_antennas.txt
 
 # Save before extraction, which drops the router's patches
 step "writing"
 # Stop on a clock pin that repair has left open, before the database is saved
-check_clock_pins $out/6_1_eco_unclocked.odb
-save_stage 6_1_eco
-write_def $out/6_1_eco.def
-write_verilog -remove_cells $fill_cells $out/6_1_eco.v
+check_clock_pins $out/${to}_unclocked.odb
+save_stage $to
+write_def $out/$to.def
+write_verilog -remove_cells $fill_cells $out/$to.v
 
 # Report on the new wires with the test controls held as in functional mode
 dict for {port value} $test_controls {
   set_case_analysis $value [get_ports $port]
 }
-extract_corners 6_1_eco
-report_setup slow $out/reports/6_1_eco_setup.txt
-report_hold slow $out/reports/6_1_eco_hold_slow.txt
-report_hold fast $out/reports/6_1_eco_hold_fast.txt
+extract_corners $to
+report_setup slow $out/reports/${to}_setup.txt
+report_hold slow $out/reports/${to}_hold_slow.txt
+report_hold fast $out/reports/${to}_hold_fast.txt
