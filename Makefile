@@ -109,28 +109,16 @@ $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.spef &: $(
 SPEF_DIR ?= $(ROUTED_OUT)/parasitics
 SPEF_SLOW = $(SPEF_DIR)/slow_1p08V_125C.spef
 SPEF_FAST = $(SPEF_DIR)/fast_1p32V_m40C.spef
-# Two rounds: the first on sign-off's parasitics of the routed design, the second on the first's own extraction
-$(OUT)/6_1_eco_1.digest: $(OUT)/6_final.odb flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC) FORCE
+$(OUT)/6_1_eco.digest: $(OUT)/6_final.odb flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC) FORCE
 	$(call digest,$(shell cat $(SPEF_SLOW) $(SPEF_FAST) 2>/dev/null | sha256sum | cut -c1-16))
 
 # Link the sign-off parasitics under the flow's corner names
-$(OUT)/6_1_eco_1.odb $(OUT)/6_1_eco_1_slow.spef $(OUT)/6_1_eco_1_fast.spef &: $(OUT)/6_1_eco_1.digest
+$(OUT)/6_1_eco.odb $(OUT)/6_1_eco.def $(OUT)/6_1_eco.v $(OUT)/6_1_eco.spef &: $(OUT)/6_1_eco.digest
 	test -f $(SPEF_SLOW) && test -f $(SPEF_FAST)
 	mkdir -p $(OUT)/eco_parasitics
 	ln -sf $(abspath $(SPEF_SLOW)) $(OUT)/eco_parasitics/slow.spef
 	ln -sf $(abspath $(SPEF_FAST)) $(OUT)/eco_parasitics/fast.spef
-	OUT=$(OUT) ECO_FROM=6_final ECO_TO=6_1_eco_1 SPEF_DIR=$(OUT)/eco_parasitics THREADS=$(THREADS) \
-	  $(OPENROAD) flow/$(DESIGN)/eco.tcl | tee $(OUT)/logs/6_1_eco_1.log
-
-$(OUT)/6_1_eco.digest: $(OUT)/6_1_eco_1.odb $(OUT)/6_1_eco_1_slow.spef $(OUT)/6_1_eco_1_fast.spef \
-  flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC) FORCE
-	$(call digest,)
-
-$(OUT)/6_1_eco.odb $(OUT)/6_1_eco.def $(OUT)/6_1_eco.v $(OUT)/6_1_eco.spef &: $(OUT)/6_1_eco.digest
-	mkdir -p $(OUT)/eco_parasitics_1
-	ln -sf $(abspath $(OUT)/6_1_eco_1_slow.spef) $(OUT)/eco_parasitics_1/slow.spef
-	ln -sf $(abspath $(OUT)/6_1_eco_1_fast.spef) $(OUT)/eco_parasitics_1/fast.spef
-	OUT=$(OUT) ECO_FROM=6_1_eco_1 ECO_TO=6_1_eco SPEF_DIR=$(OUT)/eco_parasitics_1 THREADS=$(THREADS) \
+	OUT=$(OUT) ECO_FROM=6_final ECO_TO=6_1_eco SPEF_DIR=$(OUT)/eco_parasitics THREADS=$(THREADS) \
 	  $(OPENROAD) flow/$(DESIGN)/eco.tcl | tee $(OUT)/logs/6_1_eco.log
 
 # Stream the layout with the cells' and the SRAMs' own GDS

@@ -244,3 +244,92 @@ proc eco_useful_skew {delay_cells need_margin out_margin} {
   puts "useful skew: $added clock pins delayed"
   return $added
 }
+
+# Return the flip-flops below a clock net, through buffers, delay cells and clock gates
+proc eco_flops_below {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master]} {
+      lappend flops [$inst getName]
+      continue
+    }
+    set output [$inst findITerm [expr {[string match *gcp* $master] ? "GCLK" : "X"}]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend flops {*}[eco_flops_below [$output getNet]]
+    }
+  }
+  return $flops
+}
+# Return the worst setup slack of the paths that a set of flip-flops capture and of those they launch
+proc eco_flop_slacks {flops} {
+  set capture 1e9
+  set launch 1e9
+  foreach flop $flops {
+    foreach {pins kind} [list D capture {Q Q_N} launch] {
+      foreach name $pins {
+        set pin [get_pins -quiet $flop/$name]
+        if {![llength $pin]} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < [set $kind]} {
+          set $kind $slack
+        }
+      }
+    }
+  }
+  return [list $capture $launch]
+}
+# Clock earlier the subtrees below balancing cells whose flip-flops launch paths that miss setup, by giving the
+# balancing cell a faster one of delay_cells, as far as the paths that the subtree captures keep margin
+# The tree balances every branch to one latency. In run 32b the combiner's entry and busy registers launched
+# paths that missed by up to 0.288 ns while the paths into them had 0.35 to 0.67 ns to spare. Hold on the
+# paths that the subtree launches loses the same time, and the hold repair that follows mends it.
+proc eco_early_launch {delay_cells margin} {
+  set delays [dict create {*}$delay_cells]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match balance_* $name] || ![dict exists $delays $master]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    set flops [eco_flops_below [$output getNet]]
+    lassign [eco_flop_slacks $flops] capture launch
+    if {$launch >= 0} {
+      continue
+    }
+    # The faster cell that best evens the launched and the captured paths, keeping margin on the captured
+    set best {}
+    set best_worst $launch
+    foreach {cell delay} $delay_cells {
+      set advance [expr {[dict get $delays $master] - $delay}]
+      if {$advance <= 0 || $capture - $advance < $margin} {
+        continue
+      }
+      set worst [expr {min($launch + $advance, $capture - $advance)}]
+      if {$worst > $best_worst} {
+        set best $cell
+        set best_worst $worst
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts [format "early launch: %s %s to %s, %d flip-flops, launched %.3f, captured %.3f ns" \
+      $name $master $best [llength $flops] $launch $capture]
+    incr swapped
+  }
+  puts "early launch: $swapped balancing cells made faster"
+  return $swapped
+}

@@ -3,9 +3,10 @@
 source flow/tisdale_trk/setup.tcl
 source flow/lib/eco.tcl
 set clock_tree_built 1
-# One round reads ECO_FROM with the parasitics in SPEF_DIR and writes ECO_TO. The first round starts from the
-# routed design with sign-off's extraction; the second from the first's database with the first's own extraction,
-# so that what the first round's routes changed is repaired on extracted wires.
+# The ECO reads ECO_FROM with the parasitics in SPEF_DIR and writes ECO_TO. One round only: a second round on
+# the first's own extraction (run 32b) took setup from -0.288 to -0.673 ns and hold at fast from +0.017 to
+# -0.427 ns, since its routes took nets on long detours: a clock leaf net whose buffer it had resized, from
+# 181 to 345 fF, and in run 32a a data net behind a drive-1 buffer that no round had changed, to 518 fF.
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 eco_load $from $::env(SPEF_DIR)
@@ -33,14 +34,16 @@ repair_design
 if {[llength $diode_nets]} {
   unset_dont_touch [get_nets $diode_nets]
 }
-# Delay the clocks of missing flip-flops where the paths after them can give it, size, and once more for what
-# sizing has left. Setup repair neither buffers nor swaps pins here. Its buffering strung 36 drive-1 buffers
+# Clock earlier the subtrees that launch missing paths, delay the clocks of missing flip-flops where the paths
+# after them can give it, size, and once more for what sizing has left. Setup repair neither buffers nor swaps pins here. Its buffering strung 36 drive-1 buffers
 # on a side path that the routes then read at -1.318 ns, and the incremental route cannot take them off
 # again (GRT-0703). Without pin swaps, the nets that repair changes are those of new and resized cells, which
 # the ECO routes again (run 32a).
+eco_early_launch $cts_balance_cells 0.10
 eco_useful_skew $cts_balance_cells 0.05 0.10
 repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal -skip_gate_cloning \
   -skip_buffering -skip_pin_swap
+eco_early_launch $cts_balance_cells 0.10
 eco_useful_skew $cts_balance_cells 0.05 0.10
 repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal -skip_gate_cloning \
   -skip_buffering -skip_pin_swap
