@@ -127,6 +127,11 @@ Fault coverage
 The stuck-at fault figures below come from the netlist of the timing ECO of
 run 30c (``6_1_eco.v``, SHA-256 beginning ``64e1fcb067e17baa``), through
 ``make fault-coverage`` at 2 threads. That netlist has not passed sign-off.
+On run 32c's ECO netlist (SHA-256 beginning ``d82e11e85ce04462``, 91 s at
+2 threads) the same target gave 537,707 collapsed faults, 88.38% in
+capture, 97.65% with the chain test and 100.00% test coverage (8,422
+tied, 1,562 blocked, 2,637 redundant, none aborted); the tables below are
+run 30c's.
 
 The fault simulator reads the netlist and models every cell from the
 ``function``, ``ff`` and ``statetable`` groups of the kit's typical Liberty

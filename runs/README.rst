@@ -73,6 +73,9 @@ no.  record                  commit   stage reached     WNS (ns)  TNS (ns)  hold
 31   signoff-in-one-piece    9388a8b  global route      -0.623    -70.24    +0.016     0         --   --
 31   signoff-in-one-piece    9388a8b  sign-off          -0.766    -20.57    -0.021     0         0    --
 31   signoff-in-one-piece    9388a8b  sign-off          -0.654    -15.92    -0.019     0         0    2,158,000
+32   eco-useful-skew         3ae40e8  ECO, own extr.    -0.918    -8.187    +0.006     0         --   --
+32   eco-useful-skew         3ae40e8  sign-off          -0.288    -1.004    -0.018     0         0    2,158,519
+32   eco-useful-skew         f2ac797  sign-off          -0.334    -1.836    -0.024     0         0    2,160,274
 ===  ======================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -142,3 +145,11 @@ ECO of ``make signoff`` of commit 9388a8b in one piece from an empty build
 folder (31b). Setup and hold on the sign-off lines are sign-off's, the DRC
 column is the kit's deck in sign-off (not run for 31a), and the cell area
 of the last line is sign-off's placement figure.
+The three lines of run 32 (``runs/32-eco-useful-skew.rst``) are ECOs of
+run 31b's routed database: two rounds with buffering and pin swaps
+allowed, read by the stage's own extraction (32a, commit 3ae40e8 with
+those moves allowed); the sign-off run on the first of two rounds without
+them (32b); and the one-round ECO with earlier launch and its sign-off run
+(32c). Setup and hold on the sign-off lines are sign-off's, the DRC column
+is the kit's deck in sign-off, and the cell area is sign-off's placement
+figure.

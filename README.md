@@ -11,15 +11,16 @@ ring. Seven SRAMs hold the sample rings and the channel state.
 
 The design is **not signed off**. Run 31b took commit 9388a8b through
 `make signoff` in one piece from an empty build folder (3 h 51 min at 12
-threads): synthesis to routing, the routed sign-off run, the ECO stage and
-the sign-off run on the ECO's database, which ends SIGNOFF FAIL with 25
-checks passed. Clock slew, data slew, capacitance, fanout, antenna, DRC,
-recovery, port skew, power, IR, equivalence and the gate-level bench pass;
-setup misses by 0.654 ns (87 endpoints, all in the combiner's control) and
-hold by 0.019 ns at the fast corner (4 endpoints); LVS reports one short
-that the layout does not hold (sign-off's extraction joins two Via1 cuts at
-the kit's least space; `make short-probe` stands in). Every miss stands in
-`signoff/pending` with run 31b's figures.
+threads). Run 32c ran the ECO stage of commit f2ac797 on run 31b's routed
+database and the whole sign-off run on its result: clock slew, data slew,
+capacitance, fanout, antenna, DRC, recovery, port skew, power, IR,
+equivalence and the gate-level bench pass; setup misses by 0.334 ns (16
+endpoints, the combiner's request paths; 0.654 ns and 87 endpoints after
+run 31b's ECO) and hold by 0.024 ns at the fast corner on five input port
+paths; LVS reports one short that the layout does not hold (sign-off's
+extraction joins two Via1 cuts at the kit's least space; `make
+short-probe` stands in). Every miss stands in `signoff/pending` with run
+32c's figures.
 
 Since the first full pass (run 14) every clock-gate enable comes from
 flip-flops, the tree stage gives every gated flip-flop a unit gate and a
@@ -71,42 +72,45 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -0.766 ns, 125 endpoints on the routed design, -0.654 ns, 87 endpoints after the ECO (run 31b) (fail); current flow: -0.004 ns after the tree, -0.623 ns at the end of the global-route stage, -0.766 ns on the flow's own extraction of the routed design, now equal to sign-off's (run 31b) | `runs/31-signoff-in-one-piece.rst` |
-| hold | met at every corner in both modes | sign-off after the ECO: -0.019 ns at fast in `func` (4 endpoints, an input port path), -0.007 ns at fast in `shift` (1 endpoint) (fail); routed, before the ECO: -0.021 ns (run 31b) | `runs/31-signoff-in-one-piece.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 2.980 ns mean latency and 0.288 ns skew over the flip-flops behind two enabled gates after the tree, 3.141 ns and 0.339 ns on the global routes (run 31b) (fail); 2,928 balancing cells, none above the unit gates, at most 3 in series (fail); sign-off's clock slew: 211 pins over 150 ps at typical on the routed design, none after the ECO (run 31b) | `runs/31-signoff-in-one-piece.rst` |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -0.334 ns, 16 endpoints after the ECO of f2ac797 on run 31b's routed design (run 32c) (fail); -0.766 ns, 125 endpoints on the routed design, -0.654 ns, 87 endpoints after run 31b's own ECO; current flow: -0.004 ns after the tree, -0.623 ns at the end of the global-route stage, -0.766 ns on the flow's own extraction of the routed design, now equal to sign-off's (run 31b) | `runs/32-eco-useful-skew.rst`, `runs/31-signoff-in-one-piece.rst` |
+| hold | met at every corner in both modes | sign-off after the ECO: -0.024 ns at fast in `func` (5 endpoints, input port paths into `u_sample_e1`), -0.016 ns at fast in `shift` (1 endpoint, a scan input) (run 32c) (fail); routed, before the ECO: -0.021 ns (run 31b) | `runs/32-eco-useful-skew.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 2.980 ns mean latency and 0.288 ns skew over the flip-flops behind two enabled gates after the tree, 3.141 ns and 0.339 ns on the global routes (run 31b) (fail); 2,928 balancing cells, none above the unit gates, at most 3 in series (fail); sign-off's clock slew: 211 pins over 150 ps at typical on the routed design, none after the ECO (runs 31b and 32c); the ECO of run 32c delays 40 clock pins by one cell each and gives 13 balancing cells faster delay cells (useful skew) | `runs/31-signoff-in-one-piece.rst` |
 | lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
 | combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
 | size | planned 92,000 cells (size check: at most 138,000) | 94,161 cells at synthesis, SRAMs included (run 26) | `runs/26-start-requests-chains.rst` |
 | outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.576 after placement (at most 0.591) | `runs/24-lane-fences.rst` (run 24e) |
-| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 31b's ECO database, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/31-signoff-in-one-piece.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 31b's and run 32c's ECO databases, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/31-signoff-in-one-piece.rst` |
 | bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 on commit 4112cff; five survivors, each listed with its reason or its test | `doc/verification.rst` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
 | equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 31b: 17.1% and 32.2% (fail), 10.04, 18.97 and 58.84 mW, clock cells 6.30, 10.69 and 31.08 mW of them; after the tree with estimated parasitics, run 26b: 14.8% and 30.7% | `runs/31-signoff-in-one-piece.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 31b's ECO database | `runs/31-signoff-in-one-piece.rst` |
-| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 31b's ECO database | `runs/31-signoff-in-one-piece.rst` |
-| stuck-at fault coverage | aim at 95% of collapsed faults | 88.4% in capture, 97.65% with the chain test, on run 30c's ECO netlist (run 14's: 88.9% and 98.7%) | `doc/test.rst` |
-| routing, antennas, LVS | clean | routing and antennas pass on run 31b before and after the ECO; LVS reports one short that sign-off's extraction makes of two Via1 cuts at the least space (open, `tool:` row; `make short-probe` passes) | `runs/31-signoff-in-one-piece.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 32c: 17.1% and 32.2% (fail), 10.05, 18.98 and 58.87 mW, clock cells 6.31, 10.69 and 31.09 mW of them (run 31b within 0.03 mW); after the tree with estimated parasitics, run 26b: 14.8% and 30.7% | `runs/31-signoff-in-one-piece.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 32c's ECO database (and run 31b's) | `runs/32-eco-useful-skew.rst` |
+| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 32c's ECO database (and run 31b's) | `runs/32-eco-useful-skew.rst` |
+| stuck-at fault coverage | aim at 95% of collapsed faults | 88.4% in capture, 97.65% with the chain test, on run 32c's ECO netlist, as on run 30c's (run 14's: 88.9% and 98.7%) | `doc/test.rst` |
+| routing, antennas, LVS | clean | routing and antennas pass on run 31b before and after the ECO and on run 32c; LVS reports one short that sign-off's extraction makes of two Via1 cuts at the least space (open, `tool:` row; `make short-probe` passes) | `runs/31-signoff-in-one-piece.rst` |
 | DRC | no marker | sign-off's DRC passes on run 31b (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout on run 30c's GDS: only the SRAMs' own `metal1_pin_Offgrid` markers, none along a shared edge, and the density rules of a GDS without fill (`make sram-markers`) | `runs/31-signoff-in-one-piece.rst` |
-| sign-off | SIGNOFF PASS in both modes | run 31b after the ECO: SIGNOFF FAIL, 25 checks pass; slack open, LVS open (`tool:`), and clocks, electrical and record failed only on rows to drop and figures to renew, which the record's commit does | `runs/31-signoff-in-one-piece.rst` |
+| sign-off | SIGNOFF PASS in both modes | run 32c after the ECO: SIGNOFF FAIL, 27 checks pass; slack open (setup, hold), LVS open (`tool:`), and record failed only on the setup figure, which the record's commit renews (fail) | `runs/32-eco-useful-skew.rst` |
 
 ## Figures
 
-Synthesis, placement, tree, global-route, routed, ECO and sign-off figures
-come from run 31b: `make signoff THREADS=12` of commit 9388a8b in a clean
-worktree with an empty build folder, in one piece. The own checks and the
-pictures come from run 31b's ECO database, run with `make <check>` after
-it. `runs/signoff.csv` holds run 31b's last sign-off figures for slack,
-endpoints and exceptions, and run 30c's for the rest, which run 31b
-matched within 2%. Run 31a (the ECO of ba104c4 on run 30a's database) and
-the kit's main deck on run 30c's GDS are in the same record. The fault
-coverage and the hand-off views come from run 30c's ECO database, the
+The ECO, its sign-off run, the own checks after the ECO and the power
+figures come from run 32c: the ECO stage of commit f2ac797 run by hand
+with the Makefile's command on run 31b's routed database and sign-off's
+SPEF of it, then `signoff run` on its database
+(`runs/32-eco-useful-skew.rst`). Synthesis, placement, tree, global-route
+and routed figures come from run 31b: `make signoff THREADS=12` of commit
+9388a8b in a clean worktree with an empty build folder, in one piece. The
+pictures come from run 31b's ECO database. `runs/signoff.csv` holds run
+32c's last sign-off figures for slack, endpoints and exceptions, and run
+30c's for the rest, which runs 31b and 32c matched within 2%. Runs 31a
+and 32a, 32b (other ECOs of the same routed databases) and the kit's main
+deck on run 30c's GDS are in the records. The fault coverage comes from
+run 32c's ECO netlist, the hand-off views from run 30c's ECO database, the
 integration notes' figures from run 14. The run records in `runs/` name
 the commit of each run, and `runs/README.rst` holds the table of runs.
-The commit that adds run 31's record changes only records, documents, the
-pending list and the short probe (`scripts/short_probe.py`, its make
-targets and cases), none of the flow's stages.
+Run 32c's flow is commit f2ac797; the commit that adds its record changes
+only records, documents and the pending list.
 
 ## What is closed and what is open
 
@@ -132,6 +136,13 @@ Closed:
   flow's extraction of the routed design equals sign-off's figures, and
   setup at global route lies 0.143 ns from sign-off's routed figure (run
   31b).
+- The ECO repairs on sign-off's SPEF with the nets that it changes
+  estimated from placement (the resizer had judged them without wires),
+  delays the clock pins of flip-flops that miss where the paths after them
+  have slack, gives balancing cells above subtrees that launch missing
+  paths a faster delay cell, and sizes without buffering or pin swaps
+  (run 32: -0.654 to -0.334 ns at sign-off, 87 to 16 endpoints, with
+  clock slew, slew and capacitance still clean).
 - The ECO keeps design repair off nets that only their antenna diodes take
   over the fanout limit; after it no slew, capacitance or fanout miss
   remains (runs 31a and 31b), and the tree stage gives each copy of a gate
@@ -194,17 +205,20 @@ Closed:
   ECO database, where every view was written and read back.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- Setup: -0.654 ns at sign-off's slow corner after the ECO (87 endpoints,
-  -15.9 ns, run 31b), all on the combiner's control paths from
-  `op_busy`, `entry_state` and `state_tau` to `sp_req`, `work_waiting`
-  and `code_carry`, each with four or five nets of 250 to 505 fF between
-  cells hundreds of micrometres apart. The ECO can only resize on the
-  routed database (its buffering fails, RSZ-0074/0075), and judges its
-  sizing on the wires before its own route. A cure lies in the RTL or the
-  placement of the combiner's control, not yet tried.
-- Hold: -0.019 ns at fast on 4 endpoints (an input port path into
-  `u_sample_e1`) and -0.007 ns in `shift` on one chain link, after the
-  ECO's hold repair (run 31b).
+- Setup: -0.334 ns at sign-off's slow corner after the ECO (16 endpoints,
+  -1.84 ns, run 32c), on the combiner's request paths from `entry_state`
+  and `op_busy` to `sp_req`, and on `taps`; the request paths carry
+  6.6 ns of logic and wire across the combiner and launch about 0.5 ns
+  after they are captured. A register stage in the RTL or the placement
+  of the combiner's control is the cure, not yet tried. The ECO's earlier
+  launch does not weigh the enable checks of clock gates below the cells
+  it changes (one gate, -0.182 ns in the stage's own report, run 32c).
+  A second ECO round made things worse (run 32b: the router's detours on
+  the nets that it changed), so the ECO runs once.
+- Hold: -0.024 ns at fast on 5 input port paths into `u_sample_e1` and
+  -0.016 ns in `shift` on one scan input, after the ECO's hold repair
+  (run 32c). The ECO reads these paths about 0.035 ns better than
+  sign-off; the cause is not traced.
 - LVS: sign-off's extraction joins two Via1 cuts at the least Via1 space
   (0.22 um) into one contact and so reports a short at the inputs B and C
   of an `sg13g2_nor3_1` in `u_lane_l5_1`; the layout keeps the nets apart.
@@ -227,16 +241,17 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   fails with them (DPL-0036); the last, unfenced pass keeps each lane in
   one cluster.
 - Power ratios from routed parasitics fail: idle 17.1% and four E1
-  channels 32.2% of the workload on run 31b (limits 15% and 30%). Clock
-  cells take 6.30 of the 10.04 mW in idle. On run 30c the flip-flops
+  channels 32.2% of the workload on run 32c (limits 15% and 30%), as on
+  run 31b. Clock cells take 6.31 of the 10.05 mW in idle. On run 30c the flip-flops
   clocked in idle and the trees of the gates tied open for them took half
   of the idle power (`runs/31-signoff-in-one-piece.rst`).
-- The floorplan and scan check passes 68 of 69 items on run 31b's ECO
-  database and fails utilization (0.648 against at most 0.591).
+- The floorplan and scan check passes 68 of 69 items on run 32c's ECO
+  database (and run 31b's) and fails utilization (0.648 against at most
+  0.591).
 - The tree's skew after repair rose to 0.288 ns in run 31b (0.219 ns in
   run 30a); the cause was not read.
-- The hand-off views, the fault coverage and the integration notes' figures
-  are not yet from run 31b's database.
+- The hand-off views and the integration notes' figures are not yet from
+  run 32c's database.
 
 Known weaknesses:
 - Mutant survivor 1 (a change that only delays a record) produces the same
