@@ -57,7 +57,7 @@ name                   e1            e6            l5            meaning
 ``m_b``                1             5             10            chip rate / 1.023 MHz
 ``K_b`` (Q2.14)        16384         24868         29381         code delay scale ``k_b``
 ``KR_b`` (Q12.3)                     5178          7298          differential carrier advance
-``u_b``                16            16            17            tap unit shift (2^-14 taps)
+``sh_b``               16            16            17            tap unit shift (2^-14 taps)
 =====================  ============  ============  ============  ==============
 
 ``R_NOM`` = 214748365 is the nominal E1 code rate (0.05 chips per sample in
@@ -115,6 +115,11 @@ delay          ``GAIN_CODE 61000 / 2^34``             61000 per E1 chip
 ionosphere     ``GAIN_IONO 13800 / 2^38``             13800 per E1 chip
 =============  =====================================  ====================
 
+GAIN_IONO is read in steps 7, 11 and 26 of the schedule, so a GAIN_IONO
+written during an update may apply to part of it (the old value to the E6 or
+L5 code correction and the new one to ``dion``, for example). The other gains
+are read once and apply to all of an update or none.
+
 For a second-order loop with natural frequency ``w`` and damping 0.707, set
 ``alpha = 1.41 w T`` and ``beta = (w T)^2`` with ``T = 2^s / 20.46 MHz``.
 To keep the same bandwidths at a longer dump interval, keep GAIN_PHASE and
@@ -151,7 +156,7 @@ Interpolation
 
 The point of tap 4 (prompt) moves by the offset in tap units::
 
-    x_b = 65536 - (offset_b >> u_b), clamped to [49152, 81919]
+    x_b = 65536 - (offset_b >> sh_b), clamped to [49152, 81919]
     j   = x_b >> 14          (3 or 4)
     f   = x_b & 16383
 
@@ -183,6 +188,13 @@ E6 and L5 are turned back by their differential advance::
     rot(X) = ((X_I C + X_Q S) >> 11,  (X_Q C - X_I S) >> 11)
 
 ``RP_b = rot(Pr_b)`` and ``RD_b = rot(Dl_b)`` for b = e6, l5.
+
+An error of d E1 chips in ``iono`` turns E6 by 647 d and L5 by 912 d cycles
+against E1. To keep the rotation error below 0.05 cycle, ``iono`` must be
+within about 1/18,000 E1 chip (1.6 cm). The ionosphere loop removes at most
+about 0.3% of its error in an update (GAIN_IONO = 65,535), so it only
+follows slow changes, and you must write ``iono`` to that accuracy at a
+channel start.
 
 Band sum and normalization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -263,6 +275,14 @@ because its word 0 does not hold the end of block k. ::
 of the NCO from the corrected model at the end of block k. The NCO then ends
 block k + N within 2^s / 2^32 of a chip of the target that the next update
 computes.
+
+``u_b`` wraps at half a chip of band b, and a wrapped ``u_b`` steers that
+band's NCO to a neighbouring chip, where it stays. With ``|e_delay|`` up to
+32,768, one update's step reaches half an L5 chip once 8,192 GAIN_CODE +
+918 GAIN_IONO exceeds 2^31 / 10, and half an E6 chip once 8,192 GAIN_CODE +
+777 GAIN_IONO exceeds 2^31 / 5. With L5 enabled keep GAIN_CODE at most
+18,000, and with E6 at most 46,000, so that one update moves the code by
+less than half a chip.
 
 New loop state
 ^^^^^^^^^^^^^^
@@ -380,6 +400,12 @@ reported missing. ``pred_blk`` is kept, which starts the gap correction.
 
 ``blk_common`` is the latest ``blk`` of the running bands, compared in 16-bit
 block arithmetic, and holds its value while no band runs.
+
+A lane fixes whether a burst dumps when it schedules the burst. If a resync
+of another band moves ``next_dump`` after that, the lane still writes the
+dump slot and clears its accumulators, and the combiner drops its notice
+because the block no longer equals ``next_dump``. That band is not marked
+lost, and its next dump covers only the blocks after.
 
 Header fields
 ^^^^^^^^^^^^^

@@ -94,7 +94,8 @@ bit    status byte
 
 A write or read is accepted when the core is out of reset and no earlier
 transfer is still in its handshake. Otherwise the frame passes with accepted
-low and has no effect, and you send it again. A frame with an unknown
+low and has no effect, and you send it again. A poll is accepted whenever
+the core is out of reset, also while a transfer is in its handshake. A frame with an unknown
 command is answered not accepted. The transfer starts one ring cycle after
 the status byte has passed, and only if the ninth byte was valid, so a frame
 shorter than nine bytes has no effect. Bytes after the ninth pass unchanged.
@@ -154,8 +155,9 @@ address           name             acc  fields (reset value)
 0x0009            DROP_COUNT       RO   [15:0] records dropped, saturating (0)
 0x000A            BLOCK            RO   [15:0] ``blk_common`` (0)
 0x0010 + c        CHANNEL[c]       RW   [2:0] band enable (e1, e6, l5) (0),
-                                        [31:16] start block (0); a write
-                                        restarts channel c
+                                        [31:16] start block (0), at most
+                                        32,752 blocks ahead of BLOCK; a
+                                        write restarts channel c
 0x0040 + 2i       LANE_SAMPLES[i]  RO   samples correlated by lane i = 4b + l,
                                         wrapping (0)
 0x0041 + 2i       LANE_BUSY[i]     RO   busy cycles of lane i, wrapping (0)
@@ -212,6 +214,15 @@ Where requests meet
        or notice are written
    * - CHANNEL[c] written during an update of c
      - the update completes, then the channel restarts
+   * - a gain written during an update
+     - GAIN_IONO may apply to part of the update; the others apply to all
+       of it or none
+   * - a resync of one band that moves next_dump of c after another band's
+       lane has scheduled c's dump burst
+     - that lane still writes the dump slot and clears its accumulators,
+       and the combiner drops its notice because the block no longer equals
+       next_dump. That band is not marked lost, and its next dump covers
+       only the blocks after.
    * - channel disabled while its update waits
      - the update is discarded, and no record is sent
    * - a code response against a core reset

@@ -55,10 +55,15 @@ the start of block ``blk``.
 A band that starts, after a stop or after reset, aligns to the others. If no
 other band is running, it writes from its first word on at its own ``blk``.
 Otherwise it discards words, with ``running`` low, until a running band
-completes a block j. Its first word written is the first one that arrives
-after that band's block-completing word, so a word in the same cycle is
-discarded, and it writes block j from there (``blk`` := j). If two bands
-complete a block in the same cycle, it takes the later block number,
+completes a block and starts block j. Its first word written is the first
+one that arrives after that band's block-completing word, so a word in the
+same cycle is discarded, and it writes block j from there (``blk`` := j), so
+that both bands write the same block number over the same samples. The
+band's very first word is written as word 0 of block j when the running
+band's block-completing word arrived in the cycle before it. A completion
+two or more cycles before that first word does not count, and the band
+waits for the next one. If two bands complete a block in the same cycle, it
+takes the later block number,
 compared modulo 2^16. A jump of ``blk`` is a *resync*: the band's lanes
 continue at the new block and mark their channels lost. Aligning to its own
 block number is not a jump and causes no resync.
@@ -87,12 +92,21 @@ in slot order.
 Burst timeline at L = 2
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Bursts of one lane follow each other without a gap, and the first burst of a
-block needs four cycles from its first ring read to its first sample. A lane
-with four active channels is therefore busy for about 260 of every 428.54
-cycles (61%). With the lane offset of 214 cycles, the two lanes of a band
-overlap in two windows of about 46 cycles per block. In the table, cycles are
-counted from the completion of block k.
+A burst starts only when the holding bank's pass of the burst two before it
+has finished, and the first burst of a block needs four cycles from its
+first ring read to its first sample. An E6 or L5 lane's pass is short, so
+its bursts follow each other without a gap and a lane with four active
+channels is busy for about 260 of every 428.54 cycles (61%). An E1 lane's
+pass of both subcarrier sets takes about 59 cycles, so it runs the bursts of
+a block in trains of at most two, and each further train starts one ring
+slot (8 cycles) later than a burst without a gap would. LANE_BUSY then grows
+by 200 cycles a block with three E1 channels on the lane and by 264 with
+four. A pass that waits at a busy state port delays the next burst in the
+same way (at L = 4 with channels 0 to 7 on E6 and L5, lane 1 of E6 started
+a second train in 5 of 12 blocks). With the lane offset of 214 cycles, the
+two lanes of a band overlap in two windows of about 46 cycles per block. In
+the table, cycles are counted from the completion of block k, for E6 or L5
+lanes with four active channels.
 
 ===========  ==============================  ==============================
 cycles       lane 0                          lane 1
