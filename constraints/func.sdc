@@ -81,7 +81,17 @@ set_input_delay {*}$core_ref 0.0 $core_scan_in
 set_output_delay {*}$core_ref 0.0 $core_scan_out
 set_input_delay {*}$ring_ref 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_ref 0.0 [get_ports {scan_out[7]}]
-# Cut the scan inputs, which the chip holds still in functional mode. Shift mode times them.
-set_false_path -from [get_ports {scan_in[*]}]
-# Cut the scan outputs, which nothing reads in functional mode. Shift mode times them.
-set_false_path -to [get_ports {scan_out[*]}]
+# The flow's repair stages read this mode alone, with scan_en free, and set scan_port_hold. They keep the
+# hold checks of the scan ports at shift mode's budget (the delays of 0.0 above), so that hold repair
+# reaches the paths from the scan inputs.
+if {[info exists ::scan_port_hold]} {
+  # Cut setup from the scan inputs, which shift mode times at its own period.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # Cut setup to the scan outputs, which shift mode times at its own period.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+} else {
+  # Cut the scan inputs, which the chip holds still in functional mode. Shift mode times them.
+  set_false_path -from [get_ports {scan_in[*]}]
+  # Cut the scan outputs, which nothing reads in functional mode. Shift mode times them.
+  set_false_path -to [get_ports {scan_out[*]}]
+}

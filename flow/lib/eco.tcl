@@ -5,16 +5,18 @@
 proc eco_load {stage spef_folder} {
   read_views
   read_db $::out/$stage.odb
-  read_constraints $::sdc
   source $::platform/setRC.tcl
   source flow/lib/wire_rc.tcl
+  set spefs {}
   dict for {corner condition} $::corners {
     set spef $spef_folder/$corner.spef
     if {![file exists $spef]} {
       error "no parasitics for corner $corner: $spef"
     }
     read_spef -corner $corner $spef
+    dict set spefs $corner $spef
   }
+  read_constraints_on_spef $spefs
   eco_estimate_touched
 }
 

@@ -40,13 +40,25 @@ proc read_views {} {
   }
 }
 
-# Read a stage's database and the functional constraints
+# Read a stage's database, the wire models and the functional constraints
 proc load_stage {stage} {
   read_views
   read_db $::out/$stage.odb
-  read_constraints $::sdc
   source $::platform/setRC.tcl
   source flow/lib/wire_rc.tcl
+  read_constraints $::sdc
+}
+
+# Read the functional constraints on extracted wires, as sign-off does, and then each corner's SPEF again
+# The port budgets count from the register nearest the mean clock arrival, which the SDC finds as it is
+# read, so it must see the extracted clock wires. The SPEF is read once more because the SDC's set_load
+# after a SPEF is timed wrongly until the SPEF is read anew.
+proc read_constraints_on_spef {spefs} {
+  read_constraints $::sdc
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+  puts "port budgets count from $::core_ref and $::ring_ref"
 }
 
 # Extract the routed wires as sign-off does: the kit's rules at nominal, then the capacitance scaled to each
@@ -62,6 +74,11 @@ proc extract_corners {stage} {
     write_spef $::out/${stage}_$corner.spef
     read_spef -corner $corner $::out/${stage}_$corner.spef
   }
+  set spefs {}
+  foreach corner [dict keys $::corners] {
+    dict set spefs $corner $::out/${stage}_$corner.spef
+  }
+  read_constraints_on_spef $spefs
 }
 
 # Write a stage's database

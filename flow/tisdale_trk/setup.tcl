@@ -8,6 +8,9 @@ source flow/tisdale_trk/clock.tcl
 
 set design tisdale_trk
 set sdc constraints/func.sdc
+# Time the scan ports' hold at shift mode's budget in every stage, so that the hold repairs, which run with
+# scan_en free, reach the paths from the scan inputs. Sign-off reads the SDC without it.
+set scan_port_hold 1
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
