@@ -992,7 +992,9 @@ module trk_combiner #(
   always_ff @(posedge clk) begin
     if (op_busy && !op_init && rates_written && !rates_checked) begin
       assert (op_latency <= 7'd48)
-        else $error("combiner: rates of channel %0d written %0d cycles after the last dump", op_channel, op_latency);
+        $display("combiner: rates of channel %0d written %0d cycles after the last dump", op_channel, op_latency);
+      else
+        $error("combiner: rates of channel %0d written %0d cycles after the last dump", op_channel, op_latency);
     end
   end
 

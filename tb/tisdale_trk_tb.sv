@@ -108,7 +108,15 @@ module tisdale_trk_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+  // Set the lane count only when the build defines it, because a netlist has
+  // no parameter to set
+`ifdef LANES_PER_BAND
+  tisdale_trk #(
+    .LANES_PER_BAND (`LANES_PER_BAND)
+  ) dut (
+`else
   tisdale_trk dut (
+`endif
     .core_clk (core_clk),
     .core_rst_n (core_rst_n),
     .smp_e1_data (smp_e1_data),
