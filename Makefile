@@ -139,10 +139,15 @@ tools:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
-# Run the cases that the sign-off bench does not hold, since its list is full at twelve runs
-EXTRA_CASES = e1_join
+# Run the cases that the sign-off bench does not hold, since its list is full at twelve runs.
+# The four-lane cases take a bench of their own.
+EXTRA_CASES = e1_join catch_up
+EXTRA_CASES_4 = dump_overlap
 bench-extra:
-	OUT=$(OUT)/bench_extra sh scripts/bench.sh $(EXTRA_CASES)
+	status=0; \
+	OUT=$(OUT)/bench_extra sh scripts/bench.sh $(EXTRA_CASES) || status=1; \
+	OUT=$(OUT)/bench_extra_4 LANES_PER_BAND=4 sh scripts/bench.sh $(EXTRA_CASES_4) || status=1; \
+	exit $$status
 
 # Show that the bench fails on a copy of the RTL that delays every record by 40 cycles
 bench-late-record:

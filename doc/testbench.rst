@@ -5,6 +5,9 @@ The top-level testbench ``tb/tisdale_trk_tb.sv`` drives ``tisdale_trk`` from
 case files that the reference model writes, and compares every measurement
 record with the model's, beat by beat. It plays the front-end decimators, the
 code generator, the register ring master and the navigation processor.
+It instantiates the block at its default ``LANES_PER_BAND`` unless the
+define ``LANES_PER_BAND`` names another value, which ``scripts/bench.sh``
+takes from the environment together with the case folder (``CASES``).
 
 Time base
 ---------
@@ -93,6 +96,10 @@ ready_random  random ``m_axis_tready`` and ``code_req_ready`` with protocol
 e1_offset     E1 started half a chip off (R9)
 e1_strong     a strong E1 signal whose early plus late needs 17 bits in the
               discriminator products, and an E1 channel disabled during a burst
+dump_overlap  at L = 4, channel 15's dump burst ends during channel 0's in the
+              next block (R8)
+catch_up      lanes lapped by a 50-block code stall catch up, and dumps of
+              different channels end within a few cycles (R8)
 ============  ==================================================================
 
 Two runs also check state that no record carries, by reading state SRAM

@@ -330,6 +330,42 @@ def run_code_stall(lanes, constellation):
     raise RuntimeError("code_stall: no stall start laps every lane")
 
 
+def run_dump_overlap(lanes, constellation):
+    # E6 lane 3 serves channels 12, 13 and 15 at four lanes, so the dump burst
+    # of channel 15 ends after the first burst of lane 0 in the next block,
+    # which holds the dump of channel 0.
+    channels = [0, 12, 13, 15]
+    scenario = Scenario("dump_overlap", tracks(channels, constellation, mask=0b010), lanes=lanes,
+                        cycles=quiet_end(24000, channels), start=(STREAM_START,) * 3, gains=GAINS)
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+    return scenario, transactions
+
+
+def run_catch_up(lanes, constellation):
+    # Every lane is lapped during a stall of 50 blocks and then runs blocks
+    # back to back, so that lanes of E6 and L5 end dump bursts close together.
+    # Dumps come every 32 blocks, so that the second round after the stall
+    # comes once the lanes have caught up. The model's nominal bursts fall
+    # behind the lanes while they run back to back.
+    channels = [0, 1, 2, 3]
+    masks = {0: 0b010, 1: 0b010, 2: 0b100, 3: 0b100}
+    length = 50 * 428
+    for index in range(26, 40):
+        track_list = [Track(c, constellation[c], masks[c], handover_error(c)) for c in channels]
+        scenario = Scenario("catch_up", track_list, lanes=lanes, cycles=quiet_end(48000, channels),
+                            start=(STREAM_START,) * 3, gains=GAINS, dump_log2=1)
+        stall_start = block_complete(scenario, index) + 6 + 3 * BURST_CYCLES + 60
+        scenario.code_stall = CodeStall(stall_start, length)
+        transactions, cycle = configure(scenario, 40)
+        start_all(scenario, transactions, cycle, scenario.tracks)
+        model = scenario.run(transactions)
+        lapped = {band for _, band, _, _, overrun in model.skips if overrun}
+        if not model.doubts and lapped == {E6, L5}:
+            return scenario, transactions
+    raise RuntimeError("catch_up: no stall start laps every lane")
+
+
 def run_core_reset(lanes, constellation):
     before = [0, 1, 4]
     after = [5, 6] + ([9] if lanes > 2 else [7])
@@ -554,7 +590,12 @@ RUNS = {
     "e1_offset": run_e1_offset,
     "e1_strong": run_e1_strong,
     "e1_join": run_e1_join,
+    "dump_overlap": run_dump_overlap,
+    "catch_up": run_catch_up,
 }
+
+# Runs that exist at one lane count only
+RUN_LANES = {"dump_overlap": 4}
 
 
 # Files
@@ -634,7 +675,12 @@ def main(argv=None):
     names = args.runs or list(RUNS)
     constellation = satellites(16)
     failed = 0
+    skipped = 0
     for name in names:
+        if RUN_LANES.get(name, args.lanes) != args.lanes:
+            print(f"{name}: left out, it runs at {RUN_LANES[name]} lanes")
+            skipped += 1
+            continue
         began = time.time()
         scenario, transactions = RUNS[name](args.lanes, constellation)
         model = scenario.run(transactions)
@@ -648,7 +694,7 @@ def main(argv=None):
         write_case(os.path.join(args.out, name), scenario, scenario.transactions, model)
         print(f"{name}: {len(model.records)} records, {len(scenario.transactions)} ring transactions, "
               f"{len(model.bursts)} bursts, {time.time() - began:.1f} s")
-    print(f"{len(names) - failed} written, {failed} failed")
+    print(f"{len(names) - failed - skipped} written, {failed} failed")
     return 1 if failed else 0
 
 
