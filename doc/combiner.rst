@@ -337,6 +337,19 @@ channel's pending entry. The entry becomes ready when every enabled band
 that is running has sent its notice, or 256 cycles after the first notice.
 Notices arriving after that, before the update starts, still join the entry.
 
+A lane writes the last word of a dump only while it holds a dump permit
+(``dump_request`` and ``dump_permit``, registered at both ends). The
+combiner grants the permit to the requesting lanes of one channel at a time,
+lowest channel first, and only while no permit is out, no update runs or is
+ready, and no record is being offered. A lane's permit ends with its notice,
+or when it drops its request without one. An entry that becomes ready
+without a notice, by its timeout or because a band it waits for stopped
+running, needs a settle grant, which takes the place of a permit and comes
+before the lanes. Its timeout is therefore 256 cycles or the end of the
+update then running, whichever is later. Every update thus starts within two
+cycles of the notice or grant that made its entry ready, or after an init
+pass as described below, whatever the spacing of the lanes' dump bursts.
+
 The combiner runs one operation at a time and starts the ready entry of
 the lowest channel first. An init pass starts only when no entry is open.
 If an entry becomes ready before an init pass has written anything (step 9
@@ -508,7 +521,9 @@ The last rate is written in step 34. The dump write is granted one cycle
 before the notice, the entry is ready at the end of the notice cycle, and
 step 0 follows two cycles later, so the combine takes 37 cycles. An update that
 abandons an init pass, or waits for one that has begun writing, starts up to
-five cycles later. The remaining cycles of the 48 cover waits at the ports.
+five cycles later. No update waits for another, because of the dump permits
+(section "Dump notices"). The remaining cycles of the 48 cover waits at the
+ports.
 
 Init pass, by step:
 
@@ -537,7 +552,9 @@ of its word 0 write.
 
 The bound on the combine is checked by an assertion in the RTL. It fails when
 the last word 1 write of an update is granted more than 47 cycles after the
-cycle in which the entry's last notice (or its timeout) arrived.
+cycle in which the entry's last notice (or its settle grant) arrived. In
+simulation every update also prints its figure, and the bench script reports
+the longest of each run.
 
 Ports
 -----

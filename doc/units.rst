@@ -214,6 +214,8 @@ dump_valid          out  1       pulse: dump notice
 dump_ch             out  4       channel 4 LANE + slot
 dump_blk            out  16
 dump_slot           out  1       dump slot written (0: words 8-11, 1: 12-15)
+dump_request        out  1       a last dump word waits, held until the notice
+dump_permit         in   1       the combiner's permit for the last dump word
 skip_valid          out  1       pulse: the lane skipped blocks
 skip_mask           out  4       its channels that are enabled
 overrun             out  1       pulse with ``skip_valid`` when lapped
@@ -229,6 +231,8 @@ port                dir  width   meaning
 ==================  ===  ======  ===============================================
 scan_en             in   1
 dump_*              in           the twelve lanes' notices, packed by lane i
+dump_request        in   12      the twelve lanes' permit requests
+dump_permit         out  12      one permit at a time, by lane i
 skip_valid          in   12      the twelve lanes' skip pulses
 skip_mask           in   48      the twelve lanes' skip masks
 band_blk            in   48      ``blk`` of the three bands

@@ -21,11 +21,13 @@ RECORD_BEATS = 6
 # Nominal delays in core cycles. Results never depend on them, but they
 # decide the order of events that the cases keep far apart. A dump notice
 # follows its burst by about 50 cycles in the RTL, because the holding bank
-# and the four dump writes pass the state port first.
+# and the four dump writes pass the state port first. Lanes of different
+# channels whose last dump writes meet take the combiner's permit in turn.
 BLOCK_DELAY = 6
 BURST_CYCLES = 68
 NOTICE_DELAY = 50
 UPDATE_CYCLES = 40
+PERMIT_CYCLES = 8
 INIT_CYCLES = 16
 RESPONSE_DELAY = 8
 RING_LANDING = (40, 100)
@@ -199,6 +201,8 @@ class BlockModel:
         self.gains = list(RESET_GAINS)
         self.sequence = 0
         self.combiner_free = cycle
+        self.permit_free = cycle
+        self.permit_channel = None
         self.init_queue = []
         self.last_delivery = cycle
         self.channels = [Channel(c) for c in range(self.channels_per_band)]
@@ -442,6 +446,13 @@ class BlockModel:
     # Combiner
 
     def _notice(self, cycle, band, c, block, slot, generation):
+        # The last dump write waits for the combiner's permit, which the lanes
+        # of one channel hold at a time and none while an update runs
+        if cycle < self.permit_free and c != self.permit_channel:
+            self.at(self.permit_free, self._notice, band, c, block, slot, generation)
+            return
+        self.permit_channel = c
+        self.permit_free = max(self.permit_free, cycle + PERMIT_CYCLES)
         channel = self.channels[c]
         self.notices.append((cycle, band, c))
         if cycle > self.timing.cycles - 100:
@@ -490,6 +501,8 @@ class BlockModel:
                 if stop is not None and abs(stop - cycle) < GUARD:
                     self.doubt(cycle, f"band {band} stops running as channel {channel.number} updates")
         self.combiner_free = cycle + UPDATE_CYCLES
+        self.permit_free = self.combiner_free + PERMIT_CYCLES
+        self.permit_channel = None
         self.at(self.combiner_free, self._finish_update, channel.number, entry)
 
     def _finish_update(self, cycle, c, entry):

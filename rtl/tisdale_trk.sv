@@ -154,6 +154,10 @@ module tisdale_trk #(
   logic [47:0]  dump_ch;
   logic [191:0] dump_blk;
   logic [11:0]  dump_slot;
+  logic [11:0]  dump_request;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]  dump_permit;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0]  skip_valid;
   logic [47:0]  skip_mask;
   logic [11:0]  lane_overrun;
@@ -546,6 +550,8 @@ module tisdale_trk #(
     .dump_ch        (dump_ch[0 +: 4]),
     .dump_blk       (dump_blk[0 +: 16]),
     .dump_slot      (dump_slot[0]),
+    .dump_request   (dump_request[0]),
+    .dump_permit    (dump_permit[0]),
     .skip_valid     (skip_valid[0]),
     .skip_mask      (skip_mask[0 +: 4]),
     .overrun        (lane_overrun[0]),
@@ -594,6 +600,8 @@ module tisdale_trk #(
     .dump_ch        (dump_ch[4 +: 4]),
     .dump_blk       (dump_blk[16 +: 16]),
     .dump_slot      (dump_slot[1]),
+    .dump_request   (dump_request[1]),
+    .dump_permit    (dump_permit[1]),
     .skip_valid     (skip_valid[1]),
     .skip_mask      (skip_mask[4 +: 4]),
     .overrun        (lane_overrun[1]),
@@ -643,6 +651,8 @@ module tisdale_trk #(
       .dump_ch        (dump_ch[8 +: 4]),
       .dump_blk       (dump_blk[32 +: 16]),
       .dump_slot      (dump_slot[2]),
+      .dump_request   (dump_request[2]),
+      .dump_permit    (dump_permit[2]),
       .skip_valid     (skip_valid[2]),
       .skip_mask      (skip_mask[8 +: 4]),
       .overrun        (lane_overrun[2]),
@@ -693,6 +703,8 @@ module tisdale_trk #(
       .dump_ch        (dump_ch[12 +: 4]),
       .dump_blk       (dump_blk[48 +: 16]),
       .dump_slot      (dump_slot[3]),
+      .dump_request   (dump_request[3]),
+      .dump_permit    (dump_permit[3]),
       .skip_valid     (skip_valid[3]),
       .skip_mask      (skip_mask[12 +: 4]),
       .overrun        (lane_overrun[3]),
@@ -743,6 +755,8 @@ module tisdale_trk #(
     .dump_ch        (dump_ch[16 +: 4]),
     .dump_blk       (dump_blk[64 +: 16]),
     .dump_slot      (dump_slot[4]),
+    .dump_request   (dump_request[4]),
+    .dump_permit    (dump_permit[4]),
     .skip_valid     (skip_valid[4]),
     .skip_mask      (skip_mask[16 +: 4]),
     .overrun        (lane_overrun[4]),
@@ -791,6 +805,8 @@ module tisdale_trk #(
     .dump_ch        (dump_ch[20 +: 4]),
     .dump_blk       (dump_blk[80 +: 16]),
     .dump_slot      (dump_slot[5]),
+    .dump_request   (dump_request[5]),
+    .dump_permit    (dump_permit[5]),
     .skip_valid     (skip_valid[5]),
     .skip_mask      (skip_mask[20 +: 4]),
     .overrun        (lane_overrun[5]),
@@ -840,6 +856,8 @@ module tisdale_trk #(
       .dump_ch        (dump_ch[24 +: 4]),
       .dump_blk       (dump_blk[96 +: 16]),
       .dump_slot      (dump_slot[6]),
+      .dump_request   (dump_request[6]),
+      .dump_permit    (dump_permit[6]),
       .skip_valid     (skip_valid[6]),
       .skip_mask      (skip_mask[24 +: 4]),
       .overrun        (lane_overrun[6]),
@@ -890,6 +908,8 @@ module tisdale_trk #(
       .dump_ch        (dump_ch[28 +: 4]),
       .dump_blk       (dump_blk[112 +: 16]),
       .dump_slot      (dump_slot[7]),
+      .dump_request   (dump_request[7]),
+      .dump_permit    (dump_permit[7]),
       .skip_valid     (skip_valid[7]),
       .skip_mask      (skip_mask[28 +: 4]),
       .overrun        (lane_overrun[7]),
@@ -940,6 +960,8 @@ module tisdale_trk #(
     .dump_ch        (dump_ch[32 +: 4]),
     .dump_blk       (dump_blk[128 +: 16]),
     .dump_slot      (dump_slot[8]),
+    .dump_request   (dump_request[8]),
+    .dump_permit    (dump_permit[8]),
     .skip_valid     (skip_valid[8]),
     .skip_mask      (skip_mask[32 +: 4]),
     .overrun        (lane_overrun[8]),
@@ -988,6 +1010,8 @@ module tisdale_trk #(
     .dump_ch        (dump_ch[36 +: 4]),
     .dump_blk       (dump_blk[144 +: 16]),
     .dump_slot      (dump_slot[9]),
+    .dump_request   (dump_request[9]),
+    .dump_permit    (dump_permit[9]),
     .skip_valid     (skip_valid[9]),
     .skip_mask      (skip_mask[36 +: 4]),
     .overrun        (lane_overrun[9]),
@@ -1037,6 +1061,8 @@ module tisdale_trk #(
       .dump_ch        (dump_ch[40 +: 4]),
       .dump_blk       (dump_blk[160 +: 16]),
       .dump_slot      (dump_slot[10]),
+      .dump_request   (dump_request[10]),
+      .dump_permit    (dump_permit[10]),
       .skip_valid     (skip_valid[10]),
       .skip_mask      (skip_mask[40 +: 4]),
       .overrun        (lane_overrun[10]),
@@ -1087,6 +1113,8 @@ module tisdale_trk #(
       .dump_ch        (dump_ch[44 +: 4]),
       .dump_blk       (dump_blk[176 +: 16]),
       .dump_slot      (dump_slot[11]),
+      .dump_request   (dump_request[11]),
+      .dump_permit    (dump_permit[11]),
       .skip_valid     (skip_valid[11]),
       .skip_mask      (skip_mask[44 +: 4]),
       .overrun        (lane_overrun[11]),
@@ -1104,6 +1132,7 @@ module tisdale_trk #(
       assign dump_ch[4*i +: 4] = '0;
       assign dump_blk[16*i +: 16] = '0;
       assign dump_slot[i] = 1'b0;
+      assign dump_request[i] = 1'b0;
       assign skip_valid[i] = 1'b0;
       assign skip_mask[4*i +: 4] = '0;
       assign lane_overrun[i] = 1'b0;
@@ -1144,6 +1173,8 @@ module tisdale_trk #(
     .dump_ch        (dump_ch),
     .dump_blk       (dump_blk),
     .dump_slot      (dump_slot),
+    .dump_request   (dump_request),
+    .dump_permit    (dump_permit),
     .skip_valid     (skip_valid),
     .skip_mask      (skip_mask),
     .band_blk       (band_blk),

@@ -11,6 +11,8 @@ module trk_combiner #(
   input  logic [47:0]       dump_ch,
   input  logic [191:0]      dump_blk,
   input  logic [11:0]       dump_slot,
+  input  logic [11:0]       dump_request,
+  output logic [11:0]       dump_permit,
   input  logic [11:0]       skip_valid,
   input  logic [47:0]       skip_mask,
   input  logic [47:0]       band_blk,
@@ -264,6 +266,14 @@ module trk_combiner #(
   logic [2:0]  notice_slot [NCH];
   logic [2:0]  skip_hit [NCH];
 
+  // Dump permits and entries that wait to become ready without a notice
+  logic [11:0]    request_seen;
+  logic [3:0]     request_channel [12];
+  logic [NCH-1:0] due;
+  logic [NCH-1:0] settle;
+  logic           any_ready;
+  logic           quiet;
+
   logic [15:0] common_next;
   logic [15:0] common_ahead;
   logic        idle;
@@ -430,6 +440,73 @@ module trk_combiner #(
     end
   end
 
+  // Grant dump permits and settle waiting entries, one channel at a time
+  // A lane writes its last dump word only while it holds a permit, and an
+  // entry that waits for its timeout or for a stopped band becomes ready only
+  // with a settle grant. Both go out only while no update runs or waits, so
+  // every update starts within a few cycles of the event that made it ready.
+  // The lanes of one channel share a permit, because their notices join one
+  // entry. A settle is due two cycles before the timeout, because it passes
+  // two registers on its way.
+  always_comb begin
+    any_ready = 1'b0;
+    for (int c = 0; c < NCH; c++) begin
+      if (entry_state[c] == READY) begin
+        any_ready = 1'b1;
+      end
+    end
+  end
+
+  assign quiet = !(|dump_permit) && !(|settle) && !(op_busy && !op_init) && !rec_valid && !any_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= '0;
+      for (int i = 0; i < 12; i++) begin
+        request_channel[i] <= '0;
+      end
+      due <= '0;
+      settle <= '0;
+      dump_permit <= '0;
+    end else begin
+      automatic logic [NCH-1:0] settle_next = '0;
+      automatic logic [11:0]    permit_next = dump_permit & request_seen & ~dump_valid;
+      automatic logic [15:0]    wanted = '0;
+      automatic logic [3:0]     chosen = '0;
+      request_seen <= dump_request;
+      for (int i = 0; i < 12; i++) begin
+        request_channel[i] <= dump_ch[4*i +: 4];
+        wanted |= {15'd0, request_seen[i]} << request_channel[i];
+      end
+      for (int c = 15; c >= 0; c--) begin
+        if (wanted[c]) begin
+          chosen = 4'(c);
+        end
+      end
+
+      for (int c = 0; c < NCH; c++) begin
+        due[c] <= entry_state[c] == OPEN && !ch_restart[c]
+                  && (entry_age[c] >= TIMEOUT - 9'd2 || (ch_mask[3*c +: 3] & band_running & ~entry_present[c]) == 3'b000);
+      end
+
+      // Settle the lowest waiting entry first, else permit the lanes of the lowest channel
+      if (quiet) begin
+        for (int c = NCH - 1; c >= 0; c--) begin
+          if (due[c]) begin
+            settle_next = NCH'(1) << c;
+          end
+        end
+        if (!(|due)) begin
+          for (int i = 0; i < 12; i++) begin
+            permit_next[i] = request_seen[i] && request_channel[i] == chosen;
+          end
+        end
+      end
+      settle <= settle_next;
+      dump_permit <= permit_next;
+    end
+  end
+
   // Give way to an update while an init pass has written nothing
   assign abort = op_busy && op_init && pick_found && step < INIT_WRITE && return_index[1] == 4'd2;
 
@@ -495,12 +572,12 @@ module trk_combiner #(
             entry_age_next[c] = {8'd0, |notice[c]};
           end
           OPEN: begin
-            if (complete || entry_age[c] >= TIMEOUT) begin
+            if ((complete && |notice[c]) || settle[c]) begin
               entry_state_next[c] = READY;
               entry_age_next[c] = 9'd1;
             end else begin
               entry_state_next[c] = OPEN;
-              entry_age_next[c] = entry_age[c] + 9'd1;
+              entry_age_next[c] = entry_age[c] + {8'd0, entry_age[c] != 9'h1FF};
             end
           end
           default: begin

@@ -51,6 +51,8 @@ module trk_lane #(
   output logic [3:0]          dump_ch,
   output logic [15:0]         dump_blk,
   output logic                dump_slot,
+  output logic                dump_request,
+  input  logic                dump_permit,
   output logic                skip_valid,
   output logic [3:0]          skip_mask,
   output logic                overrun,
@@ -1288,6 +1290,7 @@ module trk_lane #(
   logic [3:0] hold_shift;
   logic [3:0] dump_toggle;
   logic [BANKS-1:0] bank_done;
+  logic [BANKS-1:0] bank_last;
   logic       pass_done;
   logic       start_pass;
 
@@ -1358,6 +1361,21 @@ module trk_lane #(
       dump_valid <= 1'b0;
     end else begin
       dump_valid <= pass_done && hold_dump && !hold_cancel && !restart_seen[hold_slot];
+    end
+  end
+
+  // Ask for the combiner's permit once a last dump word waits, and hold it
+  // until the notice. These two registers run on the ungated clock, because a
+  // permit may end while the lane clock is stopped.
+  logic permit_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_request <= 1'b0;
+      permit_seen  <= 1'b0;
+    end else begin
+      dump_request <= !pass_done && ((hold_busy && hold_dump && |bank_last) || dump_request);
+      permit_seen  <= dump_permit;
     end
   end
 
@@ -1766,7 +1784,10 @@ module trk_lane #(
     assign read_early = !hold_dump && !(pack_valid && pack_complete) && (value >= read_after);
     assign want_read = running && !hold_fresh && (reads < 3'd6) && (reads == words)
                        && (words == 3'd0 || need == words || read_early);
-    assign want_write = !write_done && (hold_dump ? (dump_ready && !(write_last && zeros != 3'd6))
+    // The last dump word waits for the permit, so that the notice finds no
+    // update running or waiting in the combiner
+    assign bank_last[b] = running && hold_dump && dump_ready && write_last && zeros == 3'd6 && !write_done;
+    assign want_write = !write_done && (hold_dump ? (dump_ready && !(write_last && (zeros != 3'd6 || !permit_seen)))
                                                   : (pack_valid && pack_complete));
     assign want_zero = running && hold_dump && (zeros < 3'd6) && (hold_fresh || zeros < reads);
     assign return_acc = sp_rvalid[b] && (tag2[b] == TAG_ACC);

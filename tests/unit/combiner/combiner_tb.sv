@@ -34,6 +34,8 @@ module combiner_tb;
   logic [47:0]      dump_ch = '0;
   logic [191:0]     dump_blk = '0;
   logic [11:0]      dump_slot = '0;
+  logic [11:0]      dump_request = '0;
+  logic [11:0]      dump_permit;
   logic [11:0]      skip_valid = '0;
   logic [47:0]      skip_mask = '0;
   logic [47:0]      band_blk = '0;
@@ -72,6 +74,8 @@ module combiner_tb;
     .dump_ch        (dump_ch),
     .dump_blk       (dump_blk),
     .dump_slot      (dump_slot),
+    .dump_request   (dump_request),
+    .dump_permit    (dump_permit),
     .skip_valid     (skip_valid),
     .skip_mask      (skip_mask),
     .band_blk       (band_blk),

@@ -102,6 +102,8 @@ module lane_tb;
   logic [3:0]          dump_ch;
   logic [15:0]         dump_blk;
   logic                dump_slot;
+  logic                dump_request;
+  logic                dump_permit;
   logic                skip_valid;
   logic [3:0]          skip_mask;
   logic                overrun;
@@ -149,12 +151,19 @@ module lane_tb;
     .dump_ch        (dump_ch),
     .dump_blk       (dump_blk),
     .dump_slot      (dump_slot),
+    .dump_request   (dump_request),
+    .dump_permit    (dump_permit),
     .skip_valid     (skip_valid),
     .skip_mask      (skip_mask),
     .overrun        (overrun),
     .samples        (samples),
     .busy           (busy)
   );
+
+  // Permit every dump a cycle after the request, as a quiet combiner does
+  always_ff @(posedge clk) begin
+    dump_permit <= dump_request;
+  end
 
   task automatic fail(string message);
     errors++;
