@@ -606,5 +606,5 @@ switches the 48-cycle assertion off for it.
     tests/unit/combiner/run.sh [seed ...]
 
 The script prints ``PASS combiner`` when every seed passes. Seeds 1 to 8
-pass. The worst rate write comes 37 cycles after the last dump write, in the
-abandoned init pass case.
+pass. The worst rate write comes 41 cycles after the last dump write with
+every grant immediate, and 42 cycles with grants withheld.

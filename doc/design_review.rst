@@ -85,8 +85,12 @@ all twelve bench runs pass.
      - major
      - Early, prompt and late only, loop filters overlapped, two 32x16
        multipliers for the rates, and a tabulated schedule of 40 cycles.
-     - RTL assertion on the 48-cycle bound in every bench run
-     - closed: the assertion holds in every run, worst update 42 cycles in the combiner unit testbench
+       Dump permits, so that no update waits for another when two channels'
+       dumps end close together.
+     - RTL assertion on the 48-cycle bound in every bench run, runs
+       ``dump_overlap`` (L = 4) and ``catch_up``
+     - closed: the assertion holds in every run at L = 2 and L = 4 (worst
+       37 cycles), worst update 42 cycles in the combiner unit testbench
    * - R9
      - E1 handed over half a chip off locked to the BOC side lobe.
      - minor

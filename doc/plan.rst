@@ -203,7 +203,8 @@ dump. The lane adds the partial sums to the accumulators, shifts each right
 by ``DUMP_SHIFT`` with round-half-even, saturates to 16 bits, writes the
 result into a dump slot, writes zero into the accumulators and, once the last
 dump write is granted, sends the combiner a dump notice (band, channel,
-block, slot). The first dump after a channel start goes to slot 0, and the
+block, slot). The last dump write waits for the combiner's dump permit
+(section "Combine latency"). The first dump after a channel start goes to slot 0, and the
 slots alternate from there.
 
 A burst whose channel restarts while it is in flight runs to its end, but it
@@ -259,7 +260,8 @@ two channels of a band dump in one block.
 
 The combiner starts on channel c's dump of block k when every enabled band
 that is running has sent its notice, or 256 cycles after the first notice,
-whichever comes first. A missing band is flagged in the record. A notice for a
+whichever comes first, though not while another update runs. A missing
+band is flagged in the record. A notice for a
 block that was already served is dropped. The combiner keeps one pending
 entry per channel and serves ready entries lowest channel first. After the
 update it sets ``next_dump[c]`` := k + N, with N read then.
@@ -279,13 +281,22 @@ Combine latency
 
 The combine of channel c, from its last dump write to the last new rate
 written back, must take at most 48 cycles, because the model applies the new
-rates at the channel's next burst. The tabulated schedule (Combiner
-arithmetic, section "Schedule") takes 33 cycles, and an update that abandons
+rates at the channel's next burst. An update takes 37 cycles from the last
+dump write (Combiner arithmetic, section "Schedule"), and one that abandons
 an init pass, or waits for one that has begun writing, starts up to five
-cycles later. That gives at most 38 cycles. The combiner is client 0 at
-every state port, so its accesses are granted at once, and the remaining 10
-cycles are margin. The worst latency measured in the combiner's unit
-testbench is 37 cycles, in the case of an abandoned init pass. An RTL
+cycles later. That gives at most 42 cycles. The combiner is client 0 at
+every state port, so its accesses are granted at once.
+
+The combiner runs one update at a time, and the dump bursts of two channels
+can end within a few cycles of each other (lane 3 at L = 4 runs into lane 0's
+first burst of the next block, and lanes catching up after a lap run blocks
+back to back). A lane therefore writes its last dump word only with the
+combiner's dump permit, which goes to the lanes of one channel at a time
+and never while an update runs or waits. An entry that becomes ready by its
+timeout or by a stopped band takes the same turn. No update then waits for
+another, whatever the spacing of the dumps. The longest combine measured is
+42 cycles, in the combiner's unit testbench with state port grants withheld
+now and then, and 37 cycles in every bench run at L = 2 and L = 4. An RTL
 assertion checks the bound on every update.
 
 Loop state and units
