@@ -268,7 +268,7 @@ module trk_combiner #(
 
   // Dump permits and entries that wait to become ready without a notice
   logic [11:0]    request_seen;
-  logic [3:0]     request_channel [12];
+  logic [1:0]     request_slot [12];
   logic [NCH-1:0] due;
   logic [NCH-1:0] settle;
   logic           any_ready;
@@ -463,7 +463,7 @@ module trk_combiner #(
     if (!rst_n) begin
       request_seen <= '0;
       for (int i = 0; i < 12; i++) begin
-        request_channel[i] <= '0;
+        request_slot[i] <= '0;
       end
       due <= '0;
       settle <= '0;
@@ -475,8 +475,8 @@ module trk_combiner #(
       automatic logic [3:0]     chosen = '0;
       request_seen <= dump_request;
       for (int i = 0; i < 12; i++) begin
-        request_channel[i] <= dump_ch[4*i +: 4];
-        wanted |= {15'd0, request_seen[i]} << request_channel[i];
+        request_slot[i] <= dump_ch[4*i +: 2];
+        wanted |= {15'd0, request_seen[i]} << {2'(i % 4), request_slot[i]};
       end
       for (int c = 15; c >= 0; c--) begin
         if (wanted[c]) begin
@@ -498,7 +498,7 @@ module trk_combiner #(
         end
         if (!(|due)) begin
           for (int i = 0; i < 12; i++) begin
-            permit_next[i] = request_seen[i] && request_channel[i] == chosen;
+            permit_next[i] = request_seen[i] && {2'(i % 4), request_slot[i]} == chosen;
           end
         end
       end
