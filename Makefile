@@ -140,7 +140,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 # Run the cases that the sign-off bench does not hold, since its list is full at twelve runs
-EXTRA_CASES = e1_join
+EXTRA_CASES = e1_join start_resync start_overrun
 bench-extra:
 	OUT=$(OUT)/bench_extra sh scripts/bench.sh $(EXTRA_CASES)
 

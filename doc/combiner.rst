@@ -353,6 +353,7 @@ Channel table
 field          bits  use
 =============  ====  ===========================================================
 S              16    start block (``ch_start``)
+ahead          1     S after ``blk_common + 2`` (``ch_ahead``), registered
 next_dump      16    block of the next dump (``ch_next_dump``)
 pred_blk       16    block that the stored loop state refers to
 ready          1     init pass done (``ch_ready``)
@@ -372,11 +373,13 @@ and offers its record, and the init pass follows it. The pass sets
 ``blk_common + 2`` (16-bit block arithmetic), then
 ``next_dump = pred_blk = S + N - 1``, and ready once its writes are granted.
 
-A lane skip marks band b lost for each channel in its mask. If such a channel
-has no open entry and no update running, ``next_dump`` becomes
-``B + ((c - B) mod 16)`` with ``B = blk_common + 2``. An open entry keeps
-``next_dump`` because its update sets it, and the skipped band is then
-reported missing. ``pred_blk`` is kept, which starts the gap correction.
+A lane skip marks band b lost for each channel in its mask whose S is not
+after ``B = blk_common + 2`` (16-bit block arithmetic, from a flag
+``ch_ahead`` registered a cycle earlier); a channel whose S lies after B is
+left out of the mask and untouched. If a marked channel has no open entry and
+no update running, ``next_dump`` becomes ``B + ((c - B) mod 16)``. An open
+entry keeps ``next_dump`` because its update sets it, and the skipped band is
+then reported missing. ``pred_blk`` is kept, which starts the gap correction.
 
 ``blk_common`` is the latest ``blk`` of the running bands, compared in 16-bit
 block arithmetic, and holds its value while no band runs.
@@ -575,6 +578,7 @@ cases:
 * dropped notices, for an old block and for a band outside the mask;
 * a lane skip that moves the next dump, then the gap correction;
 * a lane skip while an entry is open;
+* a lane skip before a channel's start block, which leaves it alone;
 * overrun flags in the header;
 * a disable while an entry is open;
 * a restart during an update;

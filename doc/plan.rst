@@ -220,11 +220,12 @@ A lane may process block k only while the ring still holds it, that is while
 and pulses ``overrun``, which sets its sticky flag in STATUS. A resync of the
 band makes its lanes skip to the new block, without an overrun.
 
-On either skip the lane reports its enabled channels to the combiner, which
-marks them lost on that band and moves their ``next_dump`` as the combiner
-arithmetic gives it (section "Channel table"). Their accumulators restart
-from zero at the next burst. The NCO phases and the chip buffers carry on
-from the last burst.
+On either skip the lane reports its enabled channels to the combiner, except
+those whose start block S lies after ``blk_common`` + 2, which have nothing to
+lose. The combiner marks the reported channels lost on that band and moves
+their ``next_dump`` as the combiner arithmetic gives it (section "Channel
+table"). Their accumulators restart from zero at the next burst. The NCO
+phases and the chip buffers carry on from the last burst.
 
 Note that the phases of such a channel are then off by the skipped samples.
 The combiner carries its prediction over the gap at the nominal rate only, so

@@ -199,6 +199,7 @@ ch_ready            in   4       init pass done; low from the cycle after
                                  ``ch_restart`` until the init pass has
                                  written words 0 and 1
 ch_start            in   64      start block S of each, bits 16j+15:16j
+ch_ahead            in   4       S of each lies after ``blk_common`` + 2
 ch_next_dump        in   64      ``next_dump`` of each
 ch_restart          in   4       pulse: CHANNEL written, flush chip buffer and
                                  restart accumulation
@@ -215,7 +216,7 @@ dump_ch             out  4       channel 4 LANE + slot
 dump_blk            out  16
 dump_slot           out  1       dump slot written (0: words 8-11, 1: 12-15)
 skip_valid          out  1       pulse: the lane skipped blocks
-skip_mask           out  4       its channels that are enabled
+skip_mask           out  4       its enabled channels, less those ahead
 overrun             out  1       pulse with ``skip_valid`` when lapped
 samples             out  32      samples correlated
 busy                out  32      busy cycles, as register LANE_BUSY counts them
@@ -239,6 +240,7 @@ ch_start_field      in   16 NCH  start field from CHANNEL[c]
 ch_restart          in   NCH     pulse: CHANNEL[c] written
 ch_ready            out  NCH     init pass done
 ch_start            out  16 NCH  normalised start block S
+ch_ahead            out  NCH     S lies after ``blk_common`` + 2, registered
 ch_next_dump        out  16 NCH
 dump_log2           in   3
 gain_code           in   16      GAIN_CODE

@@ -115,6 +115,7 @@ class Channel:
     update_start: int = 0
     start_field: int = 0
     predicted: int = 0
+    ready_at: int = 0
 
     def enabled(self, band):
         return bool(self.mask >> band & 1)
@@ -298,17 +299,26 @@ class BlockModel:
             channel = self.channels[c]
             if not channel.enabled(band):
                 continue
+            self.lane_channels[band][c].fresh = True
             if not channel.ready:
                 self.doubt(cycle, f"band {band} skips while channel {c} waits for its init pass")
-            elif later(channel.start, common + 2):
-                self.doubt(cycle, f"band {band} skips before channel {c} reaches its start block {channel.start}")
+            elif cycle - channel.ready_at < GUARD:
+                self.doubt(cycle, f"band {band} skips as the init pass of channel {c} ends")
+
+            # A channel whose start block lies after blk_common + 2 has nothing
+            # to lose: it is neither marked lost nor moved. The RTL judges this
+            # from a flag registered a cycle or two before the skip.
+            ahead = {later(channel.start, self.trace.blk_common(t) + 2) for t in (cycle - GUARD, cycle, cycle + GUARD)}
+            if len(ahead) > 1:
+                self.doubt(cycle, f"band {band} skips as channel {c} comes within two blocks of its start block")
+            if later(channel.start, common + 2):
+                continue
             channel.lost[band] = True
             self.lost_marks.append((cycle, band, c, channel.next_dump))
             if channel.pending is None and not channel.updating:
                 channel.next_dump = next_congruent(common + 2, c % 16) & BLOCK_MASK
             elif channel.pending is not None and cycle - channel.pending.first < GUARD:
                 self.doubt(cycle, f"band {band} skips as the entry of channel {c} opens")
-            self.lane_channels[band][c].fresh = True
 
     # Lanes
 
@@ -685,6 +695,7 @@ class BlockModel:
                     self._request_chips(cycle, band, c)
             channel.loop_state = tuple(self.combiner.init_state(channel.loop_state, dump_log2))
             channel.ready = True
+            channel.ready_at = cycle
             for band in BANDS:
                 self._lane_step(cycle, self.lanes[band][c // 4])
         self._combiner_check(cycle)

@@ -14,7 +14,8 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import registers as reg
-from model.block import BURST_CYCLES, NOTICE_DELAY, RING_LANDING, CodeStall, record_lines, update_start_lines
+from model.block import (BURST_CYCLES, NOTICE_DELAY, RING_LANDING, RING_NOMINAL, CodeStall, later, record_lines,
+                         update_start_lines)
 from model.lane import BANDS, BAND_NAMES, E1, E6, L5
 from model.scenario import READ_PITCH, WRITE_PITCH, Scenario, Track
 from model.signal import SEQUENCE_LENGTH, Satellite, chip_words
@@ -540,6 +541,104 @@ def run_e1_join(lanes, constellation):
     return scenario, transactions
 
 
+def run_start_resync(lanes, constellation):
+    # Channel 0 tracks on E6 alone. At BLOCK = 44 channel 1 is started on E6
+    # alone at block 66, and at BLOCK = 46 E6 sends no word for 100 cycles, so
+    # that it resyncs while channel 1's start block is still ahead. The resync
+    # moves channel 0's dump from 48 to 64 and marks it lost, and must leave
+    # channel 1 alone: neither lost nor moved, with its first dump in block 81.
+    channels = [0, 1]
+    start = (STREAM_START,) * 3
+    first = Track(0, constellation[0], 0b010, handover_error(0))
+    late = Track(1, constellation[1], 0b010, handover_error(1), start=66)
+
+    def build(cycles, gap):
+        scenario = Scenario("start_resync", [first, late], lanes=lanes, cycles=cycles, start=start, gap=gap,
+                            gains=GAINS)
+        transactions, cycle = configure(scenario, 40)
+        start_all(scenario, transactions, cycle, [first])
+        scenario.start_track(transactions, block_complete(scenario, 43) + 20, late)
+        return scenario, transactions
+
+    probe, _ = build(60000, ((0, 0),) * 3)
+    gap_start = block_complete(probe, 45, E6) + 150
+    gap = ((0, 0), (gap_start, 100), (0, 0))
+    cycles = quiet_end(block_complete(probe, 113) + 200, channels)
+    scenario, transactions = build(cycles, gap)
+
+    # Refuse the run unless it sets up the case: channel 0 first dumps in
+    # block 32, channel 1 starts at 66, and E6 resyncs once while channel 1's
+    # start block lies after blk_common + 2
+    starts = {track.channel: s for track, s, _, _ in scenario.plans}
+    if starts != {0: 17, 1: 66}:
+        raise RuntimeError(f"start_resync: start blocks {starts}, not 17 and 66")
+    joins = [(cycle, blk) for cycle, blk, resync in scenario.trace.bands[E6].starts if resync]
+    if len(joins) != 1 or not 46 <= joins[0][1] <= 48:
+        raise RuntimeError(f"start_resync: E6 resyncs at {joins}, not once near block 47")
+
+    # Read STATUS once every record is out: no lane may have overrun
+    model = scenario.run(transactions)
+    status = 0
+    for _, band, lane, _, overrun in model.skips:
+        if overrun:
+            status |= 1 << reg.lane_index(band, lane)
+    transactions.append(reg.Transaction(settled(model, scenario.cycles), reg.READ, reg.STATUS, status))
+    return scenario, transactions
+
+
+def run_start_overrun(lanes, constellation):
+    # As start_resync, but the skip is an overrun: channel 0 tracks on E6
+    # alone, channel 1 is started on E6 alone at block 98, and the code
+    # generator withholds its responses for 35 blocks from about block 50, so
+    # that E6 lane 0 runs dry and is lapped while channel 1's start block is
+    # still ahead. The lap moves channel 0's dump and marks it lost, and must
+    # leave channel 1 alone, with its first dump in block 113. STATUS is
+    # cleared once the record after the lap is out, so that no later record
+    # carries bit 9 unless a lane overruns again.
+    channels = [0, 1]
+    first = Track(0, constellation[0], 0b010, handover_error(0))
+    late = Track(1, constellation[1], 0b010, handover_error(1), start=98)
+    length = 35 * 428
+    overrun_bit = 1 << reg.lane_index(E6, 0)
+
+    def build(cycles, stall_start, clear_at=None):
+        scenario = Scenario("start_overrun", [first, late], lanes=lanes, cycles=cycles,
+                            start=(STREAM_START,) * 3, gains=GAINS, code_stall=CodeStall(stall_start, length))
+        transactions, cycle = configure(scenario, 40)
+        start_all(scenario, transactions, cycle, [first])
+        scenario.start_track(transactions, block_complete(scenario, 43) + 20, late)
+        if clear_at is not None:
+            transactions.append(reg.Transaction(clear_at, reg.WRITE, reg.STATUS, overrun_bit))
+        return scenario, transactions
+
+    probe, _ = build(60000, 0)
+    cycles = quiet_end(block_complete(probe, 130) + 200, channels)
+
+    # try stall starts between lane bursts until E6 lane 0 is lapped once,
+    # while channel 1's start block lies after blk_common + 2
+    for index in range(48, 56):
+        stall_start = block_complete(probe, index) + 200
+        scenario, transactions = build(cycles, stall_start)
+        model = scenario.run(transactions)
+        laps = [(cycle, band, lane) for cycle, band, lane, _, overrun in model.skips if overrun]
+        if model.doubts or len(laps) != 1 or laps[0][1:] != (E6, 0):
+            continue
+        lap = laps[0][0]
+        if not later(98, scenario.trace.blk_common(lap) + 2):
+            continue
+        after = [record for record in model.records if record.cycle > lap]
+        if not after or after[0].channel != 0:
+            continue
+        clear_at = after[0].cycle + 600
+        scenario, transactions = build(cycles, stall_start, clear_at)
+        model = scenario.run(transactions)
+        if model.doubts or any(abs(record.cycle - clear_at - RING_NOMINAL) < 300 for record in model.records):
+            continue
+        transactions.append(reg.Transaction(settled(model, scenario.cycles), reg.READ, reg.STATUS, 0))
+        return scenario, transactions
+    raise RuntimeError("start_overrun: no stall start laps E6 lane 0 once before channel 1 starts")
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -554,6 +653,8 @@ RUNS = {
     "e1_offset": run_e1_offset,
     "e1_strong": run_e1_strong,
     "e1_join": run_e1_join,
+    "start_resync": run_start_resync,
+    "start_overrun": run_start_overrun,
 }
 
 

@@ -21,6 +21,7 @@ module trk_combiner #(
   input  logic [NCH-1:0]    ch_restart,
   output logic [NCH-1:0]    ch_ready,
   output logic [16*NCH-1:0] ch_start,
+  output logic [NCH-1:0]    ch_ahead,
   output logic [16*NCH-1:0] ch_next_dump,
   input  logic [2:0]        dump_log2,
   input  logic [15:0]       gain_code,
@@ -225,6 +226,7 @@ module trk_combiner #(
   logic [11:0] next_dump [NCH];
   logic [11:0] pred_blk [NCH];
   logic [2:0]  lost [NCH];
+  logic [NCH-1:0] start_ahead;
   logic [NCH-1:0] ready;
   logic [NCH-1:0] restart_pending;
 
@@ -378,7 +380,7 @@ module trk_combiner #(
         hit = dump_valid[lane] && dump_ch[4*lane +: 4] == 4'(c) && dump_blk[16*lane +: 16] == {next_dump[c], 4'(c)};
         notice[c][b] = hit && ready[c] && ch_mask[3*c+b] && !(op_busy && !op_init && op_selected[c]);
         notice_slot[c][b] = dump_slot[lane];
-        skip_hit[c][b] = skip_valid[lane] && skip_mask[4*lane + c%4];
+        skip_hit[c][b] = skip_valid[lane] && skip_mask[4*lane + c%4] && !start_ahead[c];
       end
     end
   end
@@ -572,6 +574,22 @@ module trk_combiner #(
       end
     end
   end
+
+  // Flag each channel whose start block lies after blk_common + 2. A skip
+  // then has nothing to take from it, so it is neither marked lost nor moved,
+  // and its lanes leave it out of their skip masks. The flag is registered
+  // from registers, so the skip paths see one more gate only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_ahead <= '0;
+    end else begin
+      for (int c = 0; c < NCH; c++) begin
+        start_ahead[c] <= later({start_block[c], 4'(c + 1)}, common_ahead);
+      end
+    end
+  end
+
+  assign ch_ahead = start_ahead;
 
   for (genvar c = 0; c < NCH; c++) begin : table_out
     assign ch_ready[c] = ready[c];

@@ -27,6 +27,7 @@ module trk_lane #(
   input  logic [3:0]          ch_en,
   input  logic [3:0]          ch_ready,
   input  logic [63:0]         ch_start,
+  input  logic [3:0]          ch_ahead,
   input  logic [63:0]         ch_next_dump,
   input  logic [3:0]          ch_restart,
   input  logic [3:0]          dump_shift,
@@ -417,7 +418,9 @@ module trk_lane #(
 
   // Report skips and overruns. The mask is taken whenever a lap may come,
   // to keep the judging off its clock gate enable, and is read only along
-  // with skip_valid.
+  // with skip_valid. It leaves out a channel whose start block lies after
+  // blk_common + 2 (ch_ahead, registered in the combiner), which the skip
+  // cannot have cost anything.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       skip_valid <= 1'b0;
@@ -427,7 +430,7 @@ module trk_lane #(
       skip_valid <= resync_seen || lap;
       overrun    <= lap;
       if (resync_seen || lap_early) begin
-        skip_mask <= ch_en;
+        skip_mask <= ch_en & ~ch_ahead;
       end
     end
   end

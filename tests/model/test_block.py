@@ -68,6 +68,30 @@ def test_code_stall_skips():
     assert any(h >> 13 & 7 for h in headers(model)), "no update timed out"
 
 
+def records_of(model):
+    """(channel, block, lost, overrun) of every record."""
+    return [(h >> 32 & 0xFF, h >> 16 & 0xFFFF, h >> 10 & 7, h >> 9 & 1) for h in headers(model)]
+
+
+def test_start_resync_spares_a_channel_before_its_start():
+    scenario, model = build("start_resync")
+    assert [(c, s) for _, c, s, _, _ in model.starts] == [(0, 17), (1, 66)]
+    assert [(band, overrun) for _, band, _, _, overrun in model.skips] == [(1, False), (1, False)]
+    assert [c for _, _, c, _ in model.lost_marks] == [0]
+    assert records_of(model) == [(0, 32, 0, 0), (0, 64, 2, 0), (0, 80, 0, 0), (1, 81, 0, 0),
+                                 (0, 96, 0, 0), (1, 97, 0, 0), (0, 112, 0, 0), (1, 113, 0, 0)]
+
+
+def test_start_overrun_spares_a_channel_before_its_start():
+    scenario, model = build("start_overrun")
+    assert [(c, s) for _, c, s, _, _ in model.starts] == [(0, 17), (1, 98)]
+    assert [(band, lane, overrun) for _, band, lane, _, overrun in model.skips] == [(1, 0, True)]
+    assert [c for _, _, c, _ in model.lost_marks] == [0]
+    records = records_of(model)
+    assert records[:3] == [(0, 32, 0, 0), (0, 48, 0, 0), (0, 96, 2, 1)], records
+    assert records[3:] == [(0, 112, 0, 0), (1, 113, 0, 0), (0, 128, 0, 0), (1, 129, 0, 0)], records
+
+
 def test_core_reset_sequence():
     scenario, model = build("core_reset")
     sequence = [h & 0xFF for h in headers(model)]

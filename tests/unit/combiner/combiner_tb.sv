@@ -44,6 +44,7 @@ module combiner_tb;
   logic [NCH-1:0]   ch_restart = '0;
   logic [NCH-1:0]   ch_ready;
   logic [16*NCH-1:0] ch_start;
+  logic [NCH-1:0]   ch_ahead;
   logic [16*NCH-1:0] ch_next_dump;
   logic [2:0]       dump_log2 = '0;
   logic [15:0]      gain_code = '0;
@@ -82,6 +83,7 @@ module combiner_tb;
     .ch_restart     (ch_restart),
     .ch_ready       (ch_ready),
     .ch_start       (ch_start),
+    .ch_ahead       (ch_ahead),
     .ch_next_dump   (ch_next_dump),
     .dump_log2      (dump_log2),
     .gain_code      (gain_code),

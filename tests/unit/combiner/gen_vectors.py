@@ -292,6 +292,9 @@ class Scenario:
             c = 4 * lane_index + j
             if mask >> j & 1 and c < CHANNELS:
                 channel = self.channels[c]
+                # a channel whose start block lies after blk_common + 2 is left alone
+                if later(channel.start, (self.blk_common() + 2) & MASK16):
+                    continue
                 channel.lost |= 1 << band
                 channel.next_dump = next_congruent((self.blk_common() + 2) & MASK16, c)
         self.wait(4)
@@ -355,6 +358,17 @@ def build(seed, rounds):
     finish, _ = s.update(c4, present=1, delays=(0, 0, 0), timed_out=True, check_after=150)
     s.records[-1][0] |= 1 << 12
     s.event(t0 + 20, SKIP, 4 * 2 + c4 // 4, 1 << (c4 % 4))
+
+    # A skip before a channel's start block neither marks it lost nor moves its
+    # next dump, even when the lane's mask names it
+    c8 = 6
+    s.write_state(c8, s.random_state())
+    s.restart(c8, 7, (s.blk_common() + 40) & MASK16)
+    s.wait(150)
+    s.skip(4 * 0 + c8 // 4, 1 << (c8 % 4))
+    s.check_table(s.cycle, c8)
+    s.wait(4)
+    s.update(c8)
     print("gen_vectors: lane skips")
 
     # Overrun flags reach the header

@@ -30,6 +30,11 @@ SCENARIOS = {
     "l5_skip": dict(band=model.L5, lane=0, slots=(1, 2, 3), blocks=72, shift=1,
                     port=80, ready=80, latency=12, update=40,
                     events=(("stall", 2, 0), ("resync", 60, 3))),
+    # two channels, and a third started at block 65 before a resync to block
+    # 60, which must leave its first dump at block 80
+    "l5_ahead": dict(band=model.L5, lane=0, slots=(1, 2), blocks=84, shift=1,
+                     port=80, ready=80, latency=12, update=40,
+                     events=(("restart", 0, 40, 65), ("resync", 56, 3))),
     # two channels on an E6 lane, no rounding shift
     "e6_two": dict(band=model.E6, lane=2, slots=(1, 2), blocks=44, shift=0,
                    port=50, ready=50, latency=30, update=60,
@@ -135,7 +140,7 @@ def simulate(name, scenario, seed):
     for event in scenario["events"]:
         kind = event[0]
         if kind == "restart":
-            restarts[event[2]] = event[1]
+            restarts[event[2]] = (event[1], event[3] if len(event) > 3 else None)
         elif kind == "cancel":
             cancels[(event[1], event[2])] = True
         elif kind == "stall":
@@ -197,11 +202,14 @@ def simulate(name, scenario, seed):
             run.accumulators = preset_values(values)
 
     def skip(blk, overrun):
+        # The combiner stand-in leaves a channel whose start block lies after
+        # blk + 2 alone, and the lane leaves it out of its skip mask
         skips.append((blk - 1 if overrun else blk, overrun))
         for run in active:
             if run is not None:
                 run.fresh = True
-                run.next_dump = next_congruent(blk + 2, run.channel % 16)
+                if run.start <= blk + 2:
+                    run.next_dump = next_congruent(blk + 2, run.channel % 16)
 
     k = 0
     while k < blocks:
@@ -234,8 +242,8 @@ def simulate(name, scenario, seed):
             skip(k, False)
             continue
         if k in restarts:
-            slot = restarts[k]
-            fresh = Run(scenario, rng, slot, k + 4, k + 1, (1, k, 0))
+            slot, field = restarts[k]
+            fresh = Run(scenario, rng, slot, k + 4 if field is None else field, k + 1, (1, k, 0))
             runs.append(fresh)
             active[slot] = fresh
         k += 1

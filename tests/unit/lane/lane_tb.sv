@@ -81,6 +81,7 @@ module lane_tb;
   logic [3:0]          ch_en;
   logic [3:0]          ch_ready;
   logic [63:0]         ch_start;
+  logic [3:0]          ch_ahead;
   logic [63:0]         ch_next_dump;
   logic [3:0]          ch_restart;
   logic [3:0]          dump_shift;
@@ -128,6 +129,7 @@ module lane_tb;
     .ch_en          (ch_en),
     .ch_ready       (ch_ready),
     .ch_start       (ch_start),
+    .ch_ahead       (ch_ahead),
     .ch_next_dump   (ch_next_dump),
     .ch_restart     (ch_restart),
     .dump_shift     (dump_shift),
@@ -155,6 +157,14 @@ module lane_tb;
     .samples        (samples),
     .busy           (busy)
   );
+
+  // The combiner's flag of a start block after blk_common + 2, registered as
+  // there, with the band's blk standing for blk_common
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      ch_ahead[s] <= rst_n && $signed(ch_start[16*s +: 16] - blk - 16'd2) > 0;
+    end
+  end
 
   task automatic fail(string message);
     errors++;

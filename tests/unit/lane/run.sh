@@ -10,7 +10,7 @@ cd "$(dirname "$0")/../../.."
 out=${BUILD_DIR:-build}/lane
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 python=${PYTHON_EXE:-python3}
-cases=${*:-"l5_four l5_skip e6_two e1_one e1_four"}
+cases=${*:-"l5_four l5_skip l5_ahead e6_two e1_one e1_four"}
 status=0
 
 # Write the cases from the lane model
@@ -22,6 +22,7 @@ for case in $cases; do
   case $case in
     l5_four) set -- 2 1 0 ;;
     l5_skip) set -- 2 0 0 ;;
+    l5_ahead) set -- 2 0 0 ;;
     e6_two)  set -- 1 2 0 ;;
     e1_one)  set -- 0 0 1 ;;
     e1_four) set -- 0 1 1 ;;
