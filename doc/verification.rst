@@ -145,13 +145,13 @@ of the twelve or is merged into ``stream_gap``. Until then it runs in CI
 after the sign-off bench (``make bench-extra``).
 
 Survivor 107 holds open the load enable of the channel table
-(``entry_event``, lines 455 to 463 of ``trk_combiner.sv``) for channels 4 to
+(``entry_event``, lines 457 to 465 of ``trk_combiner.sv``) for channels 4 to
 7. It differs from the RTL only while such an entry is ``IDLE`` and no
 restart, dump, skip or record is under way. No notice can arise then, since
-a notice needs the lane's own ``dump_valid`` (line 378), so the ``IDLE`` arm
-loads ``IDLE`` with age 0, which an idle entry already has (lines 493 to 495),
-and the present, slot and lost fields load their own values (lines 486, 487
-and 514). The early work flag (line 530) sees ``IDLE`` on both sides of the
+a notice needs the lane's own ``dump_valid`` (line 380), so the ``IDLE`` arm
+loads ``IDLE`` with age 0, which an idle entry already has (lines 495 to 497),
+and the present, slot and lost fields load their own values (lines 488, 489
+and 516). The early work flag (line 532) sees ``IDLE`` on both sides of the
 enable. A copy of the RTL with this mutant passes all twelve runs and
 ``e1_join``, and so does the draw's own bench with ``+signoff_mutant=107``.
 
