@@ -89,7 +89,7 @@ Mutant survivors
 ----------------
 
 The sign-off mutant draw (``signoff run signoff/tisdale_trk.toml --only
-lock,design,mutants -j 4``) on commit 4112cff passes both bars, with 26 of
+lock,design,mutants -j 4``) on commit 0627e4b passes both bars, with 26 of
 30 caught over all modules (87%, bar 85%) and 19 of 20 in control logic
 (95%, bar 70%). Five mutants survive. Three of them also survived the draw
 in the run record "Bench, coverage and mutants on the RTL", under the
@@ -145,15 +145,17 @@ of the twelve or is merged into ``stream_gap``. Until then it runs in CI
 after the sign-off bench (``make bench-extra``).
 
 Survivor 107 holds open the load enable of the channel table
-(``entry_event``, lines 457 to 465 of ``trk_combiner.sv``) for channels 4 to
+(``entry_event``, lines 534 to 545 of ``trk_combiner.sv``) for channels 4 to
 7. It differs from the RTL only while such an entry is ``IDLE`` and no
 restart, dump, skip or record is under way. No notice can arise then, since
-a notice needs the lane's own ``dump_valid`` (line 380), so the ``IDLE`` arm
-loads ``IDLE`` with age 0, which an idle entry already has (lines 495 to 497),
-and the present, slot and lost fields load their own values (lines 488, 489
-and 516). The early work flag (line 532) sees ``IDLE`` on both sides of the
-enable. A copy of the RTL with this mutant passes all twelve runs and
-``e1_join``, and so does the draw's own bench with ``+signoff_mutant=107``.
+a notice needs the lane's own ``dump_valid`` (line 390), so the ``IDLE`` arm
+loads ``IDLE`` with age 0, which an idle entry already has (lines 572 to 575),
+and the present, slot and lost fields load their own values (lines 565, 566
+and 593). The early work flag (line 609) sees ``IDLE`` on both sides of the
+enable. On commit 4112cff, a copy of the RTL with this mutant passed all twelve
+runs and ``e1_join``, and so did the draw's own bench with
+``+signoff_mutant=107``. On commit 0627e4b only the draw was run, with the
+same survivor.
 
 Kit cell models in Verilator
 ----------------------------
