@@ -637,4 +637,4 @@ switches the 48-cycle assertion off for it.
 
 The script prints ``PASS combiner`` when every seed passes. Seeds 1 to 8
 pass. The worst rate write comes 41 cycles after the last dump write with
-every grant immediate, and 42 cycles with grants withheld.
+every grant immediate, and 44 cycles with grants withheld (seed 3).

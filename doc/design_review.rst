@@ -90,7 +90,7 @@ all twelve bench runs pass.
      - RTL assertion on the 48-cycle bound in every bench run, runs
        ``dump_overlap`` (L = 4) and ``catch_up``
      - closed: the assertion holds in every run at L = 2 and L = 4 (worst
-       37 cycles), worst update 42 cycles in the combiner unit testbench
+       37 cycles), worst update 44 cycles in the combiner unit testbench
    * - R9
      - E1 handed over half a chip off locked to the BOC side lobe.
      - minor

@@ -310,8 +310,9 @@ combiner's dump permit, which goes to the lanes of one channel at a time
 and never while an update runs or waits. An entry that becomes ready by its
 timeout or by a stopped band takes the same turn. No update then waits for
 another, whatever the spacing of the dumps. The longest combine measured is
-42 cycles, in the combiner's unit testbench with state port grants withheld
-now and then, and 37 cycles in every bench run at L = 2 and L = 4. An RTL
+44 cycles, in the combiner's unit testbench with state port grants withheld
+now and then (41 with every grant at once), and 37 cycles in every bench
+run at L = 2 and L = 4. An RTL
 assertion checks the bound on every update.
 
 Loop state and units
