@@ -58,7 +58,16 @@ proc read_constraints_on_spef {spefs} {
   dict for {corner spef} $spefs {
     read_spef -corner $corner $spef
   }
-  puts "port budgets count from $::core_ref and $::ring_ref"
+  puts "port budgets count from [reference_name $::core_ref] and [reference_name $::ring_ref]"
+}
+
+# Name the reference of a port budget: its clock and, once the tree is built, its register pin
+proc reference_name {reference} {
+  set at [lsearch $reference -reference_pin]
+  if {$at < 0} {
+    return [lindex $reference [expr {[lsearch $reference -clock] + 1}]]
+  }
+  return [get_full_name [lindex $reference [expr {$at + 1}]]]
 }
 
 # Extract the routed wires as sign-off does: the kit's rules at nominal, then the capacitance scaled to each
