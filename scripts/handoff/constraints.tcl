@@ -1,6 +1,8 @@
 # Hand-off constraints of one mode
 
 source flow/tisdale_trk/setup.tcl
+# Read the SDC as sign-off and the chip read it, with the scan ports cut in functional mode
+unset ::scan_port_hold
 set mode $::env(MODE)
 set source constraints/$mode.sdc
 set db $::env(DB)

@@ -1,6 +1,8 @@
 # Block timing model at one corner
 
 source flow/tisdale_trk/setup.tcl
+# Read the SDC as sign-off and the chip read it, with the scan ports cut in functional mode
+unset ::scan_port_hold
 set condition $::env(CONDITION)
 set db $::env(DB)
 set spef $::env(SPEF)
