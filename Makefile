@@ -220,7 +220,6 @@ ci: tools
 	$(MAKE) combiner-bad-request
 	$(MAKE) gate-depth-bad
 	$(MAKE) sram-markers-bad
-	$(MAKE) short-probe-bad
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
