@@ -1,10 +1,10 @@
 Tisdale-TRK scan test
 =====================
 
-Tisdale-TRK is tested with full scan. Every one of its 15,407 flip-flops is a
+Tisdale-TRK is tested with full scan. Every one of its 15,893 flip-flops is a
 muxed-D scan flip-flop (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbpq_2``) with an
 asynchronous reset to 0, and placement stitches them into eight chains, seven
-on ``core_clk`` and one on ``ring_clk``. The 466 clock gates
+on ``core_clk`` and one on ``ring_clk``. The 5,500 clock gates
 (``sg13g2_slgcp_1``) take ``scan_en`` as their test enable, so every
 flip-flop shifts while ``scan_en`` is high. The seven SRAMs are not on the
 chains, and their BIST ports are tied off, so scan does not test their
@@ -35,22 +35,22 @@ In functional mode ``scan_en`` and ``test_mode`` must be tied low.
 Scan chains
 -----------
 
-=====  ========  ==========  ================================================  ===========================================
-chain  clock     flip-flops  first flip-flop                                   last flip-flop
-=====  ========  ==========  ================================================  ===========================================
-0      core_clk  2,173       ``u_lane_e1_1.next_rate[47]``                     ``u_state_port_e1.bank[0].access_mask[7]``
-1      core_clk  2,172       ``u_state_port_e1.bank[0].access_mask[9]``        ``u_state_port_e1.bank[0].access_mask[25]``
-2      core_clk  2,173       ``u_state_port_e1.bank[0].access_mask[37]``       ``u_state_port_e1.bank[0].access_mask[53]``
-3      core_clk  2,173       ``u_state_port_e1.bank[1].access_mask[4]``        ``u_state_port_e1.bank[1].access_mask[15]``
-4      core_clk  2,173       ``u_state_port_e1.bank[1].access_mask[43]``       ``u_state_port_e1.bank[1].access_mask[48]``
-5      core_clk  2,172       ``u_state_port_e1.bank[1].access_mask[62]``       ``u_code_port.rsp_chips[19]``
-6      core_clk  2,173       ``u_combiner.small_unit[0].u_multiply.two_q[0]``  ``u_meas_out.m_axis_tdata[38]``
-7      ring_clk  198         ``u_cfg_cdc.r_rdata[3]``                          ``u_cfg_cdc.u_core_reset_sync.sync``
-=====  ========  ==========  ================================================  ===========================================
+=====  ========  ==========  =============================================================  ============================================================
+chain  clock     flip-flops  first flip-flop                                                last flip-flop
+=====  ========  ==========  =============================================================  ============================================================
+0      core_clk  2,242       ``u_lane_e1_0.unit_sums.code_unit[0].chip[1].used.value[21]``  ``u_lane_e1_0.nco_rate[39]``
+1      core_clk  2,242       ``u_lane_e1_0.nco_rate[36]``                                   ``u_state_port_e1.bank[0].access_mask[22]``
+2      core_clk  2,242       ``u_state_port_e1.bank[0].read_data[36]``                      ``u_state_port_e1.bank[0].access_mask[59]``
+3      core_clk  2,242       ``u_state_port_e1.bank[1].access_mask[2]``                     ``u_state_port_e1.bank[1].access_mask[13]``
+4      core_clk  2,242       ``u_state_port_e1.bank[1].access_mask[35]``                    ``u_state_port_e1.bank[1].access_mask[52]``
+5      core_clk  2,242       ``u_lane_e1_1.next_rate[36]``                                  ``u_lane_e1_1.nco_rate[36]``
+6      core_clk  2,242       ``u_lane_e1_1.unit_sums.code_unit[0].chip[0].used.value[20]``  ``u_lane_e1_1.unit_sums.code_unit[0].chip[0].used.held[20]``
+7      ring_clk  199         ``u_ring_node.frame_data[6]``                                  ``u_cfg_cdc.u_core_reset_sync.sync``
+=====  ========  ==========  =============================================================  ============================================================
 
 The first flip-flop takes ``scan_in`` and the last one drives ``scan_out``.
 The table is a summary of the output of ``scripts/scan_description.tcl`` on
-the database of the timing ECO (``6_1_eco.odb``). The instance names carry
+the database of run 33's timing ECO (``6_1_eco.odb``). The instance names carry
 the suffix ``$_DFF_PN0_`` in the netlist, left out here. No chain inverts
 between ``scan_in`` and ``scan_out``, and no chain changes clock. The script
 traces the chains with the scan flush's own tracer
@@ -66,12 +66,12 @@ Shift
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``core_rst_n`` and
 ``ring_rst_n`` high, and run ``core_clk`` and ``ring_clk`` together at
 40 ns (25 MHz), the period that the shift-mode constraints are timed at.
-Scan data is taken on the rising edge. Every chain needs 2,173 shift cycles
-to load or unload completely. Chain 7 has 198 flip-flops, so pad its load
-with 1,975 leading don't-care bits and ignore the first 1,975 bits that it
-shifts out after its own 198, or clock ``ring_clk`` for 198 cycles only.
+Scan data is taken on the rising edge. Every chain needs 2,242 shift cycles
+to load or unload completely. Chain 7 has 199 flip-flops, so pad its load
+with 2,043 leading don't-care bits and ignore the first 2,043 bits that it
+shifts out after its own 199, or clock ``ring_clk`` for 199 cycles only.
 
-A load and the unload of the previous pattern overlap in the same 2,173
+A load and the unload of the previous pattern overlap in the same 2,242
 cycles. The bit that a chain shows at ``scan_out`` before the first shift
 edge is its last flip-flop.
 
@@ -125,13 +125,10 @@ Fault coverage
 --------------
 
 The stuck-at fault figures below come from the netlist of the timing ECO of
-run 30c (``6_1_eco.v``, SHA-256 beginning ``64e1fcb067e17baa``), through
+run 33 (``6_1_eco.v``, SHA-256 beginning ``5746a8230f984a07``), through
 ``make fault-coverage`` at 2 threads. That netlist has not passed sign-off.
-On run 32c's ECO netlist (SHA-256 beginning ``d82e11e85ce04462``, 91 s at
-2 threads) the same target gave 537,707 collapsed faults, 88.38% in
-capture, 97.65% with the chain test and 100.00% test coverage (8,422
-tied, 1,562 blocked, 2,637 redundant, none aborted); the tables below are
-run 30c's.
+Run 32c's ECO netlist gave 88.38% in capture and 97.65% with the chain
+test.
 
 The fault simulator reads the netlist and models every cell from the
 ``function``, ``ff`` and ``statetable`` groups of the kit's typical Liberty
@@ -151,10 +148,9 @@ file. It models one capture cycle under full scan:
   are free inputs of the model and their inputs are observed, as if they were
   captured on the SRAM's own clock. The BIST inputs are left unobserved,
   because ``A_BIST_EN`` is tied low and the SRAM ignores them.
-* Tie cells are constants. The clock networks (11,114 buffers, inverters
-  and clock gates between the clock ports and the clock pins) and the 758
-  physical cells (antenna diodes among them) are not modelled and carry no
-  faults.
+* Tie cells are constants. The clock networks (the buffers, inverters and
+  clock gates between the clock ports and the clock pins) and the physical
+  cells (antenna diodes among them) are not modelled and carry no faults.
 
 Faults sit on every cell output, and on every input pin whose net drives
 more than one pin. They are collapsed by equivalence: an input stuck at a
@@ -168,31 +164,31 @@ faults, and a proof of unsatisfiability makes the fault redundant.
 ==============================  ==========  ===============================================
 class                           faults      meaning
 ==============================  ==========  ===============================================
-detected in capture             475,234     a pattern detects it at a flip-flop, an output
+detected in capture             479,012     a pattern detects it at a flip-flop, an output
                                             or an SRAM input
-detected by the chain test      49,845      on the scan paths, untestable in capture
-tied                            8,472       stuck at the value that test mode holds there
-blocked                         1,576       no path to an observed point in test mode
-redundant                       2,603       the solver proved that no pattern detects it
+detected by the chain test      50,065      on the scan paths, untestable in capture
+tied                            8,565       stuck at the value that test mode holds there
+blocked                         1,570       no path to an observed point in test mode
+redundant                       2,853       the solver proved that no pattern detects it
 aborted                         0           the solver reached its limit
-collapsed faults                537,730     of 689,328 before collapsing
+collapsed faults                542,065     of 696,542 before collapsing
 ==============================  ==========  ===============================================
 
 =====================================================  ==========
 figure                                                 value
 =====================================================  ==========
-fault coverage, capture patterns alone                 88.38%
-fault coverage with the chain test                     97.65%
+fault coverage, capture patterns alone                 88.37%
+fault coverage with the chain test                     97.60%
 test coverage (untestable faults left out)             100.00%
-patterns: random ones that detected a fault first      4,421 of 43,200
-patterns: from the solver                              3,899
-run time at 2 threads (random 27 s, solver 123 s)      151 s
+patterns: random ones that detected a fault first      4,501 of 28,864
+patterns: from the solver                              4,375
+run time at 2 threads (random 9 s, solver 67 s)        76 s
 =====================================================  ==========
 
 Fault coverage is the detected faults over all collapsed faults. The
-chain test detects the faults that count as detected by it, so 97.65% is the
+chain test detects the faults that count as detected by it, so 97.60% is the
 figure for the whole test program. Test coverage leaves out the untestable
-classes (tied, blocked and redundant, 12,651 faults). The tied class is
+classes (tied, blocked and redundant, 12,988 faults). The tied class is
 larger than on run 14's netlist (2,599), which was not traced. On run 14's netlist, with the SRAM inputs left
 unobserved, fault coverage fell from 88.88% to 88.30% in capture and from
 98.72% to 98.42% with the chain test; that figure was not measured again.
@@ -205,6 +201,7 @@ by default, one file per class (``chain.txt``, ``tied.txt``, ``blocked.txt``,
 ``redundant.txt``, ``aborted.txt``, ``detected.txt``). Each line holds a
 fault's site, its stuck value and the number of faults that it stands for.
 ``equivalent.txt`` maps each collapsed fault to the one that stands for it.
+The breakdown by cause below was made on run 14's netlist and not again.
 
 Detected by the chain test (47,896):
 

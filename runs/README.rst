@@ -76,6 +76,10 @@ no.  record                  commit   stage reached     WNS (ns)  TNS (ns)  hold
 32   eco-useful-skew         3ae40e8  ECO, own extr.    -0.918    -8.187    +0.006     0         --   --
 32   eco-useful-skew         3ae40e8  sign-off          -0.288    -1.004    -0.018     0         0    2,158,519
 32   eco-useful-skew         f2ac797  sign-off          -0.334    -1.836    -0.024     0         0    2,160,274
+33   permits-and-skips       0627e4b  clock tree        -0.571    -1.577    +0.021     --        --   --
+33   permits-and-skips       0627e4b  global route      -1.323    -66.24    +0.010     0         --   --
+33   permits-and-skips       0627e4b  sign-off          -1.665    -14.82    -0.010     0         0    2,175,391
+33   permits-and-skips       0627e4b  sign-off          -1.086    -8.861    -0.040     0         0    2,182,960
 ===  ======================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -153,3 +157,10 @@ them (32b); and the one-round ECO with earlier launch and its sign-off run
 (32c). Setup and hold on the sign-off lines are sign-off's, the DRC column
 is the kit's deck in sign-off, and the cell area is sign-off's placement
 figure.
+The four lines of run 33 (``runs/33-permits-and-skips.rst``) are the tree
+and global-route stages of ``make signoff THREADS=12`` of commit 0627e4b
+from an empty build folder, the routed sign-off run (antenna and clock slew
+failed there, before the ECO) and the sign-off run after the ECO, run again
+by hand with ``--record``. Setup and hold on the sign-off lines are
+sign-off's, the DRC column is the kit's deck in sign-off, and the cell area
+is sign-off's placement figure.

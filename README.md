@@ -9,59 +9,70 @@ phase, an ionospheric delay, a carrier phase and a Doppler. Measurements
 leave on a 64-bit AXI4-Stream and configuration arrives on an 8-bit register
 ring. Seven SRAMs hold the sample rings and the channel state.
 
-The design is **not signed off**. Run 31b took commit 9388a8b through
-`make signoff` in one piece from an empty build folder (3 h 51 min at 12
-threads). Run 32c ran the ECO stage of commit f2ac797 on run 31b's routed
-database and the whole sign-off run on its result: clock slew, data slew,
-capacitance, fanout, antenna, DRC, recovery, port skew, power, IR,
-equivalence and the gate-level bench pass; setup misses by 0.334 ns (16
-endpoints, the combiner's request paths; 0.654 ns and 87 endpoints after
-run 31b's ECO) and hold by 0.024 ns at the fast corner on five input port
-paths; LVS reports one short that the layout does not hold (sign-off's
-extraction joins two Via1 cuts at the kit's least space; `make
-short-probe` stands in). Every miss stands in `signoff/pending` with run
-32c's figures.
+The design is **not signed off**. Run 33 took commit 0627e4b through
+`make signoff THREADS=12` in one piece from an empty build folder, to the
+end of the ECO and its GDS (3 h 7 min), and then the whole sign-off run on
+the ECO's database with `--record`. Clock slew, data slew, capacitance,
+fanout, antenna, routing, recovery, port skew, power, IR, equivalence, the
+gate-level bench, DRC and LVS pass. Setup misses by 1.086 ns on 49
+endpoints, all on the paths from the register file's channel restarts
+through the combiner's channel pick to its state port requests, which carry
+about 7.2 ns of logic and wire. Hold misses by 0.040 ns at the fast corner
+on five endpoints and by up to 0.022 ns at the slow and typical corners on
+one, the data input of an E6 ring SRAM, where the ECO moved the launching
+clock earlier. Every miss stands in `signoff/pending` with run 33's figures
+and its cause.
 
 Since the first full pass (run 14) every clock-gate enable comes from
 flip-flops, the tree stage gives every gated flip-flop a unit gate and a
 fine gate, synthesis keeps the carry trees, the outline is fixed, the SRAMs
 keep a channel between them, every port is buffered, lanes are fenced at
 global placement, the tree keeps off the SRAMs, the combiner forms its
-start requests by channel, and global routing holds back less of each
-layer. The figures below come from the runs named in "Figures" and in each
-run record (`runs/31-signoff-in-one-piece.rst` for the current flow). Runs
+start requests by channel, global routing holds back less of each layer,
+the combiner grants dump permits so that no update waits for another, a
+lane skip leaves alone a channel whose start block lies ahead, every flow
+stage times the scan ports' hold, and the routed stages read the SDC after
+the parasitics. The figures below come from the runs named in "Figures"
+and in each run record (`runs/33-permits-and-skips.rst` for the current
+RTL and flow). Runs
 19 and 20 were made from working commits that were lost before they
 landed, whose content landed in commits ba340c6 to fab072b.
 
-![Layout of run 31b after the ECO, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/31-routed-units.png)
+![Layout of run 33 after the ECO, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/33-routed-units.png)
 
-The picture shows run 31b after routing and the ECO: three sample-ring
+The picture shows run 33 after routing and the ECO: three sample-ring
 SRAMs on the north edge east of the keep-out, the E6 and L5 state SRAMs at
 the centre with a 40 um channel between them, and the two E1 state SRAMs on
 the south edge with a channel of their own. The E6 lanes lie in the band
-below the rings, the E1 and L5 lanes in the west and east columns, and the
-combiner in the centre below the middle pair, with the measurement FIFO at
-its south-east. Its clock gates are in `runs/31-clock-gates.png`, run
-30c's in `runs/30-clock-gates.png`, the guide demand of run 30a's global
-routes in `runs/30-groute-demand.png`, run
-26b's tree in `runs/26-tree-units.png`, run 18's placement, whose lanes
-spread over most of the die's width, in `runs/18-placed-units.png`, and
-the routed design of run 14 in `runs/14-routed-units.png`.
+below the rings, the L5 lanes in the middle of the west and east columns
+and the E1 lanes south of them, and the combiner in the centre below the
+middle pair, with the measurement FIFO at its south-east and the register
+file east of the middle pair. Its clock gates are in
+`runs/33-clock-gates.png`, run
+31b's layout in `runs/31-routed-units.png`, the guide demand of run 30a's
+global routes in `runs/30-groute-demand.png`, run 26b's tree in
+`runs/26-tree-units.png`, run 18's placement, whose lanes spread over most
+of the die's width, in `runs/18-placed-units.png`, and the routed design of
+run 14 in `runs/14-routed-units.png`.
 
 ## RTL freeze
 
 The RTL was frozen at commit b827131. Every RTL change since names in its
 commit the report, review finding or failing test that calls for it: the
-registered gate enables (ba340c6, b49227d, cce86c8) and the combiner's
+registered gate enables (ba340c6, b49227d, cce86c8), the combiner's
 start requests formed by channel (4112cff, for the tree stage's worst path
-of run 25e). The outline was fixed at freeze
-and no longer follows the cell area.
+of run 25e), the combiner's dump permits (22ee2fb and 54790bf, for the
+combine bound that the bench's `dump_overlap` and `catch_up` broke at 49
+and 60 cycles) and the skip that leaves a channel whose start block lies
+ahead alone (8ed197e, for the lane stall of `start_resync` and
+`start_overrun`). The outline was fixed at freeze and no longer follows the
+cell area.
 
-| figure | at freeze (commit 6fbed89) | now (run 31b, commit 9388a8b) |
+| figure | at freeze (commit 6fbed89) | now (run 33, commit 0627e4b) |
 |---|---|---|
-| cells at synthesis, buffers and ties aside | 91,465 | 94,125 (94,161 with 34 buffers and 2 tie cells, the seven SRAMs included) |
-| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,496,834 um2, 1,726,917 um2 with scan |
-| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.576 after placement (run 24e), 0.648 after the ECO (run 30c) against at most 0.591 (fail) | `runs/30-first-routed-signoff.rst` |
+| cells at synthesis, buffers and ties aside | 91,465 | 94,835 (94,871 with 34 buffers and 2 tie cells, the seven SRAMs included) |
+| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,507,382 um2, 1,738,331 um2 with scan |
+| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.576 after placement (run 24e), 0.654 after the ECO (run 33) against at most 0.591 (fail) |
 | core | 7.68 um and 7.56 um inside the die, 4.335 mm2 | the same |
 
 The specification estimated about 31,000 cells at three lanes per band; the
@@ -72,45 +83,41 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off: -0.334 ns, 16 endpoints after the ECO of f2ac797 on run 31b's routed design (run 32c) (fail); -0.766 ns, 125 endpoints on the routed design, -0.654 ns, 87 endpoints after run 31b's own ECO; current flow: -0.004 ns after the tree, -0.623 ns at the end of the global-route stage, -0.766 ns on the flow's own extraction of the routed design, now equal to sign-off's (run 31b) | `runs/32-eco-useful-skew.rst`, `runs/31-signoff-in-one-piece.rst` |
-| hold | met at every corner in both modes | sign-off after the ECO: -0.024 ns at fast in `func` (5 endpoints, input port paths into `u_sample_e1`), -0.016 ns at fast in `shift` (1 endpoint, a scan input) (run 32c) (fail); routed, before the ECO: -0.021 ns (run 31b) | `runs/32-eco-useful-skew.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 2.980 ns mean latency and 0.288 ns skew over the flip-flops behind two enabled gates after the tree, 3.141 ns and 0.339 ns on the global routes (run 31b) (fail); 2,928 balancing cells, none above the unit gates, at most 3 in series (fail); sign-off's clock slew: 211 pins over 150 ps at typical on the routed design, none after the ECO (runs 31b and 32c); the ECO of run 32c delays 40 clock pins by one cell each and gives 13 balancing cells faster delay cells (useful skew) | `runs/31-signoff-in-one-piece.rst` |
-| lane capacity | at least 20.46 Msps | 33.46 Msps (`bench_lane_capacity_msps`) | `runs/14-timing-eco.rst` |
-| combiner update | at most 48 cycles | 42 cycles worst (RTL assertion in every run) | combiner unit testbench, 8 seeds |
-| size | planned 92,000 cells (size check: at most 138,000) | 94,161 cells at synthesis, SRAMs included (run 26) | `runs/26-start-requests-chains.rst` |
-| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2, 0.576 after placement (at most 0.591) | `runs/24-lane-fences.rst` (run 24e) |
-| clock gating | at least 90% of flip-flops behind a gate | 97.3% (15,402 of 15,833) on run 31b's and run 32c's ECO databases, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/31-signoff-in-one-piece.rst` |
-| bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL, each record within its window after the model's update start; gate-level on run 14's netlist | `runs/14-timing-eco.rst` |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 on commit 4112cff; five survivors, each listed with its reason or its test | `doc/verification.rst` |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off after the ECO: -1.086 ns, 49 endpoints, -8.86 ns (run 33) (fail), all from the register file's channel restarts (`u_regs.ch_restart`) through the combiner's channel pick to `sp_req` and `sp_we`; -1.665 ns, 68 endpoints on the routed design; flow: -0.571 ns after the tree, -1.323 ns at the end of the global-route stage, -1.665 ns on the flow's own extraction of the routed design (run 33); run 32c, the RTL before the permits and the skip mend: -0.334 ns after the ECO | `runs/33-permits-and-skips.rst` |
+| hold | met at every corner in both modes | sign-off after the ECO: -0.040 ns at fast (5 endpoints), -0.022 ns at typical and -0.0044 ns at slow (1 endpoint each) in both modes, on `u_ring_port_e6.sram_din[6]` into the E6 ring SRAM's `A_DIN[6]` and, at fast, four paths into the combiner (run 33) (fail); routed, before the ECO: -0.010 ns at fast; no port path and no scan input misses (run 33) | `runs/33-permits-and-skips.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.018 ns mean latency and 0.189 ns skew over the flip-flops behind two enabled gates after the tree, 3.209 ns and 0.324 ns on the global routes (run 33) (fail); 3,206 balancing cells, none above the unit gates (fail); sign-off's clock slew: 175 pins over 150 ps at typical on the routed design, none after the ECO (run 33); the ECO delays 10 clock pins by one cell each and gives 15 balancing cells faster delay cells (useful skew) | `runs/33-permits-and-skips.rst` |
+| lane capacity | at least 20.46 Msps | 33.45 Msps at L = 2 and 33.28 Msps at L = 4 (`bench_lane_capacity_msps`, bench `workload`) | `runs/33-permits-and-skips.rst` |
+| combiner update | at most 48 cycles | 44 cycles worst in the combiner's unit testbench with withheld state port grants (41 with grants at once); 37 in every top-level bench run at L = 2 and L = 4, `dump_overlap` and `catch_up` included; RTL assertion in every run | `runs/33-permits-and-skips.rst` |
+| size | planned 92,000 cells (size check: at most 138,000) | 94,871 cells at synthesis, SRAMs included (run 33) | `runs/33-permits-and-skips.rst` |
+| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.654 after the ECO of run 33 against at most 0.591 (fail), 0.576 after placement in run 24e | `runs/33-permits-and-skips.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 96.9% (15,402 of 15,893) on run 33's ECO database, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/33-permits-and-skips.rst` |
+| bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL in sign-off, each record within its window after the model's update start, and `e1_join`, `catch_up`, `start_resync`, `start_overrun` and `dump_overlap` (at L = 4) in `make bench-extra`; gate-level on run 33's ECO netlist (`gatesim`) | `runs/33-permits-and-skips.rst` |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 on commit 0627e4b; five survivors, each listed with its reason or its test | `doc/verification.rst` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
-| equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 14 | `runs/14-timing-eco.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 32c: 17.1% and 32.2% (fail), 10.05, 18.98 and 58.87 mW, clock cells 6.31, 10.69 and 31.09 mW of them (run 31b within 0.03 mW); after the tree with estimated parasitics, run 26b: 14.8% and 30.7% | `runs/31-signoff-in-one-piece.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 32c's ECO database (and run 31b's) | `runs/32-eco-useful-skew.rst` |
-| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 32c's ECO database (and run 31b's) | `runs/32-eco-useful-skew.rst` |
-| stuck-at fault coverage | aim at 95% of collapsed faults | 88.4% in capture, 97.65% with the chain test, on run 32c's ECO netlist, as on run 30c's (run 14's: 88.9% and 98.7%) | `doc/test.rst` |
-| routing, antennas, LVS | clean | routing and antennas pass on run 31b before and after the ECO and on run 32c; LVS reports one short that sign-off's extraction makes of two Via1 cuts at the least space (open, `tool:` row; `make short-probe` passes) | `runs/31-signoff-in-one-piece.rst` |
-| DRC | no marker | sign-off's DRC passes on run 31b (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout on run 30c's GDS: only the SRAMs' own `metal1_pin_Offgrid` markers, none along a shared edge, and the density rules of a GDS without fill (`make sram-markers`) | `runs/31-signoff-in-one-piece.rst` |
-| sign-off | SIGNOFF PASS in both modes | run 32c after the ECO: SIGNOFF FAIL, 27 checks pass; slack open (setup, hold), LVS open (`tool:`), and record failed only on the setup figure, which the record's commit renews (fail) | `runs/32-eco-useful-skew.rst` |
+| equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 33's ECO database | `runs/33-permits-and-skips.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 33: 17.9% and 32.8% (fail), 10.65, 19.50 and 59.46 mW, clock cells 6.58, 10.93 and 31.41 mW of them (run 32c: 17.1% and 32.2%) | `runs/33-permits-and-skips.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 33's ECO database | `runs/33-permits-and-skips.rst` |
+| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 33's ECO database | `runs/33-permits-and-skips.rst` |
+| stuck-at fault coverage | aim at 95% of collapsed faults | 88.37% in capture, 97.60% with the chain test, on run 33's ECO netlist (run 32c's: 88.38% and 97.65%) | `doc/test.rst` |
+| routing, antennas, LVS | clean | routing, antennas and LVS pass on run 33's ECO database; antennas failed on one net of the routed design before the ECO; LVS passes on both | `runs/33-permits-and-skips.rst` |
+| DRC | no marker | sign-off's DRC passes on run 33 before and after the ECO (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout on run 30c's GDS: only the SRAMs' own `metal1_pin_Offgrid` markers, none along a shared edge, and the density rules of a GDS without fill (`make sram-markers`) | `runs/33-permits-and-skips.rst`, `runs/31-signoff-in-one-piece.rst` |
+| sign-off | SIGNOFF PASS in both modes | run 33 after the ECO, with `--record`: SIGNOFF FAIL, 28 checks pass, slack fails (setup; hold at every corner); with the pending list as committed, `--only slack` on the same database reads slack as open | `runs/33-permits-and-skips.rst` |
 
 ## Figures
 
-The ECO, its sign-off run, the own checks after the ECO and the power
-figures come from run 32c: the ECO stage of commit f2ac797 run by hand
-with the Makefile's command on run 31b's routed database and sign-off's
-SPEF of it, then `signoff run` on its database
-(`runs/32-eco-useful-skew.rst`). Synthesis, placement, tree, global-route
-and routed figures come from run 31b: `make signoff THREADS=12` of commit
-9388a8b in a clean worktree with an empty build folder, in one piece. The
-pictures come from run 31b's ECO database. `runs/signoff.csv` holds run
-32c's last sign-off figures for slack, endpoints and exceptions, and run
-30c's for the rest, which runs 31b and 32c matched within 2%. Runs 31a
-and 32a, 32b (other ECOs of the same routed databases) and the kit's main
-deck on run 30c's GDS are in the records. The fault coverage comes from
-run 32c's ECO netlist, the hand-off views from run 30c's ECO database, the
-integration notes' figures from run 14. The run records in `runs/` name
-the commit of each run, and `runs/README.rst` holds the table of runs.
-Run 32c's flow is commit f2ac797; the commit that adds its record changes
-only records, documents and the pending list.
+Synthesis, placement, tree, global-route, routed and ECO figures come from
+run 33: `make signoff THREADS=12` of commit 0627e4b in a clean worktree with
+an empty build folder, in one piece to the ECO's GDS. Its last sign-off run
+was stopped at its start and run again by hand with the same command and
+`--record` (`signoff run signoff/tisdale_trk.toml -D build=build/tisdale_trk
+-D stage=6_1_eco --out build/tisdale_trk/signoff --record -j 12`), so
+`runs/signoff.csv` holds run 33's figures. The own checks, the power
+figures, the fault coverage, the scan description, the hand-off views and
+the pictures come from run 33's ECO database, made at 2 threads each with
+the Makefile's targets. The commits after 0627e4b change documents, records,
+the pending list, CI's list and the flow's log line that names the port
+budgets' reference register. The run records in `runs/` name the commit of
+each run, and `runs/README.rst` holds the table of runs.
 
 ## What is closed and what is open
 
@@ -120,22 +127,44 @@ Closed:
 - The full RTL at L = 2 with all seven SRAMs, passing the twelve bench runs
   against the model, with each record's leave cycle held to a window after
   the model's update start, the unit testbenches and the model tests. RTL
-  freeze, above.
+  freeze, above. The bench builds at any lane count, and all its runs pass
+  at L = 2 and L = 4.
+- Combine latency for any spacing of dump notices: a lane writes its last
+  dump word only with the combiner's dump permit, which goes to one
+  channel's lanes at a time and never while an update runs or waits, and a
+  timed-out entry takes a turn from the same arbiter. `dump_overlap`
+  (L = 4) and `catch_up` failed the 48-cycle assertion at 49 and 60
+  cycles before, and pass at 37 (`runs/33-permits-and-skips.rst`).
+- A lane skip, resync or overrun, leaves alone a channel whose start block
+  lies ahead: it is not marked lost and its first dump stays S + N - 1.
+  `start_resync` and `start_overrun` stalled a lane for about 30 blocks
+  before and pass now.
 - Mutants and coverage in CI, passing their bars.
 - Constraints for `func` and `shift` mode, passing `signoff run --early` and
   the constraint checks of the whole run.
 - The whole flow to GDS (`make route`) and a timing ECO on the routed
   database with antenna rounds (`make eco`). `make signoff` chains them with
   the two sign-off runs and the own scripts, and ran in one piece from an
-  empty build folder in run 31b (3 h 51 min at 12 threads). After its ECO,
-  sign-off's clock slew, slew, capacitance, fanout, antenna, DRC, routing,
-  recovery, port skew, port buffer, power and IR checks pass.
+  empty build folder in runs 31b and 33 (3 h 7 min to the ECO's GDS at 12
+  threads in run 33). After its ECO, sign-off's clock slew, slew,
+  capacitance, fanout, antenna, DRC, LVS, routing, recovery, port skew,
+  port buffer, power and IR checks pass.
+- Scan-port hold in every stage: the flow reads the functional SDC with
+  `scan_port_hold` set, which keeps the hold checks of the scan inputs and
+  outputs at shift mode's budget, so that hold repair reaches the chain
+  inputs. Sign-off reads the SDC without it. No scan input misses hold in
+  run 33.
+- Port budgets on extracted wires: the ECO and the routed stages read the
+  SDC after the SPEF, as sign-off does, so that the reference register's
+  arrival lies within 0.001 ns of sign-off's at both corners (0.044 and
+  0.024 ns off when read before it). No input port path misses hold in
+  run 33.
 - Wire estimates by corner: sign-off scales the nominal extraction's
   capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the
   flow now does the same in its estimate and its own extraction. The
-  flow's extraction of the routed design equals sign-off's figures, and
-  setup at global route lies 0.143 ns from sign-off's routed figure (run
-  31b).
+  flow's extraction of the routed design equals sign-off's figures (runs
+  31b and 33: -1.665 ns both), and setup at global route lies 0.143 ns
+  (run 31b) and 0.342 ns (run 33) from sign-off's routed figure.
 - The ECO repairs on sign-off's SPEF with the nets that it changes
   estimated from placement (the resizer had judged them without wires),
   delays the clock pins of flip-flops that miss where the paths after them
@@ -201,35 +230,38 @@ Closed:
   (`make fault-coverage scan-description`, `doc/test.rst`), the hand-off
   views with their read-back checks (`make handoff`, `doc/handoff.rst`) and
   the integration notes (`doc/integration.rst`), each tried on run 14's
-  database; the fault simulation and `make handoff` ran again on run 30c's
-  ECO database, where every view was written and read back.
+  database; the fault simulation, the scan description and `make handoff`
+  ran again on run 33's ECO database, where every view was written and
+  read back (the power ratios fail there, as above). The hand-off views
+  read the SDC as sign-off does, with the scan ports cut in functional
+  mode.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- Setup: -0.334 ns at sign-off's slow corner after the ECO (16 endpoints,
-  -1.84 ns, run 32c), on the combiner's request paths from `entry_state`
-  and `op_busy` to `sp_req`, and on `taps`; the request paths carry
-  6.6 ns of logic and wire across the combiner and launch about 0.5 ns
-  after they are captured. A register stage in the RTL or the placement
-  of the combiner's control is the cure, not yet tried. The ECO's earlier
-  launch does not weigh the enable checks of clock gates below the cells
-  it changes (one gate, -0.182 ns in the stage's own report, run 32c).
-  A second ECO round made things worse (run 32b: the router's detours on
-  the nets that it changed), so the ECO runs once.
-- Hold: -0.024 ns at fast on 5 input port paths into `u_sample_e1` and
-  -0.016 ns in `shift` on one scan input, after the ECO's hold repair
-  (run 32c). The ECO reads these paths about 0.035 ns better than
-  sign-off; the cause is not traced.
-- LVS: sign-off's extraction joins two Via1 cuts at the least Via1 space
-  (0.22 um) into one contact and so reports a short at the inputs B and C
-  of an `sg13g2_nor3_1` in `u_lane_l5_1`; the layout keeps the nets apart.
-  The item stays pending with a reason that starts with `tool:`, and
-  `make short-probe` (KLayout connectivity of the nets in a window,
-  `scripts/short_probe.py`) stands in; `make short-probe-bad` shows it
-  failing on a bridged layout, in CI.
-- The clock tree misses the plan's latency: 2.98 ns mean after the tree,
-  3.14 ns on the global routes, against about 2.5 ns, with 2,928 balancing
-  cells, up to three in series at one clock pin, and 0.34 ns of skew on
-  the global routes (run 31b).
+- Setup: -1.086 ns at sign-off's slow corner after the ECO (49 endpoints,
+  -8.86 ns, run 33), every one on the paths from the register file's
+  channel restarts (`u_regs.ch_restart`) through the combiner's channel
+  pick to its state port requests `sp_req` and `sp_we`. They carry about
+  7.2 ns of logic and wire from the restart flip-flop's output, close to
+  the whole period, so the ECO's earlier launch, delayed capture and sizing
+  cannot close them (-1.665 ns before the ECO). A register stage between
+  the restarts and the pick in the RTL is the cure, not yet made. In run
+  32c, on the RTL before the permits and the skip mend and another
+  placement, the same request logic missed by 0.334 ns from the channel
+  table. The ECO's earlier launch weighs neither the enable checks of
+  clock gates below the cells it changes nor the hold of the paths that
+  their subtrees launch. A second ECO round made things worse (run 32b),
+  so the ECO runs once.
+- Hold: -0.040 ns at fast on five endpoints, and -0.022 ns at typical and
+  -0.0044 ns at slow on one, in both modes (run 33). The worst is
+  `u_ring_port_e6.sram_din[6]` into the E6 ring SRAM's data input, whose
+  launching subtree the ECO's earlier launch gave a faster balancing cell;
+  the ECO's hold repair put a delay cell on it judged on placement-estimated
+  wires, and the flow repairs hold at the slow and fast corners only. The
+  other four, at fast only, run from the E1 state port and the combiner into
+  the combiner's multipliers (-0.016 to -0.005 ns).
+- The clock tree misses the plan's latency: 3.02 ns mean after the tree,
+  3.21 ns on the global routes, against about 2.5 ns, with 3,206 balancing
+  cells and 0.32 ns of skew on the global routes (run 33).
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
   global route and ECO stages stop on any clock pin that reaches no clock
@@ -240,23 +272,31 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   timing-driven placement stops inside them (RSZ-2008) and legalization
   fails with them (DPL-0036); the last, unfenced pass keeps each lane in
   one cluster.
-- Power ratios from routed parasitics fail: idle 17.1% and four E1
-  channels 32.2% of the workload on run 32c (limits 15% and 30%), as on
-  run 31b. Clock cells take 6.31 of the 10.05 mW in idle. On run 30c the flip-flops
-  clocked in idle and the trees of the gates tied open for them took half
-  of the idle power (`runs/31-signoff-in-one-piece.rst`).
-- The floorplan and scan check passes 68 of 69 items on run 32c's ECO
-  database (and run 31b's) and fails utilization (0.648 against at most
-  0.591).
-- The tree's skew after repair rose to 0.288 ns in run 31b (0.219 ns in
-  run 30a); the cause was not read.
-- The hand-off views and the integration notes' figures are not yet from
-  run 32c's database.
+- Power ratios from routed parasitics fail: idle 17.9% and four E1
+  channels 32.8% of the workload on run 33 (limits 15% and 30%; run 32c:
+  17.1% and 32.2%). Clock cells take 6.58 of the 10.65 mW in idle. On run
+  30c the flip-flops clocked in idle and the trees of the gates tied open
+  for them took half of the idle power (`runs/31-signoff-in-one-piece.rst`).
+- The floorplan and scan check passes 68 of 69 items on run 33's ECO
+  database and fails utilization (0.654 against at most 0.591).
+- The integration notes' figures other than the combine latency are still
+  run 14's.
 
 Known weaknesses:
-- Mutant survivor 1 (a change that only delays a record) produces the same
-  outputs as the RTL in every cycle of the twelve bench runs, so no output
-  check can see it with this stimulus.
+- Mutant survivor 0 of the current draw (survivor 1 of an earlier one), a
+  change that can only delay dump packing, produced the same outputs as the
+  RTL in every cycle of the twelve bench runs, so no output check can see
+  it with this stimulus.
+- A skip that comes after a CHANNEL write but before the channel's init
+  pass still marks the channel lost and moves its next dump, because the
+  start block is set only by the init pass. The case generator refuses
+  such runs, so no bench run covers it.
+- Only the top-level bench holds dump permits back; the lane and combiner
+  unit testbenches grant every permit at once.
+- While an update runs, a missing band's timeout waits for its turn, so it
+  can come later than the 256 cycles of the model. The case generator
+  refuses notices within 40 cycles of a timeout, which may not cover every
+  late band.
 - After an overrun or a resync skip, a channel's phases are off by the
   skipped samples. The record marks the channel lost, and the processor must
   restart it.
@@ -300,9 +340,11 @@ global placement, `signoff run --early` on the placed database, the
 floorplan and scan check, and the same check on a bad input, which must
 fail, and the clock pin check on the placed design and on a copy with one
 clock gate's clock pin open, which must fail. The combiner's request check,
-the enable depth check, the SRAM marker listing (`make sram-markers-bad`)
-and the short probe (`make short-probe-bad`) also run on bad inputs. `.ci/run` installs what
-it needs and calls it at 8 threads.
+the enable depth check and the SRAM marker listing (`make
+sram-markers-bad`) also run on bad inputs, and `make bench-extra` runs the
+bench cases that the sign-off bench cannot hold, one of them on a bench
+built at four lanes per band. `.ci/run` installs what it needs and calls it
+at 8 threads.
 
 `make picture` draws the placed layout, `make unit-pictures` draws cells by
 unit and the clock gates, and `scripts/bench.sh` builds the top-level bench
@@ -312,12 +354,16 @@ shows the bench failing on a copy of the RTL that delays every record, and
 flip-flop primitive. `make fault-coverage` and `make scan-description` work
 on a final netlist and database, and `make handoff` writes and checks the
 hand-off views (`doc/handoff.rst`). `make short-probe` reads the nets of
-a case in `tests/cases/short_probe/` in a stage's GDS, where sign-off's
-LVS reports a short that its extraction makes (see above).
+a case in `tests/cases/short_probe/` in a stage's GDS. It stood in for
+sign-off's LVS on run 31b's layout (commit 253dd5d), where sign-off's
+extraction joined two Via1 cuts at the kit's least space and reported a
+short that the layout does not hold; sign-off's LVS passes on run 33, so
+the probe and its bad-input test (`make short-probe-bad`) are no longer in
+CI.
 
 `make signoff` builds the design to GDS (`make route`), judges it with
 `signoff run`, repairs it by ECO against that run's parasitics (`make
 eco`), judges the ECO's database and GDS, and runs the own scripts on it.
-In run 30, synthesis to the end of the first sign-off run took about
-two hours and twenty minutes at 8 and 12 threads, and the ECO stage 73
-minutes at 12.
+In run 33 at 12 threads, synthesis to the routed GDS took 2 h 14 min, the
+first sign-off run 27 minutes, the ECO 25 minutes and the last sign-off run
+about 25 minutes.
