@@ -262,6 +262,12 @@ All ran at 2 threads with the Makefile's targets on the ECO's database:
   the chain test, 100.00% test coverage (76 s); ``doc/test.rst`` and its
   chain table now give run 33's database.
 * pictures: ``runs/33-routed-units.png`` and ``runs/33-clock-gates.png``.
+* hand-off views (``make handoff`` with the ECO's sign-off SPEF): every
+  view written and its 10 read-back checks pass, the power ratios fail as
+  above. The first run gave the functional timing models 79 hold arcs, 8 of
+  them on the scan inputs, because the hand-off scripts source the flow's
+  settings and so read the SDC with ``scan_port_hold``; with ae6f618 they
+  read it as sign-off does and the models have 71.
 
 What failed or was not checked
 ------------------------------
