@@ -232,7 +232,8 @@ Closed:
   the integration notes (`doc/integration.rst`), each tried on run 14's
   database; the fault simulation, the scan description and `make handoff`
   ran again on run 33's ECO database, where every view was written and
-  read back (the power ratios fail there, as above). The hand-off views
+  read back (the power ratios fail there, as above), and the integration
+  notes and the pin map give run 33's figures. The hand-off views
   read the SDC as sign-off does, with the scan ports cut in functional
   mode.
 
@@ -279,8 +280,6 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   for them took half of the idle power (`runs/31-signoff-in-one-piece.rst`).
 - The floorplan and scan check passes 68 of 69 items on run 33's ECO
   database and fails utilization (0.654 against at most 0.591).
-- The integration notes' figures other than the combine latency are still
-  run 14's.
 
 Known weaknesses:
 - Mutant survivor 0 of the current draw (survivor 1 of an earlier one), a
