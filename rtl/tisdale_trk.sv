@@ -168,6 +168,7 @@ module tisdale_trk #(
   logic [3*NCH-1:0]  ch_mask;
   logic [16*NCH-1:0] ch_start_field;
   logic [NCH-1:0]    ch_restart;
+  logic [NCH-1:0]    ch_restart_next;
   logic [NCH-1:0]    ch_ready;
   logic [16*NCH-1:0] ch_start;
   logic [NCH-1:0]    ch_ahead;
@@ -1196,6 +1197,7 @@ module tisdale_trk #(
     .ch_mask        (ch_mask),
     .ch_start_field (ch_start_field),
     .ch_restart     (ch_restart),
+    .ch_restart_next (ch_restart_next),
     .ch_ready       (ch_ready),
     .ch_start       (ch_start),
     .ch_ahead       (ch_ahead),
@@ -1248,6 +1250,7 @@ module tisdale_trk #(
     .ch_mask        (ch_mask),
     .ch_start_field (ch_start_field),
     .ch_restart     (ch_restart),
+    .ch_restart_next (ch_restart_next),
     .dump_log2      (dump_log2),
     .dump_shift     (dump_shift),
     .gain_code      (gain_code),

@@ -21,6 +21,7 @@ module trk_combiner #(
   input  logic [3*NCH-1:0]  ch_mask,
   input  logic [16*NCH-1:0] ch_start_field,
   input  logic [NCH-1:0]    ch_restart,
+  input  logic [NCH-1:0]    ch_restart_next,
   output logic [NCH-1:0]    ch_ready,
   output logic [16*NCH-1:0] ch_start,
   output logic [NCH-1:0]    ch_ahead,
@@ -229,6 +230,9 @@ module trk_combiner #(
   logic [11:0] pred_blk [NCH];
   logic [2:0]  lost [NCH];
   logic [NCH-1:0] start_ahead;
+  logic [NCH-1:0] ready_pick;
+  logic [NCH-1:0] pending_pick;
+  logic [NCH-1:0] pick_onehot;
   logic [NCH-1:0] ready;
   logic [NCH-1:0] restart_pending;
 
@@ -403,11 +407,11 @@ module trk_combiner #(
     init_pick = '0;
     any_open = 1'b0;
     for (int c = NCH - 1; c >= 0; c--) begin
-      if (entry_state[c] == READY && !ch_restart[c]) begin
+      if (ready_pick[c]) begin
         pick_found = 1'b1;
         pick = 4'(c);
       end
-      if (restart_pending[c] && !ch_restart[c]) begin
+      if (pending_pick[c]) begin
         init_found = 1'b1;
         init_pick = 4'(c);
       end
@@ -461,23 +465,52 @@ module trk_combiner #(
 
   assign quiet = !(|dump_permit) && !(|settle) && !(op_busy && !op_init) && !rec_valid && !any_ready;
 
+  // The arbiter's registers load only while a lane asks or holds a permit,
+  // or an entry is open or settling, so that they stay on gated clocks while
+  // no channel runs: each enable covers every cycle in which the register's
+  // next value can differ from its value.
+  logic arbiter_load;
+  logic due_load;
+
+  assign arbiter_load = |dump_request || |request_seen || |dump_permit;
+  assign due_load = any_open || |due || |settle;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= '0;
       for (int i = 0; i < 12; i++) begin
         request_slot[i] <= '0;
       end
+    end else if (arbiter_load) begin
+      request_seen <= dump_request;
+      for (int i = 0; i < 12; i++) begin
+        request_slot[i] <= dump_ch[4*i +: 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       due <= '0;
+    end else if (due_load) begin
+      for (int c = 0; c < NCH; c++) begin
+        due[c] <= entry_state[c] == OPEN && !ch_restart[c]
+                  && (entry_age[c] >= TIMEOUT - 9'd2 || (ch_mask[3*c +: 3] & band_running & ~entry_present[c]) == 3'b000);
+      end
+    end
+  end
+
+  // Settle the lowest waiting entry first, else permit the lanes of the lowest channel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       settle <= '0;
       dump_permit <= '0;
-    end else begin
+    end else if (arbiter_load || due_load) begin
       automatic logic [NCH-1:0] settle_next = '0;
       automatic logic [11:0]    permit_next = dump_permit & request_seen & ~dump_valid;
       automatic logic [15:0]    wanted = '0;
       automatic logic [3:0]     chosen = '0;
-      request_seen <= dump_request;
       for (int i = 0; i < 12; i++) begin
-        request_slot[i] <= dump_ch[4*i +: 2];
         wanted |= {15'd0, request_seen[i]} << {2'(i % 4), request_slot[i]};
       end
       for (int c = 15; c >= 0; c--) begin
@@ -485,13 +518,6 @@ module trk_combiner #(
           chosen = 4'(c);
         end
       end
-
-      for (int c = 0; c < NCH; c++) begin
-        due[c] <= entry_state[c] == OPEN && !ch_restart[c]
-                  && (entry_age[c] >= TIMEOUT - 9'd2 || (ch_mask[3*c +: 3] & band_running & ~entry_present[c]) == 3'b000);
-      end
-
-      // Settle the lowest waiting entry first, else permit the lanes of the lowest channel
       if (quiet) begin
         for (int c = NCH - 1; c >= 0; c--) begin
           if (due[c]) begin
@@ -549,7 +575,7 @@ module trk_combiner #(
     for (int c = 0; c < NCH; c++) begin
       automatic logic [2:0] present_next = entry_present[c] | notice[c];
       automatic logic complete = (ch_mask[3*c +: 3] & band_running & ~present_next) == 3'b000;
-      automatic logic served = start_update && pick == 4'(c);
+      automatic logic served = start_update && pick_onehot[c];
       automatic logic cleared = rec_valid && op_selected[c];
       automatic logic updating = op_busy && !op_init && op_selected[c];
       automatic logic moved = |skip_hit[c] && entry_state[c] == IDLE && !updating;
@@ -613,6 +639,69 @@ module trk_combiner #(
     end
   end
 
+  // Register the pick's inputs a cycle ahead
+  // The pick passes over a channel whose table entry is ready, or whose init
+  // pass waits, unless the register file restarts it in that cycle. Both
+  // flags are registered from the table's next values and from the register
+  // file's restarts of the next cycle, so that the restarts, which come from
+  // the far side of the core, end in flip-flops instead of running through
+  // the pick to the state port requests (the worst paths of the sign-off run
+  // of the dump permits and the skip mend, -1.086 ns at the slow corner).
+  // They load on any table event or restart, which covers every cycle in
+  // which their next value can differ from their value, so that they stay on
+  // a gated clock while no channel runs.
+  logic pick_load;
+
+  assign pick_load = |ch_restart_next || |ch_restart || |dump_valid || |skip_valid || any_open || rec_valid
+                     || op_end || at[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_pick <= '0;
+      pending_pick <= '0;
+    end else if (pick_load) begin
+      for (int c = 0; c < NCH; c++) begin
+        ready_pick[c] <= !ch_restart_next[c]
+                         && (entry_event[c] ? entry_state_next[c] == READY : entry_state[c] == READY);
+        pending_pick[c] <= !ch_restart_next[c] && (schedule_event[c] ? pending_next[c] : restart_pending[c]);
+      end
+    end
+  end
+
+  // The registered flags are those of the cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < NCH; c++) begin
+        assert (ready_pick[c] == (entry_state[c] == READY && !ch_restart[c])
+                && pending_pick[c] == (restart_pending[c] && !ch_restart[c]))
+          else $error("combiner: channel %0d pick flags %0d, %0d, expected %0d, %0d", c, ready_pick[c],
+                      pending_pick[c], entry_state[c] == READY && !ch_restart[c], restart_pending[c] && !ch_restart[c]);
+      end
+    end
+  end
+
+  // Hold the written start block from the CHANNEL write on
+  // A CHANNEL write puts the first block at or after the start field whose
+  // low bits are c + 1, which the init pass keeps when the field is still
+  // after blk_common + 2 at its step 0, and replaces by the first such block
+  // at or after blk_common + 2 otherwise. An init pass that a write with
+  // channels enabled has made stale, in its last cycle or before, leaves the
+  // written block in place.
+  logic [11:0] start_block_next [NCH];
+
+  always_comb begin
+    for (int c = 0; c < NCH; c++) begin
+      automatic logic [15:0] field = ch_start_field[16*c +: 16];
+      if (ch_restart[c]) begin
+        start_block_next[c] = field[15:4] + {11'd0, 4'(c + 1) < field[3:0]};
+      end else if (op_done && op_init && op_selected[c] && !restart_pending[c]) begin
+        start_block_next[c] = op_block[15:4];
+      end else begin
+        start_block_next[c] = start_block[c];
+      end
+    end
+  end
+
   // Update the channel table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -645,9 +734,7 @@ module trk_combiner #(
         if (op_done && op_selected[c]) begin
           pred_blk[c] <= dump_after;
         end
-        if (op_done && op_init && op_selected[c]) begin
-          start_block[c] <= op_block[15:4];
-        end
+        start_block[c] <= start_block_next[c];
       end
     end
   end
@@ -655,13 +742,15 @@ module trk_combiner #(
   // Flag each channel whose start block lies after blk_common + 2. A skip
   // then has nothing to take from it, so it is neither marked lost nor moved,
   // and its lanes leave it out of their skip masks. The flag is registered
-  // from registers, so the skip paths see one more gate only.
+  // from the start block that the table holds from the next cycle on, so it
+  // agrees with the table in every cycle after a CHANNEL write or an init
+  // pass; only the advance of blk_common reaches it a cycle late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_ahead <= '0;
     end else begin
       for (int c = 0; c < NCH; c++) begin
-        start_ahead[c] <= later({start_block[c], 4'(c + 1)}, common_ahead);
+        start_ahead[c] <= later({start_block_next[c], 4'(c + 1)}, common_ahead);
       end
     end
   end
@@ -1160,15 +1249,16 @@ module trk_combiner #(
   // The request and write flags are flip-flops, because the state ports open
   // clock gates with them. When an update starts, the requests that each
   // channel's table entry would give are formed side by side and the channel
-  // table's pick selects one of them, so that the pick, which waits for the
-  // register file's restarts, ends in an AND-OR rather than ahead of the list
-  // sums and compares (the tree stage's worst path of run 25e, -0.710 ns from
-  // the channel table to sp_req). The lists of an init pass and of a running
+  // table's pick selects one of them, so that the pick ends in an AND-OR
+  // rather than ahead of the list sums and compares (the tree stage's worst
+  // path of run 25e, -0.710 ns from the channel table to sp_req). The lists
+  // of an init pass, which take the init pick's mask alone, and of a running
   // operation are merged as before.
   logic [3:0]     index_next [4];
+  logic [3:0]     init_reads [4];
+  logic [3:0]     init_writes [4];
   logic [3:0]     request_next;
   logic [3:0]     write_next;
-  logic [NCH-1:0] pick_onehot;
   logic [3:0]     update_request [NCH];
   logic [3:0]     update_write [NCH];
 
@@ -1177,7 +1267,7 @@ module trk_combiner #(
     automatic logic [NCH-1:0] candidate;
     automatic logic           lower = 1'b0;
     for (int c = 0; c < NCH; c++) begin
-      candidate[c] = entry_state[c] == READY && !ch_restart[c];
+      candidate[c] = ready_pick[c];
       pick_onehot[c] = candidate[c] && !lower;
       lower = lower || candidate[c];
     end
@@ -1187,6 +1277,15 @@ module trk_combiner #(
     automatic logic [5:0] step_following = op_end ? 6'd0 : step + {5'd0, advance};
     for (int k = 0; k < 4; k++) begin
       index_next[k] = end_now ? 4'd0 : access_index[k] + {3'd0, sp_req[k] && sp_gnt[k]};
+    end
+
+    // An init pass of the channel that the init pick chooses, as start_reads
+    // and start_writes give it, formed apart from the update's lists, which
+    // depend on the pick
+    for (int k = 0; k < 4; k++) begin
+      automatic logic [2:0] mask = ch_mask[3*init_pick +: 3];
+      init_reads[k] = k == 1 ? 4'd2 : 4'd0;
+      init_writes[k] = k == 1 || mask[k == 0 ? 0 : k - 1] ? 4'd2 : 4'd0;
     end
 
     // An update of each channel, as start_reads and start_writes give them for that channel
@@ -1209,9 +1308,9 @@ module trk_combiner #(
 
     for (int k = 0; k < 4; k++) begin
       automatic logic       busy = start_now || (op_busy && !end_now);
-      automatic logic       init = (capture && !start_update) || (!capture && op_init);
-      automatic logic [3:0] reads = ({4{capture}} & start_reads[k]) | ({4{!capture}} & read_count[k]);
-      automatic logic [3:0] writes = ({4{capture}} & start_writes[k]) | ({4{!capture}} & write_count[k]);
+      automatic logic       init = capture || op_init;
+      automatic logic [3:0] reads = ({4{capture}} & init_reads[k]) | ({4{!capture}} & read_count[k]);
+      automatic logic [3:0] writes = ({4{capture}} & init_writes[k]) | ({4{!capture}} & write_count[k]);
       automatic logic       read;
       automatic logic [3:0] word;
       automatic logic [5:0] earliest;

@@ -419,10 +419,13 @@ module trk_lane #(
   end
 
   // Report skips and overruns. The mask is taken whenever a lap may come,
-  // to keep the judging off its clock gate enable, and is read only along
-  // with skip_valid. It leaves out a channel whose start block lies after
-  // blk_common + 2 (ch_ahead, registered in the combiner), which the skip
-  // cannot have cost anything.
+  // to keep the judging off its clock gate enable, and again in the cycle
+  // after a CHANNEL write, and is read only along with skip_valid. It leaves
+  // out a channel whose start block lies after blk_common + 2 (ch_ahead,
+  // registered in the combiner from the written start block), which the skip
+  // cannot have cost anything. A skip reported in the cycle after a CHANNEL
+  // write carries the mask taken before it; the combiner applies the flag
+  // again to every skip.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       skip_valid <= 1'b0;
@@ -431,7 +434,7 @@ module trk_lane #(
     end else begin
       skip_valid <= resync_seen || lap;
       overrun    <= lap;
-      if (resync_seen || lap_early) begin
+      if (resync_seen || lap_early || |restart_seen) begin
         skip_mask <= ch_en & ~ch_ahead;
       end
     end

@@ -16,6 +16,7 @@ module trk_regs #(
   output logic [3*NCH-1:0]  ch_mask,
   output logic [16*NCH-1:0] ch_start_field,
   output logic [NCH-1:0]    ch_restart,
+  output logic [NCH-1:0]    ch_restart_next,
   output logic [2:0]        dump_log2,
   output logic [3:0]        dump_shift,
   output logic [15:0]       gain_code,
@@ -313,6 +314,10 @@ module trk_regs #(
       end
     end
   end
+
+  // The restarts of the next cycle, for registers that act on a restart in
+  // the cycle it arrives
+  assign ch_restart_next = channel_write;
 
   // Write a channel and restart it
   always_ff @(posedge gclk or negedge rst_n) begin

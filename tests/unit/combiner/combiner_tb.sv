@@ -44,6 +44,7 @@ module combiner_tb;
   logic [3*NCH-1:0] ch_mask = '0;
   logic [16*NCH-1:0] ch_start_field = '0;
   logic [NCH-1:0]   ch_restart = '0;
+  logic [NCH-1:0]   ch_restart_next = '0;
   logic [NCH-1:0]   ch_ready;
   logic [16*NCH-1:0] ch_start;
   logic [NCH-1:0]   ch_ahead;
@@ -85,6 +86,7 @@ module combiner_tb;
     .ch_mask        (ch_mask),
     .ch_start_field (ch_start_field),
     .ch_restart     (ch_restart),
+    .ch_restart_next (ch_restart_next),
     .ch_ready       (ch_ready),
     .ch_start       (ch_start),
     .ch_ahead       (ch_ahead),
@@ -314,6 +316,13 @@ module combiner_tb;
         event_index++;
       end
       cycle++;
+      // The register file gives the restarts of the next cycle a cycle ahead
+      ch_restart_next = '0;
+      for (int i = event_index; i < int'(counts[0]) && int'(events[EVENT_WORDS*i]) == cycle; i++) begin
+        if (int'(events[EVENT_WORDS*i+1]) == RESTART) begin
+          ch_restart_next[int'(events[EVENT_WORDS*i+2])] = 1'b1;
+        end
+      end
       if (cycle % 20000 == 0) begin
         $display("combiner: cycle %0d, %0d of %0d events", cycle, event_index, counts[0]);
       end

@@ -148,6 +148,8 @@ class Scenario:
         channel.mask = mask
         channel.lost = 0
         channel.ready = False
+        # the table holds the written start block from the write on
+        channel.start = next_congruent(start_field, (c + 1) % 16) & MASK16
         when = self.cycle
         self.wait(2)
         if mask == 0:
@@ -385,6 +387,7 @@ def build(seed, rounds):
     s.event(s.cycle, NOTICE, lane, c5, ch5.next_dump, 0)
     s.event(s.cycle + 20, RESTART, c5, 0, 0)
     ch5.mask = 0
+    ch5.start = next_congruent(0, (c5 + 1) % 16)
     ch5.ready = False
     ch5.lost = 0
     s.wait(40)
