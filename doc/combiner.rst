@@ -372,6 +372,11 @@ pass as described below, whatever the spacing of the lanes' dump bursts.
 
 The combiner runs one operation at a time and starts the ready entry of
 the lowest channel first. An init pass starts only when no entry is open.
+The pick reads two flags per channel, entry ready and init pass pending,
+which are registered from the table's next values and from the register
+file's restarts of the next cycle (``ch_restart_next``), so a channel is
+passed over in the cycle of its CHANNEL write without the restart pulse
+reaching the state port requests.
 If an entry becomes ready before an init pass has written anything (step 9
 or earlier), the pass is abandoned as soon as its two reads have returned,
 and it runs again after the update.
@@ -598,7 +603,9 @@ writes whole words.
 Its unit clock gate opens with the operation register, which is set the cycle
 before step 0, so the datapath is clocked only while an update or an init
 pass runs. The notice collection, the channel table and the step counter run
-on the ungated clock.
+on the ungated clock. The permit arbiter's registers load only while a lane
+asks for or holds a permit or an entry is open, and the pick flags only on a
+table event or a restart, so both stay on gated clocks while no channel runs.
 
 Unit testbench
 --------------

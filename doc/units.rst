@@ -242,6 +242,7 @@ blk_common          out  16      latest ``blk`` of the running bands
 ch_mask             in   3 NCH   band enables from CHANNEL[c], bits 3c+2:3c
 ch_start_field      in   16 NCH  start field from CHANNEL[c]
 ch_restart          in   NCH     pulse: CHANNEL[c] written
+ch_restart_next     in   NCH     ``ch_restart`` of the next cycle
 ch_ready            out  NCH     init pass done
 ch_start            out  16 NCH  normalised start block S
 ch_ahead            out  NCH     S lies after ``blk_common`` + 2, registered
@@ -281,6 +282,7 @@ cfg_rdata           out  32      valid with ``cfg_done`` of a read
 ch_mask             out  3 NCH   band enables of CHANNEL[c]
 ch_start_field      out  16 NCH  start fields of CHANNEL[c]
 ch_restart          out  NCH     pulse: CHANNEL[c] written
+ch_restart_next     out  NCH     ``ch_restart`` of the next cycle
 dump_log2           out  3       CONFIG field
 dump_shift          out  4       CONFIG field
 gain_*              out  16      one per gain register
