@@ -116,6 +116,7 @@ class Channel:
     updating: bool = False
     update_start: int = 0
     start_field: int = 0
+    written: int = 0
     predicted: int = 0
     ready_at: int = 0
 
@@ -304,18 +305,24 @@ class BlockModel:
             if not channel.enabled(band):
                 continue
             self.lane_channels[band][c].fresh = True
-            if not channel.ready:
-                self.doubt(cycle, f"band {band} skips while channel {c} waits for its init pass")
-            elif cycle - channel.ready_at < GUARD:
-                self.doubt(cycle, f"band {band} skips as the init pass of channel {c} ends")
+
+            # Judge the channel by its written start block until its init pass
+            # has surely ended, because the RTL's channel table holds that block
+            # from the CHANNEL write on. If that block is not ahead, the outcome
+            # depends on the cycles of the write, the skip and the pass.
+            recent = not channel.ready or cycle - channel.ready_at < GUARD
+            start = channel.written if recent else channel.start
+            if recent and not later(start, common + 2):
+                self.doubt(cycle, f"band {band} skips near the init pass of channel {c}, "
+                                  f"whose written start block {start} is not ahead")
 
             # A channel whose start block lies after blk_common + 2 has nothing
             # to lose: it is neither marked lost nor moved. The RTL judges this
-            # from a flag registered a cycle or two before the skip.
-            ahead = {later(channel.start, self.trace.blk_common(t) + 2) for t in (cycle - GUARD, cycle, cycle + GUARD)}
+            # from a flag that follows blk_common a cycle late.
+            ahead = {later(start, self.trace.blk_common(t) + 2) for t in (cycle - GUARD, cycle, cycle + GUARD)}
             if len(ahead) > 1:
                 self.doubt(cycle, f"band {band} skips as channel {c} comes within two blocks of its start block")
-            if later(channel.start, common + 2):
+            if later(start, common + 2):
                 continue
             channel.lost[band] = True
             self.lost_marks.append((cycle, band, c, channel.next_dump))
@@ -642,9 +649,10 @@ class BlockModel:
         channel = self.channels[c]
         mask = data & 0x7
         start_field = data >> 16 & BLOCK_MASK
+        written = next_congruent(start_field, (c + 1) % 16) & BLOCK_MASK
         if channel.updating:
             self.doubt(cycle, f"CHANNEL[{c}] write during its update")
-        self.channel_writes.append((window, c))
+        self.channel_writes.append((window, c, mask, written))
         channel.pending = None
         channel.generation += 1
         channel.mask = mask
@@ -662,6 +670,7 @@ class BlockModel:
         if not mask:
             return
         channel.start_field = start_field
+        channel.written = written
         self.init_queue.append((c, channel.generation, window[0]))
         self._init_check(cycle)
 
@@ -717,7 +726,13 @@ class BlockModel:
     # Checks on the schedule of the case
 
     def _post_checks(self):
-        for window, c in self.channel_writes:
+        for window, c, mask, written in self.channel_writes:
+            # A skip that the model puts just before the write may reach the RTL's table after it
+            for cycle, band, lane, _, _ in self.skips:
+                if (lane == c // 4 and mask >> band & 1 and window[0] - GUARD <= cycle <= window[1] + GUARD
+                        and not later(written, self.trace.blk_common(cycle) + 2)):
+                    self.doubt(cycle, f"band {band} skips near the CHANNEL[{c}] write, "
+                                      f"whose written start block {written} is not ahead")
             for burst_cycle, band, channel, block, dump in self.bursts:
                 if channel == c and window[0] - GUARD <= burst_cycle + BURST_CYCLES + NOTICE_DELAY and burst_cycle <= window[1] + GUARD:
                     self.doubt(window[0], f"CHANNEL[{c}] write lands near a burst of the channel on band {band}")

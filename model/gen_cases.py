@@ -65,6 +65,20 @@ STRONG_SEED = 2
 CUT_BURST = 4
 CUT_LEAD = 45
 
+# Skips at a channel start. E6 sends no word from 930 until 30 cycles before
+# E1 and L5 complete block 47, so that it stops inside block 45, aligns at
+# block 48 and its lane 0 skips. The skip reaches the combiner four cycles
+# after that completion. The CHANNEL[1] write is sent so that the testbench's
+# ring restarts the channel one cycle before the skip (skip_at_write), or 18
+# cycles before it, so that its init pass ends in the cycle before the skip
+# (skip_at_init_end). The ring lands a write only at one of its own clock
+# edges, about every 5.5 core cycles, so skip_at_init_end delays the streams
+# by one cycle to reach its cycle. Each pair gives the stream delay and how
+# many cycles before the completion the write is sent.
+E6_PAUSE = 900
+E6_RESUME_LEAD = 30
+SKIP_AIMS = {"skip_at_write": (0, 61), "skip_at_init_end": (1, 79)}
+
 # Testbench time base in picoseconds
 RESET_CYCLES = 16
 CORE_PERIOD_PS = 7300
@@ -675,6 +689,62 @@ def run_start_overrun(lanes, constellation):
     raise RuntimeError("start_overrun: no stall start laps E6 lane 0 once before channel 1 starts")
 
 
+def run_skip_at_start(name, lanes, constellation):
+    # Channel 0 tracks on E6 alone from block 17, and channel 1 is started on
+    # E6 alone at block 66 around E6's resync at block 48. The resync moves
+    # channel 0's dump from 48 to 64 and marks it lost, and must leave channel
+    # 1 alone, with its first dump in block 81.
+    channels = [0, 1]
+    first = Track(0, constellation[0], 0b010, handover_error(0))
+    late = Track(1, constellation[1], 0b010, handover_error(1), start=66)
+    delay, lead = SKIP_AIMS[name]
+
+    def build(cycles, gap, write_at):
+        scenario = Scenario(name, [first, late], lanes=lanes, cycles=cycles, start=(STREAM_START + delay,) * 3,
+                            gap=gap, gains=GAINS)
+        transactions, cycle = configure(scenario, 40)
+        start_all(scenario, transactions, cycle, [first])
+        if write_at is not None:
+            scenario.start_track(transactions, write_at - 4 * WRITE_PITCH, late)
+        return scenario, transactions
+
+    probe, _ = build(60000, ((0, 0),) * 3, None)
+    aligned = block_complete(probe, 47)
+    resume = aligned - E6_RESUME_LEAD
+    gap = ((0, 0), (resume - E6_PAUSE, E6_PAUSE), (0, 0))
+    cycles = quiet_end(block_complete(probe, 113) + 200, channels)
+    scenario, transactions = build(cycles, gap, aligned - lead)
+
+    # Refuse the run unless it sets up the case: channel 0 starts at 17 and
+    # channel 1 at 66, E1 and L5 complete block 47 together, and E6 resyncs
+    # once, from block 45 to 48, in the cycle after
+    starts = {track.channel: s for track, s, _, _ in scenario.plans}
+    if starts != {0: 17, 1: 66}:
+        raise RuntimeError(f"{name}: start blocks {starts}, not 17 and 66")
+    if block_complete(scenario, 47, L5) != aligned:
+        raise RuntimeError(f"{name}: E1 and L5 complete block 47 apart")
+    joins = [(cycle, blk) for cycle, blk, resync in scenario.trace.bands[E6].starts if resync]
+    if joins != [(aligned + 1, 48)] or scenario.trace.blk(E6, aligned) != 45:
+        raise RuntimeError(f"{name}: E6 resyncs at {joins}, not once from 45 to 48 at cycle {aligned + 1}")
+
+    # Read STATUS once every record is out: no lane may have overrun
+    model = scenario.run(transactions)
+    status = 0
+    for _, band, lane, _, overrun in model.skips:
+        if overrun:
+            status |= 1 << reg.lane_index(band, lane)
+    transactions.append(reg.Transaction(settled(model, scenario.cycles), reg.READ, reg.STATUS, status))
+    return scenario, transactions
+
+
+def run_skip_at_write(lanes, constellation):
+    return run_skip_at_start("skip_at_write", lanes, constellation)
+
+
+def run_skip_at_init_end(lanes, constellation):
+    return run_skip_at_start("skip_at_init_end", lanes, constellation)
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -693,6 +763,8 @@ RUNS = {
     "catch_up": run_catch_up,
     "start_resync": run_start_resync,
     "start_overrun": run_start_overrun,
+    "skip_at_write": run_skip_at_write,
+    "skip_at_init_end": run_skip_at_init_end,
 }
 
 # Runs that exist at one lane count only

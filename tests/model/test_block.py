@@ -92,6 +92,29 @@ def test_start_overrun_spares_a_channel_before_its_start():
     assert records[3:] == [(0, 112, 0, 0), (1, 113, 0, 0), (0, 128, 0, 0), (1, 129, 0, 0)], records
 
 
+def test_skips_at_a_channel_start_spare_the_written_channel():
+    for name in ("skip_at_write", "skip_at_init_end"):
+        scenario, model = build(name)
+        assert [(c, s) for _, c, s, _, _ in model.starts] == [(0, 17), (1, 66)], name
+        assert [(band, lane, overrun) for _, band, lane, _, overrun in model.skips] == [(1, 0, False), (1, 1, False)]
+        assert [c for _, _, c, _ in model.lost_marks] == [0], name
+        assert records_of(model) == [(0, 32, 0, 0), (0, 64, 2, 0), (0, 80, 0, 0), (1, 81, 0, 0),
+                                     (0, 96, 0, 0), (1, 97, 0, 0), (0, 112, 0, 0), (1, 113, 0, 0)], name
+
+
+def test_skip_at_a_start_block_behind_is_flagged():
+    # Write start block 34, which is not ahead at the skip, once landing
+    # before the skip and once 20 cycles later, after it
+    for delay, text in ((0, "skips near the init pass of channel 1"), (20, "skips near the CHANNEL[1] write")):
+        scenario, transactions = gen_cases.run_skip_at_write(2, CONSTELLATION)
+        for transaction in transactions:
+            if transaction.address == gen_cases.reg.CHANNEL + 1:
+                transaction.data = gen_cases.reg.channel_word(0b010, 34)
+                transaction.cycle += delay
+        model = scenario.run(transactions)
+        assert any(text in doubt for doubt in model.doubts), model.doubts
+
+
 def test_core_reset_sequence():
     scenario, model = build("core_reset")
     sequence = [h & 0xFF for h in headers(model)]
