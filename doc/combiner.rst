@@ -385,8 +385,10 @@ Channel table
 =============  ====  ===========================================================
 field          bits  use
 =============  ====  ===========================================================
-S              16    start block (``ch_start``)
+S              16    start block (``ch_start``), the written one from the
+                     CHANNEL write on
 ahead          1     S after ``blk_common + 2`` (``ch_ahead``), registered
+                     from the next S
 next_dump      16    block of the next dump (``ch_next_dump``)
 pred_blk       16    block that the stored loop state refers to
 ready          1     init pass done (``ch_ready``)
@@ -399,20 +401,29 @@ age            9     cycles since the entry opened or became ready
 =============  ====  ===========================================================
 
 A write of CHANNEL[c] (``ch_restart``) clears ready, lost and the pending
-entry and marks the init pass pending. A mask of zero disables the channel
-and runs no init pass. An update already running for the channel completes
-and offers its record, and the init pass follows it. The pass sets
-``S = B + ((c + 1 - B) mod 16)`` with ``B`` the later of the start field and
-``blk_common + 2`` (16-bit block arithmetic), then
-``next_dump = pred_blk = S + N - 1``, and ready once its writes are granted.
+entry, marks the init pass pending and, from the next cycle on, holds the
+written start block ``S = F + ((c + 1 - F) mod 16)`` with ``F`` the start
+field. A mask of zero disables the channel and runs no init pass. An update
+already running for the channel completes and offers its record, and the
+init pass follows it. The pass sets ``S = B + ((c + 1 - B) mod 16)`` with
+``B`` the later of the start field and ``blk_common + 2`` (16-bit block
+arithmetic), which leaves the written block when the start field still lies
+after ``blk_common + 2``, then ``next_dump = pred_blk = S + N - 1``, and ready
+once its writes are granted. A pass that a later write with bands enabled has
+made stale, in its last cycle or before, leaves that write's block in place.
 
 A lane skip marks band b lost for each channel in its mask whose S is not
-after ``B = blk_common + 2`` (16-bit block arithmetic, from a flag
-``ch_ahead`` registered a cycle earlier); a channel whose S lies after B is
-left out of the mask and untouched. If a marked channel has no open entry and
-no update running, ``next_dump`` becomes ``B + ((c - B) mod 16)``. An open
-entry keeps ``next_dump`` because its update sets it, and the skipped band is
-then reported missing. ``pred_blk`` is kept, which starts the gap correction.
+after ``B = blk_common + 2`` (16-bit block arithmetic). The flag ``ch_ahead``
+is registered from the table's next S, so it agrees with S in every cycle
+after a CHANNEL write or an init pass and follows ``blk_common`` one cycle
+late. A lane takes its mask again in the cycle after a CHANNEL write and
+leaves out every channel whose flag is set. A skip that the lane reports in
+that cycle still carries the mask taken before the write, so the combiner
+applies the flag again to every skip, and a channel whose S lies after B is
+untouched. If a marked channel has no open entry and no update running,
+``next_dump`` becomes ``B + ((c - B) mod 16)``. An open entry keeps
+``next_dump`` because its update sets it, and the skipped band is then
+reported missing. ``pred_blk`` is kept, which starts the gap correction.
 
 ``blk_common`` is the latest ``blk`` of the running bands, compared in 16-bit
 block arithmetic, and holds its value while no band runs.

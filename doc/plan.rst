@@ -236,7 +236,7 @@ and pulses ``overrun``, which sets its sticky flag in STATUS. A resync of the
 band makes its lanes skip to the new block, without an overrun.
 
 On either skip the lane reports its enabled channels to the combiner, except
-those whose start block S lies after ``blk_common`` + 2, which have nothing to
+those whose start block lies after ``blk_common`` + 2, which have nothing to
 lose. The combiner marks the reported channels lost on that band and moves
 their ``next_dump`` as the combiner arithmetic gives it (section "Channel
 table"). Their accumulators restart from zero at the next burst. The NCO
@@ -245,6 +245,16 @@ phases and the chip buffers carry on from the last burst.
 Note that the phases of such a channel are then off by the skipped samples.
 The combiner carries its prediction over the gap at the nominal rate only, so
 the record marks the channel lost and the processor must restart it.
+
+From the CHANNEL write on, a channel is judged by its written start block,
+the first block at or after the start field whose low four bits are
+(c + 1) mod 16, and after its init pass by the start block S that the pass
+sets. A skip in the cycle after the write, while the init pass waits or
+runs, or in the cycle after the pass ends therefore leaves the channel alone
+when its written start block lies after ``blk_common`` + 2. A lane takes its
+mask again in the cycle after a CHANNEL write, and the combiner applies the
+test again to every skip, because a skip reported in that cycle carries the
+mask taken before the write.
 
 NCO words and the update interlock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

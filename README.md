@@ -138,7 +138,10 @@ Closed:
 - A lane skip, resync or overrun, leaves alone a channel whose start block
   lies ahead: it is not marked lost and its first dump stays S + N - 1.
   `start_resync` and `start_overrun` stalled a lane for about 30 blocks
-  before and pass now.
+  before and pass now. From the CHANNEL write on, the channel is judged by
+  its written start block, which `skip_at_write` (the restart one cycle
+  before the skip) and `skip_at_init_end` (the init pass ending in the
+  cycle before it) cover.
 - Mutants and coverage in CI, passing their bars.
 - Constraints for `func` and `shift` mode, passing `signoff run --early` and
   the constraint checks of the whole run.
@@ -286,10 +289,6 @@ Known weaknesses:
   change that can only delay dump packing, produced the same outputs as the
   RTL in every cycle of the twelve bench runs, so no output check can see
   it with this stimulus.
-- A skip that comes after a CHANNEL write but before the channel's init
-  pass still marks the channel lost and moves its next dump, because the
-  start block is set only by the init pass. The case generator refuses
-  such runs, so no bench run covers it.
 - Only the top-level bench holds dump permits back; the lane and combiner
   unit testbenches grant every permit at once.
 - While an update runs, a missing band's timeout waits for its turn, so it
@@ -341,9 +340,10 @@ fail, and the clock pin check on the placed design and on a copy with one
 clock gate's clock pin open, which must fail. The combiner's request check,
 the enable depth check and the SRAM marker listing (`make
 sram-markers-bad`) also run on bad inputs, and `make bench-extra` runs the
-bench cases that the sign-off bench cannot hold, one of them on a bench
-built at four lanes per band. `.ci/run` installs what it needs and calls it
-at 8 threads.
+bench cases that the sign-off bench cannot hold: `e1_join`, `catch_up`,
+`start_resync`, `start_overrun`, `skip_at_write` and `skip_at_init_end`, and
+`dump_overlap` on a bench built at four lanes per band. `.ci/run` installs
+what it needs and calls it at 8 threads.
 
 `make picture` draws the placed layout, `make unit-pictures` draws cells by
 unit and the clock gates, and `scripts/bench.sh` builds the top-level bench
