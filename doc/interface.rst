@@ -223,6 +223,11 @@ Where requests meet
        and the combiner drops its notice because the block no longer equals
        next_dump. That band is not marked lost, and its next dump covers
        only the blocks after.
+   * - a lane skip (resync or overrun) in the cycles around a CHANNEL[c]
+       write or the end of its init pass
+     - c is judged by its written start block from the cycle after the
+       write: if that block lies after ``blk_common`` + 2, c is not marked
+       lost and its first dump stays S + N - 1
    * - channel disabled while its update waits
      - the update is discarded, and no record is sent
    * - a code response against a core reset
