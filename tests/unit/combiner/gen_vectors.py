@@ -371,6 +371,19 @@ def build(seed, rounds):
     s.check_table(s.cycle, c8)
     s.wait(4)
     s.update(c8)
+
+    # Skips in the cycle after a CHANNEL write and during its init pass leave
+    # alone a channel whose written start block lies ahead
+    c9 = 10
+    s.write_state(c9, s.random_state())
+    t0 = s.cycle
+    s.restart(c9, 7, (s.blk_common() + 40) & MASK16)
+    for delay in (1, 9):
+        s.event(t0 + delay, SKIP, 4 * 1 + c9 // 4, 1 << (c9 % 4))
+    s.wait(150)
+    s.check_table(s.cycle, c9)
+    s.wait(4)
+    s.update(c9)
     print("gen_vectors: lane skips")
 
     # Overrun flags reach the header
