@@ -649,7 +649,9 @@ module trk_combiner #(
   // of the dump permits and the skip mend, -1.086 ns at the slow corner).
   // They load on any table event or restart, which covers every cycle in
   // which their next value can differ from their value, so that they stay on
-  // a gated clock while no channel runs.
+  // a gated clock while no channel runs. Their inputs repeat the table's
+  // selects as AND-OR terms, because a select with a second reader would
+  // leave the table registers without their clock-gate enables.
   logic pick_load;
 
   assign pick_load = |ch_restart_next || |ch_restart || |dump_valid || |skip_valid || any_open || rec_valid
@@ -661,9 +663,10 @@ module trk_combiner #(
       pending_pick <= '0;
     end else if (pick_load) begin
       for (int c = 0; c < NCH; c++) begin
-        ready_pick[c] <= !ch_restart_next[c]
-                         && (entry_event[c] ? entry_state_next[c] == READY : entry_state[c] == READY);
-        pending_pick[c] <= !ch_restart_next[c] && (schedule_event[c] ? pending_next[c] : restart_pending[c]);
+        ready_pick[c] <= !ch_restart_next[c] && ((entry_event[c] && entry_state_next[c] == READY)
+                                                 || (!entry_event[c] && entry_state[c] == READY));
+        pending_pick[c] <= !ch_restart_next[c] && ((schedule_event[c] && pending_next[c])
+                                                   || (!schedule_event[c] && restart_pending[c]));
       end
     end
   end
@@ -686,19 +689,19 @@ module trk_combiner #(
   // after blk_common + 2 at its step 0, and replaces by the first such block
   // at or after blk_common + 2 otherwise. An init pass that a write with
   // channels enabled has made stale, in its last cycle or before, leaves the
-  // written block in place.
-  logic [11:0] start_block_next [NCH];
+  // written block in place. The flag below reads the new block through an
+  // AND-OR, because synthesis would merge a select with the register's own
+  // and then give the register no clock-gate enable.
+  logic [NCH-1:0] start_load;
+  logic [11:0]    start_value [NCH];
+  logic [11:0]    start_block_next [NCH];
 
   always_comb begin
     for (int c = 0; c < NCH; c++) begin
       automatic logic [15:0] field = ch_start_field[16*c +: 16];
-      if (ch_restart[c]) begin
-        start_block_next[c] = field[15:4] + {11'd0, 4'(c + 1) < field[3:0]};
-      end else if (op_done && op_init && op_selected[c] && !restart_pending[c]) begin
-        start_block_next[c] = op_block[15:4];
-      end else begin
-        start_block_next[c] = start_block[c];
-      end
+      start_load[c] = ch_restart[c] || (op_done && op_init && op_selected[c] && !restart_pending[c]);
+      start_value[c] = ch_restart[c] ? field[15:4] + {11'd0, 4'(c + 1) < field[3:0]} : op_block[15:4];
+      start_block_next[c] = ({12{start_load[c]}} & start_value[c]) | ({12{!start_load[c]}} & start_block[c]);
     end
   end
 
@@ -734,7 +737,9 @@ module trk_combiner #(
         if (op_done && op_selected[c]) begin
           pred_blk[c] <= dump_after;
         end
-        start_block[c] <= start_block_next[c];
+        if (start_load[c]) begin
+          start_block[c] <= start_value[c];
+        end
       end
     end
   end
