@@ -34,20 +34,23 @@ repair_design
 if {[llength $diode_nets]} {
   unset_dont_touch [get_nets $diode_nets]
 }
-# Clock earlier the subtrees that launch missing paths, delay the clocks of missing flip-flops where the paths
-# after them can give it, size, and once more for what sizing has left. Setup repair neither buffers nor swaps pins here. Its buffering strung 36 drive-1 buffers
+# Delay the clocks of missing flip-flops where the paths after them can give it, size, and once more for what
+# sizing has left. No subtree is clocked earlier (eco_early_launch): on run 34 three faster balancing cells,
+# one above 646 flip-flops, took hold at the fast corner from -0.023 to -0.137 ns (68 endpoints, from
+# u_combiner.op_log2 below balance_47602 into u_combiner.taps), which the hold repair on estimated wires
+# did not see. Setup repair neither buffers nor swaps pins here. Its buffering strung 36 drive-1 buffers
 # on a side path that the routes then read at -1.318 ns, and the incremental route cannot take them off
 # again (GRT-0703). Without pin swaps, the nets that repair changes are those of new and resized cells, which
 # the ECO routes again (run 32a).
-eco_early_launch $cts_balance_cells 0.10
 eco_useful_skew $cts_balance_cells 0.05 0.10
 repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal -skip_gate_cloning \
   -skip_buffering -skip_pin_swap
-eco_early_launch $cts_balance_cells 0.10
 eco_useful_skew $cts_balance_cells 0.05 0.10
 repair_timing -setup -setup_margin 0.02 -max_iterations 2000 -skip_buffer_removal -skip_gate_cloning \
   -skip_buffering -skip_pin_swap
-repair_timing -hold -hold_margin 0.03 -skip_gate_cloning
+# The margin covers the 0.035 ns by which the ECO read the input port paths into u_sample_e1 better than
+# sign-off did after the reroute (run 32c).
+repair_timing -hold -hold_margin 0.065 -skip_gate_cloning
 eco_legalize $before
 eco_reroute $before
 
