@@ -381,6 +381,23 @@ def run_catch_up(lanes, constellation):
     raise RuntimeError("catch_up: no stall start laps every lane")
 
 
+def run_permit_same_index(lanes, constellation):
+    # Channels 0 and 1 on L5 and channel 3 on E6 share lane index 0. A stall
+    # of 50 blocks from block 29 laps both lanes, and as they catch up the last
+    # dump words of channels 0 and 3 wait in the same cycle. Only one of the
+    # two channels may take the permit, or the second update starts late.
+    channels = [0, 1, 3]
+    masks = {0: 0b100, 1: 0b100, 3: 0b010}
+    track_list = [Track(c, constellation[c], masks[c], handover_error(c)) for c in channels]
+    scenario = Scenario("permit_same_index", track_list, lanes=lanes, cycles=quiet_end(48000, channels),
+                        start=(STREAM_START,) * 3, gains=GAINS, dump_log2=1)
+    stall_start = block_complete(scenario, 29) + 6 + 3 * BURST_CYCLES + 60
+    scenario.code_stall = CodeStall(stall_start, 50 * 428)
+    transactions, cycle = configure(scenario, 40)
+    start_all(scenario, transactions, cycle, scenario.tracks)
+    return scenario, transactions
+
+
 def run_core_reset(lanes, constellation):
     before = [0, 1, 4]
     after = [5, 6] + ([9] if lanes > 2 else [7])
@@ -761,6 +778,7 @@ RUNS = {
     "e1_join": run_e1_join,
     "dump_overlap": run_dump_overlap,
     "catch_up": run_catch_up,
+    "permit_same_index": run_permit_same_index,
     "start_resync": run_start_resync,
     "start_overrun": run_start_overrun,
     "skip_at_write": run_skip_at_write,
