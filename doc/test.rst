@@ -38,19 +38,19 @@ Scan chains
 =====  ========  ==========  =============================================================  ============================================================
 chain  clock     flip-flops  first flip-flop                                                last flip-flop
 =====  ========  ==========  =============================================================  ============================================================
-0      core_clk  2,242       ``u_lane_e1_0.unit_sums.code_unit[0].chip[1].used.value[21]``  ``u_lane_e1_0.nco_rate[39]``
-1      core_clk  2,242       ``u_lane_e1_0.nco_rate[36]``                                   ``u_state_port_e1.bank[0].access_mask[22]``
-2      core_clk  2,242       ``u_state_port_e1.bank[0].read_data[36]``                      ``u_state_port_e1.bank[0].access_mask[59]``
-3      core_clk  2,242       ``u_state_port_e1.bank[1].access_mask[2]``                     ``u_state_port_e1.bank[1].access_mask[13]``
-4      core_clk  2,242       ``u_state_port_e1.bank[1].access_mask[35]``                    ``u_state_port_e1.bank[1].access_mask[52]``
-5      core_clk  2,242       ``u_lane_e1_1.next_rate[36]``                                  ``u_lane_e1_1.nco_rate[36]``
-6      core_clk  2,242       ``u_lane_e1_1.unit_sums.code_unit[0].chip[0].used.value[20]``  ``u_lane_e1_1.unit_sums.code_unit[0].chip[0].used.held[20]``
-7      ring_clk  199         ``u_ring_node.frame_data[6]``                                  ``u_cfg_cdc.u_core_reset_sync.sync``
+0      core_clk  2,244       ``u_combiner.big_unit[1].u_multiply.block_sum[19]``            ``u_combiner.big_unit[1].u_multiply.block_sum[16]``
+1      core_clk  2,245       ``u_state_port_e1.bank[0].access_mask[1]``                     ``u_state_port_e1.bank[0].access_mask[13]``
+2      core_clk  2,245       ``u_state_port_e1.bank[0].read_data[35]``                      ``u_state_port_e1.bank[0].access_mask[57]``
+3      core_clk  2,243       ``u_state_port_e1.bank[1].access_mask[1]``                     ``u_state_port_e1.bank[1].access_mask[21]``
+4      core_clk  2,244       ``u_state_port_e1.bank[1].access_mask[34]``                    ``u_state_port_e1.bank[1].access_mask[51]``
+5      core_clk  2,245       ``u_lane_e1_1.next_rate[38]``                                  ``u_lane_e1_1.nco_rate[39]``
+6      core_clk  2,244       ``u_lane_e1_1.unit_sums.code_unit[1].chip[1].used.value[21]``  ``u_lane_e1_1.unit_sums.code_unit[0].chip[1].used.held[10]``
+7      ring_clk  199         ``u_cfg_cdc.request_n``                                        ``u_cfg_cdc.u_core_reset_sync.sync``
 =====  ========  ==========  =============================================================  ============================================================
 
 The first flip-flop takes ``scan_in`` and the last one drives ``scan_out``.
 The table is a summary of the output of ``scripts/scan_description.tcl`` on
-the database of run 33's timing ECO (``6_1_eco.odb``). The instance names carry
+the database of run 34b's timing ECO (``6_1_eco.odb``). The instance names carry
 the suffix ``$_DFF_PN0_`` in the netlist, left out here. No chain inverts
 between ``scan_in`` and ``scan_out``, and no chain changes clock. The script
 traces the chains with the scan flush's own tracer
@@ -66,12 +66,13 @@ Shift
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``core_rst_n`` and
 ``ring_rst_n`` high, and run ``core_clk`` and ``ring_clk`` together at
 40 ns (25 MHz), the period that the shift-mode constraints are timed at.
-Scan data is taken on the rising edge. Every chain needs 2,242 shift cycles
-to load or unload completely. Chain 7 has 199 flip-flops, so pad its load
-with 2,043 leading don't-care bits and ignore the first 2,043 bits that it
-shifts out after its own 199, or clock ``ring_clk`` for 199 cycles only.
+Scan data is taken on the rising edge. The longest chains need 2,245
+shift cycles to load or unload completely. Pad the load of a shorter chain
+with leading don't-care bits up to 2,245 and ignore as many bits that it
+shifts out after its own: chain 7, with 199 flip-flops, takes 2,046 of
+them, or clock ``ring_clk`` for 199 cycles only.
 
-A load and the unload of the previous pattern overlap in the same 2,242
+A load and the unload of the previous pattern overlap in the same 2,245
 cycles. The bit that a chain shows at ``scan_out`` before the first shift
 edge is its last flip-flop.
 
@@ -125,9 +126,9 @@ Fault coverage
 --------------
 
 The stuck-at fault figures below come from the netlist of the timing ECO of
-run 33 (``6_1_eco.v``, SHA-256 beginning ``5746a8230f984a07``), through
+run 34b (``6_1_eco.v``, SHA-256 beginning ``43432b69cfbf336e``), through
 ``make fault-coverage`` at 2 threads. That netlist has not passed sign-off.
-Run 32c's ECO netlist gave 88.38% in capture and 97.65% with the chain
+Run 33's ECO netlist gave 88.37% in capture and 97.60% with the chain
 test.
 
 The fault simulator reads the netlist and models every cell from the
@@ -164,31 +165,32 @@ faults, and a proof of unsatisfiability makes the fault redundant.
 ==============================  ==========  ===============================================
 class                           faults      meaning
 ==============================  ==========  ===============================================
-detected in capture             479,012     a pattern detects it at a flip-flop, an output
+detected in capture             481,347     a pattern detects it at a flip-flop, an output
                                             or an SRAM input
-detected by the chain test      50,065      on the scan paths, untestable in capture
-tied                            8,565       stuck at the value that test mode holds there
-blocked                         1,570       no path to an observed point in test mode
-redundant                       2,853       the solver proved that no pattern detects it
-aborted                         0           the solver reached its limit
-collapsed faults                542,065     of 696,542 before collapsing
+detected by the chain test      50,066      on the scan paths, untestable in capture
+tied                            8,412       stuck at the value that test mode holds there
+blocked                         1,583       no path to an observed point in test mode
+redundant                       3,084       the solver proved that no pattern detects it
+aborted                         1           the solver reached its limit
+collapsed faults                544,493     of 699,438 before collapsing
 ==============================  ==========  ===============================================
 
 =====================================================  ==========
 figure                                                 value
 =====================================================  ==========
-fault coverage, capture patterns alone                 88.37%
+fault coverage, capture patterns alone                 88.40%
 fault coverage with the chain test                     97.60%
-test coverage (untestable faults left out)             100.00%
-patterns: random ones that detected a fault first      4,501 of 28,864
-patterns: from the solver                              4,375
-run time at 2 threads (random 9 s, solver 67 s)        76 s
+test coverage (untestable faults left out)             100.00% (one aborted fault)
+patterns: random ones that detected a fault first      4,843 of 51,072
+patterns: from the solver                              3,997
+run time at 2 threads (random 12 s, solver 105 s)      117 s
 =====================================================  ==========
 
 Fault coverage is the detected faults over all collapsed faults. The
 chain test detects the faults that count as detected by it, so 97.60% is the
 figure for the whole test program. Test coverage leaves out the untestable
-classes (tied, blocked and redundant, 12,988 faults). The tied class is
+classes (tied, blocked and redundant, 13,079 faults), and the one fault at
+which the solver reached its limit counts as undetected. The tied class is
 larger than on run 14's netlist (2,599), which was not traced. On run 14's netlist, with the SRAM inputs left
 unobserved, fault coverage fell from 88.88% to 88.30% in capture and from
 98.72% to 98.42% with the chain test; that figure was not measured again.

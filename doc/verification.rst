@@ -89,30 +89,36 @@ Mutant survivors
 ----------------
 
 The sign-off mutant draw (``signoff run signoff/tisdale_trk.toml --only
-lock,design,mutants -j 4``) on commit 0627e4b passes both bars, with 26 of
-30 caught over all modules (87%, bar 85%) and 19 of 20 in control logic
-(95%, bar 70%). Five mutants survive. Three of them also survived the draw
-in the run record "Bench, coverage and mutants on the RTL", under the
-numbers in the second column.
+lock,design,bench,coverage,mutants -j 3``) on commit 74b877f passes both
+bars, and so does the draw in the sign-off run of run 34b on commit
+7db81b5, with the same seven survivors. Four of them also survived the draw
+on commit 0627e4b, under the numbers in the second column.
 
 ======  =======  ==========================================  =========================================================
 number  earlier  change                                      why no output changes, or the test that kills it
 ======  =======  ==========================================  =========================================================
-0       1        ``bank_running[1]`` of E1 lane 0 stuck at   while bank 0 runs alone, the choice alternates instead of
+0       0        ``bank_running[1]`` of E1 lane 0 stuck at   while bank 0 runs alone, the choice alternates instead of
                  1 in ``serving_next`` (``trk_lane.sv``)     staying on bank 0, which can only delay dump packing. As
-                                                             survivor 1 it gave the RTL's value on every output port
-                                                             in every cycle of all twelve runs, because bank 0 never
-                                                             runs its pass alone for more than one cycle
-8       9        combiner unit clock gate enable             every register behind that gate loads only while an
+                                                             survivor 1 of an earlier draw it gave the RTL's value on
+                                                             every output port in every cycle of all twelve runs,
+                                                             because bank 0 never runs its pass alone for more than
+                                                             one cycle
+8       8        combiner unit clock gate enable             every register behind that gate loads only while an
                  (``op_busy`` at ``GATE``) stuck at 1        operation is busy, so only power changes
-9       none     E6's ``blk_start`` read as 0 in             killed by the case ``e1_join``, which is not among the
+9       9        E6's ``blk_start`` read as 0 in             killed by the case ``e1_join``, which is not among the
                  ``!align_valid``, where E1 picks the        sign-off runs
                  block it aligns to (``trk_sample_in.sv``)
-29      28       ``dump_valid`` of L5 lane 0 never reset     the lane's gate is open in reset and every input of
+29      29       ``dump_valid`` of L5 lane 0 never reset     the lane's gate is open in reset and every input of
                                                              ``dump_valid`` is reset, so it is 0 after the first edge
                                                              in reset, before the combiner leaves reset
-107     none     ``dump_valid`` of L5 lane 1 stuck at 1 in   it opens the table load of channels 4 to 7 only while
-                 ``entry_event`` (``trk_combiner.sv``)       their entries are idle and nothing arrives, and every
+93      none     ``arbiter_load`` stuck at 0 as the load     killed by the case ``permit_same_index``, which is not among the sign-off runs
+                 enable of ``request_slot``
+                 (``trk_combiner.sv``, line 484)
+106     none     ``|settle`` inverted in ``due_load``        the enable differs only while no entry is open, no
+                 (line 476)                                  settle is out and none is due, when ``due`` loads 0
+                                                             and already holds 0
+109     107      ``dump_valid`` of L5 lane 1 stuck at 1 in   it opens the table load of channels 4 to 7 only while
+                 ``entry_event`` (line 565)                  their entries are idle and nothing arrives, and every
                                                              field then loads the value that it holds
 ======  =======  ==========================================  =========================================================
 
@@ -144,17 +150,36 @@ survivor 9. It will count as caught once ``e1_join`` takes the place of one
 of the twelve or is merged into ``stream_gap``. Until then it runs in CI
 after the sign-off bench (``make bench-extra``).
 
-Survivor 107 holds open the load enable of the channel table
-(``entry_event``, lines 534 to 545 of ``trk_combiner.sv``) for channels 4 to
+Survivor 93 leaves ``request_slot`` at 0, so the dump-permit arbiter takes
+every requesting lane for slot 0 of its lane index and grants the permit
+to the lanes of one lane index in different bands together, even when they
+ask for different channels. No sign-off run has two such lanes ask in the
+same cycle while the combiner is quiet. The case ``permit_same_index``
+does: channels 0 and 1 track on L5 and channel 3 on E6, all on lane index
+0, and chip responses are withheld for 50 blocks so that both lanes are
+lapped and catch up together. On the RTL it passes with a longest combine
+of 37 cycles. On a copy of the RTL with the mutant written in by hand, the
+permits of channels 0 and 3 go out together and channel 3's update waits:
+
+::
+
+    %Error: trk_combiner.sv:1186: Assertion failed in tisdale_trk_tb.dut.u_combiner: combiner: rates of channel 3 written 76 cycles after the last dump
+
+The case depends on the two requests landing in the same cycle; 8 cycles
+apart, the first permit makes the combiner busy and the mutant acts as the
+RTL does. It runs in CI after the sign-off bench (``make bench-extra``).
+
+Survivor 109 holds open the load enable of the channel table
+(``entry_event``, lines 561 to 571 of ``trk_combiner.sv``) for channels 4 to
 7. It differs from the RTL only while such an entry is ``IDLE`` and no
 restart, dump, skip or record is under way. No notice can arise then, since
-a notice needs the lane's own ``dump_valid`` (line 390), so the ``IDLE`` arm
-loads ``IDLE`` with age 0, which an idle entry already has (lines 572 to 575),
-and the present, slot and lost fields load their own values (lines 565, 566
-and 593). The early work flag (line 609) sees ``IDLE`` on both sides of the
-enable. On commit 4112cff, a copy of the RTL with this mutant passed all twelve
-runs and ``e1_join``, and so did the draw's own bench with
-``+signoff_mutant=107``. On commit 0627e4b only the draw was run, with the
+a notice needs the lane's own ``dump_valid`` (line 394), so the ``IDLE`` arm
+loads ``IDLE`` with age 0, which an idle entry already has (lines 598 to
+601), and the present, slot and lost fields load their own values (lines
+591, 592 and 619). The pick flags and the early work flag (line 635) see
+``IDLE`` on both sides of the enable. On commit 4112cff, a copy of the RTL
+with this mutant passed all twelve runs and ``e1_join``, and so did the
+draw's own bench; on the later commits only the draw was run, with the
 same survivor.
 
 Kit cell models in Verilator

@@ -80,6 +80,11 @@ no.  record                  commit   stage reached     WNS (ns)  TNS (ns)  hold
 33   permits-and-skips       0627e4b  global route      -1.323    -66.24    +0.010     0         --   --
 33   permits-and-skips       0627e4b  sign-off          -1.665    -14.82    -0.010     0         0    2,175,391
 33   permits-and-skips       0627e4b  sign-off          -1.086    -8.861    -0.040     0         0    2,182,960
+34   pick-and-start          7db81b5  clock tree        -0.202    -2.312    +0.028     --        --   --
+34   pick-and-start          7db81b5  global route      -0.450    -55.46    +0.028     0         --   --
+34   pick-and-start          7db81b5  sign-off          -0.630    -4.864    -0.023     0         0    2,169,003
+34   pick-and-start          7db81b5  sign-off          -0.431    -4.067    -0.137     0         0    2,173,384
+34   pick-and-start          175aa78  sign-off          -0.353    -2.586    -0.006     0         0    2,175,839
 ===  ======================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -164,3 +169,11 @@ failed there, before the ECO) and the sign-off run after the ECO, run again
 by hand with ``--record``. Setup and hold on the sign-off lines are
 sign-off's, the DRC column is the kit's deck in sign-off, and the cell area
 is sign-off's placement figure.
+The five lines of run 34 (``runs/34-pick-and-start.rst``) are the tree
+and global-route stages of ``make signoff THREADS=12`` of commit 7db81b5
+from an empty build folder, the routed sign-off run, the sign-off run
+after that make's ECO (34a, run again by hand with ``--record``), and the
+sign-off run, with ``--record``, after the ECO of commit 175aa78 on the
+same routed database and parasitics (34b). Setup and hold on the sign-off
+lines are sign-off's, the DRC column is the kit's deck in sign-off, and the
+cell area is sign-off's placement figure.

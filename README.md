@@ -9,19 +9,20 @@ phase, an ionospheric delay, a carrier phase and a Doppler. Measurements
 leave on a 64-bit AXI4-Stream and configuration arrives on an 8-bit register
 ring. Seven SRAMs hold the sample rings and the channel state.
 
-The design is **not signed off**. Run 33 took commit 0627e4b through
+The design is **not signed off**. Run 34 took commit 7db81b5 through
 `make signoff THREADS=12` in one piece from an empty build folder, to the
-end of the ECO and its GDS (3 h 7 min), and then the whole sign-off run on
-the ECO's database with `--record`. Clock slew, data slew, capacitance,
-fanout, antenna, routing, recovery, port skew, power, IR, equivalence, the
-gate-level bench, DRC and LVS pass. Setup misses by 1.086 ns on 49
-endpoints, all on the paths from the register file's channel restarts
-through the combiner's channel pick to its state port requests, which carry
-about 7.2 ns of logic and wire. Hold misses by 0.040 ns at the fast corner
-on five endpoints and by up to 0.022 ns at the slow and typical corners on
-one, the data input of an E6 ring SRAM, where the ECO moved the launching
-clock earlier. Every miss stands in `signoff/pending` with run 33's figures
-and its cause.
+end of the ECO and its GDS (2 h 56 min), and commit 175aa78's ECO then ran
+again on the same routed database (run 34b), followed by the whole
+sign-off run with `--record`. Clock slew, data slew, capacitance, fanout,
+antenna, routing, recovery, port skew, power, IR, equivalence, the
+gate-level bench, DRC and LVS pass. Setup misses by 0.353 ns on 26
+endpoints, the worst at the enable of a copy of the combiner's unit clock
+gate, and hold by 0.0064 ns at the fast corner on three scan data inputs
+of combiner flip-flops; hold at the slow and typical corners is met. Every
+miss stands in `signoff/pending` with run 34b's figures and its cause. The
+power ratios are worse than before, because synthesis of commit 7db81b5
+left the combiner's start blocks without clock gates; commit 74b877f
+mends that and has not been laid out.
 
 Since the first full pass (run 14) every clock-gate enable comes from
 flip-flops, the tree stage gives every gated flip-flop a unit gate and a
@@ -30,17 +31,18 @@ keep a channel between them, every port is buffered, lanes are fenced at
 global placement, the tree keeps off the SRAMs, the combiner forms its
 start requests by channel, global routing holds back less of each layer,
 the combiner grants dump permits so that no update waits for another, a
-lane skip leaves alone a channel whose start block lies ahead, every flow
-stage times the scan ports' hold, and the routed stages read the SDC after
-the parasitics. The figures below come from the runs named in "Figures"
-and in each run record (`runs/33-permits-and-skips.rst` for the current
-RTL and flow). Runs
+lane skip leaves alone a channel whose written start block lies ahead,
+every flow stage times the scan ports' hold, the routed stages read the
+SDC after the parasitics, the combiner's channel pick reads registered
+flags, and the ECO no longer clocks subtrees earlier. The figures below
+come from the runs named in "Figures" and in each run record
+(`runs/34-pick-and-start.rst` for the current flow). Runs
 19 and 20 were made from working commits that were lost before they
 landed, whose content landed in commits ba340c6 to fab072b.
 
-![Layout of run 33 after the ECO, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/33-routed-units.png)
+![Layout of run 34b after the ECO, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/34-routed-units.png)
 
-The picture shows run 33 after routing and the ECO: three sample-ring
+The picture shows run 34b after routing and the ECO: three sample-ring
 SRAMs on the north edge east of the keep-out, the E6 and L5 state SRAMs at
 the centre with a 40 um channel between them, and the two E1 state SRAMs on
 the south edge with a channel of their own. The E6 lanes lie in the band
@@ -48,8 +50,8 @@ below the rings, the L5 lanes in the middle of the west and east columns
 and the E1 lanes south of them, and the combiner in the centre below the
 middle pair, with the measurement FIFO at its south-east and the register
 file east of the middle pair. Its clock gates are in
-`runs/33-clock-gates.png`, run
-31b's layout in `runs/31-routed-units.png`, the guide demand of run 30a's
+`runs/34-clock-gates.png`, run 33's layout in `runs/33-routed-units.png`,
+run 31b's layout in `runs/31-routed-units.png`, the guide demand of run 30a's
 global routes in `runs/30-groute-demand.png`, run 26b's tree in
 `runs/26-tree-units.png`, run 18's placement, whose lanes spread over most
 of the die's width, in `runs/18-placed-units.png`, and the routed design of
@@ -63,16 +65,21 @@ registered gate enables (ba340c6, b49227d, cce86c8), the combiner's
 start requests formed by channel (4112cff, for the tree stage's worst path
 of run 25e), the combiner's dump permits (22ee2fb and 54790bf, for the
 combine bound that the bench's `dump_overlap` and `catch_up` broke at 49
-and 60 cycles) and the skip that leaves a channel whose start block lies
+and 60 cycles), the skip that leaves a channel whose start block lies
 ahead alone (8ed197e, for the lane stall of `start_resync` and
-`start_overrun`). The outline was fixed at freeze and no longer follows the
+`start_overrun`), the channel pick's registered flags and the written
+start block (7db81b5, for run 33's setup report, -1.086 ns from
+`u_regs.ch_restart` to `sp_req`, and for the lost marks and the lane stall
+of `skip_at_write` and `skip_at_init_end`), and the start blocks' clock
+gates (74b877f, for run 34's power check, which read the combiner's idle
+power at 2.96 mW against 1.26 mW in run 33). The outline was fixed at freeze and no longer follows the
 cell area.
 
-| figure | at freeze (commit 6fbed89) | now (run 33, commit 0627e4b) |
+| figure | at freeze (commit 6fbed89) | now (run 34, commit 7db81b5) |
 |---|---|---|
-| cells at synthesis, buffers and ties aside | 91,465 | 94,835 (94,871 with 34 buffers and 2 tie cells, the seven SRAMs included) |
-| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,507,382 um2, 1,738,331 um2 with scan |
-| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.576 after placement (run 24e), 0.654 after the ECO (run 33) against at most 0.591 (fail) |
+| cells at synthesis, buffers and ties aside | 91,465 | 95,528 (95,564 with 34 buffers and 2 tie cells, the seven SRAMs included) |
+| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,745,054 um2 with scan |
+| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.576 after placement (run 24e), 0.652 after the ECO (run 34b) against at most 0.591 (fail) |
 | core | 7.68 um and 7.56 um inside the die, 4.335 mm2 | the same |
 
 The specification estimated about 31,000 cells at three lanes per band; the
@@ -83,41 +90,47 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off after the ECO: -1.086 ns, 49 endpoints, -8.86 ns (run 33) (fail), all from the register file's channel restarts (`u_regs.ch_restart`) through the combiner's channel pick to `sp_req` and `sp_we`; -1.665 ns, 68 endpoints on the routed design; flow: -0.571 ns after the tree, -1.323 ns at the end of the global-route stage, -1.665 ns on the flow's own extraction of the routed design (run 33); run 32c, the RTL before the permits and the skip mend: -0.334 ns after the ECO | `runs/33-permits-and-skips.rst` |
-| hold | met at every corner in both modes | sign-off after the ECO: -0.040 ns at fast (5 endpoints), -0.022 ns at typical and -0.0044 ns at slow (1 endpoint each) in both modes, on `u_ring_port_e6.sram_din[6]` into the E6 ring SRAM's `A_DIN[6]` and, at fast, four paths into the combiner (run 33) (fail); routed, before the ECO: -0.010 ns at fast; no port path and no scan input misses (run 33) | `runs/33-permits-and-skips.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 3.018 ns mean latency and 0.189 ns skew over the flip-flops behind two enabled gates after the tree, 3.209 ns and 0.324 ns on the global routes (run 33) (fail); 3,206 balancing cells, none above the unit gates (fail); sign-off's clock slew: 175 pins over 150 ps at typical on the routed design, none after the ECO (run 33); the ECO delays 10 clock pins by one cell each and gives 15 balancing cells faster delay cells (useful skew) | `runs/33-permits-and-skips.rst` |
-| lane capacity | at least 20.46 Msps | 33.45 Msps at L = 2 and 33.28 Msps at L = 4 (`bench_lane_capacity_msps`, bench `workload`) | `runs/33-permits-and-skips.rst` |
-| combiner update | at most 48 cycles | 44 cycles worst in the combiner's unit testbench with withheld state port grants (41 with grants at once); 37 in every top-level bench run at L = 2 and L = 4, `dump_overlap` and `catch_up` included; RTL assertion in every run | `runs/33-permits-and-skips.rst` |
-| size | planned 92,000 cells (size check: at most 138,000) | 94,871 cells at synthesis, SRAMs included (run 33) | `runs/33-permits-and-skips.rst` |
-| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.654 after the ECO of run 33 against at most 0.591 (fail), 0.576 after placement in run 24e | `runs/33-permits-and-skips.rst` |
-| clock gating | at least 90% of flip-flops behind a gate | 96.9% (15,402 of 15,893) on run 33's ECO database, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/33-permits-and-skips.rst` |
-| bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL in sign-off, each record within its window after the model's update start, and `e1_join`, `catch_up`, `start_resync`, `start_overrun` and `dump_overlap` (at L = 4) in `make bench-extra`; gate-level on run 33's ECO netlist (`gatesim`) | `runs/33-permits-and-skips.rst` |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 on commit 0627e4b; five survivors, each listed with its reason or its test | `doc/verification.rst` |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off after the ECO: -0.353 ns, 26 endpoints, -2.59 ns (run 34b) (fail), the worst at the enable of `core_clk_unit_8`, a copy of the combiner's unit clock gate, from `u_combiner.op_busy`; -0.630 ns, 40 endpoints on the routed design; flow: -0.008 ns at placement, -0.202 ns after the tree, -0.450 ns at the end of the global-route stage (run 34); run 32c: -0.334 ns after the ECO, run 33: -1.086 ns | `runs/34-pick-and-start.rst` |
+| hold | met at every corner in both modes | sign-off after the ECO: -0.0064 ns at fast on 3 endpoints in both modes, scan data inputs of combiner flip-flops; met at slow and typical (run 34b) (fail); routed, before the ECO: -0.023 ns at fast on input port paths into `u_sample_e1` (run 34) | `runs/34-pick-and-start.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 2.980 ns mean latency and 0.202 ns skew over the flip-flops behind two enabled gates after the tree, 3.135 ns and 0.279 ns on the global routes (run 34) (fail); 2,964 balancing cells, none above the unit gates (fail); sign-off's clock slew: 212 pins over 150 ps at typical on the routed design, none after the ECO (run 34b); the ECO delays 24 clock pins by one cell each (useful skew) | `runs/34-pick-and-start.rst` |
+| lane capacity | at least 20.46 Msps | 33.45 Msps at L = 2 (`bench_lane_capacity_msps`, bench `workload`, run 34b) and 33.28 Msps at L = 4 (bench `workload` built at four lanes, commit 74b877f) | `runs/34-pick-and-start.rst` |
+| combiner update | at most 48 cycles | 44 cycles worst in the combiner's unit testbench with withheld state port grants (41 with grants at once); 37 in every top-level bench run at L = 2 and L = 4 on commits 7db81b5 and 74b877f; RTL assertion in every run | `runs/34-pick-and-start.rst` |
+| size | planned 92,000 cells (size check: at most 138,000) | 95,564 cells at synthesis, SRAMs included (run 34); 95,840 on commit 74b877f | `runs/34-pick-and-start.rst` |
+| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.652 after the ECO of run 34b against at most 0.591 (fail; run 32c: 0.648, run 33: 0.654), 0.576 after placement in run 24e | `runs/34-pick-and-start.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 96.5% (15,354 of 15,909) on run 34b's ECO database, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/34-pick-and-start.rst` |
+| bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL in sign-off, each record within its window after the model's update start, and `e1_join`, `catch_up`, `permit_same_index`, `start_resync`, `start_overrun`, `skip_at_write`, `skip_at_init_end` and `dump_overlap` (at L = 4) in `make bench-extra`; the others all pass at L = 4 too; gate-level on run 34b's ECO netlist (`gatesim`) | `runs/34-pick-and-start.rst` |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | passed on commits 7db81b5 and 74b877f, with seven survivors, each listed with its reason | `doc/verification.rst` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
-| equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 33's ECO database | `runs/33-permits-and-skips.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 33: 17.9% and 32.8% (fail), 10.65, 19.50 and 59.46 mW, clock cells 6.58, 10.93 and 31.41 mW of them (run 32c: 17.1% and 32.2%) | `runs/33-permits-and-skips.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 33's ECO database | `runs/33-permits-and-skips.rst` |
-| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 33's ECO database | `runs/33-permits-and-skips.rst` |
-| stuck-at fault coverage | aim at 95% of collapsed faults | 88.37% in capture, 97.60% with the chain test, on run 33's ECO netlist (run 32c's: 88.38% and 97.65%) | `doc/test.rst` |
-| routing, antennas, LVS | clean | routing, antennas and LVS pass on run 33's ECO database; antennas failed on one net of the routed design before the ECO; LVS passes on both | `runs/33-permits-and-skips.rst` |
-| DRC | no marker | sign-off's DRC passes on run 33 before and after the ECO (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout on run 30c's GDS: only the SRAMs' own `metal1_pin_Offgrid` markers, none along a shared edge, and the density rules of a GDS without fill (`make sram-markers`) | `runs/33-permits-and-skips.rst`, `runs/31-signoff-in-one-piece.rst` |
-| sign-off | SIGNOFF PASS in both modes | run 33 after the ECO, with `--record`: SIGNOFF FAIL, 28 checks pass, slack fails (setup; hold at every corner); with the pending list as committed, `--only slack` on the same database reads slack as open | `runs/33-permits-and-skips.rst` |
+| equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 34b's ECO database (commit 7db81b5's RTL) | `runs/34-pick-and-start.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 34b: 18.4% and 33.3% (fail), 10.88, 19.70 and 59.20 mW, clock cells 6.24, 10.49 and 30.44 mW of them (run 32c: 17.1% and 32.2%, run 33: 17.9% and 32.8%); the combiner's start blocks ran ungated in this layout, mended in commit 74b877f, not laid out | `runs/34-pick-and-start.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 34b's ECO database | `runs/34-pick-and-start.rst` |
+| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 34b's ECO database | `runs/34-pick-and-start.rst` |
+| stuck-at fault coverage | aim at 95% of collapsed faults | 88.40% in capture, 97.60% with the chain test, on run 34b's ECO netlist (run 33's: 88.37% and 97.60%) | `doc/test.rst` |
+| routing, antennas, LVS | clean | routing, antennas and LVS pass on run 34's routed design and on run 34b's ECO database | `runs/34-pick-and-start.rst` |
+| DRC | no marker | sign-off's DRC passes on run 34 before and after the ECO (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout on run 30c's GDS: only the SRAMs' own `metal1_pin_Offgrid` markers, none along a shared edge, and the density rules of a GDS without fill (`make sram-markers`) | `runs/34-pick-and-start.rst`, `runs/31-signoff-in-one-piece.rst` |
+| sign-off | SIGNOFF PASS in both modes | run 34b after the ECO, with `--record`: SIGNOFF FAIL, 28 checks pass, slack fails alone (setup, and hold at fast); antenna, clocks, electrical, DRC, LVS, routing, IR, power (52.90 mW), equivalence, the RTL match and the gate-level bench pass | `runs/34-pick-and-start.rst` |
 
 ## Figures
 
-Synthesis, placement, tree, global-route, routed and ECO figures come from
-run 33: `make signoff THREADS=12` of commit 0627e4b in a clean worktree with
-an empty build folder, in one piece to the ECO's GDS. Its last sign-off run
-was stopped at its start and run again by hand with the same command and
-`--record` (`signoff run signoff/tisdale_trk.toml -D build=build/tisdale_trk
--D stage=6_1_eco --out build/tisdale_trk/signoff --record -j 12`), so
-`runs/signoff.csv` holds run 33's figures. The own checks, the power
-figures, the fault coverage, the scan description, the hand-off views and
-the pictures come from run 33's ECO database, made at 2 threads each with
-the Makefile's targets. The commits after 0627e4b change documents, records,
-the pending list, CI's list and the flow's log line that names the port
-budgets' reference register. The run records in `runs/` name the commit of
-each run, and `runs/README.rst` holds the table of runs.
+Synthesis, placement, tree, global-route and routed figures come from run
+34: `make signoff THREADS=12` of commit 7db81b5 in a clean worktree with an
+empty build folder, in one piece to its ECO's GDS. Its ECO (34a) is
+superseded: commit 175aa78's ECO ran on run 34's routed database and that
+run's sign-off parasitics, by the Makefile rule's command at 7 threads in a
+worktree of the commit that holds copies of run 34's stages, and its GDS
+was streamed by the Makefile's command (34b). The sign-off run on 34b's
+database (`signoff run signoff/tisdale_trk.toml -D build=build/tisdale_trk
+-D stage=6_1_eco --out build/tisdale_trk/signoff --record -j 10`) wrote
+`runs/signoff.csv`. The own checks, the power figures, the fault coverage,
+the scan description and the pictures come from 34b's ECO database, made
+at 2 threads each with the Makefile's targets. Commit 74b877f, after the
+layout, gives the combiner's start blocks their clock gates again and has
+not been laid out; the commits after it change documents, records and the
+pending list. The hand-off views, the integration notes and the pin map
+still give run 33's ECO database. The run records in `runs/` name the
+commit of each run, and `runs/README.rst` holds the table of runs. The ECO
+with earlier launch (`eco_early_launch`, still in `flow/lib/eco.tcl`) runs
+as it did at commit 74b877f and before.
 
 ## What is closed and what is open
 
@@ -142,39 +155,46 @@ Closed:
   its written start block, which `skip_at_write` (the restart one cycle
   before the skip) and `skip_at_init_end` (the init pass ending in the
   cycle before it) cover.
+- The combiner's channel pick reads flags registered a cycle ahead from
+  the table and from the register file's restarts of the next cycle, so
+  no path runs from the restarts through the pick to the state port
+  requests (run 33: -1.086 ns on 49 such endpoints; run 34: none).
 - Mutants and coverage in CI, passing their bars.
 - Constraints for `func` and `shift` mode, passing `signoff run --early` and
   the constraint checks of the whole run.
 - The whole flow to GDS (`make route`) and a timing ECO on the routed
   database with antenna rounds (`make eco`). `make signoff` chains them with
   the two sign-off runs and the own scripts, and ran in one piece from an
-  empty build folder in runs 31b and 33 (3 h 7 min to the ECO's GDS at 12
-  threads in run 33). After its ECO, sign-off's clock slew, slew,
+  empty build folder in runs 31b, 33 and 34 (2 h 56 min to the ECO's GDS at
+  12 threads in run 34). After its ECO, sign-off's clock slew, slew,
   capacitance, fanout, antenna, DRC, LVS, routing, recovery, port skew,
   port buffer, power and IR checks pass.
 - Scan-port hold in every stage: the flow reads the functional SDC with
   `scan_port_hold` set, which keeps the hold checks of the scan inputs and
   outputs at shift mode's budget, so that hold repair reaches the chain
-  inputs. Sign-off reads the SDC without it. No scan input misses hold in
-  run 33.
+  inputs. Sign-off reads the SDC without it. No scan input port misses
+  hold in runs 33 and 34.
 - Port budgets on extracted wires: the ECO and the routed stages read the
   SDC after the SPEF, as sign-off does, so that the reference register's
   arrival lies within 0.001 ns of sign-off's at both corners (0.044 and
-  0.024 ns off when read before it). No input port path misses hold in
-  run 33.
+  0.024 ns off when read before it). No input port path misses hold after
+  the ECO in runs 33 and 34b.
 - Wire estimates by corner: sign-off scales the nominal extraction's
   capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the
   flow now does the same in its estimate and its own extraction. The
-  flow's extraction of the routed design equals sign-off's figures (runs
-  31b and 33: -1.665 ns both), and setup at global route lies 0.143 ns
-  (run 31b) and 0.342 ns (run 33) from sign-off's routed figure.
+  flow's extraction of the routed design equals sign-off's figures (run
+  33: -1.665 ns both, run 34: -0.630 ns both), and setup at global route
+  lies 0.143 ns (run 31b), 0.342 ns (run 33) and 0.180 ns (run 34) from
+  sign-off's routed figure.
 - The ECO repairs on sign-off's SPEF with the nets that it changes
   estimated from placement (the resizer had judged them without wires),
   delays the clock pins of flip-flops that miss where the paths after them
-  have slack, gives balancing cells above subtrees that launch missing
-  paths a faster delay cell, and sizes without buffering or pin swaps
-  (run 32: -0.654 to -0.334 ns at sign-off, 87 to 16 endpoints, with
-  clock slew, slew and capacitance still clean).
+  have slack, sizes without buffering or pin swaps, and repairs hold with
+  0.065 ns of margin (run 32: -0.654 to -0.334 ns at sign-off, 87 to 16
+  endpoints; run 34b: -0.630 to -0.353 ns, 40 to 26 endpoints, hold at
+  fast from -0.023 to -0.0064 ns, with clock slew, slew and capacitance
+  clean). It no longer clocks subtrees earlier: on run 34 that took hold
+  at fast to -0.137 ns on 68 endpoints (34a).
 - The ECO keeps design repair off nets that only their antenna diodes take
   over the fanout limit; after it no slew, capacitance or fanout miss
   remains (runs 31a and 31b), and the tree stage gives each copy of a gate
@@ -212,8 +232,9 @@ Closed:
   met (`runs/26-start-requests-chains.rst`).
 - Mutant survivor 9 of the current draw is killed by the generated case
   `e1_join`, which runs in CI as `make bench-extra` because the sign-off
-  bench holds twelve runs at most; survivor 107 cannot change an output
-  (`doc/verification.rst`).
+  bench holds twelve runs at most, and survivor 93 by `permit_same_index`
+  in the same way; survivors 106 and 109 widen a register enable and
+  cannot change an output (`doc/verification.rst`).
 - Lane fences for global placement and buffer trees for the core reset
   and the scan enable, built by place (run 24e: each lane one cluster,
   5% to 95% spans of 480 to 870 um against up to 2,280 um); chain 7 ends
@@ -241,31 +262,23 @@ Closed:
   mode.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- Setup: -1.086 ns at sign-off's slow corner after the ECO (49 endpoints,
-  -8.86 ns, run 33), every one on the paths from the register file's
-  channel restarts (`u_regs.ch_restart`) through the combiner's channel
-  pick to its state port requests `sp_req` and `sp_we`. They carry about
-  7.2 ns of logic and wire from the restart flip-flop's output, close to
-  the whole period, so the ECO's earlier launch, delayed capture and sizing
-  cannot close them (-1.665 ns before the ECO). A register stage between
-  the restarts and the pick in the RTL is the cure, not yet made. In run
-  32c, on the RTL before the permits and the skip mend and another
-  placement, the same request logic missed by 0.334 ns from the channel
-  table. The ECO's earlier launch weighs neither the enable checks of
-  clock gates below the cells it changes nor the hold of the paths that
-  their subtrees launch. A second ECO round made things worse (run 32b),
-  so the ECO runs once.
-- Hold: -0.040 ns at fast on five endpoints, and -0.022 ns at typical and
-  -0.0044 ns at slow on one, in both modes (run 33). The worst is
-  `u_ring_port_e6.sram_din[6]` into the E6 ring SRAM's data input, whose
-  launching subtree the ECO's earlier launch gave a faster balancing cell;
-  the ECO's hold repair put a delay cell on it judged on placement-estimated
-  wires, and the flow repairs hold at the slow and fast corners only. The
-  other four, at fast only, run from the E1 state port and the combiner into
-  the combiner's multipliers (-0.016 to -0.005 ns).
-- The clock tree misses the plan's latency: 3.02 ns mean after the tree,
-  3.21 ns on the global routes, against about 2.5 ns, with 3,206 balancing
-  cells and 0.32 ns of skew on the global routes (run 33).
+- Setup: -0.353 ns at sign-off's slow corner after the ECO (26 endpoints,
+  -2.59 ns, run 34b; run 32c: -0.334 ns, 16 endpoints). The worst is the
+  enable of `core_clk_unit_8`, a copy of the combiner's unit clock gate,
+  from `u_combiner.op_busy`: the gate is clocked 1.15 ns after the edge,
+  `op_busy` launches 3.21 ns after it behind two balancing cells, and the
+  enable passes three OR cells of the copy's local enable. Next come the
+  channel pick to the operation's access counts (`ready_pick` to
+  `read_count`, -0.266 ns, through the select of the picked entry's bands)
+  and `access_index` to `sp_we` (-0.212 ns). An earlier copy of the gate's
+  enable and an AND-OR form of the picked entry's bands are the next RTL
+  steps; neither is made.
+- Hold: -0.0064 ns at fast on three scan data inputs of combiner
+  flip-flops, in both modes (run 34b), left by a hold repair that judges
+  on placement-estimated wires; met at slow and typical.
+- The clock tree misses the plan's latency: 2.98 ns mean after the tree,
+  3.14 ns on the global routes, against about 2.5 ns, with 2,964 balancing
+  cells and 0.28 ns of skew on the global routes (run 34).
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
   global route and ECO stages stop on any clock pin that reaches no clock
@@ -276,15 +289,25 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   timing-driven placement stops inside them (RSZ-2008) and legalization
   fails with them (DPL-0036); the last, unfenced pass keeps each lane in
   one cluster.
-- Power ratios from routed parasitics fail: idle 17.9% and four E1
-  channels 32.8% of the workload on run 33 (limits 15% and 30%; run 32c:
-  17.1% and 32.2%). Clock cells take 6.58 of the 10.65 mW in idle. On run
-  30c the flip-flops clocked in idle and the trees of the gates tied open
-  for them took half of the idle power (`runs/31-signoff-in-one-piece.rst`).
-- The floorplan and scan check passes 68 of 69 items on run 33's ECO
-  database and fails utilization (0.654 against at most 0.591).
+- Power ratios from routed parasitics fail: idle 18.4% and four E1
+  channels 33.3% of the workload on run 34b (limits 15% and 30%; run 32c:
+  17.1% and 32.2%). The combiner took 2.96 mW in idle against 1.26 mW in
+  run 33, 2.02 mW of it in clock buffers, because synthesis of commit
+  7db81b5 left its 96 start block and 8 pending init flip-flops without
+  fine gates. Commit 74b877f gives them their gates again (23 of the
+  combiner's flip-flops ungated at synthesis, 127 in run 34, 63 in run 33)
+  and has not been laid out. Clock cells take 6.24 of the 10.88 mW in idle.
+- The floorplan and scan check passes 68 of 69 items on run 34b's ECO
+  database and fails utilization (0.652 against at most 0.591; run 32c:
+  0.648, run 33: 0.654).
 
 Known weaknesses:
+- `permit_same_index` reaches mutant survivor 93 only because two permit
+  requests land in the same cycle; a later timing change in the lanes or
+  the code port could stop it reaching the mutant while it still passes.
+  While its set-up was searched, many catch-up variants that the model
+  accepted without doubt failed on the RTL itself, because the model's
+  records did not match; those variants were not traced.
 - Mutant survivor 0 of the current draw (survivor 1 of an earlier one), a
   change that can only delay dump packing, produced the same outputs as the
   RTL in every cycle of the twelve bench runs, so no output check can see
@@ -341,7 +364,8 @@ clock gate's clock pin open, which must fail. The combiner's request check,
 the enable depth check and the SRAM marker listing (`make
 sram-markers-bad`) also run on bad inputs, and `make bench-extra` runs the
 bench cases that the sign-off bench cannot hold: `e1_join`, `catch_up`,
-`start_resync`, `start_overrun`, `skip_at_write` and `skip_at_init_end`, and
+`permit_same_index`, `start_resync`, `start_overrun`, `skip_at_write` and
+`skip_at_init_end`, and
 `dump_overlap` on a bench built at four lanes per band. `.ci/run` installs
 what it needs and calls it at 8 threads.
 
@@ -363,6 +387,6 @@ CI.
 `make signoff` builds the design to GDS (`make route`), judges it with
 `signoff run`, repairs it by ECO against that run's parasitics (`make
 eco`), judges the ECO's database and GDS, and runs the own scripts on it.
-In run 33 at 12 threads, synthesis to the routed GDS took 2 h 14 min, the
-first sign-off run 27 minutes, the ECO 25 minutes and the last sign-off run
-about 25 minutes.
+In run 34 at 12 threads, synthesis to the routed GDS took 1 h 39 min, the
+first sign-off run 23 minutes and the ECO 51 minutes; the ECO of 34b took
+about 30 minutes at 7 threads and its sign-off run about 25 minutes at 10.
