@@ -108,7 +108,7 @@ smallest allowed value, and the size check allows 1.5 times that.
 | stuck-at fault coverage | aim at 95% of collapsed faults | 88.40% in capture, 97.60% with the chain test, on run 34b's ECO netlist (run 33's: 88.37% and 97.60%) | `doc/test.rst` |
 | routing, antennas, LVS | clean | routing, antennas and LVS pass on run 34's routed design and on run 34b's ECO database | `runs/34-pick-and-start.rst` |
 | DRC | no marker | sign-off's DRC passes on run 34 before and after the ECO (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout on run 30c's GDS: only the SRAMs' own `metal1_pin_Offgrid` markers, none along a shared edge, and the density rules of a GDS without fill (`make sram-markers`) | `runs/34-pick-and-start.rst`, `runs/31-signoff-in-one-piece.rst` |
-| sign-off | SIGNOFF PASS in both modes | run 34b after the ECO, with `--record`: SIGNOFF FAIL, 28 checks pass, slack fails alone (setup, and hold at fast); antenna, clocks, electrical, DRC, LVS, routing, IR, power (52.90 mW), equivalence, the RTL match and the gate-level bench pass | `runs/34-pick-and-start.rst` |
+| sign-off | SIGNOFF PASS in both modes | run 34b after the ECO, with `--record`: SIGNOFF FAIL, 28 checks pass, slack fails alone (setup, and hold at fast); antenna, clocks, electrical, DRC, LVS, routing, IR, power (52.90 mW), equivalence, the RTL match and the gate-level bench pass; with the pending list as committed, `--only slack` on the same database reads slack as open | `runs/34-pick-and-start.rst` |
 
 ## Figures
 
