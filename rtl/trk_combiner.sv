@@ -385,6 +385,22 @@ module trk_combiner #(
 
   assign ahead_next = common_ahead[15:4] + 12'd1;
 
+  // Flag each channel from its CHANNEL write to the last cycle of its init pass
+  // The pass puts the start block S at or after blk_common + 2 as it reads it
+  // in its step 0, so a skip in this window has nothing to take from the
+  // channel, whatever its start field: it neither marks the channel lost nor
+  // moves its next dump, which the pass sets to S + N - 1. From the cycle
+  // after the pass start_ahead judges the channel by S. A pass that a write
+  // has made stale leaves restart_pending set, and an abandoned pass sets it
+  // again in its op_end cycle.
+  logic [NCH-1:0] init_window;
+
+  always_comb begin
+    for (int c = 0; c < NCH; c++) begin
+      init_window[c] = ch_restart[c] || restart_pending[c] || ((op_busy || op_end) && op_init && op_selected[c]);
+    end
+  end
+
   // Route notices and skips to channels
   always_comb begin
     for (int c = 0; c < NCH; c++) begin
@@ -394,7 +410,7 @@ module trk_combiner #(
         hit = dump_valid[lane] && dump_ch[4*lane +: 4] == 4'(c) && dump_blk[16*lane +: 16] == {next_dump[c], 4'(c)};
         notice[c][b] = hit && ready[c] && ch_mask[3*c+b] && !(op_busy && !op_init && op_selected[c]);
         notice_slot[c][b] = dump_slot[lane];
-        skip_hit[c][b] = skip_valid[lane] && skip_mask[4*lane + c%4] && !start_ahead[c];
+        skip_hit[c][b] = skip_valid[lane] && skip_mask[4*lane + c%4] && !start_ahead[c] && !init_window[c];
       end
     end
   end
@@ -1010,6 +1026,8 @@ module trk_combiner #(
   logic [3:0]  start_channel;
   logic [2:0]  start_mask;
   logic [2:0]  start_present;
+  logic [2:0]  pick_mask;
+  logic [2:0]  pick_present;
   logic [3:0]  start_reads [4];
   logic [3:0]  start_writes [4];
 
@@ -1019,8 +1037,18 @@ module trk_combiner #(
       start_field |= op_selected[c] ? ch_start_field[16*c +: 16] : 16'd0;
     end
     start_channel = start_update ? pick : init_pick;
-    start_mask = ch_mask[3*start_channel +: 3];
-    start_present = start_update ? entry_present[pick] & start_mask : 3'b000;
+
+    // Take the picked update's bands as AND-OR terms of the one-hot pick, which
+    // spares the encoded pick's select on the way from the pick flags to the
+    // access counts (-0.266 ns at the slow corner in run 34b)
+    pick_mask = 3'b000;
+    pick_present = 3'b000;
+    for (int c = 0; c < NCH; c++) begin
+      pick_mask |= {3{pick_onehot[c]}} & ch_mask[3*c +: 3];
+      pick_present |= {3{pick_onehot[c]}} & entry_present[c] & ch_mask[3*c +: 3];
+    end
+    start_mask = start_update ? pick_mask : ch_mask[3*init_pick +: 3];
+    start_present = start_update ? pick_present : 3'b000;
 
     // Size the access lists of the operation
     for (int k = 0; k < 4; k++) begin

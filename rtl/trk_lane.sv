@@ -425,7 +425,8 @@ module trk_lane #(
   // registered in the combiner from the written start block), which the skip
   // cannot have cost anything. A skip reported in the cycle after a CHANNEL
   // write carries the mask taken before it; the combiner applies the flag
-  // again to every skip.
+  // again to every skip, and leaves out as well a channel from its CHANNEL
+  // write to the end of its init pass.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       skip_valid <= 1'b0;

@@ -384,6 +384,20 @@ def build(seed, rounds):
     s.check_table(s.cycle, c9)
     s.wait(4)
     s.update(c9)
+
+    # Skips from a CHANNEL write to the end of its init pass leave alone a
+    # channel whose start field lies behind, since the pass puts its start
+    # block after blk_common + 2
+    c10 = 9
+    s.write_state(c10, s.random_state())
+    t0 = s.cycle
+    s.restart(c10, 7, (s.blk_common() - 40) & MASK16)
+    for delay in (1, 9, 15):
+        s.event(t0 + delay, SKIP, 4 * 2 + c10 // 4, 1 << (c10 % 4))
+    s.wait(150)
+    s.check_table(s.cycle, c10)
+    s.wait(4)
+    s.update(c10)
     print("gen_vectors: lane skips")
 
     # Overrun flags reach the header
