@@ -141,7 +141,8 @@ bench:
 
 # Run the cases that the sign-off bench does not hold, since its list is full at twelve runs.
 # The four-lane cases take a bench of their own.
-EXTRA_CASES = e1_join catch_up permit_same_index start_resync start_overrun skip_at_write skip_at_init_end
+EXTRA_CASES = e1_join catch_up permit_same_index start_resync start_overrun skip_at_write skip_at_init_end \
+  skip_past_start_end skip_past_start_pass
 EXTRA_CASES_4 = dump_overlap
 bench-extra:
 	status=0; \

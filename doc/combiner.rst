@@ -418,14 +418,18 @@ once its writes are granted. A pass that a later write with bands enabled has
 made stale, in its last cycle or before, leaves that write's block in place.
 
 A lane skip marks band b lost for each channel in its mask whose S is not
-after ``B = blk_common + 2`` (16-bit block arithmetic). The flag ``ch_ahead``
-is registered from the table's next S, so it agrees with S in every cycle
-after a CHANNEL write or an init pass and follows ``blk_common`` one cycle
-late. A lane takes its mask again in the cycle after a CHANNEL write and
-leaves out every channel whose flag is set. A skip that the lane reports in
-that cycle still carries the mask taken before the write, so the combiner
-applies the flag again to every skip, and a channel whose S lies after B is
-untouched. If a marked channel has no open entry and no update running,
+after ``B = blk_common + 2`` (16-bit block arithmetic) and whose init pass
+neither waits nor runs. From the cycle of its CHANNEL write to the last cycle
+of its init pass (``op_done``, or ``op_end`` of an abandoned pass) a channel
+is left alone whatever its start field, because the pass puts S at or after
+``blk_common + 2`` as it reads it in step 0 and then sets ``next_dump`` to
+S + N - 1. The flag ``ch_ahead`` is registered from the table's next S, so
+it agrees with S in every cycle after a CHANNEL write or an init pass and
+follows ``blk_common`` one cycle late. A lane takes its mask again in the
+cycle after a CHANNEL write and leaves out every channel whose flag is set.
+A skip that the lane reports in that cycle still carries the mask taken
+before the write, so the combiner applies both tests again to every skip.
+If a marked channel has no open entry and no update running,
 ``next_dump`` becomes ``B + ((c - B) mod 16)``. An open entry keeps
 ``next_dump`` because its update sets it, and the skipped band is then
 reported missing. ``pred_blk`` is kept, which starts the gap correction.

@@ -225,9 +225,9 @@ Where requests meet
        only the blocks after.
    * - a lane skip (resync or overrun) in the cycles around a CHANNEL[c]
        write or the end of its init pass
-     - c is judged by its written start block from the cycle after the
-       write: if that block lies after ``blk_common`` + 2, c is not marked
-       lost and its first dump stays S + N - 1
+     - from the write to the last cycle of the init pass, c is not marked
+       lost and its first dump stays S + N - 1, whatever its start field;
+       after the pass, c is judged by the start block S that the pass set
    * - channel disabled while its update waits
      - the update is discarded, and no record is sent
    * - a code response against a core reset

@@ -246,15 +246,15 @@ Note that the phases of such a channel are then off by the skipped samples.
 The combiner carries its prediction over the gap at the nominal rate only, so
 the record marks the channel lost and the processor must restart it.
 
-From the CHANNEL write on, a channel is judged by its written start block,
-the first block at or after the start field whose low four bits are
-(c + 1) mod 16, and after its init pass by the start block S that the pass
-sets. A skip in the cycle after the write, while the init pass waits or
-runs, or in the cycle after the pass ends therefore leaves the channel alone
-when its written start block lies after ``blk_common`` + 2. A lane takes its
-mask again in the cycle after a CHANNEL write, and the combiner applies the
-test again to every skip, because a skip reported in that cycle carries the
-mask taken before the write.
+From its CHANNEL write to the last cycle of its init pass a channel has
+nothing to lose, whatever its start field, because the pass puts its start
+block S at or after ``blk_common`` + 2 as it reads it, after the blocks that
+a skip gives up. A skip in that window therefore leaves the channel alone,
+and the pass sets its ``next_dump`` to S + N - 1. From the cycle after the
+pass the channel is judged by S, so no skip leaves ``next_dump`` below S. A
+lane takes its mask again in the cycle after a CHANNEL write, and the
+combiner applies both tests again to every skip, because a skip reported in
+that cycle carries the mask taken before the write.
 
 NCO words and the update interlock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -116,7 +116,7 @@ class Channel:
     updating: bool = False
     update_start: int = 0
     start_field: int = 0
-    written: int = 0
+    pass_end: int = None
     predicted: int = 0
     ready_at: int = 0
 
@@ -306,15 +306,22 @@ class BlockModel:
                 continue
             self.lane_channels[band][c].fresh = True
 
-            # Judge the channel by its written start block until its init pass
-            # has surely ended, because the RTL's channel table holds that block
-            # from the CHANNEL write on. If that block is not ahead, the outcome
-            # depends on the cycles of the write, the skip and the pass.
-            recent = not channel.ready or cycle - channel.ready_at < GUARD
-            start = channel.written if recent else channel.start
-            if recent and not later(start, common + 2):
-                self.doubt(cycle, f"band {band} skips near the init pass of channel {c}, "
-                                  f"whose written start block {start} is not ahead")
+            # From its CHANNEL write until its init pass ends a channel has
+            # nothing to lose, whatever its start field, since the pass puts its
+            # start block at or after blk_common + 2 as it reads it; from then
+            # on the channel is judged by that start block. Near the end of the
+            # pass the outcome depends on the cycles of the skip and the pass
+            # unless that block is ahead.
+            if not channel.ready:
+                if (channel.pass_end is not None and channel.pass_end - cycle < GUARD
+                        and not later(channel.start, common + 2)):
+                    self.doubt(cycle, f"band {band} skips near the end of the init pass of channel {c}, "
+                                      f"whose start block {channel.start} is not ahead")
+                continue
+            start = channel.start
+            if cycle - channel.ready_at < GUARD and not later(start, common + 2):
+                self.doubt(cycle, f"band {band} skips near the end of the init pass of channel {c}, "
+                                  f"whose start block {start} is not ahead")
 
             # A channel whose start block lies after blk_common + 2 has nothing
             # to lose: it is neither marked lost nor moved. The RTL judges this
@@ -649,14 +656,16 @@ class BlockModel:
         channel = self.channels[c]
         mask = data & 0x7
         start_field = data >> 16 & BLOCK_MASK
-        written = next_congruent(start_field, (c + 1) % 16) & BLOCK_MASK
         if channel.updating:
             self.doubt(cycle, f"CHANNEL[{c}] write during its update")
-        self.channel_writes.append((window, c, mask, written))
+        # The bands on which a skip before the write would mark the channel
+        exposed = channel.mask if channel.ready else 0
+        self.channel_writes.append((window, c, exposed, channel.start))
         channel.pending = None
         channel.generation += 1
         channel.mask = mask
         channel.ready = False
+        channel.pass_end = None
         channel.served = None
         channel.lost = [False, False, False]
         for b in BANDS:
@@ -670,7 +679,6 @@ class BlockModel:
         if not mask:
             return
         channel.start_field = start_field
-        channel.written = written
         self.init_queue.append((c, channel.generation, window[0]))
         self._init_check(cycle)
 
@@ -702,6 +710,7 @@ class BlockModel:
         channel.predicted = channel.next_dump
         self.starts.append((cycle, c, channel.start, channel.mask, (earliest, cycle)))
         self.combiner_free = cycle + INIT_CYCLES
+        channel.pass_end = self.combiner_free
         self.at(self.combiner_free, self._init_pass, c, generation, self.dump_log2)
 
     def _init_pass(self, cycle, c, generation, dump_log2):
@@ -726,13 +735,14 @@ class BlockModel:
     # Checks on the schedule of the case
 
     def _post_checks(self):
-        for window, c, mask, written in self.channel_writes:
-            # A skip that the model puts just before the write may reach the RTL's table after it
+        for window, c, exposed, start in self.channel_writes:
+            # A skip that the model puts just before the write may reach the RTL's table after it,
+            # where it finds the channel in its init pass
             for cycle, band, lane, _, _ in self.skips:
-                if (lane == c // 4 and mask >> band & 1 and window[0] - GUARD <= cycle <= window[1] + GUARD
-                        and not later(written, self.trace.blk_common(cycle) + 2)):
+                if (lane == c // 4 and exposed >> band & 1 and window[0] - GUARD <= cycle <= window[1] + GUARD
+                        and not later(start, self.trace.blk_common(cycle) + 2)):
                     self.doubt(cycle, f"band {band} skips near the CHANNEL[{c}] write, "
-                                      f"whose written start block {written} is not ahead")
+                                      f"which the skip would have marked before it")
             for burst_cycle, band, channel, block, dump in self.bursts:
                 if channel == c and window[0] - GUARD <= burst_cycle + BURST_CYCLES + NOTICE_DELAY and burst_cycle <= window[1] + GUARD:
                     self.doubt(window[0], f"CHANNEL[{c}] write lands near a burst of the channel on band {band}")

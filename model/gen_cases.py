@@ -754,6 +754,76 @@ def run_skip_at_start(name, lanes, constellation):
     return scenario, transactions
 
 
+# Skips during an init pass whose start field lies behind. E6 stops inside
+# block 86 and aligns at block 89, and its lane 0 reports the skip. CHANNEL[1]
+# is written with start field 48, so that its init pass puts the start block
+# at 98. The ring restarts the channel 17 cycles before the skip reaches the
+# combiner, so that the skip meets the init pass's last cycle
+# (skip_past_start_end), or 15 cycles before, so that it meets the pass two
+# cycles before its end (skip_past_start_pass); the streams start one and
+# five cycles late to place the skip between the ring's clock edges. Each
+# pair gives the stream delay and how many cycles before E1 and L5 complete
+# block 88 the write is sent.
+PAST_FIELD = 48
+PAST_AIMS = {"skip_past_start_end": (1, 77), "skip_past_start_pass": (5, 74)}
+
+
+def run_skip_past_start(name, lanes, constellation):
+    # Channel 0 tracks on E6 alone from block 17, and channel 1 is started on
+    # E6 alone with a start field long past, around E6's resync at block 89.
+    # The resync marks channel 0 lost for its record of block 96, and must
+    # leave channel 1 alone, with its first dump in block 113.
+    channels = [0, 1]
+    first = Track(0, constellation[0], 0b010, handover_error(0))
+    late = Track(1, constellation[1], 0b010, handover_error(1), start=PAST_FIELD)
+    delay, lead = PAST_AIMS[name]
+
+    def build(cycles, gap, write_at):
+        scenario = Scenario(name, [first, late], lanes=lanes, cycles=cycles, start=(STREAM_START + delay,) * 3,
+                            gap=gap, gains=GAINS)
+        transactions, cycle = configure(scenario, 40)
+        start_all(scenario, transactions, cycle, [first])
+        if write_at is not None:
+            scenario.start_track(transactions, write_at - 4 * WRITE_PITCH, late, field=PAST_FIELD)
+        return scenario, transactions
+
+    probe, _ = build(80000, ((0, 0),) * 3, None)
+    aligned = block_complete(probe, 88)
+    resume = aligned - E6_RESUME_LEAD
+    gap = ((0, 0), (resume - E6_PAUSE, E6_PAUSE), (0, 0))
+    cycles = quiet_end(block_complete(probe, 145) + 200, channels)
+    scenario, transactions = build(cycles, gap, aligned - lead)
+
+    # Refuse the run unless it sets up the case: channel 0 starts at 17 and
+    # channel 1 at 98, E1 and L5 complete block 88 together, and E6 resyncs
+    # once, from block 86 to 89, in the cycle after
+    starts = {track.channel: s for track, s, _, _ in scenario.plans}
+    if starts != {0: 17, 1: 98}:
+        raise RuntimeError(f"{name}: start blocks {starts}, not 17 and 98")
+    if block_complete(scenario, 88, L5) != aligned:
+        raise RuntimeError(f"{name}: E1 and L5 complete block 88 apart")
+    joins = [(cycle, blk) for cycle, blk, resync in scenario.trace.bands[E6].starts if resync]
+    if joins != [(aligned + 1, 89)] or scenario.trace.blk(E6, aligned) != 86:
+        raise RuntimeError(f"{name}: E6 resyncs at {joins}, not once from 86 to 89 at cycle {aligned + 1}")
+
+    # Read STATUS once every record is out: no lane may have overrun
+    model = scenario.run(transactions)
+    status = 0
+    for _, band, lane, _, overrun in model.skips:
+        if overrun:
+            status |= 1 << reg.lane_index(band, lane)
+    transactions.append(reg.Transaction(settled(model, scenario.cycles), reg.READ, reg.STATUS, status))
+    return scenario, transactions
+
+
+def run_skip_past_start_end(lanes, constellation):
+    return run_skip_past_start("skip_past_start_end", lanes, constellation)
+
+
+def run_skip_past_start_pass(lanes, constellation):
+    return run_skip_past_start("skip_past_start_pass", lanes, constellation)
+
+
 def run_skip_at_write(lanes, constellation):
     return run_skip_at_start("skip_at_write", lanes, constellation)
 
@@ -783,6 +853,8 @@ RUNS = {
     "start_overrun": run_start_overrun,
     "skip_at_write": run_skip_at_write,
     "skip_at_init_end": run_skip_at_init_end,
+    "skip_past_start_end": run_skip_past_start_end,
+    "skip_past_start_pass": run_skip_past_start_pass,
 }
 
 # Runs that exist at one lane count only

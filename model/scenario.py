@@ -97,8 +97,12 @@ class Scenario:
             cycle = self.start_track(transactions, cycle, track)
         return transactions, cycle
 
-    def start_track(self, transactions, cycle, track, after=0):
-        """Append the writes that start a track at the first block they can reach."""
+    def start_track(self, transactions, cycle, track, after=0, field=None):
+        """Append the writes that start a track at the first block they can reach.
+
+        field, if given, is the start field written, which the init pass
+        replaces by the first block it can reach when it lies behind.
+        """
         landing = cycle + 4 * WRITE_PITCH + RING_LANDING[1] + GUARD
         common = self.trace.blk_common(landing)
         start = next_congruent(max(track.start, common + 2), (track.channel + 1) % 16)
@@ -107,7 +111,7 @@ class Scenario:
         state = signal.loop_state(track.satellite, sample, track.error)
         transactions.extend(reg.loop_state_writes(cycle, WRITE_PITCH, track.channel, state))
         transactions.append(reg.Transaction(cycle + 4 * WRITE_PITCH, reg.WRITE, reg.CHANNEL + track.channel,
-                                            reg.channel_word(track.mask, start)))
+                                            reg.channel_word(track.mask, start if field is None else field)))
         self.plans.append((track, start, sample, state))
         return cycle + 5 * WRITE_PITCH
 

@@ -102,17 +102,35 @@ def test_skips_at_a_channel_start_spare_the_written_channel():
                                      (0, 96, 0, 0), (1, 97, 0, 0), (0, 112, 0, 0), (1, 113, 0, 0)], name
 
 
-def test_skip_at_a_start_block_behind_is_flagged():
-    # Write start block 34, which is not ahead at the skip, once landing
-    # before the skip and once 20 cycles later, after it
-    for delay, text in ((0, "skips near the init pass of channel 1"), (20, "skips near the CHANNEL[1] write")):
+def test_skips_in_an_init_pass_spare_a_start_field_behind():
+    for name in ("skip_past_start_end", "skip_past_start_pass"):
+        scenario, model = build(name)
+        assert [(c, s) for _, c, s, _, _ in model.starts] == [(0, 17), (1, 98)], name
+        assert [(band, lane, overrun) for _, band, lane, _, overrun in model.skips] == [(1, 0, False), (1, 1, False)]
+        assert [c for _, _, c, _ in model.lost_marks] == [0], name
+        assert records_of(model) == [(0, 32, 0, 0), (0, 48, 0, 0), (0, 64, 0, 0), (0, 80, 0, 0), (0, 96, 2, 0),
+                                     (0, 112, 0, 0), (1, 113, 0, 0), (0, 128, 0, 0), (1, 129, 0, 0),
+                                     (0, 144, 0, 0), (1, 145, 0, 0)], name
+
+
+def test_skip_at_the_end_of_an_init_pass_behind_is_flagged():
+    # Write start field 34, which the init pass replaces by block 50, one
+    # block short of being ahead at the skip. Landing before the skip, the
+    # pass ends near it, and the outcome depends on their cycles; landing 20
+    # cycles later, after the skip, the channel is still disabled at the skip.
+    for delay, text in ((0, "skips near the end of the init pass of channel 1"), (20, None)):
         scenario, transactions = gen_cases.run_skip_at_write(2, CONSTELLATION)
         for transaction in transactions:
             if transaction.address == gen_cases.reg.CHANNEL + 1:
                 transaction.data = gen_cases.reg.channel_word(0b010, 34)
                 transaction.cycle += delay
         model = scenario.run(transactions)
-        assert any(text in doubt for doubt in model.doubts), model.doubts
+        if text is None:
+            # the only doubt left is the start block that differs from the plan's
+            assert not [doubt for doubt in model.doubts if "skips" in doubt], model.doubts
+            assert [c for _, _, c, _ in model.lost_marks] == [0]
+        else:
+            assert any(text in doubt for doubt in model.doubts), model.doubts
 
 
 def test_core_reset_sequence():
