@@ -437,7 +437,11 @@ module trk_combiner #(
     end
   end
 
-  assign idle = !op_busy && !rec_valid;
+  // idle is registered beside op_busy and rec_valid from their next values,
+  // so that the operation registers' clock-gate enables (capture) start at a
+  // flip-flop of small fanout instead of at op_busy: op_busy to the enable of
+  // the combiner's unit gate copy core_clk_unit_8 missed setup by 0.353 ns at
+  // the slow corner in run 34b
   assign start_update = idle && pick_found;
   assign start_init = idle && !any_open && init_found;
   assign start_now = start_update || start_init;
@@ -1068,6 +1072,7 @@ module trk_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_busy <= 1'b0;
+      idle <= 1'b1;
       advance <= 1'b0;
       holding <= 1'b1;
       op_end <= 1'b0;
@@ -1076,12 +1081,21 @@ module trk_combiner #(
       work_waiting <= 1'b0;
     end else begin
       op_busy <= start_now || (op_busy && !end_now);
+      idle <= !(start_now || (op_busy && !end_now)) && !(done && !op_init);
       advance <= start_now || advance_next;
       holding <= !(start_now || advance_next);
       op_end <= end_now;
       op_done <= done;
       rec_valid <= done && !op_init;
       work_waiting <= work_next;
+    end
+  end
+
+  // The registered idle flag is that of the cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (idle == (!op_busy && !rec_valid))
+        else $error("combiner: idle %0d with op_busy %0d, rec_valid %0d", idle, op_busy, rec_valid);
     end
   end
 
