@@ -76,7 +76,13 @@ set buffer_tree_cells {sg13g2_buf_2 sg13g2_buf_8 8 3}
 # 20 um channels between the fences stay free for the state ports and the other units.
 # The measurement FIFO has no region: one next to the east column (run 25d) took its ready input's setup miss
 # away, but global routing of that placement ended with overflow and 7% more wire than run 24e's (not traced).
+# The code port answers every lane's request in the same cycle, so its flip-flops start below the middle SRAM
+# pair, about 1,000 um from the farthest lane's request logic. Unfenced, placement left them at the east edge,
+# 2,350 um from E1 lane 0's, and the request's round trip missed setup by 0.725 ns at placement and 0.662 ns
+# after the tree (run 35, which was stopped there; 0.008 ns at placement in run 34, with the port 280 um
+# further south). Its other cells are unnamed after synthesis and follow them.
 set unit_regions {
+  u_code_port {{1190 740 1290 840}}
   u_lane_e6_0 {{516 1282 1360 1580}}
   u_lane_e6_1 {{1380 1282 2224 1580}}
   u_lane_e1_0 {{7.68 196 620 700}}
