@@ -121,14 +121,16 @@ proc eco_repair_clock_slew {limit gate_cell buffer_cell sizes} {
       }
     }
   }
-  set resized 0
+  set kept 0
   set buffered 0
   dict for {name output} $drivers {
     set inst [$output getInst]
     set master [[$inst getMaster] getName]
     if {[dict exists $sizes $master]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
-      incr resized
+      # A clock buffer is left as it is: the ECO routes the net of a resized cell again, and on run 36 the
+      # new route of clkbuf_4_3_0's net, which feeds copies of the combiner's unit gate, put them about
+      # 0.23 ns later and took hold at the fast corner from -0.024 to -0.144 ns (92 endpoints)
+      incr kept
     } elseif {$master eq $gate_cell} {
       set net [$output getNet]
       set sinks [lsearch -all -inline -not -exact [$net getITerms] $output]
@@ -153,7 +155,7 @@ proc eco_repair_clock_slew {limit gate_cell buffer_cell sizes} {
       incr buffered
     }
   }
-  puts "clock pins at $limit ns or more: [dict size $drivers] drivers, $resized resized, $buffered gates buffered"
+  puts "clock pins at $limit ns or more: [dict size $drivers] drivers, $kept clock buffers kept, $buffered gates buffered"
 }
 
 # Keep design repair off the nets that pass the fanout limit only by their antenna diodes
