@@ -89,10 +89,11 @@ Mutant survivors
 ----------------
 
 The sign-off mutant draw (``signoff run signoff/tisdale_trk.toml --only
-lock,design,bench,coverage,mutants -j 3``) on commit 74b877f passes both
-bars, and so does the draw in the sign-off run of run 34b on commit
-7db81b5, with the same seven survivors. Four of them also survived the draw
-on commit 0627e4b, under the numbers in the second column.
+lock,design,bench,coverage,mutants -j 3``) on commit d29c68b passes both
+bars with seven survivors. The draws on commits 74b877f and 7db81b5 gave
+the same seven changes, with the reset survivor as number 29. Four of them
+also survived the draw on commit 0627e4b, under the numbers in the second
+column.
 
 ======  =======  ==========================================  =========================================================
 number  earlier  change                                      why no output changes, or the test that kills it
@@ -108,17 +109,17 @@ number  earlier  change                                      why no output chang
 9       9        E6's ``blk_start`` read as 0 in             killed by the case ``e1_join``, which is not among the
                  ``!align_valid``, where E1 picks the        sign-off runs
                  block it aligns to (``trk_sample_in.sv``)
-29      29       ``dump_valid`` of L5 lane 0 never reset     the lane's gate is open in reset and every input of
+30      29       ``dump_valid`` of L5 lane 0 never reset     the lane's gate is open in reset and every input of
                                                              ``dump_valid`` is reset, so it is 0 after the first edge
                                                              in reset, before the combiner leaves reset
 93      none     ``arbiter_load`` stuck at 0 as the load     killed by the case ``permit_same_index``, which is not among the sign-off runs
                  enable of ``request_slot``
-                 (``trk_combiner.sv``, line 484)
+                 (``trk_combiner.sv``, line 504)
 106     none     ``|settle`` inverted in ``due_load``        the enable differs only while no entry is open, no
-                 (line 476)                                  settle is out and none is due, when ``due`` loads 0
+                 (line 496)                                  settle is out and none is due, when ``due`` loads 0
                                                              and already holds 0
 109     107      ``dump_valid`` of L5 lane 1 stuck at 1 in   it opens the table load of channels 4 to 7 only while
-                 ``entry_event`` (line 565)                  their entries are idle and nothing arrives, and every
+                 ``entry_event`` (line 585)                  their entries are idle and nothing arrives, and every
                                                              field then loads the value that it holds
 ======  =======  ==========================================  =========================================================
 
