@@ -35,22 +35,22 @@ In functional mode ``scan_en`` and ``test_mode`` must be tied low.
 Scan chains
 -----------
 
-=====  ========  ==========  =============================================================  ============================================================
+=====  ========  ==========  =============================================================  =============================================================
 chain  clock     flip-flops  first flip-flop                                                last flip-flop
-=====  ========  ==========  =============================================================  ============================================================
-0      core_clk  2,244       ``u_combiner.big_unit[1].u_multiply.block_sum[19]``            ``u_combiner.big_unit[1].u_multiply.block_sum[16]``
-1      core_clk  2,245       ``u_state_port_e1.bank[0].access_mask[1]``                     ``u_state_port_e1.bank[0].access_mask[13]``
-2      core_clk  2,245       ``u_state_port_e1.bank[0].read_data[35]``                      ``u_state_port_e1.bank[0].access_mask[57]``
-3      core_clk  2,243       ``u_state_port_e1.bank[1].access_mask[1]``                     ``u_state_port_e1.bank[1].access_mask[21]``
-4      core_clk  2,244       ``u_state_port_e1.bank[1].access_mask[34]``                    ``u_state_port_e1.bank[1].access_mask[51]``
-5      core_clk  2,245       ``u_lane_e1_1.next_rate[38]``                                  ``u_lane_e1_1.nco_rate[39]``
-6      core_clk  2,244       ``u_lane_e1_1.unit_sums.code_unit[1].chip[1].used.value[21]``  ``u_lane_e1_1.unit_sums.code_unit[0].chip[1].used.held[10]``
-7      ring_clk  199         ``u_cfg_cdc.request_n``                                        ``u_cfg_cdc.u_core_reset_sync.sync``
-=====  ========  ==========  =============================================================  ============================================================
+=====  ========  ==========  =============================================================  =============================================================
+0      core_clk  2,245       ``u_lane_e1_0.unit_sums.code_unit[2].chip[1].used.held[21]``   ``u_combiner.big_unit[1].u_multiply.block_sum[23]``
+1      core_clk  2,244       ``u_state_port_e1.bank[0].access_mask[4]``                     ``u_state_port_e1.bank[0].access_mask[16]``
+2      core_clk  2,245       ``u_state_port_e1.bank[0].access_mask[34]``                    ``u_state_port_e1.bank[0].access_mask[49]``
+3      core_clk  2,244       ``u_state_port_e1.bank[0].access_mask[62]``                    ``u_state_port_e1.bank[1].access_mask[15]``
+4      core_clk  2,245       ``u_state_port_e1.bank[1].access_mask[41]``                    ``u_state_port_e1.bank[1].access_mask[47]``
+5      core_clk  2,244       ``u_lane_e1_1.next_rate[32]``                                  ``u_lane_e1_1.code_sum[1]``
+6      core_clk  2,245       ``u_lane_e1_1.unit_sums.code_unit[3].chip[1].used.value[21]``  ``u_lane_e1_1.unit_sums.code_unit[3].chip[1].used.value[10]``
+7      ring_clk  199         ``u_ring_node.frame_addr[1]``                                  ``u_cfg_cdc.u_core_reset_sync.sync``
+=====  ========  ==========  =============================================================  =============================================================
 
 The first flip-flop takes ``scan_in`` and the last one drives ``scan_out``.
 The table is a summary of the output of ``scripts/scan_description.tcl`` on
-the database of run 34b's timing ECO (``6_1_eco.odb``). The instance names carry
+the database of run 36c's timing ECO (``6_1_eco.odb``). The instance names carry
 the suffix ``$_DFF_PN0_`` in the netlist, left out here. No chain inverts
 between ``scan_in`` and ``scan_out``, and no chain changes clock. The script
 traces the chains with the scan flush's own tracer
@@ -126,10 +126,10 @@ Fault coverage
 --------------
 
 The stuck-at fault figures below come from the netlist of the timing ECO of
-run 34b (``6_1_eco.v``, SHA-256 beginning ``43432b69cfbf336e``), through
+run 36c (``6_1_eco.v``, SHA-256 beginning ``32fb649ef60ac4b7``), through
 ``make fault-coverage`` at 2 threads. That netlist has not passed sign-off.
-Run 33's ECO netlist gave 88.37% in capture and 97.60% with the chain
-test.
+Run 34b's ECO netlist gave 88.40% in capture and 97.60% with the chain
+test, with one aborted fault.
 
 The fault simulator reads the netlist and models every cell from the
 ``function``, ``ff`` and ``statetable`` groups of the kit's typical Liberty
@@ -165,32 +165,32 @@ faults, and a proof of unsatisfiability makes the fault redundant.
 ==============================  ==========  ===============================================
 class                           faults      meaning
 ==============================  ==========  ===============================================
-detected in capture             481,347     a pattern detects it at a flip-flop, an output
+detected in capture             482,036     a pattern detects it at a flip-flop, an output
                                             or an SRAM input
-detected by the chain test      50,066      on the scan paths, untestable in capture
-tied                            8,412       stuck at the value that test mode holds there
-blocked                         1,583       no path to an observed point in test mode
-redundant                       3,084       the solver proved that no pattern detects it
-aborted                         1           the solver reached its limit
-collapsed faults                544,493     of 699,438 before collapsing
+detected by the chain test      50,100      on the scan paths, untestable in capture
+tied                            8,533       stuck at the value that test mode holds there
+blocked                         1,571       no path to an observed point in test mode
+redundant                       3,397       the solver proved that no pattern detects it
+aborted                         0           the solver reached its limit
+collapsed faults                545,637     of 701,008 before collapsing
 ==============================  ==========  ===============================================
 
 =====================================================  ==========
 figure                                                 value
 =====================================================  ==========
-fault coverage, capture patterns alone                 88.40%
-fault coverage with the chain test                     97.60%
-test coverage (untestable faults left out)             100.00% (one aborted fault)
-patterns: random ones that detected a fault first      4,843 of 51,072
-patterns: from the solver                              3,997
-run time at 2 threads (random 12 s, solver 105 s)      117 s
+fault coverage, capture patterns alone                 88.34%
+fault coverage with the chain test                     97.53%
+test coverage (untestable faults left out)             100.00%
+patterns: random ones that detected a fault first      5,107 of 61,248
+patterns: from the solver                              3,949
+run time at 2 threads (random 15 s, solver 65 s)       80 s
 =====================================================  ==========
 
 Fault coverage is the detected faults over all collapsed faults. The
-chain test detects the faults that count as detected by it, so 97.60% is the
+chain test detects the faults that count as detected by it, so 97.53% is the
 figure for the whole test program. Test coverage leaves out the untestable
-classes (tied, blocked and redundant, 13,079 faults), and the one fault at
-which the solver reached its limit counts as undetected. The tied class is
+classes (tied, blocked and redundant, 13,501 faults); no fault reached the
+solver's limit on this netlist. The tied class is
 larger than on run 14's netlist (2,599), which was not traced. On run 14's netlist, with the SRAM inputs left
 unobserved, fault coverage fell from 88.88% to 88.30% in capture and from
 98.72% to 98.42% with the chain test; that figure was not measured again.

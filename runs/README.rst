@@ -85,6 +85,11 @@ no.  record                  commit   stage reached     WNS (ns)  TNS (ns)  hold
 34   pick-and-start          7db81b5  sign-off          -0.630    -4.864    -0.023     0         0    2,169,003
 34   pick-and-start          7db81b5  sign-off          -0.431    -4.067    -0.137     0         0    2,173,384
 34   pick-and-start          175aa78  sign-off          -0.353    -2.586    -0.006     0         0    2,175,839
+35   skips-and-code-port     d29c68b  clock tree        -0.736    -27.60    +0.010     --        --   --
+36   skips-and-code-port     0416343  clock tree        -0.464    -13.36    -0.006     --        --   --
+36   skips-and-code-port     0416343  global route      -0.689    -66.59    +0.024     0         --   --
+36   skips-and-code-port     0416343  sign-off          -0.546    -13.14    -0.024     0         0    2,178,826
+36   skips-and-code-port     e108632  sign-off          -0.570    -19.88    +0.013     0         0    2,186,884
 ===  ======================  =======  ================  ========  ========  =========  ========  ===  ===============
 
 Hold is judged only after the clock tree, and DRC only after detailed
@@ -177,3 +182,12 @@ sign-off run, with ``--record``, after the ECO of commit 175aa78 on the
 same routed database and parasitics (34b). Setup and hold on the sign-off
 lines are sign-off's, the DRC column is the kit's deck in sign-off, and the
 cell area is sign-off's placement figure.
+The line of run 35 (``runs/36-skips-and-code-port.rst``) is the tree stage
+of ``make signoff THREADS=12`` of commit d29c68b from an empty build
+folder, stopped there. The four lines of run 36 are the tree and
+global-route stages of ``make signoff THREADS=12`` of commit 0416343 with
+run 35's synthesis, the routed sign-off run, and the sign-off run, with
+``--record``, after the ECO of commit e108632 on the same routed database
+and parasitics (36c). Setup and hold on the sign-off lines are sign-off's,
+the DRC column is the kit's deck in sign-off, and the cell area is
+sign-off's placement figure.

@@ -9,20 +9,19 @@ phase, an ionospheric delay, a carrier phase and a Doppler. Measurements
 leave on a 64-bit AXI4-Stream and configuration arrives on an 8-bit register
 ring. Seven SRAMs hold the sample rings and the channel state.
 
-The design is **not signed off**. Run 34 took commit 7db81b5 through
-`make signoff THREADS=12` in one piece from an empty build folder, to the
-end of the ECO and its GDS (2 h 56 min), and commit 175aa78's ECO then ran
-again on the same routed database (run 34b), followed by the whole
-sign-off run with `--record`. Clock slew, data slew, capacitance, fanout,
-antenna, routing, recovery, port skew, power, IR, equivalence, the
-gate-level bench, DRC and LVS pass. Setup misses by 0.353 ns on 26
-endpoints, the worst at the enable of a copy of the combiner's unit clock
-gate, and hold by 0.0064 ns at the fast corner on three scan data inputs
-of combiner flip-flops; hold at the slow and typical corners is met. Every
-miss stands in `signoff/pending` with run 34b's figures and its cause. The
-power ratios are worse than before, because synthesis of commit 7db81b5
-left the combiner's start blocks without clock gates; commit 74b877f
-mends that and has not been laid out.
+The design is **not signed off**. Run 36 took commit 0416343 through
+`make signoff THREADS=12` from an empty build folder to its routed design
+and the routed sign-off run, and the ECO of commit e108632 then ran on that
+routed database (run 36c), followed by the whole sign-off run with
+`--record`. Hold is met at every corner in both modes for the first time.
+Setup misses by 0.570 ns on 85 endpoints, all inside the combiner, and the
+ECO's design repair left three fanout buffers over the capacitance limit
+and four pins over the data slew limit. Clock slew, antenna, routing,
+recovery, port skew, power, IR, equivalence, the gate-level bench, DRC and
+LVS pass. Every miss stands in `signoff/pending` with run 36c's figures and
+its cause. Setup, the power ratios and utilization are worse than run
+32c's; the run record gives what was tried and found
+(`runs/36-skips-and-code-port.rst`).
 
 Since the first full pass (run 14) every clock-gate enable comes from
 flip-flops, the tree stage gives every gated flip-flop a unit gate and a
@@ -31,26 +30,31 @@ keep a channel between them, every port is buffered, lanes are fenced at
 global placement, the tree keeps off the SRAMs, the combiner forms its
 start requests by channel, global routing holds back less of each layer,
 the combiner grants dump permits so that no update waits for another, a
-lane skip leaves alone a channel whose written start block lies ahead,
+lane skip leaves alone a channel whose start block lies ahead or whose
+init pass waits or runs,
 every flow stage times the scan ports' hold, the routed stages read the
 SDC after the parasitics, the combiner's channel pick reads registered
-flags, and the ECO no longer clocks subtrees earlier. The figures below
-come from the runs named in "Figures" and in each run record
-(`runs/34-pick-and-start.rst` for the current flow). Runs
+flags, the ECO no longer clocks subtrees earlier, the code port's
+flip-flops start below the middle SRAM pair, and the ECO's clock slew
+repair leaves clock buffers at their size. The figures below come from the
+runs named in "Figures" and in each run record
+(`runs/36-skips-and-code-port.rst` for the current flow). Runs
 19 and 20 were made from working commits that were lost before they
 landed, whose content landed in commits ba340c6 to fab072b.
 
-![Layout of run 34b after the ECO, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/34-routed-units.png)
+![Layout of run 36c after the ECO, cells coloured by unit, SRAMs dark, the north-west keep-out orange](runs/36-routed-units.png)
 
-The picture shows run 34b after routing and the ECO: three sample-ring
+The picture shows run 36c after routing and the ECO: three sample-ring
 SRAMs on the north edge east of the keep-out, the E6 and L5 state SRAMs at
 the centre with a 40 um channel between them, and the two E1 state SRAMs on
 the south edge with a channel of their own. The E6 lanes lie in the band
 below the rings, the L5 lanes in the middle of the west and east columns
 and the E1 lanes south of them, and the combiner in the centre below the
-middle pair, with the measurement FIFO at its south-east and the register
-file east of the middle pair. Its clock gates are in
-`runs/34-clock-gates.png`, run 33's layout in `runs/33-routed-units.png`,
+middle pair, with the measurement FIFO at its south-east, the code port
+at its east end and the register file east of the middle pair. Its clock
+gates are in
+`runs/36-clock-gates.png`, run 34b's layout in `runs/34-routed-units.png`,
+run 33's in `runs/33-routed-units.png`,
 run 31b's layout in `runs/31-routed-units.png`, the guide demand of run 30a's
 global routes in `runs/30-groute-demand.png`, run 26b's tree in
 `runs/26-tree-units.png`, run 18's placement, whose lanes spread over most
@@ -72,14 +76,20 @@ start block (7db81b5, for run 33's setup report, -1.086 ns from
 `u_regs.ch_restart` to `sp_req`, and for the lost marks and the lane stall
 of `skip_at_write` and `skip_at_init_end`), and the start blocks' clock
 gates (74b877f, for run 34's power check, which read the combiner's idle
-power at 2.96 mW against 1.26 mW in run 33). The outline was fixed at freeze and no longer follows the
+power at 2.96 mW against 1.26 mW in run 33), the skip that leaves a
+channel in its init pass alone (66ee796, for the lane stall and the lost
+mark of `skip_past_start_end` and `skip_past_start_pass`), and the picked
+update's bands as AND-OR terms and the registered idle flag (66ee796 and
+d29c68b, for run 34b's setup report: -0.266 ns from `ready_pick` to
+`read_count`, -0.353 ns from `op_busy` to the enable of
+`core_clk_unit_8`). The outline was fixed at freeze and no longer follows the
 cell area.
 
-| figure | at freeze (commit 6fbed89) | now (run 34, commit 7db81b5) |
+| figure | at freeze (commit 6fbed89) | now (run 36, commit d29c68b) |
 |---|---|---|
-| cells at synthesis, buffers and ties aside | 91,465 | 95,528 (95,564 with 34 buffers and 2 tie cells, the seven SRAMs included) |
-| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,745,054 um2 with scan |
-| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.576 after placement (run 24e), 0.652 after the ECO (run 34b) against at most 0.591 (fail) |
+| cells at synthesis, buffers and ties aside | 91,465 | 95,811 (95,847 with 34 buffers and 2 tie cells, the seven SRAMs included) |
+| standard-cell area at synthesis | 1,450,156 um2, 1,673,942 um2 with scan | 1,747,405 um2 with scan |
+| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.576 after placement (run 24e), 0.655 after the ECO (run 36c) against at most 0.591 (fail) |
 | core | 7.68 um and 7.56 um inside the die, 4.335 mm2 | the same |
 
 The specification estimated about 31,000 cells at three lanes per band; the
@@ -90,47 +100,46 @@ smallest allowed value, and the size check allows 1.5 times that.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off after the ECO: -0.353 ns, 26 endpoints, -2.59 ns (run 34b) (fail), the worst at the enable of `core_clk_unit_8`, a copy of the combiner's unit clock gate, from `u_combiner.op_busy`; -0.630 ns, 40 endpoints on the routed design; flow: -0.008 ns at placement, -0.202 ns after the tree, -0.450 ns at the end of the global-route stage (run 34); run 32c: -0.334 ns after the ECO, run 33: -1.086 ns | `runs/34-pick-and-start.rst` |
-| hold | met at every corner in both modes | sign-off after the ECO: -0.0064 ns at fast on 3 endpoints in both modes, scan data inputs of combiner flip-flops; met at slow and typical (run 34b) (fail); routed, before the ECO: -0.023 ns at fast on input port paths into `u_sample_e1` (run 34) | `runs/34-pick-and-start.rst` |
-| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 2.980 ns mean latency and 0.202 ns skew over the flip-flops behind two enabled gates after the tree, 3.135 ns and 0.279 ns on the global routes (run 34) (fail); 2,964 balancing cells, none above the unit gates (fail); sign-off's clock slew: 212 pins over 150 ps at typical on the routed design, none after the ECO (run 34b); the ECO delays 24 clock pins by one cell each (useful skew) | `runs/34-pick-and-start.rst` |
-| lane capacity | at least 20.46 Msps | 33.45 Msps at L = 2 (`bench_lane_capacity_msps`, bench `workload`, run 34b) and 33.28 Msps at L = 4 (bench `workload` built at four lanes, commit 74b877f) | `runs/34-pick-and-start.rst` |
-| combiner update | at most 48 cycles | 44 cycles worst in the combiner's unit testbench with withheld state port grants (41 with grants at once); 37 in every top-level bench run at L = 2 and L = 4 on commits 7db81b5 and 74b877f; RTL assertion in every run | `runs/34-pick-and-start.rst` |
-| size | planned 92,000 cells (size check: at most 138,000) | 95,564 cells at synthesis, SRAMs included (run 34); 95,840 on commit 74b877f | `runs/34-pick-and-start.rst` |
-| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.652 after the ECO of run 34b against at most 0.591 (fail; run 32c: 0.648, run 33: 0.654), 0.576 after placement in run 24e | `runs/34-pick-and-start.rst` |
-| clock gating | at least 90% of flip-flops behind a gate | 96.5% (15,354 of 15,909) on run 34b's ECO database, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/34-pick-and-start.rst` |
-| bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL in sign-off, each record within its window after the model's update start, and `e1_join`, `catch_up`, `permit_same_index`, `start_resync`, `start_overrun`, `skip_at_write`, `skip_at_init_end` and `dump_overlap` (at L = 4) in `make bench-extra`; the others all pass at L = 4 too; gate-level on run 34b's ECO netlist (`gatesim`) | `runs/34-pick-and-start.rst` |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | passed on commits 7db81b5 and 74b877f, with seven survivors, each listed with its reason | `doc/verification.rst` |
+| core clock | 7.30 ns (137 MHz), setup met at the slow corner | sign-off after the ECO: -0.570 ns, 85 endpoints, -19.88 ns, all inside the combiner (run 36c) (fail), the worst from `u_combiner.rate` to `taps` and from `u_combiner.advance` to the enables of a fine gate's copies; -0.546 ns, 104 endpoints on the routed design; flow: -0.287 ns at placement, -0.464 ns after the tree, -0.689 ns at the end of the global-route stage (run 36); run 32c: -0.334 ns after the ECO, run 34b: -0.353 ns | `runs/36-skips-and-code-port.rst` |
+| hold | met at every corner in both modes | met at every corner in both modes after the ECO (run 36c); routed, before the ECO: -0.024 ns at fast, -0.012 ns at slow and -0.014 ns at typical (run 36) | `runs/36-skips-and-code-port.rst` |
+| clock tree | latency about 2.5 ns, skew 0.3 ns, no delay chains (plan) | 2.977 ns mean latency and 0.187 ns skew over the flip-flops behind two enabled gates after the tree, 3.134 ns and 0.303 ns on the global routes (run 36) (fail); 3,199 balancing cells, none above the unit gates (fail); sign-off's clock slew: 180 pins over 150 ps at typical on the routed design, none after the ECO (run 36c); the ECO delays 107 clock pins by one cell each (useful skew) | `runs/36-skips-and-code-port.rst` |
+| lane capacity | at least 20.46 Msps | 33.45 Msps at L = 2 (bench `workload`, commit d29c68b) and 33.28 Msps at L = 4 (bench `workload` built at four lanes, commit d29c68b) | `runs/36-skips-and-code-port.rst` |
+| combiner update | at most 48 cycles | 43 cycles worst in the combiner's unit testbench with withheld state port grants (41 with grants at once); 37 in every top-level bench run at L = 2 and L = 4 on commits 66ee796 and d29c68b; RTL assertion in every run | `runs/36-skips-and-code-port.rst` |
+| size | planned 92,000 cells (size check: at most 138,000) | 95,847 cells at synthesis, SRAMs included (run 36, commit d29c68b) | `runs/36-skips-and-code-port.rst` |
+| outline | fixed at 2,481.60 x 1,772.82 um, at most 4,400,000 um2 | 4,399,430 um2; utilization 0.655 after the ECO of run 36c against at most 0.591 (fail; run 32c: 0.648, run 34b: 0.652), 0.576 after placement in run 24e | `runs/36-skips-and-code-port.rst` |
+| clock gating | at least 90% of flip-flops behind a gate | 97.2% (15,459 of 15,911) on run 36c's ECO database, every flip-flop behind a unit gate and a fine gate or, if it runs free, one unit gate tied open, gates tied open not counted | `runs/36-skips-and-code-port.rst` |
+| bench, gate-level bench | every run ends with BENCH PASS, records on time | 12 of 12 on the RTL in sign-off, each record within its window after the model's update start, and `e1_join`, `catch_up`, `permit_same_index`, `start_resync`, `start_overrun`, `skip_at_write`, `skip_at_init_end`, `skip_past_start_end`, `skip_past_start_pass` and `dump_overlap` (at L = 4) in `make bench-extra`; the others all pass at L = 4 too; gate-level on run 36c's ECO netlist (`gatesim`) | `runs/36-skips-and-code-port.rst` |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | passed on commit d29c68b, with seven survivors, each listed with its reason | `doc/verification.rst` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` in CI |
-| equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 34b's ECO database (commit 7db81b5's RTL) | `runs/34-pick-and-start.rst` |
-| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 34b: 18.4% and 33.3% (fail), 10.88, 19.70 and 59.20 mW, clock cells 6.24, 10.49 and 30.44 mW of them (run 32c: 17.1% and 32.2%, run 33: 17.9% and 32.8%); the combiner's start blocks ran ungated in this layout, mended in commit 74b877f, not laid out | `runs/34-pick-and-start.rst` |
-| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 34b's ECO database | `runs/34-pick-and-start.rst` |
-| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 34b's ECO database | `runs/34-pick-and-start.rst` |
-| stuck-at fault coverage | aim at 95% of collapsed faults | 88.40% in capture, 97.60% with the chain test, on run 34b's ECO netlist (run 33's: 88.37% and 97.60%) | `doc/test.rst` |
-| routing, antennas, LVS | clean | routing, antennas and LVS pass on run 34's routed design and on run 34b's ECO database | `runs/34-pick-and-start.rst` |
-| DRC | no marker | sign-off's DRC passes on run 34 before and after the ECO (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout on run 30c's GDS: only the SRAMs' own `metal1_pin_Offgrid` markers, none along a shared edge, and the density rules of a GDS without fill (`make sram-markers`) | `runs/34-pick-and-start.rst`, `runs/31-signoff-in-one-piece.rst` |
-| sign-off | SIGNOFF PASS in both modes | run 34b after the ECO, with `--record`: SIGNOFF FAIL, 28 checks pass, slack fails alone (setup, and hold at fast); antenna, clocks, electrical, DRC, LVS, routing, IR, power (52.90 mW), equivalence, the RTL match and the gate-level bench pass; with the pending list as committed, `--only slack` on the same database reads slack as open | `runs/34-pick-and-start.rst` |
+| equivalence, RTL against layout | proved | `equiv` and `rtl` pass on run 36c's ECO database (commit d29c68b's RTL) | `runs/36-skips-and-code-port.rst` |
+| power ratios | idle at most 15%, four E1 at most 30% of the workload | routed, run 36c: 17.9% and 33.0% (fail), 10.84, 20.00 and 60.60 mW, clock cells 6.79, 11.42 and 32.69 mW of them (run 32c: 17.1% and 32.2%, run 34b: 18.4% and 33.3%); the combiner takes 1.10 mW in idle, against 2.96 mW in run 34b, whose start blocks ran ungated | `runs/36-skips-and-code-port.rst` |
+| scan flush | every chain shifts a pattern through | 8 of 8 chains on run 36c's ECO database | `runs/36-skips-and-code-port.rst` |
+| four-state reset | no control output unknown after reset | none unknown on the RTL, the synthesized netlist and run 36c's ECO database | `runs/36-skips-and-code-port.rst` |
+| stuck-at fault coverage | aim at 95% of collapsed faults | 88.34% in capture, 97.53% with the chain test, on run 36c's ECO netlist, no aborted fault (run 34b's: 88.40% and 97.60%) | `doc/test.rst` |
+| routing, antennas, LVS | clean | routing, antennas and LVS pass on run 36's routed design and on run 36c's ECO database | `runs/36-skips-and-code-port.rst` |
+| DRC | no marker | sign-off's DRC passes on run 36 before and after the ECO (36c) (SRAMs are black boxes there; extra rules left to the release); the kit's main deck with the SRAMs' own layout on run 30c's GDS: only the SRAMs' own `metal1_pin_Offgrid` markers, none along a shared edge, and the density rules of a GDS without fill (`make sram-markers`) | `runs/36-skips-and-code-port.rst`, `runs/31-signoff-in-one-piece.rst` |
+| sign-off | SIGNOFF PASS in both modes | run 36c after the ECO, with `--record`: SIGNOFF FAIL, 27 checks pass, slack (setup) and electrical (data slew on 4 pins, capacitance on 3) fail; hold in both modes, antenna, clocks, DRC, LVS, routing, IR, power (53.97 mW), equivalence, the RTL match and the gate-level bench pass | `runs/36-skips-and-code-port.rst` |
 
 ## Figures
 
 Synthesis, placement, tree, global-route and routed figures come from run
-34: `make signoff THREADS=12` of commit 7db81b5 in a clean worktree with an
-empty build folder, in one piece to its ECO's GDS. Its ECO (34a) is
-superseded: commit 175aa78's ECO ran on run 34's routed database and that
-run's sign-off parasitics, by the Makefile rule's command at 7 threads in a
-worktree of the commit that holds copies of run 34's stages, and its GDS
-was streamed by the Makefile's command (34b). The sign-off run on 34b's
-database (`signoff run signoff/tisdale_trk.toml -D build=build/tisdale_trk
--D stage=6_1_eco --out build/tisdale_trk/signoff --record -j 10`) wrote
+36: `make signoff THREADS=12` of commit 0416343 in a clean worktree, from
+an empty build folder that held only the synthesis files of run 35 (commit
+d29c68b's RTL, which the synthesis digest matched), in one piece to the
+routed sign-off run. That make's own ECO (36a) is superseded: commit
+e108632's ECO ran on run 36's routed database and that run's sign-off
+parasitics, by the Makefile rule's command at 12 threads in a worktree of
+the commit that holds copies of run 36's stages, and its GDS was streamed
+by the Makefile's command (36c). The sign-off run on 36c's database
+(`signoff run signoff/tisdale_trk.toml -D build=build/tisdale_trk -D
+stage=6_1_eco --out build/tisdale_trk/signoff --record -j 10`) wrote
 `runs/signoff.csv`. The own checks, the power figures, the fault coverage,
-the scan description and the pictures come from 34b's ECO database, made
-at 2 threads each with the Makefile's targets. Commit 74b877f, after the
-layout, gives the combiner's start blocks their clock gates again and has
-not been laid out; the commits after it change documents, records and the
-pending list. The hand-off views, the integration notes and the pin map
-still give run 33's ECO database. The run records in `runs/` name the
-commit of each run, and `runs/README.rst` holds the table of runs. The ECO
-with earlier launch (`eco_early_launch`, still in `flow/lib/eco.tcl`) runs
-as it did at commit 74b877f and before.
+the scan description, the pictures and the hand-off views come from 36c's
+ECO database, made at 2 or 3 threads each with the Makefile's targets. The
+commits after e108632 change documents, records and the pending list. The
+run records in `runs/` name the commit of each run, and `runs/README.rst`
+holds the table of runs. The ECO with earlier launch (`eco_early_launch`,
+still in `flow/lib/eco.tcl`) runs as it did at commit 74b877f and before.
 
 ## What is closed and what is open
 
@@ -151,10 +160,14 @@ Closed:
 - A lane skip, resync or overrun, leaves alone a channel whose start block
   lies ahead: it is not marked lost and its first dump stays S + N - 1.
   `start_resync` and `start_overrun` stalled a lane for about 30 blocks
-  before and pass now. From the CHANNEL write on, the channel is judged by
-  its written start block, which `skip_at_write` (the restart one cycle
-  before the skip) and `skip_at_init_end` (the init pass ending in the
-  cycle before it) cover.
+  before and pass now. From its CHANNEL write to the last cycle of its init
+  pass a channel is left alone whatever its start field, and after the pass
+  it is judged by the pass's start block. `skip_at_write` (the restart one
+  cycle before the skip), `skip_at_init_end` (the init pass ending in the
+  cycle before it), `skip_past_start_end` and `skip_past_start_pass` (a
+  start field behind, the skip in the pass's last cycle and two cycles
+  before it) cover it; the last two gave a lane stall with an overrun and a
+  lost mark on commit 485b118 and pass on commit 66ee796 and after.
 - The combiner's channel pick reads flags registered a cycle ahead from
   the table and from the register file's restarts of the next cycle, so
   no path runs from the restarts through the pick to the state port
@@ -194,7 +207,12 @@ Closed:
   endpoints; run 34b: -0.630 to -0.353 ns, 40 to 26 endpoints, hold at
   fast from -0.023 to -0.0064 ns, with clock slew, slew and capacitance
   clean). It no longer clocks subtrees earlier: on run 34 that took hold
-  at fast to -0.137 ns on 68 endpoints (34a).
+  at fast to -0.137 ns on 68 endpoints (34a). Its clock slew repair
+  buffers clock gates and leaves clock buffers at their size: on run 36
+  the new route of a resized trunk buffer's net put copies of the
+  combiner's unit gate 0.22 ns later and took hold at fast to -0.144 ns on
+  92 endpoints (36a); with the buffer kept, hold is met at every corner in
+  both modes (36c).
 - The ECO keeps design repair off nets that only their antenna diodes take
   over the fanout limit; after it no slew, capacitance or fanout miss
   remains (runs 31a and 31b), and the tree stage gives each copy of a gate
@@ -255,30 +273,33 @@ Closed:
   views with their read-back checks (`make handoff`, `doc/handoff.rst`) and
   the integration notes (`doc/integration.rst`), each tried on run 14's
   database; the fault simulation, the scan description and `make handoff`
-  ran again on run 33's ECO database, where every view was written and
+  ran again on run 36c's ECO database, where every view was written and
   read back (the power ratios fail there, as above), and the integration
-  notes and the pin map give run 33's figures. The hand-off views
+  notes and the pin map give run 36c's figures. The hand-off views
   read the SDC as sign-off does, with the scan ports cut in functional
   mode.
 
 Open (each sign-off miss with its figure in `signoff/pending`):
-- Setup: -0.353 ns at sign-off's slow corner after the ECO (26 endpoints,
-  -2.59 ns, run 34b; run 32c: -0.334 ns, 16 endpoints). The worst is the
-  enable of `core_clk_unit_8`, a copy of the combiner's unit clock gate,
-  from `u_combiner.op_busy`: the gate is clocked 1.15 ns after the edge,
-  `op_busy` launches 3.21 ns after it behind two balancing cells, and the
-  enable passes three OR cells of the copy's local enable. Next come the
-  channel pick to the operation's access counts (`ready_pick` to
-  `read_count`, -0.266 ns, through the select of the picked entry's bands)
-  and `access_index` to `sp_we` (-0.212 ns). An earlier copy of the gate's
-  enable and an AND-OR form of the picked entry's bands are the next RTL
-  steps; neither is made.
-- Hold: -0.0064 ns at fast on three scan data inputs of combiner
-  flip-flops, in both modes (run 34b), left by a hold repair that judges
-  on placement-estimated wires; met at slow and typical.
+- Setup: -0.570 ns at sign-off's slow corner after the ECO (85 endpoints,
+  -19.88 ns, run 36c; run 32c: -0.334 ns, 16 endpoints; run 34b: -0.353
+  ns, 26 endpoints), every endpoint inside the combiner: `u_combiner.rate`
+  to `taps` (-0.570 ns), `u_combiner.advance` to the enables of 22 copies
+  of one fine gate (-0.525 ns), where `advance`'s fanout passes drive-1
+  and drive-2 buffers that the ECO's design repair put in, and `taps` and
+  `code_shift` to `code` and `code_carry` (-0.403 and -0.368 ns). The
+  routed design read -0.546 ns on 104 endpoints; the ECO's sizing and
+  delayed capture judge the nets that they change on placement estimates
+  and read -0.107 ns before the routes. The lanes' chip request round trip
+  through the code port, the worst path at placement and after the tree
+  in runs 35 and 36, no longer misses after global routing's repair.
+- Electrical: the ECO's design repair put drive-1 buffers on nets over the
+  fanout limit, sized on placement estimates; after the routes two of them
+  (`fanout54816`, `fanout54815`) drive up to 382.5 fF against 300 fF, and
+  four pins on `fanout54816`'s net see 2.54 ns of slew against 2.507 ns
+  (run 36c; clean on run 34b).
 - The clock tree misses the plan's latency: 2.98 ns mean after the tree,
-  3.14 ns on the global routes, against about 2.5 ns, with 2,964 balancing
-  cells and 0.28 ns of skew on the global routes (run 34).
+  3.13 ns on the global routes, against about 2.5 ns, with 3,199 balancing
+  cells and 0.30 ns of skew on the global routes (run 36).
 - The tree builder of the installed OpenROAD copies a clock gate now and
   then and leaves the copy's clock pin open (runs 21 and 22a). The tree,
   global route and ECO stages stop on any clock pin that reaches no clock
@@ -289,17 +310,16 @@ Open (each sign-off miss with its figure in `signoff/pending`):
   timing-driven placement stops inside them (RSZ-2008) and legalization
   fails with them (DPL-0036); the last, unfenced pass keeps each lane in
   one cluster.
-- Power ratios from routed parasitics fail: idle 18.4% and four E1
-  channels 33.3% of the workload on run 34b (limits 15% and 30%; run 32c:
-  17.1% and 32.2%). The combiner took 2.96 mW in idle against 1.26 mW in
-  run 33, 2.02 mW of it in clock buffers, because synthesis of commit
-  7db81b5 left its 96 start block and 8 pending init flip-flops without
-  fine gates. Commit 74b877f gives them their gates again (23 of the
-  combiner's flip-flops ungated at synthesis, 127 in run 34, 63 in run 33)
-  and has not been laid out. Clock cells take 6.24 of the 10.88 mW in idle.
-- The floorplan and scan check passes 68 of 69 items on run 34b's ECO
-  database and fails utilization (0.652 against at most 0.591; run 32c:
-  0.648, run 33: 0.654).
+- Power ratios from routed parasitics fail: idle 17.9% and four E1
+  channels 33.0% of the workload on run 36c (limits 15% and 30%; run 32c:
+  17.1% and 32.2%; run 34b: 18.4% and 33.3%). The combiner's start blocks
+  have their clock gates again (1.10 mW of the combiner in idle, against
+  2.96 mW in run 34b). Clock cells take 6.79 of the 10.84 mW in idle; the
+  sample inputs with the resets (1.91 mW) and the E1 lanes (1.36 mW) draw
+  the most of it.
+- The floorplan and scan check passes 68 of 69 items on run 36c's ECO
+  database and fails utilization (0.655 against at most 0.591; run 32c:
+  0.648, run 34b: 0.652).
 
 Known weaknesses:
 - `permit_same_index` reaches mutant survivor 93 only because two permit
@@ -364,8 +384,8 @@ clock gate's clock pin open, which must fail. The combiner's request check,
 the enable depth check and the SRAM marker listing (`make
 sram-markers-bad`) also run on bad inputs, and `make bench-extra` runs the
 bench cases that the sign-off bench cannot hold: `e1_join`, `catch_up`,
-`permit_same_index`, `start_resync`, `start_overrun`, `skip_at_write` and
-`skip_at_init_end`, and
+`permit_same_index`, `start_resync`, `start_overrun`, `skip_at_write`,
+`skip_at_init_end`, `skip_past_start_end` and `skip_past_start_pass`, and
 `dump_overlap` on a bench built at four lanes per band. `.ci/run` installs
 what it needs and calls it at 8 threads.
 
