@@ -37,7 +37,7 @@ On commit 66ee796 and on d29c68b every bench run passes at L = 2 (21
 runs) and at L = 4 (22 runs with ``dump_overlap``), each with a longest
 combine of 37 cycles, and the combiner unit testbench passes 8 seeds. A
 new unit vector, skips 1, 9 and 15 cycles after a CHANNEL write with its
-start field 40 blocks behind, fails on commit 485b118 (E6 lost in record
+start field 40 blocks behind, fails on commit 485b118 (L5 lost in record
 69's header, seed 2) and passes after.
 
 Two setup mends in the combiner
